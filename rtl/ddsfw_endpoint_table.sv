@@ -1,0 +1,122 @@
+// =============================================================================
+// ddsfw_endpoint_table.sv  Endpoint entries and their port control
+// =============================================================================
+
+module ddsfw_endpoint_table
+  import ddsfw_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         clr_valid,
+  input  logic [8:0]   clr_addr,
+
+  input  logic         sc_req,
+  input  logic         sc_write,
+  input  logic [8:0]   sc_addr,
+  input  logic         sc_hold,
+  output logic         sc_gnt,
+  output logic         sc_rd_valid,
+
+  input  logic         me_req,
+  input  logic         me_write,
+  input  logic [8:0]   me_addr,
+  input  logic [127:0] me_data,
+  output logic         me_gnt,
+
+  output endpoint_t    rd_record,
+  output logic         rd_live,
+  output logic         rd_bad
+);
+
+  logic         pin_enable;
+  logic         pin_write;
+  logic [8:0]   pin_address;
+  logic [127:0] pin_data;
+  logic [127:0] sram_out;
+  logic [127:0] rd_q;
+
+  logic         next_enable;
+  logic         next_write;
+  logic [8:0]   next_address;
+  logic [127:0] next_data;
+
+  logic         me_blocked;
+  logic [2:0]   sc_tag;
+
+  // ---------------------------------------------------------------------------
+  // Macros
+  // ---------------------------------------------------------------------------
+
+  for (genvar m = 0; m < 2; m++) begin : g_macro
+    ddsfw_sram_512x64 u_sram (
+      .clk        (clk),
+      .enable     (pin_enable),
+      .write      (pin_write),
+      .address    (pin_address),
+      .write_data (pin_data[64*m +: 64]),
+      .write_mask ({64{1'b1}}),
+      .read_data  (sram_out[64*m +: 64])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    rd_q <= sram_out;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Port arbiter
+  // ---------------------------------------------------------------------------
+
+  // The scrub holds an entry between its read and its clear. A match engine
+  // write to that entry waits, so the clear cannot remove a fresh endpoint.
+  assign me_blocked = me_write && sc_hold && (me_addr == sc_addr);
+  assign sc_gnt     = !clr_valid && sc_req;
+  assign me_gnt     = !clr_valid && !sc_req && me_req && !me_blocked;
+
+  always_comb begin
+    next_enable  = 1'b0;
+    next_write   = 1'b0;
+    next_address = me_addr;
+    next_data    = me_data;
+    if (clr_valid) begin
+      next_enable  = 1'b1;
+      next_write   = 1'b1;
+      next_address = clr_addr;
+      next_data    = '0;
+    end else if (sc_gnt) begin
+      next_enable  = 1'b1;
+      next_write   = sc_write;
+      next_address = sc_addr;
+      next_data    = '0;
+    end else if (me_gnt) begin
+      next_enable  = 1'b1;
+      next_write   = me_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_enable  <= next_enable;
+    pin_write   <= next_write;
+    pin_address <= next_address;
+    pin_data    <= next_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sc_tag <= 3'd0;
+    end else begin
+      sc_tag <= {sc_tag[1:0], sc_gnt && !sc_write};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read data
+  // ---------------------------------------------------------------------------
+
+  assign sc_rd_valid = sc_tag[2];
+  assign rd_record   = rd_q[EE_PIDX_LO+7:0];
+  assign rd_bad      = ^{rd_q[EE_VALID:EE_PARITY], rd_q[EE_PIDX_LO+7:0]};
+  assign rd_live     = rd_q[EE_VALID] && !rd_bad;
+
+endmodule
