@@ -63,7 +63,7 @@ module ddsfw_match_engine
   logic [DEPTH-1:0]       entry_target;
   logic [DEPTH-1:0]       entry_match;
   logic [DEPTH-1:0]       entry_armed;
-  logic [DEPTH-1:0]       entry_lost;
+  logic [DEPTH-1:0]       entry_rescan;
   logic [DEPTH-1:0]       entry_pending;
   logic [8:0]             entry_target_addr [DEPTH];
   logic [8:0]             entry_start [DEPTH];
@@ -197,8 +197,8 @@ module ddsfw_match_engine
   assign word_install = cmp_valid && word.is_writer && |(compatible & active);
 
   // A free word goes to one entry only, and never to a second entry while
-  // the first still holds it. Entries queued together then take different
-  // words instead of colliding at write-back and scanning again.
+  // the first still holds it, so entries queued together never write back
+  // to the same word.
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
       target_here[k] = (entry_target_addr[k] == cmp_addr);
@@ -295,7 +295,7 @@ module ddsfw_match_engine
       entry_target  <= '0;
       entry_match   <= '0;
       entry_armed   <= '0;
-      entry_lost    <= '0;
+      entry_rescan  <= '0;
       entry_pending  <= '0;
       entry_checking <= '0;
       for (int k = 0; k < DEPTH; k++) begin
@@ -333,11 +333,6 @@ module ddsfw_match_engine
             entry_target[k]      <= 1'b1;
             entry_match[k]       <= 1'b1;
             entry_target_addr[k] <= cmp_addr;
-          end else if (cmp_snoop && entry_target[k] && target_here[k]) begin
-            target_next          = 1'b0;
-            entry_target[k]      <= 1'b0;
-            entry_lost[k]        <= !entry_done[k];
-            entry_done[k]        <= 1'b0;
           end else if (free_take[k]) begin
             target_next          = 1'b1;
             entry_target[k]      <= 1'b1;
@@ -350,11 +345,11 @@ module ddsfw_match_engine
             if (cmp_addr == entry_start[k]) begin
               entry_armed[k] <= 1'b1;
             end
-            // An entry that lost its choice in this wrap scans once more, so
-            // only a wrap that neither found nor lost a free word refuses.
+            // An entry without a word scans once more before it is refused,
+            // because the scrub can free a word behind the scan pointer.
             if (entry_armed[k] && (cmp_next_addr == entry_start[k])) begin
-              entry_lost[k] <= 1'b0;
-              if (target_next || !entry_lost[k]) begin
+              entry_rescan[k] <= 1'b1;
+              if (target_next || entry_rescan[k]) begin
                 entry_done[k] <= 1'b1;
               end
             end
@@ -390,7 +385,7 @@ module ddsfw_match_engine
           entry_target[k]      <= 1'b0;
           entry_match[k]       <= 1'b0;
           entry_armed[k]       <= 1'b0;
-          entry_lost[k]        <= 1'b0;
+          entry_rescan[k]      <= 1'b0;
           entry_pending[k]     <= 1'b0;
         end
       end

@@ -32,6 +32,7 @@ module ddsfw_participant_table
   input  logic         walk_start,
   input  logic         walk_refresh,
   output logic         walk_busy,
+  output logic         ingress_pause,
 
   input  logic         sg_req,
   input  logic [7:0]   sg_index,
@@ -75,6 +76,14 @@ module ddsfw_participant_table
     R_WK_WRITE
   } rmw_state_t;
 
+  // Cycles a user may wait behind lookups before a lookup start is pushed
+  // back by one cycle. The token limit plus the wait for a lookup start and
+  // for a late lookup to clear must stay below 16, so every scrub token is
+  // served before the next one is issued. The engine limit is higher, so
+  // that lookups four cycles apart never yield.
+  localparam logic [4:0] TOKEN_STARVE_CYCLES = 5'd8;
+  localparam logic [4:0] RMW_STARVE_CYCLES   = 5'd16;
+
   // ---------------------------------------------------------------------------
   // Declarations
   // ---------------------------------------------------------------------------
@@ -112,11 +121,24 @@ module ddsfw_participant_table
   logic         use_spare_gen;
   logic [3:0]   phase;
   logic         gen_token;
+  logic [4:0]   token_wait;
+  logic [4:0]   rmw_wait;
+  logic         token_owed;
+  logic         rmw_owed;
+  logic         token_starved;
+  logic         rmw_starved;
+  logic         rmw_first;
+  logic         starved;
 
   logic [95:0]  hash_in;
   logic [23:0]  hash_slots;
+  logic         lk_busy;
+  logic         lk_hold;
+  logic         lk_first;
+  logic         lk_wait;
   logic         lk_second;
   logic         lk_third;
+  logic [7:0]   lk_slot0;
   logic [7:0]   lk_slot1;
   logic [7:0]   lk_slot2;
   logic         lk_bank;
@@ -207,10 +229,16 @@ module ddsfw_participant_table
   // ---------------------------------------------------------------------------
 
   // Lookups own the port for their three reads and keep a fixed latency.
-  // The scrub token waits behind them for the next free cycle.
+  // Other users wait behind them for the next free cycle, but once one has
+  // reached its starvation limit the next lookup start gives up its first
+  // cycle and that lookup answers one cycle late. A lookup already late never
+  // yields, so the extra latency stays at one cycle.
   assign use_clear     = clr_valid && !clr_addr[8];
-  assign use_lookup    = !use_clear && (lk_valid || lk_second || lk_third);
-  assign use_token     = !use_clear && !use_lookup && sg_req && gen_token;
+  assign lk_busy       = lk_wait || lk_second || lk_third;
+  assign lk_hold       = lk_valid && (lk_busy || starved);
+  assign lk_first      = lk_wait || (lk_valid && !lk_hold);
+  assign use_lookup    = !use_clear && (lk_busy || (lk_valid && !starved));
+  assign use_token     = !use_clear && !use_lookup && sg_req && gen_token && !rmw_first;
   assign use_rmw       = !use_clear && !use_lookup && !use_token && rmw_req;
   assign use_spare_gen = !use_clear && !use_lookup && !use_token && !rmw_req && sg_req;
   assign sg_gnt        = use_token || use_spare_gen;
@@ -242,18 +270,22 @@ module ddsfw_participant_table
     end else if (use_lookup) begin
       next_enable        = 1'b1;
       next_tag.kind      = KIND_LOOKUP;
-      if (lk_valid) begin
-        next_address       = hash_slots[7:0];
+      if (lk_wait) begin
+        next_address       = lk_slot0;
         next_tag.candidate = 2'd0;
-        next_tag.bank      = !lk_bank;
+        next_tag.bank      = lk_bank;
       end else if (lk_second) begin
         next_address       = lk_slot1;
         next_tag.candidate = 2'd1;
         next_tag.bank      = lk_bank;
-      end else begin
+      end else if (lk_third) begin
         next_address       = lk_slot2;
         next_tag.candidate = 2'd2;
         next_tag.bank      = lk_bank;
+      end else begin
+        next_address       = hash_slots[7:0];
+        next_tag.candidate = 2'd0;
+        next_tag.bank      = !lk_bank;
       end
       next_tag.slot      = next_address;
     end else if (use_token || use_spare_gen) begin
@@ -297,16 +329,54 @@ module ddsfw_participant_table
   end
 
   // ---------------------------------------------------------------------------
+  // Starvation guard
+  // ---------------------------------------------------------------------------
+
+  // The scrub token and the read-modify-write engine wait separately, and a
+  // starved engine goes ahead of a token that is not starved yet. Scrub
+  // reads without a token never delay a lookup.
+  assign token_owed    = !use_clear && sg_req && gen_token && !use_token;
+  assign rmw_owed      = !use_clear && rmw_req && !use_rmw;
+  assign token_starved = (token_wait == TOKEN_STARVE_CYCLES);
+  assign rmw_starved   = (rmw_wait == RMW_STARVE_CYCLES);
+  assign rmw_first     = rmw_starved && !token_starved && rmw_req;
+  assign starved       = token_starved || rmw_starved;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_wait    <= 5'd0;
+      rmw_wait      <= 5'd0;
+      ingress_pause <= 1'b0;
+    end else begin
+      if (!token_owed) begin
+        token_wait <= 5'd0;
+      end else if (!token_starved) begin
+        token_wait <= token_wait + 5'd1;
+      end
+
+      if (!rmw_owed) begin
+        rmw_wait <= 5'd0;
+      end else if (!rmw_starved) begin
+        rmw_wait <= rmw_wait + 5'd1;
+      end
+
+      ingress_pause <= lk_valid && !lk_busy && starved && !use_clear;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Lookup issue
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      lk_wait   <= 1'b0;
       lk_second <= 1'b0;
       lk_third  <= 1'b0;
       lk_bank   <= 1'b0;
     end else begin
-      lk_second <= lk_valid;
+      lk_wait   <= lk_hold;
+      lk_second <= lk_first;
       lk_third  <= lk_second;
       if (lk_valid) begin
         lk_bank <= !lk_bank;
@@ -316,6 +386,7 @@ module ddsfw_participant_table
 
   always_ff @(posedge clk) begin
     if (lk_valid) begin
+      lk_slot0 <= hash_slots[7:0];
       lk_slot1 <= hash_slots[15:8];
       lk_slot2 <= hash_slots[23:16];
     end

@@ -49,6 +49,8 @@ module ddsfw_tables
   // ---------------------------------------------------------------------------
 
   logic [31:0]      now_ms;
+  logic             start_done;
+  logic             ingress_pause;
   logic             clr_valid;
   logic [8:0]       clr_addr;
   logic             walk_start;
@@ -141,6 +143,7 @@ module ddsfw_tables
     .walk_start    (walk_start),
     .walk_refresh  (walk_refresh),
     .walk_busy     (walk_busy),
+    .ingress_pause (ingress_pause),
     .sg_req        (sg_req),
     .sg_index      (sg_index),
     .sg_gnt        (sg_gnt),
@@ -240,7 +243,7 @@ module ddsfw_tables
     .rst_n           (rst_n),
     .tick_level      (tick_level),
     .now_ms          (now_ms),
-    .tables_ready    (tables_ready),
+    .tables_ready    (start_done),
     .clr_valid       (clr_valid),
     .clr_addr        (clr_addr),
     .walk_start      (walk_start),
@@ -278,6 +281,11 @@ module ddsfw_tables
     .cnt_cleared     (cnt_cleared),
     .cnt_overrun     (cnt_overrun)
   );
+
+  // A lookup that gave its first cycle to another port user is answered late.
+  // Holding the ingress for one beat opens a gap in the lookup stream, so the
+  // next lookup is back to the regular latency.
+  assign tables_ready = start_done && !ingress_pause;
 
   // ---------------------------------------------------------------------------
   // Counter events
