@@ -1,0 +1,64 @@
+# ==============================================================================
+# ddsfw.toml  Sign-off configuration of the DDS pinhole filter block
+# ==============================================================================
+
+include = "signoff/ddsfw.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/ddsfw/synth/ddsfw.v"
+def   = "build/ddsfw/layout/final.def"
+gds   = "build/ddsfw/layout/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ddsfw_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ddsfw_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched into eight chains by the layout flow"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["tick_1ms"]
+reason = "millisecond tick from the chip, asynchronous to clk_core"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_pt_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["rst_core_n", "rst_pt_n"]
+modes  = ["shift"]
+reason = "scan mode passes the reset ports straight to the flops, held by the tester"
