@@ -5,7 +5,7 @@
 module ddsfw_top
   import ddsfw_pkg::*;
 #(
-  parameter int MATCH_QUEUE_DEPTH = 8
+  parameter int MATCH_QUEUE_DEPTH = 4
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
