@@ -10,19 +10,23 @@ the match queue. Each run was::
 
     make synth MATCH_QUEUE_DEPTH=N SYNTH_DIR=build/ddsfw/synth/depthN
 
-with N = 4, 8 and 12. The RTL was the working tree over commit 31d391c, not
-yet committed (the sha256 of the sums of ``rtl/*.sv`` begins afdaaf2baace).
-The depth reached synthesis as a parameter override, and the RTL default of
-8 was left as it is. The runs used the slow corner (1.08 V, 125 C) of the
-cells and the SRAMs, the functional constraints, the barred-cell list and
-registers kept one for one with the RTL. Each took about 25 seconds on 8
-threads.
+with N = 4, 8 and 12, on the RTL of commit 75e70db. The depth reached
+synthesis as a parameter override, with the RTL default of 8 left as it
+was. The runs used the slow corner (1.08 V, 125 C) of the cells and the
+SRAMs, the functional constraints, the barred-cell list and registers kept
+one for one with the RTL. Each took about 25 seconds on 8 threads.
 
-The default netlist (depth 8) and the netlist at depth 4 were proved equal
-to the RTL with ``make equiv``. The testbench passed its 11 runs on the RTL
-with ``make bench``, and ``signoff run signoff/ddsfw.toml --early`` on the
-default netlist passed the checks sdc, constrained and exceptions in both
-modes.
+Commit 4b1140c then set the RTL default to 4 and changed nothing else. The
+three runs were repeated on it and gave the same counts, and ``make synth``
+with the new default gives the depth 4 netlist. That netlist was proved
+equal to the RTL with ``make equiv``, and the testbench passed its 11 runs
+on the RTL with ``make bench``. ``signoff run signoff/ddsfw.toml --early``
+on it passed the checks sdc, constrained and exceptions in both modes::
+
+    PASS  exceptions   3 of 3 items passed, 51 s
+    PASS  constrained  19 of 19 items passed, 51 s
+            note: timed by set_max_delay alone, with no port budget: rst_core_n, rst_pt_n, tick_1ms
+    PASS  sdc          21 of 21 items passed, 52 s
 
 2. Cell counts
 ==============
@@ -118,7 +122,6 @@ golden_x free              undecided, exit 2        12 to 14 min
 golden_x dont_care         equivalent, exit 0       25 to 40 s
 =========================  =======================  ==============
 
-Not checked here: hold at any corner, timing after placement, the shift
-mode's timing on a stitched netlist, and the counts of the RTL as it stands
-at its freeze. Each change of the RTL is picked up by the content stamps,
-so the sweep is repeated by the same three commands.
+Not checked here: hold at any corner, timing after placement, and the shift
+mode's timing on a stitched netlist. Each change of the RTL is picked up by
+the content stamps, so the sweep is repeated by the same three commands.
