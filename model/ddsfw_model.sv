@@ -474,7 +474,7 @@ package ddsfw_model_pkg;
       return ~crc;
     endfunction
 
-    // Walk a parameter list. Returns the status and, in found[], the offset of
+    // Walk a parameter list. Returns the status and, in found_at, the offset of
     // the value of each pid of interest (the first occurrence).
     static function int walk(bytes_t b, output bit little, ref int found_at[int],
                              ref int locators[$]);
@@ -1015,6 +1015,32 @@ package ddsfw_model_pkg;
         pos = pos + 4 + get16(f, pos + 2, little);
       end
       return limit;
+    endfunction
+
+    function void uncount_record(logic [15:0] data, logic last);
+      cnt[CNT_REASON_BASE + data[2:0]] = cnt[CNT_REASON_BASE + data[2:0]] - 1;
+      if (last) begin
+        cnt[data[3] ? CNT_FRAME_PASS : CNT_FRAME_DROP] =
+          cnt[data[3] ? CNT_FRAME_PASS : CNT_FRAME_DROP] - 1;
+      end
+    endfunction
+
+    // The frame carried a tkeep other than all ones before its last beat, or
+    // a ragged last one. Checks from that beat on may be missing, and the
+    // frame is malformed.
+    function void spoil_keep(ref exp_records_t records, input int from_offset);
+      int last;
+      foreach (records[i]) begin
+        if (!records[i].last && !records[i].optional && records[i].eid_offset >= from_offset) begin
+          uncount_record(records[i].data, 1'b0);
+          records[i].optional = 1'b1;
+        end
+      end
+      last = records.size() - 1;
+      uncount_record(records[last].data, 1'b1);
+      records[last].data = {records[last].data[15:4], 1'b0, REASON_FRAME};
+      count_record(records[last].data, 1'b1);
+      count(CNT_MALFORMED);
     endfunction
 
     // The final record of a frame with two outcomes is counted when seen

@@ -65,7 +65,7 @@ package ddsfw_frames;
   class frames;
 
     // ---------------------------------------------------------------------------
-    // Octet helpers
+    // Octet packing
     // ---------------------------------------------------------------------------
 
     static function void put16(ref octets_t q, input logic [15:0] value, input bit little);

@@ -101,6 +101,8 @@ module ddsfw_tb;
     bit          tolerant;
     int          config_mode;
     bit          settle_marker;
+    int          bad_keep_beat;
+    logic [7:0]  bad_keep;
     longint      beat_cycle[$];
   endclass
 
@@ -137,6 +139,7 @@ module ddsfw_tb;
   longint        drain_start;
 
   int            latency_worst;
+  int            latency_best;
   int            latency_checks;
   longint        verdict_ready_low_cycle;
   longint        last_record_cycle;
@@ -243,12 +246,17 @@ module ddsfw_tb;
 
   task automatic present_frame(tx_item item);
     exp_records_t records;
+    bit was_cut;
     int beats;
     int beat;
     bit first;
     m.tolerant = item.tolerant;
     m.config_mode = item.config_mode;
+    was_cut = m.cut_pending;
     records = m.process_frame(item.bytes, item.tag);
+    if (item.bad_keep_beat >= 0 && !was_cut) begin
+      m.spoil_keep(records, 8 * item.bad_keep_beat);
+    end
     item.frame = m.frame_count;
     frames_by_id[item.frame] = item;
     foreach (records[i]) begin
@@ -281,6 +289,9 @@ module ddsfw_tb;
           in_tdata[8*lane +: 8] = 8'h00;
           in_tkeep[lane] = 1'b0;
         end
+      end
+      if (beat == item.bad_keep_beat) begin
+        in_tkeep = item.bad_keep;
       end
       while (!(in_tready === 1'b1 && rst_core_n === 1'b1)) begin
         @(negedge clk_core);
@@ -365,6 +376,9 @@ module ddsfw_tb;
         latency_checks++;
         if (latency > latency_worst) begin
           latency_worst = latency;
+        end
+        if (latency < latency_best) begin
+          latency_best = latency;
         end
         if (latency > LATENCY_LIMIT) begin
           fail($sformatf("frame %0d: check record %s came %0d cycles after its writer beat",
@@ -603,14 +617,23 @@ module ddsfw_tb;
     item.tolerant = tolerant_mode;
     item.config_mode = config_mode;
     item.settle_marker = 1'b0;
+    item.bad_keep_beat = -1;
+    item.bad_keep = 8'h00;
     next_tag = next_tag + 12'd1;
     tx_queue.push_back(item);
+  endfunction
+
+  function automatic void send_bad_keep(octets_t bytes, int beat, logic [7:0] keep);
+    send(bytes);
+    tx_queue[tx_queue.size() - 1].bad_keep_beat = beat;
+    tx_queue[tx_queue.size() - 1].bad_keep = keep;
   endfunction
 
   function automatic void send_marker();
     tx_item item;
     item = new();
     item.settle_marker = 1'b1;
+    item.bad_keep_beat = -1;
     tx_queue.push_back(item);
   endfunction
 
@@ -692,7 +715,7 @@ module ddsfw_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Discovery and configuration helpers
+  // Discovery and configuration steps
   // ---------------------------------------------------------------------------
 
   task automatic learn(part_t parts[$]);
@@ -800,8 +823,8 @@ module ddsfw_tb;
       fail("pass-through was hardly checked");
     end
     $display("FIGURE verdict_latency_cycles %0d", latency_worst);
-    $display("checks timed %0d, records %0d, pass-through words %0d, cycles %0d",
-             latency_checks, records_seen, pt_checked, cycle);
+    $display("checks timed %0d (latency %0d to %0d), records %0d, pass-through words %0d, cycles %0d",
+             latency_checks, latency_best, latency_worst, records_seen, pt_checked, cycle);
     if (errors > 0) begin
       $display("BENCH FAIL (%0d errors)", errors);
       $error("bench failed");
@@ -822,7 +845,9 @@ module ddsfw_tb;
     part_t d;
     part_t t1;
     part_t t2;
+    part_t t3;
     part_t e_part;
+    octets_t payload;
     locator_t locators[$];
     data_opts_t o;
     endpoint_desc_t e;
@@ -907,6 +932,7 @@ module ddsfw_tb;
     // SPDP cut short or running past the message teaches nothing
     t1 = s.make_part(1, 15);
     t2 = s.make_part(1, 16);
+    t3 = s.make_part(1, 18);
     bytes = s.spdp(t1);
     bytes = bytes[0:bytes.size() - 31];
     send(bytes);
@@ -915,10 +941,17 @@ module ddsfw_tb;
     locators.delete();
     locators.push_back(stimulus::locator(32'd1, t2.ip, t2.port));
     send(s.spdp_full(t2, locators, 1'b1, 32'd100, 32'd0, o));
+    payload = frames::spdp_payload(t3.prefix, 1'b1, '{stimulus::locator(32'd1, t3.ip, t3.port)},
+                                   1'b0, 32'd0, 32'd0);
+    repeat (16) payload.push_back(8'h00);
+    bytes = s.discovery(t3, EID_SPDP_WRITER, payload, frames::default_data());
+    bytes = bytes[0:bytes.size() - 9];
+    send(bytes);
     drain();
     idle(50);
     send(s.one(t1, EID_SEDP_PUB));
     send(s.one(t2, EID_SEDP_PUB));
+    send(s.one(t3, EID_SEDP_PUB));
     drain();
 
     // Inline QoS of several sizes ahead of SPDP and SEDP payloads
@@ -1135,6 +1168,11 @@ module ddsfw_tb;
     n = stimulus::net_from(a, a.ip, a.port);
     n.protocol = 8'd6;
     send(frames::udp_frame(n, frames::rtps_message(a.prefix, s.data_sub(wb, 1))));
+    bytes = frames::rtps_message(a.prefix, s.data_sub(wb, 1));
+    n.ip_length_delta = -(bytes.size() + 8);
+    send(frames::udp_frame(n, bytes));
+    n.ip_option_words = 2;
+    send(frames::udp_frame(n, bytes));
     payload = '{8'h48, 8'h45, 8'h4C, 8'h4F, 8'h00, 8'h00, 8'h00, 8'h00};
     send(frames::udp_frame(stimulus::net_from(a, a.ip, a.port), payload));
     bytes = frames::rtps_message(a.prefix, s.data_sub(wb, 1));
@@ -1307,6 +1345,14 @@ module ddsfw_tb;
     frames::put_octets(subs, frames::sub_heartbeat(1'b1, wa, 3));
     n.cut = 20;
     send(frames::udp_frame(n, frames::rtps_message(a.prefix, subs)));
+
+    // A partial tkeep before the last beat, and a ragged last one
+    subs = s.data_sub(wa, 1);
+    frames::put_octets(subs, s.data_sub(wa, 2));
+    bytes = s.message(a, subs);
+    send_bad_keep(bytes, 3, 8'h0F);
+    send_bad_keep(bytes, (bytes.size() - 1) / 8, 8'h05);
+    send_bad_keep(bytes, 9, 8'hFE);
 
     // Fragments, trailer octets, and a configuration frame from another host
     subs = s.data_sub(wa, 1);
@@ -1507,6 +1553,8 @@ module ddsfw_tb;
     logic [31:0] wa;
     logic [31:0] wb;
     logic [31:0] ws;
+    part_t fresh;
+    data_opts_t o;
 
     a = s.make_part(1, 70);
     b = s.make_part(2, 71);
@@ -1536,6 +1584,20 @@ module ddsfw_tb;
         core_reset_pulse(4);
       end
       wait_startup();
+      drain();
+
+      // Discovery straight after the reset
+      fresh = s.make_part(1, 72 + round);
+      o = frames::default_data();
+      o.inline_qos = 1'b1;
+      o.inline_gap = round;
+      send(s.spdp_full(fresh, '{stimulus::locator(32'd1, fresh.ip, fresh.port)}, 1'b1, 32'd50,
+                       32'd0, o));
+      drain();
+      idle(50);
+      send(s.sedp_opts(fresh, stimulus::endpoint(fresh, wa, "Warm", -1, -1, -1), 1'b1, o));
+      settle();
+      send(s.one(fresh, wa));
       drain();
     end
 
@@ -1681,6 +1743,9 @@ module ddsfw_tb;
   task automatic test_config();
     part_t a;
     logic [31:0] ws[8];
+    int cut_lengths[6] = '{2, 3, 2, 9, 16, 27};
+    octets_t full;
+    octets_t empty_commands;
     octets_t commands;
     octets_t frame;
     net_t n;
@@ -1730,6 +1795,20 @@ module ddsfw_tb;
     commands = commands[0:13];
     send(stimulus::config_frame(commands));
     drain();
+    foreach (cut_lengths[i]) begin
+      commands = (i % 2 == 0) ? stimulus::read_commands(14, 1) : empty_commands;
+      full.delete();
+      if (i < 2) begin
+        frames::put_read_counter(full, 8'd15);
+      end else begin
+        frames::put_write_permit(full, 8'd2, 1'b1, a.prefix, ws[2], a.ip, a.port);
+      end
+      for (int k = 0; k < cut_lengths[i]; k++) begin
+        commands.push_back(full[k]);
+      end
+      send(stimulus::config_frame(commands));
+      drain();
+    end
     commands.delete();
     send(stimulus::config_frame(commands));
     send(stimulus::config_frame_from(32'h0AFF_0002, stimulus::read_commands(0, 1)));
@@ -1874,6 +1953,7 @@ module ddsfw_tb;
     part_t a;
     part_t b;
     part_t gone;
+    octets_t storm;
     endpoint_desc_t endpoints[$];
     bit is_writer[$];
     part_t owner[$];
@@ -1913,6 +1993,14 @@ module ddsfw_tb;
       fail("bench: the scrub setup ran into the first tick");
     end
 
+    // Back-to-back INFO_SRC keep the participant port busy
+    storm.delete();
+    for (int i = 0; i < 12; i++) begin
+      frames::put_octets(storm, frames::sub_info_src(b.prefix, i[0]));
+      frames::put_octets(storm, frames::sub_info_src(a.prefix, 1'b1));
+      frames::put_octets(storm, frames::sub_data_short(1'b0, writers[i % 4], 64'(i)));
+    end
+
     // Three tight ticks under load: 1,000 cycles from now and two periods on
     tick_period = TIGHT_TICK_CYCLES;
     tick_origin = cycle + 1_000 - tick_period;
@@ -1926,8 +2014,10 @@ module ddsfw_tb;
           send(s.sedp(owner[index], endpoints[index], is_writer[index]));
         end else if (pick < 7) begin
           send(s.spdp((pick == 5) ? a : b));
-        end else begin
+        end else if (pick < 9) begin
           send(s.dense(a, writers, 20));
+        end else begin
+          send(s.message(a, storm));
         end
       end
       @(negedge clk_core);
@@ -2017,7 +2107,7 @@ module ddsfw_tb;
     per_check = real'(last_beat - first_beat + 1) / real'(checks);
     $display("workload: %0d beats in %0d cycles, %0d checks, %0d permits installed", beats,
              last_beat - first_beat + 1, checks, m.cnt[CNT_PERMIT_INSTALL] - installs_before);
-    $display("FIGURE ingress_gbps %0.3f", gbps);
+    $display("FIGURE ingress_gbps %0.4f", gbps);
     $display("FIGURE cycles_per_check %0.3f", per_check);
   endtask
 
@@ -2050,6 +2140,7 @@ module ddsfw_tb;
     longint watchdog_cycles;
     errors = 0;
     latency_worst = 0;
+    latency_best = 1_000;
     latency_checks = 0;
     gap_percent = 0;
     tolerant_mode = 1'b0;
