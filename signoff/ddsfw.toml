@@ -10,6 +10,12 @@ synth = "build/ddsfw/synth/ddsfw.v"
 def   = "build/ddsfw/layout/final.def"
 gds   = "build/ddsfw/layout/final.gds"
 
+# The installed kit's LEF names the top vias as the layout does; the platform
+# copy of the technology LEF names them differently and cannot read our DEF.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------

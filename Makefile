@@ -1,0 +1,218 @@
+# ==============================================================================
+# Makefile  Build of the DDS pinhole filter block
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS   += --no-builtin-rules
+
+DESIGN      := ddsfw
+DESIGN_TOP  := ddsfw_top
+BUILD       := build/$(DESIGN)
+THREADS     := 8
+CORE_PERIOD := 8.333
+
+include tools/tools.mk
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+# Packages first, then the modules in name order
+RTL_FILES   := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_FILES := $(sort $(wildcard model/*.sv tb/*.sv))
+
+# Match queue depth override. Left empty, the RTL default holds
+MATCH_QUEUE_DEPTH :=
+PARAMETERS  := $(if $(MATCH_QUEUE_DEPTH),MATCH_QUEUE_DEPTH $(MATCH_QUEUE_DEPTH))
+
+RESET_INPUTS := rst_core_n rst_pt_n
+
+SDC_FUNC    := constraints/ddsfw_func.sdc
+SDC_SHIFT   := constraints/ddsfw_shift.sdc
+SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
+SDC_DIRS    := /opt/signoff
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+
+PDK_ROOT        ?= /opt/pdk
+KIT_DIR         := $(PDK_ROOT)/ihp-sg13g2
+KIT_CELLS       := $(KIT_DIR)/libs.ref/sg13g2_stdcell
+KIT_SRAM        := $(KIT_DIR)/libs.ref/sg13g2_sram
+MACROS          := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+CLOCK_GATE_CELL := sg13g2_slgcp_1
+
+CELL_LIB_SLOW   := $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_TYP    := $(KIT_CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_FAST   := $(KIT_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_LIBS_SLOW := $(MACROS:%=$(KIT_SRAM)/lib/%_slow_1p08V_125C.lib)
+MACRO_LIBS_TYP  := $(MACROS:%=$(KIT_SRAM)/lib/%_typ_1p20V_25C.lib)
+MACRO_LIBS_FAST := $(MACROS:%=$(KIT_SRAM)/lib/%_fast_1p32V_m55C.lib)
+TECH_LEF        := $(KIT_CELLS)/lef/sg13g2_tech.lef
+CELL_LEF        := $(KIT_CELLS)/lef/sg13g2_stdcell.lef
+MACRO_LEFS      := $(MACROS:%=$(KIT_SRAM)/lef/%.lef)
+CELL_VERILOG    := $(KIT_CELLS)/verilog/sg13g2_stdcell.v $(KIT_CELLS)/verilog/sg13g2_udp.v
+MACRO_VERILOG   := $(MACROS:%=$(KIT_SRAM)/verilog/%.v) $(KIT_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+KIT_LISTS_DIR   := $(BUILD)/kit
+KIT_LISTS       := $(addprefix $(KIT_LISTS_DIR)/,barred.txt barred_hold.txt hold_cells.txt clock_cells.txt README)
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stamp holds the sha256 of each input and the settings of its stage. It is
+# rewritten only when that text changes, so a stage is redone for new content
+# and never for a new date alone.
+define update_stamp
+@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Kit lists
+# ------------------------------------------------------------------------------
+
+.PHONY: kit
+kit: $(KIT_LISTS)
+
+$(KIT_LISTS_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum flow/kit_setup.tcl $(sort $(wildcard $(KIT_CELLS)/lib/*.lib)) > $@.new
+	$(call update_stamp,$@)
+
+$(KIT_LISTS) &: $(KIT_LISTS_DIR)/inputs.sha256
+	tclsh flow/kit_setup.tcl $(KIT_DIR) $(KIT_LISTS_DIR)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_DIR      := $(BUILD)/synth
+SYNTH_SETTINGS := $(SYNTH_DIR)/settings.tcl
+SYNTH_NETLIST  := $(SYNTH_DIR)/ddsfw.v
+SYNTH_INPUTS    = $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(KIT_LISTS_DIR)/barred.txt \
+                  $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# The settings file is the stamp of the stage as well as its input
+$(SYNTH_SETTINGS): FORCE $(KIT_LISTS)
+	@mkdir -p $(@D)
+	@{ echo "# $(SYNTH_VERSION)"; \
+	   sha256sum $(SYNTH_INPUTS) | sed 's/^/# /'; \
+	   echo "set design_top       $(DESIGN_TOP)"; \
+	   echo "set rtl_files        {$(RTL_FILES)}"; \
+	   echo "set parameters       {$(PARAMETERS)}"; \
+	   echo "set reset_inputs     {$(RESET_INPUTS)}"; \
+	   echo "set clock_gate_cells {$(CLOCK_GATE_CELL)}"; \
+	   echo "set cell_lib         $(CELL_LIB_SLOW)"; \
+	   echo "set macro_libs       {$(MACRO_LIBS_SLOW)}"; \
+	   echo "set lef_files        {$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)}"; \
+	   echo "set barred_file      $(KIT_LISTS_DIR)/barred.txt"; \
+	   echo "set sdc_file         $(SDC_FUNC)"; \
+	   echo "set sdc_dirs         {$(SDC_DIRS)}"; \
+	   echo "set threads          $(THREADS)"; \
+	   echo "set out_dir          $(SYNTH_DIR)"; } > $@.new
+	$(call update_stamp,$@)
+
+$(SYNTH_NETLIST): $(SYNTH_SETTINGS)
+	rm -f $@
+	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_SETTINGS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/synth.log; echo "synthesis failed, see $(SYNTH_DIR)/synth.log"; exit 1; }
+	@if grep -En '$(SYNTH_FAIL)' $(SYNTH_DIR)/synth.log; then \
+	  echo "synthesis log has errors, see $(SYNTH_DIR)/synth.log"; rm -f $@; exit 1; fi
+	@test -s $@
+	@cat $(SYNTH_DIR)/counts.txt
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+NETLIST     := $(SYNTH_NETLIST)
+EQUIV_DIR   := $(BUILD)/equiv
+EQUIV_HINTS := $(SYNTH_DIR)/stages
+
+.PHONY: equiv
+equiv: $(EQUIV_DIR)/passed
+
+$(EQUIV_DIR)/inputs.sha256: FORCE $(NETLIST) $(SYNTH_SETTINGS)
+	@mkdir -p $(@D)
+	@{ echo "# $(EQUIV_VERSION)"; \
+	   echo "# hints $(EQUIV_HINTS)"; \
+	   sha256sum $(NETLIST) $(SYNTH_SETTINGS) tools/equiv.tcl; } > $@.new
+	$(call update_stamp,$@)
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
+	rm -f $@
+	$(EQUIV) $(SYNTH_SETTINGS) $(NETLIST) $(EQUIV_DIR) $(EQUIV_HINTS) > $(EQUIV_DIR)/run.log 2>&1 \
+	  || { tail -n 30 $(EQUIV_DIR)/run.log; echo "equivalence failed, see $(EQUIV_DIR)/run.log"; exit 1; }
+	@tail -n 3 $(EQUIV_DIR)/run.log
+	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Testbench
+# ------------------------------------------------------------------------------
+
+BENCH_TOP   := ddsfw_tb
+SEED        := 1
+BENCH_DIR   := $(BUILD)/bench
+
+# One run for each plusargs entry of design.json, as in sign-off, or only
+# BENCH_ARGS when it is given
+BENCH_ARGS  :=
+BENCH_LIST  := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+.PHONY: bench
+bench: $(BENCH_DIR)/passed
+
+$(BENCH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ echo "# $(SIM_VERSION)"; \
+	   echo "# $(SIM_OPTIONS) top $(BENCH_TOP) seed $(SEED) arguments $(BENCH_ARGS)"; \
+	   sha256sum design.json $(RTL_FILES) $(BENCH_FILES) $(CELL_VERILOG) $(MACRO_VERILOG); } > $@.new
+	$(call update_stamp,$@)
+
+# A run passes when its last line is BENCH PASS. The first clock's period is
+# the last plusarg, as sign-off gives it.
+$(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
+	rm -f $@
+	@test -n "$(BENCH_FILES)" || { echo "no testbench files in tb/ or model/"; exit 1; }
+	@$(if $(BENCH_ARGS),echo '$(BENCH_ARGS)',$(BENCH_LIST)) > $(BENCH_DIR)/runs.txt
+	@failed=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',-'); \
+	  log=$(BENCH_DIR)/$$name.log; \
+	  if $(SIM) $(SIM_OPTIONS) $(addprefix -v ,$(CELL_VERILOG) $(MACRO_VERILOG)) \
+	       $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SEED) $$plusargs +period_ns=$(CORE_PERIOD) \
+	       > $$log 2>&1 \
+	     && ! grep -Eq '$(SIM_FAIL)|BENCH FAIL' $$log \
+	     && tail -n 1 $$log | grep -qx 'BENCH PASS'; then \
+	    echo "bench $$name: pass"; \
+	  else \
+	    echo "bench $$name: FAIL, see $$log"; failed=1; \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	test $$failed = 0
+	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+include flow/layout.mk
+
+# ------------------------------------------------------------------------------
+# Clean
+# ------------------------------------------------------------------------------
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,433 @@
+# ==============================================================================
+# check_floorplan.tcl  Placed design against floorplan and scan targets
+# ==============================================================================
+
+source [file join [file dirname [info script]] layout_settings.tcl]
+
+read_lef $::env(LAYOUT_TECH_LEF)
+foreach lef $::env(LAYOUT_LEFS) { read_lef $lef }
+read_def $::env(CHECK_PLACED_DEF)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set units [$tech getDbUnitsPerMicron]
+set failures 0
+
+proc result {ok name detail} {
+  if {$ok} {
+    puts [format "PASS  %-22s %s" $name $detail]
+  } else {
+    puts [format "FAIL  %-22s %s" $name $detail]
+    incr ::failures
+  }
+}
+
+proc microns {dbu} { return [expr {double($dbu) / $::units}] }
+
+proc plain {name} { return [string map {\\ ""} $name] }
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+lassign [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]] die_lx die_ly die_ux die_uy
+lassign [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]] core_lx core_ly core_ux core_uy
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+set aspect [expr {($die_ux - $die_lx) / ($die_uy - $die_ly)}]
+result [expr {$aspect >= $die_aspect_min && $aspect <= $die_aspect_max}] "die aspect" \
+  [format "%.2f x %.2f um, %.4f (%.2f to %.2f, long side east-west)" \
+    [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}] $aspect $die_aspect_min $die_aspect_max]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} { lappend macros $inst }
+}
+
+proc role_of {inst} {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {$master eq $::participant_master} { return participant }
+  if {[string match *endpoint* $name]} { return endpoint }
+  if {[string match *permit* $name]} { return permit }
+  return unknown
+}
+
+# Pin edge of a macro in the block: the kit's SRAMs carry all their pins on
+# the master's south edge, which R0 keeps south and MX turns north.
+proc pin_edge {inst} {
+  set master [$inst getMaster]
+  set low 0
+  set high 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box yMin] == 0} { incr low } else { incr high }
+      }
+    }
+  }
+  set edge [expr {$low >= $high ? "south" : "north"}]
+  if {[$inst getOrient] in {MX R180}} { set edge [expr {$edge eq "south" ? "north" : "south"}] }
+  return $edge
+}
+
+set middle [expr {($core_lx + $core_ux) / 2}]
+set columns [dict create west {} east {}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set side [expr {[microns [$box xMax]] < $middle ? "west" : "east"}]
+  dict lappend columns $side [list [microns [$box yMax]] $inst]
+}
+
+set column_faults {}
+set orientation_faults {}
+set gap_list {}
+foreach side {west east} expected [list $west_column $east_column] {
+  set stack [lmap entry [lsort -real -decreasing -index 0 [dict get $columns $side]] {lindex $entry 1}]
+  set roles [lmap inst $stack {role_of $inst}]
+  if {[lsort $roles] ne [lsort $expected]} {
+    lappend column_faults "$side column holds {$roles}"
+  }
+  set lefts [lsort -unique [lmap inst $stack {[$inst getBBox] xMin}]]
+  if {[llength $lefts] > 1} { lappend column_faults "$side column is not aligned" }
+  if {[llength $stack] && abs([microns [[[lindex $stack 0] getBBox] yMax]] - $core_uy) > 0.01} {
+    lappend column_faults "$side column is not flush with the north core edge"
+  }
+
+  # From the top: pins south, then north, in facing pairs
+  set previous ""
+  set index 0
+  foreach inst $stack {
+    set want [expr {[incr index] % 2 ? "south" : "north"}]
+    if {[pin_edge $inst] ne $want} {
+      lappend orientation_faults "[plain [$inst getName]] ([$inst getOrient]) faces [pin_edge $inst], expected $want"
+    }
+    if {$previous ne ""} {
+      set gap [expr {[microns [[$previous getBBox] yMin]] - [microns [[$inst getBBox] yMax]]}]
+      lappend gap_list [list [pin_edge $previous] [pin_edge $inst] $gap]
+    }
+    set previous $inst
+  }
+}
+result [expr {![llength $column_faults] && [llength $macros] == 9}] "macro columns" \
+  [expr {[llength $column_faults] ? [join $column_faults "; "] : "west: endpoint and participant, east: permit, flush north"}]
+result [expr {![llength $orientation_faults]}] "macro orientation" \
+  [expr {[llength $orientation_faults] ? [join $orientation_faults "; "] : "R0 and MX in facing pairs down each column"}]
+
+set gap_faults {}
+foreach entry $gap_list {
+  lassign $entry upper lower gap
+  if {$upper eq "south" && $lower eq "north"} {
+    if {abs($gap - $channel_width) > 0.1 * $channel_width} { lappend gap_faults [format "channel %.2f um" $gap] }
+  } elseif {$upper eq "north" && $lower eq "south"} {
+    if {abs($gap - $back_to_back_gap) > 1.0} { lappend gap_faults [format "back-to-back gap %.2f um" $gap] }
+  }
+}
+set spine 0.0
+if {[llength [dict get $columns west]] && [llength [dict get $columns east]]} {
+  set west_ux [tcl::mathfunc::max {*}[lmap entry [dict get $columns west] {microns [[[lindex $entry 1] getBBox] xMax]}]]
+  set east_lx [tcl::mathfunc::min {*}[lmap entry [dict get $columns east] {microns [[[lindex $entry 1] getBBox] xMin]}]]
+  set spine [expr {$east_lx - $west_ux}]
+}
+if {abs($spine - $spine_width) > 1.0} { lappend gap_faults [format "spine %.2f um" $spine] }
+result [expr {![llength $gap_faults]}] "channels and spine" \
+  [expr {[llength $gap_faults] ? [join $gap_faults "; "] : [format "channels %.0f, back to back %.0f, spine %.2f um" $channel_width $back_to_back_gap $spine]}]
+
+# Keep-outs: each macro with its halos lies inside one hard blockage
+set hard {}
+set partial 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 || [$blockage isSoft]} {
+    incr partial
+    continue
+  }
+  set box [$blockage getBBox]
+  lappend hard [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+set halo_faults {}
+set halo_boxes {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set lx [expr {max($core_lx, [microns [$box xMin]] - $halo_side)}]
+  set ux [expr {min($core_ux, [microns [$box xMax]] + $halo_side)}]
+  if {[pin_edge $inst] eq "south"} {
+    set ly [expr {max($core_ly, [microns [$box yMin]] - $halo_pin)}]
+    set uy [expr {min($core_uy, [microns [$box yMax]] + $halo_side)}]
+  } else {
+    set ly [expr {max($core_ly, [microns [$box yMin]] - $halo_side)}]
+    set uy [expr {min($core_uy, [microns [$box yMax]] + $halo_pin)}]
+  }
+  lappend halo_boxes [list $lx $ly $ux $uy]
+  set covered 0
+  foreach rect $hard {
+    lassign $rect blx bly bux buy
+    if {$blx <= $lx + 0.01 && $bly <= $ly + 0.01 && $bux >= $ux - 0.01 && $buy >= $uy - 0.01} { set covered 1 }
+  }
+  if {!$covered} { lappend halo_faults [plain [$inst getName]] }
+}
+result [expr {![llength $halo_faults] && [llength $macros]}] "macro keep-out" \
+  [expr {[llength $halo_faults] ? "no halo blockage: [join $halo_faults {, }]" : "[llength $macros] halos ($halo_side um, $halo_pin um at the pins), $partial partial blockages"}]
+
+# ------------------------------------------------------------------------------
+# Utilization at the floorplan
+# ------------------------------------------------------------------------------
+
+# Area of the union of the halo boxes, over a grid of their own edges
+proc union_area {boxes} {
+  set xs [lsort -real -unique [concat {*}[lmap box $boxes {list [lindex $box 0] [lindex $box 2]}]]]
+  set ys [lsort -real -unique [concat {*}[lmap box $boxes {list [lindex $box 1] [lindex $box 3]}]]]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set x [expr {([lindex $xs $i] + [lindex $xs $i+1]) / 2}]
+      set y [expr {([lindex $ys $j] + [lindex $ys $j+1]) / 2}]
+      foreach box $boxes {
+        lassign $box lx ly ux uy
+        if {$x > $lx && $x < $ux && $y > $ly && $y < $uy} {
+          set area [expr {$area + ([lindex $xs $i+1] - [lindex $xs $i]) * ([lindex $ys $j+1] - [lindex $ys $j])}]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
+# The cells of the floorplan stage are read from that stage's DEF text
+set cell_area 0.0
+set file [open $::env(CHECK_FLOORPLAN_DEF) r]
+set inside 0
+while {[gets $file line] >= 0} {
+  if {[string match "COMPONENTS *" $line]} { set inside 1; continue }
+  if {[string match "END COMPONENTS*" $line]} break
+  if {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master ne "NULL" && [$master getType] ne "BLOCK"} {
+      set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+}
+close $file
+set free [expr {($core_ux - $core_lx) * ($core_uy - $core_ly) - [union_area $halo_boxes]}]
+set utilization [expr {$free > 0 ? $cell_area / $free : 0}]
+result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] "utilization" \
+  [format "%.2f %% (%.0f um2 of cells over %.0f um2 outside macros and halos; %.0f +- %.0f %%)" \
+    [expr {100 * $utilization}] $cell_area $free [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set spine_lx $core_lx
+set spine_ux $core_ux
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[microns [$box xMax]] < $middle} { set spine_lx [expr {max($spine_lx, [microns [$box xMax]])}] }
+  if {[microns [$box xMin]] > $middle} { set spine_ux [expr {min($spine_ux, [microns [$box xMin]])}] }
+}
+
+set pin_faults {}
+set pin_count 0
+set layer_faults {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [plain [$bterm getName]]
+  set expected ""
+  dict for {side patterns} $pin_sides {
+    foreach pattern $patterns { if {[string match $pattern $name]} { set expected $side } }
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni $allowed_signal_layers} { lappend layer_faults "$name on $layer" }
+      set distances [dict create west [expr {$x - $die_lx}] east [expr {$die_ux - $x}] \
+                                 south [expr {$y - $die_ly}] north [expr {$die_uy - $y}]]
+      set side [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+      incr pin_count
+      if {$side ne $expected} {
+        lappend pin_faults "$name on $side (expected $expected)"
+      } else {
+        foreach pattern $spine_pins {
+          if {[string match $pattern $name] && ($x < $spine_lx || $x > $spine_ux)} {
+            lappend pin_faults "$name outside the spine"
+          }
+        }
+      }
+    }
+  }
+}
+result [expr {![llength $pin_faults] && $pin_count}] "pin side" \
+  [expr {[llength $pin_faults] ? "[llength $pin_faults] misplaced: [join [lrange $pin_faults 0 9] {; }]" : "$pin_count pins on their edges, bus pins in the spine"}]
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+set limits_top ""
+set limits [file join [file dirname [info script]] .. signoff ddsfw.limits.toml]
+if {[file exists $limits]} {
+  set file [open $limits r]
+  while {[gets $file line] >= 0} {
+    regexp {^\s*top_layer\s*=\s*"([^"]+)"} $line -> limits_top
+  }
+  close $file
+}
+set layer_ok [expr {$max_signal_layer eq $limits_top && $min_signal_layer in $allowed_signal_layers && ![llength $layer_faults]}]
+result $layer_ok "routing layers" \
+  "signals $min_signal_layer to $max_signal_layer (limit $limits_top)[expr {[llength $layer_faults] ? ", pins above: [join $layer_faults {, }]" : ""}]"
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+proc passes_through {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match *buf* $name] || [string match *inv* $name] || [string match *dlygate* $name]}]
+}
+
+# Loads reached from a net through buffers and inverters
+proc reached {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [plain [$bterm getName]]] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found [list flop $inst]
+      } elseif {[passes_through $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Clock port behind a flop, through buffers, inverters and clock gates
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [plain [$bterm getName]] }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} { return "" }
+    set next "NULL"
+    foreach pin {A CLK} {
+      set iterm [$driver findITerm $pin]
+      if {$iterm ne "NULL"} { set next [$iterm getNet] }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc is_pattern {inst patterns} {
+  foreach pattern $patterns { if {[string match $pattern [plain [$inst getName]]]} { return 1 } }
+  return 0
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { lappend scan_flops $inst }
+}
+
+set chain_faults {}
+set sizes {}
+set chained 0
+set chain_count [expr {$core_chains + 1}]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set flops {}
+  if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+    lappend chain_faults "scan_in\[$chain\] drives nothing"
+    lappend sizes 0
+    continue
+  }
+  set net [$scan_in getNet]
+  set end ""
+  while {1} {
+    set next [reached $net]
+    set ports [lsearch -all -inline -index 0 $next port]
+    set next_flops [lsearch -all -inline -index 0 $next flop]
+    if {[llength $next_flops] == 1 && [llength $flops] < [llength $scan_flops]} {
+      set inst [lindex $next_flops 0 1]
+      lappend flops $inst
+      set net [[$inst findITerm Q] getNet]
+      if {$net eq "NULL"} { lappend chain_faults "chain $chain breaks at [plain [$inst getName]]"; break }
+      continue
+    }
+    if {[lsearch -exact -index 1 $ports "scan_out\[$chain\]"] >= 0 && ![llength $next_flops]} {
+      set end "scan_out\[$chain\]"
+    } else {
+      lappend chain_faults "chain $chain leaves [llength $flops] flops in without reaching scan_out\[$chain\]"
+    }
+    break
+  }
+  lappend sizes [llength $flops]
+  incr chained [llength $flops]
+  if {$end eq ""} continue
+
+  set clocks [lsort -unique [lmap inst $flops {clock_port $inst}]]
+  set want [expr {$chain == $passthrough_chain ? "clk_pt" : "clk_core"}]
+  if {$clocks ne [list $want]} { lappend chain_faults "chain $chain is clocked by {$clocks}" }
+  if {[llength $flops] && [is_pattern [lindex $flops end] $sync_first_stages]} {
+    lappend chain_faults "chain $chain ends on [plain [[lindex $flops end] getName]]"
+  }
+  if {$chain == $passthrough_chain} {
+    set stages [llength [lmap inst $flops {expr {[is_pattern $inst $passthrough_stages] ? 1 : [continue]}}]]
+    if {$stages != $passthrough_flops} {
+      lappend chain_faults "chain $chain holds $stages pass-through flops, not $passthrough_flops"
+    }
+  }
+}
+if {$chained != [llength $scan_flops]} {
+  lappend chain_faults "$chained of [llength $scan_flops] scan flops are on a chain"
+}
+set core_sizes [lrange $sizes 0 [expr {$core_chains - 1}]]
+set spread [expr {[tcl::mathfunc::max {*}$core_sizes] - [tcl::mathfunc::min {*}$core_sizes]}]
+if {$spread > 1} { lappend chain_faults "core chains differ by $spread flops" }
+result [expr {![llength $chain_faults]}] "scan chains" \
+  [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 9] "; "] : "$chain_count chains of {$sizes} flops, core balanced, chain $passthrough_chain on clk_pt"}]
+
+# ------------------------------------------------------------------------------
+# Pass-through stages
+# ------------------------------------------------------------------------------
+
+set stage_faults {}
+set stage_detail {}
+foreach pattern $passthrough_stages fraction {0.333 0.667} {
+  set ys {}
+  foreach inst $scan_flops {
+    if {![string match $pattern [plain [$inst getName]]]} continue
+    set box [$inst getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if {$x < $spine_lx || $x > $spine_ux} { lappend stage_faults "[plain [$inst getName]] outside the spine" }
+    lappend ys [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {![llength $ys]} {
+    lappend stage_faults "no flops match $pattern"
+    continue
+  }
+  set down [expr {($core_uy - [tcl::mathop::+ {*}$ys] / [llength $ys]) / ($core_uy - $core_ly)}]
+  if {abs($down - $fraction) > 0.05} { lappend stage_faults [format "%s at %.2f of the height" $pattern $down] }
+  lappend stage_detail [format "%.2f" $down]
+}
+result [expr {![llength $stage_faults]}] "pass-through stages" \
+  [expr {[llength $stage_faults] ? [join [lrange $stage_faults 0 4] "; "] : "in the spine at [join $stage_detail { and }] of the height"}]
+
+puts "check_floorplan: $failures failed"
+exit [expr {$failures ? 1 : 0}]

@@ -1,0 +1,78 @@
+# ==============================================================================
+# layout_settings.tcl  Floorplan, pin and scan targets of the block
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+set target_utilization     0.52
+set utilization_tolerance  0.02
+set die_aspect             1.30
+set die_aspect_min         1.29
+set die_aspect_max         1.31
+set core_margin           10.0
+
+# ------------------------------------------------------------------------------
+# Macro columns
+# ------------------------------------------------------------------------------
+
+# Roles come from the master and the SRAM's hierarchical name. Columns are
+# listed from the north core edge down.
+set participant_master     RM_IHPSG13_1P_256x64_c2_bm_bist
+set table_master           RM_IHPSG13_1P_512x64_c2_bm_bist
+set west_column            {endpoint endpoint participant participant participant}
+set east_column            {permit permit permit permit}
+
+# Channel and spine widths
+set channel_width        120.0
+set back_to_back_gap      20.0
+set spine_width          350.0
+
+# Keep-outs. Back-to-back macros sit exactly two side halos apart. The pin
+# edge keeps only about one row, so that the read-data registers can sit at
+# the pins.
+set halo_side             10.0
+set halo_pin               4.0
+set mouth_depth           40.0
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set pin_sides {
+  west  {s_axis_ingress_*}
+  east  {m_axis_verdict_* m_axis_reply_*}
+  north {pt_in_data* clk_pt rst_pt_n}
+  south {pt_out_data* clk_core rst_core_n tick_1ms scan_mode scan_en scan_in* scan_out*}
+}
+set spine_pins             {pt_in_data* pt_out_data* clk_pt rst_pt_n}
+set bus_pins               {pt_in_data* pt_out_data*}
+set horizontal_pin_layers  {Metal3}
+set vertical_pin_layers    {Metal2 Metal4}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set min_signal_layer       Metal2
+set max_signal_layer       Metal5
+set allowed_signal_layers  {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_flop_map {
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+}
+set core_chains            7
+set passthrough_chain      7
+set passthrough_flops      288
+set passthrough_stages     {*pass*stage_one* *pass*stage_two*}
+
+# First registers of the synchronizer wrappers
+set sync_first_stages      {*.stage1*}

@@ -1,0 +1,242 @@
+# ==============================================================================
+# layout_setup.tcl  Libraries and common steps of the layout stages
+# ==============================================================================
+
+source [file join [file dirname [info script]] layout_settings.tcl]
+
+set_thread_count $::env(LAYOUT_THREADS)
+set layout_dir $::env(LAYOUT_DIR)
+
+# ------------------------------------------------------------------------------
+# Libraries and stages
+# ------------------------------------------------------------------------------
+
+proc read_libraries {} {
+  foreach lib $::env(LAYOUT_LIBS) { read_liberty $lib }
+}
+
+proc read_netlist {} {
+  read_lef $::env(LAYOUT_TECH_LEF)
+  foreach lef $::env(LAYOUT_LEFS) { read_lef $lef }
+  read_libraries
+  read_verilog $::env(LAYOUT_NETLIST)
+  link_design $::env(LAYOUT_TOP)
+}
+
+proc read_stage {name} {
+  read_libraries
+  read_db [file join $::layout_dir $name.odb]
+}
+
+# The database is written last, under a temporary name, so that make never
+# takes a half-written stage for a finished one.
+proc write_stage {name} {
+  set base [file join $::layout_dir $name]
+  write_def $base.def
+  write_db $base.odb.partial
+  file rename -force $base.odb.partial $base.odb
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+# Names as the timer gives them, without the database's escapes
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# The kit publishes a per-layer fit for placement and global-route estimates.
+# It is read from the installed kit until this block's own fit replaces it.
+proc set_layer_parasitics {} {
+  set file [open $::env(LAYOUT_KIT_RC) r]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*dict set ::env\(LAYERS_RC\) "\*" (\S+) res (\S+)} $line -> layer value]} {
+      set resistance($layer) $value
+    } elseif {[regexp {^\s*dict set ::env\(LAYERS_RC\) "\*" (\S+) cap (\S+)} $line -> layer value]} {
+      set capacitance($layer) $value
+    } elseif {[regexp {^\s*dict set ::env\(VIAS_R\) "\*" (\S+) res (\S+)} $line -> via value]} {
+      set via_resistance($via) $value
+    }
+  }
+  close $file
+  foreach layer [array names resistance] {
+    set_layer_rc -layer $layer -resistance $resistance($layer) -capacitance $capacitance($layer)
+  }
+  foreach via [array names via_resistance] {
+    if {[[ord::get_db_tech] findLayer $via] ne "NULL"} {
+      set_layer_rc -via $via -resistance $via_resistance($via)
+    }
+  }
+  set_wire_rc -signal -layer Metal3
+  set_wire_rc -clock -layer Metal4
+}
+
+# An SDC line that matches nothing is only a warning to the timer, so the
+# messages are caught and any warning stops the stage.
+proc read_constraints {} {
+  with_output_to_variable messages { read_sdc $::env(LAYOUT_SDC) }
+  puts $messages
+  if {[regexp -nocase {warning|error} $messages]} {
+    error "constraints: $::env(LAYOUT_SDC) names objects that do not exist"
+  }
+
+  set_layer_parasitics
+
+  set barred {}
+  set file [open [file join $::env(LAYOUT_KIT_LISTS) barred.txt] r]
+  while {[gets $file name] >= 0} { if {$name ne ""} { lappend barred $name } }
+  close $file
+  set_dont_use $barred
+}
+
+# Before the chains are stitched every scan data input is open and counts as
+# an unconstrained endpoint, so those alone may be passed over then.
+proc check_constraints {{scan_state stitched}} {
+  with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -no_clock }
+  set faults {}
+  foreach line [split $report \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match Warning:* $line]} continue
+    if {$scan_state eq "unstitched" && [string match */SCD $line]} continue
+    lappend faults $line
+  }
+  if {[llength $faults]} {
+    puts [join [lrange $faults 0 49] \n]
+    error "constraints: [llength $faults] unconstrained endpoints or unclocked registers"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+proc find_macros {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} { lappend macros $inst }
+  }
+  return [lsort -command compare_names $macros]
+}
+
+proc compare_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+proc macro_role {inst} {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {$master eq $::participant_master} { return participant }
+  if {$master eq $::table_master && [string match *endpoint* $name]} { return endpoint }
+  if {$master eq $::table_master && [string match *permit* $name]} { return permit }
+  error "macros: no role for $name ($master)"
+}
+
+# The spine keeps its width and the strips beside the two columns take the
+# rest of the core width, in whole sites (0.48 um). The strips hold logic and
+# carry the routes that leave the channels westward and eastward.
+proc column_origins {core_lx core_ux macro_width} {
+  set strip [expr {max(0, floor(($core_ux - $core_lx - 2 * $macro_width - $::spine_width) / 2 / 0.48) * 0.48)}]
+  return [list [expr {$core_lx + $strip}] [expr {$core_ux - $strip - $macro_width}]]
+}
+
+# Slots of one column from the north core edge down: each entry is the
+# macro's lower y and its orientation. R0 puts the pins on the south edge and
+# MX on the north edge, so each R0 faces the MX below it across a channel and
+# the next pair starts back to back.
+proc column_slots {top heights} {
+  set slots {}
+  set y $top
+  set orient R0
+  foreach height $heights {
+    set y [expr {$y - $height}]
+    lappend slots [list $y $orient]
+    if {$orient eq "R0"} {
+      set y [expr {$y - $::channel_width}]
+      set orient MX
+    } else {
+      set y [expr {$y - $::back_to_back_gap}]
+      set orient R0
+    }
+  }
+  return $slots
+}
+
+# Blocked area of a macro: the macro with its halos, clipped to the core
+proc halo_box {x y width height orient core} {
+  lassign $core core_lx core_ly core_ux core_uy
+  if {$orient eq "R0"} {
+    set below $::halo_pin
+    set above $::halo_side
+  } else {
+    set below $::halo_side
+    set above $::halo_pin
+  }
+  set lx [expr {max($core_lx, $x - $::halo_side)}]
+  set ux [expr {min($core_ux, $x + $width + $::halo_side)}]
+  set ly [expr {max($core_ly, $y - $below)}]
+  set uy [expr {min($core_uy, $y + $height + $above)}]
+  return [list $lx $ly $ux $uy]
+}
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set faults 0
+  set boxes {}
+  foreach inst [find_macros] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isPlaced]} {
+      puts "macro $name is not placed"
+      incr faults
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} {
+      puts "macro $name is off the manufacturing grid"
+      incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "macro $name lies outside the core"
+      incr faults
+    }
+    foreach other $boxes {
+      lassign $other other_name lx ly ux uy
+      if {[$box xMin] < $ux && $lx < [$box xMax] && [$box yMin] < $uy && $ly < [$box yMax]} {
+        puts "macro $name overlaps $other_name"
+        incr faults
+      }
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {$faults} { error "macros: $faults placement faults" }
+}
+
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        incr open
+      }
+    }
+  }
+  if {$open} { error "supplies: $open supply pins are not connected" }
+}
