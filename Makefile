@@ -209,6 +209,34 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 
 include flow/layout.mk
 
+# Netlist of a stage, for equivalence with the RTL
+$(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb flow/write_netlist.tcl
+	NETLIST_STAGE=$* $(PNR) -exit -no_init flow/write_netlist.tcl > $(LAYOUT_DIR)/$*_netlist.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/$*_netlist.log; exit 1; }
+	@if grep -Eq '$(PNR_FAIL)' $(LAYOUT_DIR)/$*_netlist.log; then tail -n 20 $(LAYOUT_DIR)/$*_netlist.log; rm -f $@; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# Sign-off of the sources, the layout through global placement with its
+# netlist proved equal to the RTL, the early sign-off on the placed DEF, and
+# the floorplan and scan targets with their bad case
+SIGNOFF        := signoff
+SIGNOFF_CONFIG := signoff/ddsfw.toml
+CI_DIR         := build/signoff
+
+.PHONY: ci ci-sources ci-layout
+ci: ci-sources ci-layout
+
+ci-sources:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/ci
+
+ci-layout: $(LAYOUT_DIR)/scan_stitch.v
+	$(MAKE) equiv NETLIST=$(LAYOUT_DIR)/scan_stitch.v EQUIV_DIR=$(BUILD)/equiv_placed
+	$(MAKE) layout check-floorplan check-floorplan-bad
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/detail_place.def --out $(CI_DIR)/early
+
 # ------------------------------------------------------------------------------
 # Clean
 # ------------------------------------------------------------------------------
