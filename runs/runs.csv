@@ -2,3 +2,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 synth-depth4,2026-12-21,75e70db,synth,-1.503,-299.045,,,,2005179.8,42838,MATCH_QUEUE_DEPTH=4 chosen (RTL default from 4b1140c); WNS/TNS ideal clocks before repair; FLOW-040 estimate met by 0.01 ns
 synth-depth8,2026-12-21,75e70db,synth,-1.303,-227.603,,,,2053554.2,45149,MATCH_QUEUE_DEPTH=8 (RTL default); FLOW-040 estimate met by 0.004 ns
 synth-depth12,2026-12-21,75e70db,synth,-1.365,-326.143,,,,2105060.8,47928,MATCH_QUEUE_DEPTH=12; FLOW-040 estimate met by 0.005 ns
+place-1,2026-12-21,d567200,detail_place,0.747,0.000,-0.706,66 tracks (estimate),,2149459,42838,slow corner with ideal clocks; area is scan-swapped cells at the floorplan plus macros; hold before the clock tree
