@@ -600,9 +600,11 @@ package ddsfw_frames;
 
   class stimulus;
     xorshift rng;
+    int      discovery_vlans;
 
     function new(logic [31:0] seed);
       rng = new(seed);
+      discovery_vlans = 0;
     endfunction
 
     function part_t make_part(int zone, int host);
@@ -661,6 +663,7 @@ package ddsfw_frames;
       frames::put_octets(subs, frames::sub_data(o, EID_SPDP_READER, EID_SPDP_WRITER, 64'd1,
                                                 payload));
       n = frames::default_net(p.ip, 16'd7410, 32'hEFFF_0001, 16'd7400);
+      n.vlans = discovery_vlans;
       return frames::udp_frame(n, frames::rtps_message(p.prefix, subs));
     endfunction
 
@@ -682,6 +685,7 @@ package ddsfw_frames;
       net_t n;
       subs = frames::sub_data(o, 32'h0000_0000, writer, 64'd1, payload);
       n = frames::default_net(p.ip, 16'd7410, 32'hEFFF_0001, 16'd7400);
+      n.vlans = discovery_vlans;
       return frames::udp_frame(n, frames::rtps_message(p.prefix, subs));
     endfunction
 
@@ -694,6 +698,7 @@ package ddsfw_frames;
                                                 is_writer ? EID_SEDP_PUB : EID_SEDP_SUB, 64'd3,
                                                 payload));
       n = frames::default_net(p.ip, 16'd7410, 32'hEFFF_0001, 16'd7400);
+      n.vlans = discovery_vlans;
       return frames::udp_frame(n, frames::rtps_message(p.prefix, subs));
     endfunction
 

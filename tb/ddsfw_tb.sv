@@ -26,6 +26,7 @@ module ddsfw_tb;
   localparam int  DRAIN_LIMIT   = 40_000;
   localparam int  QUIET_CYCLES  = 64;
   localparam int  ERROR_LIMIT   = 20;
+  localparam int  FLOOD_SOURCES = 2_400;
   localparam real PT_PERIOD_NS  = 8.0;
 
   // ---------------------------------------------------------------------------
@@ -860,6 +861,7 @@ module ddsfw_tb;
     logic [7:0] pidx;
     logic [8:0] set;
     octets_t bytes;
+    string long_name;
 
     a = s.make_part(1, 10);
     b = s.make_part(2, 11);
@@ -964,6 +966,7 @@ module ddsfw_tb;
       o.inline_extra = 4 * (k % 3);
       o.inline_gap = k;
       o.little = k[1];
+      s.discovery_vlans = k % 2;
       locators.delete();
       locators.push_back(stimulus::locator(32'd1, e_part.ip, 32'd8000 + k));
       send(s.spdp_full(e_part, locators, 1'b1, 32'd100, 32'd0, o));
@@ -980,9 +983,11 @@ module ddsfw_tb;
       o.inline_extra = 4 * k;
       o.inline_gap = 7 - k;
       o.little = k[0];
+      s.discovery_vlans = k % 2;
       writers.push_back(stimulus::writer(24'h00_0910 + 24'(k)));
       send(s.sedp_opts(e_part, stimulus::endpoint(e_part, writers[k], "Inline", -1, -1, -1), 1'b1, o));
     end
+    s.discovery_vlans = 0;
     settle();
     send(s.user(e_part, writers));
     drain();
@@ -1000,6 +1005,40 @@ module ddsfw_tb;
     announce(b, r, 1'b0);
     settle();
     send(s.one(a, e.eid));
+    drain();
+
+    // Names of 140 characters, equal or different in the last one only
+    long_name = "";
+    for (int i = 0; i < 139; i++) begin
+      long_name = {long_name, "A"};
+      long_name.putc(i, 8'(8'h41 + i % 26));
+    end
+    e = stimulus::endpoint(a, stimulus::writer(24'h00_0831), {long_name, "A"}, -1, -1, -1);
+    e.type_name = "Long_Type";
+    r = stimulus::endpoint(b, stimulus::reader(24'h00_0832), {long_name, "B"}, -1, -1, -1);
+    r.type_name = "Long_Type";
+    announce(a, e, 1'b1);
+    announce(b, r, 1'b0);
+    e = stimulus::endpoint(a, stimulus::writer(24'h00_0833), {long_name, "C"}, -1, -1, -1);
+    e.type_name = "Long_Type";
+    r = stimulus::endpoint(b, stimulus::reader(24'h00_0834), {long_name, "C"}, -1, -1, -1);
+    r.type_name = "Long_Type";
+    announce(a, e, 1'b1);
+    announce(b, r, 1'b0);
+    settle();
+
+    // Twelve-character names with different CRCs that share a full
+    // eight-byte step, where a lost state bit would make them collide
+    e = stimulus::endpoint(a, stimulus::writer(24'h00_0841), "CollClVIask6", -1, -1, -1);
+    e.type_name = "Coll_Type";
+    r = stimulus::endpoint(b, stimulus::reader(24'h00_0842), "CollJkPXtyBq", -1, -1, -1);
+    r.type_name = "Coll_Type";
+    announce(a, e, 1'b1);
+    announce(b, r, 1'b0);
+    settle();
+    writers = '{stimulus::writer(24'h00_0831), stimulus::writer(24'h00_0833),
+                stimulus::writer(24'h00_0841)};
+    send(s.user(a, writers));
     drain();
 
     // Ignored announcements: no topic, foreign GUID prefix, unknown sender
@@ -1096,6 +1135,25 @@ module ddsfw_tb;
       send(s.one(a, writers[i]));
     end
     drain();
+
+    // Four writers move to new topics together, then readers of the old ones
+    writers.delete();
+    for (int k = 0; k < 4; k++) begin
+      writers.push_back(stimulus::writer(24'h00_0A00 + 24'(k)));
+      announce(a, stimulus::endpoint(a, writers[k], $sformatf("Old%0d", k), -1, -1, -1), 1'b1);
+    end
+    settle();
+    for (int k = 0; k < 4; k++) begin
+      announce(a, stimulus::endpoint(a, writers[k], $sformatf("New%0d", k), -1, -1, -1), 1'b1);
+    end
+    settle();
+    for (int k = 0; k < 4; k++) begin
+      announce(b, stimulus::endpoint(b, stimulus::reader(24'h00_0A80 + 24'(k)),
+                                     $sformatf("Old%0d", k), -1, -1, -1), 1'b0);
+    end
+    settle();
+    send(s.user(a, writers));
+    drain();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1145,6 +1203,19 @@ module ddsfw_tb;
       subs = s.data_sub(wa, 1);
       frames::put_octets(subs, s.data_sub(wb, 2));
       send(frames::udp_frame(n, frames::rtps_message(a.prefix, subs)));
+    end
+
+    // S-tag as the inner tag, behind either outer tag, and alone
+    for (int k = 0; k < 3; k++) begin
+      n = stimulus::net_from(a, a.ip, a.port);
+      n.vlans = (k == 2) ? 1 : 2;
+      n.outer_tpid = (k == 0) ? 16'h8100 : 16'h88A8;
+      bytes = frames::udp_frame(n, frames::rtps_message(a.prefix, s.data_sub(wa, 1)));
+      if (k < 2) begin
+        bytes[16] = 8'h88;
+        bytes[17] = 8'hA8;
+      end
+      send(bytes);
     end
 
     // EtherTypes that are not tags, each followed by an IPv4 EtherType
@@ -1430,6 +1501,21 @@ module ddsfw_tb;
       send(s.user(a, writers[i:i + 4]));
     end
     drain();
+
+    // Announcements after the burst, one writer right behind three readers
+    // of another participant
+    eid = stimulus::writer(24'h1C_0001);
+    connect(a, eid, b, stimulus::reader(24'h1D_0001), "AfterBurst");
+    for (int i = 0; i < 3; i++) begin
+      announce(a, stimulus::endpoint(a, stimulus::reader(24'h1C_0002 + 24'(i)), "AfterBurst2",
+                                     -1, -1, -1), 1'b0);
+    end
+    announce(b, stimulus::endpoint(b, stimulus::writer(24'h1D_0002), "AfterBurst2", -1, -1, -1),
+             1'b1);
+    settle();
+    send(s.one(a, eid));
+    send(s.one(b, stimulus::writer(24'h1D_0002)));
+    drain();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1689,6 +1775,24 @@ module ddsfw_tb;
     wait_startup();
     drain();
     gap_percent = 0;
+
+    // Core reset while tick_1ms is high. The level is not a tick, so the
+    // first real tick after start-up must find no scrub pass running.
+    tick_origin = cycle + 50 - tick_period;
+    idle(100);
+    if (tick_1ms !== 1'b1) begin
+      fail("bench: tick_1ms is not high ahead of the reset");
+    end
+    core_reset_pulse(4);
+    wait_startup();
+    send(s.one(a, wa));
+    drain();
+    tick_origin = cycle + 2_000 - tick_period;
+    send(s.one(a, wa));
+    drain();
+    idle(3_000);
+    send(s.one(a, wa));
+    drain();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1874,13 +1978,38 @@ module ddsfw_tb;
   // lease: expiry, retire by generation, scrub of stale entries
   // ---------------------------------------------------------------------------
 
+  // A prefix whose candidate slots are all free, or whose first candidate
+  // is the given slot
+  function automatic logic [95:0] prefix_for_slot(int slot);
+    logic [95:0] prefix;
+    logic [23:0] slots;
+    for (int tries = 0; tries < 1_000_000; tries++) begin
+      prefix = {8'h01, 8'h0F, s.rng.next()[15:0], s.rng.next(), s.rng.next()};
+      slots = participant_slots(prefix);
+      if ((slot < 0) ? (!m.part_valid[slots[7:0]] && !m.part_valid[slots[15:8]] &&
+                        !m.part_valid[slots[23:16]])
+                     : (int'(slots[7:0]) == slot)) begin
+        return prefix;
+      end
+    end
+    fail("bench: no prefix for a participant slot");
+    return prefix;
+  endfunction
+
   task automatic test_lease();
     part_t a;
     part_t l;
     part_t p;
     part_t q;
     part_t u;
+    part_t third;
+    part_t filler[2];
+    part_t gone;
+    logic [23:0] slots;
     logic [31:0] wl;
+    logic [31:0] wt;
+    octets_t flood;
+    longint next_tick;
 
     a = s.make_part(1, 110);
     l = s.make_part(2, 111);
@@ -1888,6 +2017,7 @@ module ddsfw_tb;
     q = s.make_part(2, 113);
     u = s.make_part(2, 114);
     wl = stimulus::writer(24'h0E_0001);
+    wt = stimulus::writer(24'h0E_0011);
 
     // Leases of 1 ms, clamped and default, learned ahead of the first tick
     send(s.spdp_lease(l, 32'd0, 32'h0060_0000));
@@ -1896,6 +2026,22 @@ module ddsfw_tb;
     send(s.spdp_full(u, '{stimulus::locator(32'd1, u.ip, u.port)}, 1'b0, 32'd0, 32'd0,
                      frames::default_data()));
     learn('{a});
+
+    // A participant in its third candidate slot with a lease of 1 ms
+    third = s.make_part(2, 115);
+    third.prefix = prefix_for_slot(-1);
+    slots = participant_slots(third.prefix);
+    for (int k = 0; k < 2; k++) begin
+      filler[k] = s.make_part(2, 116 + k);
+      filler[k].prefix = prefix_for_slot(int'(slots[8*k +: 8]));
+    end
+    learn('{filler[0], filler[1]});
+    send(s.spdp_lease(third, 32'd0, 32'h0060_0000));
+    drain();
+    idle(50);
+    if (m.find_participant(third.prefix) != int'(slots[23:16])) begin
+      fail("bench: the participant is not in its third candidate slot");
+    end
     connect(l, wl, a, stimulus::reader(24'h0A_E002), "Lease");
     connect(l, stimulus::writer(24'h0E_0003), a, stimulus::reader(24'h0A_E004), "Lease2");
     connect(a, stimulus::writer(24'h0A_E005), l, stimulus::reader(24'h0E_0006), "Lease3");
@@ -1929,6 +2075,14 @@ module ddsfw_tb;
     send(s.one(l, EID_SEDP_PUB));
     drain();
 
+    // The third slot now holds another generation than the first two
+    send(s.spdp(third));
+    drain();
+    idle(100);
+    connect(third, wt, a, stimulus::reader(24'h0A_E008), "Third");
+    send(s.one(third, wt));
+    drain();
+
     // One full pass after the next tick clears the stale words, while
     // lookups and probes compete for the table ports
     wait_tick(3, 0);
@@ -1940,7 +2094,36 @@ module ddsfw_tb;
     idle(SCRUB_PASS);
     read_counters();
     send(s.one(a, stimulus::writer(24'h0A_E005)));
+    send(s.one(third, wt));
     connect(l, wl, a, stimulus::reader(24'h0A_E002), "Lease");
+    send(s.one(l, wl));
+    drain();
+
+    // A participant with a lease of 0 ms in a late slot retires on the next
+    // tick, which falls early in a frame of back-to-back INFO_SRC. The walk
+    // must reach the slot before the frame ends.
+    for (int host = 120; host < 200; host++) begin
+      gone = s.make_part(2, host);
+      if (m.slot_for(gone.prefix) >= 160) begin
+        break;
+      end
+    end
+    send(s.spdp_lease(gone, 32'd0, 32'd0));
+    drain();
+    idle(50);
+    send(s.one(gone, EID_SEDP_PUB));
+    drain();
+    flood.delete();
+    for (int i = 0; i < FLOOD_SOURCES; i++) begin
+      frames::put_octets(flood, frames::sub_info_src((i % 2 == 1) ? a.prefix : l.prefix, i[0]));
+    end
+    frames::put_octets(flood, frames::sub_data_short(1'b1, EID_SEDP_PUB, 64'd1));
+    next_tick = tick_origin + longint'(tick_count + 1) * tick_period;
+    while (cycle < next_tick - 150) begin
+      @(negedge clk_core);
+    end
+    send(s.message(a, flood));
+    send(s.one(gone, EID_SEDP_PUB));
     send(s.one(l, wl));
     drain();
   endtask
