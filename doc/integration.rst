@@ -39,12 +39,14 @@ rules:
 
 * Frames that were waiting for a final record when the core was reset must be
   dropped. No final record comes for them.
-* The first frame that reaches the ingress after a core reset is dropped by
-  the filter, whatever it holds, because its start may not have been seen.
-  Its final record carries its tag.
+* The first frame that reaches the ingress after every core reset, power-up
+  included, is dropped by the filter, whatever it holds, because its start
+  may not have been seen. Its final record carries its tag.
 * ``m_axis_verdict_tready`` should stay high. While it is low the ingress
   stops after the verdict FIFO fills, and the switch must hold its copy of
-  the traffic.
+  the traffic. The ingress ``tready`` can also fall for single cycles under a
+  sustained source-prefix load (interface.rst, section 3), so the switch must
+  honour it at all times.
 * A pass-through reset clears the 144-bit bus to zero, which must read as
   idle.
 
@@ -52,9 +54,9 @@ rules:
 =====================
 
 The host sends configuration frames from 10.255.0.1 to UDP port 7390, as
-interface.rst, section 8 specifies. It must wait for the replies of one frame
-before sending the next, because a frame that arrives while replies are
-waiting is refused, and it must send a refused frame again. Static permits and
+interface.rst, section 8 specifies. It must take the last reply word of one
+frame before sending the next, because a frame that arrives earlier is
+refused, and it must send a refused frame again. Static permits and
 counters are lost at every core reset, so the host must write the static
 permits again after one. A static permit is the only way to admit a writer
 whose participant the participant table refused.

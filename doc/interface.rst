@@ -31,7 +31,7 @@ The following wire conventions hold throughout:
 ========
 
 The ports of ``ddsfw_top`` are listed below. The parameter
-``MATCH_QUEUE_DEPTH`` (4 to 12) changes no port.
+``MATCH_QUEUE_DEPTH`` (4 to 12, default 4) changes no port.
 
 .. list-table::
    :header-rows: 1
@@ -179,15 +179,20 @@ follow these rules:
 
 * ``tkeep`` is all ones on every beat but the last. On the last beat it is
   contiguous from lane 0 (``8'h01``, ``8'h03`` and so on up to ``8'hFF``). Any
-  other pattern makes the frame malformed.
+  other pattern, ``8'h00`` included, makes the frame malformed.
 * ``tuser`` carries the packet tag and is held on all beats of a frame. Every
   record of a frame carries this tag.
 
-After start-up, ``tready`` is low only when the verdict FIFO cannot take the
-records that may still arrive, which happens only while
-``m_axis_verdict_tready`` is held low. Discovery, matching and configuration
-never lower it. With ``m_axis_verdict_tready`` held high, the ingress takes
-one beat per cycle (7.68 Gb/s) indefinitely.
+After start-up, ``tready`` is low when the verdict FIFO cannot take the records
+that may still arrive, which happens only while ``m_axis_verdict_tready`` is
+held low. The FIFO holds 32 records, and ``tready`` stays high while more than
+7 entries remain free after counting every record already stored or still in
+flight, because up to 7 records can follow from beats accepted before
+``tready`` falls. Discovery, matching and configuration never lower ``tready``,
+and with ``m_axis_verdict_tready`` held high the ingress takes one beat per
+cycle (7.68 Gb/s). Under a sustained source-prefix load (a new source prefix
+every three beats), ``tready`` can be low for one cycle so that table
+maintenance keeps its share of the participant port.
 
 4. Frame Parsing
 ================
@@ -199,7 +204,8 @@ The parser walks the headers in wire order:
 
 * Ethernet. Destination and source addresses, then up to two VLAN tags (TPID
   ``0x8100`` or ``0x88A8``, 4 bytes each), then the EtherType. EtherType
-  ``0x0800`` is IPv4, and any other value makes the frame not DDS.
+  ``0x0800`` is IPv4, and any other value makes the frame not DDS. A frame
+  that ends before its EtherType is not DDS.
 * IPv4 (Internet Protocol specification, section 3.1). Version 4, IHL at
   least 5 (options are skipped) and total length at least 4 x IHL, else the
   frame is malformed.
@@ -227,15 +233,18 @@ Submessages follow the header and start on 4-byte boundaries of the RTPS
 message (OMG DDSI-RTPS 2.3, section 9.4.1). Each has a 4-byte header of id,
 flags and octetsToNextHeader (OMG DDSI-RTPS 2.3, section 9.4.5.1).
 octetsToNextHeader is 16 bits, little-endian when flag bit 0 (E) is 1 and
-big-endian when it is 0. A value
-of 0 means that the submessage extends to the end of the message, except for
-PAD (``0x01``) and INFO_TS (``0x09``), where it means a body of length 0. A
-submessage that extends past the UDP payload makes the frame malformed.
+big-endian when it is 0. The next header starts octetsToNextHeader bytes
+after the end of this header, rounded up to a 4-byte boundary when the value
+is not a multiple of 4. A value of 0 means that the submessage extends to the
+end of the message, except for PAD (``0x01``) and INFO_TS (``0x09``), where it
+means a body of length 0. A submessage that extends past the UDP payload makes
+the frame malformed.
 
 The parser acts on three submessage ids and skips all others:
 
 * INFO_SRC (``0x0C``). Bytes 12 to 23 of the submessage become the source
-  prefix, and a new participant lookup follows.
+  prefix, and a new participant lookup follows. An INFO_SRC with a body
+  shorter than 20 bytes is malformed.
 * DATA (``0x15``) and DATA_FRAG (``0x16``). Bytes 4 to 5 are extraFlags, bytes
   6 to 7 octetsToInlineQos (byte order per flag E), bytes 8 to 11 the reader
   ID, bytes 12 to 15 the writer entity ID and bytes 16 to 23 the writer
@@ -245,18 +254,22 @@ The parser acts on three submessage ids and skips all others:
 
 The serialized payload of a DATA starts at submessage byte
 8 + octetsToInlineQos. When flag bit 1 (Q) is set, an inline QoS parameter
-list comes first and is skipped up to its PID_SENTINEL. Odd values of
-octetsToInlineQos are legal. An octetsToInlineQos that points past the
-submessage makes the frame malformed.
+list comes first and is skipped up to its PID_SENTINEL. An octetsToInlineQos
+below 16, or one that points past the submessage, makes the frame malformed.
+Odd values of 16 or more are legal.
 
 4.3 Frame-Level Outcomes
 ------------------------
 
 The outcomes that apply to a whole frame are listed below. A frame-level drop
 gives the final record reason 7 (section 5). A frame may already have sent
-check records when its fault is found. Those records stand, and the
-testbench must check the final record. The number of check records sent
-before the fault is not specified.
+check records when its fault is found, and those records stand. A truncated
+frame gives a check record for every DATA and DATA_FRAG whose writer entity ID
+arrived before the cut. For a malformed frame the number of check records
+sent before the fault is not specified, and the testbench must check the final
+record. Announcements earlier in a frame reach the tables even when the frame
+is later found malformed or truncated. An announcement that is itself cut or
+malformed is ignored, and the frame's final record is a drop with reason 7.
 
 .. list-table::
    :header-rows: 1
@@ -278,19 +291,22 @@ before the fault is not specified.
    * - IPv4 fragment of a UDP datagram
      - drop, reason 7
      - 12
-   * - first frame after a core reset (section 11)
+   * - first frame after every core reset, power-up included, which gets no
+       check records (section 11)
      - drop, reason 7
      - 13
    * - SEDP announcement refused by a full match queue
      - drop, reason 7
      - 21
-   * - announcement refused by an extractor overflow (section 6.3)
+   * - SEDP announcement refused while the previous one waits for its check
+       (section 6.3)
      - drop, reason 7
      - 23
    * - configuration frame from 10.255.0.1, accepted
      - drop, reason 7
      - 29
-   * - configuration frame refused (wrong host, or replies still waiting)
+   * - configuration frame refused (wrong host, or an earlier configuration
+       frame still busy)
      - drop, reason 7
      - 30
 
@@ -415,7 +431,9 @@ A check record is valid on ``m_axis_verdict`` no later than the 11th rising
 edge of ``clk_core`` after the edge at which the ingress beat that completes
 the writer entity ID is accepted. This holds when ``m_axis_verdict_tready``
 is high and nothing else contends: no earlier record is waiting, and no
-earlier final record is waiting for the extractor.
+earlier final record is waiting for the extractor. The limit includes the
+cycle by which a participant lookup can yield to table maintenance (section
+3).
 
 6. Discovery
 ============
@@ -440,7 +458,8 @@ value, in the byte order of the encapsulation, and starts on a 4-byte
 boundary counted from the start of the serialized payload. The list ends at
 PID_SENTINEL (``0x0001``). Unknown pids are skipped. A parameter that runs
 past the submessage makes the frame malformed, and the announcement is
-ignored.
+ignored. A list that ends with the submessage but without PID_SENTINEL makes
+the announcement ignored and the frame is not malformed.
 
 The parameters that are read are listed below (OMG DDSI-RTPS 2.3, section
 9.6.2.2.2).
@@ -463,14 +482,14 @@ The parameters that are read are listed below (OMG DDSI-RTPS 2.3, section
      - SEDP type name, string
    * - PID_RELIABILITY
      - ``0x001A``
-     - SEDP kind (uint32): 1 best effort, 2 reliable
+     - SEDP kind (uint32): 2 reliable, any other value best effort
    * - PID_DURABILITY
      - ``0x001D``
      - SEDP kind (uint32): 0 volatile, 1 transient local, 2 transient,
-       3 persistent
+       3 persistent, and values above 3 are taken as 3
    * - PID_OWNERSHIP
      - ``0x001F``
-     - SEDP kind (uint32): 1 exclusive, 0 not exclusive
+     - SEDP kind (uint32): 1 exclusive, any other value not exclusive
    * - PID_DEFAULT_UNICAST_LOCATOR
      - ``0x0031``
      - SPDP locator, 24 bytes: kind (int32), port (uint32), address (16
@@ -485,7 +504,9 @@ The parameters that are read are listed below (OMG DDSI-RTPS 2.3, section
 A string is a CDR uint32 length, which counts the terminating NUL, followed
 by the characters. Its hash is the CRC-32 of the IEEE Standard for
 Ethernet, clause 3.2.9 (reflected, initial value ``0xFFFFFFFF``, final XOR
-``0xFFFFFFFF``), over the characters without the NUL. The string "123456789" hashes to ``0xCBF43926``.
+``0xFFFFFFFF``), over the characters without the NUL. The string "123456789"
+hashes to ``0xCBF43926``. A string whose length is 0 or runs past its
+parameter makes the announcement ignored.
 
 6.2 SPDP
 --------
@@ -499,11 +520,14 @@ gives the participant table a prefix, a locator and a lease:
 * The lease is ``seconds * 1000 + ((fraction * 1000) >> 32)`` ms. A negative
   seconds value or one of 1,073,741 or more gives 2^30 ms (``LEASE_MAX_MS``).
   Without the parameter the lease is 100,000 ms (``LEASE_DEFAULT_MS``).
-* The deadline is ``now_ms + lease`` (modulo 2^32).
+* The deadline is ``now_ms + lease`` (modulo 2^32), with ``now_ms`` taken when
+  the slot is written.
 
 The table then learns or refreshes the participant (section 7.3). The SPDP
 DATA itself passes with reason 1, and a participant that finds no slot is
-only counted.
+only counted. The table holds one SPDP announcement at a time. An SPDP
+announcement that completes while the previous one is still being written is
+refused and counted in counter 16.
 
 6.3 SEDP
 --------
@@ -516,17 +540,21 @@ exclusive.
 The endpoint belongs to the source participant of the message. The
 announcement is ignored, and not counted, unless the prefix of
 PID_ENDPOINT_GUID equals the source prefix and the check of the SEDP DATA
-itself found the participant (reason 2, or reason 4 with a participant hit).
-The endpoint record takes the slot index and generation from that check.
+itself found the participant (a hit) with either the stored address equal to
+the IPv4 source or a matching static permit. The endpoint record takes the
+slot index and generation from that check.
 
 The record then goes to the match queue, with these outcomes:
 
 * The queue already holds the same GUID (slot index, generation, entity ID).
-  The new record is dropped at the queue input (counter 22). This is not a
-  refusal, and the frame is not dropped.
-* The queue is full. The announcement is refused (counter 21), and the frame's
-  final record is a drop with reason 7.
-* The extractor's input buffer overflows. The announcement is refused
+  The new record is dropped 1 to 4 cycles after it enters the queue, and
+  counter 22 increments then. This is not a refusal, and the frame is not
+  dropped. The record holds a queue entry until it is dropped.
+* The queue is full, records awaiting the duplicate check included. The
+  announcement is refused (counter 21), and the frame's final record is a drop
+  with reason 7.
+* The announcement completes while the previous SEDP announcement still waits
+  for the check result of its own DATA. The announcement is refused
   (counter 23), and the frame's final record is a drop with reason 7.
 
 7. Tables
@@ -686,6 +714,8 @@ On each tick the sweeper walks the 256 slots and retires each valid slot for
 which ``now_ms - deadline``, as a signed 32-bit number, is greater than 0. A
 retired slot gets valid 0 and generation + 1 (counter 17). A participant
 learned at time t with lease L is thus retired on the walk of tick t + L + 1.
+The walk also clears every slot with bad parity to valid 0 and generation + 1,
+and counts it in counter 26 instead of counter 17.
 
 7.4 Endpoints and Matching
 --------------------------
@@ -702,20 +732,21 @@ compatible when all of these hold:
 
 Every compatible pair of a queued record and a stored entry, in either role,
 installs a permit for the writer (section 7.5). Two queued records do not
-meet until one of them is written.
+meet until one of them is written. When any endpoint entry is written, every
+queued record compares with the written word as if the scan had read it,
+matching and installing as above, so a writer and a reader queued together
+match.
 
-A queued record leaves after one full wrap of the scan (512 entries):
+A queued record claims the first free (invalid) entry that it sees, and the
+other queued records pass over a claimed entry, so two queued records never
+choose one free entry. A record leaves after one full wrap of the scan (512
+entries):
 
 * An entry with its GUID (slot index, generation, entity ID) is updated in
   place (counter 19).
-* Else the first free (invalid) entry that it saw is written (counter 18).
-* Else it is refused (counter 20).
-
-When any endpoint entry is written, every queued record compares with the
-written word as if the scan had read it, matching and installing as above. A
-queued record whose chosen free entry was just taken drops that choice. A
-record left without a free entry at the end of its wrap scans once more
-before it is refused.
+* Else the free entry that it claimed is written (counter 18).
+* Else it scans once more, and is written as above if it finds a free entry,
+  or refused (counter 20).
 
 7.5 Permits and Scrub
 ---------------------
@@ -746,10 +777,13 @@ bits ``[47 - 6k : 42 - 6k]`` of it in bits 189:184, so slot 0 holds bits
   written to zero and the signature is written into slots 0 to 7. This takes
   512 cycles.
 * When all eight match, the tables are kept, and the deadline of every valid
-  participant is set to ``now_ms + 60000`` (``WARM_GRACE_MS``).
+  participant with good parity is set to ``now_ms + 60000``
+  (``WARM_GRACE_MS``). Slots with bad parity are left to the next walk.
 
-``s_axis_ingress_tready`` stays low until either has ended. The testbench
-must wait for ``tready`` rather than count cycles.
+``s_axis_ingress_tready`` stays low until either has ended. The power-up clear
+ends 524 cycles after the core reset is released (8 signature reads and 512
+clear cycles), and the warm refresh takes 1,297 to about 1,550 cycles. The
+testbench must wait for ``tready`` rather than count cycles.
 
 8. Configuration Channel
 ========================
@@ -758,11 +792,11 @@ must wait for ``tready`` rather than count cycles.
 ----------
 
 A configuration frame is an IPv4 UDP datagram to destination port 7390. When
-its IPv4 source is 10.255.0.1 (``HOST_IPV4``) and the reply buffer is empty,
-it is accepted (counter 29), and its UDP payload is a sequence of commands
-executed in order as they arrive. From any other source it is refused
-(counter 30). Either way the filter consumes the frame, and its final record
-is a drop with reason 7. The destination address is not checked.
+its IPv4 source is 10.255.0.1 (``HOST_IPV4``) and no earlier configuration
+frame is busy (section 8.4), it is accepted (counter 29), and its UDP payload
+is a sequence of commands executed in order as they arrive. Otherwise it is
+refused (counter 30). Either way the filter consumes the frame, and its final
+record is a drop with reason 7. The destination address is not checked.
 
 8.2 Commands
 ------------
@@ -814,8 +848,9 @@ The READ_COUNTER command is 4 bytes, laid out as follows.
 A WRITE_PERMIT replaces static permit k whole. A permit written with valid 0
 matches nothing. All static permits are invalid after a core reset.
 
-A READ_COUNTER returns the counter's value in the cycle in which the command
-executes. An increment in that same cycle is not included.
+Counter reads run one per cycle and can lag their command by up to 8 cycles.
+A READ_COUNTER returns the counter's value in the cycle of the read, and an
+increment in that same cycle is not included.
 
 8.3 Replies
 -----------
@@ -865,12 +900,17 @@ payload holds no command gets the header alone, with count 0.
 ----------------------
 
 A frame holds at most 16 commands (``CMD_PER_FRAME``). A 17th command is
-treated as bad, so a frame gives at most 17 command replies and 34 reply words
-in all. The reply buffer holds the replies of one frame. A configuration frame
-that arrives while the previous frame's replies are still in the buffer is
-refused whole: no command runs, no reply is sent, and counter 30 increments.
-The buffer is empty once the word with ``tlast`` has been transferred. The
-host must send a refused frame again.
+treated as bad, so a frame's reply holds at most 34 words: the header, two
+words for each of 16 counter reads, and the word of the bad 17th command. The
+reply buffer holds the replies of one frame.
+
+An accepted configuration frame is busy from its first beat until its last
+reply word (the word with ``tlast``) has been transferred. A configuration
+frame that arrives while an earlier one is busy is refused whole: no command
+runs, no reply is sent, and counter 30 increments. Two configuration frames
+back to back can therefore refuse the second even when
+``m_axis_reply_tready`` is held high. The host must send a refused frame
+again.
 
 9. Counters
 ===========
@@ -935,7 +975,8 @@ They are read with READ_COUNTER. The counters are listed below.
      - a participant refreshed by SPDP
    * - 16
      - ``CNT_PART_REFUSED``
-     - a participant with no free candidate slot
+     - a participant with no free candidate slot, or an SPDP announcement
+       refused while the previous one is written
    * - 17
      - ``CNT_PART_RETIRED``
      - a participant retired by the sweeper
@@ -956,7 +997,8 @@ They are read with READ_COUNTER. The counters are listed below.
      - an endpoint record dropped because its GUID is already queued
    * - 23
      - ``CNT_EXTRACT_OVF``
-     - an announcement refused by an extractor overflow
+     - an SEDP announcement refused while the previous one waits for its
+       check
    * - 24
      - ``CNT_PERMIT_INSTALL``
      - a permit way written
@@ -965,7 +1007,8 @@ They are read with READ_COUNTER. The counters are listed below.
      - an install refused by a full set
    * - 26
      - ``CNT_PARITY``
-     - a word with bad parity cleared by the scrub
+     - a word with bad parity cleared by the scrub, or a participant slot with
+       bad parity cleared by the walk
    * - 27
      - ``CNT_SCRUB_CLEARED``
      - a stale endpoint entry or permit way cleared by the scrub
@@ -977,15 +1020,15 @@ They are read with READ_COUNTER. The counters are listed below.
      - a configuration frame accepted
    * - 30
      - ``CNT_CONFIG_REFUSED``
-     - a configuration frame refused (wrong host or replies waiting)
+     - a configuration frame refused (wrong host, or an earlier one busy)
    * - 31
      - ``CNT_CONFIG_BAD``
      - a configuration frame whose command list ended on a bad command
 
 No increment is lost. When two events for one counter fall in the same cycle,
-one of them is applied a cycle later. Whether a read includes the increments
-caused by its own configuration frame (counters 7, 9 and 29) is not
-specified.
+one of them is applied a cycle later. A read of counter 7, 9 or 29 inside a
+configuration frame may or may not include that frame's own final record, and
+the testbench must accept both.
 
 10. Concurrent Requests
 =======================
@@ -1034,23 +1077,24 @@ before a write and part from after it.
        it executes. The increment shows in later reads.
    * - two SPDP announcements for one prefix
      - Applied one at a time in arrival order. The first learns (counter 14)
-       or refreshes (counter 15), and the second refreshes (counter 15). One
-       prefix never holds two slots.
+       or refreshes (counter 15). The second refreshes (counter 15), or is
+       refused (counter 16) when it completes while the first is still being
+       written. One prefix never holds two slots.
    * - an SPDP announcement and the retire of its slot
      - Applied one at a time, order free. A refresh first moves the
        deadline, so the slot is not retired. A retire first leaves the slot
        invalid with generation + 1, and the announcement then learns the
        participant into the first invalid candidate (counter 14).
    * - an endpoint write and the queued endpoints
-     - Every queued record compares with the written word as if scanned
-       (section 7.4). A writer and its only compatible reader queued
-       together therefore get a permit, and never overwrite each other's
-       entry.
+     - Every queued record compares with the written word as if scanned, and
+       each free entry is claimed by one queued record only (section 7.4). A
+       writer and its only compatible reader queued together therefore get a
+       permit, and never overwrite each other's entry.
    * - two SEDP announcements of one endpoint
-     - The second is dropped at the queue input while the first is queued
-       (counter 22), and updates the entry in place once the first has left
-       (counter 19).
-   * - a configuration frame and replies still waiting
+     - The second is dropped 1 to 4 cycles after it enters the queue while the
+       first is queued (counter 22), and updates the entry in place once the
+       first has left (counter 19).
+   * - a configuration frame while an earlier one is busy
      - The frame is refused whole (counter 30).
 
 11. Resets
@@ -1075,8 +1119,9 @@ The behaviour of each port during and after a reset is listed below.
      - low from the assertion of ``rst_core_n``, through start-up (section
        7.6)
      - high. Beats up to and including the first ``tlast`` are discarded,
-       and that frame gets a drop record with reason 7 and its tag (counter
-       13).
+       and that frame gets only a final record, a drop with reason 7 and its
+       tag (counter 13). This holds after every core reset, power-up
+       included.
    * - ``m_axis_verdict_tvalid``
      - low from the assertion. Records in flight are lost, and no final
        record is sent for frames cut by the reset. ``tready`` is ignored.
@@ -1087,7 +1132,9 @@ The behaviour of each port during and after a reset is listed below.
      - replies of configuration frames accepted after start-up only
    * - ``tick_1ms``
      - ignored during the core reset
-     - ``now_ms`` restarts at 0
+     - ``now_ms`` restarts at 0. Changes in the first 3 cycles after the
+       release are ignored, because they come from the synchronizer leaving
+       its reset value.
    * - ``pt_in_data``
      - not sampled while ``rst_pt_n`` is asserted
      - sampled from the third rising edge of ``clk_pt`` after ``rst_pt_n``
@@ -1114,9 +1161,10 @@ port delays are given in plan.rst, sections 7.1 and 10.3.
 
 In function ``scan_mode`` and ``scan_en`` are 0. In shift both are 1, both
 clock ports carry the shift clock, and ``scan_in[k]`` and ``scan_out[k]``
-are the ends of chain k. Chains 0 to 6 are on ``clk_core``, and chain 7 is on ``clk_pt`` and
-holds the 288 pass-through flops. The lengths of chains 0 to 6 are fixed by
-scan insertion and differ by at most one flop.
+are the ends of chain k. Chains 0 to 6 are on ``clk_core``. Chain 7 is on
+``clk_pt`` and holds the 288 pass-through flops and the two flops of the
+``clk_pt`` reset synchronizer. The chain lengths are set by scan insertion and
+are given in plan.rst, section 7.3.
 
 14. Integration
 ===============

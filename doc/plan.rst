@@ -34,81 +34,98 @@ port. They write eight static permits and read 32 event counters, and the
 replies leave on a 32-bit stream (interface.rst, section 8).
 
 The block is one flat level named ``ddsfw`` with top module ``ddsfw_top``, in
-IHP SG13G2 at 120 MHz. It holds about 32,000 standard cells and nine
-single-port SRAMs.
+IHP SG13G2 at 120 MHz. It synthesizes to 42,838 cells at a match queue depth
+of 4 (section 12) and holds nine single-port SRAMs.
 
 1.2 Units
 ---------
 
-The units are listed below with their estimated sizes. Every module has its
-own file, and SRAMs, clock gates and synchronizers sit behind wrappers.
+The units are listed below with their sizes. Every module has its own file,
+and SRAMs, clock gates and synchronizers sit behind wrappers. The planned
+column is the estimate made before the RTL. The synthesized column is a
+standalone synthesis estimate of each unit at the slow corner, which leaves out
+the effects of synthesizing the whole block, so the column does not add up to
+the full count.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 46 14
+   :widths: 14 22 38 12 14
 
    * - Unit
      - Module
      - Function
-     - Cells (estimate)
+     - Cells, planned
+     - Cells, synthesized (estimate)
    * - Ingress
      - ``ddsfw_ingress``
      - AXI4-Stream slice, tag capture, credit-based ``tready``, discard of
        the first frame after a core reset
      - 600
+     - 326
    * - Parser
-     - ``ddsfw_parser``
+     - ``ddsfw_parser``, ``ddsfw_realign``, ``ddsfw_qos_skip``
      - Ethernet with up to two VLAN tags, IPv4 with options and fragments,
-       UDP, RTPS header, submessage walk, 64-bit realignment, length guards
+       UDP, RTPS header, submessage walk, 64-bit realignment, inline QoS skip,
+       length guards
      - 6,000
+     - 7,526
    * - Extractor
      - ``ddsfw_extractor``, ``ddsfw_crc32``
      - SPDP and SEDP parameter lists, CRC-32 of topic and type names
      - 5,500
+     - 6,745
    * - Participant table
      - ``ddsfw_participant_table``
      - three 256x64 macros, three-choice hash, one lookup per source prefix,
        port arbiter
      - 3,000
+     - 3,509
    * - Endpoint table
      - ``ddsfw_endpoint_table``
      - two 512x64 macros, port control
      - 800
+     - 587
    * - Match engine
      - ``ddsfw_match_engine``
      - endpoint queue with rolling scan, QoS compatibility, install requests
-     - 5,000 at depth 8, about 400 per entry
+     - 5,000 at depth 8
+     - 3,281 at depth 4
    * - Permit table
      - ``ddsfw_permit_table``
      - four 512x64 macros, compare per way, install with hit check
      - 2,500
+     - 1,198
    * - Lease sweeper
      - ``ddsfw_lease_sweeper``
      - millisecond time, lease expiry, retire by generation, scrub of stale
        entries
      - 800
+     - 800
    * - Checker
      - ``ddsfw_checker``
      - permit probe, static permit compare, verdict records, verdict FIFO
      - 5,000
+     - 5,528
    * - Configuration
      - ``ddsfw_config``, ``ddsfw_counters``
      - in-band commands, eight static permits, 32 counters, reply buffer
      - 5,300
+     - 5,338 and 3,985
    * - Pass-through
      - ``ddsfw_passthrough``
      - two 144-bit stages on ``clk_pt``
      - 400
+     -
    * - Wrappers
      - ``ddsfw_sram_256x64``, ``ddsfw_sram_512x64``, ``ddsfw_clock_gate``,
        ``ddsfw_sync``, ``ddsfw_reset_sync``
      - kit macros and cells
      - 300
+     -
 
-The estimates add up to about 35,000 cells at a match queue depth of 8, before
-hold buffers, which is above the planned 32,000. The depth is therefore set by
-the first synthesis (section 12). The parser is the largest and hardest unit.
-The checker and the participant lookup hold the critical timing.
+The planned estimates added up to about 35,000 cells at a match queue depth
+of 8, and the synthesized size of the whole block replaces them (section 12).
+The parser is the largest unit. The parser and the extractor hold the critical timing.
 
 2. Check Pipeline
 =================
@@ -124,92 +141,85 @@ message or until the next INFO_SRC. The writer entity ID of the first DATA in a
 message ends 16 bytes after the prefix, so the earliest writer beat comes two
 beats after the prefix beat. Each check then needs one probe of the permit
 set, whose address is the hash of the slot index and the writer entity ID.
-Because the slot is one of three candidates, the set address of each candidate
-is hashed while the participant read is in flight.
 
-The worst case is given in the following table. Edges of ``clk_core`` are
-counted from the edge that samples the writer beat into the ingress register
-(edge 1).
+The stages of the worst case are given in the following table. Edges of
+``clk_core`` are counted from the edge at which the ingress accepts the beat
+that completes the writer entity ID (edge 0).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 60 28
+   :widths: 14 86
 
    * - Edge
      - Stage
-     - Place
+   * - -2
+     - prefix beat accepted
    * - -1
-     - prefix beat in the ingress register, first candidate slot hashed
-     - west logic
-   * - 0 to 2
-     - the three candidate slot addresses registered, one per edge
-     - west logic
+     - lookup request registered by the parser, one cycle after the beat
+   * - 0
+     - writer beat accepted
    * - 1
-     - writer beat in the ingress register
-     - west logic
-   * - 1 to 3
-     - participant SRAMs sample the three addresses
-     - west column
-   * - 2
-     - check request from the parser
-     - west logic
-   * - 2 to 4
-     - participant read data registered at the macro pins
-     - west column channels
-   * - 5
-     - participant result registered with the permit set of each candidate
-     - west column channel
-   * - 6
-     - permit set address registered after crossing the spine
-     - east column
-   * - 7
-     - permit SRAMs sample the address
-     - east column
-   * - 8
-     - permit read data registered at the pins of each way
-     - east column channels
-   * - 9
-     - compare of each way registered, static permits compared in parallel
-     - east column channels
-   * - 10
-     - verdict record registered at the east edge
-     - east logic
+     - check request registered by the parser
+   * - 5, or 6 late
+     - participant result registered, 6 cycles after the lookup request, or 7
+       when the lookup yields one cycle to table maintenance (section 2.2).
+       The check starts, and its permit probe leaves in that cycle while the
+       static permits are compared.
+   * - 9, or 10 late
+     - permit result, 4 cycles after the check starts
+   * - 10, or 11 late
+     - verdict record in the checker's output register, valid on
+       ``m_axis_verdict`` when the verdict FIFO is empty
 
-The record is registered at edge 10 and leaves through the verdict FIFO on the
-same or the next edge, so without contention it is on the port 9 or 10 cycles
-after its writer beat was accepted. This is inside the latency limit of
-interface.rst, section 5.5. When the writer beat comes later in the message
-the participant result is already waiting, and the check starts at the permit
-probe.
+When the writer beat comes later in the message, the participant result is
+already waiting. The check then starts at edge 2, and the record is valid at
+edge 7. The testbench measures 7 to 11 cycles from the writer beat to the
+record, and the worst case of 11 is the limit of interface.rst, section 5.5.
+The probe of a user writer that passed the locator compare is sent even when
+a static permit matches, which keeps the static compare off the path into the
+permit table. The decision still gives reason 4.
 
 2.2 Port Sharing and Throughput
 -------------------------------
 
-A check owns the permit port whenever it has a request, and a lookup owns the
-participant port. Installs, SPDP writes, retires and the warm refresh use the
-other cycles. The scrub keeps one cycle in 16 on each table port, whatever the
-load, to avoid starving it (section 5).
+A lookup owns the participant port for its three reads, and a check's probe
+owns the permit port. On the endpoint and permit ports the scrub goes first
+whenever it asks, ahead of the match engine and of installs, and only probes
+come before it on the permit port.
+
+On the participant port the other users take the cycles between lookups. These
+are the scrub, which is given one cycle in 16, and one read-modify-write
+engine, which serves SPDP writes, the lease walk and the warm refresh. When one
+of them has waited too long, the next lookup starts one cycle late. The scrub
+waits at most 8 cycles and the read-modify-write engine 16. That lookup answers
+7 cycles after its request, and the ingress ``tready`` is low for one cycle. A
+lookup that is already late never yields, so the extra latency is at most one
+cycle. This happens only under a sustained source-prefix load, a new source
+prefix every three beats, such as back-to-back 24-byte INFO_SRC submessages.
+Under that load an SPDP write waits at most about 120 cycles, and a lease walk
+takes up to about 6,200 cycles.
 
 A DATA submessage is at least 24 bytes long, so checks arrive at most once
-every three beats and the permit port keeps about 60% of its cycles for
-installs after the scrub's share. The checker can take one check per cycle,
-well above the required rate of one check per four cycles while installs
-proceed.
+every three beats, and the permit port keeps most of its cycles for installs
+after the scrub's share. The checker can take one check per cycle, well above
+the required rate of one check per four cycles while installs proceed.
 
-Verdict records leave through a FIFO after the verdict register. The ingress
-``tready`` is driven by credit. It stays high while the free FIFO entries
-exceed the records that can still be in flight behind the ingress register,
-final records included. Discovery and configuration never lower it, because an
-announcement or a configuration frame that cannot be taken is refused and
-counted instead.
+Verdict records leave through a FIFO after the checker's output register. The
+ingress ``tready`` is driven by credit. It stays high while the free FIFO
+entries exceed the records that can still arrive from beats that are already
+accepted or in the parser, final records included. The FIFO depth and the
+bound are given in interface.rst, section 3. Discovery, matching and
+configuration never lower ``tready``, because an announcement or a
+configuration frame that cannot be taken is refused and counted instead.
 
 3. Tables
 =========
 
 The nine macros and their contents are listed below. Generation numbers are 8
 bits. Every word carries a valid bit and an even-parity bit over all its bits
-except a spare field. A word with bad parity reads as invalid and is cleared
-by the scrub. The SRAMs have no reset. The bit positions of the fields are
+except a spare field. A word with bad parity reads as invalid. It is cleared
+by the scrub in the endpoint and permit tables and by the lease walk in the
+participant table. The SRAMs have no reset. The bit positions of the fields are
 given in interface.rst, section 7, because the testbench needs them.
 
 .. list-table::
@@ -260,6 +270,10 @@ to the match queue. The frame's final record waits until the extractor has
 finished with it, because a refused announcement must drop its frame so that
 the reliable SEDP writer sends it again.
 
+The extractor keeps pace with the line and has no input FIFO. An SEDP record
+waits for the check result of its own DATA, and a second SEDP record that
+completes while the first still waits is refused (counter 23).
+
 4.2 Participant Table
 ---------------------
 
@@ -267,14 +281,19 @@ An SPDP announcement refreshes the slot that already holds its prefix. Else it
 takes the first invalid candidate slot, keeping that slot's generation, or is
 refused when all three are valid. The stored locator is the announced default
 unicast locator whose address equals the frame's IPv4 source, which is the
-address that user traffic comes from. SPDP writes are applied one at a time,
-so one prefix never holds two slots.
+address that user traffic comes from. The deadline is ``now_ms`` plus the
+lease, taken when the slot is written.
+
+The table holds one SPDP record at a time, so one prefix never holds two
+slots. An SPDP announcement that completes while the previous one is still
+being written is refused and counted with the participants that found no slot
+(counter 16).
 
 4.3 Match Engine
 ----------------
 
-The match engine queues new endpoints, ``MATCH_QUEUE_DEPTH`` deep. A rolling
-scan reads the endpoint table one word per free cycle, and each word is
+The match engine queues new endpoints, ``MATCH_QUEUE_DEPTH`` deep (4). A
+rolling scan reads the endpoint table one word per free cycle, and each word is
 compared with all queued endpoints at once, so one pass of 512 words serves
 the whole queue. A writer and a reader are compatible when their topic and
 type CRCs are equal and the offered QoS satisfies the requested QoS for
@@ -282,17 +301,22 @@ reliability, durability and ownership (OMG DDS 1.4, section 2.2.3). Every
 compatible pair, in either direction, requests a permit for the writer.
 
 A queued endpoint leaves after one full wrap of the scan. It updates the entry
-that holds its GUID, else writes the first free entry that it saw, else is
-refused and counted. A new endpoint whose GUID is already queued is dropped at
-the queue input, and a full queue refuses the announcement and drops its
-frame. The queue never lowers the ingress ``tready``.
+that holds its GUID, else writes the free entry that it claimed. An endpoint
+that ends its wrap without a free entry scans once more, because the scrub can
+free an entry behind the scan pointer, and is then refused (counter 20). A
+full queue refuses the announcement and drops its frame. The queue never
+lowers the ingress ``tready``.
 
-Two endpoints queued together must also meet each other, and must not both
-choose the same free entry. Therefore, whenever an endpoint is written, every
-queued endpoint compares with the written word as if the scan had read it, and
-drops its choice of a free entry if that entry was just taken. An endpoint
-left without a free entry at the end of its wrap scans once more before it is
-refused.
+Two endpoints queued together must meet each other and must not choose the
+same free entry. A queued endpoint claims the first free entry that it sees,
+and the other queued endpoints pass over a claimed entry. Whenever an endpoint
+is written, every queued endpoint compares with the written word as if the
+scan had read it, which is how a writer and a reader queued together match.
+
+A new endpoint is checked for a duplicate GUID by the scan's comparators once
+the compare stage is empty, so no separate comparators are needed. A duplicate
+is then dropped and counted (counter 22) a few cycles after it entered the
+queue, and until then it holds its queue entry (interface.rst, section 6.3).
 
 4.4 Permit Installs
 -------------------
@@ -310,12 +334,17 @@ tracked, so a permit lasts until its participant retires.
 ----------------
 
 The millisecond time ``now_ms`` counts ticks of ``tick_1ms`` after a two-stage
-synchronizer and restarts from 0 at a core reset. Deadlines are compared
-in serial-number arithmetic, and lease durations are clamped so that the
-comparison cannot wrap. On each tick the sweeper walks the 256 participant
-slots in the free cycles of the participant port and retires each valid slot
-whose deadline has passed. A slot can therefore advance its generation at most
-once per tick.
+synchronizer and restarts from 0 at a core reset. Changes of the synchronized
+level just after the reset are ignored, because they come from the synchronizer
+leaving its reset value (interface.rst, section 11). Deadlines are compared in
+serial-number arithmetic, and lease durations are clamped so that the
+comparison cannot wrap.
+
+On each tick the sweeper walks the 256 participant slots in the free cycles of
+the participant port and retires each valid slot whose deadline has passed
+(valid 0, generation + 1). A slot with bad parity is cleared in the same way
+and counted as a parity error (counter 26). A slot can therefore advance its
+generation at most once per tick.
 
 5.2 Scrub
 ---------
@@ -324,9 +353,9 @@ A scrub pass starts at each tick. It visits the 512 endpoint entries and the
 512 permit sets (2,048 ways). It clears the words whose participant slot is
 invalid or holds another generation, and the words with bad parity.
 
-The pass length is derived from the cycle in 16 that the scrub keeps on each
-table port. The table below gives the worst case, with all entries and ways
-valid and stale.
+The scrub is given at least one cycle in 16 on each table port, and the pass
+length is derived from that share. The table below gives the worst case, with
+all entries and ways valid and stale.
 
 .. list-table::
    :header-rows: 1
@@ -346,10 +375,13 @@ valid and stale.
      - 16,384
 
 The three ports work in parallel, so the participant port sets the pass at
-40,960 cycles plus a pipeline of a few cycles. A pass therefore takes fewer
-than 45,000 cycles, which leaves about 9% in hand. A tick is 120,000 cycles of
-``clk_core``, so a pass ends well inside its tick even when discovery
-keeps all ports busy, and the scrub-overrun counter stays at zero.
+about 40,960 cycles. Lookups can delay single scrub reads by a few cycles, so
+the bound is set at 45,000 cycles. In simulation a pass takes 40,956 cycles
+when the scrub gets one free participant cycle in 16, 42,800 cycles under
+lookups every three cycles, and 15,380 cycles on idle ports, so the bound holds
+with about 5% in hand. A tick is 120,000 cycles of ``clk_core``, so a pass ends
+well inside its tick even when discovery keeps all ports busy, and the
+scrub-overrun counter stays at zero.
 
 Because a slot's generation advances at most once per tick and each pass
 ends within the tick in which it started, a stale entry is cleared long
@@ -371,10 +403,12 @@ things, while the ingress ``tready`` stays low:
 * Warm refresh. When the signature is right, the tables are kept, because SEDP
   is reliable and is not sent again to a filter that lost it. Every valid
   participant's deadline is moved forward by a fixed grace period, so that
-  each participant has time to send its next SPDP before it is retired.
+  each participant has time to send its next SPDP before it is retired. Slots
+  with bad parity are skipped and left to the next lease walk.
 
-The signature value, the grace period and the bit positions are given in
-interface.rst, section 7.6.
+
+The signature value, the grace period, the bit positions and the start-up
+times are given in interface.rst, section 7.6.
 
 7. Clocks, Resets and Modes
 ===========================
@@ -444,25 +478,28 @@ clock, and
 ``scan_mode`` hands the raw reset ports to the tester instead of the
 synchronized resets.
 
-Scan uses mux-D flops in eight chains, listed below.
+Scan uses mux-D flops in eight chains. The chains as built are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 20 20 16 44
 
    * - Chains
      - Clock
+     - Flops
      - Contents
    * - 0 to 6
      - ``clk_core``
-     - the scanned core flops, balanced to within one flop between chains
+     - 1,377 each
+     - the core flops
    * - 7
      - ``clk_pt``
-     - the 288 pass-through stage flops
+     - 290
+     - the 288 pass-through stage flops and the two flops of the ``clk_pt``
+       reset synchronizer, which cannot join a core chain
 
 No chain mixes clocks, so no lock-up latch is needed. No chain ends on the
-first stage of a synchronizer. The two flops of each reset synchronizer are
-left off the chains, because ``scan_mode`` bypasses them. Clock gates are
+first stage of a synchronizer. Clock gates are
 ``sg13g2_slgcp_1`` cells behind ``ddsfw_clock_gate`` with the test enable on
 ``scan_en``. They gate the match queue, the static permits, the counters and
 the capture registers.
@@ -496,20 +533,29 @@ The macro area follows from the kit's macro sizes, as the table below shows.
      - 9
      - 1.18 mm2
 
-The die size is an estimate, derived as follows, and is fixed at RTL freeze
-from the measured area:
+The floorplan was built from the measured cell area. Its figures, from the
+layout run of commit d567200, are listed below. The outline is not yet
+frozen and is fixed at RTL freeze.
 
-* Standard cells take about 0.85 mm2 after scan insertion (estimate, about
-  35,000 cells at an average of 24 um2).
-* Utilization is defined as standard-cell area at the floorplan over the core
-  area outside the macros and their halos. At 52% the cells need
-  0.85 / 0.52 = 1.63 mm2.
-* A halo of 20 um around each macro adds 0.36 mm2. This ignores the overlap of
-  halos between back-to-back macros and at the north edge, which keeps the
-  figure on the safe side.
-* The core is 1.18 + 0.36 + 1.63 = 3.17 mm2, about 3.2 mm2. At 1.3:1 with the
-  long side east-west this is about 2,040 um by 1,570 um, and the die is about
-  2,050 um by 1,580 um.
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Quantity
+     - Value
+   * - Die
+     - 2051.52 um x 1577.94 um (aspect 1.300)
+   * - Core
+     - 2031.36 um x 1553.58 um at (10.08, 11.34), 3.156 mm2
+   * - Standard cells at the floorplan, flops counted as scan flops
+     - 0.969 mm2
+   * - Macros with their halos
+     - 1.296 mm2
+   * - Utilization
+     - 0.969 / (3.156 - 1.296) = 52.10 %
+
+Utilization is defined as standard-cell area at the floorplan over the core
+area outside the macros and their halos, and the target is 52 %.
 
 8.2 Macro Placement
 -------------------
@@ -518,32 +564,31 @@ The macros stand in two columns flush with the north core edge, with their
 long sides east-west and their pins on one long edge. The west column holds
 the two endpoint macros and the three participant macros. The east column
 holds the four permit ways. Macros face each other in pairs across logic
-channels of about 120 um, the upper one in R0 with its pins facing south and
-the lower one in MX with its pins facing north, so that each read-data
-register sits at its macro's pins. Back-to-back macros keep 20 um apart. The
-fifth macro of the west column (a participant macro) has its pins facing
-south onto the logic band.
+channels of 120 um, the upper one in R0 with its pins facing south and the
+lower one in MX with its pins facing north, so that each read-data register
+sits at its macro's pins. Back-to-back macros keep a gap of 20 um. The fifth
+macro of the west column (a participant macro) has its pins facing south onto
+the logic band. The halos are 10 um at the back and sides of a macro and 4 um
+at its pin edge. The channel mouths carry placement blockages of 25 % density.
 
 The column heights are as follows:
 
 * West: 2 x 191.34 + 3 x 118.78 + 2 x 120 + 2 x 20 = 1,019 um.
 * East: 4 x 191.34 + 2 x 120 + 20 = 1,025 um.
 
-The columns need 2 x 784.48 um plus the spine and the outer halos, about
-1,960 um, which the core width holds.
+Across the core the columns leave side strips of 56 um at the west and east
+edges and a spine of 350.08 um between them, which runs the full height. The
+spine carries the pass-through bus on Metal2 and Metal4. Its stage registers
+are held in regions a third and two thirds of the way down the spine, so that
+each of the three segments is about 520 um. The macros block Metal1 to Metal4,
+and Metal5 runs east-west, so north-south routes use the spine or a channel.
 
-A spine of about 350 um between the columns runs the full height. It carries
-the pass-through bus on Metal2 and Metal4, with its first stage a third of the
-way down and its second stage two thirds down, so that each of the three
-segments is about 520 um. The spine also holds the registers where the
-participant result crosses to the permit table. The macros block Metal1 to
-Metal4, and Metal5 runs east-west, so north-south routes use the spine
-or a channel.
-
-The logic band south of the columns, about 500 um high, holds the ingress,
+The logic band south of the columns, about 520 um high, holds the ingress,
 parser and extractor in the west beside the ingress pins, the match engine,
 sweeper and configuration in the middle, and the checker, verdict FIFO and
-reply logic in the east beside their pins.
+reply logic in the east beside their pins. The read-data registers are held
+at their SRAM pins during global placement and end within about 25 um of them
+(median), 54 um at worst.
 
 8.3 Pins
 --------
@@ -640,7 +685,7 @@ real arrivals.
   0.85 - 0.8 + 0.05 = 0.10 ns on the address, which the launching flop's
   clock-to-output largely covers.
 * Setup into the SRAM loses the 0.8 ns and keeps more than 4 ns of slack.
-* The read-data registers sit within 50 um of the macro pins.
+* The read-data registers sit at the macro pins (section 8.2).
 * The 256x64 read has about 2.2 ns to spare before the early clock.
 
 Every other stage has a full cycle and crosses at most one region of the
@@ -677,7 +722,8 @@ pass-through pins reach their stages across about 520 um of spine.
 ------------------
 
 Placed worst slack at the slow corner must reach -0.42 ns, which is 5% of the
-core period, before routing starts. The setup margins of the clock-tree and
+core period, before routing starts. The placed worst setup slack at the slow
+corner is +0.747 ns. The setup margins of the clock-tree and
 global-route stages are fitted from the first complete runs and recorded in
 runs/, together with the per-layer R and C used for placement and
 global-route estimates.
@@ -692,10 +738,23 @@ participants must follow are given in integration.rst.
 ====================
 
 ``MATCH_QUEUE_DEPTH`` sets the number of queued endpoints and moves the cell
-count most, by about 400 cells per entry. The planned value is 8, and any
-value from 4 to 12 is accepted. The first synthesis runs two depths and sets
-the value whose cell count lies nearest 32,000. If no depth in the range
-reaches 32,000, the planned size is corrected to the measured figure, and the
-design is neither padded nor cut.
+count most. Any value from 4 to 12 is accepted, and the value was set by the
+first synthesis, which ran the full RTL at three depths (runs/synth_depth.rst).
+The counts are listed below.
 
-The chosen value is set by the first synthesis.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Depth
+     - Cells
+   * - 4
+     - 42,838
+   * - 8
+     - 45,149
+   * - 12
+     - 47,928
+
+A queue entry costs 580 to 700 cells. No depth reaches 32,000 cells, so the
+depth is 4, whose count lies nearest, and the planned size is corrected to the
+measured 42,838 cells. The design is neither padded nor cut.
