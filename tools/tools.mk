@@ -13,6 +13,9 @@
 #   SIM_VERSION         version line of the simulator
 #   SIM_OPTIONS         simulator options for the RTL bench with kit models
 #   SIM_FAIL            the same for simulation logs
+#   SIM_SRAM_MODEL      option that selects the SRAMs' functional model
+#   SIM_SRAM_START      SRAM arrays start at random values, as at power-up,
+#                       while every other register starts unknown
 #   EQUIV               equivalence of a netlist to the RTL,
 #                       run as $(EQUIV) SETTINGS NETLIST WORK_DIR HINTS_DIR
 #   EQUIV_VERSION       version line of the equivalence checker
@@ -30,6 +33,8 @@ SIM            := poppy sim
 SIM_VERSION    := $(shell poppy --version 2>/dev/null)
 SIM_OPTIONS    := -nospecify --timescale 1ns/1ps --threads $(THREADS)
 SIM_FAIL       := ^(ERROR|FATAL)
+SIM_SRAM_MODEL := -DFUNCTIONAL
+SIM_SRAM_START := --two-state=random:1 --two-state-module SRAM_1P_behavioral_bm_bist
 
 EQUIV          := tclsh tools/equiv.tcl
 EQUIV_VERSION  := $(shell eqcheck --version 2>/dev/null)
