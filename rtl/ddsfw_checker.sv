@@ -499,6 +499,7 @@ module ddsfw_checker
       fifo_rd               <= '0;
       fifo_count            <= '0;
       m_axis_verdict_tvalid <= 1'b0;
+      m_axis_verdict_tlast  <= 1'b0;
     end else begin
       fifo_wr    <= fifo_wr + FIFO_BITS'(decide_valid);
       fifo_rd    <= fifo_rd + FIFO_BITS'(load);
@@ -506,13 +507,15 @@ module ddsfw_checker
       if (out_free) begin
         m_axis_verdict_tvalid <= load;
       end
+      if (load) begin
+        m_axis_verdict_tlast <= candidate.last;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
       m_axis_verdict_tdata <= {candidate.tag, out_pass, out_reason};
-      m_axis_verdict_tlast <= candidate.last;
     end
   end
 

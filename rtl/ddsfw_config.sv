@@ -464,6 +464,7 @@ module ddsfw_config
       phase               <= REPLY_HEADER;
       reply_pointer       <= '0;
       m_axis_reply_tvalid <= 1'b0;
+      m_axis_reply_tlast  <= 1'b0;
     end else begin
       if (accept && cf_first) begin
         phase         <= REPLY_HEADER;
@@ -475,13 +476,15 @@ module ddsfw_config
       if (~m_axis_reply_tvalid | m_axis_reply_tready) begin
         m_axis_reply_tvalid <= reply_load;
       end
+      if (reply_load) begin
+        m_axis_reply_tlast <= word_last;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reply_load) begin
       m_axis_reply_tdata <= word_next;
-      m_axis_reply_tlast <= word_last;
     end
   end
 
