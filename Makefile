@@ -208,6 +208,7 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 # ------------------------------------------------------------------------------
 
 include flow/layout.mk
+include tests/checks.mk
 
 # Netlist of a stage, for equivalence with the RTL
 $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb flow/write_netlist.tcl
