@@ -208,6 +208,7 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 # ------------------------------------------------------------------------------
 
 include flow/layout.mk
+include flow/finish.mk
 include tests/checks.mk
 
 # Netlist of a stage, for equivalence with the RTL
@@ -227,7 +228,7 @@ SIGNOFF        := signoff
 SIGNOFF_CONFIG := signoff/ddsfw.toml
 CI_DIR         := build/signoff
 
-.PHONY: ci ci-sources ci-layout
+.PHONY: ci ci-sources ci-layout finish signoff own-checks
 ci: ci-sources ci-layout
 
 ci-sources:
@@ -237,6 +238,26 @@ ci-layout: $(LAYOUT_DIR)/scan_stitch.v
 	$(MAKE) equiv NETLIST=$(LAYOUT_DIR)/scan_stitch.v EQUIV_DIR=$(BUILD)/equiv_placed
 	$(MAKE) layout check-floorplan check-floorplan-bad
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/detail_place.def --out $(CI_DIR)/early
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The layout to GDS with its ECO and hand-off views, then the whole sign-off
+# and the project's own checks. A sign-off that fails still lets the own
+# checks run, and the target fails at the end.
+finish: layout-final layout-eco handoff
+
+own-checks: $(LAYOUT_DIR)/final.v
+	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v
+	$(MAKE) xcheck xcheck-bad scan-sim-bad
+	$(MAKE) check-floorplan check-floorplan-bad
+
+signoff: finish
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(CI_DIR)/full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Clean

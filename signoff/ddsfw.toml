@@ -5,10 +5,13 @@
 include = "signoff/ddsfw.limits.toml"
 design  = "design.json"
 
+[vars]
+build = "build/ddsfw"
+
 [files]
-synth = "build/ddsfw/synth/ddsfw.v"
-def   = "build/ddsfw/layout/final.def"
-gds   = "build/ddsfw/layout/final.gds"
+synth = "$build/synth/ddsfw.v"
+def   = "$build/layout/final.def"
+gds   = "$build/layout/final.gds"
 
 # The installed kit's LEF names the top vias as the layout does; the platform
 # copy of the technology LEF names them differently and cannot read our DEF.
@@ -37,6 +40,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The extra rules take over an hour on a die of this size; a release leaves
+# them out above 10,000 cells as well.
+[decks]
+extra_rules = false
 
 # ------------------------------------------------------------------------------
 # Scan
