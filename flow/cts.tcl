@@ -23,11 +23,10 @@ proc read_list {name} {
 # Settings
 # ------------------------------------------------------------------------------
 
-# Setup slack that repair aims for behind the tree, the same as at
-# placement. Wires are still placement estimates, which on this block read
-# lower than the signed-off slack, so the stage slack less this margin stays
-# below it.
-set cts_setup_margin   0.15
+# Setup slack that repair aims for behind the tree, the stage's written
+# margin. Wires are still placement estimates.
+source [file join [file dirname [info script]] margins.tcl]
+set cts_setup_margin   $setup_margin(cts)
 
 # Hold margin at both corners. The SRAM inputs needed 0.1 ns over the
 # estimate to pass with extracted wires.
@@ -76,12 +75,13 @@ proc input_ports {} {
   return $ports
 }
 
-# Every input that switches meets a buffer first. buffer_ports leaves out
+# Every port that switches meets a buffer first. buffer_ports leaves out
 # the ports under case analysis (scan_en, scan_mode), which get theirs by
 # insert_buffer. The buffers are kept by dont_touch, because setup repair
 # removes buffers that do not pay.
 set port_buffer sg13g2_buf_4
 buffer_ports -inputs -buffer_cell $port_buffer
+buffer_ports -outputs -buffer_cell $port_buffer
 foreach bterm [input_ports] {
   if {![unbuffered_load $bterm]} continue
   set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
@@ -90,7 +90,8 @@ foreach bterm [input_ports] {
     -buffer_name port_buffer_$name -net_name port_net_$name \
     -location [list [microns [$box xMin]] [microns [$box yMin]]]
 }
-foreach bterm [input_ports] {
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk_core clk_pt}} continue
   foreach iterm [[$bterm getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
       set_dont_touch [get_cells [plain [[$iterm getInst] getName]]]

@@ -41,7 +41,7 @@ export LAYOUT_TECH_LEF LAYOUT_LEFS LAYOUT_LIBS LAYOUT_KIT_RC
 # new date alone redoes nothing.
 LAYOUT_STAGES := floorplan macros pins scan_replace power_grid \
                  global_place scan_stitch repair detail_place
-LAYOUT_COMMON := flow/layout_setup.tcl flow/layout_settings.tcl
+LAYOUT_COMMON := flow/layout_setup.tcl flow/layout_settings.tcl flow/layer_rc.tcl flow/margins.tcl
 
 floorplan_inputs    := $(LAYOUT_NETLIST) $(LAYOUT_KIT_LISTS)/barred.txt \
                        $(LAYOUT_TECH_LEF) $(LAYOUT_LEFS) $(LAYOUT_LIBS) $(LAYOUT_KIT_RC)

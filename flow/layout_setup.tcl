@@ -54,30 +54,10 @@ proc plain {name} {
 # Constraints
 # ------------------------------------------------------------------------------
 
-# The kit publishes a per-layer fit for placement and global-route estimates.
-# It is read from the installed kit until this block's own fit replaces it.
+# Placement and global-route estimates take the per-layer fit of this block,
+# which rc_fit.py writes into layer_rc.tcl from an extraction of the layout.
 proc set_layer_parasitics {} {
-  set file [open $::env(LAYOUT_KIT_RC) r]
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\s*dict set ::env\(LAYERS_RC\) "\*" (\S+) res (\S+)} $line -> layer value]} {
-      set resistance($layer) $value
-    } elseif {[regexp {^\s*dict set ::env\(LAYERS_RC\) "\*" (\S+) cap (\S+)} $line -> layer value]} {
-      set capacitance($layer) $value
-    } elseif {[regexp {^\s*dict set ::env\(VIAS_R\) "\*" (\S+) res (\S+)} $line -> via value]} {
-      set via_resistance($via) $value
-    }
-  }
-  close $file
-  foreach layer [array names resistance] {
-    set_layer_rc -layer $layer -resistance $resistance($layer) -capacitance $capacitance($layer)
-  }
-  foreach via [array names via_resistance] {
-    if {[[ord::get_db_tech] findLayer $via] ne "NULL"} {
-      set_layer_rc -via $via -resistance $via_resistance($via)
-    }
-  }
-  set_wire_rc -signal -layer Metal3
-  set_wire_rc -clock -layer Metal4
+  source [file join [file dirname [info script]] layer_rc.tcl]
 }
 
 # An SDC line that matches nothing is only a warning to the timer, so the

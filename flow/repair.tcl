@@ -34,9 +34,9 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 
 # Placement wires are estimates and the clock is still ideal. Setup repair
-# aims this far past zero, so that the margin is in hand when the tree and
-# the global routes come.
-set placement_setup_margin 0.15
+# aims past zero by the stage's written margin.
+source [file join [file dirname [info script]] margins.tcl]
+set placement_setup_margin $setup_margin(place)
 
 repair_timing -setup -setup_margin $placement_setup_margin
 

@@ -78,10 +78,9 @@ if {$route_step eq "global"} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 
-  # Global-route estimates read worse than the extracted routes on this kit,
-  # so repair aims at zero here and does not chase that difference. The
-  # stage slack then stays below the signed-off slack.
-  set grt_setup_margin 0.0
+  # Repair aims past zero by the stage's written margin
+  source [file join [file dirname [info script]] margins.tcl]
+  set grt_setup_margin $setup_margin(grt)
   set grt_hold_margin  0.10
 
   set congestion_file [file join $layout_dir grt_congestion.rpt]
