@@ -1161,7 +1161,8 @@ port delays are given in plan.rst, sections 7.1 and 10.3.
 
 In function ``scan_mode`` and ``scan_en`` are 0. In shift both are 1, both
 clock ports carry the shift clock, and ``scan_in[k]`` and ``scan_out[k]``
-are the ends of chain k. Chains 0 to 6 are on ``clk_core``. Chain 7 is on
+are the ends of chain k. In function ``scan_out[k]`` shows the last flop of
+chain k and has no specified value. Chains 0 to 6 are on ``clk_core``. Chain 7 is on
 ``clk_pt`` and holds the 288 pass-through flops and the two flops of the
 ``clk_pt`` reset synchronizer. The chain lengths are set by scan insertion and
 are given in plan.rst, section 7.3.

@@ -516,9 +516,6 @@ module ddsfw_tb;
           reply_words.delete();
         end
       end
-      if (scan_out !== 8'h00) begin
-        fail("scan_out is not low in function");
-      end
     end
     verdict_held = rst_core_n === 1'b1 && verdict_tvalid === 1'b1 && !verdict_tready;
     verdict_held_value = {verdict_tlast, verdict_tdata};
