@@ -221,9 +221,10 @@ $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb flow/write_netlist.tcl
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Sign-off of the sources, the layout through global placement with its
-# netlist proved equal to the RTL, the early sign-off on the placed DEF, and
-# the floorplan and scan targets with their bad case
+# Sign-off of the sources (coverage joins at RTL freeze), the layout through
+# placement with the stitched netlist proved equal to the RTL, the early
+# sign-off on the placed DEF, and the floorplan and scan targets with their
+# bad case
 SIGNOFF        := signoff
 SIGNOFF_CONFIG := signoff/ddsfw.toml
 CI_DIR         := build/signoff
@@ -232,7 +233,7 @@ CI_DIR         := build/signoff
 ci: ci-sources ci-layout
 
 ci-sources:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/ci
 
 ci-layout: $(LAYOUT_DIR)/scan_stitch.v
 	$(MAKE) equiv NETLIST=$(LAYOUT_DIR)/scan_stitch.v EQUIV_DIR=$(BUILD)/equiv_placed
@@ -252,6 +253,25 @@ own-checks: $(LAYOUT_DIR)/final.v
 	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) xcheck xcheck-bad scan-sim-bad
 	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) rc-correlate margin-check
+
+# Global-route estimate of the 200 worst setup paths against their
+# extracted delay, and each stage's slack net of its margin against the
+# signed-off slack on the same endpoints
+RC_TABLE       := flow/layer_rc.tcl
+SIGNOFF_TIMING := $(CI_DIR)/full/timing/func/slow_1p08V_125C/sta.tsv
+
+.PHONY: rc-correlate margin-check
+rc-correlate: $(LAYOUT_DIR)/final_slow.spef $(LAYOUT_DIR)/grt.odb
+	CORRELATE_DIR=$(LAYOUT_DIR) CORRELATE_STAGE=final $(PNR) -exit -no_init flow/rc_correlate.tcl
+	CORRELATE_DIR=$(LAYOUT_DIR) CORRELATE_STAGE=grt CORRELATE_RC=$(RC_TABLE) $(PNR) -exit -no_init flow/rc_correlate.tcl
+
+margin-check: $(LAYOUT_DIR)/grt.odb
+	@test -s $(SIGNOFF_TIMING) || { echo "margin-check: $(SIGNOFF_TIMING) is missing, run the sign-off first"; exit 1; }
+	for stage in place cts grt; do \
+	  MARGIN_DIR=$(LAYOUT_DIR) MARGIN_STAGE=$$stage MARGIN_RC=$(RC_TABLE) MARGIN_SIGNOFF=$(SIGNOFF_TIMING) \
+	    $(PNR) -exit -no_init flow/margin_check.tcl || exit 1; \
+	done
 
 signoff: finish
 	status=0; \
