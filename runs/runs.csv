@@ -7,3 +7,4 @@ rc-fit-1-kit,2026-12-21,007df51,grt,0.523,0.000,,,,,,kit RC fit; global route re
 rc-fit-1,2026-12-21,007df51,detail_place,0.789,0.000,,,,,,flow/layer_rc.tcl on a copy of detail_place.odb; ideal clocks; margin 0.30 leaves 0.489 against signed-off 0.687
 rc-fit-1,2026-12-21,007df51,cts,0.492,0.000,,,,,,flow/layer_rc.tcl on a copy of cts.odb; margin 0.20 leaves 0.292 against signed-off 0.687
 rc-fit-1,2026-12-21,007df51,grt,0.401,0.000,,,,,,flow/layer_rc.tcl; global route redone on a copy of grt.odb; 200 of 200 worst paths within 5% of extracted arrival (worst 4.3%); margin 0.15 leaves 0.251 against signed-off 0.687
+signoff-1,2026-12-21,1261c8a,signoff,0.531,0.000,0.064,0,0,1098694,54746,whole sign-off; FAIL: electrical (12 unbuffered outputs), gatesim, power, ir (bench judged scan_out), record
