@@ -250,8 +250,8 @@ ci-layout: $(LAYOUT_DIR)/scan_stitch.v
 finish: layout-final layout-eco handoff
 
 own-checks: $(LAYOUT_DIR)/final.v
-	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v
-	$(MAKE) xcheck xcheck-bad scan-sim-bad
+	$(MAKE) scan-sim scan-sim-bad SCAN_NETLIST=$(LAYOUT_DIR)/final.v
+	$(MAKE) xcheck xcheck-bad
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) rc-correlate margin-check
 

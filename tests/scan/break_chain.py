@@ -51,8 +51,8 @@ def main():
     source = scan_data(text, target)
     text = set_scan_data(text, target, "scan_break_n")
     text = re.sub(r"^(\s*wire\s)", " wire scan_break_n;\n\\1", text, count=1, flags=re.M)
-    text = re.sub(r"^endmodule", f" sg13g2_inv_1 scan_break_inverter (.A({source}), .Y(scan_break_n));\nendmodule",
-                  text, count=1, flags=re.M)
+    inverter = f" sg13g2_inv_1 scan_break_inverter (.A({source}), .Y(scan_break_n));\nendmodule"
+    text = re.sub(r"^endmodule", lambda match: inverter, text, count=1, flags=re.M)
     print(f"break_chain: chain {INVERTED_CHAIN} flop {len(flops) // 2} ({target}) takes its scan data inverted")
 
     # Skipped flop in the pass-through chain
