@@ -758,3 +758,36 @@ The counts are listed below.
 A queue entry costs 580 to 700 cells. No depth reaches 32,000 cells, so the
 depth is 4, whose count lies nearest, and the planned size is corrected to the
 measured 42,838 cells. The design is neither padded nor cut.
+
+13. RTL Freeze
+==============
+
+The RTL is frozen at commit b2783c8. The last change before the freeze reset
+the ``tlast`` outputs of the verdict and reply streams, which the four-state
+reset check had found unknown until the first record. Every later RTL change
+needs a reason from a report, a review or a failing test.
+
+At the freeze the netlist holds 43,148 cells (sign-off's count of the
+synthesized netlist) and 9,929 registers. The outline follows from the
+measured standard-cell area at the floorplan, with flops counted as scan
+flops, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Standard-cell area at the floorplan
+     - 973,273 um2
+   * - Core area outside macros and halos at 52 %
+     - 1,871,778 um2
+   * - Core
+     - 2033.76 x 1557.36 um
+   * - Die (aspect 1.300)
+     - 2053.92 x 1580.04 um
+   * - Die area
+     - 3,245,276 um2
+
+The die area of 3,245,276 um2 is the figure to add to the specification's
+limits as a goal on ``die_area_um2``.
