@@ -79,8 +79,7 @@ Open:
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
 runs the sign-off command on the lock, design, bench, coverage and mutants,
-takes the
-layout through detailed placement, proves the globally placed and stitched
+takes the layout through detailed placement, proves the globally placed and stitched
 netlist equal to the RTL, holds the placed design to the floorplan and scan
 targets (and sees a bad floorplan fail), and runs the early sign-off on the
 placed DEF.
