@@ -13,8 +13,9 @@ the specification in plan.rst and interface.rst.
 Bench runs are named by their test argument. All eleven bench runs pass on the
 RTL of the current commit: discovery, parse, burst, collide, warm, cut,
 backpressure, config, lease, scrub and workload. The parse and lease runs
-cover the parsing rules and lease expiry, which no row below names. The checks
-that rest on the clock-tree stage have not been run yet.
+cover the parsing rules and lease expiry, which no row below names. The
+layout checks were run in the second whole sign-off run
+(runs/signoff_second.rst).
 
 The table below gives each failing case, its severity, the fix and the run
 that covers it.
@@ -93,8 +94,10 @@ that covers it.
      - SRAM input hold at the slow corner needs too many delay cells.
      - minor
      - Every SRAM clock is scheduled about 0.8 ns ahead of its registers.
-     - The clock-tree stage's report of SRAM clock arrivals and hold at both
-       corners. Not run yet.
+     - The clock-tree stage's report of SRAM clock arrivals: the SRAM clocks
+       lead the register mean by 0.68 to 0.87 ns at the slow corner. Hold
+       passes at both corners in the second whole sign-off run
+       (runs/signoff_second.rst, +0.068 ns at the fast corner).
    * - 12
      - The unit estimates did not reach the planned 32,000 cells.
      - minor
@@ -114,8 +117,8 @@ that covers it.
      - serious
      - Registers that drive SRAM pins have no asynchronous reset.
      - test=warm in simulation, passed. The hazard itself is covered by the
-       static hold timing of the SRAM-pin registers at both corners in the
-       clock-tree run, which has not been run yet.
+       static hold timing of the SRAM-pin registers at both corners, which
+       passes in the second whole sign-off run (runs/signoff_second.rst).
    * - 15
      - A static permit cannot admit a writer of a refused participant.
      - serious
