@@ -65,7 +65,8 @@ Closed:
 - synthesis, layout to GDS with hand-off views (LEF, Liberty at three
   corners, netlist, SPEF, SDC), equivalence of the placed netlist in CI
 - own checks: scan shift through all eight chains, four-state reset check,
-  floorplan and scan targets, stage margins
+  floorplan and scan targets, stage margins (the design is one flat level,
+  so no separate flat-timing script is needed)
 
 Open:
 
