@@ -86,4 +86,8 @@ The kit's extra DRC rules and metal density were not run. The IR drop is
 static, fed at the block's TopMetal2 pins with ideal supplies, and the
 power comes from a zero-delay workload without glitches. Sixteen of the
 rtl check's compare points rest on random cycles rather than proof. The
-ECO stage did not run, because the routed design had no violation.
+ECO stage did not run, because the routed design had no violation. Six
+mutants survive (27 of 30 and 17 of 20 caught): four change state that the
+design overwrites before any port can show it, and two (the extractor's
+overflow discard and an endpoint write-back that meets the scrub) were not
+reached by a short run.

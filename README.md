@@ -75,6 +75,11 @@ Open:
 - the kit's extra DRC rules and density on the final GDS
 - the ECO stage exists but has not run, because the routed design had no
   violation
+- `make signoff` has not been run as one command; its parts (the layout to
+  GDS, the whole sign-off and the own checks) were run one after another
+- the layout flow's own extraction sets the kit's via resistance in kohm
+  where ohm is meant, so its SPEF carries almost no via resistance (sign-off
+  extracts its own parasitics and is not affected)
 
 ## Build and test
 
