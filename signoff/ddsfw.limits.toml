@@ -95,3 +95,8 @@ figure = "die_aspect_ratio"
 value  = "die_width_um / die_height_um"
 min    = 1.29
 max    = 1.31
+
+[[goal]]
+figure = "die_area_um2"
+min    = 3238000                   # outline frozen with the RTL:
+max    = 3246000                   # 2053.92 x 1580.04 um = 3,245,276 um2 at 52%
