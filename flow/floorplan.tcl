@@ -9,35 +9,18 @@ read_netlist
 # Outline
 # ------------------------------------------------------------------------------
 #
-# Utilization is the standard-cell area at the floorplan over the core area
-# outside the macros and their halos:
+# The die is the outline frozen with the RTL. Utilization is the
+# standard-cell area at the floorplan, with every flop counted as its scan
+# twin because the swap follows this stage, over the core area outside the
+# nine macros and their halos. Back-to-back macros sit exactly two side halos
+# apart and channels are wider than two pin halos, so the halos never overlap
+# and their areas add.
 #
-#   core_area = cell_area / target_utilization + blocked_area
-#
-# The cell area is measured on the netlist with every flop counted as its
-# scan twin, because the swap follows this stage. The blocked area is the nine
-# macros grown by their halos (halo_side on the back and the sides, halo_pin
-# on the pin edge) and clipped to the core. Back-to-back macros sit exactly
-# two side halos apart and channels are wider than two pin halos, so the
-# halos never overlap and their areas add.
-#
-# With the die at die_aspect and margins mx (sides) and my (top and bottom):
-#
-#   die_aspect H^2 - 2 (mx + die_aspect my) H + 4 mx my - core_area = 0
-#
-# gives the die height H. The core width is rounded to whole sites, the die
-# height follows from the die width, and the core takes the whole rows that
-# fit in it, so the top margin may be up to a row wider.
-#
-# The spine keeps spine_width and the strips beside the columns take the rest
-# of the width. Where the cells are too few to leave any strip, the core is
-# widened to the columns and the spine, and utilization falls below the
-# target, which the log states.
-#
-# For the netlist of 42,838 cells (9,929 flops) the cell area is 0.969 mm2
-# and the blocked area 1.296 mm2, so the core needs 0.969 / 0.52 + 1.296 =
-# 3.160 mm2. That gives a die of 2051.5 x 1577.9 um and a core of
-# 2031.4 x 1553.6 um, with strips of 56 um beside the columns.
+# The core keeps core_margin on each side, rounded up to whole sites and
+# rows, and takes the whole rows that fit, so the top margin may be up to a
+# row wider. For the netlist of 42,838 cells (9,929 flops) at the freeze the
+# cell area was 0.973 mm2 and the blocked area 1.296 mm2, which gives 52.0%
+# in a core of 2033.76 x 1557.36 um.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -98,24 +81,14 @@ proc blocked_area {core} {
 # on a multiple of the site width, so each margin is rounded up to those.
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set core_width_min [expr {2 * $macro_width + $spine_width}]
 set track_pitch_y 0.42
-
-set blocked 0.0
-for {set pass 0} {$pass < 6} {incr pass} {
-  set core_area [expr {$cell_area / $target_utilization + $blocked}]
-  set a $die_aspect
-  set b [expr {-2 * ($margin_x + $die_aspect * $margin_y)}]
-  set c [expr {4 * $margin_x * $margin_y - $core_area}]
-  set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-  set core_width [expr {round(($die_aspect * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
-  set core_width [expr {max($core_width, ceil($core_width_min / $site_width) * $site_width)}]
-  set die_width [expr {$core_width + 2 * $margin_x}]
-  set die_height [expr {round($die_width / $die_aspect / $track_pitch_y) * $track_pitch_y}]
-  set core_height [expr {floor(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
-  set core [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-  set blocked [blocked_area $core]
+set core_width_min [expr {2 * $macro_width + $spine_width}]
+set core_width [expr {floor(($die_width - 2 * $margin_x) / $site_width + 1e-6) * $site_width}]
+set core_height [expr {floor(($die_height - 2 * $margin_y) / $row_height + 1e-6) * $row_height}]
+if {$core_width < $core_width_min} {
+  error "floorplan: the frozen outline leaves a core narrower than the columns and the spine"
 }
+set core [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
@@ -134,9 +107,6 @@ puts [format "floorplan: blocked by macros+halo %10.0f um2" $blocked]
 puts [format "floorplan: die                    %8.2f x %8.2f um (aspect %.4f)" $die_width $die_height [expr {$die_width / $die_height}]]
 puts [format "floorplan: core                   %8.2f x %8.2f um at (%.2f %.2f)" $core_width $core_height [lindex $core 0] [lindex $core 1]]
 puts [format "floorplan: utilization            %8.2f %% (target %.0f %%)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
-if {$core_width <= $core_width_min + $site_width} {
-  puts "floorplan: the columns and the spine set the core width, so utilization is below target"
-}
 
 # ------------------------------------------------------------------------------
 # Tracks

@@ -6,6 +6,10 @@
 # Outline
 # ------------------------------------------------------------------------------
 
+# The outline was frozen with the RTL (plan, section 13). A later netlist
+# moves the utilization, which the floorplan check reports, and not the die.
+set die_width           2053.92
+set die_height          1580.04
 set target_utilization     0.52
 set utilization_tolerance  0.02
 set die_aspect             1.30
