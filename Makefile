@@ -210,6 +210,7 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 include flow/layout.mk
 include flow/finish.mk
 include tests/checks.mk
+include tests/units.mk
 
 # Netlist of a stage, for equivalence with the RTL
 $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb flow/write_netlist.tcl
@@ -221,10 +222,10 @@ $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb flow/write_netlist.tcl
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Sign-off of the sources (coverage joins at RTL freeze), the layout through
-# placement with the stitched netlist proved equal to the RTL, the early
-# sign-off on the placed DEF, and the floorplan and scan targets with their
-# bad case
+# Sign-off of the sources (coverage joins at RTL freeze) and the unit benches
+# with their bad cases, then the layout through placement with the stitched
+# netlist proved equal to the RTL, the early sign-off on the placed DEF, and
+# the floorplan and scan targets with their bad case
 SIGNOFF        := signoff
 SIGNOFF_CONFIG := signoff/ddsfw.toml
 CI_DIR         := build/signoff
@@ -234,6 +235,7 @@ ci: ci-sources ci-layout
 
 ci-sources:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/ci
+	$(MAKE) units units-bad
 
 ci-layout: $(LAYOUT_DIR)/scan_stitch.v
 	$(MAKE) equiv NETLIST=$(LAYOUT_DIR)/scan_stitch.v EQUIV_DIR=$(BUILD)/equiv_placed
@@ -250,6 +252,7 @@ ci-layout: $(LAYOUT_DIR)/scan_stitch.v
 finish: layout-final layout-eco handoff
 
 own-checks: $(LAYOUT_DIR)/final.v
+	$(MAKE) units units-bad
 	$(MAKE) scan-sim scan-sim-bad SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) xcheck xcheck-bad
 	$(MAKE) check-floorplan check-floorplan-bad

@@ -1,0 +1,35 @@
+# ==============================================================================
+# units.mk  Unit benches of the table signature and parity
+# ==============================================================================
+
+# Included after tools/tools.mk and the kit and source lists of the Makefile
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+UNITS_DIR     := $(BUILD)/units
+UNITS_SEEDS   := 1 2 3 4
+UNITS_SOURCES := tb/ddsfw_frames.sv tests/units/ddsfw_unit_words.sv tests/units/ddsfw_unit_harness.sv
+UNITS_COMMAND  = $(SIM) $(SIM_OPTIONS) $(SIM_SRAM_MODEL) $(addprefix -v ,$(CELL_VERILOG) $(MACRO_VERILOG)) $(RTL_FILES)
+
+# Every bench runs with each seed. The bad runs take the first seed.
+define units_run
+@mkdir -p $(UNITS_DIR)
+@python3 -B tests/units/run_units.py --command '$(UNITS_COMMAND)' --sources '$(UNITS_SOURCES)' \
+  --bench-dir tests/units --fail '$(SIM_FAIL)' --seeds '$(UNITS_SEEDS)' --out $(UNITS_DIR) $(1)
+endef
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+# A good run passes on exit 0, its PASS result line, no failed check and no
+# error line. A bad run must fail the checks its spoilt input breaks and no
+# other.
+.PHONY: units units-bad
+units:
+	$(call units_run,)
+
+units-bad:
+	$(call units_run,--bad)

@@ -1,0 +1,198 @@
+# ==============================================================================
+# run_units.py  Runs the table unit benches and judges their logs
+# ==============================================================================
+
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+
+# Bench, variant and the plusargs that select the variant
+GOOD_RUNS = [
+    ("signature", "cold", ["+start=cold"]),
+    ("signature", "warm", ["+start=warm"]),
+    ("scrub", "parity", []),
+    ("walk", "parity", []),
+    ("lookup", "parity", []),
+]
+
+# Each bad run spoils its input and must fail these checks and no other
+BAD_RUNS = [
+    ("signature", "cold", ["+start=cold"], "signature_right", [
+        "participant slots zero but for the signature",
+        "endpoint entries zero",
+        "permit ways zero",
+    ]),
+    ("scrub", "parity", [], "no_corruption", [
+        "endpoint entry with bad parity cleared",
+        "permit way with bad parity cleared",
+        "counter 26 counts the four parity clears",
+        "counter 27 counts the two stale clears only",
+    ]),
+    ("walk", "parity", [], "no_corruption", [
+        "signature slot with bad parity cleared, generation + 1",
+        "slot with bad parity cleared, generation + 1",
+        "counter 26 counts the two parity clears",
+    ]),
+    ("lookup", "parity", [], "no_corruption", [
+        "permit way with bad parity does not pass its writer",
+        "participant with bad parity is unknown",
+    ]),
+]
+
+RUN_TIMEOUT_S = 300
+
+RUN_LINE = re.compile(r"^UNITS run (\S+) (\S+) seed (\d+) fault (\S+)$")
+NOTE_LINE = re.compile(r"^UNITS note  .*$")
+CHECK_LINE = re.compile(r"^UNITS check (.+?) +(pass|FAIL)(  .*)?$")
+COUNT_LINE = re.compile(r"^UNITS \d+ checks, \d+ failed, \d+ core cycles$")
+RESULT_LINE = re.compile(r"^UNITS RESULT (\S+) (\S+) seed (\d+) fault (\S+) (PASS|FAIL)$")
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description="Run the table unit benches and judge their logs.")
+    parser.add_argument("--command", required=True, help="simulator command with its options and design files")
+    parser.add_argument("--sources", required=True, help="bench sources shared by every run")
+    parser.add_argument("--bench-dir", required=True, help="folder of the ddsfw_BENCH_tb.sv files")
+    parser.add_argument("--fail", required=True, help="regular expression of failing simulator lines")
+    parser.add_argument("--seeds", required=True, help="seeds of the good runs")
+    parser.add_argument("--out", required=True, help="folder for the logs and the summary")
+    parser.add_argument("--bad", action="store_true", help="run the bad cases instead")
+    return parser.parse_args()
+
+
+def read_log(path):
+    with open(path, errors="replace") as handle:
+        return handle.read().splitlines()
+
+
+def judge(lines, status, fail_pattern, bench, variant, seed, fault, expected_failures):
+    """Returns a list of reasons why the run did not end as it should."""
+    reasons = []
+    passed = []
+    failed = []
+    results = []
+    started = False
+    for line in lines:
+        if not line.startswith("UNITS"):
+            continue
+        match = CHECK_LINE.match(line)
+        if match:
+            (passed if match.group(2) == "pass" else failed).append(match.group(1))
+            continue
+        match = RESULT_LINE.match(line)
+        if match:
+            results.append(match.groups())
+            continue
+        match = RUN_LINE.match(line)
+        if match:
+            started = match.groups() == (bench, variant, str(seed), fault)
+            continue
+        if NOTE_LINE.match(line) or COUNT_LINE.match(line):
+            continue
+        reasons.append(f"unparsed line: {line}")
+
+    simulator_errors = [line for line in lines if fail_pattern.search(line)]
+    verdict = "PASS" if expected_failures is None else "FAIL"
+    if not started:
+        reasons.append("no run line for this bench, variant, seed and fault")
+    if results != [(bench, variant, str(seed), fault, verdict)]:
+        reasons.append(f"result lines {results}, expected one {verdict}")
+    if not passed and not failed:
+        reasons.append("no check ran")
+
+    if expected_failures is None:
+        if status != 0:
+            reasons.append(f"simulator exit {status}")
+        if simulator_errors:
+            reasons.append(f"error line: {simulator_errors[0]}")
+        if failed:
+            reasons.append(f"failed checks: {', '.join(failed)}")
+    else:
+        if status == 0:
+            reasons.append("simulator exit 0")
+        if not simulator_errors:
+            reasons.append("no error line")
+        unexpected = [name for name in failed if name not in expected_failures]
+        missing = [name for name in expected_failures if name not in failed]
+        if unexpected:
+            reasons.append(f"failed for another reason: {', '.join(unexpected)}")
+        if missing:
+            reasons.append(f"did not fail: {', '.join(missing)}")
+    return reasons
+
+
+def run_one(arguments, fail_pattern, bench, variant, plusargs, seed, fault, expected_failures):
+    name = f"{bench}_{variant}_s{seed}" + ("" if fault == "none" else f"_{fault}")
+    log_path = os.path.join(arguments.out, name + ".log")
+    bench_file = os.path.join(arguments.bench_dir, f"ddsfw_{bench}_tb.sv")
+    command = (shlex.split(arguments.command) + shlex.split(arguments.sources) + [bench_file]
+               + ["--top", f"ddsfw_{bench}_tb", f"+seed={seed}", f"+fault={fault}"] + plusargs)
+    start = time.monotonic()
+    problem = None
+    with open(log_path, "w") as log:
+        try:
+            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=RUN_TIMEOUT_S).returncode
+        except subprocess.TimeoutExpired:
+            status = -1
+            problem = f"no end after {RUN_TIMEOUT_S} s"
+        except OSError as error:
+            status = -1
+            problem = f"simulator did not start: {error}"
+    elapsed = time.monotonic() - start
+    reasons = judge(read_log(log_path), status, fail_pattern, bench, variant, seed, fault,
+                    expected_failures)
+    if problem:
+        reasons.insert(0, problem)
+    return name, status, elapsed, log_path, reasons
+
+
+def main():
+    arguments = parse_arguments()
+    os.makedirs(arguments.out, exist_ok=True)
+    fail_pattern = re.compile(arguments.fail)
+    seeds = [int(seed) for seed in arguments.seeds.split()]
+    if not seeds:
+        sys.exit("run_units: no seeds given")
+
+    if arguments.bad:
+        runs = [(bench, variant, plusargs, seeds[0], fault, failures)
+                for bench, variant, plusargs, fault, failures in BAD_RUNS]
+        target = "units-bad"
+        summary_path = os.path.join(arguments.out, "units_bad.txt")
+    else:
+        runs = [(bench, variant, plusargs, seed, "none", None)
+                for bench, variant, plusargs in GOOD_RUNS for seed in seeds]
+        target = "units"
+        summary_path = os.path.join(arguments.out, "units.txt")
+
+    rows = []
+    problems = 0
+    for bench, variant, plusargs, seed, fault, failures in runs:
+        name, status, elapsed, log_path, reasons = run_one(arguments, fail_pattern, bench, variant,
+                                                           plusargs, seed, fault, failures)
+        if failures is None:
+            outcome = "pass" if not reasons else "FAIL"
+        else:
+            outcome = "failed as expected" if not reasons else "FAIL"
+        row = f"{target} {bench:<9} {variant:<6} seed {seed:<3} fault {fault:<15} exit {status:<3} {elapsed:6.2f} s  {outcome}"
+        print(row, flush=True)
+        rows.append(row)
+        for reason in reasons:
+            print(f"    {reason}, see {log_path}")
+            rows.append(f"    {reason}")
+        problems += bool(reasons)
+
+    with open(summary_path, "w") as summary:
+        summary.write("\n".join(rows) + "\n")
+    if problems:
+        sys.exit(f"{target}: {problems} of {len(runs)} runs did not end as expected")
+    print(f"{target}: {len(runs)} runs ended as expected, summary in {summary_path}")
+
+
+if __name__ == "__main__":
+    main()
