@@ -278,9 +278,21 @@ margin-check: $(LAYOUT_DIR)/grt.odb
 
 signoff: finish
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(CI_DIR)/full || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --record --out $(CI_DIR)/full || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# The kit's extra DRC rules on the final GDS, which the whole run leaves out
+# because they take about an hour on this die. The configuration is copied
+# with only that setting changed.
+EXTRA_DRC_CONFIG := $(BUILD)/extra_drc/ddsfw.toml
+
+.PHONY: drc-extra
+drc-extra: $(LAYOUT_DIR)/final.gds
+	@mkdir -p $(dir $(EXTRA_DRC_CONFIG))
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(EXTRA_DRC_CONFIG)
+	grep -qx 'extra_rules = true' $(EXTRA_DRC_CONFIG)
+	$(SIGNOFF) run $(EXTRA_DRC_CONFIG) -D build=$(BUILD) --only drc --out $(CI_DIR)/drc_extra
 
 # ------------------------------------------------------------------------------
 # Clean
