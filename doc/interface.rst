@@ -56,7 +56,8 @@ The ports of ``ddsfw_top`` are listed below. The parameter
      - in
      - 1
      - async
-     - toggles once every millisecond, each toggle is one tick
+     - toggles once every millisecond, each toggle is one tick, toggles at
+       least 2 ``clk_core`` cycles apart (section 7.3)
    * - ``s_axis_ingress_tdata``
      - in
      - 64
@@ -210,21 +211,48 @@ The parser walks the headers in wire order:
   least 5 (options are skipped) and total length at least 4 x IHL, else the
   frame is malformed.
   Protocol other than 17 makes the frame not DDS. A UDP datagram with MF set
-  or a fragment offset other than 0 is a fragment. Frame bytes after the IPv4
-  total length (padding) are ignored, and a frame that ends before the IPv4
-  total length is truncated. The header checksum is not checked.
+  or a fragment offset other than 0 is a fragment and is handled as described
+  below. Frame bytes after the IPv4 total length (padding) are ignored, and a
+  frame that ends before the IPv4 total length is truncated. The header
+  checksum is not checked.
 * UDP (User Datagram Protocol specification, section Format). The UDP
   length must be at least 8 and at most the IPv4 payload length (total length
   less 4 x IHL), else the frame is malformed. The UDP payload is the UDP
   length less 8 bytes. The checksum is not checked.
 * Configuration. A datagram to UDP destination port 7390
-  (``CONFIG_UDP_PORT``) is a configuration frame, whatever its payload
-  (section 8).
+  (``CONFIG_UDP_PORT``) that is not a fragment is a configuration frame,
+  whatever its payload (section 8).
 * RTPS (OMG DDSI-RTPS 2.3, section 8.3.3). A UDP payload that begins with the
   bytes ``0x52 0x54 0x50 0x53`` ('RTPS') is an RTPS message. Any other payload
   is not DDS. An RTPS message shorter than 20 bytes, or with a protocol major
   version (byte 4) other than 2, is malformed. The source prefix is bytes 8
   to 19 of the message.
+
+A fragment is an IPv4 frame with protocol 17 whose MF flag is set or whose
+fragment offset (13 bits, in units of 8 bytes) is not 0. The IPv4 header
+checks, the tkeep checks and the truncation rule apply to it as to every frame
+and are decided first. The fragment offset then decides the outcome:
+
+* Offset 1. The fragment is dropped, because it can overwrite the first bytes
+  of the UDP payload that were checked in the first fragment.
+* Offset 2 or more. The fragment passes as not DDS. It holds no UDP or RTPS
+  header and cannot complete an RTPS message, because the first fragment of
+  every RTPS datagram is dropped.
+* Offset 0 with MF set (a first fragment). The UDP header is read as for any
+  datagram, except that the UDP length describes the whole datagram and is
+  not checked against the IPv4 payload. The first of the following
+  conditions that holds drops the fragment, and a fragment for which none
+  holds passes as not DDS.
+
+  1. The IPv4 payload is shorter than 12 bytes, so the fragment ends before
+     the first four bytes of the UDP payload.
+  2. The UDP destination port is 7390. Nothing of the fragment is executed,
+     and it is neither accepted nor refused as a configuration frame.
+  3. The UDP payload begins with 'RTPS'. The fragment gives no check
+     records, and no announcement reaches the tables.
+
+Large DDS samples must be sent as DATA_FRAG submessages in unfragmented
+datagrams.
 
 4.2 Submessages
 ---------------
@@ -269,7 +297,8 @@ arrived before the cut. For a malformed frame the number of check records
 sent before the fault is not specified, and the testbench must check the final
 record. Announcements earlier in a frame reach the tables even when the frame
 is later found malformed or truncated. An announcement that is itself cut or
-malformed is ignored, and the frame's final record is a drop with reason 7.
+malformed is ignored, and the frame's final record is a drop with reason 7. A
+fragment that is malformed or truncated is counted in counter 10 or 11 only.
 
 .. list-table::
    :header-rows: 1
@@ -281,6 +310,10 @@ malformed is ignored, and the frame's final record is a drop with reason 7.
    * - not IPv4, not UDP, UDP but not RTPS, or RTPS without DATA or DATA_FRAG
      - pass, reason 0
      - none
+   * - UDP fragment at offset 2 or more, or a first fragment that is not
+       dropped (section 4.1)
+     - pass, reason 0
+     - none
    * - malformed (tkeep, IPv4, UDP, RTPS header, submessage, DATA length,
        octetsToInlineQos, discovery parameter)
      - drop, reason 7
@@ -288,7 +321,9 @@ malformed is ignored, and the frame's final record is a drop with reason 7.
    * - truncated before the IPv4 total length
      - drop, reason 7
      - 11
-   * - IPv4 fragment of a UDP datagram
+   * - UDP fragment at offset 1, or a first fragment that is shorter than
+       12 bytes of IPv4 payload, goes to port 7390 or carries RTPS
+       (section 4.1)
      - drop, reason 7
      - 12
    * - first frame after every core reset, power-up included, which gets no
@@ -709,13 +744,26 @@ An SPDP announcement updates the table as follows:
 * Else the participant is refused (counter 16).
 
 The millisecond time ``now_ms`` starts at 0 when the core leaves reset and
-increments on each toggle of ``tick_1ms``, after a two-stage synchronizer.
+increments on each toggle of ``tick_1ms``. The input passes a two-stage
+synchronizer, and each change of the synchronized level is one tick. Every
+toggle is counted when toggles are at least 2 ``clk_core`` cycles apart
+(16.7 ns at 120 MHz), the fastest rate at which a testbench can advance
+``now_ms`` exactly. Toggles less than one cycle apart can be lost.
+
 On each tick the sweeper walks the 256 slots and retires each valid slot for
 which ``now_ms - deadline``, as a signed 32-bit number, is greater than 0. A
 retired slot gets valid 0 and generation + 1 (counter 17). A participant
 learned at time t with lease L is thus retired on the walk of tick t + L + 1.
 The walk also clears every slot with bad parity to valid 0 and generation + 1,
 and counts it in counter 26 instead of counter 17.
+
+Ticks can come faster than a walk. The ticks that arrive while a walk runs
+are merged into one further walk, which starts when the running walk ends,
+and ``now_ms`` still counts every tick. A walk compares each slot with
+``now_ms`` as it reads the slot, so a slot is then retired by the first walk
+that reads it after its deadline has passed, which can be later than tick
+t + L + 1. A tick that arrives while a scrub pass runs is counted in counter
+28 (section 7.5).
 
 7.4 Endpoints and Matching
 --------------------------
@@ -763,7 +811,8 @@ holds another generation is stale. It is cleared and counted in counter 27. A
 word with bad parity is cleared and counted in counter 26 only. A pass takes
 fewer than 45,000 cycles. When a tick arrives while a pass is still running,
 counter 28 increments and the running pass continues, and the next pass
-starts when it ends.
+starts when it ends. All ticks during one pass give one further pass, so
+passes run back to back while ticks come faster than a pass.
 
 7.6 Start-Up
 ------------
@@ -791,12 +840,13 @@ testbench must wait for ``tready`` rather than count cycles.
 8.1 Frames
 ----------
 
-A configuration frame is an IPv4 UDP datagram to destination port 7390. When
-its IPv4 source is 10.255.0.1 (``HOST_IPV4``) and no earlier configuration
-frame is busy (section 8.4), it is accepted (counter 29), and its UDP payload
-is a sequence of commands executed in order as they arrive. Otherwise it is
-refused (counter 30). Either way the filter consumes the frame, and its final
-record is a drop with reason 7. The destination address is not checked.
+A configuration frame is an IPv4 UDP datagram to destination port 7390 that
+is not a fragment (section 4.1). When its IPv4 source is 10.255.0.1
+(``HOST_IPV4``) and no earlier configuration frame is busy (section 8.4), it
+is accepted (counter 29), and its UDP payload is a sequence of commands
+executed in order as they arrive. Otherwise it is refused (counter 30).
+Either way the filter consumes the frame, and its final record is a drop with
+reason 7. The destination address is not checked.
 
 8.2 Commands
 ------------
@@ -963,7 +1013,8 @@ They are read with READ_COUNTER. The counters are listed below.
      - a frame that ends before its IPv4 total length
    * - 12
      - ``CNT_FRAGMENT``
-     - a UDP fragment
+     - a UDP fragment dropped (offset 1, or a first fragment to the
+       configuration port, carrying RTPS or shorter than 12 bytes of UDP)
    * - 13
      - ``CNT_RESET_CUT``
      - the frame discarded after a core reset

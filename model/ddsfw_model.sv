@@ -113,6 +113,7 @@ package ddsfw_model_pkg;
     bit          tolerant;
     int          config_mode;
     int          frame_count;
+    int          drop_counter;
     pending_effect pending[int];
     exp_reply    reply;
     bit          verbose;
@@ -779,6 +780,7 @@ package ddsfw_model_pkg;
       logic [15:0] dst_port;
       logic [95:0] prefix;
       logic [15:0] fragment;
+      bit fragmented;
       bit first_drop_found;
       logic [2:0] first_drop_reason;
       bit any_check;
@@ -789,6 +791,7 @@ package ddsfw_model_pkg;
       bytes_t payload;
 
       reply = null;
+      drop_counter = -1;
       if (cut_pending) begin
         return cut_frame(tag);
       end
@@ -798,6 +801,7 @@ package ddsfw_model_pkg;
       frame_drop_counter = -1;
       truncated = 1'b0;
       not_dds = 1'b0;
+      fragmented = 1'b0;
       any_check = 1'b0;
       first_drop_found = 1'b0;
       first_reason = REASON_NOT_DDS;
@@ -828,8 +832,32 @@ package ddsfw_model_pkg;
         end else if (f[ip_at + 9] != 8'd17) begin
           not_dds = 1'b1;
         end else if (fragment[13] || fragment[12:0] != 0) begin
+          fragmented = 1'b1;
+        end
+      end
+
+      // UDP fragment. Truncation decides first. A later fragment passes, and
+      // a first fragment passes unless it is short, to the configuration
+      // port or RTPS.
+      if (fragmented) begin
+        udp_at = ip_at + 4 * ihl;
+        if (f.size() < ip_at + total) begin
+          frame_drop = 1'b1;
+          frame_drop_counter = CNT_TRUNCATED;
+        end else if (fragment[12:0] >= 2) begin
+          not_dds = 1'b1;
+        end else if (fragment[12:0] == 1 || total - 4 * ihl < 12) begin
           frame_drop = 1'b1;
           frame_drop_counter = CNT_FRAGMENT;
+        end else if (get16(f, udp_at + 4, 1'b0) < 8) begin
+          frame_drop = 1'b1;
+          frame_drop_counter = CNT_MALFORMED;
+        end else if (get16(f, udp_at + 2, 1'b0) == CONFIG_UDP_PORT ||
+                     (get16(f, udp_at + 4, 1'b0) >= 12 && get32(f, udp_at + 8, 1'b0) == 32'h5254_5053)) begin
+          frame_drop = 1'b1;
+          frame_drop_counter = CNT_FRAGMENT;
+        end else begin
+          not_dds = 1'b1;
         end
       end
       if (!not_dds && !frame_drop) begin
@@ -981,6 +1009,7 @@ package ddsfw_model_pkg;
       end
 
       // Final record
+      drop_counter = frame_drop ? frame_drop_counter : -1;
       if (frame_drop) begin
         r = make_record(tag, 1'b0, REASON_FRAME, 1'b1, -1);
         if (frame_drop_counter >= 0) begin
@@ -1027,9 +1056,12 @@ package ddsfw_model_pkg;
 
     // The frame carried a tkeep other than all ones before its last beat, or
     // a ragged last one. Checks from that beat on may be missing, and the
-    // frame is malformed.
+    // frame is malformed rather than truncated or a dropped fragment.
     function void spoil_keep(ref exp_records_t records, input int from_offset);
       int last;
+      if (drop_counter == CNT_TRUNCATED || drop_counter == CNT_FRAGMENT) begin
+        cnt[drop_counter] = cnt[drop_counter] - 1;
+      end
       foreach (records[i]) begin
         if (!records[i].last && !records[i].optional && records[i].eid_offset >= from_offset) begin
           uncount_record(records[i].data, 1'b0);

@@ -142,6 +142,8 @@ module ddsfw_parser (
   logic [2:0]  ip_base;
   logic        ip_header;
   logic        fragmented;
+  logic        first_fragment;
+  logic        later_fragment;
   logic        udp;
   logic [15:0] ip_payload;
   logic [16:0] ip_end;
@@ -276,29 +278,45 @@ module ddsfw_parser (
   assign first_position = {beat_index + 14'd1, 1'b0} - {10'd0, first_udp} - 15'd2;
 
   logic        flags_fragmented;
+  logic        flags_first;
+  logic        flags_later;
+  logic [15:0] flags_word;
   logic        protocol_word_udp;
   logic        protocol_stop;
+  logic        protocol_udp;
   logic        protocol_fragment;
+  logic        protocol_later;
   logic        protocol_malformed;
   logic [7:0]  protocol_byte;
   logic        protocol_halt;
 
+  // Fragment classes by offset
+  assign flags_word = ip_flags[1] ? word_high[15:0] : word_low[15:0];
+
   always_comb begin
     flags_fragmented = fragmented;
-    if (ip_flags[0]) begin
-      flags_fragmented = word_low[13] | (word_low[12:0] != 13'd0);
-    end
-    if (ip_flags[1]) begin
-      flags_fragmented = word_high[13] | (word_high[12:0] != 13'd0);
+    flags_first      = first_fragment;
+    flags_later      = later_fragment;
+    if (ip_flags != 2'b00) begin
+      flags_fragmented = flags_word[13] | (flags_word[12:0] != 13'd0);
+      flags_first      = flags_word[13] & (flags_word[12:0] == 13'd0);
+      flags_later      = (flags_word[12:1] != 12'd0);
     end
   end
 
+  // Offset 1 and a first fragment shorter than 12 bytes are dropped here,
+  // because the RTPS magic at UDP bytes 8 to 11 must be seen whole in the
+  // first fragment and must not be overwritten by a later one.
   assign protocol_byte      = ip_protocol[1] ? word_high[23:16] : word_low[23:16];
   assign protocol_word_udp  = (protocol_byte == 8'd17);
   assign protocol_stop      = (ip_protocol != 2'b00);
-  assign protocol_fragment  = protocol_stop & protocol_word_udp & flags_fragmented;
-  assign protocol_malformed = protocol_stop & protocol_word_udp & ~flags_fragmented & (ip_payload < 16'd8);
-  assign protocol_halt      = protocol_stop & (~protocol_word_udp | protocol_fragment | protocol_malformed);
+  assign protocol_udp       = protocol_stop & protocol_word_udp;
+  assign protocol_fragment  = protocol_udp & flags_fragmented & ~flags_later &
+                              (~flags_first | (ip_payload < 16'd12));
+  assign protocol_later     = protocol_udp & flags_later;
+  assign protocol_malformed = protocol_udp & ~flags_fragmented & (ip_payload < 16'd8);
+  assign protocol_halt      = (protocol_stop & ~protocol_word_udp) | protocol_fragment | protocol_later |
+                              protocol_malformed;
 
   // UDP header
   logic [1:0]  udp_ports;
@@ -321,7 +339,7 @@ module ddsfw_parser (
   assign ports_word         = udp_ports[1] ? word_high : word_low;
   assign config_port_now    = udp_ports[0] ? (word_low[15:0] == CONFIG_UDP_PORT) : config_port;
   assign udp_length         = udp_length_word[1] ? word_high[31:16] : word_low[31:16];
-  assign udp_bad            = (udp_length < 16'd8) | (udp_length > ip_payload);
+  assign udp_bad            = (udp_length < 16'd8) | (~first_fragment & (udp_length > ip_payload));
 
   always_comb begin
     v_config_window  = 1'b0;
@@ -333,7 +351,7 @@ module ddsfw_parser (
     if ((udp_length_word != 2'b00) & ~udp_bad) begin
       v_message_known  = 1'b1;
       v_message_length = udp_length - 16'd8;
-      if (config_port_now) begin
+      if (config_port_now & ~first_fragment) begin
         if ((src_ip != HOST_IPV4) | cf_busy) begin
           v_config_refused = 1'b1;
         end else begin
@@ -348,6 +366,7 @@ module ddsfw_parser (
   logic        v_stop;
   logic        v_not_dds;
   logic        v_malformed;
+  logic        v_fragment;
   logic        v_rtps_magic;
   logic        v_rtps_decided;
   logic        v_walk_on;
@@ -368,6 +387,8 @@ module ddsfw_parser (
     v_not_dds         = not_dds | e_not_dds | (protocol_stop & ~protocol_word_udp);
     v_malformed       = malformed | ((ip_first != 2'b00) & first_bad) | protocol_malformed |
                         ((udp_length_word != 2'b00) & udp_bad);
+    v_fragment        = fragment | protocol_fragment |
+                        ((udp_length_word != 2'b00) & ~udp_bad & config_port_now & first_fragment);
     v_rtps_magic      = rtps_magic;
     v_rtps_decided    = rtps_decided;
     v_walk_on         = walk_on;
@@ -385,7 +406,11 @@ module ddsfw_parser (
       if (view_valid & slot_full & ~v_stop & v_message_known) begin
         if (slot_message == 15'd0) begin
           v_rtps_magic = (slot_word == RTPS_MAGIC) & (v_message_length >= 16'd4);
-          if (~v_rtps_magic) begin
+          if (first_fragment) begin
+            v_fragment     = v_fragment | v_rtps_magic;
+            v_stop         = 1'b1;
+            v_rtps_decided = 1'b1;
+          end else if (~v_rtps_magic) begin
             v_not_dds      = 1'b1;
             v_stop         = 1'b1;
             v_rtps_decided = 1'b1;
@@ -831,7 +856,9 @@ module ddsfw_parser (
       vlan_count     <= 2'd0;
       ipv4           <= 1'b0;
       ip_header      <= 1'b0;
-      fragmented <= 1'b0;
+      fragmented     <= 1'b0;
+      first_fragment <= 1'b0;
+      later_fragment <= 1'b0;
       udp            <= 1'b0;
       message_known  <= 1'b0;
       rtps_magic     <= 1'b0;
@@ -850,7 +877,9 @@ module ddsfw_parser (
       vlan_count     <= 2'd0;
       ipv4           <= 1'b0;
       ip_header      <= 1'b0;
-      fragmented <= 1'b0;
+      fragmented     <= 1'b0;
+      first_fragment <= 1'b0;
+      later_fragment <= 1'b0;
       udp            <= 1'b0;
       message_known  <= 1'b0;
       rtps_magic     <= 1'b0;
@@ -864,14 +893,17 @@ module ddsfw_parser (
         stop           <= stop_next;
         not_dds        <= v_not_dds;
         malformed      <= v_malformed | frame_error;
-        fragment       <= fragment | protocol_fragment;
-        config_frame   <= config_frame | ((udp_length_word != 2'b00) & ~udp_bad & config_port_now);
+        fragment       <= v_fragment;
+        config_frame   <= config_frame |
+                          ((udp_length_word != 2'b00) & ~udp_bad & config_port_now & ~first_fragment);
         frame_await    <= frame_await | announce;
         vlan_count     <= e_vlan;
         ipv4           <= e_ipv4;
         ip_header      <= ip_header | ((ip_first != 2'b00) & ~first_bad);
         fragmented     <= flags_fragmented;
-        udp            <= udp | (protocol_stop & protocol_word_udp & ~flags_fragmented & ~(ip_payload < 16'd8));
+        first_fragment <= flags_first;
+        later_fragment <= flags_later;
+        udp            <= udp | (protocol_stop & ~protocol_halt);
         message_known  <= v_message_known;
         rtps_magic     <= v_rtps_magic;
         rtps_decided   <= v_rtps_decided;
@@ -1118,11 +1150,13 @@ module ddsfw_parser (
   logic end_fragment;
   logic end_drop;
 
+  // A fragment that is malformed or truncated counts as such, and a later
+  // fragment or a first one without RTPS passes only when whole.
   always_comb begin
-    end_truncated = ~malformed & ~fragment & ~not_dds &
+    end_truncated = ~malformed & ~not_dds &
                     ((ipv4 & ~ip_header) | (ip_header & (frame_length < ip_end)));
     end_malformed = (malformed | (rtps_magic & ~rtps_decided & ~end_truncated));
-    end_fragment  = fragment;
+    end_fragment  = fragment & ~malformed & ~end_truncated;
     end_drop      = end_malformed | end_fragment | end_truncated | config_frame;
   end
 
