@@ -251,12 +251,22 @@ ci-layout: $(LAYOUT_DIR)/scan_stitch.v
 # checks run, and the target fails at the end.
 finish: layout-final layout-eco handoff
 
+# Every check runs even when one before it fails, and the target fails at
+# the end if any did.
+OWN_CHECKS := "units units-bad" \
+              "scan-sim scan-sim-bad SCAN_NETLIST=$(LAYOUT_DIR)/final.v" \
+              "xcheck xcheck-bad" \
+              "check-floorplan check-floorplan-bad" \
+              "rc-correlate" \
+              "margin-check" \
+              "handoff-check handoff-check-bad"
+
 own-checks: $(LAYOUT_DIR)/final.v
-	$(MAKE) units units-bad
-	$(MAKE) scan-sim scan-sim-bad SCAN_NETLIST=$(LAYOUT_DIR)/final.v
-	$(MAKE) xcheck xcheck-bad
-	$(MAKE) check-floorplan check-floorplan-bad
-	$(MAKE) rc-correlate margin-check
+	@status=0; \
+	for targets in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$targets || { echo "own-checks: $$targets FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 # Global-route estimate of the 200 worst setup paths against their
 # extracted delay, and each stage's slack net of its margin against the

@@ -110,7 +110,8 @@ $(LAYOUT_DIR)/final_timing_shift.sum: $(LAYOUT_DIR)/final_slow.spef $(LAYOUT_SDC
 # ------------------------------------------------------------------------------
 
 # Runs only when the extracted timing of either mode has a violation. It
-# rewrites final.*, so extraction and timing follow again.
+# rewrites final.*, so extraction, timing, the GDS and the picture follow
+# again before the hand-off views are written.
 layout-eco: $(LAYOUT_DIR)/final_timing_func.sum $(LAYOUT_DIR)/final_timing_shift.sum
 	@if grep -qx 'violations 0' $(LAYOUT_DIR)/final_timing_func.sum && \
 	    grep -qx 'violations 0' $(LAYOUT_DIR)/final_timing_shift.sum; then \
@@ -118,7 +119,7 @@ layout-eco: $(LAYOUT_DIR)/final_timing_func.sum $(LAYOUT_DIR)/final_timing_shift
 	else \
 	  echo "layout: eco"; \
 	  $(MAKE) --no-print-directory layout-eco-run; \
-	  $(MAKE) --no-print-directory layout-timing; \
+	  $(MAKE) --no-print-directory layout-final; \
 	fi
 
 layout-eco-run:
@@ -147,39 +148,118 @@ $(LAYOUT_DIR)/ddsfw_routed.png: $(LAYOUT_DIR)/final.odb flow/layout_image.tcl
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-HANDOFF_CORNERS := slow typ fast
+HANDOFF_NAME      := $(HANDOFF_DIR)/$(LAYOUT_TOP)
+HANDOFF_MODES     := func shift
+HANDOFF_CORNERS   := slow typ fast
+handoff_sdc_func  := $(LAYOUT_SDC)
+handoff_sdc_shift := $(LAYOUT_SDC_SHIFT)
 handoff_libs_slow := $(LAYOUT_LIBS)
 handoff_libs_typ  := $(LAYOUT_LIBS_TYP)
 handoff_libs_fast := $(LAYOUT_LIBS_FAST)
 
-HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(LAYOUT_TOP),.lef .v .sdc .gds) \
-                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(LAYOUT_TOP)_$(corner).lib \
-                                                      $(HANDOFF_DIR)/$(LAYOUT_TOP)_$(corner).spef)
+HANDOFF_FILES := $(addprefix $(HANDOFF_NAME),.lef .v .gds) \
+                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_NAME)_$(mode).sdc) \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).spef \
+                   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_NAME)_$(mode)_$(corner).lib))
 
 $(HANDOFF_DIR):
 	mkdir -p $@
 
-$(HANDOFF_DIR)/$(LAYOUT_TOP).lef $(HANDOFF_DIR)/$(LAYOUT_TOP).v $(HANDOFF_DIR)/$(LAYOUT_TOP).sdc &: \
-    $(LAYOUT_DIR)/final.odb flow/finish.tcl | $(HANDOFF_DIR)
+$(HANDOFF_NAME).lef $(HANDOFF_NAME).v &: $(LAYOUT_DIR)/final.odb flow/finish.tcl | $(HANDOFF_DIR)
 	$(call run_pnr,flow/finish.tcl,FINISH_STEP=views,$(HANDOFF_DIR)/views.log,handoff_views)
 
-# The timing models are written from a copy of the functional constraints
-# without the input drivers
+# Mode constraints for the timing models, without the input drivers
 $(HANDOFF_DIR)/ports_views.sdc: constraints/ddsfw_ports.sdc | $(HANDOFF_DIR)
 	grep -v '^set_driving_cell' $< > $@
+	! grep -n 'set_driving_cell' $@
 
-$(HANDOFF_DIR)/func_views.sdc: $(LAYOUT_SDC) $(HANDOFF_DIR)/ports_views.sdc
-	sed 's|^source constraints/ddsfw_ports.sdc|source $(HANDOFF_DIR)/ports_views.sdc|' $< > $@
-	grep -q '^source $(HANDOFF_DIR)/ports_views.sdc' $@
+# $(1) mode
+define handoff_mode
+$(HANDOFF_DIR)/$(1)_views.sdc: $(handoff_sdc_$(1)) $(HANDOFF_DIR)/ports_views.sdc
+	sed 's|^source constraints/ddsfw_ports.sdc|source $(HANDOFF_DIR)/ports_views.sdc|' $$< > $$@
+	grep -q '^source $(HANDOFF_DIR)/ports_views.sdc' $$@
 
-$(HANDOFF_DIR)/$(LAYOUT_TOP)_%.lib: $(LAYOUT_DIR)/final_%.spef $(HANDOFF_DIR)/func_views.sdc flow/finish.tcl
-	$(call run_pnr,flow/finish.tcl,FINISH_STEP=liberty HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_DIR)/func_views.sdc HANDOFF_LIBS='$(handoff_libs_$*)',$(HANDOFF_DIR)/liberty_$*.log,handoff_liberty_$*)
+$(HANDOFF_NAME)_$(1).sdc: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_slow.spef $(handoff_sdc_$(1)) \
+    constraints/ddsfw_ports.sdc flow/finish.tcl | $(HANDOFF_DIR)
+	$$(call run_pnr,flow/finish.tcl,FINISH_STEP=sdc HANDOFF_MODE=$(1) LAYOUT_SDC=$(handoff_sdc_$(1)),$(HANDOFF_DIR)/sdc_$(1).log,handoff_sdc_$(1))
 
-$(HANDOFF_DIR)/$(LAYOUT_TOP)_%.spef: $(LAYOUT_DIR)/final_%.spef | $(HANDOFF_DIR)
+$(HANDOFF_NAME)_$(1)_%.lib: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_%.spef $(HANDOFF_DIR)/$(1)_views.sdc flow/finish.tcl
+	$$(call run_pnr,flow/finish.tcl,FINISH_STEP=liberty HANDOFF_MODE=$(1) HANDOFF_CORNER=$$* LAYOUT_SDC=$(HANDOFF_DIR)/$(1)_views.sdc HANDOFF_LIBS='$$(handoff_libs_$$*)',$(HANDOFF_DIR)/liberty_$(1)_$$*.log,handoff_liberty_$(1)_$$*)
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(mode))))
+
+$(HANDOFF_NAME)_%.spef: $(LAYOUT_DIR)/final_%.spef | $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(LAYOUT_TOP).gds: $(LAYOUT_DIR)/final.gds | $(HANDOFF_DIR)
+$(HANDOFF_NAME).gds: $(LAYOUT_DIR)/final.gds | $(HANDOFF_DIR)
 	cp $< $@
+
+# Read-back of the views. The arcs of each timing model may differ from the
+# block's own timing by HANDOFF_TOLERANCE (ns).
+HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
+HANDOFF_TOLERANCE := 0.010
+
+HANDOFF_CHECKS := $(HANDOFF_CHECK_DIR)/gds.tsv \
+                  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+                    $(HANDOFF_CHECK_DIR)/block_$(mode)_$(corner).tsv $(HANDOFF_CHECK_DIR)/wrapper_$(mode)_$(corner).tsv))
+
+$(HANDOFF_CHECK_DIR):
+	mkdir -p $@
+
+# $(1) settings, $(2) result, $(3) log
+define handoff_check_run
+	@start=$$(date +%s); \
+	if env $(1) HANDOFF_CHECK_OUT=$(2) HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) PYTHON_EXE=$(PYTHON_EXE) \
+	     $(PNR) -exit -no_init flow/handoff_check.tcl > $(3) 2>&1 && ! grep -Eq '$(PNR_FAIL)|^Error' $(3); then \
+	  grep -E '^handoff-check' $(3); \
+	  echo "handoff-check: $(notdir $(2)) passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  grep -E '^(handoff-check|FAIL)' $(3) || tail -n 20 $(3); \
+	  echo "handoff-check: $(notdir $(2)) failed, see $(3)"; exit 1; \
+	fi
+endef
+
+$(HANDOFF_CHECK_DIR)/gds.tsv: $(HANDOFF_NAME).gds $(HANDOFF_NAME).lef flow/handoff_check.tcl | $(HANDOFF_CHECK_DIR)
+	$(call handoff_check_run,HANDOFF_CHECK_STEP=gds,$@,$(HANDOFF_CHECK_DIR)/gds.log)
+
+# $(1) mode
+define handoff_check_mode
+$(HANDOFF_CHECK_DIR)/block_$(1)_%.tsv: $(HANDOFF_NAME).v $(HANDOFF_NAME)_%.spef $(HANDOFF_NAME)_$(1).sdc \
+    $(HANDOFF_DIR)/$(1)_views.sdc flow/handoff_check.tcl | $(HANDOFF_CHECK_DIR)
+	$$(call handoff_check_run,HANDOFF_CHECK_STEP=block HANDOFF_MODE=$(1) HANDOFF_CORNER=$$* HANDOFF_LIBS='$$(handoff_libs_$$*)',$$@,$(HANDOFF_CHECK_DIR)/block_$(1)_$$*.log)
+
+$(HANDOFF_CHECK_DIR)/wrapper_$(1)_%.tsv: $(HANDOFF_CHECK_DIR)/block_$(1)_%.tsv $(HANDOFF_NAME).lef \
+    $(HANDOFF_NAME)_$(1)_%.lib $(HANDOFF_DIR)/$(1)_views.sdc flow/handoff_check.tcl
+	$$(call handoff_check_run,HANDOFF_CHECK_STEP=wrapper HANDOFF_MODE=$(1) HANDOFF_CORNER=$$* HANDOFF_LEF=$(HANDOFF_NAME).lef HANDOFF_LIBERTY=$(HANDOFF_NAME)_$(1)_$$*.lib HANDOFF_BLOCK_TIMING=$$<,$$@,$(HANDOFF_CHECK_DIR)/wrapper_$(1)_$$*.log)
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_check_mode,$(mode))))
+
+# Two bad cases, each of which must fail on its own fault: the fast
+# functional model against the block's slow timing, and an abstract without
+# the pin scan_out[7]
+HANDOFF_BAD_DIR := $(HANDOFF_CHECK_DIR)/bad
+
+handoff-check-bad: $(HANDOFF_CHECK_DIR)/block_func_slow.tsv $(HANDOFF_NAME).lef $(HANDOFF_NAME)_func_fast.lib \
+    $(HANDOFF_NAME)_func_slow.lib $(HANDOFF_DIR)/func_views.sdc flow/handoff_check.tcl
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	@awk '/^  PIN scan_out\[7\]$$/ { skip = 1 } !skip { print } /^  END scan_out\[7\]$$/ { skip = 0 }' \
+	  $(HANDOFF_NAME).lef > $(HANDOFF_BAD_DIR)/no_scan_out_7.lef
+	@test $$(grep -c '^  PIN ' $(HANDOFF_BAD_DIR)/no_scan_out_7.lef) -eq $$(( $$(grep -c '^  PIN ' $(HANDOFF_NAME).lef) - 1 ))
+	@for entry in fast_model:$(HANDOFF_NAME).lef:$(HANDOFF_NAME)_func_fast.lib:'FAIL  arc' \
+	             no_scan_out_7:$(HANDOFF_BAD_DIR)/no_scan_out_7.lef:$(HANDOFF_NAME)_func_slow.lib:'FAIL  pin scan_out\[7\]'; do \
+	  IFS=: read -r name lef lib fault <<< "$$entry"; \
+	  log=$(HANDOFF_BAD_DIR)/$$name.log; \
+	  if env HANDOFF_CHECK_STEP=wrapper HANDOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_LEF=$$lef HANDOFF_LIBERTY=$$lib \
+	       HANDOFF_BLOCK_TIMING=$< HANDOFF_CHECK_OUT=$(HANDOFF_BAD_DIR)/$$name.tsv HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) \
+	       $(PNR) -exit -no_init flow/handoff_check.tcl > $$log 2>&1; then \
+	    echo "handoff-check-bad: $$name passed, see $$log"; exit 1; \
+	  fi; \
+	  grep -m 5 '^FAIL' $$log; \
+	  grep -q "^$$fault" $$log || { echo "handoff-check-bad: $$name failed without '$$fault', see $$log"; exit 1; }; \
+	  echo "handoff-check-bad: $$name failed as expected"; \
+	done
 
 # ------------------------------------------------------------------------------
 # Targets
@@ -191,6 +271,7 @@ layout-route:  $(LAYOUT_DIR)/route.odb
 layout-timing: $(LAYOUT_DIR)/final_timing_func.sum $(LAYOUT_DIR)/final_timing_shift.sum
 layout-final:  layout-timing $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/ddsfw_routed.png
 handoff:       $(HANDOFF_FILES)
+handoff-check: $(HANDOFF_CHECKS)
 
 finish-clean:
 	rm -f $(foreach stage,cts grt route final,$(LAYOUT_DIR)/$(stage).*) $(LAYOUT_DIR)/final_* \
@@ -198,4 +279,4 @@ finish-clean:
 	rm -rf $(HANDOFF_DIR)
 
 .PHONY: layout-cts layout-grt layout-route layout-timing layout-final layout-eco layout-eco-run \
-        handoff finish-clean
+        handoff handoff-check handoff-check-bad finish-clean

@@ -103,33 +103,55 @@ if {$finish_step eq "fill"} {
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-set handoff_dir $::env(HANDOFF_DIR)
+set handoff_dir  $::env(HANDOFF_DIR)
+set handoff_name [file join $handoff_dir $::env(LAYOUT_TOP)]
 
-# Abstract, netlist and constraints from the final database
+# Abstract and netlist
 if {$finish_step eq "views"} {
   file mkdir $handoff_dir
   read_stage final
-  set ::clock_tree_built 1
-  read_constraints
+  write_abstract_lef -bloat_occupied_layers $handoff_name.lef
+  write_verilog $handoff_name.v
 
-  write_abstract_lef -bloat_occupied_layers [file join $handoff_dir $::env(LAYOUT_TOP).lef]
-  write_verilog [file join $handoff_dir $::env(LAYOUT_TOP).v]
-  write_sdc -map_hpins [file join $handoff_dir $::env(LAYOUT_TOP).sdc]
+  # TopMetal2 is the chip's outside the supply pins, so its obstruction is
+  # taken out of the abstract. The pins keep their own shapes.
+  set file [open $handoff_name.lef r]
+  set text [read $file]
+  close $file
+  set obs [string first "\n  OBS\n" $text]
+  if {$obs < 0} { error "views: the abstract has no obstructions" }
+  set tail [string range $text $obs end]
+  if {![regsub {\n\s*LAYER TopMetal2 ;(\n\s*RECT[^\n]*;)+} $tail "" tail]} {
+    error "views: the abstract has no TopMetal2 obstruction"
+  }
+  set file [open $handoff_name.lef w]
+  puts -nonewline $file "[string range $text 0 [expr {$obs - 1}]]$tail"
+  close $file
 }
 
-# Timing model of one corner, in a session of its own. With several corners
-# loaded, the fast model took the slow clock-to-output. The constraints are
-# a copy without set_driving_cell, because the driver would be counted into
-# every arc of the model.
+# Constraints of one mode. The slow parasitics are read ahead of the SDC, so
+# that the reference register of the port budgets is chosen on the extracted
+# clock tree.
+if {$finish_step eq "sdc"} {
+  set mode $::env(HANDOFF_MODE)
+  read_stage final
+  read_spef [file join $layout_dir final_slow.spef]
+  set ::clock_tree_built 1
+  read_constraints
+  write_sdc -map_hpins ${handoff_name}_$mode.sdc
+}
+
+# Timing model of one mode and corner, in a session of its own. With several
+# corners loaded, the fast model took the slow clock-to-output. The
+# constraints are a copy without set_driving_cell, because the driver would
+# be counted into every arc of the model.
 if {$finish_step eq "liberty"} {
+  set mode   $::env(HANDOFF_MODE)
   set corner $::env(HANDOFF_CORNER)
-  file mkdir $handoff_dir
   foreach lib $::env(HANDOFF_LIBS) { read_liberty $lib }
   read_db [file join $layout_dir final.odb]
-  set ::clock_tree_built 1
-  read_sdc $::env(HANDOFF_SDC)
   read_spef [file join $layout_dir final_$corner.spef]
-
-  write_timing_model -library_name $::env(LAYOUT_TOP)_$corner \
-    [file join $handoff_dir $::env(LAYOUT_TOP)_$corner.lib]
+  set ::clock_tree_built 1
+  read_constraints
+  write_timing_model -library_name $::env(LAYOUT_TOP)_${mode}_$corner ${handoff_name}_${mode}_$corner.lib
 }
