@@ -18,16 +18,31 @@ set capacitance_scale {slow 1.12 typ 1.00 fast 0.88}
 if {$extract_step eq "spef"} {
   read_db [file join $layout_dir final.odb]
 
-  # The rules hold no via resistance, so the kit's values are set on the
-  # cut layers
-  set file [open $::env(LAYOUT_KIT_RC) r]
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\s*dict set ::env\(VIAS_R\) "\*" (\S+) res (\S+)} $line -> via ohms]} {
-      set layer [[ord::get_db_tech] findLayer $via]
-      if {$layer ne "NULL"} { $layer setResistance $ohms }
+  # The rules hold no via resistance, and set_layer_rc in the stages leaves
+  # the fitted estimate on the cut layers of the database. Each cut layer is
+  # set back to the tech LEF's resistance of its one-cut vias, in ohm a cut
+  # as the database keeps it, which is also what sign-off extracts with.
+  set tech [ord::get_db_tech]
+  set cut_ohms [dict create]
+  foreach via [$tech getVias] {
+    set cuts [lmap box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ne "CUT"} continue
+      $layer getName
+    }]
+    if {[llength $cuts] == 1 && [$via getResistance] > 0} {
+      dict lappend cut_ohms [lindex $cuts 0] [$via getResistance]
     }
   }
-  close $file
+  foreach cut {Via1 Via2 Via3 Via4} {
+    if {![dict exists $cut_ohms $cut]} { error "extract: the tech LEF gives $cut no resistance" }
+  }
+  dict for {cut values} $cut_ohms {
+    set values [lsort -unique -real $values]
+    if {[llength $values] > 1} { error "extract: the one-cut vias of $cut differ in resistance ($values)" }
+    [$tech findLayer $cut] setResistance [lindex $values 0]
+    puts "extract: $cut [lindex $values 0] ohm a cut"
+  }
 
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(LAYOUT_RCX_RULES)

@@ -77,7 +77,7 @@ $(eval $(call finish_stage,final,route,finish,FINISH_STEP=fill))
 # an ECO writes
 $(LAYOUT_DIR)/final_spef.sum: FORCE $(LAYOUT_DIR)/final.odb
 	@{ echo "# $(PNR_VERSION)"; \
-	   sha256sum $(LAYOUT_DIR)/final.def flow/extract.tcl $(LAYOUT_COMMON) $(LAYOUT_RCX_RULES) $(LAYOUT_KIT_RC); } > $@.new
+	   sha256sum $(LAYOUT_DIR)/final.def flow/extract.tcl $(LAYOUT_COMMON) $(LAYOUT_RCX_RULES) $(LAYOUT_TECH_LEF); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 define run_pnr
