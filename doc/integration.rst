@@ -2,17 +2,414 @@
 ddsfw: DDS Discovery Pinhole Filter, Integration
 ==================================================
 
-1. Scope
+1. Block
 ========
 
-The filter checks DDS traffic that the gateway switch carries between vehicle
-zones, and its verdicts are only as good as the system around it. This
-document gives the rules that the switch, the packet buffer, the configuration
-host, the DDS participants and the chip must follow. The ports and the verdict
-rules are specified in interface.rst.
+The pinhole filter is delivered as one hard block, ``ddsfw_top``, of one flat
+level in IHP SG13G2. It holds about 43,000 standard cells and nine
+single-port SRAMs, runs the filter on ``clk_core`` at 120 MHz and carries the
+144-bit frame bus through two stages on ``clk_pt`` at 125 MHz. The outline
+was frozen with the RTL (plan.rst, section 13), and later netlists change
+its utilization, never its size. The main properties of the block are listed
+below.
 
-2. Participants
+================  ==========================================================
+Property          Value
+================  ==========================================================
+Top module        ``ddsfw_top``
+Kit               IHP SG13G2 as installed, cells and SRAMs of the kit
+Outline           2053.92 x 1580.04 um (3,245,276 um2, aspect 1.300)
+Signal pins       452, at the die edge on Metal2, Metal3 and Metal4
+Supply pins       ``VDD`` and ``VSS``, five TopMetal2 stripes each
+Signal layers     Metal1 to Metal5
+Supply            1.20 V nominal, 1.08 V and 1.32 V at the timing corners
+Clocks            ``clk_core`` 120 MHz and ``clk_pt`` 125 MHz, unrelated
+================  ==========================================================
+
+2. Outline and Floorplan
+========================
+
+2.1 Outline
+-----------
+
+The die was sized for a utilization of 52%, defined as the standard-cell
+area at the floorplan, with every flop counted as its scan twin, over the
+core area outside the macros and their halos. The core keeps at least 10 um
+to the die edge, rounded up to whole sites (0.48 um) and rows (3.78 um). The
+figures for the netlist at the freeze are listed below.
+
+===============================  ===========================================
+Figure                           Value
+===============================  ===========================================
+Die                              2053.92 x 1580.04 um
+Core                             2033.76 x 1557.36 um at (10.08, 11.34)
+Core margin, west and east       10.08 um (21 sites)
+Core margin, south and north     11.34 um (3 rows)
+Rows                             412 rows of 4,237 sites
+Core area                        3,167,296 um2
+Macros with their halos          1,295,519 um2
+Standard cells at the floorplan  973,273 um2
+Utilization                      973,273 / (3,167,296 - 1,295,519) = 52.00%
+===============================  ===========================================
+
+2.2 Macros
+----------
+
+The nine SRAMs stand in two columns against the north core edge, with their
+long sides east-west. Facing pairs are 120 um apart across a logic channel,
+and back-to-back macros are 20 um apart. The halos are 10 um at the back and
+sides of a macro and 4 um at its pin edge. The placement of each macro is
+listed below, with the lower-left corner of its outline. The instances are
+``u_tables.u_endpoints.g_macro[k]``, ``u_tables.u_participants.g_macro[k]``
+and ``u_tables.u_permits.g_way[k]``, each followed by ``.u_sram.u_macro``.
+
+=============  ======  ===================  ===========  =====
+Table          Macro   Lower left (um)      Orientation  Pins
+=============  ======  ===================  ===========  =====
+endpoint 0     512x64    67.20, 1377.36     R0           south
+endpoint 1     512x64    67.20, 1066.02     MX           north
+participant 0  256x64    67.20,  927.24     R0           south
+participant 1  256x64    67.20,  688.46     MX           north
+participant 2  256x64    67.20,  549.68     R0           south
+permit 0       512x64  1202.24, 1377.36     R0           south
+permit 1       512x64  1202.24, 1066.02     MX           north
+permit 2       512x64  1202.24,  854.68     R0           south
+permit 3       512x64  1202.24,  543.34     MX           north
+=============  ======  ===================  ===========  =====
+
+The 512x64 macro (``RM_IHPSG13_1P_512x64_c2_bm_bist``) measures
+784.48 x 191.34 um and the 256x64 macro
+(``RM_IHPSG13_1P_256x64_c2_bm_bist``) 784.48 x 118.78 um. The columns leave
+strips of 57.12 um at the west and east core edges and a spine of 350.56 um
+between them (x = 851.68 um to 1202.24 um), which runs the full height of the
+core and carries the pass-through bus. The logic band lies south of the
+columns, about 530 um high. The macros block Metal1 to Metal4, so routes over
+them use Metal5.
+
+3. Pins
+=======
+
+3.1 Edges and Layers
+--------------------
+
+Each interface has one edge. Pins on the north and south edges are on the
+vertical layers (Metal2, Metal4), and pins on the west and east edges on
+Metal3. Every pin shape is 0.20 um wide and 0.72 um deep and touches the die
+edge. The groups are listed below.
+
+=================  ============================================  ====  =====  ==============
+Interface          Ports                                         Pins  Edge   Layers
+=================  ============================================  ====  =====  ==============
+Ingress            ``s_axis_ingress_*``                            87  west   Metal3
+Verdict and reply  ``m_axis_verdict_*``, ``m_axis_reply_*``        54  east   Metal3
+Pass-through in    ``pt_in_data``, ``clk_pt``, ``rst_pt_n``       146  north  Metal2, Metal4
+Pass-through out   ``pt_out_data``                                144  south  Metal2
+Core control       ``clk_core``, ``rst_core_n``, ``tick_1ms``       3  south  Metal2, Metal4
+Test               ``scan_mode``, ``scan_en``, ``scan_in``,        18  south  Metal2, Metal4
+                   ``scan_out``
+=================  ============================================  ====  =====  ==============
+
+3.2 Positions
+-------------
+
+The pin stage confines each group to a stretch of its edge, which follows
+from the macro positions, and places the pins inside it. The stretches, and
+the spans that the pins took in the layout of signoff-2 (commit 3870823),
+are listed below. The hand-off abstract gives the exact coordinates.
+
+=================  =====  ===================  =======================
+Group              Edge   Stretch (um)         Span in signoff-2 (um)
+=================  =====  ===================  =======================
+Ingress            west   y 11.34 to 539.68    y 222.18 to 328.86
+Verdict and reply  east   y 11.34 to 533.34    y 263.34 to 461.58
+Pass-through in    north  x 861.68 to 1192.24  x 1044.00 to 1191.84
+Pass-through out   south  x 861.68 to 1192.24  x 1054.56 to 1191.84
+Control and test   south  x 561.68 to 861.68   x 562.08 to 861.60
+=================  =====  ===================  =======================
+
+The west and east stretches run from the core's south edge to 10 um below the
+lowest macro of their column. The north and south bus stretches span the
+spine less the macro halos, and the control and test pins take 300 um of the
+south edge west of the spine. The two bus ports are placed in bit order on
+Metal2, and bit k of ``pt_in_data`` lies at the same x as bit k of
+``pt_out_data``, so the bus crosses the block straight. In signoff-2, bit 0
+lies at x = 1191.84 um and bit 143 at x = 1054.56 um, 0.96 um apart. The
+ingress and stream pins are not placed in bit order.
+
+4. Supply and Top Metals
+========================
+
+4.1 Supply Pins
+---------------
+
+The block takes its supply only through TopMetal2. ``VDD`` and ``VSS`` each
+have five horizontal stripes, 8 um wide, from x = 10.08 um to x = 2043.84 um,
+so that each stripe ends 10.08 um inside the west and east die edges. The
+stripes alternate every 160 um, and their centres are listed below.
+
+=======  ==================================================
+Net      Stripe centres, y (um)
+=======  ==================================================
+``VDD``  231.34, 551.34, 871.34, 1191.34, 1511.34
+``VSS``   71.34, 391.34, 711.34, 1031.34, 1351.34
+=======  ==================================================
+
+Below the pins, TopMetal1 stripes of 2.4 um at a pitch of 80 um run north to
+south over the whole core and reach the Metal1 cell rails through via
+stacks. Over each SRAM, Metal5 stripes of 1.8 um at a pitch of 30 um join the
+macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) to TopMetal1.
+
+4.2 Layers Inside the Outline
+-----------------------------
+
+The block owns every layer up to TopMetal1 inside its outline, and TopMetal2
+only where its supply stripes lie. The use of each layer is listed below.
+
+================  ==================================================
+Layer             Use inside the outline
+================  ==================================================
+Metal1            cell rails and signals
+Metal2 to Metal4  signals and pins, blocked over the SRAMs
+Metal5            signals and the SRAM supply stripes
+TopMetal1         block grid
+TopMetal2         the ten supply stripes, the rest left to the chip
+================  ==================================================
+
+The chip may route on TopMetal2 over the block between the supply stripes,
+east to west, with the kit's spacing to the stripes. A chip route that must
+cross the block from north to south cannot do so on TopMetal2, because it
+would cut the stripes, and every layer below belongs to the block. The chip
+connects its supply to all ten stripes on TopMetal2.
+
+4.3 IR Drop
+-----------
+
+The static IR-drop limit is 3% of the supply on each rail (``VDD`` and
+``VSS`` separately), counted from the chip's supply to every cell. The drop
+of the chip's grid down to the block's pins and the drop of the block's grid
+below its pins add, so the limit is split between the two levels. The block's
+share is its own drop from the TopMetal2 pins down, and the chip must keep
+its drop at the block's pins within 3% less that share. Section 10 gives the
+block's drop and what it leaves to the chip.
+
+The block's drop was computed with every stripe held at the ideal supply
+along its whole length, so the drop along the stripes themselves belongs to
+the chip's share. Note that the block's sign-off judges its own drop against
+the whole 3%, so a later layout whose drop grows takes the growth from the
+chip's share.
+
+5. Clocks
+=========
+
+The chip must provide the clocks listed below. ``clk_core`` and ``clk_pt``
+are unrelated, with no fixed phase, and no signal crosses between their
+domains, so they may come from separate sources.
+
+============  ============  =====  =========  ========  ============================
+Clock         Port          Mode   Frequency  Period    Source
+============  ============  =====  =========  ========  ============================
+``clk_core``  ``clk_core``  func   120 MHz    8.333 ns  chip core clock
+``clk_pt``    ``clk_pt``    func   125 MHz    8.0 ns    clock of the MAC's frame bus
+shift         both ports    shift  25 MHz     40 ns     tester
+============  ============  =====  =========  ========  ============================
+
+``clk_pt`` must be the clock on which the MAC launches ``pt_in_data`` and the
+packet buffer captures ``pt_out_data``. The constraints carry a setup
+uncertainty of 250 ps and a hold uncertainty of 50 ps on every clock, and
+derates of 0.95 (early) and 1.05 (late) on cells and nets.
+
+``tick_1ms`` is not a clock. It must toggle once every millisecond, with no
+phase relation to ``clk_core``, and every toggle is one tick. It enters a
+two-stage synchronizer on ``clk_core``.
+
+6. Resets
+=========
+
+Each clock domain has its own active-low reset. Either reset can be asserted
+alone, at any time and without a running clock. It is released through a
+two-stage synchronizer in its domain, so that domain's clock must run for
+the release to take effect. The synchronized reset releases at the second
+rising edge of the clock after the port rises, and the logic acts from the
+third. The effect of each reset alone is listed below, and interface.rst,
+section 11, gives the behaviour of every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 24 32
+
+   * - Reset
+     - Clears
+     - Leaves as it is
+     - After the release
+   * - ``rst_core_n``
+     - all logic on ``clk_core``, including records in flight, waiting
+       replies, the eight static permits and the 32 counters
+     - the SRAM tables and everything on ``clk_pt``
+     - ``s_axis_ingress_tready`` stays low through start-up, which ends 524
+       cycles after the release for a power-up clear and 1,297 to about
+       1,550 cycles after it for a warm refresh. The first frame is then
+       discarded with a drop record.
+   * - ``rst_pt_n``
+     - both pass-through stages, so ``pt_out_data`` is zero (idle) from the
+       assertion
+     - everything on ``clk_core``
+     - ``pt_in_data`` is sampled from the third rising edge of ``clk_pt``
+
+At power-up the core start-up finds no valid signature in the tables and
+clears them. After a later core reset the tables are kept and the leases of
+their participants are extended, as plan.rst, section 6, describes. With ``scan_mode``
+high the reset ports drive the flops directly, so the tester must hold both
+resets released during shift.
+
+7. Port Budgets
 ===============
+
+Every port delay counts from the mean arrival of its clock at the block's
+registers. The budgets and the time that each leaves inside the block, after
+the setup uncertainty, are listed below. The minimum external delay is 0 ns
+on every port.
+
+================================================  ============  ========  ============================
+Ports                                             Clock         External  Inside the block
+================================================  ============  ========  ============================
+``s_axis_ingress_*``, in and out                  ``clk_core``  3.3 ns    8.333 - 3.3 - 0.25 = 4.78 ns
+``m_axis_verdict_*``, ``m_axis_reply_*``          ``clk_core``  4.2 ns    8.333 - 4.2 - 0.25 = 3.88 ns
+``pt_in_data``, ``pt_out_data``                   ``clk_pt``    3.6 ns    8.0 - 3.6 - 0.25 = 4.15 ns
+``scan_mode``, ``scan_en``                        ``clk_core``  4.2 ns    8.333 - 4.2 - 0.25 = 3.88 ns
+``scan_in[6:0]``, ``scan_out[6:0]``               ``clk_core``  4.2 ns    8.333 - 4.2 - 0.25 = 3.88 ns
+``scan_in[7]``, ``scan_out[7]``                   ``clk_pt``    4.2 ns    8.0 - 4.2 - 0.25 = 3.55 ns
+every port in shift mode                          shift         10 ns     40 - 10 - 0.25 = 29.75 ns
+================================================  ============  ========  ============================
+
+``tick_1ms``, ``rst_core_n`` and ``rst_pt_n`` are asynchronous. Their path to
+the first register is bounded to one period of their clock (8.333 ns, 8.0 ns,
+and 40 ns in shift), without clock latency, and has no hold check. Every
+input is taken as driven by ``sg13g2_buf_4`` and every output as loaded with
+10 fF, and no net may drive more than 8 loads.
+
+The hand-off Liberty models give these arcs from the clock pins, with the
+block's clock insertion delay included, and chip timing should use them
+rather than the budgets alone.
+
+8. Scan
+=======
+
+Scan uses mux-D flops in eight chains, stitched by placed location after the
+first global placement. The two test modes are listed below.
+
+=====  =============  ===========  ==================================
+Mode   ``scan_mode``  ``scan_en``  Clocks
+=====  =============  ===========  ==================================
+func   0              0            ``clk_core`` and ``clk_pt``
+shift  1              1            25 MHz on both clock ports
+=====  =============  ===========  ==================================
+
+The chains are listed below. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``.
+
+======  ============  =====
+Chains  Clock         Flops
+======  ============  =====
+0 to 6  ``clk_core``  1,377 each
+7       ``clk_pt``    290
+======  ============  =====
+
+Chain 7 holds the 288 pass-through flops and the two flops of the ``clk_pt``
+reset synchronizer. No chain mixes clocks, so no lock-up latch is needed,
+and no chain ends on the first stage of a synchronizer. The clock gates are
+held open by ``scan_en``. In function ``scan_out[k]`` shows the last flop of
+chain k and has no specified value. The order of the flops in each chain is
+written by the stitching stage to ``build/ddsfw/layout/scan_chains.txt``.
+Only the func and shift modes are constrained and signed off, and the flow
+produces no test patterns.
+
+9. Hand-off Views
+=================
+
+``make handoff``, which ``make finish`` includes, writes the views below
+into ``build/ddsfw/handoff/`` from the routed and filled database. The files
+are named after ``ddsfw_top``.
+
+===========  =======  ===================  ==============================================
+View         Format   Corners or modes     Contents
+===========  =======  ===================  ==============================================
+Layout       GDS      single               the block with the kit's cell and SRAM layouts
+Abstract     LEF      single               outline, pins with antenna data, obstructions
+Timing       Liberty  slow, typical, fast  timing models of the block
+Netlist      Verilog  single               routed netlist with the scan chains
+Parasitics   SPEF     slow, typical, fast  the flow's extraction of the routed block
+Constraints  SDC      func, shift          clocks, mode settings and port budgets
+===========  =======  ===================  ==============================================
+
+The corners are listed below. The SRAM models of the fast corner are
+characterized at -55 C, and the cells at -40 C.
+
+=======  ==============  ==============  ====================
+Corner   Cells           SRAMs           Main use
+=======  ==============  ==============  ====================
+slow     1.08 V, 125 C   1.08 V, 125 C   setup
+typical  1.20 V, 25 C    1.20 V, 25 C    power and IR drop
+fast     1.32 V, -40 C   1.32 V, -55 C   hold
+=======  ==============  ==============  ====================
+
+The kit's extraction rules are nominal only, so the slow and fast SPEF scale
+the capacitance of the nominal extraction by the spread of the kit's other
+rule sets, as sign-off does. Each Liberty model is written on its own from
+a copy of the constraints without the input driver, so that the driver is
+not counted into the arcs. Sign-off extracts its own parasitics from the
+DEF, and the signed-off figures do not rest on the hand-off SPEF. The GDS
+holds filler cells but no metal fill.
+
+10. Signed-off Figures
+======================
+
+The figures below come from the layout of commit 3870823, with the RTL
+frozen at b2783c8, and from its whole sign-off run, signoff-2
+(runs/signoff_second.rst). They hold until the closing run replaces them.
+Power and IR drop are estimates, because they rest on the typical corner,
+the kit's typical SRAM model and a workload run without cell delays.
+
+===========================================  =============================================
+Figure                                       Value
+===========================================  =============================================
+Setup slack, func, slow                      +0.701 ns
+Hold slack, func and shift, fast             +0.068 ns
+Setup slack, shift, slow                     +22.674 ns
+Router's timing on the hand-off SPEF, func   setup +0.296 ns (slow), hold +0.024 ns (fast)
+Clock latency of ``clk_core``, slow          1.94 ns
+Clock skew, slow                             0.41 ns
+Port skew                                    0.21 ns
+Clock slew, typical only                     72 ps
+Power on the workload (estimate)             53.9 mW, about 45 mA at 1.20 V
+Static IR drop, ``VDD`` (estimate)           0.16% (1.91 mV)
+Static IR drop, ``VSS`` (estimate)           0.22% (2.62 mV)
+Left to the chip above the pins (estimate)   2.84% on ``VDD``, 2.78% on ``VSS``
+Router violations, DRC markers (main rules)  0, 0
+Cells, synthesized and placed                43,148 and 54,363
+Routed wire                                  4.19 m, none above Metal5
+===========================================  =============================================
+
+The router's timing is lower than sign-off's. On the layout of run rc-fit-1
+the router read about 0.3 ns worse than sign-off on the same parasitics, and
+the cause was not found (runs/rc_fit.rst, section 4). The following were not
+checked in signoff-2:
+
+* The kit's extra DRC rules and metal density. The block holds no metal
+  fill, so the chip's fill and density checks must cover it.
+* Dynamic IR drop. The static drop assumed ideal supplies on the ten
+  TopMetal2 stripes.
+* The inside of the SRAM macros, which DRC and LVS took as the kit's
+  black boxes.
+
+Two faults of the signoff-2 hand-off matter to the chip. Its abstract
+obstructs every layer up to TopMetal2 over the whole outline, so a chip
+router that reads it keeps off the free TopMetal2 of section 4.2 as well.
+Its SPEF carries almost no via resistance, because the flow's extraction
+read the kit's via values in the wrong unit. Sign-off's own extraction is not
+affected.
+
+11. Participants
+================
 
 Every DDS participant whose traffic crosses a zone must follow these rules:
 
@@ -20,8 +417,10 @@ Every DDS participant whose traffic crosses a zone must follow these rules:
   participant's announced default unicast locator. The filter compares the
   UDP source port of every user DATA with the stored port, and many DDS stacks
   send from another port by default.
-* RTPS messages must fit in one IPv4 datagram within the MTU. Fragmented IPv4
-  UDP is dropped, because the filter cannot check a fragment.
+* Every RTPS message must travel in one unfragmented IPv4 datagram within the
+  MTU. Large samples must be split into DATA_FRAG submessages carried in
+  unfragmented datagrams, because the first fragment of a fragmented RTPS
+  datagram is dropped.
 * A participant must announce a default unicast locator whose address is the
   IPv4 source address of its SPDP frames. Otherwise the first UDPv4 locator,
   or the source address with port 0, is stored, and its user traffic can be
@@ -30,8 +429,30 @@ Every DDS participant whose traffic crosses a zone must follow these rules:
   frames pass with reason 0, so zone separation for them must come from
   elsewhere.
 
-3. Packet Buffer
-================
+The filter judges each IPv4 fragment of a UDP datagram by its fragment offset
+(in units of 8 bytes) and, for a first fragment, by its start. The outcomes
+are listed below, and interface.rst, section 4.3, gives the records and
+counters.
+
+=============================================================  =======
+Fragment                                                       Outcome
+=============================================================  =======
+offset 1                                                       dropped
+first fragment (offset 0, MF set) to UDP port 7390             dropped
+first fragment whose UDP payload begins with 'RTPS'            dropped
+first fragment that holds fewer than 4 bytes of UDP payload    dropped
+any other first fragment                                       passes
+offset 2 or more                                               passes
+=============================================================  =======
+
+A fragment at offset 1 is dropped because it starts at the first byte of the
+UDP payload, where the 'RTPS' marker lies. Every other fragment passes, because it cannot complete
+an RTPS message once the first fragment of that message has been dropped.
+Fragmented UDP that is neither RTPS nor configuration therefore crosses the
+gateway, as unfragmented UDP of that kind does.
+
+12. Packet Buffer
+=================
 
 The packet buffer acts on the final record of each frame (``tlast`` high) and
 may discard a frame early on a dropped check record. It must follow these
@@ -50,29 +471,16 @@ rules:
 * A pass-through reset clears the 144-bit bus to zero, which must read as
   idle.
 
-4. Configuration Host
-=====================
+13. Configuration Host
+======================
 
 The host sends configuration frames from 10.255.0.1 to UDP port 7390, as
-interface.rst, section 8 specifies. It must take the last reply word of one
-frame before sending the next, because a frame that arrives earlier is
-refused, and it must send a refused frame again. Static permits and
-counters are lost at every core reset, so the host must write the static
-permits again after one. A static permit is the only way to admit a writer
-whose participant the participant table refused.
-
-5. Chip
-=======
-
-The chip must provide the following:
-
-* ``tick_1ms``, toggling once every millisecond. Every toggle is one tick.
-* ``clk_core`` and ``clk_pt`` as two unrelated clocks, each with its own
-  reset. Either reset can be asserted alone.
-* ``scan_mode`` and ``scan_en`` tied to 0 in function.
-* The pins on the edges given in plan.rst, section 8.3: ingress west, verdict
-  and reply east, pass-through in north and out south, the rest south.
-* Supply on the block's TopMetal2 pins. TopMetal2 is otherwise free for the
-  chip, and signals in the block stay on Metal1 to Metal5. The static IR-drop
-  limit of the block covers its own grid from those pins down, and the chip's
-  drop above them adds to it.
+interface.rst, section 8, specifies. Each frame must travel in one
+unfragmented datagram, because a first fragment to port 7390 is dropped. A
+frame of 16 WRITE_PERMIT commands carries 448 bytes of payload and fits well
+within the MTU. The host must take the last reply word of one frame before
+sending the next, because a frame that arrives earlier is refused, and it
+must send a refused frame again. Static permits and counters are lost at
+every core reset, so the host must write the static permits again after one.
+A static permit is the only way to admit a writer whose participant the
+participant table refused.
