@@ -31,7 +31,7 @@ RTL_PACKAGES   := $(filter %_pkg.sv,$(RTL_FILES))
 define scan_run
 @test -s $(1) || { echo "$(3): netlist $(1) is missing, write it with make $(1)"; exit 1; }
 @mkdir -p $(2)
-@python3 -B tests/scan/scan_chains.py --netlist $(1) --table $(2)/chains.txt \
+@python3 -B tests/scan/scan_chains.py --netlist $(1) --plan $(LAYOUT_DIR)/scan_chains.txt --table $(2)/chains.txt \
   --module $(2)/ddsfw_scan_chains.sv > $(2)/chains.log 2>&1 \
   || { cat $(2)/chains.log; echo "$(3): chains of $(1) not traced"; exit 1; }
 @start=$$(date +%s); status=0; \

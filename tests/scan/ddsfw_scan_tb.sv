@@ -11,7 +11,6 @@ module ddsfw_scan_tb;
   // ---------------------------------------------------------------------------
 
   localparam int  CHAINS          = 8;
-  localparam int  EXPECTED_LENGTH [CHAINS] = '{1377, 1377, 1377, 1377, 1377, 1377, 1377, 290};
   localparam real SHIFT_PERIOD_NS = 40.0;
 
   // Each phase shifts one pattern for longer than any chain, so the longest
@@ -195,18 +194,18 @@ module ddsfw_scan_tb;
     counted_total = 0;
     $display("SCAN %0d cycles of %0.1f ns, %0d phases (zeros, ones, random, zeros)",
              CYCLES, SHIFT_PERIOD_NS, PHASES);
-    $display("SCAN chain  expected  counted  measured  inversions  result");
+    $display("SCAN chain   planned  counted  measured  inversions  result");
     for (int chain = 0; chain < CHAINS; chain++) begin
       measured = measured_length(chain);
       counted_total += chains.COUNTED_LENGTH[chain];
       verdict = "pass";
       if (measured < 0) begin
-        verdict = $sformatf("FAIL, pattern not seen, %s", first_mismatch(chain, EXPECTED_LENGTH[chain]));
-      end else if (measured != EXPECTED_LENGTH[chain] || measured != chains.COUNTED_LENGTH[chain]) begin
+        verdict = $sformatf("FAIL, pattern not seen, %s", first_mismatch(chain, chains.PLANNED_LENGTH[chain]));
+      end else if (measured != chains.PLANNED_LENGTH[chain] || measured != chains.COUNTED_LENGTH[chain]) begin
         verdict = "FAIL, length";
       end
       if (verdict != "pass") errors++;
-      $display("SCAN %5d  %8d  %7d  %8d  %10d  %s", chain, EXPECTED_LENGTH[chain],
+      $display("SCAN %5d  %8d  %7d  %8d  %10d  %s", chain, chains.PLANNED_LENGTH[chain],
                chains.COUNTED_LENGTH[chain], measured, chains.COUNTED_INVERSIONS[chain], verdict);
     end
 

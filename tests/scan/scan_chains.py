@@ -20,6 +20,7 @@ def parse_arguments():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a stitched netlist.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--plan", required=True, help="chain listing written by the stitch stage")
     parser.add_argument("--table", required=True, help="chain table to write")
     parser.add_argument("--module", required=True, help="SystemVerilog module to write")
     parser.add_argument("--dut", default="ddsfw_scan_tb.dut", help="path of the top in the testbench")
@@ -137,13 +138,28 @@ def write_table(path, netlist, flops, chains):
                        f"{' / ' + note if note else ''}\n")
 
 
-def write_module(path, dut, flops, chains):
+def read_plan(path, chain_count):
+    lengths = [0] * chain_count
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            fields = line.split()
+            if len(fields) != 2 or not fields[0].isdigit() or int(fields[0]) >= chain_count:
+                sys.exit(f"scan_chains: {path}:{number}: not a chain listing line")
+            lengths[int(fields[0])] += 1
+    if 0 in lengths:
+        sys.exit(f"scan_chains: {path} lists no flop for some chain ({lengths})")
+    return lengths
+
+
+def write_module(path, dut, flops, chains, planned):
     lengths = ", ".join(str(len(flop_list)) for flop_list, _, _ in chains)
+    planned_lengths = ", ".join(str(length) for length in planned)
     inversions = ", ".join(str(count) for _, count, _ in chains)
     with open(path, "w") as file:
-        file.write("// Written by tests/scan/scan_chains.py from the netlist\n\n")
+        file.write("// Written by tests/scan/scan_chains.py from the netlist and the stitch listing\n\n")
         file.write("module ddsfw_scan_chains;\n\n")
         file.write(f"localparam int SCAN_FLOPS = {len(flops)};\n")
+        file.write(f"localparam int PLANNED_LENGTH [{len(planned)}] = '{{{planned_lengths}}};\n")
         file.write(f"localparam int COUNTED_LENGTH [{len(chains)}] = '{{{lengths}}};\n")
         file.write(f"localparam int COUNTED_INVERSIONS [{len(chains)}] = '{{{inversions}}};\n\n")
 
@@ -166,9 +182,10 @@ def write_module(path, dut, flops, chains):
 
 def main():
     arguments = parse_arguments()
+    planned = read_plan(arguments.plan, arguments.chains)
     flops, chains = trace(arguments.netlist, arguments.chains)
     write_table(arguments.table, arguments.netlist, flops, chains)
-    write_module(arguments.module, arguments.dut, flops, chains)
+    write_module(arguments.module, arguments.dut, flops, chains, planned)
     for chain, (flop_list, inversions, note) in enumerate(chains):
         print(f"scan_chains: chain {chain} {len(flop_list):5d} flops {inversions} inversions"
               f"{'  ' + note if note else ''}")
