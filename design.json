@@ -72,7 +72,8 @@
       "+test=config",
       "+test=lease",
       "+test=scrub",
-      "+test=workload"
+      "+test=workload",
+      "+test=grace"
     ]
   },
   "spec": "doc/interface.rst",

@@ -531,14 +531,19 @@ package ddsfw_frames;
       return q;
     endfunction
 
-    static function octets_t udp_frame(input net_t n, input octets_t payload);
+    // UDP header and payload, also the IPv4 payload that fragments divide
+    static function octets_t udp_datagram(input net_t n, input octets_t payload);
       octets_t datagram;
       put16(datagram, n.src_port, 1'b0);
       put16(datagram, n.dst_port, 1'b0);
       put16(datagram, 8 + payload.size() + n.udp_length_delta, 1'b0);
       put16(datagram, 16'h0000, 1'b0);
       put_octets(datagram, payload);
-      return ip_frame(n, datagram);
+      return datagram;
+    endfunction
+
+    static function octets_t udp_frame(input net_t n, input octets_t payload);
+      return ip_frame(n, udp_datagram(n, payload));
     endfunction
 
     static function octets_t raw_frame(input logic [15:0] ethertype, input int length);

@@ -17,17 +17,34 @@ module ddsfw_tb;
   // tick_1ms toggles every TICK_CYCLES clk_core cycles (0.5 ms of simulated
   // time at 8.333 ns), which stays above the 45,000-cycle scrub pass. The
   // scrub run closes in on the bound with TIGHT_TICK_CYCLES.
-  localparam int  TICK_CYCLES       = 60_000;
-  localparam int  TIGHT_TICK_CYCLES = 46_000;
-  localparam int  SCRUB_PASS        = 46_000;
-  localparam int  SETTLE_CYCLES = 1_500;
-  localparam int  LATENCY_LIMIT = 11;
-  localparam int  STARTUP_LIMIT = 4_000;
-  localparam int  DRAIN_LIMIT   = 40_000;
-  localparam int  QUIET_CYCLES  = 64;
-  localparam int  ERROR_LIMIT   = 20;
-  localparam int  FLOOD_SOURCES = 2_400;
-  localparam real PT_PERIOD_NS  = 8.0;
+  localparam int     TICK_CYCLES       = 60_000;
+  localparam int     TIGHT_TICK_CYCLES = 46_000;
+  localparam int     SCRUB_PASS        = 46_000;
+  localparam int     SETTLE_CYCLES     = 1_500;
+  localparam int     LATENCY_LIMIT     = 11;
+  localparam int     STARTUP_LIMIT     = 4_000;
+  localparam int     DRAIN_LIMIT       = 40_000;
+  localparam int     QUIET_CYCLES      = 64;
+  localparam int     ERROR_LIMIT       = 20;
+  localparam int     FLOOD_SOURCES     = 2_400;
+  localparam real    PT_PERIOD_NS      = 8.0;
+
+  // Ticks at the fastest counted spacing, or none. A walk of the 256 slots
+  // takes about 1,300 cycles on a quiet port, and one that starts behind a
+  // running walk ends within WALK_WAIT.
+  localparam int     FAST_TICK_CYCLES  = 2;
+  localparam longint NO_TICKS          = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam int     WALK_WAIT         = 4_000;
+
+  // One announcement every FILL_SPACING cycles keeps at most four endpoints
+  // queued, since each leaves after one wrap of the scan (512 reads).
+  // INSTALL_DELAY puts a core reset on a permit install that follows such a
+  // wrap, one cycle later in each round.
+  localparam int     FILL_SPACING      = 140;
+  localparam int     WRITEBACK_ROUNDS  = 24;
+  localparam int     WRITEBACK_SPACING = 200;
+  localparam int     INSTALL_ROUNDS    = 10;
+  localparam int     INSTALL_DELAY     = 509;
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -105,6 +122,12 @@ module ddsfw_tb;
     int          bad_keep_beat;
     logic [7:0]  bad_keep;
     longint      beat_cycle[$];
+    bit          stated;
+    bit          stated_bare;
+    logic [3:0]  stated_code;
+    bit          permit_either;
+    bit          permit_seen;
+    bit          permit_taken;
   endclass
 
   ddsfw_model    m;
@@ -149,6 +172,7 @@ module ddsfw_tb;
   longint        tick_origin;
   int            tick_period;
   int            tick_count;
+  int            tick_limit;
 
   bit            ready_watch;
   bit            ready_dropped;
@@ -216,10 +240,12 @@ module ddsfw_tb;
     tick_origin = 0;
     tick_period = TICK_CYCLES;
     tick_count = 0;
+    tick_limit = 32'h7FFF_FFFF;
   end
 
   always @(negedge clk_core) begin
-    if (cycle > tick_origin && (cycle - tick_origin) % tick_period == 0) begin
+    if (cycle > tick_origin && (cycle - tick_origin) % tick_period == 0 &&
+        tick_count < tick_limit) begin
       tick_1ms = ~tick_1ms;
       tick_count++;
       if (rst_core_n === 1'b1 && m != null) begin
@@ -257,6 +283,15 @@ module ddsfw_tb;
     records = m.process_frame(item.bytes, item.tag);
     if (item.bad_keep_beat >= 0 && !was_cut) begin
       m.spoil_keep(records, 8 * item.bad_keep_beat);
+    end
+    if (item.permit_either && !was_cut) begin
+      foreach (records[i]) begin
+        if (records[i].data[2:0] == REASON_NO_PERMIT && !records[i].has_alt) begin
+          m.uncount_record(records[i].data, records[i].last);
+          records[i].has_alt = 1'b1;
+          records[i].alt = {item.tag, 1'b1, REASON_PERMIT};
+        end
+      end
     end
     item.frame = m.frame_count;
     frames_by_id[item.frame] = item;
@@ -364,6 +399,7 @@ module ddsfw_tb;
     if (e.has_alt) begin
       m.seen_alternative(e, data != e.data);
     end
+    check_stated(e.frame, data, last);
 
     // Latency from the beat that completes the writer ID. A record that
     // leaves right behind another one may have waited for it, so only records
@@ -391,6 +427,34 @@ module ddsfw_tb;
       frames_by_id.delete(e.frame);
     end
     last_record_cycle = cycle + 1;
+  endfunction
+
+  // Outcomes that a test states itself, beside the model's
+  function automatic void check_stated(int frame, logic [15:0] data, logic last);
+    tx_item item;
+    if (!frames_by_id.exists(frame)) begin
+      return;
+    end
+    item = frames_by_id[frame];
+    if (item.stated_bare && !last) begin
+      fail($sformatf("frame %0d: check record %s, where the frame gives none", frame,
+                     record_text(data, last)));
+    end
+    if (item.stated && last) begin
+      if (data[3:0] != item.stated_code) begin
+        fail($sformatf("frame %0d: final record %s, stated pass %0d reason %0d", frame,
+                       record_text(data, last), item.stated_code[3], item.stated_code[2:0]));
+      end
+    end
+    if (item.permit_either) begin
+      if (!last) begin
+        item.permit_seen = 1'b1;
+        item.permit_taken = data[3];
+      end else if (item.permit_seen && data[3] != item.permit_taken) begin
+        fail($sformatf("frame %0d: final record %s disagrees with its check record", frame,
+                       record_text(data, last)));
+      end
+    end
   endfunction
 
   function automatic bit reply_matches(exp_reply r, logic [31:0] words[$]);
@@ -617,8 +681,26 @@ module ddsfw_tb;
     item.settle_marker = 1'b0;
     item.bad_keep_beat = -1;
     item.bad_keep = 8'h00;
+    item.stated = 1'b0;
+    item.stated_bare = 1'b0;
+    item.stated_code = 4'h0;
+    item.permit_either = 1'b0;
+    item.permit_seen = 1'b0;
+    item.permit_taken = 1'b0;
     next_tag = next_tag + 12'd1;
     tx_queue.push_back(item);
+  endfunction
+
+  // The final record that the frame just queued must give
+  function automatic void state_final(bit pass, logic [2:0] reason);
+    tx_queue[tx_queue.size() - 1].stated = 1'b1;
+    tx_queue[tx_queue.size() - 1].stated_code = {pass, reason};
+  endfunction
+
+  // The same, for a frame that gives no check record
+  function automatic void state_bare(bit pass, logic [2:0] reason);
+    state_final(pass, reason);
+    tx_queue[tx_queue.size() - 1].stated_bare = 1'b1;
   endfunction
 
   function automatic void send_bad_keep(octets_t bytes, int beat, logic [7:0] keep);
@@ -712,6 +794,19 @@ module ddsfw_tb;
     idle(extra);
   endtask
 
+  // The given number of ticks at the given spacing, then none
+  task automatic run_ticks(int count, int spacing);
+    tick_limit = tick_count + count;
+    tick_period = spacing;
+    tick_origin = cycle;
+    while (tick_count < tick_limit) begin
+      @(negedge clk_core);
+    end
+    tick_origin = NO_TICKS;
+    tick_limit = 32'h7FFF_FFFF;
+    idle(2);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Discovery and configuration steps
   // ---------------------------------------------------------------------------
@@ -776,6 +871,28 @@ module ddsfw_tb;
       end
     end
   endtask
+
+  // Read some counters in one configuration frame
+  task automatic read_some(int indices[$]);
+    octets_t commands;
+    int saved_mode;
+    drain();
+    foreach (indices[i]) begin
+      frames::put_read_counter(commands, 8'(indices[i]));
+    end
+    saved_mode = config_mode;
+    config_mode = CONFIG_ACCEPT;
+    send(stimulus::config_frame(commands));
+    drain();
+    config_mode = saved_mode;
+  endtask
+
+  function automatic void check_count(string what, int index, logic [31:0] start, int change);
+    if (seen_counter[index] - start != 32'(change)) begin
+      fail($sformatf("%s: counter %0d moved by %0d, stated %0d", what, index,
+                     seen_counter[index] - start, change));
+    end
+  endfunction
 
   function automatic void check_sum(int first, int second);
     if (m.loose[first] || m.loose[second]) begin
@@ -989,7 +1106,7 @@ module ddsfw_tb;
     send(s.user(e_part, writers));
     drain();
 
-    // Empty topic strings are present and match each other
+    // Empty topic and type strings are present and match each other
     e = stimulus::endpoint(a, stimulus::writer(24'h00_0801), "", -1, -1, -1);
     e.omit_topic = 1'b0;
     e.omit_type = 1'b0;
@@ -1000,8 +1117,16 @@ module ddsfw_tb;
     r.type_name = "Blank_Type";
     announce(a, e, 1'b1);
     announce(b, r, 1'b0);
+    e = stimulus::endpoint(a, stimulus::writer(24'h00_0803), "Blank_Topic", -1, -1, -1);
+    e.type_name = "";
+    r = stimulus::endpoint(b, stimulus::reader(24'h00_0804), "Blank_Topic", -1, -1, -1);
+    r.type_name = "";
+    announce(a, e, 1'b1);
+    announce(b, r, 1'b0);
     settle();
+    send(s.one(a, stimulus::writer(24'h00_0801)));
     send(s.one(a, e.eid));
+    state_final(1'b1, REASON_PERMIT);
     drain();
 
     // Names of 140 characters, equal or different in the last one only
@@ -1164,6 +1289,7 @@ module ddsfw_tb;
     logic [31:0] wa;
     logic [31:0] wb;
     logic [31:0] ws;
+    logic [31:0] wc;
     logic [31:0] writers[$];
     octets_t subs;
     octets_t payload;
@@ -1171,6 +1297,7 @@ module ddsfw_tb;
     octets_t empty;
     net_t n;
     data_opts_t o;
+    endpoint_desc_t e;
 
     a = s.make_part(1, 20);
     b = s.make_part(2, 21);
@@ -1178,6 +1305,7 @@ module ddsfw_tb;
     wa = stimulus::writer(24'h0A_0001);
     wb = stimulus::writer(24'h0B_0001);
     ws = stimulus::writer(24'h0A_0005);
+    wc = stimulus::writer(24'h0A_0888);
     learn('{a, b});
     connect(a, wa, b, stimulus::reader(24'h0B_0002), "Lamp");
     write_static(0, 1'b1, a.prefix, ws, a.ip, a.port);
@@ -1414,6 +1542,19 @@ module ddsfw_tb;
     n.cut = 20;
     send(frames::udp_frame(n, frames::rtps_message(a.prefix, subs)));
 
+    // An SEDP announcement cut in its sequence number, after the writer ID
+    // and before the payload, is ignored, so its writer never meets the
+    // reader announced later
+    e = stimulus::endpoint(a, wc, "Cut", -1, -1, -1);
+    payload = frames::sedp_payload(e, a.little);
+    bytes = s.sedp(a, e, 1'b1);
+    send(bytes[0:bytes.size() - payload.size() - 5]);
+    state_final(1'b0, REASON_FRAME);
+    announce(b, stimulus::endpoint(b, stimulus::reader(24'h0B_0888), "Cut", -1, -1, -1), 1'b0);
+    settle();
+    send(s.one(a, wc));
+    state_final(1'b0, REASON_NO_PERMIT);
+
     // A partial tkeep before the last beat, and a ragged last one
     subs = s.data_sub(wa, 1);
     frames::put_octets(subs, s.data_sub(wa, 2));
@@ -1435,8 +1576,137 @@ module ddsfw_tb;
     send(frames::udp_frame(n, frames::rtps_message(a.prefix, subs)));
     send(stimulus::config_frame_from(a.ip, stimulus::read_commands(0, 2)));
     drain();
+    parse_fragments(a, wa, wb);
     gap_percent = 0;
     verdict_ready_percent = 100;
+  endtask
+
+  // Each class of UDP fragment, with its final record and counters stated
+  // here as well as by the model. wa has a permit and wb has none.
+  task automatic parse_fragments(part_t a, logic [31:0] wa, logic [31:0] wb);
+    part_t fresh;
+    net_t n;
+    octets_t subs;
+    octets_t payload;
+    octets_t datagram;
+    octets_t bytes;
+    octets_t text;
+    logic [31:0] start[COUNTERS];
+    int counted[$];
+    int split;
+
+    counted = '{CNT_REASON_BASE + REASON_NOT_DDS, CNT_FRAME_PASS, CNT_MALFORMED, CNT_TRUNCATED,
+                CNT_FRAGMENT, CNT_PART_LEARNED, CNT_CONFIG_REFUSED};
+    read_some(counted);
+    start = seen_counter;
+    for (int i = 0; i < 40; i++) begin
+      text.push_back(8'h41 + 8'(i % 26));
+    end
+
+    // First fragments of RTPS datagrams: a permitted DATA, and an SPDP of
+    // a new participant. The UDP length covers the whole datagram.
+    n = stimulus::net_from(a, a.ip, a.port);
+    n.more_fragments = 1'b1;
+    n.udp_length_delta = 1_200;
+    send(frames::udp_frame(n, frames::rtps_message(a.prefix, s.data_sub(wa, 1))));
+    state_bare(1'b0, REASON_FRAME);
+    fresh = s.make_part(1, 23);
+    payload = frames::spdp_payload(fresh.prefix, 1'b1,
+                                   '{stimulus::locator(32'd1, fresh.ip, fresh.port)}, 1'b1, 32'd100,
+                                   32'd0);
+    subs = frames::sub_data(frames::default_data(), EID_SPDP_READER, EID_SPDP_WRITER, 64'd1,
+                            payload);
+    n = frames::default_net(fresh.ip, 16'd7410, 32'hEFFF_0001, 16'd7400);
+    n.more_fragments = 1'b1;
+    send(frames::udp_frame(n, frames::rtps_message(fresh.prefix, subs)));
+    state_bare(1'b0, REASON_FRAME);
+
+    // First fragments of 11 and 12 octets of IPv4 payload
+    n = stimulus::net_from(a, a.ip, a.port);
+    n.more_fragments = 1'b1;
+    n.udp_length_delta = 400;
+    send(frames::ip_frame(n, frames::udp_datagram(n, '{8'h52, 8'h54, 8'h50})));
+    state_bare(1'b0, REASON_FRAME);
+    send(frames::ip_frame(n, frames::udp_datagram(n, text[0:3])));
+    state_bare(1'b1, REASON_NOT_DDS);
+
+    // First fragment of a configuration frame from the host
+    n = frames::default_net(HOST_IPV4, 16'd50_000, 32'h0A63_00FE, CONFIG_UDP_PORT);
+    n.more_fragments = 1'b1;
+    send(frames::udp_frame(n, stimulus::read_commands(0, 2)));
+    state_bare(1'b0, REASON_FRAME);
+
+    // Offset 1, over the start of an RTPS message
+    n = stimulus::net_from(a, a.ip, a.port);
+    n.more_fragments = 1'b1;
+    n.fragment_offset = 1;
+    send(frames::ip_frame(n, frames::rtps_message(a.prefix, s.data_sub(wa, 2))));
+    state_bare(1'b0, REASON_FRAME);
+
+    // Not DDS: a first fragment, and later fragments at offsets 2 and 185,
+    // the last one shaped like a UDP datagram of a DATA without a permit
+    n = stimulus::net_from(a, a.ip, a.port);
+    n.more_fragments = 1'b1;
+    n.udp_length_delta = 600;
+    send(frames::udp_frame(n, text));
+    state_bare(1'b1, REASON_NOT_DDS);
+    n.udp_length_delta = 0;
+    n.fragment_offset = 2;
+    send(frames::ip_frame(n, text));
+    state_bare(1'b1, REASON_NOT_DDS);
+    n.more_fragments = 1'b0;
+    n.fragment_offset = 185;
+    send(frames::ip_frame(n, frames::udp_datagram(n, frames::rtps_message(a.prefix,
+                                                                          s.data_sub(wb, 3)))));
+    state_bare(1'b1, REASON_NOT_DDS);
+
+    // An RTPS datagram in two fragments, the later one holding the whole
+    // DATA of the writer without a permit
+    subs = s.data_sub(wa, 4);
+    split = 8 * ((28 + subs.size()) / 8);
+    frames::put_octets(subs, s.data_sub(wb, 5));
+    n = stimulus::net_from(a, a.ip, a.port);
+    datagram = frames::udp_datagram(n, frames::rtps_message(a.prefix, subs));
+    n.more_fragments = 1'b1;
+    send(frames::ip_frame(n, datagram[0:split - 1]));
+    state_bare(1'b0, REASON_FRAME);
+    n.more_fragments = 1'b0;
+    n.fragment_offset = split / 8;
+    send(frames::ip_frame(n, datagram[split:datagram.size() - 1]));
+    state_bare(1'b1, REASON_NOT_DDS);
+
+    // Truncation, the IPv4 header and tkeep decide ahead of the fragment rule
+    n = stimulus::net_from(a, a.ip, a.port);
+    n.more_fragments = 1'b1;
+    n.cut = 20;
+    send(frames::udp_frame(n, frames::rtps_message(a.prefix, s.data_sub(wa, 6))));
+    state_bare(1'b0, REASON_FRAME);
+    n.cut = 0;
+    n.more_fragments = 1'b0;
+    n.fragment_offset = 3;
+    n.ihl_override = 4;
+    send(frames::ip_frame(n, text));
+    state_bare(1'b0, REASON_FRAME);
+    n = stimulus::net_from(a, a.ip, a.port);
+    n.more_fragments = 1'b1;
+    n.udp_length_delta = 600;
+    bytes = frames::udp_frame(n, text);
+    send_bad_keep(bytes, (bytes.size() - 1) / 8, 8'h05);
+    state_bare(1'b0, REASON_FRAME);
+
+    read_some(counted);
+    check_count("fragments passed", CNT_REASON_BASE + REASON_NOT_DDS, start[CNT_REASON_BASE], 5);
+    check_count("fragments passed", CNT_FRAME_PASS, start[CNT_FRAME_PASS], 5);
+    check_count("fragments malformed", CNT_MALFORMED, start[CNT_MALFORMED], 2);
+    check_count("fragments truncated", CNT_TRUNCATED, start[CNT_TRUNCATED], 1);
+    check_count("fragments dropped", CNT_FRAGMENT, start[CNT_FRAGMENT], 6);
+    check_count("fragments learned", CNT_PART_LEARNED, start[CNT_PART_LEARNED], 0);
+    check_count("fragments refused", CNT_CONFIG_REFUSED, start[CNT_CONFIG_REFUSED], 0);
+
+    // The SPDP in the first fragment taught nothing
+    send(s.one(fresh, EID_SEDP_PUB));
+    state_final(1'b0, REASON_UNKNOWN);
+    drain();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1513,6 +1783,148 @@ module ddsfw_tb;
     send(s.one(a, eid));
     send(s.one(b, stimulus::writer(24'h1D_0002)));
     drain();
+    burst_close(a, b);
+    burst_full(a, b);
+  endtask
+
+  // An SEDP DATA without a serialized payload completes before its own
+  // check result, so the extractor holds it waiting. It names the other
+  // participant, whose check fails on the sender's address. A valid
+  // announcement of the sender follows as close as the format allows, and
+  // its endpoint must carry its own check result.
+  task automatic burst_close(part_t a, part_t b);
+    part_t sender;
+    part_t other;
+    octets_t subs;
+    octets_t empty;
+    data_opts_t o;
+    endpoint_desc_t e;
+    logic [31:0] writers[2];
+
+    writers[0] = stimulus::writer(24'h1E_0001);
+    writers[1] = stimulus::writer(24'h1E_0002);
+    announce(b, stimulus::endpoint(b, stimulus::reader(24'h1E_0101), "Close0", -1, -1, -1), 1'b0);
+    announce(a, stimulus::endpoint(a, stimulus::reader(24'h1E_0102), "Close1", -1, -1, -1), 1'b0);
+    settle();
+    o = frames::default_data();
+    for (int k = 0; k < 2; k++) begin
+      sender = (k == 0) ? a : b;
+      other = (k == 0) ? b : a;
+      e = stimulus::endpoint(sender, writers[k], $sformatf("Close%0d", k), -1, -1, -1);
+      subs = frames::sub_info_src(other.prefix, 1'b1);
+      frames::put_octets(subs, frames::sub_data(o, EID_PUB_READER, EID_SEDP_PUB, 64'd7, empty));
+      frames::put_octets(subs, frames::sub_info_src(sender.prefix, 1'b1));
+      frames::put_octets(subs, frames::sub_data(o, EID_PUB_READER, EID_SEDP_PUB, 64'd8,
+                                                frames::sedp_payload(e, sender.little)));
+      send(s.message(sender, subs));
+    end
+    settle();
+    send(s.one(a, writers[0]));
+    state_final(1'b1, REASON_PERMIT);
+    send(s.one(b, writers[1]));
+    state_final(1'b1, REASON_PERMIT);
+    drain();
+  endtask
+
+  // The endpoint table filled to its 512 entries with readers that match
+  // nothing, then refusals and an update in place
+  task automatic burst_full(part_t a, part_t b);
+    int index;
+    int stored[$];
+    int counted[$];
+    logic [31:0] start[COUNTERS];
+    logic [31:0] kept_writer;
+    logic [31:0] late_writer;
+    endpoint_desc_t kept_reader;
+
+    kept_writer = stimulus::writer(24'h1F_0001);
+    late_writer = stimulus::writer(24'h1F_0002);
+    kept_reader = stimulus::endpoint(b, stimulus::reader(24'h1F_0101), "Full", -1, -1, -1);
+    announce(b, kept_reader, 1'b0);
+    settle();
+
+    // A refused one is made up by another. The tick stays away, because a
+    // scrub pass slows the scan.
+    tick_origin = NO_TICKS;
+    tolerant_mode = 1'b1;
+    index = 0;
+    while (m.endpoints.size() < EP_ENTRIES) begin
+      for (int k = 0; k < 4 && m.endpoints.size() + k < EP_ENTRIES; k++) begin
+        announce((index % 2 == 0) ? a : b,
+                 stimulus::endpoint((index % 2 == 0) ? a : b,
+                                    stimulus::reader(24'h2F_0000 + 24'(index)),
+                                    $sformatf("F%0d", index), -1, -1, -1), 1'b0);
+        index++;
+        wait_sent();
+        idle(FILL_SPACING - 24);
+      end
+      drain();
+      send_marker();
+      wait_sent();
+    end
+    tolerant_mode = 1'b0;
+    idle(SETTLE_CYCLES);
+    $display("burst: %0d readers announced to fill the endpoint table", index);
+    counted = '{CNT_EP_STORED, CNT_EP_UPDATED, CNT_EP_TABLE_FULL, CNT_PERMIT_INSTALL, CNT_PARITY,
+                CNT_SCRUB_CLEARED};
+    read_some(counted);
+    start = seen_counter;
+
+    // Readers announced again while a scrub pass reads the full table, so
+    // that write-backs meet the scrub's requests on the endpoint port. Every
+    // entry is current and survives the pass.
+    for (int i = 0; i < m.endpoints.size() && stored.size() < WRITEBACK_ROUNDS; i++) begin
+      if (m.endpoints[i].eid[31:8] >= 24'h2F_0000) begin
+        stored.push_back(int'(m.endpoints[i].eid[31:8] - 24'h2F_0000));
+      end
+    end
+    run_ticks(1, FAST_TICK_CYCLES);
+    for (int i = 0; i < WRITEBACK_ROUNDS; i++) begin
+      if (i % SAFE_QUEUE_DEPTH == 0) begin
+        send_marker();
+      end
+      index = stored[i];
+      announce((index % 2 == 0) ? a : b,
+               stimulus::endpoint((index % 2 == 0) ? a : b,
+                                  stimulus::reader(24'h2F_0000 + 24'(index)),
+                                  $sformatf("F%0d", index), -1, -1, -1), 1'b0);
+      wait_sent();
+      idle(WRITEBACK_SPACING - 24 + 7 * (i % 5));
+    end
+    settle();
+    idle(SCRUB_PASS);
+    read_some(counted);
+    check_count("write-backs in a scrub pass", CNT_EP_UPDATED, start[CNT_EP_UPDATED],
+                WRITEBACK_ROUNDS);
+    check_count("write-backs in a scrub pass", CNT_PARITY, start[CNT_PARITY], 0);
+    check_count("write-backs in a scrub pass", CNT_SCRUB_CLEARED, start[CNT_SCRUB_CLEARED], 0);
+    start = seen_counter;
+
+    // A writer refused for want of an entry still installs its permit with a
+    // stored reader, and its SEDP frame passes
+    announce(a, stimulus::endpoint(a, kept_writer, "Full", -1, -1, -1), 1'b1);
+    state_final(1'b1, REASON_BUILTIN);
+    settle();
+    send(s.one(a, kept_writer));
+    state_final(1'b1, REASON_PERMIT);
+
+    // Two refused endpoints never meet, so the writer has no permit
+    announce(b, stimulus::endpoint(b, stimulus::reader(24'h1F_0102), "Late", -1, -1, -1), 1'b0);
+    settle();
+    announce(a, stimulus::endpoint(a, late_writer, "Late", -1, -1, -1), 1'b1);
+    settle();
+    send(s.one(a, late_writer));
+    state_final(1'b0, REASON_NO_PERMIT);
+
+    // A stored endpoint announced again is updated in place
+    kept_reader.durability = 1;
+    announce(b, kept_reader, 1'b0);
+    settle();
+    read_some(counted);
+    check_count("full table", CNT_EP_STORED, start[CNT_EP_STORED], 0);
+    check_count("full table", CNT_EP_UPDATED, start[CNT_EP_UPDATED], 1);
+    check_count("full table", CNT_EP_TABLE_FULL, start[CNT_EP_TABLE_FULL], 3);
+    check_count("full table", CNT_PERMIT_INSTALL, start[CNT_PERMIT_INSTALL], 1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1684,6 +2096,8 @@ module ddsfw_tb;
       drain();
     end
 
+    warm_installs(a, b, wa);
+
     // Permitted DATA still passes, and a repeat is an update
     warm_traffic(a, b, wa, wb, ws, 12);
     announce(a, stimulus::endpoint(a, wa, "Warm", -1, -1, -1), 1'b1);
@@ -1692,6 +2106,67 @@ module ddsfw_tb;
     send(s.one(b, wb));
     drain();
     gap_percent = 0;
+  endtask
+
+  // A writer and its reader queued together install the writer's permit
+  // when the first of them is written back, one wrap of the scan after it
+  // was queued. A core reset lands on that install at a different point in
+  // each round. The permit is then whole or absent, and its set's other
+  // permit is intact.
+  task automatic warm_installs(part_t a, part_t b, logic [31:0] wa);
+    logic [7:0] pidx;
+    logic [31:0] near[INSTALL_ROUNDS];
+    logic [31:0] far[INSTALL_ROUNDS];
+    logic [31:0] avoid[$];
+    tx_item checked;
+    int taken;
+    int saved_gap;
+
+    tick_origin = NO_TICKS;
+    saved_gap = gap_percent;
+    gap_percent = 0;
+    pidx = m.find_participant(a.prefix);
+    for (int k = 0; k < INSTALL_ROUNDS; k++) begin
+      near[k] = stimulus::writer(24'h0A_7100 + 24'(k));
+      avoid.push_back(near[k]);
+    end
+    avoid.push_back(wa);
+    for (int k = 0; k < INSTALL_ROUNDS; k++) begin
+      far[k] = writer_in_set(pidx, permit_set(pidx, near[k]), avoid);
+      avoid.push_back(far[k]);
+    end
+    for (int k = 0; k < INSTALL_ROUNDS; k += 2) begin
+      connect(a, near[k], b, stimulus::reader(24'h0B_7100 + 24'(k)), $sformatf("Near%0d", k));
+      connect(a, near[k + 1], b, stimulus::reader(24'h0B_7100 + 24'(k + 1)),
+              $sformatf("Near%0d", k + 1));
+    end
+
+    taken = 0;
+    for (int k = 0; k < INSTALL_ROUNDS; k++) begin
+      announce(a, stimulus::endpoint(a, far[k], $sformatf("Far%0d", k), -1, -1, -1), 1'b1);
+      announce(b, stimulus::endpoint(b, stimulus::reader(24'h0B_7200 + 24'(k)),
+                                     $sformatf("Far%0d", k), -1, -1, -1), 1'b0);
+      wait_sent();
+      idle(INSTALL_DELAY + k);
+      core_reset_pulse(2);
+      wait_startup();
+      send(frames::raw_frame(16'h0806, 60));
+      send(s.one(a, far[k]));
+      tx_queue[tx_queue.size() - 1].permit_either = 1'b1;
+      checked = tx_queue[tx_queue.size() - 1];
+      send(s.one(a, near[k]));
+      state_final(1'b1, REASON_PERMIT);
+      send(s.one(a, wa));
+      state_final(1'b1, REASON_PERMIT);
+      drain();
+      if (checked.permit_taken) begin
+        m.install(pidx, m.part_gen[pidx], far[k]);
+        m.cnt[CNT_PERMIT_INSTALL] = m.cnt[CNT_PERMIT_INSTALL] - 32'd1;
+        taken++;
+      end
+    end
+    $display("warm: %0d of %0d permits written before the reset", taken, INSTALL_ROUNDS);
+    gap_percent = saved_gap;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2292,25 +2767,173 @@ module ddsfw_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // grace: warm grace and default lease reached by fast ticks
+  // ---------------------------------------------------------------------------
+
+  // A built-in DATA of each participant, a user DATA of the kept one, and
+  // the retired count since the reset
+  task automatic grace_probe(part_t kept, logic [31:0] writer, part_t fresh, bit kept_known,
+                             bit fresh_known, int retired);
+    send(s.one(kept, EID_SEDP_SUB));
+    state_final(kept_known, kept_known ? REASON_BUILTIN : REASON_UNKNOWN);
+    send(s.one(kept, writer));
+    state_final(kept_known, kept_known ? REASON_PERMIT : REASON_UNKNOWN);
+    send(s.one(fresh, EID_SEDP_PUB));
+    state_final(fresh_known, fresh_known ? REASON_BUILTIN : REASON_UNKNOWN);
+    read_some('{CNT_PART_RETIRED});
+    check_count("leases", CNT_PART_RETIRED, 32'd0, retired);
+  endtask
+
+  // After a warm core reset every kept participant has the grace of
+  // WARM_GRACE_MS, and one then learned without a lease parameter has
+  // LEASE_DEFAULT_MS. Ticks run at the fastest counted rate with no other
+  // traffic, and each deadline is checked on both sides.
+  task automatic test_grace();
+    part_t a;
+    part_t b;
+    part_t fresh;
+    logic [7:0] pidx;
+    logic [31:0] wa;
+    logic [31:0] avoid[$];
+    int graced;
+
+    a = s.make_part(1, 150);
+    b = s.make_part(2, 151);
+    tick_origin = NO_TICKS;
+    learn('{a, b});
+
+    // Two permits in the last set, which the scrub clears after the retire
+    pidx = m.find_participant(a.prefix);
+    wa = writer_in_set(pidx, 9'h1FF, avoid);
+    avoid.push_back(wa);
+    announce(a, stimulus::endpoint(a, wa, "Grace", -1, -1, -1), 1'b1);
+    announce(a, stimulus::endpoint(a, writer_in_set(pidx, 9'h1FF, avoid), "Grace", -1, -1, -1),
+             1'b1);
+    announce(b, stimulus::endpoint(b, stimulus::reader(24'h0B_F002), "Grace", -1, -1, -1), 1'b0);
+    settle();
+    connect(b, stimulus::writer(24'h0B_F003), a, stimulus::reader(24'h0A_F004), "Grace2");
+
+    core_reset_pulse(4);
+    wait_startup();
+    m.loose[CNT_SCRUB_OVERRUN] = 1'b1;
+    send(frames::raw_frame(16'h0806, 60));
+    drain();
+    graced = 0;
+    for (int i = 0; i < PART_SLOTS; i++) begin
+      graced += m.part_valid[i];
+    end
+    fresh = s.make_part(2, 152);
+    send(s.spdp_full(fresh, '{stimulus::locator(32'd1, fresh.ip, fresh.port)}, 1'b0, 32'd0, 32'd0,
+                     frames::default_data()));
+    drain();
+    idle(100);
+    grace_probe(a, wa, fresh, 1'b1, 1'b1, 0);
+
+    run_ticks(int'(WARM_GRACE_MS), FAST_TICK_CYCLES);
+    idle(WALK_WAIT);
+    grace_probe(a, wa, fresh, 1'b1, 1'b1, 0);
+    run_ticks(1, FAST_TICK_CYCLES);
+    idle(WALK_WAIT);
+    grace_probe(a, wa, fresh, 1'b0, 1'b1, graced);
+
+    run_ticks(int'(LEASE_DEFAULT_MS - WARM_GRACE_MS) - 1, FAST_TICK_CYCLES);
+    idle(WALK_WAIT);
+    grace_probe(a, wa, fresh, 1'b0, 1'b1, graced);
+    run_ticks(1, FAST_TICK_CYCLES);
+    idle(WALK_WAIT);
+    grace_probe(a, wa, fresh, 1'b0, 1'b0, graced + 1);
+
+    // Ticks this close meet running scrub passes
+    read_some('{CNT_SCRUB_OVERRUN});
+    if (seen_counter[CNT_SCRUB_OVERRUN] == 0) begin
+      fail("no tick arrived during a scrub pass");
+    end
+    $display("grace: %0d participants graced, %0d ticks, %0d of them during a scrub pass", graced,
+             tick_count, seen_counter[CNT_SCRUB_OVERRUN]);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Selection
   // ---------------------------------------------------------------------------
 
-  task automatic run_test(string name);
-    case (name)
-      "discovery":    test_discovery();
-      "parse":        test_parse();
-      "burst":        test_burst();
-      "collide":      test_collide();
-      "warm":         test_warm();
-      "cut":          test_cut();
-      "backpressure": test_backpressure();
-      "config":       test_config();
-      "lease":        test_lease();
-      "scrub":        test_scrub();
-      "workload":     test_workload();
-      default:        fail($sformatf("unknown test %s", name));
-    endcase
-  endtask
+  // Each test runs in a process of its own, which keeps every compiled
+  // process small
+  string tests[$] = '{"discovery", "parse", "burst", "collide", "warm", "cut",
+                       "backpressure", "config", "lease", "scrub", "workload", "grace"};
+  int    test_index = -1;
+  bit    test_ended;
+
+  initial begin
+    wait (test_index == 0);
+    test_discovery();
+    test_ended = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 1);
+    test_parse();
+    test_ended = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 2);
+    test_burst();
+    test_ended = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 3);
+    test_collide();
+    test_ended = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 4);
+    test_warm();
+    test_ended = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 5);
+    test_cut();
+    test_ended = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 6);
+    test_backpressure();
+    test_ended = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 7);
+    test_config();
+    test_ended = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 8);
+    test_lease();
+    test_ended = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 9);
+    test_scrub();
+    test_ended = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 10);
+    test_workload();
+    test_ended = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 11);
+    test_grace();
+    test_ended = 1'b1;
+  end
 
   // ---------------------------------------------------------------------------
   // Entry
@@ -2319,6 +2942,8 @@ module ddsfw_tb;
   initial begin
     longint watchdog_cycles;
     errors = 0;
+    test_index = -1;
+    test_ended = 1'b0;
     latency_worst = 0;
     latency_best = 1_000;
     latency_checks = 0;
@@ -2358,7 +2983,16 @@ module ddsfw_tb;
     join_none
     $display("test %s seed %0d clk_core %0.3f ns", test_name, seed, period_ns);
     power_up();
-    run_test(test_name);
+    foreach (tests[i]) begin
+      if (tests[i] == test_name) begin
+        test_index = i;
+      end
+    end
+    if (test_index < 0) begin
+      fail($sformatf("unknown test %s", test_name));
+    end else begin
+      wait (test_ended);
+    end
     finish_run();
   end
 
