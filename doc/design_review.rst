@@ -7,12 +7,12 @@ ddsfw: DDS Discovery Pinhole Filter, Design Review
 
 The architecture plan was reviewed before design work started, by working
 concrete cases through it. Rows 1 to 12 come from the review of the plan, and
-rows 13 to 15 from a second review of the revised plan. Every fix is part of
+rows 13 to 17 from a second review of the revised plan. Every fix is part of
 the specification in plan.rst and interface.rst.
 
-Bench runs are named by their test argument. All eleven bench runs pass on the
+Bench runs are named by their test argument. All twelve bench runs pass on the
 RTL of the current commit: discovery, parse, burst, collide, warm, cut,
-backpressure, config, lease, scrub and workload. The parse and lease runs
+backpressure, config, lease, scrub, workload and grace. The parse and lease runs
 cover the parsing rules and lease expiry, which no row below names. The
 layout checks were run in the second whole sign-off run
 (runs/signoff_second.rst).
@@ -125,6 +125,29 @@ that covers it.
      - A matching static permit passes any writer, built-in writers
        included, without a participant hit.
      - test=collide, passed.
+   * - 16
+     - A DATA submessage in a later IPv4 fragment has no defined verdict. If
+       it passes, the receiver reassembles and accepts unchecked DATA. If
+       every fragment drops, fragmented non-DDS UDP no longer crosses the
+       gateway.
+     - serious
+     - A fragment at offset 1 is dropped, and so is a first fragment to the
+       configuration port, one whose UDP payload begins with 'RTPS' and one
+       that ends before the payload's first four bytes. Every other fragment
+       passes, because it cannot complete an RTPS message once the first
+       fragment is dropped. This changed the parser after the RTL freeze.
+     - test=parse, passed. It sends every class of fragment and states each
+       final record and the counter changes (verification.rst, section 2).
+   * - 17
+     - A signature of two spare bits matches one power-up in four, so random
+       SRAM contents are kept as tables.
+     - serious
+     - None needed. The signature has 48 bits in the spare fields of
+       participant slots 0 to 7, and any difference clears every table.
+     - tests/units, signature bench: with one slot's six bits wrong, chosen
+       at random for each of four seeds, every word of all nine SRAMs
+       reads zero apart from the rewritten signature. Passed. The
+       four-state checks start the arrays from random values as well.
 
 The throughput targets are covered by test=workload, which passes at
 7.68 Gb/s on the ingress and 3.23 cycles per check.
