@@ -63,11 +63,10 @@ Target             Result
 =================  ===========================================================
 
 ``BUILD=DIR`` builds into another folder, and ``build/`` may be a link to a
-scratch disk. The layout of signoff-2 was built with
-``make BUILD=build/rel2 finish`` and judged by the sign-off command with
-``build=build/rel2``. A failing sign-off still lets the own checks run, and
-``make signoff`` then fails at the end. Note that ``make signoff`` has not
-yet run as one command. For signoff-2 its parts were run one after another.
+scratch disk. The closing run, signoff-5, was ``make signoff`` as one
+command from a fresh clone of commit 5bbaf9d with ``build/`` an empty link
+under ``/var/cache`` (runs/signoff_closing.rst). A failing sign-off still
+lets the own checks run, and ``make signoff`` then fails at the end.
 
 3. Kit
 ======
@@ -120,7 +119,7 @@ kit's cells, and it adds nothing to the kit and changes no kit file.
 ``make kit`` runs it as ``tclsh flow/kit_setup.tcl KIT_DIR build/<build>/kit``
 and runs it again when the script or any standard-cell Liberty file changes.
 A README beside the lists gives the count of each kind. The lists are given
-below, with their sizes in the build of signoff-2 (84 cells read).
+below, with their sizes in the build of signoff-5 (84 cells read).
 
 ===================  ============================================================  =====
 List                 Contents and use                                              Cells
@@ -169,7 +168,7 @@ The tree itself has ``sg13g2_buf_8`` at its root, at most 8 loads on a net
 and a skew bound of 0.20 ns. The skew bound is an option of the router's
 own, so the hook file tools/cts_hook.tcl adds it. ``cts_clock.rpt`` in the
 layout folder gives the clock arrival of every SRAM and its advance at both
-corners. Section 10 gives the advance that signoff-2's layout reached.
+corners. Section 10 gives the advance that signoff-5's layout reached.
 
 5. Grid and Pin Layers
 ======================
@@ -236,10 +235,13 @@ judge the table on a finished layout:
   reads sign-off's slow-corner timing table from ``build/signoff/full``, so
   a whole sign-off must run first.
 
-Each margin is the larger of the stage's worst-slack excess over sign-off
-and the largest excess over sign-off on one of its 200 worst endpoints. A
-further 0.05 ns covers the change from run to run, and the sum is rounded up
-to a multiple of 0.05 ns.
+Each margin covers the stage's worst-slack excess over sign-off, with a
+further 0.05 ns for the change from run to run, rounded up to a multiple of
+0.05 ns. At the tree and global route it also covers the largest excess on
+a single endpoint of the stage's 200 worst. At placement it does not: with
+ideal clocks, the tick synchronizer's input and the clock-gate enables read
+up to 2.07 ns over their signed-off slack, because their slack follows the
+clock tree (runs/rc_margins_closing.rst).
 
 6.3 When to Fit Again
 ---------------------
@@ -280,41 +282,42 @@ flow's own timing.
 The thread count is ``THREADS`` in the Makefile, 8, which both synthesis
 and the router take. It is written into the stamps, so a different count
 redoes synthesis and every layout stage. The time of each layout stage is
-appended to ``stage_seconds.txt`` in the layout folder. The seconds from the
-layout of commit 3870823, the layout of signoff-2, are listed below.
+appended to ``stage_seconds.txt`` in the layout folder. The seconds of the
+closing build, signoff-5 (commit 5bbaf9d), are listed below.
 
 ================================  =========
 Stage                             Seconds
 ================================  =========
-floorplan                                 0
-macros                                    1
-pins                                      0
-scan_replace                              1
+floorplan                                 1
+macros                                    0
+pins                                      1
+scan_replace                              0
 power_grid                                1
-global_place                              9
+global_place                              8
 scan_stitch                               1
-repair                                   11
-detail_place                              1
-cts                                      21
-grt                                      18
-route                                    32
+repair                                    7
+detail_place                              2
+cts                                      17
+grt                                      16
+route                                    27
 final                                     3
-extract                                   4
-timing, func and shift                3 + 3
-hand-off views                            2
-timing models, slow, typ, fast    3 + 3 + 4
-total                                   121
+extract                                   3
+timing, func and shift                3 + 2
+hand-off views and SDC                0 + 3
+timing models, slow, typ, fast    7 + 7 + 8
+total                                   117
 ================================  =========
 
-The file does not time synthesis, the GDS merge or the pictures. Synthesis
-took 22.7 s of CPU time in the same build. The whole sign-off of that
-layout took about 25 minutes (runs/signoff_second.rst).
+The file does not time synthesis, the GDS merge or the pictures. The whole
+of ``make signoff`` took 27 minutes in that run, most of it in
+the sign-off command, whose DRC and RTL simulation checks are the longest
+(runs/signoff_closing.rst).
 
 9. What Sign-off Left Out or Estimated
 ======================================
 
 The sign-off command checks the layout in the func and shift modes at the
-slow, typical and fast corners. The parts that signoff-2 left out or only
+slow, typical and fast corners. The parts that signoff-5 left out or only
 estimated are listed below.
 
 .. list-table::
@@ -322,15 +325,15 @@ estimated are listed below.
    :widths: 24 40 36
 
    * - Item
-     - In signoff-2
+     - In signoff-5
      - Next step
    * - Kit's extra DRC rules
      - left out (``[decks] extra_rules = false`` in ``signoff/ddsfw.toml``)
-     - run once, alone, on the closing GDS (about an hour on this die,
-       runs/signoff_first.rst)
+     - run alone on the closing GDS by ``make drc-extra``
+       (runs/drc_extra.rst)
    * - Metal density
      - not checked, and the block holds no metal fill
-     - run once on the closing GDS
+     - left to the chip's fill and density checks
    * - IR drop
      - static only, with ideal supplies on the five TopMetal2 pin shapes of
        each net
@@ -354,34 +357,33 @@ estimated are listed below.
        checker
      - the DRC of the GDS applies the kit's own rules
 
-10. Figures of signoff-2
+10. Figures of signoff-5
 ========================
 
-The figures below come from the layout of commit 3870823 and its whole
-sign-off run, signoff-2 (runs/signoff_second.rst, runs/runs.csv). The last
-column names the file of that build or record that holds each figure. The
-closing run will replace them. The signed-off slack, power and IR drop, and
-the faults of the hand-off views, are given in doc/integration.rst,
-section 10.
+The figures below come from the closing build, signoff-5 (commit 5bbaf9d,
+runs/signoff_closing.rst, runs/runs.csv). The last column names the file of
+that build or the record that holds each figure. The signed-off slack,
+power and IR drop are given in doc/integration.rst, section 10.
 
-=================================================  ===========================================  =======================
+=================================================  ===========================================  ===========================
 Figure                                             Value                                        Source
-=================================================  ===========================================  =======================
-SRAM clock advance, slow                           0.676 to 0.868 ns (target 0.80 ns)           ``cts_clock.rpt``
-SRAM clock advance, fast                           0.265 to 0.368 ns                            ``cts_clock.rpt``
-Register clock arrival, ``clk_core``, slow         1.862 to 2.085 ns                            ``cts_clock.rpt``
-Global route, after repair                         7 tracks over the adjusted capacity          ``grt.log``
+=================================================  ===========================================  ===========================
+SRAM clock advance, slow                           0.753 to 0.908 ns (target 0.80 ns)           ``cts_clock.rpt``
+SRAM clock advance, fast                           0.265 to 0.385 ns                            ``cts_clock.rpt``
+Register clock arrival, ``clk_core``, slow         1.970 to 2.108 ns                            ``cts_clock.rpt``
+Global route, after repair                         5 tracks over the adjusted capacity          ``grt.log``
 Router violations, antenna violations              0, 0                                         ``route.log``
-Margin check, place                                worst 0.794, margin 0.30, net 0.494 ns       runs/signoff_second.rst
-Margin check, cts                                  worst 0.623, margin 0.20, net 0.423 ns       runs/signoff_second.rst
-Margin check, grt                                  worst 0.399, margin 0.15, net 0.249 ns       runs/signoff_second.rst
-RC correlation, 200 worst paths                    193 within 5%, worst 7.49%, median 0.97%     runs/signoff_second.rst
-Table in use                                       ``flow/layer_rc.tcl`` of run rc-fit-1        runs/rc_fit.rst
-=================================================  ===========================================  =======================
+Margin check, place                                worst 0.788, margin 0.30, net 0.488 ns       runs/rc_margins_closing.rst
+Margin check, cts                                  worst 0.549, margin 0.20, net 0.349 ns       runs/rc_margins_closing.rst
+Margin check, grt                                  worst 0.403, margin 0.15, net 0.253 ns       runs/rc_margins_closing.rst
+RC correlation, 200 worst paths                    200 within 5%, worst 2.54%, median 0.45%     runs/rc_margins_closing.rst
+Table in use                                       ``flow/layer_rc.tcl`` of run rc-fit-2        runs/rc_margins_closing.rst
+=================================================  ===========================================  ===========================
 
-The seven paths that missed the correlation end in the participant table's
-lookup registers (``pr_index``, ``cap_index``, ``sp_slots``), where the
-global-route estimate is up to 0.63 ns longer than the extracted delay. The
-cause has not been traced, and the miss stands in ``signoff/pending``. The
-table was fitted on the layout of run rc-fit-1, before it was itself in use,
-so the refit on the closing layout is the next step (section 6.3).
+The table was fitted on the layout of commit 425f7f0, which has the same
+RTL and flow as the closing build, and the correlation was then measured on
+the closing layout, which the table itself produced. The paths into the
+participant table's lookup registers that missed on the layout of signoff-2
+are not among the 200 worst paths of the closing layout. A new fit is due
+whenever the extraction rules, the layer adjustments or the floorplan
+change (section 6.3).

@@ -196,3 +196,58 @@ obstruction out, so that layer holds only the VDD and VSS pin stripes, and
 a rerun of ``make handoff`` and ``make handoff-check`` on the same database
 passed. The clock-tree arcs of the models were not compared
 with the block's clock latency.
+
+6. handoff-2: closing build
+===========================
+
+Run signoff-5 (commit 5bbaf9d) built the views with ``make handoff`` from
+its own routed database and read each back with ``make handoff-check`` and
+``make handoff-check-bad`` as part of ``make signoff``, without the ``-o``
+options of handoff-1. Each Liberty file again came from a session that
+loads one corner only. The flow's SPEF now carries the tech LEF's via
+resistance (20 ohm a cut on Via1 to Via4), and the abstract leaves
+TopMetal2 free outside the supply stripes. The files are listed below.
+
+=============================  ===========
+File                           Bytes
+=============================  ===========
+``ddsfw_top.gds``              73,908,810
+``ddsfw_top.lef``              208,625
+``ddsfw_top.v``                10,193,312
+``ddsfw_top_func.sdc``         203,933
+``ddsfw_top_shift.sdc``        204,344
+``ddsfw_top_func_slow.lib``    1,485,265
+``ddsfw_top_func_typ.lib``     1,539,905
+``ddsfw_top_func_fast.lib``    1,526,241
+``ddsfw_top_shift_slow.lib``   1,485,238
+``ddsfw_top_shift_typ.lib``    1,539,938
+``ddsfw_top_shift_fast.lib``   1,526,085
+``ddsfw_top_slow.spef``        97,774,820
+``ddsfw_top_typ.spef``         97,774,820
+``ddsfw_top_fast.spef``        97,774,820
+=============================  ===========
+
+Every check passed. With the hand-off netlist, SPEF and constraints the
+router's timer read a worst setup slack of +0.242 ns at the slow corner and
+a worst hold slack of +0.028 ns at the fast corner in func mode, against
+sign-off's +0.659 and +0.053 ns on its own extraction. In the wrapper all
+448 timed ports of the block were timed at every corner in both modes. The
+largest difference between a model arc and the block's own timing on each
+interface is given below, in ps. Every other arc lies closer, and the
+tolerance is 10 ps.
+
+============  ==========  ==========  ==========  ==========  ==========  ==========
+Interface     func slow   func typ    func fast   shift slow  shift typ   shift fast
+============  ==========  ==========  ==========  ==========  ==========  ==========
+Ingress       +6.0        +2.7        +2.3        +6.0        +2.7        +2.3
+Verdict       +2.4        +0.8        +0.8        +2.4        +0.8        +0.8
+Reply         +2.5        +0.8        +0.8        +2.5        +0.9        +0.8
+Pass-through  +1.6        +0.9        +0.7        +1.6        +0.9        +0.7
+Scan          +4.8        +3.2        +2.4        +4.7        +3.2        +2.3
+============  ==========  ==========  ==========  ==========  ==========  ==========
+
+The largest ingress difference is again on ``s_axis_ingress_tready`` at the
+slow corner. The bad cases failed as required, the fast functional model
+against the block's slow timing with ``FAIL  arc`` lines of up to 1.7 ns
+and the abstract without ``scan_out[7]`` with the same five faults as in
+handoff-1. The limits of section 5 still hold for the three control ports.
