@@ -14,8 +14,8 @@ Bench runs are named by their test argument. All twelve bench runs pass on the
 RTL of the current commit: discovery, parse, burst, collide, warm, cut,
 backpressure, config, lease, scrub, workload and grace. The parse and lease runs
 cover the parsing rules and lease expiry, which no row below names. The
-layout checks were run in the second whole sign-off run
-(runs/signoff_second.rst).
+layout checks were run in the closing whole sign-off run, signoff-5
+(runs/signoff_closing.rst).
 
 The table below gives each failing case, its severity, the fix and the run
 that covers it.
@@ -95,9 +95,9 @@ that covers it.
      - minor
      - Every SRAM clock is scheduled about 0.8 ns ahead of its registers.
      - The clock-tree stage's report of SRAM clock arrivals: the SRAM clocks
-       lead the register mean by 0.68 to 0.87 ns at the slow corner. Hold
-       passes at both corners in the second whole sign-off run
-       (runs/signoff_second.rst, +0.068 ns at the fast corner).
+       lead the register mean by 0.75 to 0.91 ns at the slow corner. Hold
+       passes at both corners in the closing run, signoff-5
+       (runs/signoff_closing.rst, +0.124 ns slow, +0.053 ns fast).
    * - 12
      - The unit estimates did not reach the planned 32,000 cells.
      - minor
@@ -118,7 +118,7 @@ that covers it.
      - Registers that drive SRAM pins have no asynchronous reset.
      - test=warm in simulation, passed. The hazard itself is covered by the
        static hold timing of the SRAM-pin registers at both corners, which
-       passes in the second whole sign-off run (runs/signoff_second.rst).
+       passes in the closing run, signoff-5 (runs/signoff_closing.rst).
    * - 15
      - A static permit cannot admit a writer of a refused participant.
      - serious

@@ -349,7 +349,7 @@ estimated are listed below.
      - black boxes in DRC and LVS
      - the kit's layouts, not checked by the project
    * - RTL comparison
-     - 16 of 32,531 compare points rest on 20,000 random cycles, not proof
+     - 36 of 32,537 compare points rest on 20,000 random cycles, not proof
      - the globally placed and stitched netlist is proved equal to the RTL
        in CI (``make equiv``)
    * - Routing check

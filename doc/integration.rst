@@ -36,7 +36,11 @@ The die was sized for a utilization of 52%, defined as the standard-cell
 area at the floorplan, with every flop counted as its scan twin, over the
 core area outside the macros and their halos. The core keeps at least 10 um
 to the die edge, rounded up to whole sites (0.48 um) and rows (3.78 um). The
-figures for the netlist at the freeze are listed below.
+outline was fixed at the RTL freeze from the netlist of that time (973,273
+um2 of cells, 52.00%), and the floorplan takes it as given. The figures for
+the netlist of the closing run, signoff-5 (commit 5bbaf9d), are listed
+below. The fragment rule added after the freeze moved the utilization and
+not the die.
 
 ===============================  ===========================================
 Figure                           Value
@@ -48,8 +52,8 @@ Core margin, south and north     11.34 um (3 rows)
 Rows                             412 rows of 4,237 sites
 Core area                        3,167,296 um2
 Macros with their halos          1,295,519 um2
-Standard cells at the floorplan  973,273 um2
-Utilization                      973,273 / (3,167,296 - 1,295,519) = 52.00%
+Standard cells at the floorplan  958,780 um2
+Utilization                      958,780 / (3,167,296 - 1,295,519) = 51.22%
 ===============================  ===========================================
 
 2.2 Macros
@@ -114,15 +118,15 @@ Test               ``scan_mode``, ``scan_en``, ``scan_in``,        18  south  Me
 
 The pin stage confines each group to a stretch of its edge, which follows
 from the macro positions, and places the pins inside it. The stretches, and
-the spans that the pins took in the layout of signoff-2 (commit 3870823),
+the spans of the pin centres in the layout of signoff-5 (commit 5bbaf9d),
 are listed below. The hand-off abstract gives the exact coordinates.
 
 =================  =====  ===================  =======================
-Group              Edge   Stretch (um)         Span in signoff-2 (um)
+Group              Edge   Stretch (um)         Span in signoff-5 (um)
 =================  =====  ===================  =======================
-Ingress            west   y 11.34 to 539.68    y 222.18 to 328.86
-Verdict and reply  east   y 11.34 to 533.34    y 263.34 to 461.58
-Pass-through in    north  x 861.68 to 1192.24  x 1044.00 to 1191.84
+Ingress            west   y 11.34 to 539.68    y 212.10 to 344.82
+Verdict and reply  east   y 11.34 to 533.34    y 307.86 to 442.26
+Pass-through in    north  x 861.68 to 1192.24  x 1045.92 to 1188.96
 Pass-through out   south  x 861.68 to 1192.24  x 1054.56 to 1191.84
 Control and test   south  x 561.68 to 861.68   x 562.08 to 861.60
 =================  =====  ===================  =======================
@@ -131,10 +135,10 @@ The west and east stretches run from the core's south edge to 10 um below the
 lowest macro of their column. The north and south bus stretches span the
 spine less the macro halos, and the control and test pins take 300 um of the
 south edge west of the spine. The two bus ports are placed in bit order on
-Metal2, and bit k of ``pt_in_data`` lies at the same x as bit k of
-``pt_out_data``, so the bus crosses the block straight. In signoff-2, bit 0
-lies at x = 1191.84 um and bit 143 at x = 1054.56 um, 0.96 um apart. The
-ingress and stream pins are not placed in bit order.
+Metal2, 0.96 um apart. In signoff-5, bit 0 of ``pt_out_data`` lies at x =
+1191.84 um and bit 143 at x = 1054.56 um, and each bit of ``pt_in_data`` lies
+2.88 um west of the same bit of ``pt_out_data``. The ingress and stream
+pins are not placed in bit order.
 
 4. Supply and Top Metals
 ========================
@@ -330,16 +334,17 @@ produces no test patterns.
 into ``build/ddsfw/handoff/`` from the routed and filled database. The files
 are named after ``ddsfw_top``.
 
-===========  =======  ===================  ==============================================
-View         Format   Corners or modes     Contents
-===========  =======  ===================  ==============================================
-Layout       GDS      single               the block with the kit's cell and SRAM layouts
-Abstract     LEF      single               outline, pins with antenna data, obstructions
-Timing       Liberty  slow, typical, fast  timing models of the block
-Netlist      Verilog  single               routed netlist with the scan chains
-Parasitics   SPEF     slow, typical, fast  the flow's extraction of the routed block
-Constraints  SDC      func, shift          clocks, mode settings and port budgets
-===========  =======  ===================  ==============================================
+===========  =======  ========================  ==============================================
+View         Format   Corners or modes          Contents
+===========  =======  ========================  ==============================================
+Layout       GDS      single                    the block with the kit's cell and SRAM layouts
+Abstract     LEF      single                    outline, pins with antenna data, obstructions
+Timing       Liberty  func and shift, each at   timing models of the block
+                      slow, typical and fast    (``ddsfw_top_func_slow.lib`` and so on)
+Netlist      Verilog  single                    routed netlist with the scan chains
+Parasitics   SPEF     slow, typical, fast       the flow's extraction of the routed block
+Constraints  SDC      func, shift               clocks, mode settings and port budgets
+===========  =======  ========================  ==============================================
 
 The corners are listed below. The SRAM models of the fast corner are
 characterized at -55 C, and the cells at -40 C.
@@ -354,59 +359,59 @@ fast     1.32 V, -40 C   1.32 V, -55 C   hold
 
 The kit's extraction rules are nominal only, so the slow and fast SPEF scale
 the capacitance of the nominal extraction by the spread of the kit's other
-rule sets, as sign-off does. Each Liberty model is written on its own from
-a copy of the constraints without the input driver, so that the driver is
-not counted into the arcs. Sign-off extracts its own parasitics from the
+rule sets, as sign-off does. Each Liberty model is written in a session
+that loads its own corner alone, because with several corners loaded the
+fast model would carry the slow clock-to-output and hide hold misses at the
+chip. It is written from a copy of the constraints without the input
+driver, so that the driver is not counted into the arcs. Sign-off extracts its own parasitics from the
 DEF, and the signed-off figures do not rest on the hand-off SPEF. The GDS
 holds filler cells but no metal fill.
 
 10. Signed-off Figures
 ======================
 
-The figures below come from the layout of commit 3870823, with the RTL
-frozen at b2783c8, and from its whole sign-off run, signoff-2
-(runs/signoff_second.rst). They hold until the closing run replaces them.
-Power and IR drop are estimates, because they rest on the typical corner,
-the kit's typical SRAM model and a workload run without cell delays.
+The figures below come from the closing run, signoff-5, on commit 5bbaf9d
+(runs/signoff_closing.rst). Power and IR drop are estimates, because they
+rest on the typical corner and a workload run without cell delays.
 
 ===========================================  =============================================
 Figure                                       Value
 ===========================================  =============================================
-Setup slack, func, slow                      +0.701 ns
-Hold slack, func and shift, fast             +0.068 ns
-Setup slack, shift, slow                     +22.674 ns
-Router's timing on the hand-off SPEF, func   setup +0.296 ns (slow), hold +0.024 ns (fast)
-Clock latency of ``clk_core``, slow          1.94 ns
-Clock skew, slow                             0.41 ns
-Port skew                                    0.21 ns
-Clock slew, typical only                     72 ps
-Power on the workload (estimate)             53.9 mW, about 45 mA at 1.20 V
-Static IR drop, ``VDD`` (estimate)           0.16% (1.91 mV)
-Static IR drop, ``VSS`` (estimate)           0.22% (2.62 mV)
-Left to the chip above the pins (estimate)   2.84% on ``VDD``, 2.78% on ``VSS``
+Setup slack, func, slow                      +0.659 ns
+Hold slack, func and shift, slow             +0.124 ns
+Hold slack, func and shift, fast             +0.053 ns
+Worst setup or recovery slack, shift, slow   +22.619 ns
+Router's timing on the hand-off SPEF, func   setup +0.242 ns (slow), hold +0.028 ns (fast)
+Clock latency of ``clk_core``, slow          1.93 ns
+Clock skew, slow                             0.29 ns
+Port skew, ``clk_core``, slow                0.15 ns
+Clock slew, typical only                     71 ps
+Power on the workload (estimate)             53.8 mW, about 45 mA at 1.20 V
+Static IR drop, ``VDD`` (estimate)           0.19% (2.29 mV)
+Static IR drop, ``VSS`` (estimate)           0.29% (3.45 mV)
+Left to the chip above the pins (estimate)   2.81% on ``VDD``, 2.71% on ``VSS``
 Router violations, DRC markers (main rules)  0, 0
-Cells, synthesized and placed                43,148 and 54,363
-Routed wire                                  4.19 m, none above Metal5
+DRC markers, extra rules                     0 (run drc-extra-2)
+Cells, synthesized and placed                41,707 and 54,516
+Routed wire                                  4.08 m, none above Metal5
 ===========================================  =============================================
 
 The router's timing is lower than sign-off's. On the layout of run rc-fit-1
 the router read about 0.3 ns worse than sign-off on the same parasitics, and
 the cause was not found (runs/rc_fit.rst, section 4). The following were not
-checked in signoff-2:
+checked in signoff-5:
 
-* The kit's extra DRC rules and metal density. The block holds no metal
-  fill, so the chip's fill and density checks must cover it.
+* Metal density. The block holds no metal fill, so the chip's fill and
+  density checks must cover it.
 * Dynamic IR drop. The static drop assumed ideal supplies on the ten
   TopMetal2 stripes.
 * The inside of the SRAM macros, which DRC and LVS took as the kit's
   black boxes.
 
-Two faults of the signoff-2 hand-off matter to the chip. Its abstract
-obstructs every layer up to TopMetal2 over the whole outline, so a chip
-router that reads it keeps off the free TopMetal2 of section 4.2 as well.
-Its SPEF carries almost no via resistance, because the flow's extraction
-read the kit's via values in the wrong unit. Sign-off's own extraction is not
-affected.
+The two faults of the earlier hand-off of signoff-2 are fixed in these
+views. The abstract no longer obstructs TopMetal2, which holds only the
+``VDD`` and ``VSS`` pin stripes, and the flow's SPEF carries the tech LEF's via resistance (20 ohm a cut
+on Via1 to Via4).
 
 11. Participants
 ================

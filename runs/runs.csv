@@ -14,3 +14,6 @@ signoff-3,2026-12-21,ae2ac3c,signoff,0.659,0.000,0.053,,0,1091140,,make signoff 
 bench-1,2026-12-21,cdf01d6,bench,,,,,,,,signoff --only lock design bench coverage mutants: pass in 285 s; twelve runs 32.6 s in Verilator; lines 98.6% branches 98.1%; mutants 27 of 30 and 17 of 20
 signoff-4,2026-12-21,43701e1,signoff,0.659,0.000,0.053,0,0,1091138,54516,make signoff from a clean clone; SIGNOFF PASS and every own check passes; global route 5 tracks over the adjusted capacity; RC correlation 200 of 200 (worst 2.54%)
 signoff-5,2026-12-21,5bbaf9d,signoff,0.659,0.000,0.053,0,0,1091138,54516,closing run: make signoff from a clean clone in 1639 s; SIGNOFF PASS and every own check passes; final DEF and GDS identical to signoff-4; RC correlation 200 of 200 (worst 2.54%); margins place 0.488 cts 0.349 grt 0.253 net against 0.659
+drc-extra-1,2026-12-21,3870823,drc,,,,,0,,,kit's extra DRC rules on the GDS of signoff-2: PASS in 3291 s
+drc-extra-2,2026-12-21,5bbaf9d,drc,,,,,0,,,kit's extra DRC rules on the GDS of signoff-5: PASS in 3169 s; 862 rules; density not checked
+release-1,2026-12-21,5bbaf9d,signoff,0.659,0.000,0.053,0,0,1091138,54516,signoff --release on the build of signoff-5: SIGNOFF PASS with 30 checks including record; nothing pending

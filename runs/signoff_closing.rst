@@ -82,7 +82,8 @@ Mutant check time                          1,145 s          803 s
 =========================================  ===============  ===============
 
 The coverage and the check times differ because signoff-5 holds the bench
-of commit cdf01d6.
+of commit cdf01d6. runs/signoff.csv is the file that ``--record`` wrote in
+signoff-5, and a later run's record check compares its main figures with it.
 
 The own checks closed with::
 
