@@ -85,8 +85,13 @@ Open:
 
 - metal density is not checked and the block holds no metal fill, which
   is left to the chip
-- the scan shift simulation, the four-state check and the hand-off
-  read-back are the project's own scripts; dynamic IR drop is not analysed
+- dynamic IR drop is not analysed, and the static drop assumes ideal
+  supplies at the block's pins
+- the ECO stage has never run on a violation of this block, so it is not
+  proven on its database
+- sign-off's RTL comparison is not a full proof (36 of 32,537 compare points
+  rest on random simulation); the placed netlist is proved equal to the RTL
+  in CI
 - known weaknesses of the testbench and the views are listed in
   doc/verification.rst (sections 4 and 5) and runs/handoff_views.rst
 
