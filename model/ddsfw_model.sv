@@ -1056,7 +1056,8 @@ package ddsfw_model_pkg;
 
     // The frame carried a tkeep other than all ones before its last beat, or
     // a ragged last one. Checks from that beat on may be missing, and the
-    // frame is malformed rather than truncated or a dropped fragment.
+    // frame is malformed rather than truncated or a dropped fragment. A frame
+    // that is malformed anyway is counted once.
     function void spoil_keep(ref exp_records_t records, input int from_offset);
       int last;
       if (drop_counter == CNT_TRUNCATED || drop_counter == CNT_FRAGMENT) begin
@@ -1072,7 +1073,9 @@ package ddsfw_model_pkg;
       uncount_record(records[last].data, 1'b1);
       records[last].data = {records[last].data[15:4], 1'b0, REASON_FRAME};
       count_record(records[last].data, 1'b1);
-      count(CNT_MALFORMED);
+      if (drop_counter != CNT_MALFORMED) begin
+        count(CNT_MALFORMED);
+      end
     endfunction
 
     // The final record of a frame with two outcomes is counted when seen

@@ -1298,6 +1298,7 @@ module ddsfw_tb;
     net_t n;
     data_opts_t o;
     endpoint_desc_t e;
+    logic [31:0] malformed_start;
 
     a = s.make_part(1, 20);
     b = s.make_part(2, 21);
@@ -1562,6 +1563,20 @@ module ddsfw_tb;
     send_bad_keep(bytes, 3, 8'h0F);
     send_bad_keep(bytes, (bytes.size() - 1) / 8, 8'h05);
     send_bad_keep(bytes, 9, 8'hFE);
+
+    // A malformed frame with a bad tkeep as well counts once in counter 10,
+    // with the keep ahead of the overrunning submessage or behind it
+    read_some('{CNT_MALFORMED});
+    malformed_start = seen_counter[CNT_MALFORMED];
+    subs = frames::sub_data_short(1'b1, wa, 64'd1);
+    frames::put_octets(subs, frames::sub_raw(8'h07, 1'b1, 200, 28));
+    bytes = s.message(a, subs);
+    send_bad_keep(bytes, 3, 8'h0F);
+    state_final(1'b0, REASON_FRAME);
+    send_bad_keep(bytes, (bytes.size() - 1) / 8, 8'h05);
+    state_final(1'b0, REASON_FRAME);
+    read_some('{CNT_MALFORMED});
+    check_count("malformed with a bad tkeep", CNT_MALFORMED, malformed_start, 2);
 
     // Fragments, trailer octets, and a configuration frame from another host
     subs = s.data_sub(wa, 1);
