@@ -291,9 +291,19 @@ and 40 ns in shift), without clock latency, and has no hold check. Every
 input is taken as driven by ``sg13g2_buf_4`` and every output as loaded with
 10 fF, and no net may drive more than 8 loads.
 
-The hand-off Liberty models give these arcs from the clock pins, with the
-block's clock insertion delay included, and chip timing should use them
-rather than the budgets alone.
+The hand-off Liberty models give the arcs of every port from the clock pins,
+and chip timing should use them rather than the budgets alone. The arcs of
+the synchronous ports include the block's clock insertion delay. The setup
+arcs of ``tick_1ms``, ``rst_core_n`` and ``rst_pt_n`` hold the delay to the
+first register and its setup or recovery time with no clock latency, and
+these ports have no hold arcs. The chip must time the three ports with the
+arcs as given, as asynchronous inputs bounded by a maximum delay (a
+``set_max_delay -ignore_clock_latency`` from their source), and not against
+its propagated clock. In the views of release 1.0 these three setup arcs had
+the block's clock latency taken off, which made them easier than the block
+by 0.30 to 1.69 ns (run handoff-3, runs/handoff_views.rst, section 7). Views
+rebuilt with the corrected flow from the same 1.0 database replace them. The
+1.0 database itself is unchanged.
 
 8. Scan
 =======

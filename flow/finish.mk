@@ -173,6 +173,16 @@ $(HANDOFF_DIR)/ports_views.sdc: constraints/ddsfw_ports.sdc | $(HANDOFF_DIR)
 	grep -v '^set_driving_cell' $< > $@
 	! grep -n 'set_driving_cell' $@
 
+# The timing model writer folds the clock latency into the setup arcs of
+# ports bounded by set_max_delay -ignore_clock_latency, which leaves them
+# easier than the block. Its models are kept in writer/, and the hand-off
+# models get those arcs again from the block's own timing.
+HANDOFF_WRITER_DIR  := $(HANDOFF_DIR)/writer
+HANDOFF_WRITER_NAME := $(HANDOFF_WRITER_DIR)/$(LAYOUT_TOP)
+
+$(HANDOFF_WRITER_DIR):
+	mkdir -p $@
+
 # $(1) mode
 define handoff_mode
 $(HANDOFF_DIR)/$(1)_views.sdc: $(handoff_sdc_$(1)) $(HANDOFF_DIR)/ports_views.sdc
@@ -183,8 +193,11 @@ $(HANDOFF_NAME)_$(1).sdc: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_slow.spef 
     constraints/ddsfw_ports.sdc flow/finish.tcl | $(HANDOFF_DIR)
 	$$(call run_pnr,flow/finish.tcl,FINISH_STEP=sdc HANDOFF_MODE=$(1) LAYOUT_SDC=$(handoff_sdc_$(1)),$(HANDOFF_DIR)/sdc_$(1).log,handoff_sdc_$(1))
 
-$(HANDOFF_NAME)_$(1)_%.lib: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_%.spef $(HANDOFF_DIR)/$(1)_views.sdc flow/finish.tcl
-	$$(call run_pnr,flow/finish.tcl,FINISH_STEP=liberty HANDOFF_MODE=$(1) HANDOFF_CORNER=$$* LAYOUT_SDC=$(HANDOFF_DIR)/$(1)_views.sdc HANDOFF_LIBS='$$(handoff_libs_$$*)',$(HANDOFF_DIR)/liberty_$(1)_$$*.log,handoff_liberty_$(1)_$$*)
+$(HANDOFF_NAME)_$(1)_%.lib $(HANDOFF_WRITER_NAME)_$(1)_%.lib: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_%.spef \
+    $(HANDOFF_DIR)/$(1)_views.sdc flow/finish.tcl flow/liberty_ports.tcl | $(HANDOFF_WRITER_DIR)
+	$$(call run_pnr,flow/finish.tcl,FINISH_STEP=liberty HANDOFF_DIR=$(HANDOFF_WRITER_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$$* LAYOUT_SDC=$(HANDOFF_DIR)/$(1)_views.sdc HANDOFF_LIBS='$$(handoff_libs_$$*)',$(HANDOFF_DIR)/liberty_$(1)_$$*.log,handoff_liberty_$(1)_$$*)
+	$$(call run_pnr,flow/liberty_ports.tcl,HANDOFF_MODE=$(1) HANDOFF_CORNER=$$* LAYOUT_SDC=$(HANDOFF_DIR)/$(1)_views.sdc HANDOFF_LIBS='$$(handoff_libs_$$*)' HANDOFF_WRITTEN=$(HANDOFF_WRITER_NAME)_$(1)_$$*.lib HANDOFF_LIBERTY=$(HANDOFF_NAME)_$(1)_$$*.lib,$(HANDOFF_DIR)/liberty_ports_$(1)_$$*.log,handoff_liberty_ports_$(1)_$$*)
+	@grep '^liberty_ports: ' $(HANDOFF_DIR)/liberty_ports_$(1)_$$*.log
 endef
 
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(mode))))
@@ -236,20 +249,23 @@ endef
 
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_check_mode,$(mode))))
 
-# Two bad cases, each of which must fail on its own fault: the fast
-# functional model against the block's slow timing, and an abstract without
-# the pin scan_out[7]
+# Three bad cases, each of which must fail on its own faults: the fast
+# functional model against the block's slow timing, an abstract without the
+# pin scan_out[7], and the writer's own slow functional model, whose setup
+# arcs of the three ports bounded without clock latency are easier than the
+# block. A case lists its faults separated by commas.
 HANDOFF_BAD_DIR := $(HANDOFF_CHECK_DIR)/bad
 
 handoff-check-bad: $(HANDOFF_CHECK_DIR)/block_func_slow.tsv $(HANDOFF_NAME).lef $(HANDOFF_NAME)_func_fast.lib \
-    $(HANDOFF_NAME)_func_slow.lib $(HANDOFF_DIR)/func_views.sdc flow/handoff_check.tcl
+    $(HANDOFF_NAME)_func_slow.lib $(HANDOFF_WRITER_NAME)_func_slow.lib $(HANDOFF_DIR)/func_views.sdc flow/handoff_check.tcl
 	@mkdir -p $(HANDOFF_BAD_DIR)
 	@awk '/^  PIN scan_out\[7\]$$/ { skip = 1 } !skip { print } /^  END scan_out\[7\]$$/ { skip = 0 }' \
 	  $(HANDOFF_NAME).lef > $(HANDOFF_BAD_DIR)/no_scan_out_7.lef
 	@test $$(grep -c '^  PIN ' $(HANDOFF_BAD_DIR)/no_scan_out_7.lef) -eq $$(( $$(grep -c '^  PIN ' $(HANDOFF_NAME).lef) - 1 ))
 	@for entry in fast_model:$(HANDOFF_NAME).lef:$(HANDOFF_NAME)_func_fast.lib:'FAIL  arc' \
-	             no_scan_out_7:$(HANDOFF_BAD_DIR)/no_scan_out_7.lef:$(HANDOFF_NAME)_func_slow.lib:'FAIL  pin scan_out\[7\]'; do \
-	  IFS=: read -r name lef lib fault <<< "$$entry"; \
+	             no_scan_out_7:$(HANDOFF_BAD_DIR)/no_scan_out_7.lef:$(HANDOFF_NAME)_func_slow.lib:'FAIL  pin scan_out\[7\]' \
+	             writer_model:$(HANDOFF_NAME).lef:$(HANDOFF_WRITER_NAME)_func_slow.lib:'FAIL  arc tick_1ms setup: model [-0-9.]* is easier,FAIL  arc rst_core_n setup: model [-0-9.]* is easier,FAIL  arc rst_pt_n setup: model [-0-9.]* is easier'; do \
+	  IFS=: read -r name lef lib faults <<< "$$entry"; \
 	  log=$(HANDOFF_BAD_DIR)/$$name.log; \
 	  if env HANDOFF_CHECK_STEP=wrapper HANDOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_LEF=$$lef HANDOFF_LIBERTY=$$lib \
 	       HANDOFF_BLOCK_TIMING=$< HANDOFF_CHECK_OUT=$(HANDOFF_BAD_DIR)/$$name.tsv HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) \
@@ -257,7 +273,10 @@ handoff-check-bad: $(HANDOFF_CHECK_DIR)/block_func_slow.tsv $(HANDOFF_NAME).lef 
 	    echo "handoff-check-bad: $$name passed, see $$log"; exit 1; \
 	  fi; \
 	  grep -m 5 '^FAIL' $$log; \
-	  grep -q "^$$fault" $$log || { echo "handoff-check-bad: $$name failed without '$$fault', see $$log"; exit 1; }; \
+	  IFS=, read -ra expected <<< "$$faults"; \
+	  for fault in "$${expected[@]}"; do \
+	    grep -q "^$$fault" $$log || { echo "handoff-check-bad: $$name failed without '$$fault', see $$log"; exit 1; }; \
+	  done; \
 	  echo "handoff-check-bad: $$name failed as expected"; \
 	done
 

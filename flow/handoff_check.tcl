@@ -187,15 +187,14 @@ if {$check_step eq "block"} {
 # Wrapper
 # ------------------------------------------------------------------------------
 
-# Interfaces whose arcs are compared with the block. The reset and tick
-# inputs are bounded by set_max_delay without clock latency, which no arc of
-# a model can carry, so they need only be timed.
+# Interfaces whose arcs are compared with the block
 set interfaces {
   ingress     {s_axis_ingress_*}
   verdict     {m_axis_verdict_*}
   reply       {m_axis_reply_*}
   passthrough {pt_in_data* pt_out_data*}
   scan        {scan_in* scan_out*}
+  control     {tick_1ms rst_core_n rst_pt_n}
 }
 set samples {
   s_axis_ingress_tdata[0] s_axis_ingress_tvalid s_axis_ingress_tready
@@ -203,6 +202,7 @@ set samples {
   m_axis_reply_tdata[31] m_axis_reply_tvalid
   pt_in_data[0] pt_in_data[143] pt_out_data[0] pt_out_data[143]
   scan_in[0] scan_in[7] scan_out[0] scan_out[7]
+  tick_1ms rst_core_n rst_pt_n
 }
 
 proc interface_of {port} {
@@ -371,6 +371,12 @@ if {$check_step eq "wrapper"} {
       lappend rows [list $port $interface $check $model $reference [format %+.4f $difference]]
       if {abs($difference) > $tolerance} {
         fail "arc $port $check: model $model, block $reference, difference [format %+.4f $difference] ns"
+      }
+      # The control inputs are bounded by set_max_delay -ignore_clock_latency,
+      # and their arcs are written from the block's timing rounded up, so an
+      # arc easier than the block fails even inside the tolerance.
+      if {$interface eq "control" && ($check eq "min" ? $model > $reference : $model < $reference)} {
+        fail "arc $port $check: model $model is easier than the block $reference"
       }
       if {![dict exists $worst $interface] || abs($difference) > abs([lindex [dict get $worst $interface] 1])} {
         dict set worst $interface [list $port $difference $check]

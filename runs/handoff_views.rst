@@ -251,3 +251,116 @@ slow corner. The bad cases failed as required, the fast functional model
 against the block's slow timing with ``FAIL  arc`` lines of up to 1.7 ns
 and the abstract without ``scan_out[7]`` with the same five faults as in
 handoff-1. The limits of section 5 still hold for the three control ports.
+
+7. handoff-3: arcs of the control inputs
+========================================
+
+Run handoff-3 rebuilt the views from the release 1.0 database, the build of
+run signoff-5 at commit 5bbaf9d, to correct the arcs of ``tick_1ms``,
+``rst_core_n`` and ``rst_pt_n`` (section 5). The block bounds each of these
+inputs with ``set_max_delay -ignore_clock_latency``, so its requirement is
+the delay from the port to the first register plus that register's setup
+or recovery time, against an ideal clock. The timing model writer times the
+same path against the propagated clock and takes the capture latency off
+the setup arc, which left the 1.0 models easier than the block.
+
+The Liberty rule of ``flow/finish.mk`` now runs the writer into
+``handoff/writer/`` and then ``flow/liberty_ports.tcl``, a router session
+with the same corner, database, parasitics and mode constraints. The script
+takes the ports and bounds of every ``set_max_delay -ignore_clock_latency``
+from the constraints as the timer holds them, and rewrites the setup table
+of each timed data edge of those ports by the rule below. An edge that
+the block times and the model lacks is added. The script stops on any other
+kind of arc on these ports, and on an edge that the model times and the
+block does not.
+
+* Each entry is the block's worst port-to-register delay plus the
+  register's setup or recovery time, with no clock latency and no clock
+  uncertainty, at the data transition of its column.
+* Every row holds the same values, because the requirement does not depend
+  on the clock transition at the pin. With 2.48 ns of transition on both
+  clock ports, the required times of the three paths at the slow corner in
+  func mode did not move (run once by hand).
+* The values are rounded up to 10 fs, and the whole table is raised by the
+  largest shortfall of linear interpolation found at the quarter points
+  between the indices, which was 1.1 ps at most.
+
+The writer emits no hold arc for the three ports, because the block declares
+false hold paths from them, and none is added. The read-back now compares
+them as a sixth interface, ``control``, within the 10 ps tolerance, and
+fails any arc of theirs that is easier than the block even inside it. The
+views were built and read back on a copy ``V`` of the signoff-5 build
+folder, with one job at a time::
+
+    make BUILD=V THREADS=4 -o V/layout/final.odb -o V/layout/final_slow.spef \
+      -o V/layout/final_typ.spef -o V/layout/final_fast.spef -o V/layout/final.gds \
+      handoff handoff-check handoff-check-bad
+
+``make -n`` first showed no stage upstream of the final database. From an
+empty ``V/handoff``, ``make handoff`` took 56.9 s, of which 5 to 6 s went to
+each writer session and 2 to 3 s to each session of the script.
+``make handoff-check`` took 27.6 s and ``make handoff-check-bad`` 0.9 s.
+The writer's models equal the 1.0 models byte for byte, and the abstract,
+netlist, GDS, SDC and SPEF equal those of 1.0. Each rebuilt Liberty file
+differs from its 1.0 file in 37 lines, the four tables of the three ports
+and one comment. The script reported, for example::
+
+    liberty_ports: rst_core_n func  slow rise to clk_core at zero transition, writer  -1.22724, block  0.34156, raised by 0.00008
+    liberty_ports: rst_pt_n   shift typ  rise to clk_pt   at zero transition, writer    1.4976, block  1.96840, raised by 0.00105
+
+The setup arcs as the wrapper reads them are listed below, in ns, for the
+1.0 views and the views of handoff-3, each against the block's own value
+from the hand-off netlist and SPEF. The 1.0 views were read back by hand
+with the same wrapper step, and each failed on exactly the six faults of
+these three ports. In handoff-3 the worst differences of the other five
+interfaces equal those of section 6.
+
+==============  =====  =======  ========  =======  =========  ===============
+Port            Mode   Corner   1.0 view  Block    handoff-3  1.0 easier by
+==============  =====  =======  ========  =======  =========  ===============
+``tick_1ms``    func   slow     -1.0267   0.6624   0.6625     1.6891
+``tick_1ms``    func   typical  -0.6568   0.3931   0.3932     1.0499
+``tick_1ms``    func   fast     -0.4377   0.2557   0.2558     0.6934
+``rst_core_n``  func   slow     -1.2272   0.3416   0.3417     1.5688
+``rst_core_n``  func   typical  -0.7741   0.2074   0.2075     0.9815
+``rst_core_n``  func   fast     -0.5093   0.1383   0.1383     0.6476
+``rst_pt_n``    func   slow     0.2040    0.9306   0.9310     0.7266
+``rst_pt_n``    func   typical  0.1150    0.5712   0.5722     0.4562
+``rst_pt_n``    func   fast     0.0791    0.3804   0.3808     0.3013
+``tick_1ms``    shift  slow     -1.0266   0.6624   0.6625     1.6890
+``tick_1ms``    shift  typical  -0.6568   0.3931   0.3932     1.0499
+``tick_1ms``    shift  fast     -0.4377   0.2557   0.2558     0.6934
+``rst_core_n``  shift  slow     3.6649    5.3482   5.3485     1.6833
+``rst_core_n``  shift  typical  2.2417    3.3043   3.3050     1.0626
+``rst_core_n``  shift  fast     1.4144    2.1295   2.1296     0.7151
+``rst_pt_n``    shift  slow     2.4569    3.2025   3.2029     0.7456
+``rst_pt_n``    shift  typical  1.4976    1.9684   1.9695     0.4708
+``rst_pt_n``    shift  fast     0.9564    1.2704   1.2707     0.3140
+==============  =====  =======  ========  =======  =========  ===============
+
+In shift mode ``rst_core_n`` reaches every core flop directly, so its
+requirement is larger there. ``make handoff-check-bad`` failed all three of
+its cases as required. The new case, the writer's slow functional model,
+gave these six faults and no other::
+
+    FAIL  arc rst_core_n setup: model -1.2272, block 0.3416, difference -1.5688 ns
+    FAIL  arc rst_core_n setup: model -1.2272 is easier than the block 0.3416
+    FAIL  arc rst_pt_n setup: model 0.2040, block 0.9306, difference -0.7266 ns
+    FAIL  arc rst_pt_n setup: model 0.2040 is easier than the block 0.9306
+    FAIL  arc tick_1ms setup: model -1.0267, block 0.6624, difference -1.6891 ns
+    FAIL  arc tick_1ms setup: model -1.0267 is easier than the block 0.6624
+
+A copy of the rebuilt slow functional model with the ``rst_pt_n`` table
+lowered by 3 ps was run once by hand, outside make, and failed on the
+one-sided rule alone::
+
+    FAIL  arc rst_pt_n setup: model 0.9276 is easier than the block 0.9306
+
+A copy of the writer's slow functional model in which the arc of
+``rst_pt_n`` was made a ``hold_rising`` arc stopped the script, which wrote
+no model (run once by hand).
+
+The views of handoff-3 replace the Liberty files of release 1.0. The 1.0
+database and its release folder were not changed. The rule was not checked
+against flat timing of a chip, interpolation was checked only at the
+quarter points, and the ECO database of 1.1 was not built here.
