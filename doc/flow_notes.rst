@@ -238,10 +238,10 @@ judge the table on a finished layout:
 Each margin covers the stage's worst-slack excess over sign-off, with a
 further 0.05 ns for the change from run to run, rounded up to a multiple of
 0.05 ns. At the tree and global route it also covers the largest excess on
-a single endpoint of the stage's 200 worst. At placement it does not: with
-ideal clocks, the tick synchronizer's input and the clock-gate enables read
-up to 2.07 ns over their signed-off slack, because their slack follows the
-clock tree (runs/rc_margins_closing.rst).
+a single endpoint of the stage's 200 worst. At placement it does not. With
+ideal clocks and without the port buffers, 94 endpoints read more than the
+margin over their signed-off slack, up to 2.07 ns at the tick synchronizer's
+input (section 11.2 and runs/rc_margins_closing.rst).
 
 6.3 When to Fit Again
 ---------------------
@@ -387,3 +387,229 @@ participant table's lookup registers that missed on the layout of signoff-2
 are not among the 200 worst paths of the closing layout. A new fit is due
 whenever the extraction rules, the layer adjustments or the floorplan
 change (section 6.3).
+
+11. Timing Notes on the Closing Layout
+======================================
+
+11.1 Clock Skew on the Worst Setup Path
+---------------------------------------
+
+The worst setup paths of signoff-5 start at ``u_extractor.hash_high`` and
+end at the 93 hash registers of the extractor (``type_crc``, ``topic_crc``
+and ``hash_state``), which lie 100 to 390 um from it. On the path to
+``type_crc[14]`` the launch clock arrives at 2.136 ns and the capture clock
+at 1.740 ns in the flow's timing (``final_timing_func.rpt``), and at 2.111
+and 1.751 ns at sign-off. The path therefore loses 0.40 ns to the clock
+(0.36 ns at sign-off) before reconvergence credit, and still meets with
+0.659 ns signed off. Run tree-1 traced both clock paths in the router's
+timer, on the routed database with the flow's slow SPEF and on the
+tree-stage database (``cts.odb``) with placement estimates. Neither register
+is behind a clock gate.
+
+The launch clock path of ``hash_high`` is listed below, from the root
+buffer down. Places are cell centres, "Net" is the routed length of the
+whole net that the cell drives, and arrivals are those of the rising edge
+at the cell's output at the slow corner. "Tree stage" is the late arrival
+that the tree stage estimated.
+
+=============================  =========  ===========  =====  ========  ======  ======  ==========
+Cell                           Type       Place (um)   Loads  Net (um)  Late    Early   Tree stage
+=============================  =========  ===========  =====  ========  ======  ======  ==========
+``clkbuf_0_clk_core``          buf_8      892, 618     4      1037      0.390   0.348   0.441
+``clkbuf_2_3_0_clk_core``      buf_8      1413, 792    2      22        0.613   0.548   0.654
+``clkbuf_3_6_0_clk_core``      buf_2      1427, 796    2      10        0.745   0.663   0.784
+``clkbuf_4_10_0_clk_core``     buf_2      1424, 796    1      7         0.868   0.771   0.905
+``clkbuf_5_13__f_clk_core``    buf_4      1430, 796    2      17        1.018   0.903   1.054
+``clkbuf_leaf_7_clk_core``     buf_8      1422, 799    3      557       1.175   1.043   1.223
+``clkbuf_7_31_0_clk_core``     buf_8      1157, 693    4      633       1.386   1.231   1.443
+``clkbuf_8_80_0_clk_core``     buf_2      1127, 803    1      19        1.554   1.381   1.605
+``clkbuf_9_76_0_clk_core``     buf_4      1122, 819    3      132       1.724   1.533   1.774
+``clkbuf_10_5__f_clk_core``    buf_2      1074, 822    5      95        1.923   1.709   1.963
+``clkbuf_leaf_762_clk_core``   buf_2      1048, 841    5      61        2.134   1.893   2.161
+``hash_high`` clock pin        sdfrbpq_1  1039, 864                      2.136   1.895   2.162
+=============================  =========  ===========  =====  ========  ======  ======  ==========
+
+The capture clock path of ``type_crc[14]`` is listed below in the same
+form. It shares only the port and the root buffer with the launch path.
+
+=============================  =========  ===========  =====  ========  ======  ======  ==========
+Cell                           Type       Place (um)   Loads  Net (um)  Late    Early   Tree stage
+=============================  =========  ===========  =====  ========  ======  ======  ==========
+``clkbuf_0_clk_core``          buf_8      892, 618     4      1037      0.390   0.348   0.441
+``clkbuf_2_1_0_clk_core``      buf_8      679, 849     2      208       0.609   0.544   0.662
+``clkbuf_3_3_0_clk_core``      buf_8      549, 894     4      918       0.798   0.711   0.873
+``clkbuf_4_5_0_clk_core``      buf_8      605, 894     3      1026      1.030   0.918   1.151
+``clkbuf_5_7_0_clk_core``      buf_8      545, 1272    2      730       1.298   1.158   1.441
+``clkbuf_6_11_0_clk_core``     buf_8      863, 1257    7      1142      1.529   1.365   1.704
+``clkbuf_7_25__f_clk_core``    buf_2      905, 1087    3      83        1.763   1.574   1.946
+``clkbuf_leaf_51_clk_core``    buf_2      915, 1079    6      59        1.954   1.740   2.140
+``type_crc[14]`` clock pin     sdfrbpq_2  911, 1071                      1.956   1.740   2.140
+=============================  =========  ===========  =====  ========  ======  ======  ==========
+
+The launch branch runs 520 um east of the root buffer to a stack of five
+buffers within 20 um of each other, which spends 0.56 ns in one spot, one
+of its stages with a single load. The stack also feeds the SRAM branch of
+``u_tables.u_permits.g_way[2]`` and, at ``clkbuf_leaf_7``, the clock gates
+``u_key0_gate`` and ``u_key1_gate`` of ``u_tables.u_participants``. The
+branch then returns 265 um west to ``clkbuf_7_31_0`` and runs north to the
+register, eleven buffers from the port in all. The capture branch runs west
+and north to the upper half of the die on nets of 730 to 1,150 um and comes
+back east and south to the register through eight buffers. Counting whole
+nets from the port, 5.9 mm of clock net lie on the capture path and 3.2 mm
+on the launch path. Of the 93 hash registers, 90 hang on the capture
+branch and three on the launch branch.
+
+The four branches of the root buffer are compared below (late arrivals at
+the register clock pins, routed database, run tree-1). They are not regions
+of the die. Each spans more than half of the core in both directions,
+because the tree builder joins distant cells in twos to fours on a deep
+tree, so registers that sit side by side can part at the root. The extractor's 972 registers hang on three of
+the four branches.
+
+===========================  ===========  =====  =======  ======================  =========
+Branch buffer                Place (um)   Sinks  Buffers  Late min / mean / max   Extractor
+===========================  ===========  =====  =======  ======================  =========
+``clkbuf_2_0_0_clk_core``    958, 751     2015   9 - 11   1.946 / 2.036 / 2.133   204
+``clkbuf_2_1_0_clk_core``    679, 849     1516   8 - 11   1.923 / 2.023 / 2.112   654
+``clkbuf_2_2_0_clk_core``    873, 766     3669   9 - 11   1.879 / 2.018 / 2.103   0
+``clkbuf_2_3_0_clk_core``    1413, 792    2450   10 - 12  1.991 / 2.108 / 2.182   114
+===========================  ===========  =====  =======  ======================  =========
+
+The 0.396 ns between the late launch and the early capture is made up as
+listed below (router's timer, run tree-1).
+
+=====================================================  ======
+Part                                                   ns
+=====================================================  ======
+skew between the two branches at the tree stage, late  0.022
+skew added by routing                                  0.158
+early and late derates on the capture path             0.216
+launch late less capture early                         0.396
+reconvergence credit on the port and the root buffer   -0.041
+cost to the path's slack                               0.355
+=====================================================  ======
+
+Routing added its part because the capture clock came out 0.185 ns earlier
+than the tree stage estimated and the launch clock only 0.026 ns earlier.
+
+Three causes follow from these figures:
+
+* The two registers part at the root, so only 0.39 ns of their 2.0 ns of
+  insertion delay is shared. The 5% early and late derates act on the rest,
+  and reconvergence credit gives back 0.041 ns of the 0.22 ns that they
+  cost.
+* The tree was balanced on the placement estimate, which prices long clock
+  nets slower than the extraction does. Over all 9,650 clock sinks the
+  routed arrival is 0.115 ns earlier than the tree stage estimated, 0.097 ns
+  for the 1,545 sinks with 3 to 4 mm of clock net on their path and
+  0.173 ns for the 388 with 5 to 6 mm. The tree builder reported a skew of
+  123 ps, and the routed register arrivals spread 0.286 ns without derates
+  (1.773 to 2.059 ns, signoff-5). The launch branch is mostly buffers and
+  the capture branch mostly wire, so routing moved them apart.
+* The skew bound of 0.20 ns (section 4) holds the builder's own skew and
+  not the derates. The builder's log notes that its reserve for routing took
+  the whole bound, so no skew was spent on purpose, and that the registers
+  lay 0.358 ns apart with derates included.
+
+The SRAM clock advance is not the cause. The one SRAM branch on the launch
+path delays the clock of ``hash_high`` by 0.021 ns (tree-1, with that
+branch's pin taken off), and the three SRAM branches on the capture path
+make the capture later, which helps. The tree is left as it is for 1.1. The
+next block owner can try the following, and judge each by the launch less
+capture arrival of this pair, the spread of the routed register arrivals and
+the worst signed-off setup slack:
+
+* Put ``hash_high`` and the 93 hash registers that it feeds below one node
+  well down the tree, for example on a clock net of their own that the tree
+  builder is given to build on. They lie within 390 um of it, and
+  reconvergence credit then covers most of the 0.22 ns of derate.
+* Balance the tree on extracted arrivals, either by fitting the estimate
+  of clock nets to the routed clock nets of this layout before the tree is
+  built or by balancing the routed tree again in an ECO round. Either would
+  have taken back the 0.158 ns that routing added on this pair.
+* Let the builder move ``hash_high`` early on purpose. Its log gives about
+  0.32 ns as the bound that would leave room for that, but a wider bound
+  moves the port registers off the mean arrival, to which sign-off holds
+  them (tools/cts_hook.tcl).
+
+11.2 What Placement Timing Does Not See
+---------------------------------------
+
+The placement stages time the design with ideal clocks and before the tree
+stage inserts the port buffers. The margin check of signoff-5 found 94
+endpoints whose placement slack lies more than the stage's 0.30 ns margin
+above their signed-off slack, while the stage's worst slack net of its
+margin stayed below sign-off's, as requirement 12 asks. Run margin-place-1
+repeated the placement check on the placement database of signoff-5 with the
+same result, and timed each of the 94 paths again on the tree-stage and
+routed databases. The groups are listed below. Optimism is the placement
+slack less the signed-off slack, and runs/rc_margins_closing.rst, section 5,
+names every endpoint.
+
+=========================  =========  =============  ===================================================
+Group                      Endpoints  Optimism (ns)  Cause
+=========================  =========  =============  ===================================================
+``pt_out_data`` outputs    38         0.300 - 0.516  output port buffer, inserted by the tree stage
+``stage_one`` inputs       33         0.300 - 0.372  input port buffer, and a hold buffer after global
+                                                     route
+``scan_out[7]``            1          0.301          output port buffer
+clock-gate enables         4          0.664 - 0.972  gate clock 0.5 to 0.7 ns ahead of the launching
+                                                     register
+parser and extractor       17         0.300 - 0.570  derates on the insertion delay, and slack given up
+                                                     to the tree stage's sizing
+``u_tick_sync.stage1``     1          2.074          input delay counted from the reference register,
+                                                     bound ignoring the capture clock
+=========================  =========  =============  ===================================================
+
+The ``stage_one`` inputs are the ``u_passthrough.stage_one`` registers fed
+by ``pt_in_data``. The gate enables are three in ``u_parser`` and one in
+``u_counters``, and the parser and extractor group holds 14 registers of
+``u_parser`` and three of ``u_extractor``.
+
+None of the 94 is an SRAM pin or a path launched by an SRAM. The SRAM clock
+advance works the other way at placement. The 136 SRAM read endpoints of the
+check's set read 0.65 to 0.87 ns worse at placement than at sign-off,
+because placement does not give the read its 0.80 ns.
+
+Run margin-place-2 repeated the placement check with what the tree stage
+adds given to the timing session, without placing the design again. The
+planned clock offsets were set by ``set_clock_latency`` on pins: -0.80 ns on
+the nine SRAM clock pins, -0.60 ns on the clock pins of the 117 clock gates
+(their mean advance on the registers of the 1.0 tree) and 0 on every register
+clock pin. An ideal latency on a gate's clock pin also reaches the
+registers behind the gate, so the register pins must be set as well. The
+port buffers were inserted by ``buffer_ports`` as in the tree stage. The
+results are listed below.
+
+==============================  =========  =================  ===========
+Timing session                  Endpoints  Over the margin    Worst slack
+==============================  =========  =================  ===========
+as run (margin-place-1)         537        94                 0.788
+clock offsets                   425        92                 0.788
+port buffers                    536        22                 0.788
+clock offsets and port buffers  424        20                 0.788
+==============================  =========  =================  ===========
+
+With the offsets the 136 SRAM read endpoints read -0.07 to +0.15 ns against
+sign-off and leave the stage's 200 worst. With both changes the 17 register
+paths, two gate enables (0.306 and 0.372 ns) and the tick synchronizer
+(1.948 ns) stay over the margin. The next full layout should change the
+following, which alters the 1.0 layout and so was not made for 1.1:
+
+* Insert and keep the port buffers before global placement instead of in the
+  tree stage, so that placement and its repair time the pass-through ports
+  as they are built.
+* Give the placement stages the planned clock offsets on pins as above.
+  Each stage reads its constraints afresh, so the offsets do not reach the
+  tree stage. The gate advance should be taken from the previous tree and
+  checked again on the new one.
+* Judge single endpoints at placement by group. The register paths keep
+  about 0.25 ns of derate on the insertion delay, which no ideal clock
+  shows, and the slack that later sizing takes from paths that meet. With
+  both changes above, a single-endpoint limit of 0.60 ns, with
+  ``u_tick_sync.stage1`` left out because its bound ignores the clock
+  (1.408 ns signed off), would have held every other endpoint of the 1.0
+  layout (largest 0.570 ns at ``u_parser.sub_last[15]``).
+
+Only the slow corner in func mode was compared. Hold, the fast corner and
+the effect of the offsets on placement's own repair were not checked.
