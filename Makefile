@@ -204,11 +204,23 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 	cp $< $@
 
 # ------------------------------------------------------------------------------
+# Timing set-up of the ECO
+# ------------------------------------------------------------------------------
+
+# Sign-off reads the flow platform's copy of the cell Liberty, whose input
+# pins carry no capacitance range, and the ECO times with the same files
+FLOW_HOME     ?= /opt/orfs/flow
+ECO_LIBS_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_LIBS_SLOW)
+ECO_LIBS_FAST := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MACRO_LIBS_FAST)
+export ECO_LIBS_SLOW ECO_LIBS_FAST
+
+# ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
 
 include flow/layout.mk
 include flow/finish.mk
+include flow/eco.mk
 include tests/checks.mk
 include tests/units.mk
 
@@ -230,7 +242,7 @@ SIGNOFF        := signoff
 SIGNOFF_CONFIG := signoff/ddsfw.toml
 CI_DIR         := build/signoff
 
-.PHONY: ci ci-sources ci-layout finish signoff own-checks
+.PHONY: ci ci-sources ci-layout finish signoff signoff-1.0 own-checks
 ci: ci-sources ci-layout
 
 ci-sources:
@@ -286,11 +298,79 @@ margin-check: $(LAYOUT_DIR)/grt.odb
 	    $(PNR) -exit -no_init flow/margin_check.tcl || exit 1; \
 	done
 
-signoff: finish
+# Release 1.0, then release 1.1 as an ECO on its database (flow/eco.mk)
+signoff-1.0: finish
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --record --out $(CI_DIR)/full || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-1.0 || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# ECO timer against sign-off
+# ------------------------------------------------------------------------------
+
+# Endpoint slack of the ECO's timing set-up (flow/eco_timing.tcl) against the
+# sign-off table of the same layout: the worst 100 setup endpoints at the
+# slow corner and the worst 100 hold endpoints at the fast one, each within
+# 20 ps. TIMER_LAYOUT, TIMER_STAGE and TIMER_SIGNOFF may name another layout
+# and sign-off run, such as those of the ECO.
+TIMER_LAYOUT  ?= $(LAYOUT_DIR)
+TIMER_STAGE   ?= final
+TIMER_SIGNOFF ?= $(CI_DIR)/full/timing/func
+TIMER_DIR     ?= $(TIMER_LAYOUT)/timer
+TIMER_BAD_DIR := $(TIMER_DIR)/bad
+TIMER_SPEFS   := $(TIMER_DIR)/signoff_slow.spef $(TIMER_DIR)/signoff_fast.spef
+timer_table_slow := $(TIMER_SIGNOFF)/slow_1p08V_125C/sta.tsv
+timer_table_fast := $(TIMER_SIGNOFF)/fast_1p32V_m40C/sta.tsv
+
+.PHONY: timer-compare timer-compare-bad
+
+$(TIMER_SPEFS) &: $(TIMER_LAYOUT)/$(TIMER_STAGE).def $(LAYOUT_RCX_RULES) flow/eco_timing.tcl flow/timer_compare.tcl
+	@mkdir -p $(TIMER_DIR)
+	@echo "timer-compare: extraction of $<"
+	@COMPARE_STEP=spef COMPARE_DIR=$(TIMER_DIR) COMPARE_DEF=$< \
+	  $(OPENROAD) -threads $(LAYOUT_THREADS) -exit -no_init flow/timer_compare.tcl > $(TIMER_DIR)/spef.log 2>&1 \
+	  || { tail -n 20 $(TIMER_DIR)/spef.log; exit 1; }
+
+# $(1) corner, $(2) sign-off table, $(3) report, $(4) log
+timer_compare_run = env COMPARE_STEP=slack COMPARE_DIR=$(TIMER_DIR) COMPARE_CORNER=$(1) COMPARE_SIGNOFF=$(2) \
+  COMPARE_DB=$(TIMER_LAYOUT)/$(TIMER_STAGE).odb COMPARE_REPORT=$(3) $(PNR) -exit -no_init flow/timer_compare.tcl > $(4) 2>&1
+
+timer-compare: $(TIMER_SPEFS) $(timer_table_slow) $(timer_table_fast)
+	@status=0; \
+	for entry in slow:$(timer_table_slow) fast:$(timer_table_fast); do \
+	  IFS=: read -r corner table <<< "$$entry"; \
+	  log=$(TIMER_DIR)/compare_$$corner.log; \
+	  $(call timer_compare_run,$$corner,$$table,$(TIMER_DIR)/compare_$$corner.rpt,$$log) || status=1; \
+	  grep -E '^timer-compare' $$log || { tail -n 20 $$log; status=1; }; \
+	done; \
+	exit $$status
+
+# Two bad cases, each of which must fail the slow corner: the worst setup
+# slack of the sign-off table moved by 30 ps, and the kit's cell Liberty
+timer-compare-bad: $(TIMER_SPEFS) $(timer_table_slow)
+	@mkdir -p $(TIMER_BAD_DIR)
+	@awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$1 == "slack" && $$2 == "max" && (!at || $$5 < worst)) { worst = $$5; at = FNR } next } \
+	  FNR == at { $$5 = sprintf("%.6f", $$5 + 0.030) } { print }' $(timer_table_slow) $(timer_table_slow) > $(TIMER_BAD_DIR)/shifted.tsv
+	@test $$(diff $(timer_table_slow) $(TIMER_BAD_DIR)/shifted.tsv | grep -c '^>') -eq 1
+	@for entry in shifted:$(TIMER_BAD_DIR)/shifted.tsv:'1 over 20 ps: FAIL' \
+	             kit_liberty:$(timer_table_slow):'over 20 ps: FAIL'; do \
+	  IFS=: read -r name table fault <<< "$$entry"; \
+	  log=$(TIMER_BAD_DIR)/$$name.log; \
+	  libs="$(ECO_LIBS_SLOW)"; [ $$name = kit_liberty ] && libs="$(LAYOUT_LIBS)"; \
+	  if ECO_LIBS_SLOW="$$libs" $(call timer_compare_run,slow,$$table,$(TIMER_BAD_DIR)/$$name.rpt,$$log); then \
+	    echo "timer-compare-bad: $$name passed, see $$log"; exit 1; \
+	  fi; \
+	  grep '^timer-compare' $$log || true; \
+	  grep -q "^timer-compare: slow setup.*$$fault$$" $$log || { echo "timer-compare-bad: $$name failed without '$$fault', see $$log"; exit 1; }; \
+	  echo "timer-compare-bad: $$name failed as expected"; \
+	done
 
 # The kit's extra DRC rules on the final GDS, which the whole run leaves out
 # because they take about an hour on this die. The configuration is copied

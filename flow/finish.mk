@@ -67,7 +67,11 @@ endef
 $(eval $(call finish_stage,cts,detail_place,cts,))
 $(eval $(call finish_stage,grt,cts,route,ROUTE_STEP=global))
 $(eval $(call finish_stage,route,grt,route,ROUTE_STEP=detailed))
+# A final database made elsewhere, by the ECO, is taken as it is, and what
+# follows it is made again by date
+ifeq ($(LAYOUT_FINAL_GIVEN),)
 $(eval $(call finish_stage,final,route,finish,FINISH_STEP=fill))
+endif
 
 # ------------------------------------------------------------------------------
 # Extraction and final timing

@@ -107,7 +107,9 @@ if {$stage ne "grt"} {
 }
 
 set rc_table $::env(CORRELATE_RC)
-set db_file [file join $work_dir grt.odb]
+# An ECO has no global-route stage of its own, and its final database is
+# routed globally here instead
+set db_file [expr {[info exists ::env(CORRELATE_DB)] ? $::env(CORRELATE_DB) : [file join $work_dir grt.odb]}]
 require_file $db_file
 require_file $final_table
 

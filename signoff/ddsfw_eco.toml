@@ -1,0 +1,108 @@
+# ==============================================================================
+# ddsfw_eco.toml  Sign-off configuration of release 1.1, an ECO on 1.0
+# ==============================================================================
+
+include = ["signoff/ddsfw.limits.toml", "signoff/ddsfw_eco_frozen.toml"]
+name    = "ddsfw-eco"
+design  = "$eco/src/design.json"
+
+[vars]
+build = "build/ddsfw"
+eco   = "build/ddsfw_eco"
+
+[files]
+synth = "$eco/synth/ddsfw.v"
+def   = "$eco/layout/final.def"
+gds   = "$eco/layout/final.gds"
+
+# The installed kit's LEF names the top vias as the layout does; the platform
+# copy of the technology LEF names them differently and cannot read our DEF.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ddsfw_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ddsfw_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------------------
+# Size of the change
+# ------------------------------------------------------------------------------
+
+# Set from the cone report of the patch (make eco-cone and the netlist step)
+# before the layout's sign-off run: the copied cones add 1,083 cells and 2
+# registers, take out 399 dead gates and touch 2,550 nets. The repair may add
+# as many cells again, the router may move up to twice as many neighbouring
+# wires as it routes, and no start cell may move or change size.
+
+[[goal]]
+figure = "cells_added"
+max    = 2166                      # 2 x 1,083
+
+[[goal]]
+figure = "cells_removed"
+max    = 399
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 7650                      # 3 x 2,550
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched into eight chains by the layout flow, and the ECO's new register joins chain 4"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["tick_1ms"]
+reason = "millisecond tick from the chip, asynchronous to clk_core"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_pt_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["rst_core_n", "rst_pt_n"]
+modes  = ["shift"]
+reason = "scan mode passes the reset ports straight to the flops, held by the tester"
