@@ -5,7 +5,8 @@
 # Usage: tclsh tools/eco_points.tcl SETTINGS.tcl OLD.v NEW.v WORK_DIR POINTS.txt
 #
 # SETTINGS.tcl is the settings file of the released synthesis; it gives the
-# top, the libraries and the thread count. Registers are paired by name, and
+# top, the libraries and the thread count. The scan enable is held low, so
+# that a layout netlist compares in functional mode. Registers are paired by name, and
 # one sweep lists every compare point that differs. The run must decide every
 # point: an undecided point, or no difference at all, fails.
 
@@ -28,7 +29,7 @@ proc registers {file_name} {
   set text [read $file]
   close $file
   set found {}
-  foreach {match cell name clock} [regexp -all -inline {\n  (sg13g2_\w*df\w*) (\\\S+|\S+)\s+\([^;]*?\.CLK\(([^)]*)\)} $text] {
+  foreach {match cell name clock} [regexp -all -inline {\n\s+(sg13g2_\w*df\w*) (\\\S+|\S+)\s+\([^;]*?\.CLK\(([^)]*)\)} $text] {
     dict set found [string trimleft $name \\] [list $cell [string trim $clock]]
   }
   return [list $text $found]
@@ -75,6 +76,7 @@ puts $job "liberty_files: \[$libraries\]"
 puts $job "registers: paired"
 puts $job "clock: \['clk_core', 'clk_pt'\]"
 puts $job "control_rule: off"
+puts $job "constants: {scan_en: 0}"
 puts $job "search: points"
 puts $job "max_reported_differences: 10000"
 puts $job "threads: $threads"
