@@ -173,11 +173,44 @@ eco-final: eco-layout
 eco-handoff: eco-final
 	$(eco_make) handoff
 
-# The ECO's final netlist against the changed RTL, as the released netlists
-# were proved
+# The ECO's final netlist against the changed synthesized netlist, register
+# by register, where only the scan outputs may differ, and then against the
+# changed RTL, as the released netlists were proved
 eco-equiv: eco-layout
 	$(eco_make) $(ECO_LAYOUT)/final.v
+	$(EQUIV_POINTS) $(SYNTH_SETTINGS) $(ECO_SYNTH) $(ECO_LAYOUT)/final.v $(ECO_BUILD)/equiv_points $(ECO_BUILD)/equiv_points.txt \
+	  > $(ECO_BUILD)/equiv_points.log 2>&1 || { tail -n 20 $(ECO_BUILD)/equiv_points.log; exit 1; }
+	@if grep -v '^#' $(ECO_BUILD)/equiv_points.txt | grep -vE '^scan_out\[[0-7]\]$$'; then \
+	  echo "eco-equiv: the ECO's netlist differs from the changed netlist at the points above"; exit 1; fi
+	@echo "eco-equiv: the ECO's netlist equals the changed netlist at every register and output but scan_out"
 	$(eco_make) equiv NETLIST=$(ECO_LAYOUT)/final.v EQUIV_DIR=$(ECO_BUILD)/equiv_final
+
+# ------------------------------------------------------------------------------
+# Testbench
+# ------------------------------------------------------------------------------
+
+# The changed bench on the changed RTL passes every run, and on the released
+# RTL its new cases fail: the wildcard permits in the config run and the
+# counter 10 cases in the parse run, each on its own message
+ECO_BENCH_FILES = $(ECO_SRC)/model/ddsfw_model.sv $(ECO_SRC)/tb/ddsfw_frames.sv $(ECO_SRC)/tb/ddsfw_tb.sv
+ECO_OLD_CASES   := config:'BENCH ERROR .*wildcard permit' parse:'BENCH ERROR .*counter 10 moved by'
+
+.PHONY: eco-bench eco-bench-old
+eco-bench: $(ECO_SRC)/design.json
+	$(eco_make) bench BENCH_FILES="$(ECO_BENCH_FILES)"
+
+eco-bench-old: $(ECO_SRC)/design.json
+	@for entry in $(ECO_OLD_CASES); do \
+	  run=$${entry%%:*}; message=$${entry#*:}; \
+	  folder=$(ECO_BUILD)/bench_old/$$run; \
+	  if $(MAKE) --no-print-directory bench BUILD=$(ECO_BUILD)/old BENCH_DIR=$$folder \
+	       BENCH_FILES="$(ECO_BENCH_FILES)" BENCH_ARGS=+test=$$run > $$folder.log 2>&1; then \
+	    echo "eco-bench-old: run $$run passed on the released RTL"; exit 1; \
+	  fi; \
+	  grep -m 1 -E "$$message" $$folder/test-$$run.log \
+	    || { tail -n 20 $$folder.log; echo "eco-bench-old: run $$run failed without '$$message'"; exit 1; }; \
+	  echo "eco-bench-old: run $$run fails on the released RTL, as it must"; \
+	done
 
 # ------------------------------------------------------------------------------
 # Frozen list
@@ -214,6 +247,7 @@ eco-checks: eco-frozen
 	for targets in $(ECO_CHECKS); do \
 	  $(eco_make) $$targets || { echo "eco-checks: $$targets FAILED"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory eco-bench eco-bench-old || { echo "eco-checks: eco-bench eco-bench-old FAILED"; status=1; }; \
 	CHECK_FLOORPLAN_DEF=$(LAYOUT_DIR)/power_grid.def CHECK_PLACED_DEF=$(ECO_LAYOUT)/final.def \
 	  $(PNR) -exit -no_init flow/check_floorplan.tcl || { echo "eco-checks: check-floorplan FAILED"; status=1; }; \
 	$(MAKE) --no-print-directory rc-correlate-eco || { echo "eco-checks: rc-correlate-eco FAILED"; status=1; }; \

@@ -479,17 +479,19 @@ def main():
     structural = sum(1 for point in new_points if point in old_points
                      and new_signature.get(new_points[point]) != old_signature.get(old_points[point]))
 
-    # Nets of the released netlist by signature, with a driver that the
-    # layout still has
+    # Nets of the layout by their own signature. The layout's repairs have
+    # rebuilt some cones that keep their gate names, so a net is taken only
+    # where the layout itself computes the value, never by the name of its
+    # driver in the released netlist.
+    layout_signature = signatures(layout)
     by_signature = defaultdict(list)
-    for net, value in old_signature.items():
-        if net not in old.driver:
+    for net, value in layout_signature.items():
+        if net not in layout.driver:
             continue
-        instance, pin = old.driver[net]
+        instance, pin = layout.driver[net]
         if instance == "port":
             by_signature[value].append(("port", pin))
-        elif old.kind(instance) in ("gate", "sequential") and instance in layout.cells \
-                and base_name(layout.cells[instance]) == base_name(old.cells[instance]):
+        elif layout.kind(instance) in ("gate", "sequential"):
             by_signature[value].append((instance, pin))
 
     def layout_reference(value):

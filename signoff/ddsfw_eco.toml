@@ -51,18 +51,18 @@ extra_rules = false
 # ------------------------------------------------------------------------------
 
 # Set from the cone report of the patch (make eco-cone and the netlist step)
-# before the layout's sign-off run: the copied cones add 1,083 cells and 2
-# registers, take out 399 dead gates and touch 2,550 nets. The repair may add
+# before the layout's sign-off run: the copied cones add 1,137 cells and 2
+# registers, take out 400 dead gates and touch 2,604 nets. The repair may add
 # as many cells again, the router may move up to twice as many neighbouring
 # wires as it routes, and no start cell may move or change size.
 
 [[goal]]
 figure = "cells_added"
-max    = 2166                      # 2 x 1,083
+max    = 2274                      # 2 x 1,137
 
 [[goal]]
 figure = "cells_removed"
-max    = 399
+max    = 400
 
 [[goal]]
 figure = "cells_moved"
@@ -74,7 +74,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 7650                      # 3 x 2,550
+max    = 7812                      # 3 x 2,604
 
 # ------------------------------------------------------------------------------
 # Scan
