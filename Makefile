@@ -271,7 +271,8 @@ OWN_CHECKS := "units units-bad" \
               "check-floorplan check-floorplan-bad" \
               "rc-correlate" \
               "margin-check" \
-              "handoff-check handoff-check-bad"
+              "handoff-check handoff-check-bad" \
+              "timer-compare timer-compare-bad"
 
 own-checks: $(LAYOUT_DIR)/final.v
 	@status=0; \

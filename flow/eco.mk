@@ -19,7 +19,7 @@ ifneq ($(BUILD),$(ECO_BUILD))
 ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
 ECO_SRC       := $(ECO_BUILD)/src
 ECO_LAYOUT    := $(ECO_BUILD)/layout
-ECO_TREE      := rtl model tb doc design.json
+ECO_TREE      := rtl model tb doc/interface.rst design.json
 ECO_CONFIG    := signoff/ddsfw_eco.toml
 ECO_SIGNOFF   := build/signoff/eco
 
@@ -34,7 +34,7 @@ $(ECO_BUILD)/src.sum: FORCE
 $(ECO_SRC)/design.json: $(ECO_BUILD)/src.sum
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_TREE) $(ECO_SRC)/
+	cp -r --parents $(ECO_TREE) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
 	done
@@ -240,7 +240,7 @@ ECO_CHECKS := "units units-bad" \
               "scan-sim scan-sim-bad SCAN_NETLIST=$(ECO_LAYOUT)/final.v" \
               "xcheck xcheck-bad" \
               "handoff-check handoff-check-bad" \
-              "timer-compare TIMER_LAYOUT=$(ECO_LAYOUT) TIMER_SIGNOFF=$(ECO_SIGNOFF)/full/timing/func"
+              "timer-compare timer-compare-bad TIMER_LAYOUT=$(ECO_LAYOUT) TIMER_SIGNOFF=$(ECO_SIGNOFF)/full/timing/func"
 
 eco-checks: eco-frozen
 	@status=0; \

@@ -543,11 +543,15 @@ if {$eco_step eq "hold"} {
   unset_case_analysis [get_ports scan_mode]
   puts "eco: before repair, hold [format %.3f [worst_slack -min]] ns"
 
+  # The repair pads paths beyond its margin, 1.0 paths among them, so it
+  # runs only when a path misses the margin
   set hold_cells [read_list hold_cells.txt]
-  unset_dont_use $hold_cells
   set repair_hold_margin 0.02
-  repair_timing -hold -hold_margin $repair_hold_margin -skip_placing_again -skip_last_gasp
-  set_dont_use $hold_cells
+  if {[worst_slack -min] < $repair_hold_margin} {
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $repair_hold_margin -skip_placing_again -skip_last_gasp
+    set_dont_use $hold_cells
+  }
   puts "eco: after repair, hold [format %.3f [worst_slack -min]] ns (estimated on the changed nets)"
 
   place_and_reroute $kept $::env(ECO_REPAIR_TO)
