@@ -16,3 +16,20 @@ ddsfw,setup_slack_ns,0.659088
 ddsfw,synth_cells,41707
 ddsfw,timed_endpoints,46228
 ddsfw,wire_length_um,4.0759e+06
+ddsfw-eco,bench_cycles_per_check,3.229
+ddsfw-eco,bench_ingress_gbps,7.6803
+ddsfw-eco,bench_verdict_latency_cycles,11
+ddsfw-eco,cell_area_um2,1.10397e+06
+ddsfw-eco,core_area_um2,3.1673e+06
+ddsfw-eco,die_area_um2,3.24528e+06
+ddsfw-eco,die_aspect_ratio,1.29992
+ddsfw-eco,excepted_endpoints,4292
+ddsfw-eco,exceptions,10
+ddsfw-eco,hold_slack_ns,0.053141
+ddsfw-eco,max_delays_ns,56.333
+ddsfw-eco,period_ns,8.333
+ddsfw-eco,power_mw,54.0797
+ddsfw-eco,setup_slack_ns,0.653929
+ddsfw-eco,synth_cells,41870
+ddsfw-eco,timed_endpoints,46240
+ddsfw-eco,wire_length_um,4.21961e+06
