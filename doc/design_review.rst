@@ -6,9 +6,11 @@ ddsfw: DDS Discovery Pinhole Filter, Design Review
 ==========
 
 The architecture plan was reviewed before design work started, by working
-concrete cases through it. Rows 1 to 12 come from the review of the plan, and
-rows 13 to 17 from a second review of the revised plan. Every fix is part of
-the specification in plan.rst and interface.rst.
+concrete cases through it. Rows 1 to 12 come from the review of the plan,
+rows 13 to 17 from a second review of the revised plan, and rows 18 and 19
+from the change of release 1.1, worked through in the same way. Every fix is
+part of the specification in plan.rst and interface.rst, those of rows 18
+and 19 in the copy that eco/release_1_1.patch makes.
 
 Bench runs are named by their test argument. All twelve bench runs pass on the
 RTL of the current commit: discovery, parse, burst, collide, warm, cut,
@@ -148,6 +150,38 @@ that covers it.
        at random for each of four seeds, every word of all nine SRAMs
        reads zero apart from the rewritten signature. Passed. The
        four-state checks start the arrays from random values as well.
+   * - 18
+     - Release 1.1. An SEDP announcement whose parameter runs past its DATA,
+       in a frame with a bad ``tkeep``, is counted twice in counter 10: the
+       extractor counts the runaway parameter and the parser counts the frame
+       at its end. The extractor's count lands from 6 cycles before to 8
+       cycles after the frame end, and the next frame can start at once, so
+       no combinational gate can suppress one count.
+     - minor
+     - The parser counts an announcement frame at its first malformed event
+       and ignores later ones with a sticky bit, cleared one cycle after the
+       next announcement starts. That clear comes 10 or more cycles after the
+       frame end, after every late count of the frame. An event of the new
+       frame in the clear cycle counts whatever the bit holds and sets it.
+       Two flip-flops are added.
+     - test=parse of release 1.1: PAD lengths 0, 40, 64 and 96 bytes, bad
+       ``tkeep`` in the DATA and on a ragged last beat, each frame followed
+       at once by another runaway announcement and a frame cut behind its
+       writer ID. Passed on 1.1, fails on the 1.0 RTL (make eco-bench-old).
+   * - 19
+     - Release 1.1. A wildcard static permit (writer entity ID 0) for a
+       participant that also announces normally could rank below its
+       built-in writers, so that SEDP from an address other than the stored
+       one is dropped while user DATA passes.
+     - minor
+     - A wildcard permit ranks where an exact one ranks, second after the
+       SPDP writer, for every writer of its prefix, built-in writers
+       included, and an SEDP announcement it covers is taken as from a known
+       participant (interface.rst of release 1.1, section 5.3).
+     - test=config of release 1.1: built-in and user writers of a known and
+       of an unknown participant, the SPDP writer, wrong address, port and
+       prefix, a rewrite to an exact permit and back. Passed on 1.1, fails
+       on the 1.0 RTL.
 
 The throughput targets are covered by test=workload, which passes at
 7.68 Gb/s on the ingress and 3.23 cycles per check.

@@ -274,7 +274,8 @@ then makes extraction, timing, the GDS and the routed picture again before
 the hand-off views are written. On a routed database it can be run by hand
 with ``make layout-eco-run`` followed by ``make layout-final``. The stage
 has not run on any layout so far, because none had a violation in the
-flow's own timing.
+flow's own timing. A functional change on a released database takes the
+steps of section 12 instead.
 
 8. Threads and Run Time
 =======================
@@ -613,3 +614,81 @@ following, which alters the 1.0 layout and so was not made for 1.1:
 
 Only the slow corner in func mode was compared. Hold, the fast corner and
 the effect of the offsets on placement's own repair were not checked.
+
+
+12. Functional ECO
+==================
+
+12.1 Steps
+----------
+
+Release 1.1 is made as a functional ECO on the routed database of release
+1.0 (``flow/eco.mk``). The released RTL and scripts stay as they are, so
+``make signoff-1.0`` still rebuilds release 1.0, and every change to RTL,
+model, testbench and specification is one patch in ``eco/`` that make
+applies to a copy in ``build/ddsfw_eco/src``. The steps are listed below.
+Each layout step saves a database and a DEF under ``build/ddsfw_eco/layout``
+with a content stamp, as the layout stages do.
+
+=================  ==========================================================
+Step               Work
+=================  ==========================================================
+copy and patch     ``build/ddsfw_eco/src``, design.json pointed into the copy
+synthesis          the changed RTL with the released synthesis script
+changed inputs     equivalence sweep of the released and changed netlists
+cones              ``flow/eco_cone.py``: gates to add, nets of the layout to reuse
+``eco_netlist``    gates added, register inputs moved, dead gates taken out
+``eco_place``      new cells at the mean of their pins, legalized alone
+``eco_route``      wires of the touched nets taken off, incremental route
+``eco_repair1/2``  setup on extracted parasitics, start cells untouchable
+``eco_hold``       hold at the fast corner with the scan enable free, on a miss
+``final_eco``      fill put back where nothing new stands
+=================  ==========================================================
+
+The changed register inputs come from a proof, not from the netlists'
+text: synthesis of the changed RTL restructured 5,458 of the 10,048
+register inputs, and 13 of them change function. A new register is named
+by the sweep through a placeholder in the released netlist (tools/README.rst,
+section 6). ``eco_cone.py`` gives every net of both netlists a signature,
+the cell's function with its output inversion split off and the signatures
+of its inputs, with buffers passed through, inverter pairs cancelled, AND
+and OR forms folded by De Morgan and symmetric inputs sorted. It copies the
+changed inputs' cones from the changed netlist up to the first net whose
+signature the layout netlist itself carries, and adds an inverter where the
+layout carries only the complement. A new register becomes the scan flop of
+its kind, takes the clock leaf and scan enable of a register of its cone in
+a chain that is not the longest, and follows that register in its chain.
+The chain listing is written again.
+
+12.2 What the Runs Showed
+-------------------------
+
+The points below were learned on the trial runs recorded in
+runs/eco_release_1_1.rst.
+
+* A net must be taken by the signature that the layout gives it. The first
+  script matched a layout net by the name of its driver in the released
+  synthesized netlist, and the layout's own repairs had rebuilt some of
+  those cones under the same gate names, so five register inputs changed
+  function. make eco-equiv now sweeps the ECO's netlist against the changed
+  netlist before the proof against the RTL.
+* The copied cones come from synthesis unrepaired, and the first repair of
+  default effort stopped 0.25 ns short because further steps cost more area
+  than they gained. ``set_opt_config -effort high -area_per_period 20``
+  lets the repair rebuild the new logic, and one round then meets setup.
+* The repair shifts standing cells to make room even with cell moves off.
+  Every start cell is held with ``set_dont_touch``, and any that still moved
+  is put back before legalization, so that the frozen placement holds.
+* A new register whose input reads the parser's view decode was 38 gates
+  deep and missed setup by 1.9 ns, which no repair of copied logic closed.
+  The RTL change was written again so that every new register input reads
+  registers through a few gates.
+* The hold repair pads paths beyond its margin, and holding the start cells
+  does not keep it off their nets: in eco-6 it added 58 delay cells, 1.0
+  paths that met sign-off among them. It now runs only when a path misses
+  0.02 ns, and on release 1.1 it does not run.
+* A make call in the ECO's build must be given every setting that the
+  layout files export, or it inherits 1.0's (the hand-off folder, once), and
+  it must not take the final database with ``make -o``, which stops every
+  file made from it, the GDS among them, from being made again.
+

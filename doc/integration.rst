@@ -324,7 +324,7 @@ The chains are listed below. Chain k runs from ``scan_in[k]`` to
 ======  ============  =====
 Chains  Clock         Flops
 ======  ============  =====
-0 to 6  ``clk_core``  1,377 each
+0 to 6  ``clk_core``  1,377 each (1,378 in chains 1 and 4 of release 1.1)
 7       ``clk_pt``    290
 ======  ============  =====
 
@@ -499,3 +499,38 @@ must send a refused frame again. Static permits and counters are lost at
 every core reset, so the host must write the static permits again after one.
 A static permit is the only way to admit a writer whose participant the
 participant table refused.
+
+
+14. Release 1.1
+===============
+
+Release 1.1 is release 1.0 with a functional ECO on its routed database
+(runs/eco_release_1_1.rst). The ports, pin shapes and positions, the
+outline, the supply pins, the clock tree and the placement of every 1.0 cell
+are unchanged, and the sign-off command's frozen check holds them. The
+changes that the chip sees are listed below.
+
+=====================  ==========================================================
+Item                   Change in 1.1
+=====================  ==========================================================
+Static permits         a WRITE_PERMIT with writer entity ID ``32'h00000000``
+                       admits every writer of its GUID prefix from its IPv4
+                       address and UDP port, with reason 4; a nonzero ID is an
+                       exact permit as in 1.0
+Counter 10             counts a malformed frame once, where 1.0 counted an
+                       announcement frame with a runaway parameter and a bad
+                       ``tkeep`` twice
+Scan chains            chains 1 and 4 hold 1,378 flops (1,377 in 1.0); chains
+                       0 to 6 now hold 1,377 or 1,378 each; the listing is
+                       ``build/ddsfw_eco/layout/scan_chains.txt``
+Hand-off views         written by ``make eco-handoff`` into
+                       ``build/ddsfw_eco/handoff/`` from the ECO's database
+=====================  ==========================================================
+
+The configuration host must treat a permit with writer entity ID 0 as a
+wildcard from 1.1 on. In 1.0 such a permit matched only a DATA whose own
+writer ID was 0. The timing views of 1.1 carry the corrected arcs of
+``tick_1ms``, ``rst_core_n`` and ``rst_pt_n`` (section 7). The views of 1.0
+rebuilt from the 1.0 database with the same correction replace the 1.0
+views that were handed out, and the 1.0 database itself is unchanged.
+

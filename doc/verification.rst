@@ -124,7 +124,8 @@ and the times from the Verilator runs of the sign-off run of section 5.
    * - parse
      - VLAN and S-tags, IPv4 options, every reason code, skipped
        submessages, octetsToInlineQos, malformed and truncated frames, an
-       announcement cut before its payload, ``tkeep`` faults, every class of
+       announcement cut before its payload, ``tkeep`` faults, malformed frames
+       that also carry a bad ``tkeep`` (counted once), every class of
        UDP fragment, configuration from a foreign host, all with idle beats
        and verdict back-pressure
      - fragments give no check record and their stated final record,
@@ -391,3 +392,49 @@ are.
      - The failing branch also sets ``stop``, which holds to the end of the
        frame. ``walk_on`` acts only together with a clear ``stop``, and both
        are cleared at the next frame start.
+
+
+6. Release 1.1
+==============
+
+The testbench of release 1.1 is the bench above with the changes of
+``eco/release_1_1.patch``, and it keeps twelve runs. The new cases are
+listed below. Each states its records and counter changes and is checked
+against the changed model as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Run
+     - New cases
+     - Result on the 1.0 RTL
+   * - config
+     - A wildcard static permit (writer entity ID 0): two user writers of an
+       unknown participant in one message, a DATA_FRAG and a DATA with writer
+       ID 0 pass with reason 4; SEDP and kind ``0xC3`` writers pass with
+       reason 4; the SPDP writer keeps reason 1; wrong port, address or prefix
+       drop with reason 5; a rewrite to a nonzero ID admits that writer alone,
+       and a rewrite to 0 restores the wildcard; valid 0 matches nothing; an
+       SEDP announcement covered by the permit is taken and its writer later
+       passes with reason 3; for a known participant SEDP and a writer
+       without a permit pass with reason 4; counter 4 read before and after
+     - fails at the first wildcard case (frame 45)
+   * - parse
+     - SEDP parameter and inline QoS list past their DATA with a bad
+       ``tkeep`` inside the DATA and on a ragged last beat behind a PAD;
+       PAD lengths 0, 40, 64 and 96 bytes with a second runaway announcement
+       and a DATA straight behind; a frame cut behind its first
+       announcement's writer ID with a bad ``tkeep``, straight after a counted
+       frame; counter 10 stated for each group
+     - fails at the first counter 10 case
+   * - all others
+     - unchanged
+     - pass
+
+``make eco-bench`` runs the changed bench on the changed RTL in the
+simulator, and ``make eco-bench-old`` runs the config and parse runs of the
+changed bench on the released RTL and requires each to fail on its own
+message. Both pass, and their lines are in runs/eco_release_1_1.rst. The
+figures of the sign-off run of release 1.1 are given there as well.
+

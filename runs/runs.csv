@@ -17,3 +17,18 @@ signoff-5,2026-12-21,5bbaf9d,signoff,0.659,0.000,0.053,0,0,1091138,54516,closing
 drc-extra-1,2026-12-21,3870823,drc,,,,,0,,,kit's extra DRC rules on the GDS of signoff-2: PASS in 3291 s
 drc-extra-2,2026-12-21,5bbaf9d,drc,,,,,0,,,kit's extra DRC rules on the GDS of signoff-5: PASS in 3169 s; 862 rules; density not checked
 release-1,2026-12-21,5bbaf9d,signoff,0.659,0.000,0.053,0,0,1091138,54516,signoff --release on the build of signoff-5: SIGNOFF PASS with 30 checks including record; nothing pending
+timer-1,2026-12-22,1345a31,final,0.242,0.000,0.032,,,,,ECO timing set-up on the release 1.0 database against signoff-5: worst 100 setup endpoints (slow) within 1.5 ps and worst 100 hold endpoints (fast) within 0.4 ps; the flow's final timing step was 438 ps off; both bad cases fail
+handoff-3,2026-12-22,172a4f0,handoff,,,,,,,,views of the release 1.0 database with the arcs of tick_1ms rst_core_n and rst_pt_n no easier than the block (the 1.0 arcs were 0.30 to 1.69 ns easier); read-back passes with the three ports compared; three bad cases fail
+tree-1,2026-12-22,1345a31,final,,,,,,,,clock paths of the worst flow path traced: the two registers split at the root; 0.396 ns of launch-capture difference; analysis only
+margin-place-1,2026-12-22,1345a31,place,0.788,,,,,,,placement margin check repeated on the release 1.0 build: 94 endpoints over the margin named by group (port buffers 72; gate enables 4; register paths 17; tick synchronizer 1); none an SRAM path
+eco-1,2026-12-22,22a6e1a,eco,,,,,,,,wildcard change alone; cones by structure: 5834 register inputs and 25916 cells; by proof 10 inputs; with polarity folded 961 cells; no repair: flow setup -3.257 ns on 10 endpoints (flow scripts not yet committed)
+eco-2,2026-12-22,22a6e1a,eco,-0.252,,,,0,,,wildcard change alone; three repair rounds of default effort on extracted parasitics; stopped 0.252 ns short on 3 endpoints (flow scripts not yet committed)
+eco-3,2026-12-22,22a6e1a,eco,0.645,,,,0,,,wildcard change alone; repair at high effort: setup met in one round with 923 cells added (flow scripts not yet committed)
+eco-4,2026-12-22,22a6e1a,eco,-1.938,,,,0,,,both changes with the first counter form: 1854 cone cells; announce_counted 38 gates deep missed by 1.94 ns after repair; frozen trial cells_moved 247 (start cells shifted by the repair) (flow scripts not yet committed)
+eco-5,2026-12-22,1b7f042,eco,0.652,,0.053,,0,,,both changes with the second counter form; setup and hold met; the ECO netlist differed from the changed netlist at five inputs of u_checker.stage[0] (layout nets taken by driver name); its sign-off run was stopped
+eco-6,2026-12-22,846f5c7,eco,0.653,,0.069,,0,,,both changes; 1137 cone cells and 2 registers added; 400 gates out; 2604 nets touched; repair 559 cells; hold repair 58 delay cells also on 1.0 paths that met hold; netlist equals the changed netlist but scan_out and the changed RTL by proof
+rebuild-1,2026-12-22,846f5c7,final,0.242,0.000,0.032,,0,,,release 1.0 rebuilt from a fresh clone by make signoff: final DEF sha256 f3fc718c32345d69... and GDS c2ef7bd7464467... equal the release's; SIGNOFF PASS 29 checks and every own check passed; the ECO part of the run was stopped for the hold change
+signoff-eco-1,2026-12-22,846f5c7,signoff,0.654,0.000,0.063,,0,1104498,55870,signoff run signoff/ddsfw_eco.toml --record on the build of eco-6: SIGNOFF PASS 30 checks; frozen 0 changes; cells added 1754 removed 400 moved 0 resized 0 nets rerouted 4416; 1966 s
+eco-7,2026-12-22,3370dcc,eco,0.653,,0.053,,0,,,as eco-6 with the hold repair run only on a miss: no hold repair; 1696 cells added with the setup repair; netlist equal to the changed netlist but scan_out and to the changed RTL by proof
+signoff-eco-2,2026-12-22,3370dcc,signoff,0.654,0.000,0.053,,0,1103966,55812,signoff run signoff/ddsfw_eco.toml --record on the build of eco-7: SIGNOFF PASS 30 checks incl. frozen (0 changes) and goals (cells added 1696 removed 400 moved 0 resized 0 nets rerouted 4281); 2029 s
+ci-3,2026-12-22,3370dcc,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: pass in 625 s with a sign-off run sharing the machine
