@@ -60,6 +60,10 @@ eco_hold           hold +0.053 ns on a 1.0 path, above the margin of 0.02 ns,
 final_eco          2,302 of 79,041 fill cells taken out, the gaps filled again
 =================  ==============================================================
 
+The routed layout of release 1.1 is ``runs/ddsfw_eco_routed.png``, drawn by
+``flow/layout_image.tcl`` in ``make eco-final``. It cannot be told from that
+of 1.0 at this scale.
+
 The new registers join chain 4 after ``u_extractor.ex_malformed`` and chain 1
 after ``u_parser.frame_await``, with those registers' clock leaves and scan
 enables. Chains 0 to 6 hold 1,377 or 1,378 flops, as in 1.0.

@@ -225,7 +225,17 @@ place of the platform's::
 A SPEF with three input nets cut out stopped the set-up with
 ``leaves 3 loaded nets bare``.
 
-7. Not checked
+7. On the ECO
+=============
+
+``make eco-checks`` ran the same comparison on the layout of release 1.1
+(eco-7) against its sign-off run signoff-eco-2. The worst 100 setup
+endpoints at the slow corner agreed within 1.6 ps (at
+``u_parser.lk_seq[2]``), and the worst 101 hold endpoints at the fast corner
+within 0.5 ps. Both bad cases failed again (31.1 ps with the shifted table,
+369.7 ps with the kit's Liberty).
+
+8. Not checked
 ==============
 
 - The shift mode, the typical corner, setup at the fast corner and hold at
@@ -233,9 +243,10 @@ A SPEF with three input nets cut out stopped the set-up with
 - Slew, capacitance and fanout limits were not compared.
 - Only the worst 100 endpoints of each side were compared, not all 20,774
   setup and 20,771 hold endpoints.
-- Repairs made with this set-up were not run. How the router estimates the
-  wires of nets that a repair changes, before the next extraction, is
-  untried.
+- The ECO of release 1.1 repaired with this set-up (runs/eco_release_1_1.rst).
+  Nets that a repair changes are estimated from the per-layer fit until the
+  next extraction, and the round after each repair was judged on extraction
+  again.
 - Which revision of the cell Liberty is right for the kit was not judged.
   Synthesis, the layout stages and their margins (``flow/margins.tcl``) all
   read the kit's revision 0.1.4, and the per-layer RC fit
