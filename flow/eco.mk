@@ -200,6 +200,7 @@ eco-bench: $(ECO_SRC)/design.json
 	$(eco_make) bench BENCH_FILES="$(ECO_BENCH_FILES)"
 
 eco-bench-old: $(ECO_SRC)/design.json
+	@mkdir -p $(ECO_BUILD)/bench_old
 	@for entry in $(ECO_OLD_CASES); do \
 	  run=$${entry%%:*}; message=$${entry#*:}; \
 	  folder=$(ECO_BUILD)/bench_old/$$run; \
