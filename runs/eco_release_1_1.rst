@@ -213,7 +213,14 @@ signoff-eco-1 on eco-6 also passed, with 30 checks in 1,966 s. Its hold at
 the fast corner read +0.063 ns because the hold repair had padded the worst
 1.0 path, which eco-7 no longer does.
 
-RELEASE_RESULT
+Run release-eco-1 is ``signoff run signoff/ddsfw_eco.toml --release`` on the
+same build, with its own ``--out``, after runs/signoff.csv held the figures
+of signoff-eco-2 (commit 99d8f1d). It passed with the record check
+included, in 2,108 s::
+
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ddsfw-eco: 31 passed; not applicable: rebuilt, levels, faults
 
 6. Own Checks
 =============
@@ -244,6 +251,15 @@ frozen list                    signoff/ddsfw_eco_frozen.toml equals the ECO's li
 
 The stage margins of requirement 12 are not judged on the ECO, because it
 has no placement, tree or global-route stage of its own (section 7).
+
+Run user-1 followed the README from a fresh clone of commit 0fc6fa5, with
+``build/`` an empty link, by ``make eco-signoff`` alone. It built release
+1.0 (final DEF ``f3fc718c...``, as released), the ECO and its views, and its
+final DEF and GDS equal those of eco-7 byte for byte (sha256 ``39be12c5...``
+and ``d2d441e1...``). Its sign-off gave SIGNOFF PASS with 30 checks. The own
+checks then stopped in ``make eco-bench-old``, whose log folder only the
+working build had. With that folder made by the rule (commit cb53b30),
+``make eco-checks`` passed on the same build.
 
 7. Not Checked
 ==============

@@ -32,3 +32,5 @@ signoff-eco-1,2026-12-22,846f5c7,signoff,0.654,0.000,0.063,,0,1104498,55870,sign
 eco-7,2026-12-22,3370dcc,eco,0.653,,0.053,,0,,,as eco-6 with the hold repair run only on a miss: no hold repair; 1696 cells added with the setup repair; netlist equal to the changed netlist but scan_out and to the changed RTL by proof
 signoff-eco-2,2026-12-22,3370dcc,signoff,0.654,0.000,0.053,,0,1103966,55812,signoff run signoff/ddsfw_eco.toml --record on the build of eco-7: SIGNOFF PASS 30 checks incl. frozen (0 changes) and goals (cells added 1696 removed 400 moved 0 resized 0 nets rerouted 4281); 2029 s
 ci-3,2026-12-22,3370dcc,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: pass in 625 s with a sign-off run sharing the machine
+release-eco-1,2026-12-22,99d8f1d,signoff,0.654,0.000,0.053,,0,1103966,55812,signoff run signoff/ddsfw_eco.toml --release on the build of eco-7 with its own out folder: SIGNOFF PASS with 31 checks including record; nothing pending; 2108 s
+user-1,2026-12-22,0fc6fa5,signoff,0.654,0.000,0.053,,0,1103966,55812,make eco-signoff from a fresh clone as the README says: 1.0 DEF f3fc718c as released; ECO DEF and GDS equal to eco-7; SIGNOFF PASS 30 checks; own checks stopped on a missing folder of eco-bench-old; after the fix (cb53b30) make eco-checks passed on that build

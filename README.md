@@ -56,7 +56,10 @@ static permit, and counter 10 counts a malformed frame once where 1.0
 counted an announcement with a runaway parameter and a bad `tkeep` twice.
 Its sign-off configuration is [signoff/ddsfw_eco.toml](signoff/ddsfw_eco.toml),
 with the same locked limits, a frozen table and goals on the size of the
-change. The record is [runs/eco_release_1_1.rst](runs/eco_release_1_1.rst).
+change. The record is [runs/eco_release_1_1.rst](runs/eco_release_1_1.rst). A
+`make eco-signoff` from a fresh clone (run user-1) rebuilt release 1.0 and
+the ECO with the same DEF and GDS and gave SIGNOFF PASS; its own checks
+needed one fix to a missing folder (commit cb53b30), after which they passed.
 
 The figures below come from run signoff-eco-2 (`signoff run
 signoff/ddsfw_eco.toml --record` on the build of eco-7, commit 3370dcc)
