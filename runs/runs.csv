@@ -34,3 +34,4 @@ signoff-eco-2,2026-12-22,3370dcc,signoff,0.654,0.000,0.053,,0,1103966,55812,sign
 ci-3,2026-12-22,3370dcc,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: pass in 625 s with a sign-off run sharing the machine
 release-eco-1,2026-12-22,99d8f1d,signoff,0.654,0.000,0.053,,0,1103966,55812,signoff run signoff/ddsfw_eco.toml --release on the build of eco-7 with its own out folder: SIGNOFF PASS with 31 checks including record; nothing pending; 2108 s
 user-1,2026-12-22,0fc6fa5,signoff,0.654,0.000,0.053,,0,1103966,55812,make eco-signoff from a fresh clone as the README says: 1.0 DEF f3fc718c as released; ECO DEF and GDS equal to eco-7; SIGNOFF PASS 30 checks; own checks stopped on a missing folder of eco-bench-old; after the fix (cb53b30) make eco-checks passed on that build
+ci-4,2026-12-22,cb53b30,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: pass in 298 s
