@@ -284,7 +284,9 @@ The serialized payload of a DATA starts at submessage byte
 8 + octetsToInlineQos. When flag bit 1 (Q) is set, an inline QoS parameter
 list comes first and is skipped up to its PID_SENTINEL. An octetsToInlineQos
 below 16, or one that points past the submessage, makes the frame malformed.
-Odd values of 16 or more are legal.
+Odd values of 16 or more are legal. In an announcement (section 6.1), an
+inline QoS list without PID_SENTINEL before the end of the DATA makes the
+frame malformed.
 
 4.3 Frame-Level Outcomes
 ------------------------
@@ -299,6 +301,9 @@ record. Announcements earlier in a frame reach the tables even when the frame
 is later found malformed or truncated. An announcement that is itself cut or
 malformed is ignored, and the frame's final record is a drop with reason 7. A
 fragment that is malformed or truncated is counted in counter 10 or 11 only.
+A malformed frame increments counter 10 once, however many of its faults are
+found (a bad tkeep and a discovery parameter that runs past its DATA, for
+example).
 
 .. list-table::
    :header-rows: 1
@@ -403,8 +408,8 @@ The reason codes are listed below.
    * - 4
      - 1
      - ``REASON_STATIC``
-     - a valid static permit matches GUID, IPv4 source address and UDP source
-       port
+     - a valid static permit matches the writer, IPv4 source address and UDP
+       source port (section 5.3)
    * - 5
      - 0
      - ``REASON_UNKNOWN``
@@ -427,8 +432,8 @@ W, current source prefix P, IPv4 source address A and UDP source port U. The
 first rule that applies decides the record:
 
 1. W is the SPDP writer (``32'h000100C2``): pass, reason 1.
-2. A valid static permit holds GUID {P, W}, address A and port U: pass,
-   reason 4.
+2. A valid static permit holds prefix P, address A, port U and either writer
+   entity ID W or ``32'h00000000``: pass, reason 4.
 3. W is a built-in writer (kind ``0xC2`` or ``0xC3``): pass with reason 2 when
    P is known and its stored address equals A, else drop with reason 5.
 4. W is a user writer (any other kind). Drop with reason 5 when P is unknown
@@ -439,6 +444,18 @@ first rule that applies decides the record:
 
 P is known when the participant lookup for P found a slot (section 7.3). The
 lookup result is held for the rest of the message or until the next INFO_SRC.
+
+A static permit whose writer entity ID is ``32'h00000000`` (``EID_UNKNOWN``)
+is a wildcard permit. It matches a DATA or DATA_FRAG from every writer of its
+GUID prefix that arrives from its IPv4 address and UDP port, while any other
+static permit matches its one writer only. A wildcard permit takes the place
+of an exact permit in the order above. The SPDP writer therefore still passes
+by rule 1 with reason 1, and every other writer of the prefix, built-in
+writers included, passes by rule 2 with reason 4. Rule 2 needs no participant
+hit, and a participant that is unknown or was refused a slot is admitted this
+way. A DATA whose own writer entity ID is ``32'h00000000`` is one of these
+writers. Every record with reason 4, from an exact or a wildcard permit,
+increments counter 4 (``CNT_REASON_BASE`` + 4, section 9).
 
 5.4 Final Record and Ordering
 -----------------------------
@@ -576,8 +593,8 @@ The endpoint belongs to the source participant of the message. The
 announcement is ignored, and not counted, unless the prefix of
 PID_ENDPOINT_GUID equals the source prefix and the check of the SEDP DATA
 itself found the participant (a hit) with either the stored address equal to
-the IPv4 source or a matching static permit. The endpoint record takes the
-slot index and generation from that check.
+the IPv4 source or a matching static permit, exact or wildcard (section 5.3).
+The endpoint record takes the slot index and generation from that check.
 
 The record then goes to the match queue, with these outcomes:
 
@@ -872,7 +889,7 @@ bytes, laid out as follows.
    * - 4 to 15
      - GUID prefix
    * - 16 to 19
-     - writer entity ID
+     - writer entity ID, ``32'h00000000`` for every writer of the prefix
    * - 20 to 23
      - IPv4 address
    * - 24 to 25
@@ -897,6 +914,12 @@ The READ_COUNTER command is 4 bytes, laid out as follows.
 
 A WRITE_PERMIT replaces static permit k whole. A permit written with valid 0
 matches nothing. All static permits are invalid after a core reset.
+
+A permit written with writer entity ID ``32'h00000000`` is a wildcard permit
+(section 5.3). A later WRITE_PERMIT of the same index with a nonzero writer
+entity ID makes it an exact permit for that writer alone, and one with 0 makes
+it a wildcard permit again. Each form holds from the write on, as section 10
+states for every WRITE_PERMIT.
 
 Counter reads run one per cycle and can lag their command by up to 8 cycles.
 A READ_COUNTER returns the counter's value in the cycle of the read, and an

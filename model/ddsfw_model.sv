@@ -72,6 +72,9 @@ package ddsfw_model_pkg;
   // keep no more endpoints than this between two settles.
   localparam int SAFE_QUEUE_DEPTH = 4;
 
+  // Writer entity ID of a static permit for every writer of its prefix
+  localparam logic [31:0] WILDCARD_EID = 32'h0000_0000;
+
   // ---------------------------------------------------------------------------
   // Model
   // ---------------------------------------------------------------------------
@@ -412,7 +415,8 @@ package ddsfw_model_pkg;
       known_port = v.hit ? part_port[v.pidx] : 16'h0;
       static_hit = 1'b0;
       for (int i = 0; i < STATIC_PERMITS; i++) begin
-        if (static_valid[i] && static_prefix[i] == prefix && static_eid[i] == writer &&
+        if (static_valid[i] && static_prefix[i] == prefix &&
+            (static_eid[i] == writer || static_eid[i] == WILDCARD_EID) &&
             static_ip[i] == ip && static_port[i] == port) begin
           static_hit = 1'b1;
         end
@@ -956,7 +960,9 @@ package ddsfw_model_pkg;
                 for (int i = payload_at; i < sub_end; i++) begin
                   payload.push_back(f[i]);
                 end
-                if (writer == EID_SPDP_WRITER) begin
+                if (payload_at > sub_end) begin
+                  status = EXTRACT_MALFORMED;
+                end else if (writer == EID_SPDP_WRITER) begin
                   status = extract_spdp(payload, src_ip, effect);
                 end else begin
                   status = extract_sedp(payload, writer == EID_SEDP_PUB, effect);
@@ -1032,6 +1038,7 @@ package ddsfw_model_pkg;
       return records;
     endfunction
 
+    // An inline QoS list without PID_SENTINEL before limit gives limit + 1
     static function int skip_inline_qos(bytes_t f, int at, int limit, bit little);
       int pos;
       logic [15:0] pid;
@@ -1043,7 +1050,7 @@ package ddsfw_model_pkg;
         end
         pos = pos + 4 + get16(f, pos + 2, little);
       end
-      return limit;
+      return limit + 1;
     endfunction
 
     function void uncount_record(logic [15:0] data, logic last);

@@ -130,16 +130,20 @@ module ddsfw_checker
   // Static permit compare
   // ---------------------------------------------------------------------------
 
+  // A permit whose writer entity ID is unknown takes every writer of its
+  // GUID prefix
   logic [STATIC_PERMITS-1:0] static_match;
+  logic [STATIC_PERMITS-1:0] static_any_writer;
   logic                      static_hit;
 
   always_comb begin
     for (int i = 0; i < STATIC_PERMITS; i++) begin
-      static_match[i] = static_valid[i]
-                      & (static_prefix[i] == chk_prefix)
-                      & (static_eid[i] == chk_eid)
-                      & (static_ip[i] == chk_src_ip)
-                      & (static_port[i] == chk_src_port);
+      static_any_writer[i] = (static_eid[i] == EID_UNKNOWN);
+      static_match[i]      = static_valid[i]
+                           & (static_prefix[i] == chk_prefix)
+                           & ((static_eid[i] == chk_eid) | static_any_writer[i])
+                           & (static_ip[i] == chk_src_ip)
+                           & (static_port[i] == chk_src_port);
     end
   end
 

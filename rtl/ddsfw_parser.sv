@@ -1189,20 +1189,65 @@ module ddsfw_parser (
   // Counter events
   // ---------------------------------------------------------------------------
 
-  // Three sources share the malformed counter, so coincident events are
+  // Two sources share the malformed counter, so coincident events are
   // queued and counted one per cycle.
 
   logic [1:0] malformed_backlog;
-  logic [2:0] malformed_total;
   logic       malformed_event;
   logic       truncated_event;
   logic       fragment_event;
   logic       refused_event;
 
-  assign malformed_total = {1'b0, malformed_backlog} +
-                           {2'b00, flush & end_malformed} +
-                           {2'b00, qos_malformed} +
-                           {2'b00, ex_malformed};
+  // Announcement frames count once
+  logic       frame_fault;
+  logic       announce_counted;
+  logic       announce_malformed;
+  logic       announce_clear;
+  logic       announce_open;
+  logic       await_delayed;
+  logic       late_malformed;
+  logic [2:0] total_quiet;
+  logic [2:0] total_fault;
+  logic [1:0] backlog_quiet;
+  logic [1:0] backlog_fault;
+
+  // The extractor and the inline QoS skip report a runaway list up to 8
+  // cycles after the frame end, and the next frame's first announcement comes
+  // no earlier than its tenth beat. Every event before that belongs to the
+  // last announcement frame.
+  //
+  // The bit is cleared on the rise of frame_await, one cycle after the first
+  // announcement, to keep the announcement decode out of its input. An event
+  // in that cycle belongs to the new frame (one cut right behind the writer
+  // ID), so it counts and sets the bit again.
+  assign frame_fault        = flush & end_malformed;
+  assign announce_malformed = (frame_fault & frame_await) | qos_malformed | ex_malformed;
+  assign announce_clear     = frame_await & ~await_delayed;
+  assign announce_open      = announce_clear | ~announce_counted;
+  assign late_malformed     = (qos_malformed | ex_malformed) & announce_open;
+
+  // The frame end fault arrives last from the length compare, so the next
+  // backlog and event are formed for both of its values and it only selects.
+  assign total_quiet = {1'b0, malformed_backlog} + {2'b00, late_malformed};
+  assign total_fault = {1'b0, malformed_backlog} +
+                       (frame_await ? {2'b00, announce_open} : 3'd1 + {2'b00, late_malformed});
+
+  assign backlog_quiet = (total_quiet == 3'd0) ? 2'd0 : 2'(total_quiet - 3'd1);
+  assign backlog_fault = (total_fault == 3'd0) ? 2'd0 : 2'(total_fault - 3'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      await_delayed    <= 1'b0;
+      announce_counted <= 1'b0;
+    end else begin
+      await_delayed <= frame_await;
+      if (announce_clear) begin
+        announce_counted <= announce_malformed;
+      end else if (announce_malformed) begin
+        announce_counted <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1212,8 +1257,8 @@ module ddsfw_parser (
       fragment_event    <= 1'b0;
       refused_event     <= 1'b0;
     end else begin
-      malformed_event   <= (malformed_total != 3'd0);
-      malformed_backlog <= (malformed_total == 3'd0) ? 2'd0 : 2'(malformed_total - 3'd1);
+      malformed_event   <= frame_fault ? (total_fault != 3'd0) : (total_quiet != 3'd0);
+      malformed_backlog <= frame_fault ? backlog_fault : backlog_quiet;
       truncated_event   <= flush & end_truncated;
       fragment_event    <= flush & end_fragment;
       refused_event     <= view_valid & v_config_refused;

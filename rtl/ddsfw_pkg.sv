@@ -24,6 +24,7 @@ package ddsfw_pkg;
   // RTPS constants
   // ---------------------------------------------------------------------------
 
+  localparam logic [31:0] EID_UNKNOWN      = 32'h0000_0000;
   localparam logic [31:0] EID_SPDP_WRITER  = 32'h0001_00C2;
   localparam logic [31:0] EID_SEDP_PUB     = 32'h0000_03C2;
   localparam logic [31:0] EID_SEDP_SUB     = 32'h0000_04C2;

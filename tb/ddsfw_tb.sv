@@ -125,6 +125,7 @@ module ddsfw_tb;
     bit          stated;
     bit          stated_bare;
     logic [3:0]  stated_code;
+    string       name;
     bit          permit_either;
     bit          permit_seen;
     bit          permit_taken;
@@ -200,6 +201,13 @@ module ddsfw_tb;
   function automatic string record_text(logic [15:0] data, logic last);
     return $sformatf("{tag %03h pass %0d reason %0d%s}", data[15:4], data[3], data[2:0],
                      last ? " final" : "");
+  endfunction
+
+  function automatic string frame_text(int frame);
+    if (frames_by_id.exists(frame) && frames_by_id[frame].name.len() > 0) begin
+      return $sformatf("frame %0d (%s)", frame, frames_by_id[frame].name);
+    end
+    return $sformatf("frame %0d", frame);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -386,7 +394,7 @@ module ddsfw_tb;
         void'(expected.pop_front());
         continue;
       end
-      fail($sformatf("frame %0d: expected %s%s, seen %s", e.frame, record_text(e.data, e.last),
+      fail($sformatf("%s: expected %s%s, seen %s", frame_text(e.frame), record_text(e.data, e.last),
                      e.has_alt ? {" or ", record_text(e.alt, e.last)} : "",
                      record_text(data, last)));
       void'(expected.pop_front());
@@ -418,8 +426,8 @@ module ddsfw_tb;
           latency_best = latency;
         end
         if (latency > LATENCY_LIMIT) begin
-          fail($sformatf("frame %0d: check record %s came %0d cycles after its writer beat",
-                         e.frame, record_text(data, last), latency));
+          fail($sformatf("%s: check record %s came %0d cycles after its writer beat",
+                         frame_text(e.frame), record_text(data, last), latency));
         end
       end
     end
@@ -437,12 +445,12 @@ module ddsfw_tb;
     end
     item = frames_by_id[frame];
     if (item.stated_bare && !last) begin
-      fail($sformatf("frame %0d: check record %s, where the frame gives none", frame,
+      fail($sformatf("%s: check record %s, where the frame gives none", frame_text(frame),
                      record_text(data, last)));
     end
     if (item.stated && last) begin
       if (data[3:0] != item.stated_code) begin
-        fail($sformatf("frame %0d: final record %s, stated pass %0d reason %0d", frame,
+        fail($sformatf("%s: final record %s, stated pass %0d reason %0d", frame_text(frame),
                        record_text(data, last), item.stated_code[3], item.stated_code[2:0]));
       end
     end
@@ -451,7 +459,7 @@ module ddsfw_tb;
         item.permit_seen = 1'b1;
         item.permit_taken = data[3];
       end else if (item.permit_seen && data[3] != item.permit_taken) begin
-        fail($sformatf("frame %0d: final record %s disagrees with its check record", frame,
+        fail($sformatf("%s: final record %s disagrees with its check record", frame_text(frame),
                        record_text(data, last)));
       end
     end
@@ -684,6 +692,7 @@ module ddsfw_tb;
     item.stated = 1'b0;
     item.stated_bare = 1'b0;
     item.stated_code = 4'h0;
+    item.name = "";
     item.permit_either = 1'b0;
     item.permit_seen = 1'b0;
     item.permit_taken = 1'b0;
@@ -701,6 +710,12 @@ module ddsfw_tb;
   function automatic void state_bare(bit pass, logic [2:0] reason);
     state_final(pass, reason);
     tx_queue[tx_queue.size() - 1].stated_bare = 1'b1;
+  endfunction
+
+  // The same, with a name that every failure of the frame reports
+  function automatic void state_named(string name, bit pass, logic [2:0] reason);
+    state_final(pass, reason);
+    tx_queue[tx_queue.size() - 1].name = name;
   endfunction
 
   function automatic void send_bad_keep(octets_t bytes, int beat, logic [7:0] keep);
@@ -1282,6 +1297,33 @@ module ddsfw_tb;
   // parse: encapsulations, submessages, malformed, truncated, fragments
   // ---------------------------------------------------------------------------
 
+  // SEDP announcement whose last parameter runs past its DATA, then a PAD of
+  // pad_length octets unless 0. An inline QoS list comes first for qos 1,
+  // without its sentinel so that the list runs past the DATA, and for qos 2,
+  // whole with its sentinel in a low word so that the payload is shifted.
+  function automatic octets_t runaway_sedp(part_t a, int qos, int pad_length);
+    octets_t payload;
+    octets_t subs;
+    data_opts_t o;
+    o = frames::default_data();
+    o.inline_qos = (qos != 0);
+    o.inline_extra = (qos == 2) ? 8 : 0;
+    payload = frames::sedp_payload(stimulus::endpoint(a, stimulus::writer(24'h0A_0779), "Lamp",
+                                                      -1, -1, -1), 1'b1);
+    payload = payload[0:payload.size() - 5];
+    frames::put_octets(payload, '{8'h05, 8'h00, 8'h40, 8'h00});
+    subs = frames::sub_data(o, EID_PUB_READER, EID_SEDP_PUB, 64'd3, payload);
+    if (qos == 1) begin
+      subs[52] = 8'h00;
+      subs[53] = 8'h00;
+    end
+    if (pad_length > 0) begin
+      frames::put_octets(subs, frames::sub_pad(1'b0, pad_length));
+    end
+    return frames::udp_frame(frames::default_net(a.ip, 16'd7410, 32'hEFFF_0001, 16'd7400),
+                             frames::rtps_message(a.prefix, subs));
+  endfunction
+
   task automatic test_parse();
     part_t a;
     part_t b;
@@ -1299,6 +1341,10 @@ module ddsfw_tb;
     data_opts_t o;
     endpoint_desc_t e;
     logic [31:0] malformed_start;
+    int pad_lengths[4] = '{0, 40, 64, 96};
+    string keep_cases[3] = '{"whole", "bad tkeep in the DATA", "ragged last beat"};
+    string runaway_cases[3] = '{"SEDP parameter", "inline QoS", "SEDP parameter behind inline QoS"};
+    int writer_end = 14 + 20 + 8 + 20 + 16;  // headers and DATA up to the writer ID
 
     a = s.make_part(1, 20);
     b = s.make_part(2, 21);
@@ -1577,6 +1623,81 @@ module ddsfw_tb;
     state_final(1'b0, REASON_FRAME);
     read_some('{CNT_MALFORMED});
     check_count("malformed with a bad tkeep", CNT_MALFORMED, malformed_start, 2);
+
+    // An SEDP parameter or an inline QoS list that runs past its DATA, alone,
+    // with a bad tkeep inside the DATA and with a ragged last beat behind a PAD
+    for (int qos = 0; qos < 2; qos++) begin
+      bytes = runaway_sedp(a, qos, 40);
+      for (int keep = 0; keep < 3; keep++) begin
+        malformed_start = seen_counter[CNT_MALFORMED];
+        if (keep == 0) begin
+          send(bytes);
+        end else if (keep == 1) begin
+          send_bad_keep(bytes, 11, 8'h0F);
+        end else begin
+          send_bad_keep(bytes, (bytes.size() - 1) / 8, 8'h05);
+        end
+        state_final(1'b0, REASON_FRAME);
+        read_some('{CNT_MALFORMED});
+        check_count($sformatf("%s past its DATA, %s", runaway_cases[qos], keep_cases[keep]),
+                    CNT_MALFORMED, malformed_start, 1);
+      end
+    end
+
+    // The same with a bad tkeep, back to back with a second runaway
+    // announcement and a DATA. The PADs put the runaway count from 7 cycles
+    // after the frame end to 6 cycles before it.
+    gap_percent = 0;
+    verdict_ready_percent = 100;
+    foreach (pad_lengths[p]) begin
+      for (int qos = 0; qos < 3; qos++) begin
+        for (int keep = 1; keep < 3; keep++) begin
+          bytes = runaway_sedp(a, qos, pad_lengths[p]);
+          malformed_start = seen_counter[CNT_MALFORMED];
+          if (keep == 1) begin
+            send_bad_keep(bytes, 11, 8'h0F);
+          end else begin
+            send_bad_keep(bytes, (bytes.size() - 1) / 8, 8'h05);
+          end
+          state_final(1'b0, REASON_FRAME);
+          send(runaway_sedp(a, 0, 0));
+          state_final(1'b0, REASON_FRAME);
+          send(s.message(a, s.data_sub(wa, 1)));
+          read_some('{CNT_MALFORMED});
+          check_count($sformatf("%s past its DATA, %s, PAD %0d, back to back", runaway_cases[qos],
+                                keep_cases[keep], pad_lengths[p]),
+                      CNT_MALFORMED, malformed_start, 2);
+        end
+      end
+    end
+
+    // A counted runaway announcement, whole or with a bad tkeep, then a frame
+    // that ends right behind the writer ID of its first announcement with a
+    // bad tkeep on that beat. The second frame counts in the same cycle that
+    // clears the counted bit of the first.
+    foreach (pad_lengths[p]) begin
+      for (int keep = 0; keep < 2; keep++) begin
+        malformed_start = seen_counter[CNT_MALFORMED];
+        bytes = runaway_sedp(a, 0, pad_lengths[p]);
+        if (keep == 0) begin
+          send(bytes);
+        end else begin
+          send_bad_keep(bytes, 11, 8'h0F);
+        end
+        state_final(1'b0, REASON_FRAME);
+        bytes = runaway_sedp(a, 0, 0);
+        send_bad_keep(bytes[0:writer_end - 1], (writer_end - 1) / 8, 8'h2F);
+        state_final(1'b0, REASON_FRAME);
+        send(s.message(a, s.data_sub(wa, 1)));
+        read_some('{CNT_MALFORMED});
+        check_count($sformatf("announcement cut behind its writer ID after a runaway one, %s, PAD %0d",
+                              keep_cases[keep], pad_lengths[p]),
+                    CNT_MALFORMED, malformed_start, 2);
+      end
+    end
+
+    gap_percent = 25;
+    verdict_ready_percent = 70;
 
     // Fragments, trailer octets, and a configuration frame from another host
     subs = s.data_sub(wa, 1);
@@ -2459,6 +2580,104 @@ module ddsfw_tb;
     config_mode = CONFIG_ACCEPT;
     drain();
     reply_ready_percent = 100;
+    config_wildcard(a);
+  endtask
+
+  // Wildcard static permits, writer entity ID 0, for a participant that is
+  // unknown and for the known one. Each frame states its final record, and
+  // the reason-4 records are counted here as well as by the model.
+  task automatic config_wildcard(part_t a);
+    localparam logic [31:0] EID_C3_WRITER = 32'h0003_00C3;
+    part_t u;
+    part_t other;
+    part_t moved;
+    logic [31:0] wx;
+    logic [31:0] wy;
+    logic [31:0] wz;
+    logic [31:0] reason4_start;
+    octets_t subs;
+
+    // Two prefixes at one address and port
+    u = s.make_part(3, 102);
+    other = s.make_part(3, 102);
+    wx = stimulus::writer(24'h0D_0001);
+    wy = stimulus::writer(24'h0D_0002);
+    wz = stimulus::writer(24'h0D_0003);
+    read_some('{CNT_REASON_BASE + REASON_STATIC});
+    reason4_start = seen_counter[CNT_REASON_BASE + REASON_STATIC];
+
+    // Every writer of the prefix at the permit's address and port
+    write_static(4, 1'b1, u.prefix, WILDCARD_EID, u.ip, u.port);
+    send(s.one(u, wx));
+    state_named("wildcard permit, first user writer", 1'b1, REASON_STATIC);
+    send(s.one(u, wy));
+    state_named("wildcard permit, second user writer", 1'b1, REASON_STATIC);
+    send(s.user(u, '{wy, wx}));
+    state_named("wildcard permit, both writers in one message", 1'b1, REASON_STATIC);
+    subs = frames::sub_data_frag(frames::default_data(), 32'h0, wy, 64'd3, s.small_payload(5));
+    send(s.message(u, subs));
+    state_named("wildcard permit, DATA_FRAG", 1'b1, REASON_STATIC);
+    send(earliest(u, EID_SEDP_PUB));
+    state_named("wildcard permit, SEDP writer", 1'b1, REASON_STATIC);
+    send(earliest(u, EID_C3_WRITER));
+    state_named("wildcard permit, built-in writer of kind C3", 1'b1, REASON_STATIC);
+    send(earliest(u, WILDCARD_EID));
+    state_named("wildcard permit, writer entity ID 0", 1'b1, REASON_STATIC);
+    send(earliest(u, EID_SPDP_WRITER));
+    state_named("wildcard permit, SPDP writer", 1'b1, REASON_SPDP);
+
+    // Another port, address or prefix
+    send(s.one_from(u, wx, u.ip, u.port + 16'd1));
+    state_named("wildcard permit, wrong UDP port", 1'b0, REASON_UNKNOWN);
+    send(s.one_from(u, wx, u.ip ^ 32'h0000_0100, u.port));
+    state_named("wildcard permit, wrong IPv4 address", 1'b0, REASON_UNKNOWN);
+    send(s.one(other, wx));
+    state_named("wildcard permit, another prefix", 1'b0, REASON_UNKNOWN);
+    drain();
+
+    // Exact again for one writer, then a wildcard again, then invalid
+    write_static(4, 1'b1, u.prefix, wx, u.ip, u.port);
+    send(s.one(u, wx));
+    state_named("wildcard permit rewritten exact, its writer", 1'b1, REASON_STATIC);
+    send(s.one(u, wy));
+    state_named("wildcard permit rewritten exact, other writer", 1'b0, REASON_UNKNOWN);
+    send(earliest(u, EID_SEDP_PUB));
+    state_named("wildcard permit rewritten exact, SEDP writer", 1'b0, REASON_UNKNOWN);
+    write_static(4, 1'b1, u.prefix, WILDCARD_EID, u.ip, u.port);
+    send(s.one(u, wy));
+    state_named("wildcard permit written again, other writer", 1'b1, REASON_STATIC);
+    write_static(4, 1'b0, u.prefix, WILDCARD_EID, u.ip, u.port);
+    send(s.one(u, wx));
+    state_named("wildcard permit with valid 0, user writer", 1'b0, REASON_UNKNOWN);
+    send(earliest(u, EID_SEDP_PUB));
+    state_named("wildcard permit with valid 0, SEDP writer", 1'b0, REASON_UNKNOWN);
+    drain();
+
+    // An SEDP announcement from an address other than the stored one is
+    // taken on a wildcard permit, and its writer meets a reader
+    moved = a;
+    moved.ip = a.ip ^ 32'h0000_0080;
+    write_static(6, 1'b1, a.prefix, WILDCARD_EID, moved.ip, 16'd7410);
+    announce(moved, stimulus::endpoint(a, wz, "Wild", -1, -1, -1), 1'b1);
+    state_named("wildcard permit, SEDP announcement from another address", 1'b1,
+                REASON_STATIC);
+    announce(a, stimulus::endpoint(a, stimulus::reader(24'h0D_0004), "Wild", -1, -1, -1),
+             1'b0);
+    settle();
+    send(s.one(a, wz));
+    state_named("wildcard permit, writer announced from another address", 1'b1,
+                REASON_PERMIT);
+
+    // A wildcard permit of a known participant ranks above rules 3 and 4
+    write_static(5, 1'b1, a.prefix, WILDCARD_EID, a.ip, a.port);
+    send(earliest(a, EID_SEDP_SUB));
+    state_named("wildcard permit of a known participant, SEDP writer", 1'b1, REASON_STATIC);
+    send(s.one(a, stimulus::writer(24'h0D_0005)));
+    state_named("wildcard permit of a known participant, writer without a permit", 1'b1,
+                REASON_STATIC);
+    read_some('{CNT_REASON_BASE + REASON_STATIC});
+    check_count("wildcard permit, reason 4 records", CNT_REASON_BASE + REASON_STATIC,
+                reason4_start, 25);
   endtask
 
   // ---------------------------------------------------------------------------
