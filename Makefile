@@ -10,9 +10,9 @@ MAKEFLAGS   += --no-builtin-rules
 
 DESIGN      := ddsfw
 DESIGN_TOP  := ddsfw_top
-BUILD       := build/$(DESIGN)
+BUILD       := build/ddsfw_133
 THREADS     := 8
-CORE_PERIOD := 8.333
+CORE_PERIOD := 7.5
 
 include tools/tools.mk
 
@@ -220,7 +220,7 @@ export ECO_LIBS_SLOW ECO_LIBS_FAST
 
 include flow/layout.mk
 include flow/finish.mk
-include flow/eco.mk
+include flow/releases.mk
 include tests/checks.mk
 include tests/units.mk
 
@@ -239,10 +239,10 @@ $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb flow/write_netlist.tcl
 # netlist proved equal to the RTL, the early sign-off on the placed DEF, and
 # the floorplan and scan targets with their bad case
 SIGNOFF        := signoff
-SIGNOFF_CONFIG := signoff/ddsfw.toml
+SIGNOFF_CONFIG := signoff/ddsfw_133.toml
 CI_DIR         := build/signoff
 
-.PHONY: ci ci-sources ci-layout finish signoff signoff-1.0 own-checks
+.PHONY: ci ci-sources ci-layout finish signoff signoff-2.0 own-checks
 ci: ci-sources ci-layout
 
 ci-sources:
@@ -299,15 +299,17 @@ margin-check: $(LAYOUT_DIR)/grt.odb
 	    $(PNR) -exit -no_init flow/margin_check.tcl || exit 1; \
 	done
 
-# Release 1.0, then release 1.1 as an ECO on its database (flow/eco.mk)
-signoff-1.0: finish
+# The speed grade from a clean checkout to GDS, its whole sign-off and own
+# checks, then the rebuilds of releases 1.0 and 1.1 (flow/releases.mk)
+signoff-2.0: finish
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --record --out $(CI_DIR)/full || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --record --out $(CI_DIR)/full || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 signoff:
 	status=0; \
+	$(MAKE) signoff-2.0 || status=1; \
 	$(MAKE) signoff-1.0 || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status

@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 8.333,
-      "target_ns": 8.333
+      "period_ns": 7.5,
+      "target_ns": 7.5
     },
     {
       "port": "clk_pt",

@@ -6,7 +6,7 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk_core -period 8.333 [get_ports clk_core]
+create_clock -name clk_core -period 7.5   [get_ports clk_core]
 create_clock -name clk_pt   -period 8.0   [get_ports clk_pt]
 
 # ------------------------------------------------------------------------------
@@ -27,7 +27,7 @@ array set ddsfw_sdc {
     stream       4.2
     passthrough  3.6
     other        4.2
-    core_bound   8.333
+    core_bound   7.5
     pt_bound     8.0
 }
 

@@ -1,12 +1,16 @@
 # ==============================================================================
-# ddsfw.toml  Sign-off configuration of the DDS pinhole filter block
+# ddsfw.toml  Sign-off configuration of release 1.0
 # ==============================================================================
 
+# Release 1.0 is built in a worktree of its commit (flow/releases.mk). Its
+# design file and mode constraints are copies that name the worktree's files
+# from the project's root.
+
 include = "signoff/ddsfw.limits.toml"
-design  = "design.json"
+design  = "build/release_views/ddsfw_1_0.json"
 
 [vars]
-build = "build/ddsfw"
+build = "build/release/build/ddsfw"
 
 [files]
 synth = "$build/synth/ddsfw.v"
@@ -25,11 +29,11 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/ddsfw_func.sdc"]
+sdc  = ["build/release_views/constraints/ddsfw_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/ddsfw_shift.sdc"]
+sdc  = ["build/release_views/constraints/ddsfw_shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -2,13 +2,17 @@
 # ddsfw_eco.toml  Sign-off configuration of release 1.1, an ECO on 1.0
 # ==============================================================================
 
-include = ["signoff/ddsfw.limits.toml", "signoff/ddsfw_eco_frozen.toml"]
+# Release 1.1 is built in the worktree of release 1.0 (flow/releases.mk).
+# Its design file, mode constraints and frozen table are copies that name
+# the worktree's files from the project's root.
+
+include = ["signoff/ddsfw.limits.toml", "build/release_views/ddsfw_eco_frozen.toml"]
 name    = "ddsfw-eco"
-design  = "$eco/src/design.json"
+design  = "build/release_views/ddsfw_1_1.json"
 
 [vars]
-build = "build/ddsfw"
-eco   = "build/ddsfw_eco"
+build = "build/release/build/ddsfw"
+eco   = "build/release/build/ddsfw_eco"
 
 [files]
 synth = "$eco/synth/ddsfw.v"
@@ -27,11 +31,11 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/ddsfw_func.sdc"]
+sdc  = ["build/release_views/constraints/ddsfw_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/ddsfw_shift.sdc"]
+sdc  = ["build/release_views/constraints/ddsfw_shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Macros

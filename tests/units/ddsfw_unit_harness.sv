@@ -13,7 +13,7 @@ module ddsfw_unit_harness;
   // Settings
   // ---------------------------------------------------------------------------
 
-  localparam real CORE_PERIOD_NS = 8.333;
+  localparam real CORE_PERIOD_NS = 7.5;
   localparam real PT_PERIOD_NS   = 8.0;
   localparam int  RESET_CYCLES   = 8;
   localparam int  STARTUP_LIMIT  = 4_000;

@@ -12,7 +12,7 @@ module ddsfw_xcheck_tb;
   // Settings
   // ---------------------------------------------------------------------------
 
-  localparam real CORE_PERIOD_NS = 8.333;
+  localparam real CORE_PERIOD_NS = 7.5;
   localparam real PT_PERIOD_NS   = 8.0;
   localparam int  IDLE_CYCLES    = 5;
   localparam int  RESET_CYCLES   = 8;

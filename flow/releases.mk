@@ -1,0 +1,139 @@
+# ==============================================================================
+# releases.mk  Rebuild and sign-off of releases 1.0 and 1.1
+# ==============================================================================
+
+# Included after the layout files. Both releases are built from a worktree
+# of their commit, in that worktree's own build folder, so that the sources,
+# constraints and flow of the speed grade never reach them. They are signed
+# off from the project's root, where the lock holds, with configurations
+# that point into the worktree.
+
+# ------------------------------------------------------------------------------
+# Worktree
+# ------------------------------------------------------------------------------
+
+RELEASE_COMMIT  := af744d94ef407ef2e8fff0805220e46972516295
+RELEASE_SRC     := build/release
+RELEASE_VIEWS   := build/release_views
+RELEASE_BUILD   := $(RELEASE_SRC)/build
+RELEASE_SIGNOFF := $(RELEASE_BUILD)/signoff
+
+# Final DEF and GDS of each release, sha256, as released
+RELEASE_1_0_DEF := f3fc718c32345d692a24af0fe4c54b95541ef07cbb92296b44740655dc8ec706
+RELEASE_1_0_GDS := c2ef7bd7464467040bb62ef882dfded66509e0b9edb7f283fefb2051e998501a
+RELEASE_1_1_DEF := 39be12c5739ea79e4f38de91c237327c3cde7427a0720e1608c88201ef44cf4c
+RELEASE_1_1_GDS := d2d441e1ba4e261d7429aa9cadc1e6a8109ba134aaafd4ab6b92b69b7a88d11f
+
+# Make in the worktree with none of the settings that this build exports
+RELEASE_UNSET := MAKEFLAGS MFLAGS MAKELEVEL ECO_LIBS_SLOW ECO_LIBS_FAST LAYOUT_LIBS_FAST LAYOUT_RCX_RULES \
+                 HANDOFF_DIR LAYOUT_TOP LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_KIT_LISTS LAYOUT_THREADS \
+                 LAYOUT_TECH_LEF LAYOUT_LEFS LAYOUT_LIBS LAYOUT_KIT_RC
+release_make = env $(addprefix -u ,$(RELEASE_UNSET)) make -C $(RELEASE_SRC) --no-print-directory
+
+# A worktree at another commit is an error, never moved
+$(RELEASE_SRC)/Makefile:
+	@mkdir -p $(dir $(RELEASE_SRC))
+	git worktree prune
+	git worktree add --detach $(RELEASE_SRC) $(RELEASE_COMMIT)
+
+.PHONY: release-src
+release-src: $(RELEASE_SRC)/Makefile
+	@test "$$(git -C $(RELEASE_SRC) rev-parse HEAD)" = $(RELEASE_COMMIT) \
+	  || { echo "release-src: $(RELEASE_SRC) is not at $(RELEASE_COMMIT)"; exit 1; }
+	@test -z "$$(git -C $(RELEASE_SRC) status --porcelain)" \
+	  || { echo "release-src: $(RELEASE_SRC) has local changes"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Views for sign-off from the root
+# ------------------------------------------------------------------------------
+
+# The design files, mode constraints and frozen start name their files from
+# the worktree's root. Copies that name them from the project's root are
+# written here, with nothing else changed.
+RELEASE_SDCS := $(addprefix $(RELEASE_VIEWS)/constraints/,ddsfw_func.sdc ddsfw_shift.sdc)
+
+$(RELEASE_VIEWS)/ddsfw_1_0.json: release-src flow/eco_design.py
+	@mkdir -p $(@D)
+	cp $(RELEASE_SRC)/design.json $@
+	python3 flow/eco_design.py $@ $(RELEASE_SRC)
+
+$(RELEASE_VIEWS)/ddsfw_1_1.json: release-1.1-layout flow/eco_design.py
+	@mkdir -p $(@D)
+	cp $(RELEASE_BUILD)/ddsfw_eco/src/design.json $@
+	python3 flow/eco_design.py $@ $(RELEASE_SRC)
+
+$(RELEASE_VIEWS)/constraints/%.sdc: release-src
+	@mkdir -p $(@D)
+	sed 's|^source constraints/|source $(RELEASE_SRC)/constraints/|' $(RELEASE_SRC)/constraints/$*.sdc > $@
+	grep -q '^source $(RELEASE_SRC)/constraints/ddsfw_ports.sdc$$' $@
+
+$(RELEASE_VIEWS)/ddsfw_eco_frozen.toml: release-src
+	@mkdir -p $(@D)
+	sed 's|^start  = "build/|start  = "$(RELEASE_BUILD)/|' $(RELEASE_SRC)/signoff/ddsfw_eco_frozen.toml > $@
+	grep -q '^start  = "$(RELEASE_BUILD)/ddsfw/layout/final.def"$$' $@
+
+.PHONY: release-views
+release-views: $(RELEASE_VIEWS)/ddsfw_1_0.json $(RELEASE_SDCS)
+
+# ------------------------------------------------------------------------------
+# Layouts
+# ------------------------------------------------------------------------------
+
+# $(1) file, $(2) sha256 as released
+define release_hash
+@echo "$(2)  $(1)" | sha256sum --check --quiet \
+  || { echo "release: $(1) differs from the released file"; sha256sum $(1); exit 1; }
+@echo "release: $(1) is the released file"
+endef
+
+.PHONY: release-1.0-layout release-1.1-layout
+release-1.0-layout: release-src
+	$(release_make) finish
+	$(call release_hash,$(RELEASE_BUILD)/ddsfw/layout/final.def,$(RELEASE_1_0_DEF))
+	$(call release_hash,$(RELEASE_BUILD)/ddsfw/layout/final.gds,$(RELEASE_1_0_GDS))
+
+release-1.1-layout: release-1.0-layout
+	$(release_make) eco
+	$(call release_hash,$(RELEASE_BUILD)/ddsfw_eco/layout/final.def,$(RELEASE_1_1_DEF))
+	$(call release_hash,$(RELEASE_BUILD)/ddsfw_eco/layout/final.gds,$(RELEASE_1_1_GDS))
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# A rebuild is judged against the recorded figures of its release and never
+# records. The sign-off folders lie where the release's own checks read them.
+RELEASE_1_0_CONFIG := signoff/ddsfw.toml
+RELEASE_1_1_CONFIG := signoff/ddsfw_eco.toml
+
+.PHONY: signoff-1.0 eco-signoff eco-release release-own-checks-1.0 release-own-checks-1.1
+signoff-1.0: release-1.0-layout release-views
+	status=0; \
+	$(SIGNOFF) run $(RELEASE_1_0_CONFIG) --out $(RELEASE_SIGNOFF)/full || status=1; \
+	$(MAKE) --no-print-directory release-own-checks-1.0 || status=1; \
+	exit $$status
+
+release-own-checks-1.0: release-src
+	$(release_make) own-checks
+
+eco-signoff: release-1.1-layout release-views $(RELEASE_VIEWS)/ddsfw_1_1.json $(RELEASE_VIEWS)/ddsfw_eco_frozen.toml
+	status=0; \
+	$(SIGNOFF) run $(RELEASE_1_1_CONFIG) --out $(RELEASE_SIGNOFF)/eco/full || status=1; \
+	$(MAKE) --no-print-directory release-own-checks-1.1 || status=1; \
+	exit $$status
+
+release-own-checks-1.1: release-src
+	$(release_make) eco-checks
+
+eco-release: release-1.1-layout release-views $(RELEASE_VIEWS)/ddsfw_1_1.json $(RELEASE_VIEWS)/ddsfw_eco_frozen.toml
+	$(SIGNOFF) run $(RELEASE_1_1_CONFIG) --release --out $(RELEASE_SIGNOFF)/eco/release
+
+# The kit's extra DRC rules on the GDS of release 1.1, which its sign-off
+# leaves out. The configuration is copied with only that setting changed.
+RELEASE_EXTRA_DRC_CONFIG := $(RELEASE_VIEWS)/ddsfw_eco_extra_drc.toml
+
+.PHONY: drc-extra-1.1
+drc-extra-1.1: release-1.1-layout release-views $(RELEASE_VIEWS)/ddsfw_1_1.json $(RELEASE_VIEWS)/ddsfw_eco_frozen.toml
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(RELEASE_1_1_CONFIG) > $(RELEASE_EXTRA_DRC_CONFIG)
+	grep -qx 'extra_rules = true' $(RELEASE_EXTRA_DRC_CONFIG)
+	$(SIGNOFF) run $(RELEASE_EXTRA_DRC_CONFIG) --only drc --out $(RELEASE_SIGNOFF)/eco/drc_extra
