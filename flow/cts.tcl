@@ -32,8 +32,7 @@ set cts_setup_margin   $setup_margin(cts)
 # estimate to pass with extracted wires.
 set cts_hold_margin    0.10
 
-# Clock lead of every SRAM over the mean arrival at the registers around it
-set sram_clock_lead    0.80
+# The SRAM clock lead is a layout setting, since placement timing plans it too
 set sram_clock_pin     A_CLK
 set sram_clock_buffer  sg13g2_buf_8
 
@@ -49,55 +48,6 @@ foreach cell [read_list clock_cells.txt] {
 set clock_root_buffer  sg13g2_buf_8
 set clock_max_fanout   8
 set clock_max_skew     0.20
-
-# ------------------------------------------------------------------------------
-# Input port buffers
-# ------------------------------------------------------------------------------
-
-# Input loads other than buffers, inverters, diodes and delay cells
-proc unbuffered_load {bterm} {
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {![regexp {^sg13g2_(buf|inv|antennanp|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc input_ports {} {
-  set ports {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
-    if {[$bterm getName] in {clk_core clk_pt}} continue
-    lappend ports $bterm
-  }
-  return $ports
-}
-
-# Every port that switches meets a buffer first. buffer_ports leaves out
-# the ports under case analysis (scan_en, scan_mode), which get theirs by
-# insert_buffer. The buffers are kept by dont_touch, because setup repair
-# removes buffers that do not pay.
-set port_buffer sg13g2_buf_4
-buffer_ports -inputs -buffer_cell $port_buffer
-buffer_ports -outputs -buffer_cell $port_buffer
-foreach bterm [input_ports] {
-  if {![unbuffered_load $bterm]} continue
-  set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
-  set box [$bterm getBBox]
-  insert_buffer -net [get_nets [plain [[$bterm getNet] getName]]] -buffer_cell $port_buffer \
-    -buffer_name port_buffer_$name -net_name port_net_$name \
-    -location [list [microns [$box xMin]] [microns [$box yMin]]]
-}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk_core clk_pt}} continue
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
-      set_dont_touch [get_cells [plain [[$iterm getInst] getName]]]
-    }
-  }
-}
 
 # ------------------------------------------------------------------------------
 # Clock trees

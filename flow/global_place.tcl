@@ -159,6 +159,18 @@ foreach macro [find_macros] {
 puts "global_place: [llength $held] read-data registers held at their SRAM pins"
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Every port that switches meets a buffer first, inserted before placement so
+# that placement and its repair time the ports as they are built. buffer_ports
+# leaves out the ports under case analysis (scan_en, scan_mode), which get
+# theirs by insert_buffer, as do the scan inputs once the chains are stitched.
+buffer_ports -inputs -buffer_cell $port_buffer
+buffer_ports -outputs -buffer_cell $port_buffer
+puts "global_place: [buffer_unbuffered_inputs] port buffers"
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 

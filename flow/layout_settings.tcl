@@ -41,6 +41,21 @@ set halo_pin               4.0
 set mouth_depth           40.0
 
 # ------------------------------------------------------------------------------
+# Clock offsets
+# ------------------------------------------------------------------------------
+
+# The tree stage clocks every SRAM this much ahead of the mean register
+# arrival, and placement timing plans it. The gate lead is the mean advance
+# of the clock gates over their registers on the previous tree (flow notes,
+# section 11.2), and is checked again on each new tree.
+set sram_clock_lead        0.80
+set gate_clock_lead        0.60
+set clock_gate_cells       {sg13g2_slgcp_1}
+
+# Port buffers
+set port_buffer            sg13g2_buf_4
+
+# ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 

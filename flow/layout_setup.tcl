@@ -70,12 +70,49 @@ proc read_constraints {} {
   }
 
   set_layer_parasitics
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    clear_clock_offsets
+  } else {
+    plan_clock_offsets
+  }
 
   set barred {}
   set file [open [file join $::env(LAYOUT_KIT_LISTS) barred.txt] r]
   while {[gets $file name] >= 0} { if {$name ne ""} { lappend barred $name } }
   close $file
   set_dont_use $barred
+}
+
+# Ideal clocks see none of the lead that the tree stage gives the SRAM
+# clocks, nor the lead of the clock gates, which sit higher in the tree than
+# the registers behind them. Placement timing is given both as latencies on
+# pins. A latency on a gate's clock pin would also reach its registers, so
+# every register clock pin is set to zero first.
+proc plan_clock_offsets {} {
+  set_clock_latency 0 [all_registers -edge_triggered -clock_pins]
+  foreach inst [find_macros] {
+    set_clock_latency [expr {-$::sram_clock_lead}] [get_pins [plain [$inst getName]]/A_CLK]
+  }
+  set gates 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::clock_gate_cells} continue
+    set_clock_latency [expr {-$::gate_clock_lead}] [get_pins [plain [$inst getName]]/CLK]
+    incr gates
+  }
+  puts [format "constraints: planned clock offsets, %.2f ns on %d SRAMs and %.2f ns on %d clock gates" \
+    -$::sram_clock_lead [llength [find_macros]] -$::gate_clock_lead $gates]
+}
+
+# A session that builds the tree reads its constraints again, and the
+# planned offsets must not outlive the ideal clocks
+proc clear_clock_offsets {} {
+  set pins [all_registers -edge_triggered -clock_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::clock_gate_cells} {
+      lappend pins [get_pins [plain [$inst getName]]/CLK]
+    }
+  }
+  unset_clock_latency $pins
 }
 
 # Before the chains are stitched every scan data input is open and counts as
@@ -93,6 +130,59 @@ proc check_constraints {{scan_state stitched}} {
     puts [join [lrange $faults 0 49] \n]
     error "constraints: [llength $faults] unconstrained endpoints or unclocked registers"
   }
+}
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+# Input loads other than buffers, inverters, diodes and delay cells
+proc unbuffered_load {bterm} {
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![regexp {^sg13g2_(buf|inv|antennanp|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Inputs that have loads but no buffer get one beside the pin. Every port
+# buffer is then kept by dont_touch, because setup repair removes buffers
+# that do not pay. Returns the number of port buffers.
+proc buffer_unbuffered_inputs {} {
+  set block [ord::get_db_block]
+  foreach bterm [input_ports] {
+    if {![unbuffered_load $bterm]} continue
+    set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+    set box [$bterm getBBox]
+    insert_buffer -net [get_nets [plain [[$bterm getNet] getName]]] -buffer_cell $::port_buffer \
+      -buffer_name port_buffer_$name -net_name port_net_$name \
+      -location [list [microns [$box xMin]] [microns [$box yMin]]]
+  }
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk_core clk_pt}} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $::port_buffer} {
+        set_dont_touch [get_cells [plain [[$iterm getInst] getName]]]
+        incr count
+      }
+    }
+  }
+  set unbuffered [lmap bterm [input_ports] { expr {[unbuffered_load $bterm] ? [$bterm getName] : [continue]} }]
+  if {[llength $unbuffered]} { error "ports: inputs without a buffer: [lrange $unbuffered 0 9]" }
+  return $count
+}
+
+proc input_ports {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in {clk_core clk_pt}} continue
+    lappend ports $bterm
+  }
+  return $ports
 }
 
 # ------------------------------------------------------------------------------

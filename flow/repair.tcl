@@ -6,6 +6,8 @@ source [file join [file dirname [info script]] layout_setup.tcl]
 read_stage scan_stitch
 read_constraints
 
+# Scan inputs reach their first flops only now
+puts "repair: [buffer_unbuffered_inputs] port buffers"
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
