@@ -393,6 +393,76 @@ are.
        frame. ``walk_on`` acts only together with a clear ``stop``, and both
        are cleared at the next frame start.
 
+5.3 Model Weaknesses
+--------------------
+
+The model gives another outcome than the design in three cases, so the bench
+sends none of them. Each is shown by a variant of the unit bench
+``tests/units/ddsfw_announce_tb.sv``, which states the design's records and
+counter changes as the expected outcome and notes what the model gives for
+the same frame. The figures below come from ``make units`` with seeds 1 to 4,
+where all three variants pass. In ``make units-bad`` each variant fails its
+own checks and no other on a spoilt input: lists that end within their DATA
+(runaway), frames sent whole (cut), and the last inline parameter left
+unpadded with its sentinel right behind the value (inline).
+
+The three cases are listed below with the design's outcome, the model's and
+the reason for the difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 24 30
+
+   * - Case (variant)
+     - Design
+     - Model
+     - Reason
+   * - An SEDP or SPDP parameter, or an inline QoS list, that runs past its
+       DATA, with more DATA behind it in the frame (runaway)
+     - The walk goes on. A runaway SEDP or SPDP announcement or inline QoS
+       list followed by a built-in writer and a user writer without a permit
+       gives three check records (the announcement's, pass with reason 2,
+       drop with reason 6) and a final drop with reason 7. Counter 10 rises
+       by 1, and counters 2 and 6 count the later records. An SPDP
+       announcement behind the runaway list is learned (counter 14 + 1), and
+       its participant then passes with reason 2.
+     - One check record for the announcement and the final record. The
+       later records and their counts are missing, and the SPDP
+       announcement behind the list is not applied, so its participant
+       drops with reason 5.
+     - The model leaves its submessage loop once an extraction fault sets
+       the frame drop. The specification leaves open how many check records
+       a malformed frame gives, so the design's outcome is allowed.
+   * - A runaway list in a whole DATA, then a frame that ends before its
+       IPv4 total length (cut)
+     - Counters 10 and 11 both rise by 1, with the cut at the end of the
+       runaway DATA or behind the writer ID of a later DATA, and with a
+       runaway SEDP parameter or inline QoS list. A cut inside the runaway
+       DATA makes the announcement ignored, and counter 11 alone rises.
+     - Counter 10 alone rises where the design counts both, and the record
+       of the later DATA is missing as in the first case. The frame cut
+       inside the runaway DATA agrees with the design.
+     - The model counts a truncation only in a frame without another drop.
+       The parser counts the cut at the frame end unless it found a fault
+       itself (``tkeep`` or the submessage walk), while the runaway list is
+       found later by the extractor or the inline QoS skip, which count in
+       counter 10 apart. The specification gives counter 10 to a malformed
+       frame and counter 11 to a truncated one, with no rule for a frame
+       that is both.
+   * - An inline QoS parameter whose length is not a multiple of 4 (inline)
+     - Each length is rounded up to 4 octets, counted from the start of the
+       list. An SPDP announcement behind a little-endian list with length 5
+       at octetsToInlineQos 16, and behind a big-endian list with lengths 1,
+       2, 3 and 6 at octetsToInlineQos 17, is learned (counter 14 + 1) and
+       passes with reason 1, and its participant then passes with reason 2.
+     - The skip steps by the bare length and reads the padding as a
+       header, runs past the DATA and drops the frame as malformed (reason
+       7, counter 10 + 1). The participant stays unknown.
+     - ``skip_inline_qos`` adds 4 and the length without rounding, while
+       the model's walk of the announcement's own list rounds. The
+       specification states the 4-octet alignment for the announcement's
+       list alone.
+
 
 6. Release 1.1
 ==============

@@ -1,5 +1,5 @@
 # ==============================================================================
-# units.mk  Unit benches of the table signature and parity
+# units.mk  Unit benches of the tables and announcements
 # ==============================================================================
 
 # Included after tools/tools.mk and the kit and source lists of the Makefile
@@ -10,7 +10,8 @@
 
 UNITS_DIR     := $(BUILD)/units
 UNITS_SEEDS   := 1 2 3 4
-UNITS_SOURCES := tb/ddsfw_frames.sv tests/units/ddsfw_unit_words.sv tests/units/ddsfw_unit_harness.sv
+UNITS_SOURCES := tb/ddsfw_frames.sv model/ddsfw_model.sv tests/units/ddsfw_unit_words.sv \
+                 tests/units/ddsfw_unit_harness.sv
 UNITS_COMMAND  = $(SIM) $(SIM_OPTIONS) $(SIM_SRAM_MODEL) $(addprefix -v ,$(CELL_VERILOG) $(MACRO_VERILOG)) $(RTL_FILES)
 
 # Every bench runs with each seed. The bad runs take the first seed.

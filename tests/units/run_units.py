@@ -1,5 +1,5 @@
 # ==============================================================================
-# run_units.py  Runs the table unit benches and judges their logs
+# run_units.py  Runs the unit benches and judges their logs
 # ==============================================================================
 
 import argparse
@@ -17,6 +17,9 @@ GOOD_RUNS = [
     ("scrub", "parity", []),
     ("walk", "parity", []),
     ("lookup", "parity", []),
+    ("announce", "runaway", ["+case=runaway"]),
+    ("announce", "cut", ["+case=cut"]),
+    ("announce", "inline", ["+case=inline"]),
 ]
 
 # Each bad run spoils its input and must fail these checks and no other
@@ -41,6 +44,32 @@ BAD_RUNS = [
         "permit way with bad parity does not pass its writer",
         "participant with bad parity is unknown",
     ]),
+    ("announce", "runaway", ["+case=runaway"], "whole_lists", [
+        "SEDP parameter past its DATA, records",
+        "SEDP parameter past its DATA, counters",
+        "SPDP parameter past its DATA, records",
+        "SPDP parameter past its DATA, counters",
+        "inline QoS list past its DATA, records",
+        "inline QoS list past its DATA, counters",
+        "SEDP parameter past its DATA, SPDP behind it, records",
+        "SEDP parameter past its DATA, SPDP behind it, counters",
+    ]),
+    ("announce", "cut", ["+case=cut"], "whole_frames", [
+        "runaway SEDP, cut behind a later writer ID, counters",
+        "runaway SEDP, cut at the end of its DATA, records",
+        "runaway SEDP, cut at the end of its DATA, counters",
+        "runaway SEDP, cut inside its DATA, records",
+        "runaway SEDP, cut inside its DATA, counters",
+        "runaway inline QoS, cut behind a later writer ID, counters",
+    ]),
+    ("announce", "inline", ["+case=inline"], "unrounded", [
+        "inline QoS length 5, little-endian, records",
+        "inline QoS length 5, little-endian, counters",
+        "participant of inline QoS length 5 is known, records",
+        "inline QoS lengths 1 2 3 6, big-endian, odd offset, records",
+        "inline QoS lengths 1 2 3 6, big-endian, odd offset, counters",
+        "participant of inline QoS lengths 1 2 3 6 is known, records",
+    ]),
 ]
 
 RUN_TIMEOUT_S = 300
@@ -53,7 +82,7 @@ RESULT_LINE = re.compile(r"^UNITS RESULT (\S+) (\S+) seed (\d+) fault (\S+) (PAS
 
 
 def parse_arguments():
-    parser = argparse.ArgumentParser(description="Run the table unit benches and judge their logs.")
+    parser = argparse.ArgumentParser(description="Run the unit benches and judge their logs.")
     parser.add_argument("--command", required=True, help="simulator command with its options and design files")
     parser.add_argument("--sources", required=True, help="bench sources shared by every run")
     parser.add_argument("--bench-dir", required=True, help="folder of the ddsfw_BENCH_tb.sv files")
@@ -179,7 +208,7 @@ def main():
             outcome = "pass" if not reasons else "FAIL"
         else:
             outcome = "failed as expected" if not reasons else "FAIL"
-        row = f"{target} {bench:<9} {variant:<6} seed {seed:<3} fault {fault:<15} exit {status:<3} {elapsed:6.2f} s  {outcome}"
+        row = f"{target} {bench:<9} {variant:<7} seed {seed:<3} fault {fault:<15} exit {status:<3} {elapsed:6.2f} s  {outcome}"
         print(row, flush=True)
         rows.append(row)
         for reason in reasons:
