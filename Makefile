@@ -204,17 +204,6 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 	cp $< $@
 
 # ------------------------------------------------------------------------------
-# Timing set-up of the ECO
-# ------------------------------------------------------------------------------
-
-# Sign-off reads the flow platform's copy of the cell Liberty, whose input
-# pins carry no capacitance range, and the ECO times with the same files
-FLOW_HOME     ?= /opt/orfs/flow
-ECO_LIBS_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_LIBS_SLOW)
-ECO_LIBS_FAST := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MACRO_LIBS_FAST)
-export ECO_LIBS_SLOW ECO_LIBS_FAST
-
-# ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
 
@@ -272,7 +261,8 @@ OWN_CHECKS := "units units-bad" \
               "rc-correlate" \
               "margin-check" \
               "handoff-check handoff-check-bad" \
-              "timer-compare timer-compare-bad"
+              "timer-compare timer-compare-bad" \
+              "kit-timing kit-timing-bad"
 
 own-checks: $(LAYOUT_DIR)/final.v
 	@status=0; \
@@ -280,24 +270,6 @@ own-checks: $(LAYOUT_DIR)/final.v
 	  $(MAKE) --no-print-directory $$targets || { echo "own-checks: $$targets FAILED"; status=1; }; \
 	done; \
 	exit $$status
-
-# Global-route estimate of the 200 worst setup paths against their
-# extracted delay, and each stage's slack net of its margin against the
-# signed-off slack on the same endpoints
-RC_TABLE       := flow/layer_rc.tcl
-SIGNOFF_TIMING := $(CI_DIR)/full/timing/func/slow_1p08V_125C/sta.tsv
-
-.PHONY: rc-correlate margin-check
-rc-correlate: $(LAYOUT_DIR)/final_slow.spef $(LAYOUT_DIR)/grt.odb
-	CORRELATE_DIR=$(LAYOUT_DIR) CORRELATE_STAGE=final $(PNR) -exit -no_init flow/rc_correlate.tcl
-	CORRELATE_DIR=$(LAYOUT_DIR) CORRELATE_STAGE=grt CORRELATE_RC=$(RC_TABLE) $(PNR) -exit -no_init flow/rc_correlate.tcl
-
-margin-check: $(LAYOUT_DIR)/grt.odb
-	@test -s $(SIGNOFF_TIMING) || { echo "margin-check: $(SIGNOFF_TIMING) is missing, run the sign-off first"; exit 1; }
-	for stage in place cts grt; do \
-	  MARGIN_DIR=$(LAYOUT_DIR) MARGIN_STAGE=$$stage MARGIN_RC=$(RC_TABLE) MARGIN_SIGNOFF=$(SIGNOFF_TIMING) \
-	    $(PNR) -exit -no_init flow/margin_check.tcl || exit 1; \
-	done
 
 # The speed grade from a clean checkout to GDS, its whole sign-off and own
 # checks, then the rebuilds of releases 1.0 and 1.1 (flow/releases.mk)
@@ -315,65 +287,10 @@ signoff:
 	exit $$status
 
 # ------------------------------------------------------------------------------
-# ECO timer against sign-off
+# Own timing checks
 # ------------------------------------------------------------------------------
 
-# Endpoint slack of the ECO's timing set-up (flow/eco_timing.tcl) against the
-# sign-off table of the same layout: the worst 100 setup endpoints at the
-# slow corner and the worst 100 hold endpoints at the fast one, each within
-# 20 ps. TIMER_LAYOUT, TIMER_STAGE and TIMER_SIGNOFF may name another layout
-# and sign-off run, such as those of the ECO.
-TIMER_LAYOUT  ?= $(LAYOUT_DIR)
-TIMER_STAGE   ?= final
-TIMER_SIGNOFF ?= $(CI_DIR)/full/timing/func
-TIMER_DIR     ?= $(TIMER_LAYOUT)/timer
-TIMER_BAD_DIR := $(TIMER_DIR)/bad
-TIMER_SPEFS   := $(TIMER_DIR)/signoff_slow.spef $(TIMER_DIR)/signoff_fast.spef
-timer_table_slow := $(TIMER_SIGNOFF)/slow_1p08V_125C/sta.tsv
-timer_table_fast := $(TIMER_SIGNOFF)/fast_1p32V_m40C/sta.tsv
-
-.PHONY: timer-compare timer-compare-bad
-
-$(TIMER_SPEFS) &: $(TIMER_LAYOUT)/$(TIMER_STAGE).def $(LAYOUT_RCX_RULES) flow/eco_timing.tcl flow/timer_compare.tcl
-	@mkdir -p $(TIMER_DIR)
-	@echo "timer-compare: extraction of $<"
-	@COMPARE_STEP=spef COMPARE_DIR=$(TIMER_DIR) COMPARE_DEF=$< \
-	  $(OPENROAD) -threads $(LAYOUT_THREADS) -exit -no_init flow/timer_compare.tcl > $(TIMER_DIR)/spef.log 2>&1 \
-	  || { tail -n 20 $(TIMER_DIR)/spef.log; exit 1; }
-
-# $(1) corner, $(2) sign-off table, $(3) report, $(4) log
-timer_compare_run = env COMPARE_STEP=slack COMPARE_DIR=$(TIMER_DIR) COMPARE_CORNER=$(1) COMPARE_SIGNOFF=$(2) \
-  COMPARE_DB=$(TIMER_LAYOUT)/$(TIMER_STAGE).odb COMPARE_REPORT=$(3) $(PNR) -exit -no_init flow/timer_compare.tcl > $(4) 2>&1
-
-timer-compare: $(TIMER_SPEFS) $(timer_table_slow) $(timer_table_fast)
-	@status=0; \
-	for entry in slow:$(timer_table_slow) fast:$(timer_table_fast); do \
-	  IFS=: read -r corner table <<< "$$entry"; \
-	  log=$(TIMER_DIR)/compare_$$corner.log; \
-	  $(call timer_compare_run,$$corner,$$table,$(TIMER_DIR)/compare_$$corner.rpt,$$log) || status=1; \
-	  grep -E '^timer-compare' $$log || { tail -n 20 $$log; status=1; }; \
-	done; \
-	exit $$status
-
-# Two bad cases, each of which must fail the slow corner: the worst setup
-# slack of the sign-off table moved by 30 ps, and the kit's cell Liberty
-timer-compare-bad: $(TIMER_SPEFS) $(timer_table_slow)
-	@mkdir -p $(TIMER_BAD_DIR)
-	@awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$1 == "slack" && $$2 == "max" && (!at || $$5 < worst)) { worst = $$5; at = FNR } next } \
-	  FNR == at { $$5 = sprintf("%.6f", $$5 + 0.030) } { print }' $(timer_table_slow) $(timer_table_slow) > $(TIMER_BAD_DIR)/shifted.tsv
-	@test $$(diff $(timer_table_slow) $(TIMER_BAD_DIR)/shifted.tsv | grep -c '^>') -eq 1
-	@for entry in shifted:$(TIMER_BAD_DIR)/shifted.tsv:'1 over 20 ps: FAIL' \
-	             kit_liberty:$(timer_table_slow):'over 20 ps: FAIL'; do \
-	  IFS=: read -r name table fault <<< "$$entry"; \
-	  log=$(TIMER_BAD_DIR)/$$name.log; \
-	  libs="$(ECO_LIBS_SLOW)"; [ $$name = kit_liberty ] && libs="$(LAYOUT_LIBS)"; \
-	  if ECO_LIBS_SLOW="$$libs" $(call timer_compare_run,slow,$$table,$(TIMER_BAD_DIR)/$$name.rpt,$$log); then \
-	    echo "timer-compare-bad: $$name passed, see $$log"; exit 1; \
-	  fi; \
-	  grep '^timer-compare' $$log || true; \
-	  grep -q "^timer-compare: slow setup.*$$fault$$" $$log || { echo "timer-compare-bad: $$name failed without '$$fault', see $$log"; exit 1; }; \
-	  echo "timer-compare-bad: $$name failed as expected"; \
-	done
+include flow/timing.mk
 
 # The kit's extra DRC rules on the final GDS, which the whole run leaves out
 # because they take about an hour on this die. The configuration is copied

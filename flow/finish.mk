@@ -77,16 +77,29 @@ endif
 # Extraction and final timing
 # ------------------------------------------------------------------------------
 
+# Extraction and timing follow sign-off: openroad extracts the final DEF, and
+# the router times one corner a session with the parasitics read before the
+# constraints. The flow's own timing keeps the kit's cell Liberty.
+OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
+TIMING_MODES     := func shift
+TIMING_CORNERS   := slow fast
+timing_sdc_func  := $(LAYOUT_SDC)
+timing_sdc_shift := $(LAYOUT_SDC_SHIFT)
+timing_libs_slow := $(LAYOUT_LIBS)
+timing_libs_fast := $(LAYOUT_LIBS_FAST)
+
 # The stamp follows the content of the final DEF, which the fill stage or
 # an ECO writes
 $(LAYOUT_DIR)/final_spef.sum: FORCE $(LAYOUT_DIR)/final.odb
-	@{ echo "# $(PNR_VERSION)"; \
-	   sha256sum $(LAYOUT_DIR)/final.def flow/extract.tcl $(LAYOUT_COMMON) $(LAYOUT_RCX_RULES) $(LAYOUT_TECH_LEF); } > $@.new
+	@{ echo "# $(OPENROAD_VERSION)"; \
+	   sha256sum $(LAYOUT_DIR)/final.def flow/extract.tcl flow/eco_timing.tcl $(LAYOUT_COMMON) \
+	     $(LAYOUT_RCX_RULES) $(LAYOUT_TECH_LEF) $(LAYOUT_LEFS); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
+# $(1) script, $(2) settings, $(3) log, $(4) step name, $(5) tool when not the router
 define run_pnr
 	@start=$$(date +%s); \
-	if env $(2) $(PNR) -exit -no_init $(1) > $(3) 2>&1 && ! grep -Eq '$(PNR_FAIL)|^Error' $(3); then \
+	if env $(2) $(or $(5),$(PNR)) -exit -no_init $(1) > $(3) 2>&1 && ! grep -Eq '$(PNR_FAIL)|^Error' $(3); then \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  echo "layout: $(4) done in $$seconds s"; \
 	  echo "$(4) $$seconds" >> $(LAYOUT_DIR)/stage_seconds.txt; \
@@ -97,17 +110,31 @@ endef
 
 $(LAYOUT_DIR)/final_slow.spef $(LAYOUT_DIR)/final_fast.spef $(LAYOUT_DIR)/final_typ.spef &: $(LAYOUT_DIR)/final_spef.sum
 	@echo "layout: extraction"
-	$(call run_pnr,flow/extract.tcl,EXTRACT_STEP=spef,$(LAYOUT_DIR)/extract.log,extract)
+	$(call run_pnr,flow/extract.tcl,EXTRACT_STEP=spef,$(LAYOUT_DIR)/extract.log,extract,$(OPENROAD) -threads $(LAYOUT_THREADS))
 
-$(LAYOUT_DIR)/final_timing_func.sum: $(LAYOUT_DIR)/final_slow.spef $(LAYOUT_SDC) constraints/ddsfw_ports.sdc flow/extract.tcl
-	@echo "layout: final timing, func"
-	$(call run_pnr,flow/extract.tcl,EXTRACT_STEP=timing TIMING_MODE=func LAYOUT_SDC=$(LAYOUT_SDC),$(LAYOUT_DIR)/final_timing_func.log,timing_func)
-	@cat $@
+# $(1) mode, $(2) corner
+define timing_corner
+$(LAYOUT_DIR)/final_timing_$(1)_$(2).sum: $(LAYOUT_DIR)/final_$(2).spef $(timing_sdc_$(1)) constraints/ddsfw_ports.sdc \
+    $(timing_libs_$(2)) flow/extract.tcl flow/eco_timing.tcl
+	@echo "layout: final timing, $(1) at $(2)"
+	$$(call run_pnr,flow/extract.tcl,EXTRACT_STEP=timing TIMING_MODE=$(1) TIMING_CORNER=$(2) LAYOUT_SDC=$(timing_sdc_$(1)),$(LAYOUT_DIR)/final_timing_$(1)_$(2).log,timing_$(1)_$(2))
+endef
 
-$(LAYOUT_DIR)/final_timing_shift.sum: $(LAYOUT_DIR)/final_slow.spef $(LAYOUT_SDC_SHIFT) constraints/ddsfw_ports.sdc flow/extract.tcl
-	@echo "layout: final timing, shift"
-	$(call run_pnr,flow/extract.tcl,EXTRACT_STEP=timing TIMING_MODE=shift LAYOUT_SDC=$(LAYOUT_SDC_SHIFT),$(LAYOUT_DIR)/final_timing_shift.log,timing_shift)
-	@cat $@
+# The mode's summary joins its corners and counts every violation, which
+# layout-eco reads
+define timing_mode
+$(LAYOUT_DIR)/final_timing_$(1).sum: $(TIMING_CORNERS:%=$(LAYOUT_DIR)/final_timing_$(1)_%.sum)
+	@test $$$$(grep -c '^violations [0-9][0-9]*$$$$' $$^ | grep -c ':1$$$$') -eq $(words $(TIMING_CORNERS)) \
+	  || { echo "layout: a corner summary of $(1) has no violations line"; exit 1; }
+	@{ printf '%-6s %-6s %9s %10s %6s %9s %10s %6s %6s\n' mode corner setup 'setup TNS' fail hold 'hold TNS' fail limits; \
+	   awk '/^violations / { total += $$$$2; next } NF { print } END { print "violations " total }' $$^; } > $$@.partial
+	@cat $(TIMING_CORNERS:%=$(LAYOUT_DIR)/final_timing_$(1)_%.rpt) > $(LAYOUT_DIR)/final_timing_$(1).rpt
+	@mv -f $$@.partial $$@
+	@cat $$@
+endef
+
+$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_corner,$(mode),$(corner)))))
+$(foreach mode,$(TIMING_MODES),$(eval $(call timing_mode,$(mode))))
 
 # ------------------------------------------------------------------------------
 # ECO

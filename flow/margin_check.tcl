@@ -9,6 +9,7 @@ set stage        $::env(MARGIN_STAGE)
 set work_dir     $::env(MARGIN_DIR)
 set rc_table     $::env(MARGIN_RC)
 set signoff_file $::env(MARGIN_SIGNOFF)
+set libs         $::env(MARGIN_LIBS)
 set worst_count  200
 
 proc stop {message} {
@@ -17,7 +18,8 @@ proc stop {message} {
 }
 
 if {![info exists setup_margin($stage)]} { stop "no setup margin for stage $stage" }
-foreach name [list $signoff_file [file join $work_dir $stage_database($stage).odb]] {
+if {![llength $libs]} { stop "no Liberty files given" }
+foreach name [list $signoff_file [file join $work_dir $stage_database($stage).odb] {*}$libs] {
   if {![file readable $name]} { stop "$name is missing" }
 }
 
@@ -45,7 +47,10 @@ if {[dict size $signoff_slack] < $worst_count} { stop "$signoff_file holds only 
 # Stage database and its estimate
 # ------------------------------------------------------------------------------
 
-read_libraries
+# Sign-off's cell Liberty takes the place of the kit's, with which the
+# stages repair. The kit's input capacitance ranges read every path slower,
+# and the margin is to cover the estimate alone.
+foreach lib $libs { read_liberty $lib }
 read_db [file join $work_dir $stage_database($stage).odb]
 if {$stage ne "place"} { set ::clock_tree_built 1 }
 
@@ -106,6 +111,7 @@ set over [llength [lmap value $optimism { if {$value > $margin} { set value } el
 set report_file [file join $work_dir margin_${stage}_[file rootname [file tail $rc_table]].rpt]
 set report [open $report_file w]
 puts $report "Stage $stage, RC table $rc_table, sign-off $signoff_file"
+puts $report "Liberty [join $libs {, }]"
 puts $report [format "%-64s %8s %8s %8s" endpoint stage signoff optimism]
 foreach row [lsort -real -index 1 $rows] {
   lassign $row name slack signed

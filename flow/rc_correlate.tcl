@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] layout_setup.tcl]
+source [file join [file dirname [info script]] eco_timing.tcl]
 
 set stage       $::env(CORRELATE_STAGE)
 set work_dir    $::env(CORRELATE_DIR)
@@ -52,24 +53,19 @@ proc median {values} {
   return [expr {([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
 }
 
-read_libraries
-set ::clock_tree_built 1
-
 # ------------------------------------------------------------------------------
 # Extracted paths
 # ------------------------------------------------------------------------------
 
+# Timed as the flow's final timing step times, with the kit's Liberty that
+# the estimate below reads as well
 if {$stage eq "final"} {
-  set def_file [file join $work_dir final.def]
   set spef_file [file join $work_dir $spef_name]
-  require_file $def_file
   require_file $spef_file
-
-  read_lef $::env(LAYOUT_TECH_LEF)
-  foreach lef $::env(LAYOUT_LEFS) { read_lef $lef }
-  read_def $def_file
-  read_constraints
-  read_spef $spef_file
+  if {[catch { read_signoff_timing $::env(LAYOUT_LIBS) [file join $work_dir final.odb] $spef_file $::env(LAYOUT_SDC) } message]} {
+    puts "correlate: $message"
+    exit 1
+  }
 
   set ends {}
   foreach path [find_timing_paths -path_delay max -group_path_count $path_count \
@@ -118,7 +114,9 @@ if {$rc_table ne "kit"} {
   require_file $rc_table
   proc set_layer_parasitics {} { source $::rc_table }
 }
+read_libraries
 read_db $db_file
+set ::clock_tree_built 1
 read_constraints
 
 # Layers and adjustments as the global-route stage sets them
