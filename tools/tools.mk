@@ -19,8 +19,6 @@
 #   EQUIV               equivalence of a netlist to the RTL,
 #                       run as $(EQUIV) SETTINGS NETLIST WORK_DIR HINTS_DIR
 #   EQUIV_VERSION       version line of the equivalence checker
-#   EQUIV_POINTS        register inputs that differ between two netlists,
-#                       run as $(EQUIV_POINTS) SETTINGS OLD NEW WORK_DIR POINTS
 
 SYNTH          := gatesyn
 SYNTH_VERSION  := $(shell gatesyn --version 2>/dev/null)
@@ -40,5 +38,3 @@ SIM_SRAM_START := --two-state=random:1 --two-state-module SRAM_1P_behavioral_bm_
 
 EQUIV          := tclsh tools/equiv.tcl
 EQUIV_VERSION  := $(shell eqcheck --version 2>/dev/null)
-EQUIV_POINTS        := tclsh tools/eco_points.tcl
-EQUIV_POINTS_SCRIPT := tools/eco_points.tcl
