@@ -25,6 +25,7 @@ scan_replace   scan_replace.tcl  every flop swapped for its scan twin
 power_grid     power_grid.tcl    supply nets and grid
 global_place   global_place.tcl  constraint checks and global placement
 scan_stitch    scan_stitch.tcl   eight chains by placed location
+spares         spares.tcl        spare cell clusters for metal-only ECOs (section 13)
 repair         repair.tcl        electrical and setup repair
 detail_place   detail_place.tcl  legal placement
 cts            cts.tcl           port buffers, clock trees, SRAM clock branches, repair
@@ -692,3 +693,209 @@ runs/eco_release_1_1.rst.
   it must not take the final database with ``make -o``, which stops every
   file made from it, the GDS among them, from being made again.
 
+
+13. Spare Cells
+===============
+
+The layout carries 40 clusters of spare cells for a later metal-only ECO.
+The spares stage (``flow/spares.tcl``) adds them after ``scan_stitch`` and
+before ``repair``, so that no scan chain holds them and the legalizer of the
+repair stage places them with the rest of the logic. Every spare cell is
+named ``spare_<row>_<column>_<kind>``, with row 0 to the south, and its tie
+nets ``spare_<row>_<column>_low_<n>``. The checks know the spares by the
+prefix ``spare_`` alone, so no other cell may take it.
+
+13.1 Cluster
+------------
+
+Each cluster holds the 14 cells listed below, 159.7 um2 in all.
+
+==================  ===============  =====  ========
+Kind                Master           Count  Tie
+==================  ===============  =====  ========
+inv_0, inv_1        sg13g2_inv_2     2      tie_0
+nand2_0, nand2_1    sg13g2_nand2_1   2      tie_0
+nor2_0              sg13g2_nor2_1    1      tie_0
+nor2_1              sg13g2_nor2_1    1      tie_1
+a21oi               sg13g2_a21oi_1   1      tie_1
+o21ai               sg13g2_o21ai_1   1      tie_1
+mux2                sg13g2_mux2_1    1      tie_2
+buf                 sg13g2_buf_2     1      tie_2
+flop                sg13g2_dfrbpq_1  1      tie_2
+tie_0 to tie_2      sg13g2_tielo     3
+==================  ===============  =====  ========
+
+Every input is tied low and every output is open. A tie drives at most 8
+inputs, the fanout limit of the kit's Liberty, so the 23 inputs of a cluster
+take three ties. In a first trial with one tie for all 23, repair reported
+every tie as holding too many pins and left it so. The flop's data, clock and
+reset inputs are tied low as well, so it takes no clock and holds 0.
+
+The gates and ties are ``dont_touch``, so that repair neither sizes nor
+removes them. The flop is left free, because the tree builder stops on a
+``dont_touch`` flop. In run spares-1 (section 13.3) all 560 spare cells
+reached the final database with their masters and connections unchanged,
+through the tree, routing and fill stages.
+
+A flop with its clock tied low is counted in two ways. Sign-off takes the
+clock pin as constant, and the early run of spares-1 passed with 0 register
+clock pins without a clock. The router's ``check_setup -no_clock``, which
+``check_constraints`` in ``flow/layout_setup.tcl`` runs, lists the 40 clock
+pins as unclocked. That check runs only in ``global_place`` and
+``scan_stitch``, before the spares exist, and must pass over spare clock
+pins if a later stage is to run it.
+
+13.2 Grid and Places
+--------------------
+
+The core, 10.08 to 2043.84 um by 11.34 to 1568.70 um, is divided into 7
+columns and 6 rows of tiles of 290.5 by 259.6 um, and each tile takes one
+cluster. The cluster is packed in rows 24 um wide and goes to the centre of
+its tile. Where a macro, a halo, a channel mouth or a pass-through region
+comes within 10 um of that place, the cluster goes to the nearest free place
+inside the tile instead. Tiles 2_1 and 2_2 lie under the participant SRAMs
+of the west column and have no free place, which leaves 40 clusters.
+
+The places after detailed placement in run spares-1 are listed below. The
+clusters of columns 0 to 6 are centred at x = 152, 444, 735, 1024, 1315,
+1607 and 1897 um, except cluster 2_0, which stands in the west side strip at
+x = 30 um. The lower channel runs from 811 to 923 um in the west column and
+from 739 to 851 um in the east column, and the upper channel of both columns
+from 1261 to 1373 um.
+
+====  ============  ==========  ====================================================
+Row   y (um)        Columns     Place
+====  ============  ==========  ====================================================
+0     132 to 151    0 to 6      logic band
+1     389 to 412    0 to 6      logic band
+2     654 to 764    0, 3 to 6   west side strip, spine, east lower channel
+3     828 to 930    0 to 6      west lower channel, spine, east lower channel
+4     1172 to 1285  0 to 6      upper channels, spine
+5     1350 to 1448  0 to 6      upper channels, spine
+====  ============  ==========  ====================================================
+
+Every free point of the core lies within 259 um of a cluster centre, and
+nearest clusters stand 79 to 291 um apart. Legalization moved a spare cell
+by 2.5 um on average and 14.6 um at most, and no cluster cell lies more than
+22 um from its cluster's centre.
+
+13.3 Effect on the Layout
+-------------------------
+
+Run spares-1 is ``make layout`` and ``make layout-final`` with the spares
+stage (``BUILD=build/h_spares``, four threads). Run spares-0 is the same
+sources and settings with the stage left out, so that repair reads
+``scan_stitch`` directly. Their figures are listed below.
+
+============================================  ==========  ============
+Figure                                        spares-0    spares-1
+============================================  ==========  ============
+cells after detailed placement                52,618      53,111
+spare cells                                   0           560
+cell area after detailed placement (um2)      1,062,465   1,068,134
+share of the free core (1,871,778 um2)        56.76 %     57.07 %
+placed worst setup slack, slow (ns)           +0.453      +0.380
+worst setup slack after the tree, slow (ns)   +0.203      +0.084
+final func setup, slow (ns)                   +0.032      -0.071
+final func setup endpoints failing            0           20
+final func hold, fast (ns)                    +0.026      +0.028
+============================================  ==========  ============
+
+The spares take 6,387 um2, 1.05 % of the placed cells and 0.34 % of the free
+core. The floorplan check's utilization is taken at the floorplan stage and
+reads 52.34 % in both runs. The spares stage took 1 s. The placed worst
+slack lies on the same endpoint in both runs
+(``u_extractor.topic_crc[26]``), on a path without a spare cell, and both
+stay above the placement margin of 0.30 ns.
+
+The 20 failing endpoints of spares-1 all start at ``u_extractor.hash_high``
+and end on the CRC registers of ``u_extractor``, the family that is also
+worst in spares-0 (+0.032 ns on ``hash_state[4]``). Its cells lie in the
+spine, and the flop of cluster 3_3 stands within 33 um of one of them. Three
+variants, each changing only the stage's settings in a build of its own,
+were run to the final timing to tell a cost of the spares from the
+variation of the repairs. The results are listed below.
+
+=========================================  ========  =====  ===========  ===========
+Run                                        Clusters  Cells  Placed (ns)  Final (ns)
+=========================================  ========  =====  ===========  ===========
+spares-0, no spares                        0         0      +0.453       +0.032
+spares-1, 7 x 6 tiles                      40        560    +0.380       -0.071
+spares-2, 8 x 6 tiles                      46        644    +0.340       +0.027
+spares-3, 7 x 6 tiles without column 3     34        476    +0.392       +0.020
+spares-4, 7 x 6 tiles, rows 26 um wide     39        546    +0.438       +0.055
+=========================================  ========  =====  ===========  ===========
+
+Among the four layouts with spares the family's final slack ranged from
+-0.071 to +0.055 ns, and the layouts with the most and the fewest spare
+cells both passed. The miss of spares-1 is therefore taken as the variation
+of the repairs on a family that met by only 0.02 to 0.06 ns in every run
+that passed, not as a cost of the spares. That family needs a margin of its own before a cost of
+a few tens of picoseconds can be judged on it. In spares-4 the wider cluster
+no longer fits in the west side strip, so tile 2_0 has none.
+
+13.4 Checks
+-----------
+
+``make check-floorplan`` reports the spares in three items of their own, and
+the scan chain item no longer counts a cell named as a spare. A flop is a
+cell with a ``CLK`` and a ``D`` pin, and a scan flop one that also has
+``SCD``. The limits are listed below.
+
+=============  ==============================================================
+Item           Passes when
+=============  ==============================================================
+spare cells    0.5 to 2 % of the cells are spares, every cluster holds the
+               same mix, every spare input is driven by a spare tie and every
+               spare output other than a tie's is open
+spare spread   every point of the core outside the macro halos, sampled every
+               20 um, lies within 300 um of a cluster centre, no two cluster
+               centres stand closer than 50 um, and no cell lies more than
+               40 um from its cluster's centre
+spare flops    no spare is a scan flop, no spare lies on a chain (traced from
+               each ``scan_in`` through buffers and inverters), and every flop
+               without ``SCD`` is a spare
+=============  ==============================================================
+
+On run spares-1 the three items read as follows.
+
+.. code-block:: text
+
+   PASS  spare cells            560 in 40 clusters of {1 a21oi_1, 1 buf_2, 1 dfrbpq_1, 2 inv_2, 1 mux2_1, 2 nand2_1, 2 nor2_1, 1 o21ai_1, 3 tielo}, 6387 um2, 1.05 % of 53111 cells, inputs tied, outputs open
+   PASS  spare spread           free core within 259 um of a cluster (limit 300), nearest clusters 79 to 291 um apart (at least 50), cells within 22 um of their cluster (limit 40)
+   PASS  spare flops            40 plain spare flops, no spare in a chain, every other flop a scan flop
+
+``make check-floorplan-bad`` runs a second bad case,
+``tests/cases/spares_bad.def``, which ``tests/cases/spares_bad.py`` cuts
+from the placed DEF of spares-1. It keeps the macros, blockages, spare cells
+and chain 0, turns ``spare_2_3_flop`` into a scan flop stitched between
+``scan_in[0]`` and ``scan_out[0]``, and adds the plain flop
+``u_counters.stray_q``. The target demands that the spare flops item fail on
+both points. The first bad case now also fails the spare cells and spare
+spread items, having no spares, and still fails on its own two points.
+
+13.5 Using a Spare
+------------------
+
+A spare serves an ECO that must leave the base layers as they are. A change
+that may place new cells takes the steps of section 12 instead. The rules
+are these:
+
+* Take the cells from the nearest cluster. Every cluster holds the whole
+  mix, and the cell names give the tile.
+* Take a used input off its tie net and connect it to the logic, and connect
+  the output. A tie stays in place, with its remaining loads or none.
+* A spare flop is held in reset. Connect its reset to the reset net of its
+  domain, its clock to a leaf net of the tree with a free load slot (at most
+  8 loads), and its data, before it is used.
+* Keep the names of used cells, and list them in the run record of the ECO.
+  The spare checks judge the placed layout only, before any ECO.
+* Never name another cell ``spare_*``, and never swap a spare flop for a scan
+  flop or stitch it into a chain.
+
+The equivalence check proved both the stitched netlist (``scan_stitch.v``,
+as CI runs it) and the placed netlist with the spares (``detail_place.v``)
+equal to the RTL, and the scan shift simulation (``make scan-sim``) passed
+on the placed netlist. The whole sign-off has not been run on a layout with
+spares, so its logic, equivalence, RTL and frozen checks have not yet seen
+them.

@@ -288,12 +288,22 @@ result $layer_ok "routing layers" \
 # Scan chains
 # ------------------------------------------------------------------------------
 
+# Spare cells are told apart by name alone. They are reported in a section
+# of their own and never counted as chain flops.
+set spare_pattern spare_*
+
+proc is_spare {inst} {
+  return [string match $::spare_pattern [plain [$inst getName]]]
+}
+
 proc passes_through {inst} {
   set name [[$inst getMaster] getName]
   return [expr {[string match *buf* $name] || [string match *inv* $name] || [string match *dlygate* $name]}]
 }
 
-# Loads reached from a net through buffers and inverters
+# Loads reached from a net through buffers and inverters. Spare cells met on
+# the way are noted with the chain being traced.
+set chained_spares [dict create]
 proc reached {net} {
   set found {}
   set queue [list $net]
@@ -311,7 +321,10 @@ proc reached {net} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
         }
+      } else {
+        continue
       }
+      if {[is_spare $inst]} { dict set ::chained_spares [plain [$inst getName]] $::chain }
     }
   }
   return $found
@@ -341,8 +354,11 @@ proc is_pattern {inst patterns} {
 }
 
 set scan_flops {}
+set scan_cells 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { lappend scan_flops $inst }
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+  incr scan_cells
+  if {![is_spare $inst]} { lappend scan_flops $inst }
 }
 
 set chain_faults {}
@@ -359,13 +375,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set net [$scan_in getNet]
   set end ""
+  set steps 0
   while {1} {
     set next [reached $net]
     set ports [lsearch -all -inline -index 0 $next port]
     set next_flops [lsearch -all -inline -index 0 $next flop]
-    if {[llength $next_flops] == 1 && [llength $flops] < [llength $scan_flops]} {
+    if {[llength $next_flops] == 1 && [incr steps] <= $scan_cells} {
       set inst [lindex $next_flops 0 1]
-      lappend flops $inst
+      if {![is_spare $inst]} { lappend flops $inst }
       set net [[$inst findITerm Q] getNet]
       if {$net eq "NULL"} { lappend chain_faults "chain $chain breaks at [plain [$inst getName]]"; break }
       continue
@@ -428,6 +445,206 @@ foreach pattern $passthrough_stages fraction {0.333 0.667} {
 }
 result [expr {![llength $stage_faults]}] "pass-through stages" \
   [expr {[llength $stage_faults] ? [join [lrange $stage_faults 0 4] "; "] : "in the spine at [join $stage_detail { and }] of the height"}]
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Clusters are named spare_<row>_<column>_<kind>. Together they hold about
+# 1 % of the placed cells, every free point of the core lies within reach of
+# one, and no two are bunched.
+set spare_share          {0.005 0.02}
+set spare_reach          300.0
+set spare_spacing         50.0
+set spare_radius          40.0
+set spare_sample          20.0
+
+proc is_flop {master} {
+  return [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL"}]
+}
+
+proc is_tie {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} { return 0 }
+  }
+  return 1
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr count } }
+  return $count
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set clusters [dict create]
+set wiring_faults {}
+set spare_count 0
+set cell_count 0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK"} continue
+  incr cell_count
+  if {![is_spare $inst]} continue
+  incr spare_count
+  set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set name [plain [$inst getName]]
+  if {![regexp {^spare_(\d+)_(\d+)_} $name -> row column]} {
+    lappend wiring_faults "$name names no cluster"
+    continue
+  }
+  dict lappend clusters spare_${row}_$column $inst
+
+  # Inputs on a spare tie, outputs open
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set pin "$name/[[$iterm getMTerm] getName]"
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+      if {$driver eq "" || ![is_spare $driver] || ![is_tie [$driver getMaster]]} {
+        lappend wiring_faults "$pin is not tied"
+      }
+    } elseif {![is_tie $master] && $net ne "NULL" && [load_count $net]} {
+      lappend wiring_faults "$pin is not open"
+    }
+  }
+}
+
+# One mix in every cluster, the commonest taken as the cluster's own
+set mixes [dict create]
+dict for {key insts} $clusters {
+  set mix [dict create]
+  foreach inst $insts { dict incr mix [string map {sg13g2_ ""} [[$inst getMaster] getName]] }
+  set mix [join [lmap {master count} [lsort -stride 2 -index 0 $mix] {list $count $master}] ", "]
+  dict lappend mixes $mix $key
+}
+set common_mix ""
+set common_count 0
+dict for {mix keys} $mixes {
+  if {[llength $keys] > $common_count} {
+    set common_mix $mix
+    set common_count [llength $keys]
+  }
+}
+set mix_faults {}
+dict for {mix keys} $mixes {
+  if {$mix eq $common_mix} continue
+  set more [expr {[llength $keys] > 1 ? " and [expr {[llength $keys] - 1}] more hold" : " holds"}]
+  lappend mix_faults "[lindex $keys 0]$more {$mix}"
+}
+
+set share [expr {$cell_count ? double($spare_count) / $cell_count : 0}]
+set count_faults {}
+if {!$spare_count} {
+  lappend count_faults "no spare cells"
+} elseif {$share < [lindex $spare_share 0] || $share > [lindex $spare_share 1]} {
+  lappend count_faults [format "%.2f %% of the cells (%.1f to %.1f %%)" [expr {100 * $share}] \
+    [expr {100 * [lindex $spare_share 0]}] [expr {100 * [lindex $spare_share 1]}]]
+}
+set cell_faults [concat $count_faults $mix_faults $wiring_faults]
+result [expr {![llength $cell_faults]}] "spare cells" \
+  [expr {[llength $cell_faults] ? [join [lrange $cell_faults 0 9] "; "] : \
+    [format "%d in %d clusters of {%s}, %.0f um2, %.2f %% of %d cells, inputs tied, outputs open" \
+      $spare_count [dict size $clusters] $common_mix $spare_area [expr {100 * $share}] $cell_count]}]
+
+# Spread: cluster centres, their neighbours and their reach over the free
+# core, sampled outside the macro halos
+set centres {}
+set widest 0.0
+set widest_key ""
+dict for {key insts} $clusters {
+  set points [lmap inst $insts {centre $inst}]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  foreach point $points {
+    set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+    if {$distance > $widest} {
+      set widest $distance
+      set widest_key $key
+    }
+  }
+  lappend centres [list $key $x $y]
+}
+
+set spread_faults {}
+set nearest {}
+foreach entry $centres {
+  lassign $entry key x y
+  set closest 1e9
+  foreach other $centres {
+    if {[lindex $other 0] eq $key} continue
+    set closest [expr {min($closest, hypot([lindex $other 1] - $x, [lindex $other 2] - $y))}]
+  }
+  lappend nearest [list $closest $key]
+}
+set nearest [lsort -real -index 0 $nearest]
+
+set reach 0.0
+set reach_point ""
+for {set x [expr {$core_lx + $spare_sample / 2}]} {$x < $core_ux} {set x [expr {$x + $spare_sample}]} {
+  for {set y [expr {$core_ly + $spare_sample / 2}]} {$y < $core_uy} {set y [expr {$y + $spare_sample}]} {
+    set covered 0
+    foreach box $halo_boxes {
+      lassign $box lx ly ux uy
+      if {$x > $lx && $x < $ux && $y > $ly && $y < $uy} { set covered 1; break }
+    }
+    if {$covered} continue
+    set closest 1e9
+    foreach entry $centres {
+      set closest [expr {min($closest, hypot([lindex $entry 1] - $x, [lindex $entry 2] - $y))}]
+    }
+    if {$closest > $reach} {
+      set reach $closest
+      set reach_point [format "(%.0f %.0f)" $x $y]
+    }
+  }
+}
+
+if {[llength $centres] < 2} {
+  lappend spread_faults "[llength $centres] clusters"
+} else {
+  if {$reach > $spare_reach} { lappend spread_faults [format "%s lies %.0f um from the nearest cluster" $reach_point $reach] }
+  lassign [lindex $nearest 0] closest key
+  if {$closest < $spare_spacing} { lappend spread_faults [format "%s lies %.0f um from another cluster" $key $closest] }
+  if {$widest > $spare_radius} { lappend spread_faults [format "%s has a cell %.0f um from its centre" $widest_key $widest] }
+}
+result [expr {![llength $spread_faults]}] "spare spread" \
+  [expr {[llength $spread_faults] ? [join $spread_faults "; "] : \
+    [format "free core within %.0f um of a cluster (limit %.0f), nearest clusters %.0f to %.0f um apart (at least %.0f), cells within %.0f um of their cluster (limit %.0f)" \
+      $reach $spare_reach [lindex $nearest 0 0] [lindex $nearest end 0] $spare_spacing $widest $spare_radius]}]
+
+# Every plain flop is a spare, and no spare is a scan flop or on a chain
+set flop_faults {}
+set spare_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![is_flop $master]} continue
+  set scan [expr {[$master findMTerm SCD] ne "NULL"}]
+  if {[is_spare $inst]} {
+    if {$scan} { lappend flop_faults "[plain [$inst getName]] is a scan flop" } else { incr spare_flops }
+  } elseif {!$scan} {
+    lappend flop_faults "[plain [$inst getName]] is a plain flop not named as a spare"
+  }
+}
+dict for {name chain} $chained_spares {
+  lappend flop_faults "$name sits in chain $chain"
+}
+result [expr {![llength $flop_faults]}] "spare flops" \
+  [expr {[llength $flop_faults] ? [join [lrange $flop_faults 0 9] "; "] : \
+    "$spare_flops plain spare flops, no spare in a chain, every other flop a scan flop"}]
 
 puts "check_floorplan: $failures failed"
 exit [expr {$failures ? 1 : 0}]

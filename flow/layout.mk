@@ -40,7 +40,7 @@ export LAYOUT_TECH_LEF LAYOUT_LEFS LAYOUT_LIBS LAYOUT_KIT_RC
 # changes, so make restarts from the first stage whose inputs changed, and a
 # new date alone redoes nothing.
 LAYOUT_STAGES := floorplan macros pins scan_replace power_grid \
-                 global_place scan_stitch repair detail_place
+                 global_place scan_stitch spares repair detail_place
 LAYOUT_COMMON := flow/layout_setup.tcl flow/layout_settings.tcl flow/layer_rc.tcl flow/margins.tcl
 
 floorplan_inputs    := $(LAYOUT_NETLIST) $(LAYOUT_KIT_LISTS)/barred.txt \
@@ -84,7 +84,8 @@ $(eval $(call layout_stage,scan_replace,pins))
 $(eval $(call layout_stage,power_grid,scan_replace))
 $(eval $(call layout_stage,global_place,power_grid))
 $(eval $(call layout_stage,scan_stitch,global_place))
-$(eval $(call layout_stage,repair,scan_stitch))
+$(eval $(call layout_stage,spares,scan_stitch))
+$(eval $(call layout_stage,repair,spares))
 $(eval $(call layout_stage,detail_place,repair))
 
 # ------------------------------------------------------------------------------
@@ -116,15 +117,23 @@ endef
 check-floorplan: $(LAYOUT_DIR)/detail_place.odb flow/check_floorplan.tcl
 	$(call check_floorplan,$(LAYOUT_DIR)/power_grid.def,$(LAYOUT_DIR)/detail_place.def)
 
-# The bad case has an ingress pin on the north edge and a permit way turned
-# to R0 in place of MX. The check must fail, and fail on those two points.
-check-floorplan-bad: tests/cases/floorplan_bad.def flow/check_floorplan.tcl | $(LAYOUT_DIR)
+# The first bad case has an ingress pin on the north edge and a permit way
+# turned to R0 in place of MX, and must fail on those two points. The second
+# has a spare flop stitched into chain 0 and a plain flop without the spare
+# prefix, and must fail the spare flop item on both.
+check-floorplan-bad: tests/cases/floorplan_bad.def tests/cases/spares_bad.def flow/check_floorplan.tcl | $(LAYOUT_DIR)
 	@if $(call check_floorplan,$<,$<) > $(LAYOUT_DIR)/check_floorplan_bad.log 2>&1; then \
 	  cat $(LAYOUT_DIR)/check_floorplan_bad.log; echo "check-floorplan-bad: the bad floorplan passed"; exit 1; \
 	fi
 	@grep -E '^FAIL' $(LAYOUT_DIR)/check_floorplan_bad.log
 	@grep -q '^FAIL  pin side' $(LAYOUT_DIR)/check_floorplan_bad.log
 	@grep -q '^FAIL  macro orientation' $(LAYOUT_DIR)/check_floorplan_bad.log
+	@if $(call check_floorplan,tests/cases/spares_bad.def,tests/cases/spares_bad.def) > $(LAYOUT_DIR)/check_spares_bad.log 2>&1; then \
+	  cat $(LAYOUT_DIR)/check_spares_bad.log; echo "check-floorplan-bad: the stitched spare passed"; exit 1; \
+	fi
+	@grep -E '^FAIL  spare' $(LAYOUT_DIR)/check_spares_bad.log
+	@grep -q '^FAIL  spare flops .*spare_2_3_flop sits in chain 0' $(LAYOUT_DIR)/check_spares_bad.log
+	@grep -q '^FAIL  spare flops .*u_counters.stray_q is a plain flop not named as a spare' $(LAYOUT_DIR)/check_spares_bad.log
 	@echo "check-floorplan-bad: failed as expected"
 
 # ------------------------------------------------------------------------------

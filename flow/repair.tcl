@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] layout_setup.tcl]
-read_stage scan_stitch
+read_stage spares
 read_constraints
 
 # Scan inputs reach their first flops only now
