@@ -35,3 +35,7 @@ ci-3,2026-12-22,3370dcc,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: p
 release-eco-1,2026-12-22,99d8f1d,signoff,0.654,0.000,0.053,,0,1103966,55812,signoff run signoff/ddsfw_eco.toml --release on the build of eco-7 with its own out folder: SIGNOFF PASS with 31 checks including record; nothing pending; 2108 s
 user-1,2026-12-22,0fc6fa5,signoff,0.654,0.000,0.053,,0,1103966,55812,make eco-signoff from a fresh clone as the README says: 1.0 DEF f3fc718c as released; ECO DEF and GDS equal to eco-7; SIGNOFF PASS 30 checks; own checks stopped on a missing folder of eco-bench-old; after the fix (cb53b30) make eco-checks passed on that build
 ci-4,2026-12-22,cb53b30,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: pass in 298 s
+rebuild-2,2026-12-22,af744d9,final,0.242,0.000,0.032,,0,,,make finish and make eco in a worktree of af744d9 from clean in 6 min: 1.0 DEF f3fc718c... GDS c2ef7bd7... and 1.1 DEF 39be12c5... GDS d2d441e1... equal the released files (full sha256 in runs/release_rebuild_2.rst)
+signoff-rel-1,2026-12-22,9521a50,signoff,0.659,0.000,0.053,0,0,1091138,54516,make signoff-1.0: sign-off of the 1.0 worktree build from the root without --record: SIGNOFF PASS 30 checks incl. record; every own check of 1.0 passed
+signoff-rel-2,2026-12-22,9521a50,signoff,0.654,0.000,0.053,,0,1103966,55812,make eco-signoff: sign-off of the 1.1 worktree build from the root without --record: SIGNOFF PASS 31 checks incl. frozen and record; every own check of 1.1 passed
+drc-extra-3,2026-12-22,9521a50,drc,,,,,0,,,kit's extra DRC rules on the GDS of release 1.1 (make drc-extra-1.1): PASS in 3318 s; density not checked
