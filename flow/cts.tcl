@@ -63,6 +63,38 @@ foreach inst $srams {
   $iterm disconnect
 }
 
+# Each clock group gets its buffer at the centre of its registers before the
+# tree is built. The builder takes the buffer as one sink and builds the
+# group's own subtree below it.
+foreach {group patterns} $clock_groups {
+  set pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst [$block getInsts] {
+    set name [plain [$inst getName]]
+    set matched 0
+    foreach pattern $patterns { if {[string match $pattern $name]} { set matched 1 } }
+    if {!$matched} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} continue
+    if {[[$iterm getNet] getName] ne "clk_core"} {
+      error "cts: clock group $group: $name is not clocked by clk_core itself"
+    }
+    lappend pins [get_pins $name/CLK]
+    set box [$iterm getBBox]
+    set sum_x [expr {$sum_x + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    set sum_y [expr {$sum_y + [microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+  }
+  if {![llength $pins]} { error "cts: clock group $group matches no register" }
+  set center [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+  insert_buffer -net [get_nets clk_core] -load_pins $pins -buffer_cell $clock_root_buffer \
+    -buffer_name clock_group_$group -net_name clock_group_${group}_net -location $center
+  puts [format "cts: clock group %s, %d registers below one buffer at (%.0f %.0f)" $group [llength $pins] {*}$center]
+}
+foreach inst [$block getInsts] {
+  if {[string match clock_group_* [$inst getName]]} { [[$inst findITerm X] getNet] setSigType CLOCK }
+}
+
 # The skew bound is an option of the router's own, which its hook file adds
 set cts_options {}
 set cts_hook [file join [file dirname [info script]] .. tools cts_hook.tcl]

@@ -136,6 +136,12 @@ endef
 $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_corner,$(mode),$(corner)))))
 $(foreach mode,$(TIMING_MODES),$(eval $(call timing_mode,$(mode))))
 
+# Routed clock arrivals of the worst register pairs, the spread and the
+# insertion delay, at the slow corner in func mode
+$(LAYOUT_DIR)/clock_report.rpt: $(LAYOUT_DIR)/final_slow.spef $(LAYOUT_SDC) flow/clock_report.tcl
+	@echo "layout: clock report"
+	$(call run_pnr,flow/clock_report.tcl,CLOCK_REPORT_DB=$(LAYOUT_DIR)/final.odb CLOCK_REPORT_SPEF=$(LAYOUT_DIR)/final_slow.spef CLOCK_REPORT=$@,$(LAYOUT_DIR)/clock_report.log,clock_report)
+
 # ------------------------------------------------------------------------------
 # ECO
 # ------------------------------------------------------------------------------
@@ -319,7 +325,7 @@ layout-cts:    $(LAYOUT_DIR)/cts.odb
 layout-grt:    $(LAYOUT_DIR)/grt.odb
 layout-route:  $(LAYOUT_DIR)/route.odb
 layout-timing: $(LAYOUT_DIR)/final_timing_func.sum $(LAYOUT_DIR)/final_timing_shift.sum
-layout-final:  layout-timing $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/ddsfw_routed.png
+layout-final:  layout-timing $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/ddsfw_routed.png $(LAYOUT_DIR)/clock_report.rpt
 handoff:       $(HANDOFF_FILES)
 handoff-check: $(HANDOFF_CHECKS)
 

@@ -55,6 +55,13 @@ set clock_gate_cells       {sg13g2_slgcp_1}
 # Port buffers
 set port_buffer            sg13g2_buf_4
 
+# Clock groups. The launch and capture registers of each family of worst
+# paths hang below one clock buffer of their own, so that they share the
+# tree down to it and the derates of the unshared part stay small.
+set clock_groups {
+  hash {u_extractor.hash_* u_extractor.type_crc* u_extractor.topic_crc* u_extractor.delayed_*}
+}
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
