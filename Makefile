@@ -272,8 +272,10 @@ own-checks: $(LAYOUT_DIR)/final.v
 	exit $$status
 
 # The speed grade from a clean checkout to GDS, its whole sign-off and own
-# checks, then the rebuilds of releases 1.0 and 1.1 (flow/releases.mk)
-signoff-2.0: finish
+# checks, then the rebuilds of releases 1.0 and 1.1 (flow/releases.mk). The
+# grade's frozen outline, ports and pins are those of the 1.0 layout, which
+# is built first.
+signoff-2.0: finish release-1.0-layout
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --record --out $(CI_DIR)/full || status=1; \
 	$(MAKE) own-checks || status=1; \

@@ -15,22 +15,21 @@ set stage_database(grt)   grt
 # ------------------------------------------------------------------------------
 
 # Each margin holds the stage's worst slack, less the margin, below the
-# signed-off worst slack on the union of both worst-endpoint sets. The
-# figures are from run signoff-4 (commit 43701e1), at the slow corner in func
-# mode with flow/layer_rc.tcl, against 0.659 ns signed off.
+# signed-off worst slack on the union of both worst-endpoint sets, with
+# sign-off's cell Liberty swapped in. The figures are from the 7.5 ns layout
+# of build base11 (the grade's RTL and flow), timed by sign-off's slack check
+# at +0.502 ns in func mode at the slow corner.
 
-# Ideal clocks. Worst slack 0.788, so 0.129 over sign-off. Single endpoints
-# read up to 2.07 ns over their signed-off slack: the tick synchronizer's
-# input and the clock-gate enables, whose slack follows the clock tree that
-# this stage does not have yet. The margin covers the worst slack only.
+# Ideal clocks, with the planned SRAM and gate offsets and the port buffers.
+# Worst slack 0.411, which is 0.091 under sign-off. Eleven endpoints read
+# more than the margin over their signed-off slack, the tick synchronizer's
+# bound among them, whose slack ignores the clock.
 set setup_margin(place) 0.30
 
-# Worst slack 0.549, which is 0.110 under sign-off. One of the stage's
-# worst endpoints reads 0.170 over its own signed-off slack.
+# Worst slack 0.391, 0.111 under sign-off. Six endpoints read more than the
+# margin over their own signed-off slack, by 0.321 ns at most.
 set setup_margin(cts)   0.20
 
-# Worst slack 0.403, which is 0.256 under sign-off, and the stage's worst
-# endpoints read at most 0.057 over theirs. The router's timer reads about
-# 0.3 ns worse than sign-off on the same extraction. No credit is taken for
-# that, because it belongs to the tool version and not to the estimate.
+# Worst slack 0.529, 0.027 over sign-off, so the margin carries the stage.
+# One endpoint reads more than the margin over its signed-off slack.
 set setup_margin(grt)   0.15
