@@ -791,3 +791,92 @@ flops, as listed below.
 
 The die area of 3,245,276 um2 is the figure to add to the specification's
 limits as a goal on ``die_area_um2``.
+
+14. Speed Grade at 133 MHz
+==========================
+
+14.1 What Changes
+-----------------
+
+Release 2.0 is the 133 MHz speed grade of release 1.1. The core clock
+``clk_core`` runs at 7.5 ns in place of 8.333 ns, and the layout is made
+anew in the slot of release 1.0. The RTL is release 1.1's, byte for byte,
+so no pipeline stage and no cycle count changes. A rewrite of the name-hash
+update was tried and not taken (runs/speed_grade_trials.rst, section 3).
+The grade's limits stand in ``signoff/ddsfw_133.limits.toml``.
+
+The changes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - ``clk_core`` period
+     - 8.333 ns
+     - 7.5 ns
+   * - Ingress rate at one beat per cycle
+     - 7.68 Gb/s
+     - 8.53 Gb/s
+   * - Bound on ``tick_1ms`` and ``rst_core_n``
+     - 8.333 ns
+     - 7.5 ns
+   * - Layout
+     - ECO on release 1.0
+     - new, in the outline and pins of 1.0
+   * - Clock tree
+     - one tree
+     - the name-hash family below a buffer of its own
+   * - Spare cells
+     - none
+     - 40 clusters, 560 cells (flow notes, section 13)
+
+14.2 What Stays
+---------------
+
+The function, the ports, the records, the counters and the reset behaviour
+are those of release 1.1 (interface.rst). The verdict latency stays at
+11 cycles at most and one check per four cycles while installs proceed, and
+the ingress takes one beat per cycle. The pass-through clock stays at 8.0 ns
+and scan shift at 40 ns. The outline, the pins and their order are those of
+release 1.0 (section 13), held by sign-off's frozen check against the final
+DEF of 1.0. The uncertainty, derates and port budgets in ns are unchanged.
+
+14.3 Budgets at 7.5 ns
+----------------------
+
+The SRAM read keeps its 0.8 ns clock lead. With the late derate the 512x64
+read takes 6.93 ns, and 7.5 - 0.25 - 6.93 + 0.8 = 1.12 ns remain for wire,
+skew and register setup. The port budgets leave the times inside the block
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Ports
+     - Inside the block
+   * - ``s_axis_ingress_*``, in and out
+     - 7.5 - 3.3 - 0.25 = 3.95 ns
+   * - ``m_axis_verdict_*``, ``m_axis_reply_*``, in and out
+     - 7.5 - 4.2 - 0.25 = 3.05 ns
+   * - ``pt_in_data``, ``pt_out_data``
+     - 8.0 - 3.6 - 0.25 = 4.15 ns, as before
+
+Sign-off reads the flow platform's copy of the cell Liberty, which lacks the
+input capacitance ranges of the kit's current release and gave 0.35 ns more
+slack on the worst path of 1.0. The grade must therefore meet setup at the
+slow corner on both, the kit's own view by the project's check
+``make kit-timing``. Placed timing is judged on the kit's view too, and must
+reach -5% of the period (-0.375 ns) before routing starts.
+
+14.4 RTL Freeze
+---------------
+
+The grade's RTL is frozen at commit f14f67c, which holds release 1.1's RTL
+unchanged. Placed on the grade's floorplan with the planned clock offsets,
+its worst slack at the slow corner with the kit's Liberty is +0.339 ns
+(build base11, runs/speed_grade_trials.rst), and the synthesized netlist
+holds 43,090 cells and 9,933 registers.

@@ -244,7 +244,8 @@ own, and are not part of the sign-off runs.
      - ``make xcheck``, ``make xcheck-bad``
    * - ``tests/units``
      - Unit benches of the table signature and of parity errors, which
-       place words in the SRAM arrays directly.
+       place words in the SRAM arrays directly, and of the three cases of
+       section 5.3 where the model and the design part.
      - ``make units``, ``make units-bad``
 
 4. Not Reached
@@ -463,6 +464,28 @@ the reason for the difference.
        specification states the 4-octet alignment for the announcement's
        list alone.
 
+
+The same bench work found three more differences, which no bench sends and
+no unit case shows yet. They are listed below for the change that mends the
+model.
+
+* The model applies no announcement of a frame that it drops, while the
+  specification (interface.rst, section 4.3) keeps announcements earlier in
+  a malformed or truncated frame, and the design learns them. A probe with
+  an SPDP announcement ahead of a runaway SEDP announcement showed the
+  participant learned by the design and not by the model.
+* An ``octetsToInlineQos`` below 16 is malformed by the specification
+  (section 4.2). The design drops the frame with reason 7 and counts it in
+  counter 10. The model gave three drop records with reason 6 and a final
+  drop with reason 6.
+* The design counts a truncated frame in counter 11 only when the parser
+  found no fault of its own (``end_truncated`` in ``ddsfw_parser.sv``),
+  while a runaway list found by the extractor or the inline QoS skip counts
+  in counter 10 apart. A frame with a parser fault and a cut counts in
+  counter 10 alone, and one with a runaway list and a cut in both. The
+  specification has no rule for a frame that is both, so neither is wrong,
+  but the two paths differ. The design was not changed, since the grade
+  keeps the function of release 1.1.
 
 6. Release 1.1
 ==============

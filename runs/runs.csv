@@ -39,3 +39,12 @@ rebuild-2,2026-12-22,af744d9,final,0.242,0.000,0.032,,0,,,make finish and make e
 signoff-rel-1,2026-12-22,9521a50,signoff,0.659,0.000,0.053,0,0,1091138,54516,make signoff-1.0: sign-off of the 1.0 worktree build from the root without --record: SIGNOFF PASS 30 checks incl. record; every own check of 1.0 passed
 signoff-rel-2,2026-12-22,9521a50,signoff,0.654,0.000,0.053,,0,1103966,55812,make eco-signoff: sign-off of the 1.1 worktree build from the root without --record: SIGNOFF PASS 31 checks incl. frozen and record; every own check of 1.1 passed
 drc-extra-3,2026-12-22,9521a50,drc,,,,,0,,,kit's extra DRC rules on the GDS of release 1.1 (make drc-extra-1.1): PASS in 3318 s; density not checked
+trial-1,2026-12-22,9521a50,place,0.141,0.000,,,,2010234,43090,release 1.1 RTL at 7.5 ns: first synthesis and placement on the designed floorplan; worst endpoints the SRAM read registers (no clock lead at placement); kit Liberty
+trial-2,2026-12-22,b4b80d3,route,0.341,0.000,0.074,,0,,,port buffers before global placement and planned clock offsets: placed worst +0.335 (verdict tready to credit_ok); SRAM reads +0.945; routed figure from the router's timer
+rtl-hash-1,2026-12-22,f6452b4,grt,-2.041,-38.593,,3523,,2038621,45232,name-hash CRC as one flat matrix per byte count: extractor family +0.867 at placement (from +0.429) but placed global-route overflow 3523 tracks (from 54) and the global-route stage stopped on a detoured XOR net; mutants 26 of 30; not adopted and never committed (runs/speed_grade_trials.rst)
+trial-4,2026-12-22,688e665,final,-0.071,-0.822,0.192,,0,,,clock group of 121 hash registers; the tree builder copied the group buffer 15 times and the worst pair split at the root; intermediate hash RTL
+trial-5,2026-12-22,688e665,final,0.001,0.000,0.118,,0,,,group buffer copies barred (-no_gate_clones); the group arrived 0.2 ns ahead and the delayed word outside it launched late; intermediate hash RTL
+base11,2026-12-22,1eb6b25,final,0.230,0.000,0.169,1,0,,,release 1.1 RTL with the grade's flow (group of 186 incl. the delayed word): placed +0.339; final +0.230 with the kit Liberty; sign-off --only slack clocks electrical +0.502 setup +0.046 hold pass; kit-timing +0.2305; margins and RC correlation (worst 4.26%) pass
+exp-clk-1,2026-12-22,550738b,final,0.230,0.000,0.169,1,0,,,clock wire resistance of the estimate halved: tree and routed layout identical to base11 (the tree builder does not read the estimate); routed register arrivals 0.093 ns earlier than the tree stage estimated (sd 0.033)
+kit-rel-1,2026-12-22,550738b,final,0.312,,,,,,,kit-timing on the release 1.0 layout: +0.3117 ns with the kit Liberty against +0.6591 signed off (sign-off Liberty in the same timer +0.6580)
+kit-rel-2,2026-12-22,550738b,final,0.307,,,,,,,kit-timing on the release 1.1 layout: +0.3067 ns with the kit Liberty against +0.6539 signed off (sign-off Liberty in the same timer +0.6529)
