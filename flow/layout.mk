@@ -45,6 +45,7 @@ LAYOUT_COMMON := flow/layout_setup.tcl flow/layout_settings.tcl flow/layer_rc.tc
 
 floorplan_inputs    := $(LAYOUT_NETLIST) $(LAYOUT_KIT_LISTS)/barred.txt \
                        $(LAYOUT_TECH_LEF) $(LAYOUT_LEFS) $(LAYOUT_LIBS) $(LAYOUT_KIT_RC)
+pins_inputs         := flow/pins_release.tcl
 global_place_inputs := $(LAYOUT_SDC) $(filter-out $(LAYOUT_SDC),$(wildcard constraints/*.sdc))
 
 .PHONY: FORCE

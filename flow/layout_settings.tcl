@@ -73,6 +73,11 @@ set pin_sides {
   south {pt_out_data* clk_core rst_core_n tick_1ms scan_mode scan_en scan_in* scan_out*}
 }
 set spine_pins             {pt_in_data* pt_out_data* clk_pt rst_pt_n}
+
+# The grade drops into the slot of release 1.0 and keeps its pins, so they
+# are placed from a table of 1.0's final DEF (flow/pin_list.py), and the
+# edge rules above place nothing
+set release_pin_table      pins_release.tcl
 set bus_pins               {pt_in_data* pt_out_data*}
 set horizontal_pin_layers  {Metal3}
 set vertical_pin_layers    {Metal2 Metal4}

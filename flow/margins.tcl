@@ -16,20 +16,17 @@ set stage_database(grt)   grt
 
 # Each margin holds the stage's worst slack, less the margin, below the
 # signed-off worst slack on the union of both worst-endpoint sets, with
-# sign-off's cell Liberty swapped in. The figures are from the 7.5 ns layout
-# of build base11 (the grade's RTL and flow), timed by sign-off's slack check
-# at +0.502 ns in func mode at the slow corner.
+# sign-off's cell Liberty swapped in (make margin-check). The figures of the
+# grade's closing run are in runs/signoff_2_0.rst.
 
-# Ideal clocks, with the planned SRAM and gate offsets and the port buffers.
-# Worst slack 0.411, which is 0.091 under sign-off. Eleven endpoints read
-# more than the margin over their signed-off slack, the tick synchronizer's
-# bound among them, whose slack ignores the clock.
+# Ideal clocks with the planned SRAM and gate offsets and the port buffers.
+# Single endpoints may still read far over their signed-off slack: the tick
+# synchronizer's input, whose bound ignores the clock, and paths that the
+# tree stage's sizing later takes slack from.
 set setup_margin(place) 0.30
 
-# Worst slack 0.391, 0.111 under sign-off. Six endpoints read more than the
-# margin over their own signed-off slack, by 0.321 ns at most.
+# The built tree on placement estimates of the wires
 set setup_margin(cts)   0.20
 
-# Worst slack 0.529, 0.027 over sign-off, so the margin carries the stage.
-# One endpoint reads more than the margin over its signed-off slack.
+# Global-route estimates with the fitted per-layer RC
 set setup_margin(grt)   0.15

@@ -52,6 +52,33 @@ set south_spine [lmap name $south {expr {$name in $spine ? $name : [continue]}}]
 set south_control [lmap name $south {expr {$name in $spine ? [continue] : $name}}]
 puts "pins: [llength $west] west, [llength $east] east, [llength $north] north, [llength $south] south"
 
+# ------------------------------------------------------------------------------
+# Pins of the release slot
+# ------------------------------------------------------------------------------
+
+# A layout that drops into the slot of an earlier release takes every signal
+# pin's layer, place and size from that release's table, and the edges and
+# order follow. The table must name exactly the netlist's ports.
+if {$release_pin_table ne ""} {
+  source [file join [file dirname [info script]] $release_pin_table]
+  set listed [lsort [lmap pin $release_pins { lindex $pin 0 }]]
+  set ports [lsort [concat $west $east $north $south]]
+  if {$listed ne $ports} {
+    error "pins: $release_pin_table and the netlist name different ports"
+  }
+  foreach pin $release_pins {
+    lassign $pin name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+  }
+  puts "pins: [llength $release_pins] pins placed as in $release_pin_table"
+  write_stage pins
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Pins by edge
+# ------------------------------------------------------------------------------
+
 set_io_pin_constraint -pin_names $west -region left:$band_bottom-$west_top
 set_io_pin_constraint -pin_names $east -region right:$band_bottom-$east_top
 set_io_pin_constraint -pin_names $north -region top:$spine_lx-$spine_ux

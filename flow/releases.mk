@@ -137,3 +137,10 @@ drc-extra-1.1: release-1.1-layout release-views $(RELEASE_VIEWS)/ddsfw_1_1.json 
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(RELEASE_1_1_CONFIG) > $(RELEASE_EXTRA_DRC_CONFIG)
 	grep -qx 'extra_rules = true' $(RELEASE_EXTRA_DRC_CONFIG)
 	$(SIGNOFF) run $(RELEASE_EXTRA_DRC_CONFIG) --only drc --out $(RELEASE_SIGNOFF)/eco/drc_extra
+
+# The grade keeps the pins of release 1.0. Their table is generated from the
+# 1.0 layout and committed, so that the grade's layout needs no 1.0 build.
+.PHONY: pins-release
+pins-release: release-1.0-layout flow/pin_list.py
+	python3 flow/pin_list.py --def $(RELEASE_BUILD)/ddsfw/layout/final.def --commit $(shell git rev-parse --short=7 $(RELEASE_COMMIT)) \
+	  --out flow/pins_release.tcl
