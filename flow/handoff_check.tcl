@@ -163,8 +163,11 @@ if {$check_step eq "block"} {
   with_output_to_variable report {
     check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -no_clock
   }
+  # Spare flops have their clock tied low on purpose (flow notes, section
+  # 13), so their clock pins alone may be listed as unclocked
   foreach line [split $report \n] {
     set line [string trim $line]
+    if {[regexp {^spare_\d+_\d+_flop/CLK$} $line]} continue
     if {$line ne "" && ![string match Warning:* $line]} { fail "constraints: $line" }
   }
   with_output_to_variable setup { report_worst_slack -max -digits 3 }
