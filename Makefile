@@ -281,6 +281,12 @@ signoff-2.0: finish release-1.0-layout
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# The release run of the grade's configuration, on the build that the whole
+# sign-off judged, with an out folder of its own
+.PHONY: release-2.0
+release-2.0: finish release-1.0-layout
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out $(CI_DIR)/release
+
 signoff:
 	status=0; \
 	$(MAKE) signoff-2.0 || status=1; \
@@ -297,7 +303,7 @@ include flow/timing.mk
 # The kit's extra DRC rules on the final GDS, which the whole run leaves out
 # because they take about an hour on this die. The configuration is copied
 # with only that setting changed.
-EXTRA_DRC_CONFIG := $(BUILD)/extra_drc/ddsfw.toml
+EXTRA_DRC_CONFIG := $(BUILD)/extra_drc/$(notdir $(SIGNOFF_CONFIG))
 
 .PHONY: drc-extra
 drc-extra: $(LAYOUT_DIR)/final.gds

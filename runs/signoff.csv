@@ -33,3 +33,20 @@ ddsfw-eco,setup_slack_ns,0.653929
 ddsfw-eco,synth_cells,41870
 ddsfw-eco,timed_endpoints,46240
 ddsfw-eco,wire_length_um,4.21961e+06
+ddsfw_133,bench_cycles_per_check,3.229
+ddsfw_133,bench_ingress_gbps,8.5333
+ddsfw_133,bench_verdict_latency_cycles,11
+ddsfw_133,cell_area_um2,1.12658e+06
+ddsfw_133,core_area_um2,3.1673e+06
+ddsfw_133,die_area_um2,3.24528e+06
+ddsfw_133,die_aspect_ratio,1.29992
+ddsfw_133,excepted_endpoints,4292
+ddsfw_133,exceptions,10
+ddsfw_133,hold_slack_ns,0.067966
+ddsfw_133,max_delays_ns,55.5
+ddsfw_133,period_ns,7.5
+ddsfw_133,power_mw,59.9786
+ddsfw_133,setup_slack_ns,0.5601
+ddsfw_133,synth_cells,43081
+ddsfw_133,timed_endpoints,46240
+ddsfw_133,wire_length_um,4.19365e+06
