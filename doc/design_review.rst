@@ -8,9 +8,11 @@ ddsfw: DDS Discovery Pinhole Filter, Design Review
 The architecture plan was reviewed before design work started, by working
 concrete cases through it. Rows 1 to 12 come from the review of the plan,
 rows 13 to 17 from a second review of the revised plan, and rows 18 and 19
-from the change of release 1.1, worked through in the same way. Every fix is
-part of the specification in plan.rst and interface.rst, those of rows 18
-and 19 in the copy that eco/release_1_1.patch makes.
+from the change of release 1.1, worked through in the same way. Rows 20 to
+25 come from the review of the plan of the 133 MHz grade, rows 26 to 31
+from a review of release 1.1 as released, and row 32 from the grade's first
+trials. Every fix is part of the specification in plan.rst and
+interface.rst, which now hold the change of release 1.1.
 
 Bench runs are named by their test argument. All twelve bench runs pass on the
 RTL of the current commit: discovery, parse, burst, collide, warm, cut,
@@ -182,6 +184,121 @@ that covers it.
        of an unknown participant, the SPDP writer, wrong address, port and
        prefix, a rewrite to an exact permit and back. Passed on 1.1, fails
        on the 1.0 RTL.
+
+   * - 20
+     - Grade. Folding the 1.1 patch into the sources stops the ECO flow of
+       1.1 (the patch no longer applies) and takes away the 1.0 sources,
+       constraints and flow, and a build of the release commit beside the
+       grade's lock fails its lock check.
+     - serious
+     - Both releases are built from a worktree of commit af744d9 in build
+       folders of their own and signed off from the project's root with
+       configurations that point into the worktree (``flow/releases.mk``).
+     - rebuild-2, signoff-rel-1 and signoff-rel-2: final DEF and GDS of
+       both releases equal the released sha256, SIGNOFF PASS, every own
+       check passed (runs/release_rebuild_2.rst).
+   * - 21
+     - Grade. One design file cannot serve both periods: at 8.333 ns the
+       grade's ingress figure is 7.68 Gb/s and its power period check fails,
+       and at 7.5 ns the releases' recorded figures fail.
+     - serious
+     - The grade's design.json holds 7.5 ns, each release its own copy from
+       its commit, and release rebuilds run without ``--record``.
+     - signoff-rel-1 and signoff-rel-2 pass the record check against the
+       committed rows of 1.0 and 1.1.
+   * - 22
+     - Grade. At a release run mutants count the design's own bench alone,
+       with one mutant of margin in 1.1 (27 of 30 against 26).
+     - minor
+     - The own-bench figure is read from the first trial RTL on, and a
+       survivor that only the locked bench could catch is listed for the
+       lock to be renewed.
+     - The grade's RTL is 1.1's, so the draw and the figure are 1.1's:
+       27 of 30 and 17 of 20 in signoff-7. The rejected hash rewrite fell
+       to 26 of 30 (runs/speed_grade_trials.rst).
+   * - 23
+     - Grade. Sign-off's cell Liberty lacks the input capacitance ranges of
+       the kit's release, 0.35 ns on the worst 1.0 path and 4.6% of 7.5 ns,
+       so the grade could pass sign-off and miss on the kit's own view. The
+       5% trial criterion named no library.
+     - serious
+     - The grade meets setup on both. ``make kit-timing`` times the final
+       layout on sign-off's parasitics with only the cell Liberty changed,
+       and the trial criterion is read on the kit's view (plan.rst,
+       section 14.3).
+     - kit-timing on the final layout of signoff-7: +0.258 ns, passed; its
+       bad cases (period cut, sign-off figure moved by 30 ps) failed.
+   * - 24
+     - Grade. Spare flops with a scan input fail the scan-target check, and a
+       ``dont_touch`` flop stops the tree builder.
+     - minor
+     - Spare flops are plain flops without ``dont_touch``, and the check
+       tells spares apart by name.
+     - check-floorplan on the grade's placement (signoff-7: 40 plain spare
+       flops, none in a chain) and its bad case ``tests/cases/spares_bad.def``,
+       which fails on a spare flop in a chain and a plain flop that is no
+       spare.
+   * - 25
+     - Grade. The 1.0 tree parted ``hash_high`` from the hash registers at
+       the root, and the path lost 0.36 ns to skew and derates on 2.0 ns of
+       unshared clock, which the grade's period cannot spare.
+     - serious
+     - The family hangs below one buffer of its own before the tree is
+       built, and the builder may not copy that buffer.
+     - clock_report.rpt of signoff-7: 0.192 ns of reconvergence credit and
+       0.03 to 0.06 ns of cost on the ten worst pairs.
+   * - 26
+     - Release 1.1 review. runs/ named the 1.1 final DEF and GDS by eight
+       digits only, so a rebuild could not be checked against them.
+     - minor
+     - The full sha256 of both stand in runs/release_rebuild_2.rst and in
+       ``flow/releases.mk``, which checks every rebuild against them.
+     - rebuild-2.
+   * - 27
+     - Release 1.1 review. The flow's own final timing step read the kit's
+       Liberty on the router's extraction and stood 0.42 ns from sign-off,
+       and the stage margins were judged by it.
+     - serious
+     - The final timing step extracts as sign-off does and times one corner
+       a session with the parasitics first. The margins are read with
+       sign-off's Liberty swapped in.
+     - timer-compare on the layout of signoff-7 (3.8 ps setup, 0.4 ps hold)
+       and margin-check (place 0.433, tree 0.071, global route 0.196 net
+       against 0.560 ns), passed.
+   * - 28
+     - Release 1.1 review. A grade that passes sign-off by less than the
+       Liberty difference could miss on the kit's current view.
+     - serious
+     - As row 23. The README gives 1.0 and 1.1 at the kit's view as well.
+     - kit-timing on 1.0 (+0.312 ns, kit-rel-1), 1.1 (+0.307 ns, kit-rel-2)
+       and the grade (+0.258 ns, signoff-7).
+   * - 29
+     - Release 1.1 review. The kit's extra DRC rules never ran on the 1.1
+       GDS.
+     - minor
+     - ``make drc-extra-1.1``.
+     - drc-extra-3: no marker in 3,318 s.
+   * - 30
+     - Release 1.1 review. Three cases where the locked model and the design
+       part were never simulated.
+     - minor
+     - Each is listed in verification.rst, section 5.3, with a unit bench
+       case that shows what the design does.
+     - tests/units, announce bench (runaway, cut, inline) and its bad runs.
+   * - 31
+     - Release 1.1 review. The flow's timing ECO stage has never run on a
+       violation.
+     - minor
+     - None possible while no violation remains after routing. The stage
+       still reads the constraints before the parasitics.
+     - Listed open in the README.
+   * - 32
+     - Grade trials. The planned RTL fix of the hash update (byte counts
+       side by side) raised global-route overflow at placement from 54 to
+       3,523 tracks and stopped the global-route stage at -2.04 ns.
+     - minor
+     - Not taken. The RTL stays 1.1's and row 25 closes the path.
+     - rtl-hash-1 (runs/speed_grade_trials.rst, section 3).
 
 The throughput targets are covered by test=workload, which passes at
 7.68 Gb/s on the ingress and 3.23 cycles per check.

@@ -617,6 +617,58 @@ Only the slow corner in func mode was compared. Hold, the fast corner and
 the effect of the offsets on placement's own repair were not checked.
 
 
+11.3 Changes Made for Release 2.0
+---------------------------------
+
+The layout of the 133 MHz grade takes up the changes above. Each is judged
+below by the figures that sections 11.1 and 11.2 name, on the grade's
+closing layout (runs/signoff_2_0.rst) unless another run is named.
+
+* Timing method. The final timing step extracts the final DEF in openroad
+  as sign-off does and times one mode and corner a session, with the SPEF
+  read before the constraints. The cell Liberty stays the kit's, and the
+  timer comparison, the stage margins and the grade's own check on the
+  kit's Liberty (``make kit-timing``) swap in sign-off's. On release 1.0 the
+  step now reads +0.312 ns on the kit's Liberty and +0.658 ns on sign-off's,
+  against +0.659 ns signed off, where the old step read +0.242 ns.
+* Port buffers and clock offsets at placement. The port buffers are
+  inserted and kept before global placement (scan inputs after stitching),
+  and every placement stage sets -0.80 ns on the SRAM clock pins, -0.60 ns
+  on the clock-gate pins and 0 on the register pins. On the grade's tree the
+  gates lead their registers by 0.570 ns on average at the slow corner, so
+  the planned 0.60 ns stands.
+* Clock tree. The launch and capture registers of the worst family, the
+  name hash of the extractor (``hash_*``, ``type_crc``, ``topic_crc`` and the
+  delayed word, 186 registers), hang below one buffer of their own, placed
+  at their centre before the tree is built, and the builder may not copy
+  that buffer (``-no_gate_clones``). The ten worst pairs all run from
+  ``hash_high`` to hash registers and keep 0.192 ns of reconvergence
+  credit; their launch less capture arrival is 0.224 to 0.248 ns late less
+  early, and the cost to slack after the credit is 0.032 to 0.056 ns,
+  against 0.355 ns in 1.0. The routed register arrivals of ``clk_core``
+  spread 0.361 ns (1.993 to 2.354 ns, late, slow), and the mean, which is
+  the insertion delay, is 2.113 ns (``clock_report.rpt``).
+* Balance on extracted arrivals was tried by fitting the estimate and not
+  made. Run exp-clk-1 halved the clock wire resistance of the estimate and
+  got the same tree and layout, byte for byte, because the tree builder
+  balances on a model of its own and not on the timer's estimate. The
+  routed register arrivals of base11 came 0.093 ns earlier than the tree
+  stage estimated, with a standard deviation of 0.033 ns and a range of
+  -0.175 to +0.013 ns, which widened the spread from 0.117 to 0.214 ns. A
+  second balancing round on the routed tree, as an ECO, was not built; the
+  group keeps the worst family out of that error.
+* Spare cells, section 13.
+* The outline, the pins and the pin order are those of release 1.0. The
+  pins stage places every signal pin from a table of 1.0's final DEF
+  (``flow/pins_release.tcl``, written by ``flow/pin_list.py``), because the
+  pin placer follows the netlist, and the first whole run of the grade
+  failed the frozen check on 292 pin shapes. Sign-off's frozen check holds
+  ports, pins, pin order and outline against 1.0's final DEF.
+* The timing ECO stage (``flow/eco.tcl``) did not run, because no
+  violation remained after routing. It still reads the constraints before
+  the parasitics with two corners loaded, and has never run on a
+  violation.
+
 12. Functional ECO
 ==================
 
@@ -781,6 +833,11 @@ by 2.5 um on average and 14.6 um at most, and no cluster cell lies more than
 
 13.3 Effect on the Layout
 -------------------------
+
+The runs of this section used an intermediate form of the name-hash RTL
+that the grade did not adopt (runs/speed_grade_trials.rst, section 3), and
+the pins of the pin placer. Their slack figures therefore do not compare
+with the grade's closing layout, which carries the same 40 clusters.
 
 Run spares-1 is ``make layout`` and ``make layout-final`` with the spares
 stage (``BUILD=build/h_spares``, four threads). Run spares-0 is the same

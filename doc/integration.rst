@@ -341,7 +341,10 @@ produces no test patterns.
 =================
 
 ``make handoff``, which ``make finish`` includes, writes the views below
-into ``build/ddsfw/handoff/`` from the routed and filled database. The files
+into ``build/ddsfw_133/handoff/`` from the routed and filled database of
+release 2.0. The views of releases 1.0 and 1.1 are written in the release
+worktree, into ``build/release/build/ddsfw/handoff/`` and
+``build/release/build/ddsfw_eco/handoff/``. The files
 are named after ``ddsfw_top``.
 
 ===========  =======  ========================  ==============================================
@@ -534,3 +537,69 @@ writer ID was 0. The timing views of 1.1 carry the corrected arcs of
 rebuilt from the 1.0 database with the same correction replace the 1.0
 views that were handed out, and the 1.0 database itself is unchanged.
 
+
+15. Release 2.0
+===============
+
+Release 2.0 is the 133 MHz speed grade of release 1.1: the same function,
+with ``clk_core`` at 7.5 ns, on a new layout that drops into the slot of
+release 1.0. The outline, the ports, the pin shapes and positions and the
+pin order are those of 1.0, and the sign-off command's frozen check holds
+them against 1.0's final DEF. The supply pins keep their layers and pitch.
+The changes that the chip sees are listed below.
+
+=====================  ==========================================================
+Item                   Change in 2.0
+=====================  ==========================================================
+``clk_core``           7.5 ns (133 MHz); the chip must deliver it within the
+                       uncertainty of 250 ps for setup and 50 ps for hold
+Ingress rate           one beat per cycle, 8.53 Gb/s
+``tick_1ms``,          bounded to 7.5 ns from the port to the first register,
+``rst_core_n``         where 1.1 allowed 8.333 ns
+Port budgets           unchanged in ns, so each port keeps 0.833 ns less of
+                       the period inside the block (plan.rst, section 14.3)
+Scan chains            chains 1, 3, 5 and 6 hold 1,378 flops and chains 0, 2
+                       and 4 hold 1,377; chain 7 holds the 290 pass-through
+                       flops; the listing is
+                       ``build/ddsfw_133/layout/scan_chains.txt``
+Spare cells            40 clusters of 14 cells (below), which the chip's own
+                       metal-only ECO may use
+Hand-off views         ``build/ddsfw_133/handoff/``, timed at 7.5 ns; the
+                       Liberty arcs of ``tick_1ms``, ``rst_core_n`` and
+                       ``rst_pt_n`` are no easier than the block, as in 1.1
+=====================  ==========================================================
+
+Function, records, counters, reset behaviour and the configuration commands
+are those of release 1.1 (section 14).
+
+15.1 Spare Cells
+----------------
+
+Each cluster holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, one each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+``sg13g2_mux2_1``, ``sg13g2_buf_2`` and ``sg13g2_dfrbpq_1``, and three
+``sg13g2_tielo`` that tie every input low. The flop's clock is tied low, so
+it holds 0 and takes no clock. Every spare cell is named
+``spare_<row>_<column>_<kind>`` (flow notes, section 13), and nothing else
+in the block carries the prefix. The 40 clusters hold 560 cells and
+6,387 um2. Their centres in the closing layout are listed below, in um from
+the die's lower left corner.
+
+======  =========================================================================
+Row     Cluster centres (column: x, y)
+======  =========================================================================
+0       0: 152, 137; 1: 442, 137; 2: 732, 137; 3: 1023, 137; 4: 1314, 136;
+        5: 1605, 137; 6: 1895, 137
+1       0: 151, 398; 1: 440, 397; 2: 732, 399; 3: 1023, 398; 4: 1313, 396;
+        5: 1606, 396; 6: 1894, 397
+2       0: 32, 658; 3: 1024, 658; 4: 1313, 753; 5: 1604, 753; 6: 1895, 754
+3       0: 151, 904; 1: 442, 904; 2: 732, 902; 3: 1023, 916; 4: 1313, 832;
+        5: 1605, 832; 6: 1894, 832
+4       0: 151, 1275; 1: 441, 1275; 2: 733, 1275; 3: 1023, 1175;
+        4: 1313, 1274; 5: 1605, 1273; 6: 1894, 1274
+5       0: 152, 1352; 1: 441, 1354; 2: 733, 1351; 3: 1022, 1438;
+        4: 1313, 1354; 5: 1605, 1354; 6: 1894, 1354
+======  =========================================================================
+
+Columns 1 and 2 of row 2 lie under the participant SRAMs and hold no
+cluster.

@@ -48,3 +48,5 @@ base11,2026-12-22,1eb6b25,final,0.230,0.000,0.169,1,0,,,release 1.1 RTL with the
 exp-clk-1,2026-12-22,550738b,final,0.230,0.000,0.169,1,0,,,clock wire resistance of the estimate halved: tree and routed layout identical to base11 (the tree builder does not read the estimate); routed register arrivals 0.093 ns earlier than the tree stage estimated (sd 0.033)
 kit-rel-1,2026-12-22,550738b,final,0.312,,,,,,,kit-timing on the release 1.0 layout: +0.3117 ns with the kit Liberty against +0.6591 signed off (sign-off Liberty in the same timer +0.6580)
 kit-rel-2,2026-12-22,550738b,final,0.307,,,,,,,kit-timing on the release 1.1 layout: +0.3067 ns with the kit Liberty against +0.6539 signed off (sign-off Liberty in the same timer +0.6529)
+signoff-6,2026-12-22,550738b,signoff,,,,,,,,make signoff-2.0 from a fresh clone: FAIL frozen on 292 pin shapes and 142 pin-order places (pins placed from the netlist, not from 1.0); stopped
+signoff-7,2026-12-22,6aee46e,signoff,0.560,0.000,0.068,2,0,1126579,56908,make signoff-2.0 from a fresh clone in 32 min 46 s: SIGNOFF PASS ddsfw_133 30 checks incl. frozen (outline ports pins pin order of 1.0) and --record; kit-timing +0.258; own checks pass but the hand-off read-back (spare flop clocks; fixed in 3317cad); final DEF 68e65f39... GDS c64ad9f5...
