@@ -234,15 +234,23 @@ judge the table on a finished layout:
   ``grt`` stages with the table. A stage fails when its worst slack less its
   margin is above sign-off's worst slack on the same endpoints. The check
   reads sign-off's slow-corner timing table from ``build/signoff/full``, so
-  a whole sign-off must run first.
+  a whole sign-off must run first. From release 2.0 on it times every stage
+  with sign-off's copy of the cell Liberty, so that the comparison is not
+  moved by the Liberty difference (section 11.3).
 
 Each margin covers the stage's worst-slack excess over sign-off, with a
 further 0.05 ns for the change from run to run, rounded up to a multiple of
 0.05 ns. At the tree and global route it also covers the largest excess on
-a single endpoint of the stage's 200 worst. At placement it does not. With
-ideal clocks and without the port buffers, 94 endpoints read more than the
-margin over their signed-off slack, up to 2.07 ns at the tick synchronizer's
-input (section 11.2 and runs/rc_margins_closing.rst).
+a single endpoint of the stage's 200 worst. At placement it does not. On
+release 1.0, with ideal clocks and without the port buffers, 94 endpoints
+read more than the margin over their signed-off slack, up to 2.07 ns at the
+tick synchronizer's input (section 11.2 and runs/rc_margins_closing.rst).
+On the layout of release 2.0, with the port buffers and the planned clock
+offsets, 46 endpoints did, up to 1.92 ns at the same input, and the stages
+net of their margins read 0.433, 0.071 and 0.196 ns against 0.560 ns signed
+off (runs/signoff_2_0.rst). The table of ``flow/layer_rc.tcl`` is still the
+fit of release 1.0's layout; on the 2.0 layout its 200 worst paths lie
+within 4.68% of extraction, so it was not fitted again.
 
 6.3 When to Fit Again
 ---------------------
