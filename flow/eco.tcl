@@ -3,15 +3,14 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] layout_setup.tcl]
+source [file join [file dirname [info script]] eco_timing.tcl]
 
-define_corners slow fast
-foreach lib $::env(LAYOUT_LIBS)      { read_liberty -corner slow $lib }
-foreach lib $::env(LAYOUT_LIBS_FAST) { read_liberty -corner fast $lib }
-read_db [file join $layout_dir final.odb]
-set ::clock_tree_built 1
-read_constraints
-read_spef -corner slow [file join $layout_dir final_slow.spef]
-read_spef -corner fast [file join $layout_dir final_fast.spef]
+# Two sessions, each timed as sign-off times one corner: setup at the slow
+# corner on the final layout, then hold at the fast corner on the layout
+# that the setup round routed and that was extracted again.
+set eco_step $::env(ECO_STEP)
+set eco_setup_margin 0.0
+set eco_hold_margin  0.05
 
 proc read_list {name} {
   set file [open [file join $::env(LAYOUT_KIT_LISTS) $name] r]
@@ -20,14 +19,34 @@ proc read_list {name} {
   return $names
 }
 
+# Between the rounds openroad extracts the layout of the setup round, as
+# sign-off extracts
+if {$eco_step eq "extract"} {
+  extract_signoff_parasitics [file join $layout_dir eco_setup.def] $layout_dir eco_setup {fast}
+  exit 0
+}
+
+if {$eco_step eq "setup"} {
+  read_signoff_timing $::env(LAYOUT_LIBS) [file join $layout_dir final.odb] \
+    [file join $layout_dir final_slow.spef] $::env(LAYOUT_SDC)
+} elseif {$eco_step eq "hold"} {
+  read_signoff_timing $::env(LAYOUT_LIBS_FAST) [file join $layout_dir eco_setup.odb] \
+    [file join $layout_dir eco_setup_fast.spef] $::env(LAYOUT_SDC)
+} else {
+  error "eco: no step $eco_step"
+}
+set_layer_parasitics
+set_dont_use [read_list barred.txt]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+
+proc report_side {label side} {
+  with_output_to_variable text { report_worst_slack -$side -digits 3 }
+  puts "eco: $label, [string trim $text]"
+}
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-
-set eco_setup_margin 0.0
-set eco_hold_margin  0.05
 
 # Cells that stand keep their places, so that only new and resized cells
 # move in legalization
@@ -40,17 +59,25 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports scan_mode]
-set hold_cells [read_list hold_cells.txt]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin
-set_dont_use $hold_cells
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
+if {$eco_step eq "setup"} {
+  report_side "before setup repair" max
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+  report_side "after setup repair, new nets estimated" max
+} else {
+  # Hold repair sees the shift paths too, with the scan controls left free,
+  # and may use the delay cells that every other step is barred from
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports scan_mode]
+  report_side "before hold repair" min
+  set hold_cells [read_list hold_cells.txt]
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set_dont_use $hold_cells
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+  report_side "after hold repair, new nets estimated" min
+}
 
 foreach inst $kept { $inst setPlacementStatus LOCKED }
 detailed_placement
@@ -62,10 +89,10 @@ global_route -end_incremental
 # Route, fill and save
 # ------------------------------------------------------------------------------
 
-set drc_file [file join $layout_dir eco_drc.rpt]
+set drc_file [file join $layout_dir eco_${eco_step}_drc.rpt]
 detailed_route -output_drc $drc_file -bottom_routing_layer Metal1 -top_routing_layer $max_signal_layer
 set violations [detailed_route_num_drvs]
-puts "eco: $violations router violations"
+puts "eco: $eco_step round, $violations router violations"
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
@@ -76,4 +103,4 @@ if {$violations > 0 || $antenna_faults > 0} {
   error "eco: $violations router violations and $antenna_faults antenna violations remain"
 }
 
-write_stage final
+write_stage [expr {$eco_step eq "setup" ? "eco_setup" : "final"}]

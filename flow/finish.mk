@@ -160,7 +160,10 @@ layout-eco: $(LAYOUT_DIR)/final_timing_func.sum $(LAYOUT_DIR)/final_timing_shift
 	fi
 
 layout-eco-run:
-	$(call run_pnr,flow/eco.tcl,,$(LAYOUT_DIR)/eco.log,eco)
+	$(call run_pnr,flow/eco.tcl,ECO_STEP=setup,$(LAYOUT_DIR)/eco_setup.log,eco_setup)
+	$(call run_pnr,flow/eco.tcl,ECO_STEP=extract,$(LAYOUT_DIR)/eco_extract.log,eco_extract,$(OPENROAD) -threads $(LAYOUT_THREADS))
+	$(call run_pnr,flow/eco.tcl,ECO_STEP=hold,$(LAYOUT_DIR)/eco_hold.log,eco_hold)
+	@grep -h '^eco: ' $(LAYOUT_DIR)/eco_setup.log $(LAYOUT_DIR)/eco_hold.log
 	$(call run_pnr,flow/finish.tcl,FINISH_STEP=vias,$(LAYOUT_DIR)/eco_vias.log,eco_vias)
 
 # ------------------------------------------------------------------------------
