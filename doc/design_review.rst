@@ -289,9 +289,10 @@ that covers it.
      - Release 1.1 review. The flow's timing ECO stage has never run on a
        violation.
      - minor
-     - None possible while no violation remains after routing. The stage
-       still reads the constraints before the parasitics.
-     - Listed open in the README.
+     - The stage now times as sign-off does, setup and hold in sessions of
+       their own, and was run on a layout with the clock cut to 7.2 ns.
+     - eco-trial-1: setup -0.042 to -0.014 ns in one round, not closed
+       (runs/eco_stage_trial.rst); listed open in the README.
    * - 32
      - Grade trials. The planned RTL fix of the hash update (byte counts
        side by side) raised global-route overflow at placement from 54 to

@@ -672,10 +672,13 @@ closing layout (runs/signoff_2_0.rst) unless another run is named.
   pin placer follows the netlist, and the first whole run of the grade
   failed the frozen check on 292 pin shapes. Sign-off's frozen check holds
   ports, pins, pin order and outline against 1.0's final DEF.
-* The timing ECO stage (``flow/eco.tcl``) did not run, because no
-  violation remained after routing. It still reads the constraints before
-  the parasitics with two corners loaded, and has never run on a
-  violation.
+* The timing ECO stage (``flow/eco.tcl``) did not run on the grade's
+  layout, because no violation remained after routing. It now repairs setup
+  at the slow corner and hold at the fast corner in sessions of their own,
+  with the parasitics read before the constraints and an extraction
+  between, and ran once on a violation in a trial at 7.2 ns: one round took
+  setup from -0.042 to -0.014 ns and did not close it
+  (runs/eco_stage_trial.rst).
 
 12. Functional ECO
 ==================

@@ -139,9 +139,10 @@ Open:
   builder does not read the timer's wire estimate (exp-clk-1), and no
   balancing round on the routed tree was built; routed register arrivals
   spread 0.361 ns at the slow corner
-- the flow's timing ECO stage (`flow/eco.tcl`) has never run on a violation,
-  because none remained after routing, and it still reads the constraints
-  before the parasitics
+- the flow's timing ECO stage (`flow/eco.tcl`) was not needed on any
+  release layout; it now times as sign-off does and ran once on a violation,
+  in a trial at 7.2 ns, where one round took setup from -0.042 to -0.014 ns
+  and did not close it (eco-trial-1, [runs/eco_stage_trial.rst](runs/eco_stage_trial.rst))
 - metal density is not checked and the block holds no metal fill, which is
   left to the chip; dynamic IR drop is not analysed, and the static drop
   assumes ideal supplies at the block's pins
