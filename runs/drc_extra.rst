@@ -17,12 +17,24 @@ Run            GDS                            Result  Markers  Time
 =============  =============================  ======  =======  ========
 drc-extra-1    signoff-2, commit 3870823      PASS    0        3,291 s
 drc-extra-2    signoff-5, commit 5bbaf9d      PASS    0        3,169 s
+drc-extra-3    release 1.1, rebuilt at        PASS    0        3,318 s
+               9521a50 (``make drc-extra-1.1``)
+drc-extra-4    release 2.0, signoff-7,        PASS    0        3,315 s
+               commit 6aee46e
 =============  =============================  ======  =======  ========
 
 drc-extra-1 ran on the GDS of an earlier layout, before the fragment rule
 and the corrected extraction. drc-extra-2 is the run on the GDS of the
 closing build. It ran beside the whole sign-off of signoff-5 and the release
 run, on the same machine, so its time is not that of a run alone.
+
+drc-extra-3 read the GDS of release 1.1 as its rebuild in the release
+worktree wrote it (``d2d441e1...``, equal to the released file), which had
+never had the extra rules (runs/release_rebuild_2.rst). drc-extra-4 read the
+GDS of signoff-7 (``c64ad9f5...``), with ``make drc-extra`` in that clone
+after the whole sign-off and beside the release run release-2, so neither
+time is that of a run alone. Both read "density was not checked" and the
+same two black-box notes as below.
 
 2. Report
 =========

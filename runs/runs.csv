@@ -52,3 +52,5 @@ signoff-6,2026-12-22,550738b,signoff,,,,,,,,make signoff-2.0 from a fresh clone:
 signoff-7,2026-12-22,6aee46e,signoff,0.560,0.000,0.068,2,0,1126579,56908,make signoff-2.0 from a fresh clone in 32 min 46 s: SIGNOFF PASS ddsfw_133 30 checks incl. frozen (outline ports pins pin order of 1.0) and --record; kit-timing +0.258; own checks pass but the hand-off read-back (spare flop clocks; fixed in 3317cad); final DEF 68e65f39... GDS c64ad9f5...
 eco-trial-1,2026-12-22,0e32d95,eco,-0.014,-0.023,0.081,,0,,,timing ECO stage in two sessions (setup slow then hold fast on re-extracted parasitics) on a copy of the signoff-7 layout with clk_core cut to 7.2 ns: setup -0.042 on 6 endpoints before and -0.014 on 3 after one round; not a release layout; no sign-off run
 ci-5,2026-12-22,0e32d95,ci,,,,,,,,.ci/run on a fresh clone beside the lock with an empty HOME: pass in 8 min 30 s with a sign-off run and the extra DRC sharing the machine
+release-2,2026-12-22,3adce74,signoff,0.560,0.000,0.068,,0,1126579,56908,make release-2.0 in the clone of signoff-7 with nothing rebuilt: signoff run signoff/ddsfw_133.toml --release with its own out folder: SIGNOFF PASS 31 checks incl. record; nothing pending; about 25 min
+drc-extra-4,2026-12-22,3adce74,drc,,,,,0,,,kit's extra DRC rules on the GDS of signoff-7 (make drc-extra): PASS in 3315 s beside release-2; density not checked

@@ -118,10 +118,26 @@ signoff-7, rebuilt byte for byte in the working build (final DEF
 must. The layout does not depend on that script, so signoff-7 stands for
 the commit that holds the fix.
 
-5. Not Checked
+5. Release Run and the Kit's Extra Rules
+========================================
+
+release-2 is ``make release-2.0`` in the clone of signoff-7, checked out at
+commit 3adce74, which changes no input of the layout: make rebuilt nothing,
+and the final DEF and GDS kept their hashes. The command ran
+``signoff run signoff/ddsfw_133.toml --release`` with its own out folder, in
+about 25 minutes, and gave SIGNOFF PASS ddsfw_133 with 31 checks passed,
+the record check among them (the figures equal the row that signoff-7
+wrote), and nothing pending.
+
+drc-extra-4 is ``make drc-extra`` on the same GDS (``c64ad9f5...``): the
+kit's deck with its extra rules, PASS with no marker in 3,315 s, beside the
+release run (runs/drc_extra.rst).
+
+6. Not Checked
 ==============
 
 The kit's extra DRC rules and metal density are not part of the run; the
-extra rules were run apart (drc-extra-4). Dynamic IR drop is not analysed,
+extra rules were run apart (drc-extra-4, no marker), and density was
+checked by neither. Dynamic IR drop is not analysed,
 and the static drop assumes ideal supplies at the block's pins. Power rests
 on a run without cell delays and the typical corner.

@@ -75,7 +75,7 @@ Liberty unless the row says otherwise.
 | Coverage | 90% lines and branches | 98.9%, 98.2% | signoff-7 |
 | Mutants | 85% and 70% | 90%, 85% | signoff-7 |
 | DRC, main rules | no marker | 0 | signoff-7 |
-| DRC, kit's extra rules | no marker | see the status below | drc-extra-4 |
+| DRC, kit's extra rules | no marker | 0 (metal density not checked) | drc-extra-4 |
 
 Power on the workload is 60.0 mW at the typical corner (an estimate, from a
 run without cell delays). The RTL is release 1.1's, byte for byte: a
@@ -115,7 +115,9 @@ Closed in release 2.0:
   the released DEF and GDS, and signed off again with every own check
 - the grade's layout in the outline, ports, pins and pin order of 1.0, with
   SIGNOFF PASS in both modes at the slow, typical and fast corners
-  (signoff-7, with `--record`)
+  (signoff-7, with `--record`), and the release run with its own out folder
+  (release-2, 31 checks including the record check, nothing pending)
+- the kit's extra DRC rules on the 2.0 GDS (drc-extra-4, no marker)
 - setup met on the kit's own cell Liberty (+0.258 ns), by the own check
   `make kit-timing` with its two bad cases
 - the flow's final timing step times as sign-off does (openroad extraction,
