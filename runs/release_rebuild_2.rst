@@ -75,7 +75,28 @@ them, with the configuration of 1.1 copied with only ``extra_rules`` set::
     PASS  drc          3 of 3 items passed, 3318 s
             note: density was not checked
 
-4. Not checked
+4. Rebuild on a Replaced Machine
+================================
+
+After a change of machine, both releases were built and signed off again in
+the clone of signoff-8 (commit f5b4eeb), after the grade's own runs, at 8
+threads. The runs are listed below.
+
+=============  ========  ==============================================================
+Run            Commit    What
+=============  ========  ==============================================================
+signoff-rel-3  f5b4eeb   ``make signoff-1.0``: 1.0 rebuilt from the worktree, final DEF
+                         and GDS equal the released sha256, SIGNOFF PASS ddsfw (30
+                         checks, record included), own checks pass; 808 s
+signoff-rel-4  f5b4eeb   ``make eco-signoff``: 1.1 rebuilt, final DEF and GDS equal the
+                         released sha256, SIGNOFF PASS ddsfw-eco (31 checks, frozen
+                         and record included), own checks pass; 1,100 s
+=============  ========  ==============================================================
+
+The figures equal those of section 3: setup +0.659 ns (1.0) and +0.654 ns
+(1.1), hold +0.053 ns. The kit's extra rules were not run again.
+
+5. Not checked
 ==============
 
 Metal density was not checked on either GDS, as for the releases. The kit's

@@ -54,3 +54,8 @@ eco-trial-1,2026-12-22,0e32d95,eco,-0.014,-0.023,0.081,,0,,,timing ECO stage in 
 ci-5,2026-12-22,0e32d95,ci,,,,,,,,.ci/run on a fresh clone beside the lock with an empty HOME: pass in 8 min 30 s with a sign-off run and the extra DRC sharing the machine
 release-2,2026-12-22,3adce74,signoff,0.560,0.000,0.068,,0,1126579,56908,make release-2.0 in the clone of signoff-7 with nothing rebuilt: signoff run signoff/ddsfw_133.toml --release with its own out folder: SIGNOFF PASS 31 checks incl. record; nothing pending; about 25 min
 drc-extra-4,2026-12-22,3adce74,drc,,,,,0,,,kit's extra DRC rules on the GDS of signoff-7 (make drc-extra): PASS in 3315 s beside release-2; density not checked
+ci-6,2026-12-22,f5b4eeb,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME on a replaced machine: pass in 217 s
+signoff-8,2026-12-22,f5b4eeb,signoff,0.560,0.000,0.068,,0,1126579,56908,make signoff-2.0 from a fresh clone on a replaced machine in 1021 s: SIGNOFF PASS ddsfw_133 30 checks with --record (runs/signoff.csv unchanged); own checks pass; final DEF and GDS equal signoff-7 byte for byte
+release-3,2026-12-22,f5b4eeb,signoff,0.560,0.000,0.068,,0,1126579,56908,make release-2.0 in the clone of signoff-8 with nothing rebuilt: SIGNOFF PASS ddsfw_133 31 checks incl. record; 776 s
+signoff-rel-3,2026-12-22,f5b4eeb,signoff,0.659,0.000,0.053,,0,1091138,54516,make signoff-1.0 in the clone of signoff-8: 1.0 final DEF and GDS equal the released sha256; SIGNOFF PASS ddsfw 30 checks incl. record without --record; own checks of 1.0 pass; 808 s
+signoff-rel-4,2026-12-22,f5b4eeb,signoff,0.654,0.000,0.053,,0,1103966,55812,make eco-signoff in the clone of signoff-8: 1.1 final DEF and GDS equal the released sha256; SIGNOFF PASS ddsfw-eco 31 checks incl. frozen and record; own checks of 1.1 pass; 1100 s

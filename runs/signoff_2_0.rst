@@ -133,7 +133,36 @@ drc-extra-4 is ``make drc-extra`` on the same GDS (``c64ad9f5...``): the
 kit's deck with its extra rules, PASS with no marker in 3,315 s, beside the
 release run (runs/drc_extra.rst).
 
-6. Not Checked
+6. Rerun on a Replaced Machine
+==============================
+
+The machine was replaced after release-2, so the grade was built and judged
+again from a fresh clone of commit f5b4eeb, whose inputs to the layout are
+those of signoff-7, with ``build/`` an empty link under ``/var/cache``. The
+runs are listed below.
+
+===========  =======  ===========================================================
+Run          Commit   Result
+===========  =======  ===========================================================
+ci-6         f5b4eeb  ``.ci/run`` on a fresh clone with an empty HOME: pass in
+                      217 s
+signoff-8    f5b4eeb  ``make signoff-2.0``: SIGNOFF PASS ddsfw_133, 30 checks,
+                      with ``--record``; every own check passed and every bad
+                      case failed; 1,021 s
+release-3    f5b4eeb  ``make release-2.0`` in the same clone, nothing rebuilt:
+                      SIGNOFF PASS ddsfw_133, 31 checks incl. record; 776 s
+===========  =======  ===========================================================
+
+The final DEF and GDS equal those of signoff-7 byte for byte (sha256
+``68e65f3965fe5350741b1d4cd8460983b06ad9a32ee051fe2ffda31efe9e627c`` and
+``c64ad9f515d3dc63114869a24d727ffa26d1f292c8cfbda4852efdcf01897de5``), and
+the record check rewrote runs/signoff.csv with no change. The own checks
+read the same figures as in section 4 (kit-timing +0.2581 ns, the same timer
+on sign-off's Liberty +0.5608 against +0.5601). The kit's extra DRC rules
+were not run again on this machine, since the GDS is the file that
+drc-extra-4 judged.
+
+7. Not Checked
 ==============
 
 The kit's extra DRC rules and metal density are not part of the run; the

@@ -26,9 +26,9 @@ their fixes and covering runs in [doc/design_review.rst](doc/design_review.rst).
 
 | Release | What | Built by | Signed off by |
 |---|---|---|---|
-| 1.0 | the block at 120 MHz, as signed off at commit 5bbaf9d | `make signoff-1.0` | signoff-5, release-1; rebuilt in signoff-rel-1 |
-| 1.1 | 1.0 with a functional ECO on its routed database: wildcard static permits, counter 10 counted once | `make eco-signoff` | signoff-eco-2, release-eco-1; rebuilt in signoff-rel-2 |
-| 2.0 | the function of 1.1 with `clk_core` at 7.5 ns (133 MHz), laid out anew in the outline, ports and pins of 1.0 | `make signoff-2.0` | signoff-7, release-2 |
+| 1.0 | the block at 120 MHz, as signed off at commit 5bbaf9d | `make signoff-1.0` | signoff-5, release-1; rebuilt in signoff-rel-1 and signoff-rel-3 |
+| 1.1 | 1.0 with a functional ECO on its routed database: wildcard static permits, counter 10 counted once | `make eco-signoff` | signoff-eco-2, release-eco-1; rebuilt in signoff-rel-2 and signoff-rel-4 |
+| 2.0 | the function of 1.1 with `clk_core` at 7.5 ns (133 MHz), laid out anew in the outline, ports and pins of 1.0 | `make signoff-2.0` | signoff-7, release-2; rebuilt in signoff-8 and release-3 |
 
 `make signoff` runs all three, 2.0 first. Releases 1.0 and 1.1 are kept as
 commit af744d9: `flow/releases.mk` builds them in a git worktree of that
@@ -38,7 +38,8 @@ final DEF and GDS against the released sha256 (listed in
 from the project's root with [signoff/ddsfw.toml](signoff/ddsfw.toml) and
 [signoff/ddsfw_eco.toml](signoff/ddsfw_eco.toml), without `--record`, so that
 the record check holds them to their committed figures. Both rebuilt to the
-released files and passed (rebuild-2, signoff-rel-1, signoff-rel-2).
+released files and passed (rebuild-2, signoff-rel-1, signoff-rel-2), and
+again on a replaced machine at commit f5b4eeb (signoff-rel-3, signoff-rel-4).
 
 ## Release 2.0: targets and results
 
@@ -46,7 +47,9 @@ The figures below come from run signoff-7 (`make signoff-2.0` from a fresh
 clone of commit 6aee46e, [runs/signoff_2_0.rst](runs/signoff_2_0.rst)) unless
 the last column names another run. Later commits change no input of the
 layout: the rebuild in the working build gave the same final DEF
-(`68e65f39...`). Timing is at the slow (1.08 V, 125 C) and fast (1.32 V,
+(`68e65f39...`), and so did signoff-8 and release-3, which built and
+judged commit f5b4eeb from a fresh clone on a replaced machine with the same
+result ([runs/signoff_2_0.rst](runs/signoff_2_0.rst), section 6). Timing is at the slow (1.08 V, 125 C) and fast (1.32 V,
 -40 C) corners with 5% derates and extracted parasitics, on sign-off's cell
 Liberty unless the row says otherwise.
 
@@ -118,6 +121,9 @@ Closed in release 2.0:
   (signoff-7, with `--record`), and the release run with its own out folder
   (release-2, 31 checks including the record check, nothing pending)
 - the kit's extra DRC rules on the 2.0 GDS (drc-extra-4, no marker)
+- all three releases built and signed off again from a fresh clone of
+  f5b4eeb on a replaced machine, with the same final DEF and GDS (signoff-8,
+  release-3, signoff-rel-3, signoff-rel-4) and CI passing (ci-6)
 - setup met on the kit's own cell Liberty (+0.258 ns), by the own check
   `make kit-timing` with its two bad cases
 - the flow's final timing step times as sign-off does (openroad extraction,
