@@ -488,38 +488,105 @@ proc centre {inst} {
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+proc cluster_of {name} {
+  if {![regexp {^spare_(\d+)_(\d+)_} $name -> row column]} { return "" }
+  return spare_${row}_$column
+}
+
+# An input counts as tied only when a tie of the spare's own cluster drives it
+proc on_cluster_tie {iterm cluster} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  set driver [driver_of $net]
+  return [expr {$driver ne "" && [is_spare $driver] && [is_tie [$driver getMaster]] &&
+                [cluster_of [plain [$driver getName]]] eq $cluster}]
+}
+
+# A metal-only ECO lists the spares it used, one a line: gate, spare,
+# master, row, column and the spare's centre in um. Without a list every
+# spare must be free.
+set spares_listed [expr {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""}]
+set used [dict create]
+set use_faults {}
+if {$spares_listed} {
+  set file [open $::env(CHECK_SPARES_USED) r]
+  set number 0
+  while {[gets $file line] >= 0} {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[catch {llength $line} fields] || $fields != 7} {
+      lappend use_faults "line $number of $::env(CHECK_SPARES_USED) does not hold 7 fields"
+      continue
+    }
+    set name [lindex $line 1]
+    if {[dict exists $used $name]} {
+      lappend use_faults "$name is listed twice"
+      continue
+    }
+    dict set used $name $line
+  }
+  close $file
+}
+
 set clusters [dict create]
 set wiring_faults {}
+set free_kinds [dict create]
+set free_clusters [dict create]
+set used_clusters [dict create]
 set spare_count 0
 set cell_count 0
 set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "BLOCK"} continue
+
+  # Fill and decap cells of a routed layout are left out of the count, so
+  # that the share means the same on a placed and a final DEF
+  if {[$master getType] eq "BLOCK" || [$master isFiller]} continue
   incr cell_count
   if {![is_spare $inst]} continue
   incr spare_count
   set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   set name [plain [$inst getName]]
-  if {![regexp {^spare_(\d+)_(\d+)_} $name -> row column]} {
+  if {![regexp {^spare_(\d+)_(\d+)_(.+)$} $name -> row column kind]} {
     lappend wiring_faults "$name names no cluster"
     continue
   }
-  dict lappend clusters spare_${row}_$column $inst
+  set cluster spare_${row}_$column
+  dict lappend clusters $cluster $inst
+  dict incr free_clusters $cluster 0
+  dict incr used_clusters $cluster 0
+  if {[dict exists $used $name]} continue
 
-  # Inputs on a spare tie, outputs open
+  # Inputs on a tie of the cluster, outputs open, ties loaded by their own
+  # cluster alone
+  set faults {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
     set pin "$name/[[$iterm getMTerm] getName]"
     set net [$iterm getNet]
     if {[$iterm isInputSignal]} {
-      set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
-      if {$driver eq "" || ![is_spare $driver] || ![is_tie [$driver getMaster]]} {
-        lappend wiring_faults "$pin is not tied"
+      if {![on_cluster_tie $iterm $cluster]} { lappend faults "$pin is not tied" }
+    } elseif {$net eq "NULL"} {
+      continue
+    } elseif {[is_tie $master]} {
+      foreach bterm [$net getBTerms] { lappend faults "$pin drives port [plain [$bterm getName]]" }
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set load_name [plain [[$load getInst] getName]]
+        if {![is_spare [$load getInst]] || [cluster_of $load_name] ne $cluster} {
+          lappend faults "$pin drives $load_name outside its cluster"
+        }
       }
-    } elseif {![is_tie $master] && $net ne "NULL" && [load_count $net]} {
-      lappend wiring_faults "$pin is not open"
+    } elseif {[load_count $net]} {
+      lappend faults "$pin is not open"
     }
+  }
+  if {[llength $faults]} {
+    lappend wiring_faults {*}$faults
+  } else {
+    dict incr free_kinds $kind
+    dict incr free_clusters $cluster
   }
 }
 
@@ -557,8 +624,105 @@ if {!$spare_count} {
 set cell_faults [concat $count_faults $mix_faults $wiring_faults]
 result [expr {![llength $cell_faults]}] "spare cells" \
   [expr {[llength $cell_faults] ? [join [lrange $cell_faults 0 9] "; "] : \
-    [format "%d in %d clusters of {%s}, %.0f um2, %.2f %% of %d cells, inputs tied, outputs open" \
-      $spare_count [dict size $clusters] $common_mix $spare_area [expr {100 * $share}] $cell_count]}]
+    [format "%d in %d clusters of {%s}, %.0f um2, %.2f %% of %d cells, %s" \
+      $spare_count [dict size $clusters] $common_mix $spare_area [expr {100 * $share}] $cell_count \
+      [expr {[dict size $used] ? "free ones with inputs tied, outputs open" : "inputs tied, outputs open"}]]}]
+
+# Each listed spare in its place, of its master, with a loaded output and
+# an input off the tie. A listed tie must drive a cell outside the spares.
+set used_names {}
+dict for {name entry} $used {
+  lassign $entry - - master_name row column x y
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![is_spare $inst]} {
+    lappend use_faults "$name is no spare of the layout"
+    continue
+  }
+  set faults {}
+  set master [$inst getMaster]
+  set cluster [cluster_of $name]
+  if {[$master getName] ne $master_name} { lappend faults "$name is [$master getName], listed as $master_name" }
+  if {$cluster ne "spare_${row}_$column"} { lappend faults "$name is listed in cluster $row $column" }
+  lassign [centre $inst] centre_x centre_y
+  if {![string is double -strict $x] || ![string is double -strict $y] ||
+      hypot($centre_x - $x, $centre_y - $y) > 0.01} {
+    lappend faults [format "%s lies at (%.2f %.2f), listed at (%s %s)" $name $centre_x $centre_y $x $y]
+  }
+  set loads 0
+  set outside 0
+  set inputs_off 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL"} {
+        lappend faults "$name/[[$iterm getMTerm] getName] is unconnected"
+      } elseif {![on_cluster_tie $iterm $cluster]} {
+        incr inputs_off
+      }
+    } elseif {$net ne "NULL"} {
+      incr loads [load_count $net]
+      incr outside [llength [$net getBTerms]]
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![is_spare [$load getInst]]} { incr outside }
+      }
+    }
+  }
+  if {[is_tie $master]} {
+    if {!$outside} { lappend faults "$name is listed and drives no cell outside the spares" }
+  } else {
+    if {!$loads} { lappend faults "$name is listed and its output drives nothing" }
+    if {!$inputs_off} { lappend faults "$name is listed and every input is on a tie" }
+  }
+  if {[llength $faults]} {
+    lappend use_faults {*}$faults
+  } else {
+    lappend used_names $name
+    dict incr used_clusters $cluster
+  }
+}
+
+set free_count [tcl::mathop::+ 0 {*}[dict values $free_clusters]]
+set use_line "[llength $used_names] used"
+if {[llength $used_names]} {
+  append use_line " ([join [lmap name [lsort -dictionary $used_names] {
+    string cat $name " in cluster " [join [lrange [split [cluster_of $name] _] 1 2]]
+  }] {, }])"
+}
+append use_line ", $free_count free"
+result [expr {![llength $use_faults]}] "spare use" \
+  [expr {[llength $use_faults] ? [join [lrange $use_faults 0 9] "; "] : \
+    [expr {$spares_listed ? "$use_line, as listed" : "$use_line, no used list"}]}]
+
+# Free spares by kind and by cluster, rows from the south
+puts "spares: $use_line"
+puts "spares: free by kind [join [lmap {kind count} [lsort -dictionary -stride 2 -index 0 $free_kinds] {
+  string cat $kind " " $count
+}] {, }]"
+set rows 0
+set columns 0
+foreach cluster [dict keys $clusters] {
+  lassign [split $cluster _] - row column
+  set rows [expr {max($rows, $row + 1)}]
+  set columns [expr {max($columns, $column + 1)}]
+}
+for {set row 0} {$row < $rows} {incr row} {
+  set counts {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set cluster spare_${row}_$column
+    lappend counts [format %3s [expr {[dict exists $free_clusters $cluster] ? [dict get $free_clusters $cluster] : "-"}]]
+  }
+  puts "spares: free in row $row [join $counts {}]"
+}
+
+if {[info exists ::env(CHECK_SPARES_REPORT)] && $::env(CHECK_SPARES_REPORT) ne ""} {
+  set file [open $::env(CHECK_SPARES_REPORT) w]
+  puts $file [format "%-12s %4s %4s" "# cluster" used free]
+  foreach cluster [lsort -dictionary [dict keys $clusters]] {
+    puts $file [format "%-12s %4d %4d" $cluster [dict get $used_clusters $cluster] [dict get $free_clusters $cluster]]
+  }
+  close $file
+}
 
 # Spread: cluster centres, their neighbours and their reach over the free
 # core, sampled outside the macro halos

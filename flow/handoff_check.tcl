@@ -128,6 +128,150 @@ if {$check_step eq "gds"} {
 }
 
 # ------------------------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------------------------
+
+# Spare cells are named spare_<row>_<column>_<kind>. A free spare has each
+# input on a tie of its own cluster and its output unconnected or unloaded.
+# A metal-only ECO lists the spares it used in HANDOFF_SPARES_USED (gate,
+# spare, master, row, column, x, y), and each of those must drive a load.
+# The free spares are left in free_spares, and one row a cluster is returned.
+proc spare_cluster {name} {
+  if {![regexp {^spare_(\d+)_(\d+)_} $name -> row column]} { return "" }
+  return spare_${row}_$column
+}
+
+proc driver_cell {net} {
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    return [get_full_name [get_cells -of_objects $pin]]
+  }
+  return ""
+}
+
+proc spare_readback {} {
+  set used [dict create]
+  if {[info exists ::env(HANDOFF_SPARES_USED)] && $::env(HANDOFF_SPARES_USED) ne ""} {
+    set channel [open $::env(HANDOFF_SPARES_USED) r]
+    while {[gets $channel line] >= 0} {
+      set line [string trim $line]
+      if {$line eq "" || [string index $line 0] eq "#"} continue
+      if {[catch {llength $line} fields] || $fields != 7} {
+        fail "spares: list line {$line} does not hold 7 fields"
+        continue
+      }
+      if {[dict exists $used [lindex $line 1]]} {
+        fail "spares: [lindex $line 1] is listed twice"
+        continue
+      }
+      dict set used [lindex $line 1] [lindex $line 2]
+    }
+    close $channel
+  }
+
+  # Ties have no input
+  set cells [dict create]
+  set ties [dict create]
+  foreach cell [get_cells -quiet spare_*] {
+    set name [get_full_name $cell]
+    dict set cells $name $cell
+    if {![llength [get_pins -quiet -of_objects $cell -filter "direction == input"]]} { dict set ties $name 1 }
+  }
+
+  set ::free_spares [dict create]
+  set free_counts [dict create]
+  set used_counts [dict create]
+  set used_names {}
+  dict for {name cell} $cells {
+    set cluster [spare_cluster $name]
+    if {$cluster eq ""} {
+      fail "spares: $name names no cluster"
+      continue
+    }
+    dict incr free_counts $cluster 0
+    dict incr used_counts $cluster 0
+    set inputs_off 0
+    set loads 0
+    set outside 0
+    set faults {}
+    foreach pin [get_pins -quiet -of_objects $cell] {
+      set pin_name [get_full_name $pin]
+      set net [get_nets -quiet -of_objects $pin]
+      if {[get_property $pin direction] eq "input"} {
+        if {![llength $net]} {
+          lappend faults "$pin_name is unconnected"
+          continue
+        }
+        set driver [driver_cell $net]
+        if {![dict exists $ties $driver] || [spare_cluster $driver] ne $cluster} {
+          incr inputs_off
+          lappend faults "$pin_name is not on a tie"
+        }
+      } elseif {[llength $net]} {
+        foreach port [get_ports -quiet -of_objects $net -filter "direction == output"] {
+          incr loads
+          incr outside
+          lappend faults "$pin_name drives port [get_full_name $port]"
+        }
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+          set load_cell [get_full_name [get_cells -of_objects $load]]
+          incr loads
+          if {![string match spare_* $load_cell]} { incr outside }
+          if {![dict exists $ties $name]} {
+            lappend faults "$pin_name is loaded by [get_full_name $load]"
+          } elseif {[spare_cluster $load_cell] ne $cluster} {
+            lappend faults "$pin_name drives [get_full_name $load] outside its cluster"
+          }
+        }
+      }
+    }
+
+    if {[dict exists $used $name]} {
+      set master [get_property $cell ref_name]
+      set listed_master [dict get $used $name]
+      dict unset used $name
+      set use_faults {}
+      if {$master ne $listed_master} { lappend use_faults "$name is $master, listed as $listed_master" }
+      lappend use_faults {*}[lsearch -all -inline $faults "* is unconnected"]
+      if {[dict exists $ties $name]} {
+        if {!$outside} { lappend use_faults "$name is listed and drives no cell outside the spares" }
+      } else {
+        if {!$loads} { lappend use_faults "$name is listed and its output drives nothing" }
+        if {!$inputs_off} { lappend use_faults "$name is listed and every input is on a tie" }
+      }
+      foreach fault $use_faults { fail "spares: $fault" }
+      if {![llength $use_faults]} {
+        lappend used_names $name
+        dict incr used_counts $cluster
+      }
+    } elseif {[llength $faults]} {
+      foreach fault [lrange $faults 0 4] { fail "spares: $fault" }
+    } else {
+      dict set ::free_spares $name 1
+      dict incr free_counts $cluster
+    }
+  }
+  dict for {name master} $used { fail "spares: $name is listed and no spare of the netlist" }
+
+  set used_text [lmap name [lsort -dictionary $used_names] { string cat $name " in cluster " [lrange [split [spare_cluster $name] _] 1 2] }]
+  puts "handoff-check spares: [llength $used_names] used[expr {[llength $used_names] ? " ([join $used_text {, }])" : ""}],\
+    [dict size $::free_spares] free of [dict size $cells] spare cells in the netlist"
+  return [lmap cluster [lsort -dictionary [dict keys $free_counts]] {
+    list $cluster [dict get $used_counts $cluster] [dict get $free_counts $cluster]
+  }]
+}
+
+# Read-back of the spares alone, on the netlist and the cell Liberty
+if {$check_step eq "spares"} {
+  foreach lib $::env(HANDOFF_LIBS) { read_liberty $lib }
+  read_verilog $handoff_name.v
+  link_design $top
+  set rows [spare_readback]
+
+  finish_check
+  write_rows $output $rows
+}
+
+# ------------------------------------------------------------------------------
 # Block
 # ------------------------------------------------------------------------------
 
@@ -141,6 +285,7 @@ if {$check_step eq "block"} {
   foreach lib $::env(HANDOFF_LIBS) { read_liberty $lib }
   read_verilog $handoff_name.v
   link_design $top
+  spare_readback
   read_spef ${handoff_name}_$corner.spef
 
   # Only drivers without a load may lack parasitics
@@ -163,11 +308,12 @@ if {$check_step eq "block"} {
   with_output_to_variable report {
     check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -no_clock
   }
-  # Spare flops have their clock tied low on purpose (flow notes, section
-  # 13), so their clock pins alone may be listed as unclocked
+  # Free spare flops have their clock tied low on purpose (flow notes,
+  # section 13), so their clock pins alone may be listed as unclocked. A
+  # used spare flop must have a clock.
   foreach line [split $report \n] {
     set line [string trim $line]
-    if {[regexp {^spare_\d+_\d+_flop/CLK$} $line]} continue
+    if {[regexp {^(spare_\d+_\d+_flop)/CLK$} $line -> flop] && [dict exists $::free_spares $flop]} continue
     if {$line ne "" && ![string match Warning:* $line]} { fail "constraints: $line" }
   }
   with_output_to_variable setup { report_worst_slack -max -digits 3 }
