@@ -168,7 +168,8 @@ BENCH_DIR   := $(BUILD)/bench
 # One run for each plusargs entry of design.json, as in sign-off, or only
 # BENCH_ARGS when it is given
 BENCH_ARGS  :=
-BENCH_LIST  := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+BENCH_DESIGN := design.json
+BENCH_LIST   = python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))'
 
 .PHONY: bench
 bench: $(BENCH_DIR)/passed
@@ -177,7 +178,7 @@ $(BENCH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@{ echo "# $(SIM_VERSION)"; \
 	   echo "# $(SIM_OPTIONS) top $(BENCH_TOP) seed $(SEED) arguments $(BENCH_ARGS)"; \
-	   sha256sum design.json $(RTL_FILES) $(BENCH_FILES) $(CELL_VERILOG) $(MACRO_VERILOG); } > $@.new
+	   sha256sum $(BENCH_DESIGN) $(RTL_FILES) $(BENCH_FILES) $(CELL_VERILOG) $(MACRO_VERILOG); } > $@.new
 	$(call update_stamp,$@)
 
 # A run passes when its last line is BENCH PASS. The first clock's period is

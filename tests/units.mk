@@ -10,15 +10,16 @@
 
 UNITS_DIR     := $(BUILD)/units
 UNITS_SEEDS   := 1 2 3 4
-UNITS_SOURCES := tb/ddsfw_frames.sv model/ddsfw_model.sv tests/units/ddsfw_unit_words.sv \
-                 tests/units/ddsfw_unit_harness.sv
+UNITS_BENCH   := tests/units
+UNITS_SOURCES := tb/ddsfw_frames.sv model/ddsfw_model.sv $(UNITS_BENCH)/ddsfw_unit_words.sv \
+                 $(UNITS_BENCH)/ddsfw_unit_harness.sv
 UNITS_COMMAND  = $(SIM) $(SIM_OPTIONS) $(SIM_SRAM_MODEL) $(addprefix -v ,$(CELL_VERILOG) $(MACRO_VERILOG)) $(RTL_FILES)
 
 # Every bench runs with each seed. The bad runs take the first seed.
 define units_run
 @mkdir -p $(UNITS_DIR)
-@python3 -B tests/units/run_units.py --command '$(UNITS_COMMAND)' --sources '$(UNITS_SOURCES)' \
-  --bench-dir tests/units --fail '$(SIM_FAIL)' --seeds '$(UNITS_SEEDS)' --out $(UNITS_DIR) $(1)
+@python3 -B $(UNITS_BENCH)/run_units.py --command '$(UNITS_COMMAND)' --sources '$(UNITS_SOURCES)' \
+  --bench-dir $(UNITS_BENCH) --fail '$(SIM_FAIL)' --seeds '$(UNITS_SEEDS)' --out $(UNITS_DIR) $(1)
 endef
 
 # ------------------------------------------------------------------------------
