@@ -38,3 +38,8 @@ SIM_SRAM_START := --two-state=random:1 --two-state-module SRAM_1P_behavioral_bm_
 
 EQUIV          := tclsh tools/equiv.tcl
 EQUIV_VERSION  := $(shell eqcheck --version 2>/dev/null)
+
+# Lines of an equivalence log that report a difference, and the diagnosis
+# that names the cell or register where a change would mend it
+EQUIV_DIFF_LINES := Verdict|points that differ|suspect
+EQUIV_SUSPECT    := suspect:
