@@ -291,6 +291,7 @@ release-2.0: finish release-1.0-layout
 signoff:
 	status=0; \
 	$(MAKE) signoff-2.0 || status=1; \
+	$(MAKE) signoff-2.1 || status=1; \
 	$(MAKE) signoff-1.0 || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
@@ -300,6 +301,7 @@ signoff:
 # ------------------------------------------------------------------------------
 
 include flow/timing.mk
+include flow/eco21.mk
 
 # The kit's extra DRC rules on the final GDS, which the whole run leaves out
 # because they take about an hour on this die. The configuration is copied
