@@ -302,6 +302,7 @@ signoff:
 
 include flow/timing.mk
 include flow/eco21.mk
+include flow/fill.mk
 
 # The kit's extra DRC rules on the final GDS, which the whole run leaves out
 # because they take about an hour on this die. The configuration is copied
