@@ -225,9 +225,10 @@ $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb flow/write_netlist.tcl
 # ------------------------------------------------------------------------------
 
 # Sign-off of the sources (coverage joins at RTL freeze) and the unit benches
-# with their bad cases, then the layout through placement with the stitched
-# netlist proved equal to the RTL, the early sign-off on the placed DEF, and
-# the floorplan and scan targets with their bad case
+# with their bad cases, the testbench and unit benches of the 2.1 copy, then
+# the layout through placement with the stitched netlist proved equal to the
+# RTL, the early sign-off on the placed DEF, and the floorplan and scan
+# targets with their bad case
 SIGNOFF        := signoff
 SIGNOFF_CONFIG := signoff/ddsfw_133.toml
 CI_DIR         := build/signoff
@@ -238,6 +239,7 @@ ci: ci-sources ci-layout
 ci-sources:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/ci
 	$(MAKE) units units-bad
+	$(MAKE) eco21-bench eco21-units
 
 ci-layout: $(LAYOUT_DIR)/scan_stitch.v
 	$(MAKE) equiv NETLIST=$(LAYOUT_DIR)/scan_stitch.v EQUIV_DIR=$(BUILD)/equiv_placed

@@ -294,8 +294,9 @@ eco21-units: $(ECO21_SRC)/design.json
 
 # The new cases of the counter rule fail on the 2.0 RTL, and those of the
 # model repairs with the 2.0 model, each run on its own message
-ECO21_OLD_RTL_CASES   := ECO21_OLD_RTL_CASES_LIST
-ECO21_OLD_MODEL_CASES := ECO21_OLD_MODEL_CASES_LIST
+ECO21_OLD_RTL_CASES   := parse:'BENCH ERROR .*: counter 11 moved by 0, stated 1'
+ECO21_OLD_MODEL_CASES := discovery:'BENCH ERROR .*frame [0-9]+ \(walk behind a runaway (SEDP|SPDP|inline QoS) list\): expected' \
+                         parse:'BENCH ERROR .*frame [0-9]+ \(octetsToInlineQos (12 behind a permitted DATA|0, big-endian|15 with an inline QoS list|4 in an SPDP announcement)\): expected'
 
 # $(1) kind, $(2) run:message list, $(3) RTL files, $(4) bench files
 define eco21_old_runs
