@@ -180,7 +180,10 @@ follow these rules:
 
 * ``tkeep`` is all ones on every beat but the last. On the last beat it is
   contiguous from lane 0 (``8'h01``, ``8'h03`` and so on up to ``8'hFF``). Any
-  other pattern, ``8'h00`` included, makes the frame malformed.
+  other pattern, ``8'h00`` included, makes the frame malformed. The length
+  of a frame, against which truncation is judged (section 4.3), is 8 bytes
+  for each beat before the last and the number of set ``tkeep`` bits of the
+  last beat, whatever their pattern.
 * ``tuser`` carries the packet tag and is held on all beats of a frame. Every
   record of a frame carries this tag.
 
@@ -191,9 +194,10 @@ held low. The FIFO holds 32 records, and ``tready`` stays high while more than
 flight, because up to 7 records can follow from beats accepted before
 ``tready`` falls. Discovery, matching and configuration never lower ``tready``,
 and with ``m_axis_verdict_tready`` held high the ingress takes one beat per
-cycle (7.68 Gb/s). Under a sustained source-prefix load (a new source prefix
-every three beats), ``tready`` can be low for one cycle so that table
-maintenance keeps its share of the participant port.
+cycle (8.53 Gb/s at 133 MHz, 7.68 Gb/s at 120 MHz). Under a sustained
+source-prefix load (a new source prefix every three beats), ``tready`` can
+be low for one cycle so that table maintenance keeps its share of the
+participant port.
 
 4. Frame Parsing
 ================
@@ -288,6 +292,13 @@ Odd values of 16 or more are legal. In an announcement (section 6.1), an
 inline QoS list without PID_SENTINEL before the end of the DATA makes the
 frame malformed.
 
+Every parameter of a list, inline QoS or discovery (section 6.1), starts on a
+4-byte boundary counted from the start of its list. A parameter length that
+is not a multiple of 4 is rounded up to the next multiple, and the next
+parameter starts there. DDS implementations of 2019 and earlier sent such
+unpadded lengths, so a strict length would leave their participants
+unknown.
+
 4.3 Frame-Level Outcomes
 ------------------------
 
@@ -300,10 +311,19 @@ sent before the fault is not specified, and the testbench must check the final
 record. Announcements earlier in a frame reach the tables even when the frame
 is later found malformed or truncated. An announcement that is itself cut or
 malformed is ignored, and the frame's final record is a drop with reason 7. A
-fragment that is malformed or truncated is counted in counter 10 or 11 only.
-A malformed frame increments counter 10 once, however many of its faults are
-found (a bad tkeep and a discovery parameter that runs past its DATA, for
-example).
+fragment that is malformed or truncated is never counted in counter 12.
+
+Counters 10 and 11 are independent. A malformed frame increments counter 10
+once, however many of its faults are found and whichever unit finds them (a
+bad tkeep and a discovery parameter that runs past its DATA, for example). A
+frame that ends before its IPv4 total length increments counter 11 once, and
+a frame that is both increments both. Truncation is judged against the total
+length as read, also when the IPv4 header is rejected, so a whole frame with
+a rejected header (IHL below 5, for example) counts in counter 10 alone. A
+frame whose EtherType gives IPv4 and which ends, or is stopped by a fault
+such as a bad tkeep, before its total length is read counts as truncated,
+and in counter 10 as well when it is malformed. A frame stopped before its
+EtherType counts in counter 10 alone.
 
 .. list-table::
    :header-rows: 1
@@ -323,9 +343,13 @@ example).
        octetsToInlineQos, discovery parameter)
      - drop, reason 7
      - 10
-   * - truncated before the IPv4 total length
+   * - truncated before the IPv4 total length, or stopped before the total
+       length is read
      - drop, reason 7
      - 11
+   * - malformed and truncated
+     - drop, reason 7
+     - 10 and 11
    * - UDP fragment at offset 1, or a first fragment that is shorter than
        12 bytes of IPv4 payload, goes to port 7390 or carries RTPS
        (section 4.1)
@@ -1030,10 +1054,11 @@ They are read with READ_COUNTER. The counters are listed below.
      - a final record with pass 0
    * - 10
      - ``CNT_MALFORMED``
-     - a frame dropped as malformed
+     - a frame dropped as malformed, once, whatever else it is
    * - 11
      - ``CNT_TRUNCATED``
-     - a frame that ends before its IPv4 total length
+     - a frame that ends before its IPv4 total length, or is stopped before
+       the total length is read, once, whatever else it is
    * - 12
      - ``CNT_FRAGMENT``
      - a UDP fragment dropped (offset 1, or a first fragment to the
@@ -1246,3 +1271,13 @@ are given in plan.rst, section 7.3.
 
 The rules for the switch, the packet buffer, the configuration host and the
 participants are given in integration.rst.
+
+15. Releases
+============
+
+This specification is that of release 2.1. Releases 2.0 and earlier differ
+in counter 11 alone: a frame that the parser had found malformed was not
+counted as truncated, so a malformed and cut frame counted in counter 10
+alone, unless the fault was a discovery parameter or inline QoS list that
+ran past its DATA, which counted in both. Every port, record, reason code and
+other counter is the same in all releases from 1.1 on.

@@ -880,3 +880,92 @@ unchanged. Placed on the grade's floorplan with the planned clock offsets,
 its worst slack at the slow corner with the kit's Liberty is +0.339 ns
 (build base11, runs/speed_grade_trials.rst), and the synthesized netlist
 holds 43,090 cells and 9,933 registers.
+
+15. Metal-Only Change, Release 2.1
+==================================
+
+15.1 What Changes
+-----------------
+
+Release 2.1 changes the function of release 2.0 in the metal and via
+layers alone. Counter 10 counts a frame with any malformation once and
+counter 11 a frame that ends before its IPv4 total length once, whichever
+unit finds the fault, so a frame that is both counts in both. In 2.0 a cut
+frame counted in counter 11 only where the parser had found no fault of its
+own. Truncation is judged against the total length as read, so a whole frame
+whose IPv4 header was read and rejected counts in counter 10 alone, and a
+frame stopped before its total length was read counts as cut
+(interface.rst, section 4.3). Counter 12 stays apart from both.
+
+The reference model is mended where it alone differed from the design and
+the specification: the walk goes on after a runaway list, announcements
+earlier in a dropped frame are applied, an octetsToInlineQos below 16 is
+malformed, and every parameter length of an inline QoS or discovery list is
+rounded up to 4 octets. The rounding is the specified rule for both kinds of
+list, because DDS implementations of 2019 and earlier sent unpadded lengths
+and their participants must still be learned (interface.rst, section 4.2).
+
+In the parser two register inputs move. ``ip_header`` is set by every IPv4
+first word that is read, accepted or not, and the truncation term of the
+counter 11 event no longer takes the parser's own ``malformed``. Every other
+use of the truncation term is guarded by ``malformed`` already, so the
+verdicts, records and reason codes do not change.
+
+15.2 What Stays
+---------------
+
+The ports, pins, pin order, outline, latency, rate, registers and base
+layers are those of release 2.0. The verdict latency stays at 11 cycles at
+most and the ingress at one beat per cycle (8.53 Gb/s). Every cell, tap and
+filler of 2.0 keeps its place and size, the clock tree keeps its cells and
+sinks, and the scan chains are those of 2.0. The level keeps the grade's
+limits (``ddsfw_133.limits.toml``), clocks, modes and port budgets. Its
+sign-off configuration is ``signoff/ddsfw_133_eco.toml``, named
+``ddsfw_133-eco``.
+
+15.3 How the Change Is Made
+---------------------------
+
+Release 2.0 stays at the root and rebuilds to its released final DEF and
+GDS. The RTL, model and testbench changes of 2.1 are one patch,
+``eco/release_2_1.patch``, which make applies to a copy in
+``build/ddsfw_133_eco/src``. The steps are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Step
+     - Work
+   * - reference netlist
+     - The 2.1 RTL is synthesized as the reference of the proof. It must
+       hold exactly the registers of 2.0 (``make eco21-registers``), since
+       a spare flop would add a clock tree sink and stand outside the scan
+       chains.
+   * - gate-level change
+     - ``eco/release_2_1_gates.tcl`` names the spare gates, the 2.0 nets
+       they tap and the pins that move, in the names of the 2.0 final
+       database.
+   * - rewiring
+     - The nearest free spare of each kind is taken, only its used inputs
+       come off the tie, and the moved pins are connected
+       (``flow/eco_metal.tcl``, step ``patch``).
+   * - tap report
+     - Each tap is a register output or a net whose 2.0 setup slack at the
+       slow corner, on sign-off's and on the kit's cell Liberty, exceeds the
+       cost of its branch (``flow/eco_taps.tcl``). Routing waits for it.
+   * - routing
+     - Only the touched nets lose their wires and are routed again, long
+       branches on Metal4 and Metal5 (step ``route``).
+   * - proof and views
+     - Extraction, timing as sign-off times, the GDS, the hand-off views,
+       and the patched netlist proved equal to the 2.1 RTL
+       (``make eco21``).
+
+Timing is repaired only by the choice of taps and spares, spare buffers as
+repeaters and routing layers, and antenna faults only by a change of layer,
+since a diode is a new cell. The sign-off holds the layout to the final
+DEF of 2.0 with ``base_layers``, ``clock_tree``, ``ports``, ``pins``,
+``pin_order`` and ``outline`` kept, no cell added, removed, moved or
+resized, and at most three times as many nets rerouted as the patch
+touches.
