@@ -11,7 +11,9 @@ rows 13 to 17 from a second review of the revised plan, and rows 18 and 19
 from the change of release 1.1, worked through in the same way. Rows 20 to
 25 come from the review of the plan of the 133 MHz grade, rows 26 to 31
 from a review of release 1.1 as released, and row 32 from the grade's first
-trials. Every fix is part of the specification in plan.rst and
+trials. Rows 33 to 38 come from the review of the plan of release 2.1, the
+metal-only change, and rows 39 to 42 from a review of release 2.0 as
+released. Every fix is part of the specification in plan.rst and
 interface.rst, which now hold the change of release 1.1.
 
 Bench runs are named by their test argument. All twelve bench runs pass on the
@@ -300,6 +302,102 @@ that covers it.
      - minor
      - Not taken. The RTL stays 1.1's and row 25 closes the path.
      - rtl-hash-1 (runs/speed_grade_trials.rst, section 3).
+   * - 33
+     - Release 2.1 plan. Dropping the parser's own fault from the counter 11
+       term counts a whole frame with a rejected IPv4 header in counter 11,
+       because ``ipv4 & ~ip_header`` holds for it too.
+     - serious
+     - Truncation is judged against the total length as read:
+       ``ip_header`` is set by every IPv4 first word that is read, and a
+       frame stopped before its total length is read counts as cut
+       (interface.rst, section 4.3).
+     - parse run of the 2.1 bench, cases IHL 4 whole (counter 11
+       unchanged), IHL 4 cut and bad tkeep on the EtherType beat (both);
+       bench21-1.
+   * - 34
+     - Release 2.1 plan. A spare flop adds a clock tree sink, which the
+       frozen clock tree fails, and stands outside the scan chains.
+     - serious
+     - No spare flop. The 2.1 RTL keeps its state in the registers of 2.0,
+       checked on the reference netlist before any layout work.
+     - ``make eco21-registers``: 10,050 registers, exactly those of 2.0;
+       the renamed register of ``eco21-registers-bad`` fails (eco21-1).
+       Frozen ``clock_tree`` passed (signoff-9).
+   * - 35
+     - Release 2.1 plan. Cases of the model repairs cannot fail on the 2.0
+       RTL, and the listed cases missed the parser fault with a cut.
+     - minor
+     - Counter cases fail on the 2.0 RTL, repair cases with the 2.0 model,
+       each run on its own message. The parser faults with a cut are cases
+       of their own.
+     - ``make eco21-bench-old``: the parse run fails on the 2.0 RTL with 14
+       counter 11 messages, discovery and parse fail with the 2.0 model
+       (bench21-1). Cases of types i and v give 2.0's outcome and guard the
+       rule.
+   * - 36
+     - Release 2.1 plan. With 2.1 at the root, the sign-off of 2.0 judges
+       its netlist against the 2.1 RTL and runs cases that fail on it.
+     - serious
+     - 2.0 stays at the root. The 2.1 RTL, model and bench are a patch in
+       ``eco/`` applied to a copy, and the ECO is a script on the 2.0
+       database.
+     - signoff-10: 2.0 rebuilt to its released final DEF and GDS and
+       signed off without the record changing.
+   * - 37
+     - Release 2.1 plan. A branch up to 259 um long on a net of the
+       frame-end length compare adds about 45 fF that a metal-only change
+       cannot buffer at the tap, against +0.258 ns on the kit's Liberty.
+     - serious
+     - Taps chosen by slack on both Liberties against the branch cost
+       before routing, long branches on Metal4 and Metal5, the kit's
+       Liberty in the check after routing.
+     - Tap report of eco21-1: the length term loses 0.652 ns of 1.503 ns on
+       sign-off's Liberty and 0.657 ns of 1.347 ns on the kit's. Setup after
+       the change +0.560 ns (signoff-9) and +0.258 ns on the kit's Liberty
+       (``make kit-timing``).
+   * - 38
+     - Release 2.1 plan (product risk). Strict parameter lengths would drop
+       the discovery of DDS implementations of 2019 and earlier.
+     - serious
+     - The rounding stays and is the specified rule for inline and
+       discovery lists (interface.rst, section 4.2). The model rounds too.
+     - discovery run, unpadded lengths in SPDP, SEDP and inline QoS lists
+       in both byte orders, and the random frames of the parse run
+       (bench21-1).
+   * - 39
+     - Release 2.0 review. Nothing says what the chip's metal fill costs
+       the block's timing.
+     - minor
+     - Density of each metal layer measured on the 2.1 GDS, and the slack
+       taken by two fills estimated by extraction (integration.rst,
+       section 4.4).
+     - density-1; fill-1 to fill-4: worst setup +0.561 to +0.454 ns on
+       sign-off's Liberty and +0.258 to +0.243 ns on the kit's.
+   * - 40
+     - Release 2.0 review. The checks know the spares by their prefix
+       alone, so a used spare fails them and a stray one passes.
+     - minor
+     - The floorplan check and the hand-off read-back take the list of used
+       spares, hold every other spare free on its own cluster's tie, and
+       have a bad case each. runs/eco_release_2_1.rst lists the spares used.
+     - ``make check-floorplan-eco``, ``handoff-check-eco`` and their bad
+       cases (signoff-9 own checks).
+   * - 41
+     - Release 2.0 review. The flow's timing ECO stage sizes cells, which a
+       metal-only change cannot do.
+     - minor
+     - The flow notes give the stage for each kind of change (flow notes,
+       section 14.2), and the README names them.
+     - Reading; the metal-only stage compares every cell before and after
+       and fails on any change (eco21-1).
+   * - 42
+     - Release 2.0 review. The clock tree is not balanced on extracted
+       arrivals.
+     - minor
+     - None in 2.1, because a metal-only change keeps the tree. It stays
+       open in the README for the next layout, with the 2.1 figures.
+     - clock report of eco21-1: routed arrivals spread 0.361 ns, equal to
+       2.0.
 
 The throughput targets are covered by test=workload, which passes at
 7.68 Gb/s on the ingress and 3.23 cycles per check.

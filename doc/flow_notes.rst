@@ -913,9 +913,13 @@ cell with a ``CLK`` and a ``D`` pin, and a scan flop one that also has
 =============  ==============================================================
 Item           Passes when
 =============  ==============================================================
-spare cells    0.5 to 2 % of the cells are spares, every cluster holds the
-               same mix, every spare input is driven by a spare tie and every
-               spare output other than a tie's is open
+spare cells    0.5 to 2 % of the cells, fill left out, are spares, every
+               cluster holds the same mix, and every spare that is not listed
+               as used has each input on a tie of its own cluster and its
+               output open
+spare use      each spare that a metal-only change lists as used is of the
+               listed master in its place, drives a load and has an input
+               off the tie (item added for release 2.1)
 spare spread   every point of the core outside the macro halos, sampled every
                20 um, lies within 300 um of a cluster centre, no two cluster
                centres stand closer than 50 um, and no cell lies more than
@@ -956,14 +960,102 @@ are these:
 * A spare flop is held in reset. Connect its reset to the reset net of its
   domain, its clock to a leaf net of the tree with a free load slot (at most
   8 loads), and its data, before it is used.
-* Keep the names of used cells, and list them in the run record of the ECO.
-  The spare checks judge the placed layout only, before any ECO.
+* Keep the names of used cells, list them in the ECO's list of used spares
+  (``eco_spares.txt``: gate, spare, master, row, column and centre) and in
+  the run record. The floorplan check and the hand-off read-back take that
+  list (``CHECK_SPARES_USED``, ``HANDOFF_SPARES_USED``), require each
+  listed spare to be wired and every other one to stay free, and fail on a
+  used spare that is not listed (``make check-floorplan-eco-bad``,
+  ``make handoff-check-eco-bad``).
 * Never name another cell ``spare_*``, and never swap a spare flop for a scan
   flop or stitch it into a chain.
 
 The equivalence check proved both the stitched netlist (``scan_stitch.v``,
 as CI runs it) and the placed netlist with the spares (``detail_place.v``)
 equal to the RTL, and the scan shift simulation (``make scan-sim``) passed
-on the placed netlist. The whole sign-off has not been run on a layout with
-spares, so its logic, equivalence, RTL and frozen checks have not yet seen
-them.
+on the placed netlist. The whole sign-off has since judged layouts with
+spares, free in release 2.0 (signoff-7) and one used in release 2.1
+(signoff-9, section 14).
+
+
+14. Metal-Only ECO
+==================
+
+14.1 Steps
+----------
+
+Release 2.1 is made on the final database of release 2.0 in its metal and
+via layers alone (``flow/eco21.mk``, ``make eco21``). Release 2.0 is built at
+the root as it is and keeps its final DEF and GDS. The 2.1 RTL, model and
+testbench are one patch, ``eco/release_2_1.patch``, applied to a copy in
+``build/ddsfw_133_eco/src``, and the gate-level change is written by hand in
+``eco/release_2_1_gates.tcl`` in the names of the 2.0 final database. Each
+layout step saves a database and a DEF under ``build/ddsfw_133_eco/layout``
+with a content stamp. The steps are listed below.
+
+=====================  ========================================================
+Step                   Work
+=====================  ========================================================
+copy and patch         ``build/ddsfw_133_eco/src``, design.json pointed into it
+reference netlist      the 2.1 RTL with the released synthesis script; its
+                       registers must be exactly those of 2.0
+                       (``make eco21-registers``)
+``eco_patch``          nearest free spare of each kind, used inputs off the
+                       tie, output net made, pins moved; every cell and its
+                       place compared before and after
+tap report             ``flow/eco_taps.tcl`` on the 2.0 DEF and parasitics,
+                       once with sign-off's and once with the kit's cell
+                       Liberty; the route waits for both
+``eco_route``          wires of the touched nets taken off, incremental global
+                       route, detailed route, antenna check; nets with a
+                       branch over 100 um kept to Metal4 and Metal5
+``final``              copy of the routed step, vias written as shapes
+views and proof        extraction, timing, GDS and hand-off views as for 2.0;
+                       the patched netlist proved equal to the 2.1 RTL
+=====================  ========================================================
+
+The gate-level change is found by reading the cones of the register inputs
+that the RTL change moves, in the 2.0 final netlist, and is proved by the
+equivalence checker afterwards. A tool that computes a functional patch is
+not used. The nearest spare is the one closest, in Manhattan distance, to
+the mean of the drivers of the nets that it taps and of the pins that it
+will drive.
+
+The cost of a branch is the driver's resistance from its Liberty times the
+capacitance that the branch adds: the input pin and the wire, taken as the
+Manhattan length from the nearest pin of the net times 1.25 for detours, at
+the most capacitive signal layer of the RC fit. A tap passes when it is a
+register output or its worst setup slack exceeds that cost. The new paths
+through the spare are not costed there. They are judged by the timing of the
+routed layout as sign-off times it and by ``make kit-timing``.
+
+14.2 Which ECO Stage Serves Which Change
+----------------------------------------
+
+The project has three ECO stages, and each serves one kind of change. The
+timing ECO of section 7 sizes, adds and moves cells, and so can never serve
+a metal-only change. The functional ECO of section 12 places new cells. The
+metal-only ECO of this section changes wires and vias alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Stage
+     - Change
+     - What it may touch
+   * - ``flow/eco.tcl`` (section 7)
+     - timing repair on a new layout
+     - sizes, buffers and hold cells, moved or added; wires of their nets
+   * - ``flow/eco.mk`` at the commit of release 1.1 (section 12)
+     - functional change before the base layers are made
+     - new cells placed beside the old, dead gates taken out, fill moved
+   * - ``flow/eco21.mk`` (this section)
+     - functional change after the base layers are made
+     - wires and vias alone; spare cells and the pins of standing cells
+       change their nets, no cell is added, removed, moved or resized
+
+A metal-only change that misses timing has three remedies, each of which
+keeps the base layers: another tap or spare, a spare buffer as a repeater,
+and other routing layers. An antenna fault is mended by a change of layer,
+because a diode is a new cell.

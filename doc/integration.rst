@@ -202,6 +202,96 @@ the chip's share. Note that the block's sign-off judges its own drop against
 the whole 3%, so a later layout whose drop grows takes the growth from the
 chip's share.
 
+4.4 Metal Density and Fill
+--------------------------
+
+The block holds no metal fill, so the chip's fill must bring every metal
+layer over the outline to the kit's density rules. The rules are those of
+the kit's KLayout density deck. Metal1 to Metal5 have a global rule and a
+rule for every 800 x 800 um window, stepped by 400 um, and the two top
+metals have a global rule only. The density of the block's own metal in
+release 2.1 is listed below, over the whole die and over the 15 windows that
+the deck places on the outline (run density-1, ``make metal-density`` on the
+2.1 GDS). Release 2.0 differs by less than 0.02% on every layer.
+
+=========  =====  ==============  ========================  ==============================
+Layer      Die    Windows         Global rule of the kit    Window rule of the kit
+=========  =====  ==============  ========================  ==============================
+Metal1     31.8%  30.6 to 34.2%   35 to 60% (M1.j, M1.k)    25 to 75% (M1Fil.h, M1Fil.k)
+Metal2     20.6%  15.6 to 29.4%   35 to 60% (M2.j, M2.k)    25 to 75% (M2Fil.h, M2Fil.k)
+Metal3     24.3%  18.5 to 34.0%   35 to 60% (M3.j, M3.k)    25 to 75% (M3Fil.h, M3Fil.k)
+Metal4     23.2%  14.5 to 35.1%   35 to 60% (M4.j, M4.k)    25 to 75% (M4Fil.h, M4Fil.k)
+Metal5      9.1%   5.6 to 11.8%   35 to 60% (M5.j, M5.k)    25 to 75% (M5Fil.h, M5Fil.k)
+TopMetal1   6.0%   5.8 to 6.3%    25 to 70% (TM1.c, TM1.d)  none
+TopMetal2   5.0%   4.9 to 5.0%    25 to 70% (TM2.c, TM2.d)  none
+=========  =====  ==============  ========================  ==============================
+
+No layer exceeds a maximum, and every layer is below its global minimum.
+Metal2 to Metal4 are below the window minimum in some windows, and Metal5 in
+all of them. The global rules apply to the whole chip, but a window that
+lies wholly over the block must meet the window rule with the block's metal
+and the chip's fill alone.
+
+Two fills were placed on the final DEF to show what the chip can reach. The
+first uses the fill rules of the OpenROAD platform for the kit (rectangles of
+2 x 5 um, 1.0 um from other metal). The second keeps the geometry of the
+kit's KLayout filler (squares of 1 um and of 3.5 or 4 um, 0.42 um from other
+metal), in ``flow/fill_kit.json``. The density that each reached on the
+layout of release 2.0 is listed below (run fill-trial-1, a filled GDS
+measured by ``flow/metal_density.py``).
+
+=========  ==========================  ==========================
+Layer      Platform fill, die          Kit filler geometry, die
+           (lowest window)             (lowest window)
+=========  ==========================  ==========================
+Metal1     32.3% (30.8%)               33.9% (32.9%)
+Metal2     23.1% (17.8%)               25.1% (20.4%)
+Metal3     26.8% (21.0%)               27.1% (21.3%)
+Metal4     31.0% (24.7%)               31.0% (24.9%)
+Metal5     29.9% (24.6%)               28.2% (24.0%)
+TopMetal1  34.1% (33.7%)               42.9% (42.0%)
+TopMetal2  46.8% (46.3%)               46.8% (46.6%)
+=========  ==========================  ==========================
+
+Neither fill brings the lowest windows of Metal2 to Metal5 to 25%, because
+fill only goes where the routing leaves room. With the platform fill the
+lowest windows lie over the logic band in the south of the block. The
+chip's density check must therefore be run with the block in place, and
+windows over the block that stay below 25% on Metal2 to Metal5 need a denser
+fill or a waiver.
+
+Fill adds capacitance to the block's signal wires and to its clock tree,
+and so takes setup slack. The cost was estimated on the layout of release
+2.1 (``make fill-estimate``): the filled DEF was extracted as sign-off
+extracts, with every fill shape taken as grounded metal, and timed with
+sign-off's set-up at the slow corner in func mode, with ``clk_core`` at
+7.5 ns. Without fill this timing repeats the signed-off slack within 1 ps.
+The worst setup slack is listed below.
+
+==========================  ============  =====================  =====================
+Cell Liberty                Without fill  Platform fill          Kit filler geometry
+==========================  ============  =====================  =====================
+Sign-off's                  +0.561 ns     +0.463 ns (fill-1)     +0.454 ns (fill-2)
+The kit's                   +0.258 ns     +0.247 ns (fill-3)     +0.243 ns (fill-4)
+==========================  ============  =====================  =====================
+
+On sign-off's Liberty the worst endpoint is the first stage of the
+``tick_1ms`` synchronizer, whose input delay is counted from the clock
+arrival at the block's registers. Of the 98 ps that it loses to the
+platform fill, 63 ps come from the later clock arrival, and the port's wire
+and the flop's setup time take the other 35 ps. The worst
+register-to-register endpoint loses 14 ps to the platform fill and 20 ps to
+the kit's filler geometry. Of the 200 worst setup endpoints without fill,
+146 lose more than 1 ps to the platform fill and 35 gain more than 1 ps,
+where the capturing clock is delayed more than the launching one.
+
+The figures are pessimistic for the fills tried, because real fill floats
+and the extraction grounds it. They cover setup at the slow corner in func
+mode only. Hold at the fast corner, the shift mode, chip routes on
+TopMetal2 over the block and a denser fill than the two above were not
+timed. Fill of the kinds tried leaves the block at 133 MHz with at least
++0.45 ns of setup slack on sign-off's Liberty and +0.24 ns on the kit's.
+
 5. Clocks
 =========
 
@@ -603,3 +693,65 @@ Row     Cluster centres (column: x, y)
 
 Columns 1 and 2 of row 2 lie under the participant SRAMs and hold no
 cluster.
+
+
+16. Release 2.1
+===============
+
+Release 2.1 is release 2.0 with a change in its metal and via layers alone
+(plan.rst, section 15). Every cell, tap and filler of 2.0 keeps its place,
+size and orientation, and the outline, the ports, the pin shapes and their
+order, the supply pins, the clock tree and the scan chains are those of 2.0.
+The sign-off command's frozen check holds them against the final DEF of 2.0.
+A chip built with 2.0 takes 2.1 by its metal and via masks alone. The changes
+that the chip and the host see are listed below.
+
+=====================  ==========================================================
+Item                   Change in 2.1
+=====================  ==========================================================
+Counter 11             counts a frame that ends before its IPv4 total length,
+                       or is stopped before the total length is read, also when
+                       the frame is malformed; 2.0 counted such a malformed
+                       frame in counter 10 alone unless a discovery or inline
+                       QoS list ran past its DATA (interface.rst, section 4.3)
+Counter 10             unchanged: a malformed frame, once
+Hand-off views         ``build/ddsfw_133_eco/handoff/``, written from the 2.1
+                       database; the abstract is that of 2.0, and no value of
+                       the timing models differs from 2.0 by more than 3.3 ps
+                       (run views-21-1)
+Spare cells            one spare used, 559 left (below)
+=====================  ==========================================================
+
+A host that reads counters 10 and 11 must therefore no longer take their sum
+as the count of faulty frames, because a frame that is both malformed and
+cut counts in each. Counter 10 still counts every malformed frame once, and
+counter 11 now counts every cut frame once. Verdicts, records, reason codes
+and every other counter are those of 2.0, and so are the latency, the
+ingress rate and the port budgets.
+
+16.1 Spare Cells Used and Left
+------------------------------
+
+The change takes one spare, ``spare_0_1_nor2_0`` of cluster row 0, column 1
+(at 443.0, 138.0 um), which forms the truncation term of counter 11. Its
+inputs tap ``u_parser.not_dds`` and the parser's length term, and its output
+drives the counter event's AND gate. The spares left in each cluster are
+listed below, by row from the south and column from the west. Each full
+cluster holds 14 cells (section 15.1).
+
+======  ================================================================
+Row     Spares left in columns 0 to 6
+======  ================================================================
+0       14, 13 (one NOR2 used), 14, 14, 14, 14, 14
+1       14, 14, 14, 14, 14, 14, 14
+2       14, none, none, 14, 14, 14, 14
+3       14, 14, 14, 14, 14, 14, 14
+4       14, 14, 14, 14, 14, 14, 14
+5       14, 14, 14, 14, 14, 14, 14
+======  ================================================================
+
+The used spare is listed in ``build/ddsfw_133_eco/layout/eco_spares.txt``,
+which the floorplan check and the hand-off read-back take as the list of
+spares that may carry function. Every other spare must stay free. A later
+metal-only change must start from the 2.1 database and add its own spares
+to that list.

@@ -287,7 +287,8 @@ The parser acts on three submessage ids and skips all others:
 The serialized payload of a DATA starts at submessage byte
 8 + octetsToInlineQos. When flag bit 1 (Q) is set, an inline QoS parameter
 list comes first and is skipped up to its PID_SENTINEL. An octetsToInlineQos
-below 16, or one that points past the submessage, makes the frame malformed.
+below 16, or one that points past the submessage, makes the frame malformed,
+in a DATA_FRAG as in a DATA.
 Odd values of 16 or more are legal. In an announcement (section 6.1), an
 inline QoS list without PID_SENTINEL before the end of the DATA makes the
 frame malformed.

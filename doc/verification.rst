@@ -397,6 +397,10 @@ are.
 5.3 Model Weaknesses
 --------------------
 
+This section describes the model of release 2.0, which stays at the root.
+The model of release 2.1 agrees with the design in every case below
+(section 7.2).
+
 The model gives another outcome than the design in three cases, so the bench
 sends none of them. Each is shown by a variant of the unit bench
 ``tests/units/ddsfw_announce_tb.sv``, which states the design's records and
@@ -530,4 +534,260 @@ simulator, and ``make eco-bench-old`` runs the config and parse runs of the
 changed bench on the released RTL and requires each to fail on its own
 message. Both pass, and their lines are in runs/eco_release_1_1.rst. The
 figures of the sign-off run of release 1.1 are given there as well.
+
+
+7. Release 2.1
+==============
+
+7.1 Counter Rule
+----------------
+
+Release 2.1 changes counter 11 only. Counter 10 counts a malformed frame once
+and counter 11 a frame that ends before its IPv4 total length once, whichever
+unit finds the fault, so a frame that is both counts in both. Truncation is
+judged against the total length as read, also when the IPv4 header is then
+rejected. A frame whose EtherType showed IPv4 and that ends, or is stopped by
+a fault, before the IPv4 first word counts as truncated. A frame stopped
+before its EtherType is not. Verdicts, records, reason codes and counter 12
+are unchanged.
+
+The testbench of release 2.1 keeps the twelve runs and the "plusargs" list of
+``design.json``. The discovery and parse runs gain the cases below, and every
+other run is unchanged.
+
+7.2 Reference Model
+-------------------
+
+The model follows the rule of section 7.1 and now agrees with the design in
+the three cases of section 5.3 and the three differences listed after it.
+The changes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Model of release 2.1
+   * - Counters 10, 11 and 12
+     - Counted apart from flags of the frame. Counter 12 counts a dropped
+       fragment that is neither malformed nor truncated.
+   * - ``tkeep`` fault
+     - The parse stops behind the faulty beat, and every word that ends in
+       that beat is read. Truncation is judged again from the EtherType, the
+       IPv4 first word and the not-DDS decisions made up to that beat. An
+       announcement applied by the frame must end before the faulty beat.
+   * - Runaway list
+     - The walk goes on. Later DATA are checked and counted, and later
+       announcements are applied.
+   * - Dropped frame
+     - Announcements that arrived whole ahead of the fault or the cut are
+       applied.
+   * - ``octetsToInlineQos`` below 16
+     - Malformed, in DATA and DATA_FRAG, as soon as the field has arrived.
+       The DATA gives no check record.
+   * - Inline QoS lengths
+     - Rounded up to 4 octets from the start of the list.
+   * - INFO_SRC shorter than 20 octets
+     - Malformed.
+   * - List that ends with its DATA without PID_SENTINEL
+     - Ignored, and the frame is not malformed. The end is counted in whole
+       words of the serialized payload.
+   * - Frame cut inside its headers
+     - A field is used only when it has arrived. A frame cut after the RTPS
+       magic and before the version word is malformed unless truncated.
+
+7.3 Testbench
+-------------
+
+The testbench reports every difference once and then finds the block's
+records and counters again, so that each named case of a run is reported
+apart. The changes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Change
+   * - Records
+     - After a difference, a record of a later frame ends the expectations
+       of the current one, and a final record drops the rest of its frame.
+   * - Counter replies
+     - A counter that differs from the model is reported once and then taken
+       from the block. The changes that a test states are checked against
+       the block's values even in a reply that differs.
+   * - Ragged last beat
+     - Keeps as many lanes as the beat carries octets, with one octet of
+       padding added to a frame that fills its last beat, so that the frame
+       length stays the octets sent.
+   * - Error limit
+     - 60 errors.
+   * - Frame builders
+     - Inline QoS lists of odd lengths, parameter lists with unpadded
+       lengths, and lists that run past their DATA.
+
+7.4 New Cases
+-------------
+
+The new cases are listed below by run. Each frame is named in its failure
+messages, and each states its final record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Run
+     - New cases
+     - Main checks
+   * - discovery
+     - A runaway SEDP, SPDP and inline QoS list followed by a built-in
+       writer, a writer without a permit, a permitted writer and an SPDP
+       announcement. SPDP and SEDP announcements ahead of a runaway list, a
+       cut, a submessage past the message, a bad ``tkeep`` two beats behind
+       and an ``octetsToInlineQos`` of 8. SPDP and SEDP announcements behind
+       inline QoS lists of lengths 5, 1 to 3 and 6, 7 and 2, and 3, and with
+       unpadded lengths in their own lists, in both byte orders. SPDP lists
+       without a sentinel at ``octetsToInlineQos`` 16 to 19, and inline QoS
+       lists that leave 0 or 4 octets of payload.
+     - walk on past a runaway list, counters 1, 2, 6, 10, 11 and 14 stated,
+       participants and writers known afterwards
+   * - parse
+     - ``octetsToInlineQos`` of 0, 4, 12 and 15. The counter cases of
+       section 7.5. 200 random frames of one to four submessages from a
+       known participant: user and built-in DATA, announcements with unpadded
+       lengths and odd inline QoS lists, runaway lists, short
+       ``octetsToInlineQos``, submessages past the message and skipped ones,
+       with cuts and ``tkeep`` faults behind the last announcement, and a
+       probe of every participant announced.
+     - counter 10 over the short ``octetsToInlineQos``, counters 10, 11 and
+       12 of each counter case
+
+7.5 Counter Cases
+-----------------
+
+Each counter case of the parse run is one frame with a final drop with
+reason 7. The changes of counters 10 and 11 are stated below, and counter 12
+stays unchanged in every case. The last column gives the outcome on the RTL
+of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 10 30
+
+   * - Frame
+     - 10
+     - 11
+     - Release 2.0
+   * - IHL 4, and IPv4 version 6, whole
+     - +1
+     - 0
+     - pass
+   * - IHL 4 and IPv4 version 6 cut, IHL 4 with the total length past the
+       frame
+     - +1
+     - +1
+     - counter 11 moved by 0
+   * - bad ``tkeep`` on the EtherType beat, without tags and behind two tags
+     - +1
+     - +1
+     - counter 11 moved by 0
+   * - bad ``tkeep`` before the EtherType, on a tag beat before it, on the
+       IPv4 first word (without tags, behind one and two tags), on an ARP
+       EtherType
+     - +1
+     - 0
+     - pass
+   * - cut frame with a bad ``tkeep``, a ragged last beat, a submessage past
+       the message, an ``octetsToInlineQos`` of 8, a DATA of 16 octets, an
+       INFO_SRC of 16 octets, a UDP length past the IPv4 payload, RTPS
+       version 1, and a fragment at offset 1 with a bad ``tkeep``
+     - +1
+     - +1
+     - counter 11 moved by 0
+   * - runaway SEDP and inline QoS list, cut behind a later writer ID
+     - +1
+     - +1
+     - pass
+   * - runaway SEDP list, cut inside its DATA
+     - 0
+     - +1
+     - pass
+
+7.6 Unit Benches
+----------------
+
+The announce variants of ``tests/units`` state the rule of section 7.1 and
+check the model against the same statements. The cut variant adds a
+submessage past the message, an ``octetsToInlineQos`` of 8 and an IPv4 header
+with IHL 4, each in a cut frame that counts in counters 10 and 11. In
+``make units-bad`` each variant fails the records, counter and model checks
+of the frames that its spoilt input changes and no other.
+
+7.7 Figures
+-----------
+
+The figures below come from ``make eco21-bench eco21-units`` (run
+bench21-1) and from the whole sign-off of release 2.1, signoff-9 (coverage,
+mutants and the Verilator run time).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Bar
+   * - Bench runs passed
+     - 12 of 12
+     - every run
+   * - Verilator run time, all runs
+     - 17.3 s
+     - 40 s
+   * - Line coverage
+     - 99.47%
+     - 90%
+   * - Branch coverage
+     - 98.53%
+     - 90%
+   * - Mutants caught, whole draw
+     - 27 of 30
+     - 26 of 30
+   * - Mutants caught, control logic
+     - 17 of 20
+     - 14 of 20
+   * - Unit runs, good and bad
+     - 32 and 7 as expected
+     - every run
+
+The six surviving mutants are those of section 5.2, and the reasons given
+there still hold. On the RTL of release 2.0 the parse run fails on the
+fourteen cases of section 7.5 whose last column reads "counter 11 moved by
+0", and every other run passes. With the model of release 2.0, the
+discovery and parse runs fail on the walks past runaway lists, the announcements ahead of a runaway list, a
+cut and a submessage fault, the short ``octetsToInlineQos`` frames, the odd
+inline QoS lengths and the lists without a sentinel.
+
+``make eco21-bench-old`` runs the parse run on the 2.0 RTL and the
+discovery and parse runs with the 2.0 model, and requires each to fail on
+its own message.
+
+7.8 Not Covered
+---------------
+
+The points below were found while the bench was written and are neither
+sent by the bench nor settled by the specification.
+
+* A ``tkeep`` fault in the beat where an announcement ends. The model
+  stops with an error when an announcement that it applied reaches the
+  faulty beat, so the bench keeps every fault two beats behind the last
+  announcement.
+* The design treats an ``octetsToInlineQos`` below 16 in a DATA_FRAG as
+  malformed, as in a DATA. The model does the same, and the bench sends the
+  DATA form alone.
+* Zero-length and overlong topic and type name strings are not checked by
+  the model.
+* A cut configuration frame from a foreign host counts in counter 30, and by
+  reading of the RTL in counter 11 as well. No run sends it.
+* The unit harness cannot send a bad ``tkeep``, so the unit benches cover
+  the counter rule for cuts and parser faults other than ``tkeep`` alone.
 
