@@ -59,3 +59,8 @@ signoff-8,2026-12-22,f5b4eeb,signoff,0.560,0.000,0.068,,0,1126579,56908,make sig
 release-3,2026-12-22,f5b4eeb,signoff,0.560,0.000,0.068,,0,1126579,56908,make release-2.0 in the clone of signoff-8 with nothing rebuilt: SIGNOFF PASS ddsfw_133 31 checks incl. record; 776 s
 signoff-rel-3,2026-12-22,f5b4eeb,signoff,0.659,0.000,0.053,,0,1091138,54516,make signoff-1.0 in the clone of signoff-8: 1.0 final DEF and GDS equal the released sha256; SIGNOFF PASS ddsfw 30 checks incl. record without --record; own checks of 1.0 pass; 808 s
 signoff-rel-4,2026-12-22,f5b4eeb,signoff,0.654,0.000,0.053,,0,1103966,55812,make eco-signoff in the clone of signoff-8: 1.1 final DEF and GDS equal the released sha256; SIGNOFF PASS ddsfw-eco 31 checks incl. frozen and record; own checks of 1.1 pass; 1100 s
+eco21-1,2026-12-22,b2fded8,eco,0.560,0.000,0.068,,0,1126579,56908,make eco21 on the 2.0 final database (68e65f39...): spare_0_1_nor2_0 taken and 2 pins moved; 7 nets touched and 14 changed (7 neighbours); tap report passes on both Liberty files; final DEF 5bc6fb63... GDS c5197c67...; patched netlist EQUIVALENT to the 2.1 RTL; 2 min 24 s
+eco21-trial-1,2026-12-22,b2fded8,signoff,0.560,0.000,0.068,,0,1126579,56908,signoff run --only logic layout decks timing goals on eco21-1: 23 checks pass incl. frozen base layers clock tree ports pins pin order outline; goals stops only on the bench figures not run
+bench21-1,2026-12-22,351d1cb,bench,,,,,,,,make eco21-bench eco21-units eco21-bench-old: 12 runs pass on 2.1; 32 unit runs pass and 7 bad runs fail on their checks; parse fails on the 2.0 RTL (14 counter 11 cases) and discovery and parse with the 2.0 model; 31 s
+signoff-9,2026-12-22,2f30b00,signoff,0.560,0.000,0.068,,0,1126579,56908,make signoff-2.1 in the working build: SIGNOFF PASS ddsfw_133-eco 30 checks incl. frozen (6 items) and goals (0 cells added removed moved resized; 14 nets rerouted of at most 21) with --record; own checks failed on the four-state RTL run (make call) and on RC correlation against a fresh global route (198 of 200; 5.54%)
+eco21-checks-1,2026-12-22,8b37a3c,checks,0.560,,,,,,,make eco21-checks on the build of signoff-9: every own check passes and every bad case fails; RC correlation against the 2.0 global route stage 200 of 200 worst 4.68%; kit-timing +0.2581 ns

@@ -50,3 +50,20 @@ ddsfw_133,setup_slack_ns,0.5601
 ddsfw_133,synth_cells,43081
 ddsfw_133,timed_endpoints,46240
 ddsfw_133,wire_length_um,4.19365e+06
+ddsfw_133-eco,bench_cycles_per_check,3.229
+ddsfw_133-eco,bench_ingress_gbps,8.5333
+ddsfw_133-eco,bench_verdict_latency_cycles,11
+ddsfw_133-eco,cell_area_um2,1.12658e+06
+ddsfw_133-eco,core_area_um2,3.1673e+06
+ddsfw_133-eco,die_area_um2,3.24528e+06
+ddsfw_133-eco,die_aspect_ratio,1.29992
+ddsfw_133-eco,excepted_endpoints,4292
+ddsfw_133-eco,exceptions,10
+ddsfw_133-eco,hold_slack_ns,0.067966
+ddsfw_133-eco,max_delays_ns,55.5
+ddsfw_133-eco,period_ns,7.5
+ddsfw_133-eco,power_mw,59.9791
+ddsfw_133-eco,setup_slack_ns,0.560081
+ddsfw_133-eco,synth_cells,42900
+ddsfw_133-eco,timed_endpoints,46240
+ddsfw_133-eco,wire_length_um,4.19424e+06
