@@ -149,8 +149,13 @@ $(ECO21_LAYOUT)/final.odb: $(ECO21_LAYOUT)/eco_route.odb flow/finish.tcl
 eco21_make = $(MAKE) --no-print-directory BUILD=$(ECO21_BUILD) LAYOUT_DIR=$(ECO21_LAYOUT) SYNTH_NETLIST=$(ECO21_SYNTH) \
   LAYOUT_NETLIST=$(ECO21_SYNTH) HANDOFF_DIR=$(ECO21_BUILD)/handoff RTL_FILES="$(eco21_rtl)" LAYOUT_FINAL_GIVEN=1
 
+# Picture of the change: the touched nets by layer and the used spare
+$(ECO21_LAYOUT)/ddsfw_change.png: $(ECO21_LAYOUT)/final.odb flow/eco_picture.py
+	$(PYTHON_EXE) flow/eco_picture.py --def $(ECO21_LAYOUT)/final.def --lef $(CELL_LEF) \
+	  --nets $(ECO21_LAYOUT)/eco_touched.txt --spares $(ECO21_LAYOUT)/eco_spares.txt --out $@
+
 .PHONY: eco21 eco21-layout eco21-final eco21-handoff eco21-equiv
-eco21: eco21-final eco21-handoff eco21-equiv
+eco21: eco21-final eco21-handoff eco21-equiv $(ECO21_LAYOUT)/ddsfw_change.png
 
 eco21-layout: $(ECO21_LAYOUT)/final.odb
 
