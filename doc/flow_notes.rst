@@ -1059,3 +1059,30 @@ A metal-only change that misses timing has three remedies, each of which
 keeps the base layers: another tap or spare, a spare buffer as a repeater,
 and other routing layers. An antenna fault is mended by a change of layer,
 because a diode is a new cell.
+
+14.3 What the Runs Showed
+-------------------------
+
+The points below were learned on the runs recorded in
+runs/eco_release_2_1.rst.
+
+* The two register inputs could each be mended by moving one pin, with no
+  spare at all, but the counter's pin move would have changed the function
+  of a net with three other loads. The spare NOR2 keeps the change inside
+  the counter's own cone, and the frame-end length term, its one logic tap
+  with little margin, still keeps 0.69 ns above its branch cost on the kit's
+  Liberty.
+* Spare cells carry ``dont_touch``, which also forbids a change of their
+  connections. The step lifts it for the edit of the chosen spare and sets
+  it again, so that no later repair takes the spare.
+* Only the 7 touched nets lose their wires, but the detailed router moves
+  short segments of neighbouring nets near the new connections: 7 in
+  eco21-1, so 14 nets differ from 2.0. The bound of the goal is three times
+  the touched nets.
+* The layer range of the long nets is a per-net command of the router's
+  own, held in a hook file in tools/. The routed step reports each touched
+  net's wire by layer, so the range can be read back whatever tool routes.
+* A global route made afresh on a routed and filled placement is not the
+  estimate that the layout was routed from, and reads 2 of the 200 worst
+  paths beyond 5% on 2.0 and 2.1 alike. Requirement 11 on a metal-only
+  change is read on the global route stage of the base layout.

@@ -7,8 +7,9 @@ ddsfw: DDS Discovery Pinhole Filter, Integration
 
 The pinhole filter is delivered as one hard block, ``ddsfw_top``, of one flat
 level in IHP SG13G2. It holds about 43,000 standard cells and nine
-single-port SRAMs, runs the filter on ``clk_core`` at 120 MHz and carries the
-144-bit frame bus through two stages on ``clk_pt`` at 125 MHz. The outline
+single-port SRAMs, runs the filter on ``clk_core`` at 133 MHz (releases 2.0
+and 2.1; 120 MHz in releases 1.0 and 1.1) and carries the 144-bit frame bus
+through two stages on ``clk_pt`` at 125 MHz. The outline
 was frozen with the RTL (plan.rst, section 13), and later netlists change
 its utilization, never its size. The main properties of the block are listed
 below.
@@ -23,7 +24,7 @@ Signal pins       452, at the die edge on Metal2, Metal3 and Metal4
 Supply pins       ``VDD`` and ``VSS``, five TopMetal2 stripes each
 Signal layers     Metal1 to Metal5
 Supply            1.20 V nominal, 1.08 V and 1.32 V at the timing corners
-Clocks            ``clk_core`` 120 MHz and ``clk_pt`` 125 MHz, unrelated
+Clocks            ``clk_core`` 133 MHz (120 MHz in 1.x) and ``clk_pt`` 125 MHz
 ================  ==========================================================
 
 2. Outline and Floorplan
