@@ -321,8 +321,9 @@ that covers it.
      - No spare flop. The 2.1 RTL keeps its state in the registers of 2.0,
        checked on the reference netlist before any layout work.
      - ``make eco21-registers``: 10,050 registers, exactly those of 2.0;
-       the renamed register of ``eco21-registers-bad`` fails (eco21-1).
-       Frozen ``clock_tree`` passed (signoff-9).
+       the renamed register of ``eco21-registers-bad`` fails
+       (eco21-checks-1). Frozen ``clock_tree`` passed (signoff-9,
+       signoff-11, release-4).
    * - 35
      - Release 2.1 plan. Cases of the model repairs cannot fail on the 2.0
        RTL, and the listed cases missed the parser fault with a cut.
@@ -381,7 +382,7 @@ that covers it.
        spares, hold every other spare free on its own cluster's tie, and
        have a bad case each. runs/eco_release_2_1.rst lists the spares used.
      - ``make check-floorplan-eco``, ``handoff-check-eco`` and their bad
-       cases (signoff-9 own checks).
+       cases (eco21-checks-1, signoff-11).
    * - 41
      - Release 2.0 review. The flow's timing ECO stage sizes cells, which a
        metal-only change cannot do.

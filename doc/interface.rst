@@ -324,7 +324,9 @@ a rejected header (IHL below 5, for example) counts in counter 10 alone. A
 frame whose EtherType gives IPv4 and which ends, or is stopped by a fault
 such as a bad tkeep, before its total length is read counts as truncated,
 and in counter 10 as well when it is malformed. A frame stopped before its
-EtherType counts in counter 10 alone.
+EtherType counts in counter 10 alone. A bad tkeep stops the parse behind its
+own beat, so the EtherType or the IPv4 first word that lies in that beat is
+still read.
 
 .. list-table::
    :header-rows: 1
