@@ -64,3 +64,17 @@ eco21-trial-1,2026-12-22,b2fded8,signoff,0.560,0.000,0.068,,0,1126579,56908,sign
 bench21-1,2026-12-22,351d1cb,bench,,,,,,,,make eco21-bench eco21-units eco21-bench-old: 12 runs pass on 2.1; 32 unit runs pass and 7 bad runs fail on their checks; parse fails on the 2.0 RTL (14 counter 11 cases) and discovery and parse with the 2.0 model; 31 s
 signoff-9,2026-12-22,2f30b00,signoff,0.560,0.000,0.068,,0,1126579,56908,make signoff-2.1 in the working build: SIGNOFF PASS ddsfw_133-eco 30 checks incl. frozen (6 items) and goals (0 cells added removed moved resized; 14 nets rerouted of at most 21) with --record; own checks failed on the four-state RTL run (make call) and on RC correlation against a fresh global route (198 of 200; 5.54%)
 eco21-checks-1,2026-12-22,8b37a3c,checks,0.560,,,,,,,make eco21-checks on the build of signoff-9: every own check passes and every bad case fails; RC correlation against the 2.0 global route stage 200 of 200 worst 4.68%; kit-timing +0.2581 ns
+drc-extra-5,2026-12-22,8b37a3c,drc,,,,,0,,,make drc-extra-2.1 on the GDS of eco21-1: the kit's deck with its extra rules PASS with no marker in 1442 s; density not checked
+density-1,2026-12-22,c29818d,density,,,,,,,,make metal-density on the 2.1 GDS: Metal1 31.8% Metal2 20.6% Metal3 24.3% Metal4 23.2% Metal5 9.1% TopMetal1 6.0% TopMetal2 5.0%; every layer under the kit's global minimum; bad case (a cell without Metal2) fails
+fill-trial-1,2026-12-22,b2fded8,density,,,,,,,,fills of the 2.0 final DEF by the platform's rules and by the kit's filler geometry merged into a GDS by hand and measured: lowest windows of Metal2 to Metal5 17.8 to 24.9%
+fill-1,2026-12-22,c29818d,fill,0.463,,,,,,,make fill-estimate on 2.1 (platform rules; sign-off Liberty): 0.5608 to 0.4632 ns; 146 of the 200 worst endpoints lose over 1 ps and 35 gain
+fill-2,2026-12-22,c29818d,fill,0.454,,,,,,,make fill-estimate FILL_RULES=flow/fill_kit.json on 2.1 (sign-off Liberty): 0.5608 to 0.4537 ns
+fill-3,2026-12-22,c29818d,fill,0.247,,,,,,,make fill-estimate on 2.1 with the kit's cell Liberty (platform rules): 0.2581 to 0.2470 ns
+fill-4,2026-12-22,c29818d,fill,0.243,,,,,,,make fill-estimate on 2.1 with the kit's cell Liberty and the kit's filler geometry: 0.2581 to 0.2434 ns
+views-21-1,2026-12-22,b2fded8,views,,,,,,,,hand-off views of 2.1 against 2.0: LEF equal; no value of the six timing models differs by more than 3.3 ps; port reference registers of the SDC renamed where arrivals tie
+ci-7,2026-12-22,0e8b837,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: pass in 4 min 40 s incl. the 2.1 testbench and unit benches
+signoff-10,2026-12-22,0e8b837,signoff,0.560,0.000,0.068,,0,1126579,56908,make signoff from a fresh clone (2.0 part): final DEF 68e65f39... and GDS c64ad9f5... as released; SIGNOFF PASS ddsfw_133 29 checks (lock N/A outside the project folder) with --record leaving runs/signoff.csv unchanged; own checks pass with the changed spare and read-back checks
+signoff-11,2026-12-22,0e8b837,signoff,0.560,0.000,0.068,,0,1126579,56908,make signoff from a fresh clone (2.1 part): final DEF 5bc6fb63... and GDS c5197c67... as in eco21-1; SIGNOFF PASS ddsfw_133-eco 29 checks (lock N/A) with --record leaving runs/signoff.csv unchanged; every own check passes and every bad case fails
+release-4,2026-12-22,a957551,signoff,0.560,0.000,0.068,,0,1126579,56908,make release-2.1 in the working build: SIGNOFF PASS ddsfw_133-eco 31 checks incl. lock frozen goals and record; nothing pending; 15 min 25 s
+signoff-rel-5,2026-12-22,0e8b837,signoff,0.659,0.000,0.053,,0,1091138,54516,make signoff from a fresh clone (1.0 part): final DEF and GDS equal the released sha256; SIGNOFF PASS ddsfw 29 checks incl. record without --record (lock N/A); own checks of 1.0 pass
+signoff-rel-6,2026-12-22,0e8b837,signoff,0.654,0.000,0.053,,0,1103966,55812,make signoff from a fresh clone (1.1 part): final DEF and GDS equal the released sha256; SIGNOFF PASS ddsfw-eco 30 checks incl. frozen and record (lock N/A); own checks of 1.1 pass; whole make signoff exit 0 in 69 min 7 s
