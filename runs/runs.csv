@@ -78,3 +78,4 @@ signoff-11,2026-12-22,0e8b837,signoff,0.560,0.000,0.068,,0,1126579,56908,make si
 release-4,2026-12-22,a957551,signoff,0.560,0.000,0.068,,0,1126579,56908,make release-2.1 in the working build: SIGNOFF PASS ddsfw_133-eco 31 checks incl. lock frozen goals and record; nothing pending; 15 min 25 s
 signoff-rel-5,2026-12-22,0e8b837,signoff,0.659,0.000,0.053,,0,1091138,54516,make signoff from a fresh clone (1.0 part): final DEF and GDS equal the released sha256; SIGNOFF PASS ddsfw 29 checks incl. record without --record (lock N/A); own checks of 1.0 pass
 signoff-rel-6,2026-12-22,0e8b837,signoff,0.654,0.000,0.053,,0,1103966,55812,make signoff from a fresh clone (1.1 part): final DEF and GDS equal the released sha256; SIGNOFF PASS ddsfw-eco 30 checks incl. frozen and record (lock N/A); own checks of 1.1 pass; whole make signoff exit 0 in 69 min 7 s
+ci-8,2026-12-22,2e6604c,ci,,,,,,,,.ci/run on a fresh clone with the normal environment and an empty HOME: pass in 3 min 46 s incl. the 2.1 testbench and unit benches
