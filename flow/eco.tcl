@@ -9,8 +9,15 @@ source [file join [file dirname [info script]] eco_timing.tcl]
 # corner on the final layout, then hold at the fast corner on the layout
 # that the setup round routed and that was extracted again.
 set eco_step $::env(ECO_STEP)
-set eco_setup_margin 0.0
-set eco_hold_margin  0.05
+
+# Hold repair runs on a miss alone, and to zero: at a margin of 0.05 ns it
+# added 737 hold buffers where no end missed hold (eco-trial-2). A miss that
+# the new routes leave is taken by the next round.
+set eco_hold_margin 0.0
+
+# The detailed routes of a round read 6 to 9 ps worse than the repair's
+# estimate of its new nets (eco-trial-2), so setup repair aims past zero
+set eco_setup_margin 0.02
 
 proc read_list {name} {
   set file [open [file join $::env(LAYOUT_KIT_LISTS) $name] r]
@@ -60,6 +67,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 global_route -start_incremental
 if {$eco_step eq "setup"} {
+  # An ECO adds few cells to a core with room, so the repair must not stop
+  # on the area that a few picoseconds cost
+  set eco_price_hook [file join [file dirname [info script]] .. tools eco_price_hook.tcl]
+  if {![file exists $eco_price_hook]} { error "eco: no hook file sets the area price of setup repair" }
+  source $eco_price_hook
+
   report_side "before setup repair" max
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
@@ -70,13 +83,17 @@ if {$eco_step eq "setup"} {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports scan_mode]
   report_side "before hold repair" min
-  set hold_cells [read_list hold_cells.txt]
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $eco_hold_margin
-  set_dont_use $hold_cells
+  if {[sta::worst_slack -min] < 0.0} {
+    set hold_cells [read_list hold_cells.txt]
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $eco_hold_margin
+    set_dont_use $hold_cells
+    report_side "after hold repair, new nets estimated" min
+  } else {
+    puts "eco: hold met, no hold repair"
+  }
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_mode]
-  report_side "after hold repair, new nets estimated" min
 }
 
 foreach inst $kept { $inst setPlacementStatus LOCKED }

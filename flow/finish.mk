@@ -146,18 +146,27 @@ $(LAYOUT_DIR)/clock_report.rpt: $(LAYOUT_DIR)/final_slow.spef $(LAYOUT_SDC) flow
 # ECO
 # ------------------------------------------------------------------------------
 
-# Runs only when the extracted timing of either mode has a violation. It
-# rewrites final.*, so extraction, timing, the GDS and the picture follow
-# again before the hand-off views are written.
+# Runs only when the extracted timing of either mode has a violation, and
+# again while one remains, up to ECO_ROUNDS rounds. Each round rewrites
+# final.*, so extraction, timing, the GDS and the picture follow again
+# before the hand-off views are written. A miss after the last round is
+# left to sign-off.
+ECO_ROUNDS ?= 3
+
 layout-eco: $(LAYOUT_DIR)/final_timing_func.sum $(LAYOUT_DIR)/final_timing_shift.sum
-	@if grep -qx 'violations 0' $(LAYOUT_DIR)/final_timing_func.sum && \
-	    grep -qx 'violations 0' $(LAYOUT_DIR)/final_timing_shift.sum; then \
-	  echo "layout: no violations, no ECO"; \
-	else \
-	  echo "layout: eco"; \
+	@round=0; \
+	while ! { grep -qx 'violations 0' $(LAYOUT_DIR)/final_timing_func.sum && \
+	          grep -qx 'violations 0' $(LAYOUT_DIR)/final_timing_shift.sum; }; do \
+	  if [ $$round -ge $(ECO_ROUNDS) ]; then \
+	    echo "layout: violations remain after $(ECO_ROUNDS) ECO rounds"; \
+	    break; \
+	  fi; \
+	  round=$$((round + 1)); \
+	  echo "layout: eco round $$round"; \
 	  $(MAKE) --no-print-directory layout-eco-run; \
 	  $(MAKE) --no-print-directory layout-final; \
-	fi
+	done; \
+	if [ $$round -eq 0 ]; then echo "layout: no violations, no ECO"; fi
 
 layout-eco-run:
 	$(call run_pnr,flow/eco.tcl,ECO_STEP=setup,$(LAYOUT_DIR)/eco_setup.log,eco_setup)
