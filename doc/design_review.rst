@@ -292,9 +292,13 @@ that covers it.
        violation.
      - minor
      - The stage now times as sign-off does, setup and hold in sessions of
-       their own, and was run on a layout with the clock cut to 7.2 ns.
-     - eco-trial-1: setup -0.042 to -0.014 ns in one round, not closed
-       (runs/eco_stage_trial.rst); listed open in the README.
+       their own, and was run on a layout with the clock cut to 7.2 ns. It
+       then aimed setup 0.02 ns past zero, priced area lower, repaired hold
+       on a miss alone and repeated while a violation remained.
+     - eco-trial-1: setup -0.042 to -0.014 ns in one round, not closed.
+       eco-trial-3: closed to +0.009 ns in one round. eco-trial-4 (7.1 ns):
+       -0.078 ns after three rounds, limited by the clock tree
+       (runs/eco_stage_trial.rst); listed in the README.
    * - 32
      - Grade trials. The planned RTL fix of the hash update (byte counts
        side by side) raised global-route overflow at placement from 54 to

@@ -270,21 +270,34 @@ on the new layout.
 only when the flow's own timing of the extracted design shows a violation
 in either mode: a failing setup or hold endpoint at the slow or fast corner,
 or a slew, capacitance or fanout limit. A violation that only sign-off sees
-does not start it. The stage removes the fill cells and repairs setup with no
-margin and hold with a margin of 0.05 ns, the delay cells allowed. It keeps
-every standing cell in place, so that only new and resized cells move,
-routes the changed nets again up to Metal5, places the fill cells again and
-fails on any router or antenna violation. The vias are then written as
-shapes, and extraction and both timing runs follow.
+does not start it. The stage removes the fill cells and repairs setup at
+the slow corner to a margin of 0.02 ns, which covers the 6 to 9 ps by which
+the routed nets of a round read worse than the repair's estimate. The
+layout of that round is routed and extracted again, and hold is repaired at
+the fast corner only when an end misses it, to a margin of zero, the delay
+cells allowed. The stage keeps every standing cell in place, so that only
+new and resized cells move, routes the changed nets again up to Metal5,
+places the fill cells again and fails on any router or antenna violation.
+The vias are then written as shapes, and extraction and both timing runs
+follow.
 
 The stage is part of ``make finish`` (target ``make layout-eco``), which runs
 it after the final timing when either summary lacks ``violations 0``, and
 then makes extraction, timing, the GDS and the routed picture again before
-the hand-off views are written. On a routed database it can be run by hand
-with ``make layout-eco-run`` followed by ``make layout-final``. The stage
-has not run on any layout so far, because none had a violation in the
-flow's own timing. A functional change on a released database takes the
-steps of section 12 instead.
+the hand-off views are written. While a violation remains the round is
+repeated, up to ``ECO_ROUNDS`` rounds (3), and a miss after the last round
+is printed and left to sign-off. On a routed database one round can be run
+by hand with ``make layout-eco-run`` followed by ``make layout-final``.
+
+No release layout has needed the stage, because none had a violation in
+the flow's own timing. Its trials cut ``clk_core`` on a copy of the grade's
+final layout (runs/eco_stage_trial.rst). At 7.2 ns one round closed setup
+from -0.042 ns by resizing 27 cells (eco-trial-3). At 7.1 ns three rounds
+took setup from -0.142 to -0.078 ns and stopped on the hash paths of the
+extractor, whose launch and capture clocks differ by 0.25 ns (eco-trial-4).
+The stage can therefore close a near miss of a few tens of picoseconds, but
+not a miss that comes from the clock tree. A functional change on a
+released database takes the steps of section 12 instead.
 
 8. Threads and Run Time
 =======================
@@ -678,7 +691,8 @@ closing layout (runs/signoff_2_0.rst) unless another run is named.
   with the parasitics read before the constraints and an extraction
   between, and ran once on a violation in a trial at 7.2 ns: one round took
   setup from -0.042 to -0.014 ns and did not close it
-  (runs/eco_stage_trial.rst).
+  (runs/eco_stage_trial.rst). The stage was changed after that trial, as
+  section 7 describes, and then closed it in one round (eco-trial-3).
 
 12. Functional ECO
 ==================

@@ -7,7 +7,7 @@ rc-fit-1-kit,2026-12-21,007df51,grt,0.523,0.000,,,,,,kit RC fit; global route re
 rc-fit-1,2026-12-21,007df51,detail_place,0.789,0.000,,,,,,flow/layer_rc.tcl on a copy of detail_place.odb; ideal clocks; margin 0.30 leaves 0.489 against signed-off 0.687
 rc-fit-1,2026-12-21,007df51,cts,0.492,0.000,,,,,,flow/layer_rc.tcl on a copy of cts.odb; margin 0.20 leaves 0.292 against signed-off 0.687
 rc-fit-1,2026-12-21,007df51,grt,0.401,0.000,,,,,,flow/layer_rc.tcl; global route redone on a copy of grt.odb; 200 of 200 worst paths within 5% of extracted arrival (worst 4.3%); margin 0.15 leaves 0.251 against signed-off 0.687
-signoff-1,2026-12-21,1261c8a,signoff,0.531,0.000,0.064,0,0,1098694,54746,whole sign-off; FAIL: electrical (12 unbuffered outputs), gatesim, power, ir (bench judged scan_out), record
+signoff-1,2026-12-21,1261c8a,signoff,0.531,0.000,0.064,0,0,1098694,54746,"whole sign-off; FAIL: electrical (12 unbuffered outputs), gatesim, power, ir (bench judged scan_out), record"
 signoff-2,2026-12-21,3870823,signoff,0.701,0.000,0.068,0,0,1095645,54363,SIGNOFF PASS (extra DRC rules off); RC correlation 193 of 200 within 5% (own check miss)
 rc-fit-2,2026-12-21,425f7f0,final,0.375,0.000,0.062,,,,,make finish with the fragment rule and the corrected via resistance; flow timing at the slow corner and hold at the fast corner; flow/layer_rc.tcl fitted from its DEF and SPEF (committed in ae2ac3c); 200 of 200 worst paths within 5% with the interim table (worst 3.90%)
 signoff-3,2026-12-21,ae2ac3c,signoff,0.659,0.000,0.053,,0,1091140,,make signoff from a clean clone on an earlier machine; SIGNOFF PASS; own check scan-sim failed (chain lengths held as constants); RC correlation 200 of 200 (worst 2.54%)
@@ -48,7 +48,7 @@ base11,2026-12-22,1eb6b25,final,0.230,0.000,0.169,1,0,,,release 1.1 RTL with the
 exp-clk-1,2026-12-22,550738b,final,0.230,0.000,0.169,1,0,,,clock wire resistance of the estimate halved: tree and routed layout identical to base11 (the tree builder does not read the estimate); routed register arrivals 0.093 ns earlier than the tree stage estimated (sd 0.033)
 kit-rel-1,2026-12-22,550738b,final,0.312,,,,,,,kit-timing on the release 1.0 layout: +0.3117 ns with the kit Liberty against +0.6591 signed off (sign-off Liberty in the same timer +0.6580)
 kit-rel-2,2026-12-22,550738b,final,0.307,,,,,,,kit-timing on the release 1.1 layout: +0.3067 ns with the kit Liberty against +0.6539 signed off (sign-off Liberty in the same timer +0.6529)
-signoff-6,2026-12-22,550738b,signoff,,,,,,,,make signoff-2.0 from a fresh clone: FAIL frozen on 292 pin shapes and 142 pin-order places (pins placed from the netlist, not from 1.0); stopped
+signoff-6,2026-12-22,550738b,signoff,,,,,,,,"make signoff-2.0 from a fresh clone: FAIL frozen on 292 pin shapes and 142 pin-order places (pins placed from the netlist, not from 1.0); stopped"
 signoff-7,2026-12-22,6aee46e,signoff,0.560,0.000,0.068,2,0,1126579,56908,make signoff-2.0 from a fresh clone in 32 min 46 s: SIGNOFF PASS ddsfw_133 30 checks incl. frozen (outline ports pins pin order of 1.0) and --record; kit-timing +0.258; own checks pass but the hand-off read-back (spare flop clocks; fixed in 3317cad); final DEF 68e65f39... GDS c64ad9f5...
 eco-trial-1,2026-12-22,0e32d95,eco,-0.014,-0.023,0.081,,0,,,timing ECO stage in two sessions (setup slow then hold fast on re-extracted parasitics) on a copy of the signoff-7 layout with clk_core cut to 7.2 ns: setup -0.042 on 6 endpoints before and -0.014 on 3 after one round; not a release layout; no sign-off run
 ci-5,2026-12-22,0e32d95,ci,,,,,,,,.ci/run on a fresh clone beside the lock with an empty HOME: pass in 8 min 30 s with a sign-off run and the extra DRC sharing the machine
@@ -79,3 +79,6 @@ release-4,2026-12-22,a957551,signoff,0.560,0.000,0.068,,0,1126579,56908,make rel
 signoff-rel-5,2026-12-22,0e8b837,signoff,0.659,0.000,0.053,,0,1091138,54516,make signoff from a fresh clone (1.0 part): final DEF and GDS equal the released sha256; SIGNOFF PASS ddsfw 29 checks incl. record without --record (lock N/A); own checks of 1.0 pass
 signoff-rel-6,2026-12-22,0e8b837,signoff,0.654,0.000,0.053,,0,1103966,55812,make signoff from a fresh clone (1.1 part): final DEF and GDS equal the released sha256; SIGNOFF PASS ddsfw-eco 30 checks incl. frozen and record (lock N/A); own checks of 1.1 pass; whole make signoff exit 0 in 69 min 7 s
 ci-8,2026-12-22,2e6604c,ci,,,,,,,,.ci/run on a fresh clone with the normal environment and an empty HOME: pass in 3 min 46 s incl. the 2.1 testbench and unit benches
+eco-trial-2,2026-12-22,8ddc491,eco,-0.009,-0.013,0.081,,0,,,timing ECO stage as it stood on a copy of the signoff-7 layout with clk_core cut to 7.2 ns: round 1 repeated eco-trial-1 (-0.042 to -0.014; 14 cells resized; 737 hold buffers added where no end missed hold); a second round by hand reached -0.009 on 4 endpoints; routes read 6 to 9 ps worse than the repair's estimate; not a release layout; no sign-off run
+eco-trial-3,2026-12-22,b289471,eco,0.009,0.000,0.056,,0,,,changed timing ECO stage (setup margin 0.02 ns; lower area price; hold repair on a miss alone; rounds repeated by make) on the same 7.2 ns trial: closed in one round from -0.042 on 6 endpoints by resizing 27 cells; no buffer or hold cell; not a release layout; no sign-off run
+eco-trial-4,2026-12-22,b289471,eco,-0.078,-1.107,0.056,,0,,,changed timing ECO stage with clk_core cut to 7.1 ns: three rounds read -0.093 -0.094 -0.078 from -0.142 (45 to 31 endpoints); the worst paths start at u_extractor.hash_high with the launch clock 0.25 ns later than capture; the stage stops after ECO_ROUNDS and leaves the miss to sign-off; no sign-off run

@@ -242,10 +242,13 @@ Open:
   signoff-11 and the clock report of eco21-1). It stays open for the next
   layout (review row 42)
 - the flow's timing ECO stage (`flow/eco.tcl`) sizes and adds cells and so
-  cannot serve a metal-only change; it was not needed on any release layout,
-  and ran once on a violation, in a trial at 7.2 ns, where one round took
-  setup from -0.042 to -0.014 ns and did not close it (eco-trial-1,
-  [runs/eco_stage_trial.rst](runs/eco_stage_trial.rst))
+  cannot serve a metal-only change; it was not needed on any release layout.
+  On trial copies of the grade's layout with the clock cut, it closed
+  -0.042 ns at 7.2 ns in one round (eco-trial-3), and at 7.1 ns three rounds
+  left -0.078 ns on the extractor's hash paths, which the clock tree limits
+  (eco-trial-4, commit b289471,
+  [runs/eco_stage_trial.rst](runs/eco_stage_trial.rst)). It cannot close a
+  miss that comes from the tree
 - the block holds no metal fill, which is left to the chip. Its own metal is
   below the kit's global density minimum on every layer, and neither fill
   tried brings the lowest 800 um windows of Metal2 to Metal5 over the block
