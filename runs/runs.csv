@@ -82,3 +82,8 @@ ci-8,2026-12-22,2e6604c,ci,,,,,,,,.ci/run on a fresh clone with the normal envir
 eco-trial-2,2026-12-22,8ddc491,eco,-0.009,-0.013,0.081,,0,,,timing ECO stage as it stood on a copy of the signoff-7 layout with clk_core cut to 7.2 ns: round 1 repeated eco-trial-1 (-0.042 to -0.014; 14 cells resized; 737 hold buffers added where no end missed hold); a second round by hand reached -0.009 on 4 endpoints; routes read 6 to 9 ps worse than the repair's estimate; not a release layout; no sign-off run
 eco-trial-3,2026-12-22,b289471,eco,0.009,0.000,0.056,,0,,,changed timing ECO stage (setup margin 0.02 ns; lower area price; hold repair on a miss alone; rounds repeated by make) on the same 7.2 ns trial: closed in one round from -0.042 on 6 endpoints by resizing 27 cells; no buffer or hold cell; not a release layout; no sign-off run
 eco-trial-4,2026-12-22,b289471,eco,-0.078,-1.107,0.056,,0,,,changed timing ECO stage with clk_core cut to 7.1 ns: three rounds read -0.093 -0.094 -0.078 from -0.142 (45 to 31 endpoints); the worst paths start at u_extractor.hash_high with the launch clock 0.25 ns later than capture; the stage stops after ECO_ROUNDS and leaves the miss to sign-off; no sign-off run
+ci-10,2026-12-22,a710600,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: pass in 4 min 31 s
+signoff-12,2026-12-22,a710600,signoff,0.560,0.000,0.068,,0,1126579,56908,make signoff from a fresh clone after the timing ECO stage changed (2.0 part): no violation so no ECO round; final DEF 68e65f39... and GDS c64ad9f5... as released; SIGNOFF PASS ddsfw_133 29 checks (lock N/A outside the project folder); own checks pass
+signoff-13,2026-12-22,a710600,signoff,0.560,0.000,0.068,,0,1126579,56908,make signoff from a fresh clone (2.1 part): final DEF 5bc6fb63... and GDS c5197c67... as in eco21-1; SIGNOFF PASS ddsfw_133-eco 29 checks (lock N/A) with --record leaving runs/signoff.csv unchanged; own checks pass
+signoff-rel-7,2026-12-22,a710600,signoff,0.659,0.000,0.053,,0,1091138,54516,make signoff from a fresh clone (1.0 part): final DEF and GDS equal the released sha256; SIGNOFF PASS ddsfw 29 checks (lock N/A); own checks of 1.0 pass
+signoff-rel-8,2026-12-22,a710600,signoff,0.654,0.000,0.053,,0,1103966,55812,make signoff from a fresh clone (1.1 part): final DEF and GDS equal the released sha256; SIGNOFF PASS ddsfw-eco 30 checks (lock N/A); own checks of 1.1 pass; whole make signoff exit 0 in 70 min 58 s

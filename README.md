@@ -29,10 +29,10 @@ their fixes and covering runs in [doc/design_review.rst](doc/design_review.rst).
 
 | Release | What | Built by | Signed off by |
 |---|---|---|---|
-| 1.0 | the block at 120 MHz, as signed off at commit 5bbaf9d | `make signoff-1.0` | signoff-5, release-1; rebuilt in signoff-rel-1 and signoff-rel-3 |
-| 1.1 | 1.0 with a functional ECO on its routed database: wildcard static permits, counter 10 counted once | `make eco-signoff` | signoff-eco-2, release-eco-1; rebuilt in signoff-rel-2 and signoff-rel-4 |
-| 2.0 | the function of 1.1 with `clk_core` at 7.5 ns (133 MHz), laid out anew in the outline, ports and pins of 1.0 | `make signoff-2.0` | signoff-7, release-2; rebuilt in signoff-8, release-3 and signoff-10 |
-| 2.1 | 2.0 with a metal-only ECO from its spare gates: counters 10 and 11 independent, model mended | `make signoff-2.1` | signoff-9, signoff-11, release-4 |
+| 1.0 | the block at 120 MHz, as signed off at commit 5bbaf9d | `make signoff-1.0` | signoff-5, release-1; rebuilt in signoff-rel-1, signoff-rel-3, signoff-rel-5 and signoff-rel-7 |
+| 1.1 | 1.0 with a functional ECO on its routed database: wildcard static permits, counter 10 counted once | `make eco-signoff` | signoff-eco-2, release-eco-1; rebuilt in signoff-rel-2, signoff-rel-4, signoff-rel-6 and signoff-rel-8 |
+| 2.0 | the function of 1.1 with `clk_core` at 7.5 ns (133 MHz), laid out anew in the outline, ports and pins of 1.0 | `make signoff-2.0` | signoff-7, release-2; rebuilt in signoff-8, release-3, signoff-10 and signoff-12 |
+| 2.1 | 2.0 with a metal-only ECO from its spare gates: counters 10 and 11 independent, model mended | `make signoff-2.1` | signoff-9, signoff-11, release-4; rebuilt in signoff-13 |
 
 `make signoff` runs all four: 2.0, 2.1, 1.0 and 1.1. Release 2.1 is built
 by `flow/eco21.mk` from the final database of 2.0 at the root: the patch
@@ -105,7 +105,10 @@ the last column names another run. Later commits change no input of the
 layout: the rebuild in the working build gave the same final DEF
 (`68e65f39...`), and so did signoff-8 and release-3, which built and
 judged commit f5b4eeb from a fresh clone on a replaced machine with the same
-result ([runs/signoff_2_0.rst](runs/signoff_2_0.rst), section 6). Timing is at the slow (1.08 V, 125 C) and fast (1.32 V,
+result ([runs/signoff_2_0.rst](runs/signoff_2_0.rst), section 6). The timing
+ECO stage changed at commit b289471; it runs only on a violation, which
+this layout does not have, and signoff-12 rebuilt the same final DEF and
+GDS at commit a710600. Timing is at the slow (1.08 V, 125 C) and fast (1.32 V,
 -40 C) corners with 5% derates and extracted parasitics, on sign-off's cell
 Liberty unless the row says otherwise.
 
@@ -195,7 +198,9 @@ Closed in release 2.1:
   telling used spares from free ones (review row 40)
 - releases 1.0, 1.1 and 2.0 rebuilt to their released final DEF and GDS
   and signed off again in the same run from a fresh clone (signoff-10,
-  signoff-rel-5, signoff-rel-6)
+  signoff-rel-5, signoff-rel-6), and once more with 2.1 after the timing
+  ECO stage changed (commit a710600: signoff-12, signoff-13,
+  signoff-rel-7, signoff-rel-8; 71 min)
 - the block's metal density per layer and the setup slack that the chip's
   fill takes, in doc/integration.rst, section 4.4 (review row 39)
 - which ECO stage serves which kind of change, in doc/flow_notes.rst,
