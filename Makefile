@@ -10,7 +10,7 @@ MAKEFLAGS   += --no-builtin-rules
 
 DESIGN      := ddsfw
 DESIGN_TOP  := ddsfw_top
-BUILD       := build/ddsfw_133
+BUILD       := build/ddsfw_compact
 THREADS     := 8
 CORE_PERIOD := 7.5
 
@@ -225,21 +225,19 @@ $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb flow/write_netlist.tcl
 # ------------------------------------------------------------------------------
 
 # Sign-off of the sources (coverage joins at RTL freeze) and the unit benches
-# with their bad cases, the testbench and unit benches of the 2.1 copy, then
-# the layout through placement with the stitched netlist proved equal to the
-# RTL, the early sign-off on the placed DEF, and the floorplan and scan
-# targets with their bad case
+# with their bad cases, then the layout through placement with the stitched
+# netlist proved equal to the RTL, the early sign-off on the placed DEF, and
+# the floorplan and scan targets with their bad cases
 SIGNOFF        := signoff
-SIGNOFF_CONFIG := signoff/ddsfw_133.toml
+SIGNOFF_CONFIG := signoff/ddsfw_compact.toml
 CI_DIR         := build/signoff
 
-.PHONY: ci ci-sources ci-layout finish signoff signoff-2.0 own-checks
+.PHONY: ci ci-sources ci-layout finish signoff signoff-3.0 own-checks
 ci: ci-sources ci-layout
 
 ci-sources:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/ci
 	$(MAKE) units units-bad
-	$(MAKE) eco21-bench eco21-units
 
 ci-layout: $(LAYOUT_DIR)/scan_stitch.v
 	$(MAKE) equiv NETLIST=$(LAYOUT_DIR)/scan_stitch.v EQUIV_DIR=$(BUILD)/equiv_placed
@@ -274,24 +272,26 @@ own-checks: $(LAYOUT_DIR)/final.v
 	done; \
 	exit $$status
 
-# The speed grade from a clean checkout to GDS, its whole sign-off and own
-# checks, then the rebuilds of releases 1.0 and 1.1 (flow/releases.mk). The
-# grade's frozen outline, ports and pins are those of the 1.0 layout, which
-# is built first.
-signoff-2.0: finish release-1.0-layout
+# Release 3.0 from a clean checkout to GDS, its whole sign-off and own
+# checks. Its frozen ports and pin order are those of the 2.1 layout, which
+# the release worktree builds first (flow/releases.mk).
+signoff-3.0: finish release-2.1-layout
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --record --out $(CI_DIR)/full || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# The release run of the grade's configuration, on the build that the whole
-# sign-off judged, with an out folder of its own
-.PHONY: release-2.0
-release-2.0: finish release-1.0-layout
+# The release run of the derivative's configuration, on the build that the
+# whole sign-off judged, with an out folder of its own
+.PHONY: release-3.0
+release-3.0: finish release-2.1-layout
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out $(CI_DIR)/release
 
+# Every release, newest first. The older ones are built in worktrees of
+# their commits and need a full clone.
 signoff:
 	status=0; \
+	$(MAKE) signoff-3.0 || status=1; \
 	$(MAKE) signoff-2.0 || status=1; \
 	$(MAKE) signoff-2.1 || status=1; \
 	$(MAKE) signoff-1.0 || status=1; \
@@ -303,7 +303,6 @@ signoff:
 # ------------------------------------------------------------------------------
 
 include flow/timing.mk
-include flow/eco21.mk
 include flow/fill.mk
 
 # The kit's extra DRC rules on the final GDS, which the whole run leaves out

@@ -1,12 +1,13 @@
 # ==============================================================================
-# releases.mk  Rebuild and sign-off of releases 1.0 and 1.1
+# releases.mk  Rebuild and sign-off of releases 1.0 to 2.1
 # ==============================================================================
 
-# Included after the layout files. Both releases are built from a worktree
-# of their commit, in that worktree's own build folder, so that the sources,
-# constraints and flow of the speed grade never reach them. They are signed
-# off from the project's root, where the lock holds, with configurations
-# that point into the worktree.
+# Included after the layout files. Each pair of releases is built from a
+# worktree of its commit, in that worktree's own build folder, so that the
+# sources, constraints and flow of the root never reach them. They are
+# signed off from the project's root, where the lock holds, with
+# configurations that point into the worktree. A worktree needs the
+# repository's history, so these targets need a full clone.
 
 # ------------------------------------------------------------------------------
 # Worktree
@@ -144,3 +145,118 @@ drc-extra-1.1: release-1.1-layout release-views $(RELEASE_VIEWS)/ddsfw_1_1.json 
 pins-release: release-1.0-layout flow/pin_list.py
 	python3 flow/pin_list.py --def $(RELEASE_BUILD)/ddsfw/layout/final.def --commit $(shell git rev-parse --short=7 $(RELEASE_COMMIT)) \
 	  --out flow/pins_release.tcl
+
+# ==============================================================================
+# Releases 2.0 and 2.1
+# ==============================================================================
+
+# Release 2.0 is the speed grade and 2.1 its metal-only change, both as they
+# stood at the last commit before 2.1 was folded into the sources. Their
+# worktree builds 2.0 with make finish and 2.1 with make eco21, each in its
+# own folder under the worktree's build/.
+RELEASE2_COMMIT  := 8664fec788455c541724bbaff4b2ec700fa8c7cd
+RELEASE2_SRC     := build/release_2
+RELEASE2_VIEWS   := build/release_views_2
+RELEASE2_BUILD   := $(RELEASE2_SRC)/build
+RELEASE2_SIGNOFF := $(RELEASE2_BUILD)/signoff
+
+RELEASE_2_0_DEF := 68e65f3965fe5350741b1d4cd8460983b06ad9a32ee051fe2ffda31efe9e627c
+RELEASE_2_0_GDS := c64ad9f515d3dc63114869a24d727ffa26d1f292c8cfbda4852efdcf01897de5
+RELEASE_2_1_DEF := 5bc6fb6367ffb9bfd22ecf8fc09e0798f7e23bcc33790c6ae59a829e130281a5
+RELEASE_2_1_GDS := c5197c67b612d071a25b5072a24f1486bf76b84f94199764e876eebf7489e838
+
+release2_make = env $(addprefix -u ,$(RELEASE_UNSET)) make -C $(RELEASE2_SRC) --no-print-directory
+
+$(RELEASE2_SRC)/Makefile:
+	@mkdir -p $(dir $(RELEASE2_SRC))
+	git worktree prune
+	git worktree add --detach $(RELEASE2_SRC) $(RELEASE2_COMMIT)
+
+.PHONY: release2-src
+release2-src: $(RELEASE2_SRC)/Makefile
+	@test "$$(git -C $(RELEASE2_SRC) rev-parse HEAD)" = $(RELEASE2_COMMIT) \
+	  || { echo "release2-src: $(RELEASE2_SRC) is not at $(RELEASE2_COMMIT)"; exit 1; }
+	@test -z "$$(git -C $(RELEASE2_SRC) status --porcelain)" \
+	  || { echo "release2-src: $(RELEASE2_SRC) has local changes"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Views for sign-off from the root
+# ------------------------------------------------------------------------------
+
+# 2.0 takes the worktree's sources, 2.1 the patched copy that its build
+# makes; both take the worktree's mode constraints
+RELEASE2_SDCS := $(addprefix $(RELEASE2_VIEWS)/constraints/,ddsfw_func.sdc ddsfw_shift.sdc)
+
+$(RELEASE2_VIEWS)/ddsfw_2_0.json: release2-src flow/eco_design.py
+	@mkdir -p $(@D)
+	cp $(RELEASE2_SRC)/design.json $@
+	python3 flow/eco_design.py $@ $(RELEASE2_SRC)
+
+$(RELEASE2_VIEWS)/ddsfw_2_1.json: release-2.1-layout flow/eco_design.py
+	@mkdir -p $(@D)
+	cp $(RELEASE2_BUILD)/ddsfw_133_eco/src/design.json $@
+	python3 flow/eco_design.py $@ $(RELEASE2_SRC)
+	grep -q '"$(RELEASE2_BUILD)/ddsfw_133_eco/src/rtl/ddsfw_parser.sv"' $@
+
+$(RELEASE2_VIEWS)/constraints/%.sdc: release2-src
+	@mkdir -p $(@D)
+	sed 's|^source constraints/|source $(RELEASE2_SRC)/constraints/|' $(RELEASE2_SRC)/constraints/$*.sdc > $@
+	grep -q '^source $(RELEASE2_SRC)/constraints/ddsfw_ports.sdc$$' $@
+
+.PHONY: release2-views
+release2-views: $(RELEASE2_VIEWS)/ddsfw_2_0.json $(RELEASE2_SDCS)
+
+# ------------------------------------------------------------------------------
+# Layouts
+# ------------------------------------------------------------------------------
+
+.PHONY: release-2.0-layout release-2.1-layout
+release-2.0-layout: release2-src
+	$(release2_make) finish
+	$(call release_hash,$(RELEASE2_BUILD)/ddsfw_133/layout/final.def,$(RELEASE_2_0_DEF))
+	$(call release_hash,$(RELEASE2_BUILD)/ddsfw_133/layout/final.gds,$(RELEASE_2_0_GDS))
+
+release-2.1-layout: release-2.0-layout
+	$(release2_make) eco21 eco21-registers
+	$(call release_hash,$(RELEASE2_BUILD)/ddsfw_133_eco/layout/final.def,$(RELEASE_2_1_DEF))
+	$(call release_hash,$(RELEASE2_BUILD)/ddsfw_133_eco/layout/final.gds,$(RELEASE_2_1_GDS))
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The sign-off folders lie where the worktree's own checks read them. 2.0
+# is held to the outline, ports and pins of 1.0, so 1.0 is built first.
+RELEASE_2_0_CONFIG := signoff/ddsfw_133.toml
+RELEASE_2_1_CONFIG := signoff/ddsfw_133_eco.toml
+
+.PHONY: signoff-2.0 signoff-2.1 release-2.0 release-2.1 drc-extra-2.0 drc-extra-2.1
+signoff-2.0: release-2.0-layout release-1.0-layout release2-views
+	status=0; \
+	$(SIGNOFF) run $(RELEASE_2_0_CONFIG) --out $(RELEASE2_SIGNOFF)/full || status=1; \
+	$(release2_make) own-checks || status=1; \
+	exit $$status
+
+signoff-2.1: release-2.1-layout release2-views $(RELEASE2_VIEWS)/ddsfw_2_1.json
+	status=0; \
+	$(SIGNOFF) run $(RELEASE_2_1_CONFIG) --out $(RELEASE2_SIGNOFF)/eco21/full || status=1; \
+	$(release2_make) eco21-checks || status=1; \
+	exit $$status
+
+release-2.0: release-2.0-layout release-1.0-layout release2-views
+	$(SIGNOFF) run $(RELEASE_2_0_CONFIG) --release --out $(RELEASE2_SIGNOFF)/release
+
+release-2.1: release-2.1-layout release2-views $(RELEASE2_VIEWS)/ddsfw_2_1.json
+	$(SIGNOFF) run $(RELEASE_2_1_CONFIG) --release --out $(RELEASE2_SIGNOFF)/eco21/release
+
+# The kit's extra DRC rules on the GDS of 2.0 and of 2.1, alone
+drc-extra-2.0: release-2.0-layout release-1.0-layout release2-views
+	@mkdir -p $(RELEASE2_VIEWS)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(RELEASE_2_0_CONFIG) > $(RELEASE2_VIEWS)/ddsfw_133_extra_drc.toml
+	grep -qx 'extra_rules = true' $(RELEASE2_VIEWS)/ddsfw_133_extra_drc.toml
+	$(SIGNOFF) run $(RELEASE2_VIEWS)/ddsfw_133_extra_drc.toml --only drc --out $(RELEASE2_SIGNOFF)/drc_extra
+
+drc-extra-2.1: release-2.1-layout release2-views $(RELEASE2_VIEWS)/ddsfw_2_1.json
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(RELEASE_2_1_CONFIG) > $(RELEASE2_VIEWS)/ddsfw_133_eco_extra_drc.toml
+	grep -qx 'extra_rules = true' $(RELEASE2_VIEWS)/ddsfw_133_eco_extra_drc.toml
+	$(SIGNOFF) run $(RELEASE2_VIEWS)/ddsfw_133_eco_extra_drc.toml --only drc --out $(RELEASE2_SIGNOFF)/eco21/drc_extra

@@ -116,9 +116,19 @@ package ddsfw_model_pkg;
     bit          tolerant;
     int          config_mode;
     int          frame_count;
-    int          drop_counter;
     pending_effect pending[int];
     exp_reply    reply;
+
+    // last frame, for a tkeep fault found after it was processed
+    int          frame_size;
+    int          frame_ip_at;
+    bit          frame_ether_ipv4;
+    int          frame_ip_end;
+    int          frame_not_dds_at;
+    bit          frame_malformed;
+    bit          frame_truncated;
+    bit          frame_fragment;
+    int          applied_ends[$];
     bit          verbose;
 
     function new();
@@ -499,10 +509,12 @@ package ddsfw_model_pkg;
       end else begin
         return EXTRACT_IGNORED;
       end
+      // A list that ends with the DATA without PID_SENTINEL is ignored. The
+      // end is counted in whole words of the payload.
       pos = 4;
       forever begin
         if (pos + 4 > b.size()) begin
-          return EXTRACT_MALFORMED;
+          return (pos > (b.size() & ~3)) ? EXTRACT_MALFORMED : EXTRACT_IGNORED;
         end
         pid = get16(b, pos, little);
         length = get16(b, pos + 2, little);
@@ -769,9 +781,14 @@ package ddsfw_model_pkg;
       int sub_end;
       int sub_length;
       int payload_at;
-      int frame_drop_counter;
-      bit frame_drop;
+      int seen;
+      bit ether_ipv4;
+      bit ip_read;
+      bit malformed;
       bit truncated;
+      bit fragment_drop;
+      bit config_drop;
+      bit frame_drop;
       bit not_dds;
       bit await_effect;
       bit malformed_sub;
@@ -792,51 +809,65 @@ package ddsfw_model_pkg;
       pending_effect effect;
       pending_effect effects[$];
       int status;
+      int not_dds_at;
       bytes_t payload;
 
       reply = null;
-      drop_counter = -1;
       if (cut_pending) begin
         return cut_frame(tag);
       end
       frame_count++;
 
-      frame_drop = 1'b0;
-      frame_drop_counter = -1;
-      truncated = 1'b0;
+      malformed = 1'b0;
+      fragment_drop = 1'b0;
+      config_drop = 1'b0;
       not_dds = 1'b0;
       fragmented = 1'b0;
       any_check = 1'b0;
       first_drop_found = 1'b0;
       first_reason = REASON_NOT_DDS;
       first_drop_reason = REASON_NOT_DDS;
+      ihl = 0;
+      total = 0;
+      ip_end = 0;
 
-      // Ethernet
+      seen = f.size();
+      applied_ends.delete();
+      not_dds_at = -1;
+
+      // Ethernet. A frame that ends before its EtherType is not DDS.
       pos = 12;
       vlans = 0;
-      ethertype = {f[pos], f[pos + 1]};
+      ethertype = (pos + 2 <= seen) ? int'({f[pos], f[pos + 1]}) : -1;
       while ((ethertype == 16'h8100 || ethertype == 16'h88A8) && vlans < 2) begin
         pos += 4;
         vlans++;
-        ethertype = {f[pos], f[pos + 1]};
+        ethertype = (pos + 2 <= seen) ? int'({f[pos], f[pos + 1]}) : -1;
       end
       ip_at = pos + 2;
-      if (ethertype != 16'h0800) begin
-        not_dds = 1'b1;
+      ether_ipv4 = (ethertype == 16'h0800);
+      not_dds = !ether_ipv4;
+      if (!ether_ipv4) begin
+        not_dds_at = ip_at;
       end
+      ip_read = ether_ipv4 && (ip_at + 4 <= seen);
 
-      // IPv4
-      if (!not_dds) begin
+      // IPv4. The total length counts once its first word is read, also for
+      // a header that is then rejected.
+      if (ip_read) begin
         ihl = f[ip_at][3:0];
         total = {f[ip_at + 2], f[ip_at + 3]};
-        fragment = {f[ip_at + 6], f[ip_at + 7]};
+        ip_end = ip_at + total;
         if (f[ip_at][7:4] != 4'd4 || ihl < 5 || total < 4 * ihl) begin
-          frame_drop = 1'b1;
-          frame_drop_counter = CNT_MALFORMED;
-        end else if (f[ip_at + 9] != 8'd17) begin
-          not_dds = 1'b1;
-        end else if (fragment[13] || fragment[12:0] != 0) begin
-          fragmented = 1'b1;
+          malformed = 1'b1;
+        end else if (ip_at + 12 <= seen) begin
+          fragment = {f[ip_at + 6], f[ip_at + 7]};
+          if (f[ip_at + 9] != 8'd17) begin
+            not_dds = 1'b1;
+            not_dds_at = ip_at + 12;
+          end else if (fragment[13] || fragment[12:0] != 0) begin
+            fragmented = 1'b1;
+          end
         end
       end
 
@@ -845,182 +876,191 @@ package ddsfw_model_pkg;
       // port or RTPS.
       if (fragmented) begin
         udp_at = ip_at + 4 * ihl;
-        if (f.size() < ip_at + total) begin
-          frame_drop = 1'b1;
-          frame_drop_counter = CNT_TRUNCATED;
+        if (seen < ip_end) begin
         end else if (fragment[12:0] >= 2) begin
           not_dds = 1'b1;
         end else if (fragment[12:0] == 1 || total - 4 * ihl < 12) begin
-          frame_drop = 1'b1;
-          frame_drop_counter = CNT_FRAGMENT;
+          fragment_drop = 1'b1;
         end else if (get16(f, udp_at + 4, 1'b0) < 8) begin
-          frame_drop = 1'b1;
-          frame_drop_counter = CNT_MALFORMED;
+          malformed = 1'b1;
         end else if (get16(f, udp_at + 2, 1'b0) == CONFIG_UDP_PORT ||
                      (get16(f, udp_at + 4, 1'b0) >= 12 && get32(f, udp_at + 8, 1'b0) == 32'h5254_5053)) begin
-          frame_drop = 1'b1;
-          frame_drop_counter = CNT_FRAGMENT;
+          fragment_drop = 1'b1;
         end else begin
           not_dds = 1'b1;
         end
       end
-      if (!not_dds && !frame_drop) begin
-        ip_end = ip_at + total;
-        truncated = (f.size() < ip_end);
+
+      if (ip_read && !malformed && !not_dds && !fragmented && ip_at + 12 <= seen) begin
         src_ip = {f[ip_at + 12], f[ip_at + 13], f[ip_at + 14], f[ip_at + 15]};
         udp_at = ip_at + 4 * ihl;
-        udp_length = {f[udp_at + 4], f[udp_at + 5]};
-        src_port = {f[udp_at], f[udp_at + 1]};
-        dst_port = {f[udp_at + 2], f[udp_at + 3]};
-        msg_at = udp_at + 8;
-        msg_end = udp_at + udp_length;
-        if (udp_length < 8 || udp_length > total - 4 * ihl) begin
-          frame_drop = 1'b1;
-          frame_drop_counter = CNT_MALFORMED;
-        end else if (dst_port == CONFIG_UDP_PORT) begin
-          frame_drop = 1'b1;
-          if (truncated) begin
-            frame_drop_counter = CNT_TRUNCATED;
-          end else if (src_ip != HOST_IPV4) begin
-            count(CNT_CONFIG_REFUSED);
-          end else if (config_mode == CONFIG_REFUSE) begin
-            count(CNT_CONFIG_REFUSED);
+        if (udp_at + 8 <= seen) begin
+          udp_length = {f[udp_at + 4], f[udp_at + 5]};
+          src_port = {f[udp_at], f[udp_at + 1]};
+          dst_port = {f[udp_at + 2], f[udp_at + 3]};
+          msg_at = udp_at + 8;
+          msg_end = udp_at + udp_length;
+          if (udp_length < 8 || udp_length > total - 4 * ihl) begin
+            malformed = 1'b1;
+          end else if (dst_port == CONFIG_UDP_PORT) begin
+            config_drop = 1'b1;
+            if (seen < ip_end) begin
+            end else if (src_ip != HOST_IPV4) begin
+              count(CNT_CONFIG_REFUSED);
+            end else if (config_mode == CONFIG_REFUSE) begin
+              count(CNT_CONFIG_REFUSED);
+            end else begin
+              configure(f, msg_at, udp_length - 8);
+              if (config_mode == CONFIG_ACCEPT) begin
+                count(CNT_CONFIG_OK);
+              end
+            end
+          end else if (msg_at + 4 > seen) begin
+          end else if (msg_end - msg_at < 4 ||
+                       {f[msg_at], f[msg_at + 1], f[msg_at + 2], f[msg_at + 3]} != 32'h5254_5053) begin
+            not_dds = 1'b1;
+            not_dds_at = msg_at + 4;
+          end else if (msg_at + 8 > seen) begin
+            malformed = (seen >= ip_end);
+          end else if (msg_end - msg_at < 20 || f[msg_at + 4] != 8'd2) begin
+            malformed = 1'b1;
           end else begin
-            configure(f, msg_at, udp_length - 8);
-            if (config_mode == CONFIG_ACCEPT) begin
-              count(CNT_CONFIG_OK);
-            end
-          end
-        end else if (msg_end - msg_at < 4 || f.size() < msg_at + 4 ||
-                     {f[msg_at], f[msg_at + 1], f[msg_at + 2], f[msg_at + 3]} != 32'h5254_5053) begin
-          not_dds = 1'b1;
-        end else if (msg_end - msg_at < 20 || f[msg_at + 4] != 8'd2) begin
-          frame_drop = 1'b1;
-          frame_drop_counter = CNT_MALFORMED;
-        end else begin
 
-          // RTPS submessages
-          prefix = get_prefix(f, msg_at + 8);
-          sub_at = msg_at + 20;
-          while (sub_at < msg_end && !frame_drop) begin
-            if (sub_at + 4 > msg_end) begin
-              frame_drop = 1'b1;
-              frame_drop_counter = CNT_MALFORMED;
-              break;
-            end
-            if (sub_at + 4 > f.size()) begin
-              break;
-            end
-            id = f[sub_at];
-            flags = f[sub_at + 1];
-            sub_length = get16(f, sub_at + 2, flags[0]);
-            if (sub_length == 0 && id != SUB_PAD && id != SUB_INFO_TS) begin
-              sub_length = msg_end - sub_at - 4;
-            end
-            sub_end = sub_at + 4 + sub_length;
-            malformed_sub = (sub_end > msg_end);
-            if (!malformed_sub && (id == SUB_DATA || id == SUB_DATA_FRAG)) begin
-              malformed_sub = (sub_length < 20);
-            end
-            if (!malformed_sub && id == SUB_DATA && sub_at + 8 + 4 <= f.size()) begin
-              otiq = get16(f, sub_at + 6, flags[0]);
-              malformed_sub = (sub_at + 8 + otiq > sub_end);
-            end
-            if (id == SUB_INFO_SRC && !malformed_sub) begin
-              if (sub_at + 24 <= f.size()) begin
-                prefix = get_prefix(f, sub_at + 12);
+            // RTPS submessages. A parser fault ends the walk, while a list
+            // that runs past its DATA does not.
+            prefix = get_prefix(f, msg_at + 8);
+            sub_at = msg_at + 20;
+            while (sub_at < msg_end) begin
+              if (sub_at + 4 > msg_end) begin
+                malformed = 1'b1;
+                break;
               end
-            end else if ((id == SUB_DATA || id == SUB_DATA_FRAG) && sub_at + 16 <= f.size()) begin
-              writer = get32(f, sub_at + 12, 1'b0);
-              v = check(prefix, writer, src_ip, src_port);
-              r = make_record(tag, v.pass, v.reason, 1'b0, sub_at + 15);
-              r.optional = malformed_sub;
-              records.push_back(r);
-              if (!malformed_sub) begin
-                count_record(r.data, 1'b0);
-                if (!any_check) begin
-                  first_reason = v.reason;
-                end
-                any_check = 1'b1;
-                if (!v.pass && !first_drop_found) begin
-                  first_drop_found = 1'b1;
-                  first_drop_reason = v.reason;
-                end
+              if (sub_at + 4 > seen) begin
+                break;
               end
-
-              // Discovery payload
-              if (!malformed_sub && id == SUB_DATA && flags[2] && sub_end <= f.size() &&
-                  (writer == EID_SPDP_WRITER || writer == EID_SEDP_PUB ||
-                   writer == EID_SEDP_SUB)) begin
-                payload_at = sub_at + 8 + get16(f, sub_at + 6, flags[0]);
-                if (flags[1]) begin
-                  payload_at = skip_inline_qos(f, payload_at, sub_end, flags[0]);
+              id = f[sub_at];
+              flags = f[sub_at + 1];
+              sub_length = get16(f, sub_at + 2, flags[0]);
+              if (sub_length == 0 && id != SUB_PAD && id != SUB_INFO_TS) begin
+                sub_length = msg_end - sub_at - 4;
+              end
+              sub_end = sub_at + 4 + sub_length;
+              malformed_sub = (sub_end > msg_end);
+              if (!malformed_sub && (id == SUB_DATA || id == SUB_DATA_FRAG || id == SUB_INFO_SRC)) begin
+                malformed_sub = (sub_length < 20);
+              end
+              if (!malformed_sub && (id == SUB_DATA || id == SUB_DATA_FRAG) && sub_at + 8 <= seen) begin
+                otiq = get16(f, sub_at + 6, flags[0]);
+                malformed_sub = (otiq < 16) || (sub_at + 8 + otiq > sub_end);
+              end
+              if (id == SUB_INFO_SRC && !malformed_sub) begin
+                if (sub_at + 24 <= seen) begin
+                  prefix = get_prefix(f, sub_at + 12);
                 end
-                payload.delete();
-                for (int i = payload_at; i < sub_end; i++) begin
-                  payload.push_back(f[i]);
-                end
-                if (payload_at > sub_end) begin
-                  status = EXTRACT_MALFORMED;
-                end else if (writer == EID_SPDP_WRITER) begin
-                  status = extract_spdp(payload, src_ip, effect);
-                end else begin
-                  status = extract_sedp(payload, writer == EID_SEDP_PUB, effect);
-                  if (status == EXTRACT_OK) begin
-                    if (!(v.pass && v.hit && (v.reason == REASON_BUILTIN ||
-                                              v.reason == REASON_STATIC)) ||
-                        effect.prefix != prefix) begin
-                      status = EXTRACT_IGNORED;
-                    end
-                    effect.endpoint.pidx = v.pidx;
-                    effect.endpoint.gen  = v.gen;
+              end else if ((id == SUB_DATA || id == SUB_DATA_FRAG) && sub_at + 16 <= seen) begin
+                writer = get32(f, sub_at + 12, 1'b0);
+                v = check(prefix, writer, src_ip, src_port);
+                r = make_record(tag, v.pass, v.reason, 1'b0, sub_at + 15);
+                r.optional = malformed_sub;
+                records.push_back(r);
+                if (!r.optional) begin
+                  count_record(r.data, 1'b0);
+                  if (!any_check) begin
+                    first_reason = v.reason;
+                  end
+                  any_check = 1'b1;
+                  if (!v.pass && !first_drop_found) begin
+                    first_drop_found = 1'b1;
+                    first_drop_reason = v.reason;
                   end
                 end
-                if (verbose) begin
-                  $display("model: frame %0d discovery writer %h status %0d", frame_count, writer,
-                           status);
-                end
-                if (status == EXTRACT_MALFORMED) begin
-                  frame_drop = 1'b1;
-                  frame_drop_counter = CNT_MALFORMED;
-                end else if (status == EXTRACT_OK) begin
-                  effects.push_back(effect);
+
+                // Discovery payload of a DATA that arrived whole
+                if (!malformed_sub && id == SUB_DATA && flags[2] && sub_end <= f.size() &&
+                    (writer == EID_SPDP_WRITER || writer == EID_SEDP_PUB ||
+                     writer == EID_SEDP_SUB)) begin
+                  payload_at = sub_at + 8 + get16(f, sub_at + 6, flags[0]);
+                  if (flags[1]) begin
+                    payload_at = skip_inline_qos(f, payload_at, sub_end, flags[0]);
+                  end
+                  payload.delete();
+                  for (int i = payload_at; i < sub_end; i++) begin
+                    payload.push_back(f[i]);
+                  end
+                  if (payload_at > sub_end) begin
+                    status = EXTRACT_MALFORMED;
+                  end else if (writer == EID_SPDP_WRITER) begin
+                    status = extract_spdp(payload, src_ip, effect);
+                  end else begin
+                    status = extract_sedp(payload, writer == EID_SEDP_PUB, effect);
+                    if (status == EXTRACT_OK) begin
+                      if (!(v.pass && v.hit && (v.reason == REASON_BUILTIN ||
+                                                v.reason == REASON_STATIC)) ||
+                          effect.prefix != prefix) begin
+                        status = EXTRACT_IGNORED;
+                      end
+                      effect.endpoint.pidx = v.pidx;
+                      effect.endpoint.gen  = v.gen;
+                    end
+                  end
+                  if (verbose) begin
+                    $display("model: frame %0d discovery writer %h status %0d", frame_count, writer,
+                             status);
+                  end
+                  if (status == EXTRACT_MALFORMED) begin
+                    malformed = 1'b1;
+                  end else if (status == EXTRACT_OK) begin
+                    effects.push_back(effect);
+                    applied_ends.push_back(sub_end);
+                  end
                 end
               end
+              if (malformed_sub) begin
+                malformed = 1'b1;
+                break;
+              end
+              sub_at = msg_at + ((sub_end - msg_at + 3) & ~3);
             end
-            if (malformed_sub) begin
-              frame_drop = 1'b1;
-              frame_drop_counter = CNT_MALFORMED;
-            end
-            sub_at = msg_at + ((sub_end - msg_at + 3) & ~3);
-          end
-          if (truncated && !frame_drop) begin
-            frame_drop = 1'b1;
-            frame_drop_counter = CNT_TRUNCATED;
           end
         end
       end
 
-      // Discovery effects
+      // Frame-level outcome. Counters 10 and 11 count apart, so a frame that
+      // is malformed and ends before its IPv4 total length counts in both.
+      truncated = !not_dds && ((ether_ipv4 && !ip_read) || (ip_read && seen < ip_end));
+      frame_drop = malformed || truncated || fragment_drop || config_drop;
+      if (malformed) begin
+        count(CNT_MALFORMED);
+      end
+      if (truncated) begin
+        count(CNT_TRUNCATED);
+      end
+      if (fragment_drop && !malformed && !truncated) begin
+        count(CNT_FRAGMENT);
+      end
+      frame_size       = f.size();
+      frame_ip_at      = ip_at;
+      frame_ether_ipv4 = ether_ipv4;
+      frame_ip_end     = ip_read ? ip_end : -1;
+      frame_not_dds_at = not_dds ? not_dds_at : -1;
+      frame_malformed  = malformed;
+      frame_truncated  = truncated;
+      frame_fragment   = fragment_drop && !malformed && !truncated;
+
+      // Discovery effects, also of a dropped frame
       await_effect = 1'b0;
-      if (!frame_drop) begin
-        foreach (effects[i]) begin
-          if (tolerant) begin
-            pending[frame_count] = effects[i];
-            await_effect = 1'b1;
-          end else begin
-            apply_effect(effects[i], 1'b1);
-          end
+      foreach (effects[i]) begin
+        if (tolerant && !frame_drop) begin
+          pending[frame_count] = effects[i];
+          await_effect = 1'b1;
+        end else begin
+          apply_effect(effects[i], !tolerant);
         end
       end
 
       // Final record
-      drop_counter = frame_drop ? frame_drop_counter : -1;
       if (frame_drop) begin
         r = make_record(tag, 1'b0, REASON_FRAME, 1'b1, -1);
-        if (frame_drop_counter >= 0) begin
-          count(frame_drop_counter);
-        end
       end else if (not_dds) begin
         r = make_record(tag, 1'b1, REASON_NOT_DDS, 1'b1, -1);
       end else if (first_drop_found) begin
@@ -1038,17 +1078,20 @@ package ddsfw_model_pkg;
       return records;
     endfunction
 
-    // An inline QoS list without PID_SENTINEL before limit gives limit + 1
+    // Each parameter length is rounded up to 4 octets, counted from the start
+    // of the list. A list without PID_SENTINEL before limit gives limit + 1.
     static function int skip_inline_qos(bytes_t f, int at, int limit, bit little);
       int pos;
       logic [15:0] pid;
+      logic [15:0] length;
       pos = at;
       while (pos + 4 <= limit) begin
         pid = get16(f, pos, little);
         if (pid == PID_SENTINEL) begin
           return pos + 4;
         end
-        pos = pos + 4 + get16(f, pos + 2, little);
+        length = get16(f, pos + 2, little);
+        pos = pos + 4 + ((int'(length) + 3) & ~3);
       end
       return limit + 1;
     endfunction
@@ -1061,14 +1104,40 @@ package ddsfw_model_pkg;
       end
     endfunction
 
-    // The frame carried a tkeep other than all ones before its last beat, or
-    // a ragged last one. Checks from that beat on may be missing, and the
-    // frame is malformed rather than truncated or a dropped fragment. A frame
-    // that is malformed anyway is counted once.
+    // The last frame carried a tkeep other than all ones before its last
+    // beat, or a ragged last one, on the beat at from_offset. The parse stops
+    // behind that beat, so checks from it on may be missing, and the frame is
+    // malformed. It is still truncated when its EtherType showed IPv4 and the
+    // fault came before the IPv4 first word, or when the total length that
+    // was read exceeds the frame. The kept lanes of a ragged last beat must
+    // count the octets sent, and no announcement that was applied may reach
+    // the faulty beat.
     function void spoil_keep(ref exp_records_t records, input int from_offset);
       int last;
-      if (drop_counter == CNT_TRUNCATED || drop_counter == CNT_FRAGMENT) begin
-        cnt[drop_counter] = cnt[drop_counter] - 1;
+      int seen;
+      bit ip_read;
+      bit truncated;
+      seen = from_offset + 6;
+      ip_read = frame_ether_ipv4 && frame_ip_at + 4 <= seen && frame_ip_end >= 0;
+      truncated = !(frame_not_dds_at >= 0 && frame_not_dds_at <= seen) &&
+                  ((frame_ether_ipv4 && frame_ip_at <= seen && !ip_read) ||
+                   (ip_read && frame_size < frame_ip_end));
+      foreach (applied_ends[i]) begin
+        if (applied_ends[i] > from_offset) begin
+          $error("model: a tkeep fault at octet %0d falls in an applied announcement", from_offset);
+        end
+      end
+      if (frame_truncated) begin
+        cnt[CNT_TRUNCATED] = cnt[CNT_TRUNCATED] - 1;
+      end
+      if (frame_fragment) begin
+        cnt[CNT_FRAGMENT] = cnt[CNT_FRAGMENT] - 1;
+      end
+      if (truncated) begin
+        count(CNT_TRUNCATED);
+      end
+      if (!frame_malformed) begin
+        count(CNT_MALFORMED);
       end
       foreach (records[i]) begin
         if (!records[i].last && !records[i].optional && records[i].eid_offset >= from_offset) begin
@@ -1080,9 +1149,6 @@ package ddsfw_model_pkg;
       uncount_record(records[last].data, 1'b1);
       records[last].data = {records[last].data[15:4], 1'b0, REASON_FRAME};
       count_record(records[last].data, 1'b1);
-      if (drop_counter != CNT_MALFORMED) begin
-        count(CNT_MALFORMED);
-      end
     endfunction
 
     // The final record of a frame with two outcomes is counted when seen

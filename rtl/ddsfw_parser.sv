@@ -899,7 +899,7 @@ module ddsfw_parser (
         frame_await    <= frame_await | announce;
         vlan_count     <= e_vlan;
         ipv4           <= e_ipv4;
-        ip_header      <= ip_header | ((ip_first != 2'b00) & ~first_bad);
+        ip_header      <= ip_header | (ip_first != 2'b00);
         fragmented     <= flags_fragmented;
         first_fragment <= flags_first;
         later_fragment <= flags_later;
@@ -1152,8 +1152,13 @@ module ddsfw_parser (
 
   // A fragment that is malformed or truncated counts as such, and a later
   // fragment or a first one without RTPS passes only when whole.
+  //
+  // Truncation is judged against the IPv4 total length as read, also when
+  // the header was rejected or another fault stopped the parse, so that a
+  // frame that is both malformed and cut counts in both counters. A frame
+  // stopped before its total length was read counts as cut there.
   always_comb begin
-    end_truncated = ~malformed & ~not_dds &
+    end_truncated = ~not_dds &
                     ((ipv4 & ~ip_header) | (ip_header & (frame_length < ip_end)));
     end_malformed = (malformed | (rtps_magic & ~rtps_decided & ~end_truncated));
     end_fragment  = fragment & ~malformed & ~end_truncated;

@@ -8,7 +8,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 64000                      # ceiling: twice the planned 32,000 cells
+cells = 64000                      # planned size as locked; the bar is 1.5 times this
 
 [limits]
 ir_drop_pct = 3                    # static drop on each rail

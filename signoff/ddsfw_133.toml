@@ -2,13 +2,16 @@
 # ddsfw_133.toml  Sign-off configuration of the 133 MHz speed grade
 # ==============================================================================
 
-# The grade's limits alone: with the 120 MHz limits included as well, their
-# clk_core period would bind first.
+# Release 2.0 is built in a worktree of the commit before release 2.1 was
+# folded into the sources (flow/releases.mk). Its design file and mode
+# constraints are copies that name the worktree's files from the project's
+# root. The grade's limits alone: with the 120 MHz limits included as well,
+# their clk_core period would bind first.
 include = "signoff/ddsfw_133.limits.toml"
-design  = "design.json"
+design  = "build/release_views_2/ddsfw_2_0.json"
 
 [vars]
-build = "build/ddsfw_133"
+build = "build/release_2/build/ddsfw_133"
 
 [files]
 synth = "$build/synth/ddsfw.v"
@@ -27,11 +30,11 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/ddsfw_func.sdc"]
+sdc  = ["build/release_views_2/constraints/ddsfw_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/ddsfw_shift.sdc"]
+sdc  = ["build/release_views_2/constraints/ddsfw_shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -2,15 +2,16 @@
 # ddsfw_133_eco.toml  Sign-off configuration of release 2.1, metal-only on 2.0
 # ==============================================================================
 
-# The grade's limits alone, as for release 2.0. The design file is the copy
-# of the sources with the 2.1 patch applied (flow/eco21.mk).
+# The grade's limits alone, as for release 2.0. Release 2.1 is built in the
+# worktree of release 2.0 (flow/releases.mk), and its design file names the
+# patched copy of the sources that its build makes there.
 include = "signoff/ddsfw_133.limits.toml"
 name    = "ddsfw_133-eco"
-design  = "build/ddsfw_133_eco/src/design.json"
+design  = "build/release_views_2/ddsfw_2_1.json"
 
 [vars]
-build = "build/ddsfw_133"
-eco   = "build/ddsfw_133_eco"
+build = "build/release_2/build/ddsfw_133"
+eco   = "build/release_2/build/ddsfw_133_eco"
 
 # The reference netlist is the 2.1 RTL synthesized anew, with the registers
 # of 2.0 alone
@@ -31,11 +32,11 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/ddsfw_func.sdc"]
+sdc  = ["build/release_views_2/constraints/ddsfw_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/ddsfw_shift.sdc"]
+sdc  = ["build/release_views_2/constraints/ddsfw_shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -57,9 +58,9 @@ extra_rules = false
 # ------------------------------------------------------------------------------
 
 # Every cell, tap and filler of 2.0 stays where it is, with its clock tree,
-# ports, pins and outline, as make builds 2.0 at the root.
+# ports, pins and outline, as make builds 2.0 in the worktree.
 [frozen]
-start  = "build/ddsfw_133/layout/final.def"
+start  = "build/release_2/build/ddsfw_133/layout/final.def"
 keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "release 2.1 changes the metal and via layers of release 2.0 alone"
 

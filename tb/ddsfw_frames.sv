@@ -344,6 +344,90 @@ package ddsfw_frames;
       return sub_data_common(1'b1, o, reader, writer, sn, payload);
     endfunction
 
+    // Inline QoS list of vendor parameters whose lengths need not be a
+    // multiple of 4. Each value is padded to 4 octets, and the length field
+    // holds the bare length.
+    static function octets_t odd_inline_list(input int lengths[$], input bit little);
+      octets_t q;
+      foreach (lengths[i]) begin
+        put16(q, 16'h8001 + 16'(i), little);
+        put16(q, 16'(lengths[i]), little);
+        for (int k = 0; k < lengths[i]; k++) begin
+          q.push_back(8'hA0 + 8'(k));
+        end
+        pad4(q);
+      end
+      put_sentinel(q, little);
+      return q;
+    endfunction
+
+    // DATA whose serialized payload follows the given inline QoS list
+    static function octets_t sub_data_inline(input data_opts_t o, input logic [31:0] reader,
+                                                input logic [31:0] writer, input logic [63:0] sn,
+                                                input octets_t list, input octets_t payload);
+      octets_t body;
+      octets_t q;
+      o.inline_qos = 1'b0;
+      body = list;
+      put_octets(body, payload);
+      q = sub_data(o, reader, writer, sn, body);
+      q[1] = q[1] | 8'h02;
+      return q;
+    endfunction
+
+    // The parameter list of a discovery payload with a vendor parameter of
+    // odd_length octets first and every string parameter cut to the bare
+    // length of its string, so that lengths are not multiples of 4
+    static function octets_t unpadded_list(input octets_t payload, input int odd_length);
+      octets_t q;
+      bit little;
+      int pos;
+      logic [15:0] pid;
+      logic [15:0] length;
+      logic [31:0] text_length;
+      little = (payload[1] == 8'h03);
+      q = payload[0:3];
+      put16(q, 16'h8010, little);
+      put16(q, 16'(odd_length), little);
+      for (int k = 0; k < odd_length; k++) begin
+        q.push_back(8'h50 + 8'(k));
+      end
+      pad4(q);
+      pos = 4;
+      while (pos + 4 <= payload.size()) begin
+        pid = little ? {payload[pos + 1], payload[pos]} : {payload[pos], payload[pos + 1]};
+        length = little ? {payload[pos + 3], payload[pos + 2]} : {payload[pos + 2], payload[pos + 3]};
+        if (pid == PID_TOPIC_NAME || pid == PID_TYPE_NAME) begin
+          text_length = little ? {payload[pos + 7], payload[pos + 6], payload[pos + 5], payload[pos + 4]}
+                               : {payload[pos + 4], payload[pos + 5], payload[pos + 6], payload[pos + 7]};
+          put16(q, pid, little);
+          put16(q, 16'(text_length + 4), little);
+        end else begin
+          put16(q, pid, little);
+          put16(q, length, little);
+        end
+        for (int k = 0; k < length; k++) begin
+          q.push_back(payload[pos + 4 + k]);
+        end
+        pos += 4 + length;
+        if (pid == PID_SENTINEL) begin
+          break;
+        end
+      end
+      return q;
+    endfunction
+
+    // The sentinel of a discovery payload becomes a topic name of 64 octets,
+    // which runs past the end of the DATA
+    static function octets_t run_past(input octets_t payload);
+      bit little;
+      little = (payload[1] == 8'h03);
+      payload = payload[0:payload.size() - 5];
+      put16(payload, PID_TOPIC_NAME, little);
+      put16(payload, 16'd64, little);
+      return payload;
+    endfunction
+
     // DATA with a 20-octet body and no payload, the shortest checked submessage
     static function octets_t sub_data_short(input bit little, input logic [31:0] writer,
                                                input logic [63:0] sn);

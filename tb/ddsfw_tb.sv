@@ -25,8 +25,9 @@ module ddsfw_tb;
   localparam int     STARTUP_LIMIT     = 4_000;
   localparam int     DRAIN_LIMIT       = 40_000;
   localparam int     QUIET_CYCLES      = 64;
-  localparam int     ERROR_LIMIT       = 20;
+  localparam int     ERROR_LIMIT       = 60;
   localparam int     FLOOD_SOURCES     = 2_400;
+  localparam int     RANDOM_FRAMES     = 200;
   localparam real    PT_PERIOD_NS      = 8.0;
 
   // Ticks at the fastest counted spacing, or none. A walk of the 256 slots
@@ -394,10 +395,27 @@ module ddsfw_tb;
         void'(expected.pop_front());
         continue;
       end
+
+      // After a difference the expectations find the block's records again
+      // at the next frame. A record of a later frame means that the rest of
+      // this frame is missing, and a record of no expected frame is extra.
+      if (data[15:4] != e.data[15:4]) begin
+        if (tag_expected(data[15:4])) begin
+          fail($sformatf("%s: expected %s, missing before %s", frame_text(e.frame),
+                         record_text(e.data, e.last), record_text(data, last)));
+          drop_frame(e.frame);
+          continue;
+        end
+        fail($sformatf("unexpected record %s", record_text(data, last)));
+        return;
+      end
       fail($sformatf("%s: expected %s%s, seen %s", frame_text(e.frame), record_text(e.data, e.last),
                      e.has_alt ? {" or ", record_text(e.alt, e.last)} : "",
                      record_text(data, last)));
       void'(expected.pop_front());
+      if (last) begin
+        drop_frame(e.frame);
+      end
       return;
     end
     void'(expected.pop_front());
@@ -435,6 +453,21 @@ module ddsfw_tb;
       frames_by_id.delete(e.frame);
     end
     last_record_cycle = cycle + 1;
+  endfunction
+
+  function automatic bit tag_expected(logic [11:0] tag);
+    foreach (expected[i]) begin
+      if (expected[i].data[15:4] == tag) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void drop_frame(int frame);
+    while (expected.size() > 0 && expected[0].frame == frame) begin
+      void'(expected.pop_front());
+    end
   endfunction
 
   // Outcomes that a test states itself, beside the model's
@@ -505,12 +538,37 @@ module ddsfw_tb;
       end
       fail($sformatf("frame %0d: reply seen%s", r.frame, text));
       void'(expected_replies.pop_front());
+      take_counters(words);
+      adopt_counters(r, words);
       return;
     end
     void'(expected_replies.pop_front());
     if (r.optional) begin
       m.resolve_config(r, 1'b1);
     end
+    take_counters(words);
+  endfunction
+
+  // A counter that differs from the model is reported once and then taken
+  // over from the block, so that every later difference is reported apart
+  function automatic void adopt_counters(exp_reply r, logic [31:0] words[$]);
+    if (r.words.size() != words.size()) begin
+      return;
+    end
+    for (int i = 1; i + 1 < words.size(); i++) begin
+      if (words[i][31:24] == CMD_READ_COUNTER && words[i][15:8] == 8'h00) begin
+        if (r.words[i + 1].care && words[i + 1] != r.words[i + 1].value &&
+            !(r.words[i + 1].plus_one && words[i + 1] == r.words[i + 1].value + 1)) begin
+          m.cnt[words[i][23:16]] = m.cnt[words[i][23:16]] + words[i + 1] - r.words[i + 1].value;
+        end
+        i++;
+      end
+    end
+  endfunction
+
+  // Counter values as the block read them, also from a reply that differs
+  // from the model's, so that the changes a test states are checked apart
+  function automatic void take_counters(logic [31:0] words[$]);
     for (int i = 1; i + 1 < words.size(); i++) begin
       if (words[i][31:24] == CMD_READ_COUNTER && words[i][15:8] == 8'h00) begin
         seen_counter[words[i][23:16]] = words[i + 1];
@@ -718,10 +776,30 @@ module ddsfw_tb;
     tx_queue[tx_queue.size() - 1].name = name;
   endfunction
 
+  // The same, with a name and no check record
+  function automatic void state_named_bare(string name, bit pass, logic [2:0] reason);
+    state_bare(pass, reason);
+    tx_queue[tx_queue.size() - 1].name = name;
+  endfunction
+
   function automatic void send_bad_keep(octets_t bytes, int beat, logic [7:0] keep);
     send(bytes);
     tx_queue[tx_queue.size() - 1].bad_keep_beat = beat;
     tx_queue[tx_queue.size() - 1].bad_keep = keep;
+  endfunction
+
+  // A ragged last beat that keeps as many lanes as it carries octets, so
+  // that the frame length stays the octets sent. A frame that fills its last
+  // beat gets one octet of padding first.
+  function automatic logic [7:0] ragged_keep(int octets);
+    return 8'((1 << (octets + 1)) - 1) & ~8'(1 << (octets - 1));
+  endfunction
+
+  function automatic void send_ragged(octets_t bytes);
+    if (bytes.size() % 8 == 0) begin
+      bytes.push_back(8'h00);
+    end
+    send_bad_keep(bytes, (bytes.size() - 1) / 8, ragged_keep(bytes.size() % 8));
   endfunction
 
   function automatic void send_marker();
@@ -1291,6 +1369,258 @@ module ddsfw_tb;
     settle();
     send(s.user(a, writers));
     drain();
+
+    discovery_repairs(a, b, writer_a);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // discovery: walks past runaway lists, announcements of dropped frames,
+  // inline QoS lengths that are not multiples of 4
+  // ---------------------------------------------------------------------------
+
+  // SPDP DATA of the participant. A vendor parameter of odd_length octets
+  // makes the parameter lengths unpadded, an inline QoS list of the given
+  // lengths comes gap octets behind the fixed fields, and runaway turns the
+  // sentinel into a parameter that runs past the DATA.
+  function automatic octets_t spdp_sub(part_t p, bit little, int odd_length, int inline_lengths[$],
+                                       int gap, bit runaway);
+    octets_t payload;
+    data_opts_t o;
+    payload = frames::spdp_payload(p.prefix, little, '{stimulus::locator(32'd1, p.ip, p.port)}, 1'b1,
+                                   32'd100, 32'd0);
+    if (odd_length > 0) begin
+      payload = frames::unpadded_list(payload, odd_length);
+    end
+    if (runaway) begin
+      payload = frames::run_past(payload);
+    end
+    o = frames::default_data();
+    o.little = little;
+    o.inline_gap = gap;
+    if (inline_lengths.size() > 0) begin
+      return frames::sub_data_inline(o, EID_SPDP_READER, EID_SPDP_WRITER, 64'd1,
+                                     frames::odd_inline_list(inline_lengths, little), payload);
+    end
+    return frames::sub_data(o, EID_SPDP_READER, EID_SPDP_WRITER, 64'd1, payload);
+  endfunction
+
+  // SEDP DATA of the endpoint, with the same choices
+  function automatic octets_t sedp_sub(endpoint_desc_t e, bit is_writer, bit little, int odd_length,
+                                       int inline_lengths[$], int gap, bit runaway);
+    octets_t payload;
+    data_opts_t o;
+    logic [31:0] reader;
+    logic [31:0] writer;
+    payload = frames::sedp_payload(e, little);
+    if (odd_length > 0) begin
+      payload = frames::unpadded_list(payload, odd_length);
+    end
+    if (runaway) begin
+      payload = frames::run_past(payload);
+    end
+    o = frames::default_data();
+    o.little = little;
+    o.inline_gap = gap;
+    reader = is_writer ? EID_PUB_READER : EID_SUB_READER;
+    writer = is_writer ? EID_SEDP_PUB : EID_SEDP_SUB;
+    if (inline_lengths.size() > 0) begin
+      return frames::sub_data_inline(o, reader, writer, 64'd3,
+                                     frames::odd_inline_list(inline_lengths, little), payload);
+    end
+    return frames::sub_data(o, reader, writer, 64'd3, payload);
+  endfunction
+
+  // SEDP DATA whose inline QoS list has no sentinel and a last parameter of
+  // 512 octets, so that the list runs past the DATA
+  function automatic octets_t runaway_inline_sub(endpoint_desc_t e, bit little);
+    octets_t list;
+    data_opts_t o;
+    o = frames::default_data();
+    o.little = little;
+    frames::put16(list, 16'h8002, little);
+    frames::put16(list, 16'h0200, little);
+    return frames::sub_data_inline(o, EID_PUB_READER, EID_SEDP_PUB, 64'd3, list,
+                                   frames::sedp_payload(e, little));
+  endfunction
+
+  // DATA with an octetsToInlineQos below 16
+  function automatic octets_t short_otiq_sub(logic [31:0] writer, int otiq, bit little);
+    data_opts_t o;
+    o = frames::default_data();
+    o.little = little;
+    o.otiq_override = otiq;
+    return frames::sub_data(o, 32'h0, writer, 64'd7, s.small_payload(12));
+  endfunction
+
+  // A participant probed by a built-in writer, known or not
+  function automatic void probe(string name, part_t p, bit known);
+    send(s.one(p, EID_SEDP_PUB));
+    state_named(name, known, known ? REASON_BUILTIN : REASON_UNKNOWN);
+  endfunction
+
+  task automatic discovery_repairs(part_t a, part_t b, logic [31:0] permitted);
+    int plain[$];
+    part_t n[10];
+    octets_t subs;
+    octets_t bytes;
+    endpoint_desc_t e;
+    logic [31:0] lone;
+    logic [31:0] ahead;
+    logic [31:0] odd[2];
+    logic [31:0] start[COUNTERS];
+    int counted[$];
+    int data_end;
+    data_opts_t o;
+    string name;
+
+    for (int i = 0; i < 10; i++) begin
+      n[i] = s.make_part(3, 60 + i);
+    end
+    lone = stimulus::writer(24'h00_0D01);
+
+    // A runaway SEDP list, then a built-in writer, a writer without a permit
+    // and an SPDP announcement. The walk goes on behind the list.
+    name = "walk behind a runaway SEDP list";
+    counted = '{CNT_REASON_BASE + REASON_SPDP, CNT_REASON_BASE + REASON_BUILTIN,
+                CNT_REASON_BASE + REASON_NO_PERMIT, CNT_MALFORMED, CNT_TRUNCATED, CNT_PART_LEARNED};
+    read_some(counted);
+    start = seen_counter;
+    e = stimulus::endpoint(a, stimulus::writer(24'h00_0D02), "Runaway", -1, -1, -1);
+    subs = sedp_sub(e, 1'b1, a.little, 0, plain, 0, 1'b1);
+    frames::put_octets(subs, s.data_sub(EID_MESSAGE_W, 2));
+    frames::put_octets(subs, s.data_sub(lone, 3));
+    frames::put_octets(subs, spdp_sub(n[0], 1'b1, 0, plain, 0, 1'b0));
+    send(s.message(a, subs));
+    state_named(name, 1'b0, REASON_FRAME);
+    drain();
+    probe("participant announced behind a runaway SEDP list", n[0], 1'b1);
+    read_some(counted);
+    check_count(name, CNT_REASON_BASE + REASON_SPDP, start[CNT_REASON_BASE + REASON_SPDP], 1);
+    check_count(name, CNT_REASON_BASE + REASON_BUILTIN, start[CNT_REASON_BASE + REASON_BUILTIN], 4);
+    check_count(name, CNT_REASON_BASE + REASON_NO_PERMIT, start[CNT_REASON_BASE + REASON_NO_PERMIT], 1);
+    check_count(name, CNT_MALFORMED, start[CNT_MALFORMED], 1);
+    check_count(name, CNT_TRUNCATED, start[CNT_TRUNCATED], 0);
+    check_count(name, CNT_PART_LEARNED, start[CNT_PART_LEARNED], 1);
+
+    // The same behind a runaway SPDP parameter and a runaway inline QoS list
+    subs = spdp_sub(s.make_part(3, 90), 1'b0, 0, plain, 0, 1'b1);
+    frames::put_octets(subs, s.data_sub(lone, 2));
+    frames::put_octets(subs, spdp_sub(n[1], 1'b0, 0, plain, 0, 1'b0));
+    send(s.message(a, subs));
+    state_named("walk behind a runaway SPDP list", 1'b0, REASON_FRAME);
+    subs = runaway_inline_sub(e, 1'b1);
+    frames::put_octets(subs, spdp_sub(n[2], 1'b1, 0, plain, 0, 1'b0));
+    frames::put_octets(subs, s.data_sub(permitted, 2));
+    send(s.message(a, subs));
+    state_named("walk behind a runaway inline QoS list", 1'b0, REASON_FRAME);
+    drain();
+    probe("participant announced behind a runaway SPDP list", n[1], 1'b1);
+    probe("participant announced behind a runaway inline QoS list", n[2], 1'b1);
+    drain();
+
+    // Announcements ahead of a runaway list, a cut, a submessage fault and a
+    // bad tkeep two beats behind the announcement reach the tables
+    subs = spdp_sub(n[3], 1'b1, 0, plain, 0, 1'b0);
+    frames::put_octets(subs, sedp_sub(e, 1'b1, 1'b1, 0, plain, 0, 1'b1));
+    send(s.message(a, subs));
+    state_named("SPDP ahead of a runaway SEDP list", 1'b0, REASON_FRAME);
+    subs = spdp_sub(n[4], 1'b0, 0, plain, 0, 1'b0);
+    frames::put_octets(subs, s.data_sub(lone, 2));
+    bytes = s.message(a, subs);
+    send(bytes[0:bytes.size() - 5]);
+    state_named("SPDP ahead of a cut", 1'b0, REASON_FRAME);
+    ahead = stimulus::writer(24'h00_0D03);
+    subs = sedp_sub(stimulus::endpoint(a, ahead, "Ahead", -1, -1, -1), 1'b1, 1'b1, 0, plain, 0, 1'b0);
+    frames::put_octets(subs, frames::sub_raw(8'h07, 1'b1, 2000, 28));
+    send(s.message(a, subs));
+    state_named("SEDP ahead of a submessage past the message", 1'b0, REASON_FRAME);
+    subs = spdp_sub(n[5], 1'b1, 0, plain, 0, 1'b0);
+    data_end = 14 + 20 + 8 + 20 + subs.size();
+    frames::put_octets(subs, s.data_sub(lone, 2));
+    frames::put_octets(subs, s.data_sub(lone, 3));
+    send_bad_keep(s.message(a, subs), data_end / 8 + 2, 8'h0F);
+    state_named("SPDP ahead of a bad tkeep", 1'b0, REASON_FRAME);
+    subs = spdp_sub(n[6], 1'b0, 0, plain, 0, 1'b0);
+    frames::put_octets(subs, short_otiq_sub(permitted, 8, 1'b0));
+    send(s.message(a, subs));
+    state_named("SPDP ahead of an octetsToInlineQos of 8", 1'b0, REASON_FRAME);
+    announce(b, stimulus::endpoint(b, stimulus::reader(24'h00_0D04), "Ahead", -1, -1, -1), 1'b0);
+    settle();
+    probe("participant announced ahead of a runaway list", n[3], 1'b1);
+    probe("participant announced ahead of a cut", n[4], 1'b1);
+    probe("participant announced ahead of a bad tkeep", n[5], 1'b1);
+    probe("participant announced ahead of a short octetsToInlineQos", n[6], 1'b1);
+    send(s.one(a, ahead));
+    state_named("writer announced ahead of a submessage fault", 1'b1, REASON_PERMIT);
+    drain();
+
+    // Inline QoS parameters of 5 octets, little-endian, and of 1, 2, 3 and 6
+    // octets, big-endian behind an odd octetsToInlineQos, ahead of SPDP and
+    // SEDP payloads. Each length is rounded up to 4.
+    send(s.message(n[7], spdp_sub(n[7], 1'b1, 0, '{5}, 0, 1'b0)));
+    state_named("SPDP behind inline QoS length 5, little-endian", 1'b1, REASON_SPDP);
+    send(s.message(n[8], spdp_sub(n[8], 1'b0, 0, '{1, 2, 3, 6}, 1, 1'b0)));
+    state_named("SPDP behind inline QoS lengths 1 2 3 6, big-endian", 1'b1, REASON_SPDP);
+    odd[0] = stimulus::writer(24'h00_0D05);
+    odd[1] = stimulus::writer(24'h00_0D06);
+    send(s.message(a, sedp_sub(stimulus::endpoint(a, odd[0], "Odd", -1, -1, -1), 1'b1, 1'b1, 0,
+                               '{7, 2}, 2, 1'b0)));
+    state_named("SEDP writer behind inline QoS lengths 7 2, little-endian", 1'b1, REASON_BUILTIN);
+    send(s.message(b, sedp_sub(stimulus::endpoint(b, stimulus::reader(24'h00_0D07), "Odd", -1, -1, -1),
+                               1'b0, 1'b0, 0, '{3}, 3, 1'b0)));
+    state_named("SEDP reader behind inline QoS length 3, big-endian", 1'b1, REASON_BUILTIN);
+
+    // Unpadded lengths in the announcements' own lists, both byte orders
+    send(s.message(n[9], spdp_sub(n[9], 1'b0, 5, plain, 0, 1'b0)));
+    state_named("SPDP with unpadded parameter lengths, big-endian", 1'b1, REASON_SPDP);
+    send(s.message(a, sedp_sub(stimulus::endpoint(a, odd[1], "Unpadded", -1, -1, -1), 1'b1, 1'b0, 3,
+                               plain, 0, 1'b0)));
+    state_named("SEDP writer with unpadded parameter lengths, big-endian", 1'b1, REASON_BUILTIN);
+    send(s.message(b, sedp_sub(stimulus::endpoint(b, stimulus::reader(24'h00_0D08), "Unpadded", -1, -1,
+                                                  -1), 1'b0, 1'b1, 7, '{1}, 1, 1'b0)));
+    state_named("SEDP reader with unpadded parameter lengths, little-endian", 1'b1, REASON_BUILTIN);
+    settle();
+
+    // A list that ends with its DATA without a sentinel is ignored, and the
+    // frame is not malformed
+    for (int gap = 0; gap < 4; gap++) begin
+      bytes = frames::spdp_payload(n[gap].prefix, gap[0], '{stimulus::locator(32'd1, 32'h0A09_0001, 32'd7000)},
+                                   1'b1, 32'd100, 32'd0);
+      o = frames::default_data();
+      o.inline_gap = gap;
+      send(s.message(a, frames::sub_data(o, EID_SPDP_READER, EID_SPDP_WRITER, 64'd1,
+                                         bytes[0:bytes.size() - 5])));
+      state_named($sformatf("SPDP list without a sentinel, octetsToInlineQos %0d", 16 + gap), 1'b1,
+                  REASON_SPDP);
+    end
+
+
+    // An inline QoS list that ends its DATA, or leaves only the
+    // encapsulation header, with its sentinel in either half of the last
+    // word pair
+    for (int k = 0; k < 4; k++) begin
+      bytes.delete();
+      if (k[0]) begin
+        frames::put_encapsulation(bytes, 1'b1);
+      end
+      o = frames::default_data();
+      send(s.message(a, frames::sub_data_inline(o, EID_SPDP_READER, EID_SPDP_WRITER, 64'd1,
+                                                frames::odd_inline_list(k[1] ? '{1} : '{5}, 1'b1),
+                                                bytes)));
+      state_named($sformatf("SPDP of %0d octets behind inline QoS length %0d", bytes.size(),
+                            k[1] ? 1 : 5), 1'b1, REASON_SPDP);
+    end
+    drain();
+    send(s.one(n[0], EID_SEDP_PUB));
+    state_named("participant kept by a list without a sentinel", 1'b1, REASON_BUILTIN);
+    probe("participant of inline QoS length 5", n[7], 1'b1);
+    probe("participant of inline QoS lengths 1 2 3 6", n[8], 1'b1);
+    probe("participant with unpadded parameter lengths", n[9], 1'b1);
+    send(s.one(a, odd[0]));
+    state_named("writer announced behind odd inline QoS lengths", 1'b1, REASON_PERMIT);
+    send(s.one(a, odd[1]));
+    state_named("writer announced with unpadded parameter lengths", 1'b1, REASON_PERMIT);
+    drain();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1607,7 +1937,7 @@ module ddsfw_tb;
     frames::put_octets(subs, s.data_sub(wa, 2));
     bytes = s.message(a, subs);
     send_bad_keep(bytes, 3, 8'h0F);
-    send_bad_keep(bytes, (bytes.size() - 1) / 8, 8'h05);
+    send_ragged(bytes);
     send_bad_keep(bytes, 9, 8'hFE);
 
     // A malformed frame with a bad tkeep as well counts once in counter 10,
@@ -1619,7 +1949,7 @@ module ddsfw_tb;
     bytes = s.message(a, subs);
     send_bad_keep(bytes, 3, 8'h0F);
     state_final(1'b0, REASON_FRAME);
-    send_bad_keep(bytes, (bytes.size() - 1) / 8, 8'h05);
+    send_ragged(bytes);
     state_final(1'b0, REASON_FRAME);
     read_some('{CNT_MALFORMED});
     check_count("malformed with a bad tkeep", CNT_MALFORMED, malformed_start, 2);
@@ -1635,7 +1965,7 @@ module ddsfw_tb;
         end else if (keep == 1) begin
           send_bad_keep(bytes, 11, 8'h0F);
         end else begin
-          send_bad_keep(bytes, (bytes.size() - 1) / 8, 8'h05);
+          send_ragged(bytes);
         end
         state_final(1'b0, REASON_FRAME);
         read_some('{CNT_MALFORMED});
@@ -1657,7 +1987,7 @@ module ddsfw_tb;
           if (keep == 1) begin
             send_bad_keep(bytes, 11, 8'h0F);
           end else begin
-            send_bad_keep(bytes, (bytes.size() - 1) / 8, 8'h05);
+            send_ragged(bytes);
           end
           state_final(1'b0, REASON_FRAME);
           send(runaway_sedp(a, 0, 0));
@@ -1713,8 +2043,298 @@ module ddsfw_tb;
     send(stimulus::config_frame_from(a.ip, stimulus::read_commands(0, 2)));
     drain();
     parse_fragments(a, wa, wb);
+    parse_short_otiq(a, wa, wb);
+    parse_counters(a, wa, wb);
+    parse_random(a, wa, wb, RANDOM_FRAMES);
     gap_percent = 0;
     verdict_ready_percent = 100;
+  endtask
+
+  // An octetsToInlineQos below 16 ends the walk at its DATA, which gives no
+  // check record, and counts once in counter 10
+  task automatic parse_short_otiq(part_t a, logic [31:0] wa, logic [31:0] wb);
+    locator_t no_locators[$];
+    octets_t subs;
+    logic [31:0] start;
+    data_opts_t o;
+
+    read_some('{CNT_MALFORMED});
+    start = seen_counter[CNT_MALFORMED];
+    subs = s.data_sub(wa, 1);
+    frames::put_octets(subs, short_otiq_sub(wb, 12, 1'b1));
+    frames::put_octets(subs, s.data_sub(wb, 3));
+    send(s.message(a, subs));
+    state_named("octetsToInlineQos 12 behind a permitted DATA", 1'b0, REASON_FRAME);
+    send(s.message(a, short_otiq_sub(wa, 0, 1'b0)));
+    state_named_bare("octetsToInlineQos 0, big-endian", 1'b0, REASON_FRAME);
+    o = frames::default_data();
+    o.inline_qos = 1'b1;
+    o.otiq_override = 15;
+    send(s.message(a, frames::sub_data(o, 32'h0, wa, 64'd4, s.small_payload(20))));
+    state_named_bare("octetsToInlineQos 15 with an inline QoS list", 1'b0, REASON_FRAME);
+    o = frames::default_data();
+    o.otiq_override = 4;
+    send(s.message(a, frames::sub_data(o, EID_SPDP_READER, EID_SPDP_WRITER, 64'd5,
+                                       frames::spdp_payload(a.prefix, 1'b1, no_locators, 1'b0, 32'd0, 32'd0))));
+    state_named_bare("octetsToInlineQos 4 in an SPDP announcement", 1'b0, REASON_FRAME);
+    read_some('{CNT_MALFORMED});
+    check_count("octetsToInlineQos below 16", CNT_MALFORMED, start, 4);
+  endtask
+
+  // One frame with its final record and the changes of counters 10, 11 and
+  // 12 stated. A tkeep fault on the last beat is a ragged one.
+  task automatic fault_case(string name, octets_t bytes, int keep_beat, int malformed,
+                            int truncated);
+    int counted[$];
+    logic [31:0] start[COUNTERS];
+    counted = '{CNT_MALFORMED, CNT_TRUNCATED, CNT_FRAGMENT};
+    read_some(counted);
+    start = seen_counter;
+    if (keep_beat < 0) begin
+      send(bytes);
+    end else if (keep_beat >= (bytes.size() - 1) / 8) begin
+      send_ragged(bytes);
+    end else begin
+      send_bad_keep(bytes, keep_beat, 8'h0F);
+    end
+    state_named(name, 1'b0, REASON_FRAME);
+    read_some(counted);
+    check_count(name, CNT_MALFORMED, start[CNT_MALFORMED], malformed);
+    check_count(name, CNT_TRUNCATED, start[CNT_TRUNCATED], truncated);
+    check_count(name, CNT_FRAGMENT, start[CNT_FRAGMENT], 0);
+  endtask
+
+  // Counter 10 counts a malformed frame and counter 11 a frame that ends
+  // before its IPv4 total length, each once, so a frame that is both counts
+  // in both. A frame stopped after its EtherType showed IPv4 and before the
+  // IPv4 first word counts as cut there.
+  task automatic parse_counters(part_t a, logic [31:0] wa, logic [31:0] wb);
+    octets_t subs;
+    octets_t more;
+    octets_t bytes;
+    octets_t announcement;
+    net_t n;
+    data_opts_t o;
+    endpoint_desc_t e;
+    int plain[$];
+    int data_end;
+
+    subs = s.data_sub(wa, 1);
+    frames::put_octets(subs, s.data_sub(wb, 2));
+    frames::put_octets(subs, s.data_sub(wa, 3));
+
+    // Rejected IPv4 headers, whole and cut
+    n = stimulus::net_from(a, a.ip, a.port);
+    n.ihl_override = 4;
+    fault_case("IHL 4, whole", frames::udp_frame(n, frames::rtps_message(a.prefix, subs)), -1, 1, 0);
+    n.cut = 12;
+    fault_case("IHL 4, cut", frames::udp_frame(n, frames::rtps_message(a.prefix, subs)), -1, 1, 1);
+    n.cut = 0;
+    n.ip_length_delta = 40;
+    fault_case("IHL 4, total length past the frame", frames::udp_frame(n, frames::rtps_message(a.prefix, subs)),
+               -1, 1, 1);
+    n = stimulus::net_from(a, a.ip, a.port);
+    n.ip_version = 6;
+    fault_case("IPv4 version 6, whole", frames::udp_frame(n, frames::rtps_message(a.prefix, subs)), -1, 1, 0);
+    n.cut = 30;
+    fault_case("IPv4 version 6, cut", frames::udp_frame(n, frames::rtps_message(a.prefix, subs)), -1, 1, 1);
+
+    // A bad tkeep on the beat of the EtherType stops the parse before the
+    // IPv4 first word. Before the EtherType, or on the beat of the IPv4
+    // first word, the frame is malformed alone.
+    bytes = s.message(a, subs);
+    fault_case("bad tkeep on the EtherType beat", bytes, 1, 1, 1);
+    fault_case("bad tkeep on the IPv4 first word", bytes, 2, 1, 0);
+    fault_case("bad tkeep before the EtherType", bytes, 0, 1, 0);
+    n = stimulus::net_from(a, a.ip, a.port);
+    n.vlans = 2;
+    n.outer_tpid = 16'h88A8;
+    bytes = frames::udp_frame(n, frames::rtps_message(a.prefix, subs));
+    fault_case("bad tkeep on the EtherType beat behind two tags", bytes, 2, 1, 1);
+    fault_case("bad tkeep on the IPv4 first word behind two tags", bytes, 3, 1, 0);
+    n.vlans = 1;
+    bytes = frames::udp_frame(n, frames::rtps_message(a.prefix, subs));
+    fault_case("bad tkeep on the tag beat before the EtherType", bytes, 1, 1, 0);
+    fault_case("bad tkeep on the EtherType and IPv4 first word behind one tag", bytes, 2, 1, 0);
+    fault_case("bad tkeep on an ARP EtherType beat", frames::raw_frame(16'h0806, 60), 1, 1, 0);
+
+    // Parser faults in a frame that is cut as well
+    n = stimulus::net_from(a, a.ip, a.port);
+    n.cut = 12;
+    bytes = frames::udp_frame(n, frames::rtps_message(a.prefix, subs));
+    fault_case("bad tkeep and a cut", bytes, 5, 1, 1);
+    fault_case("ragged last beat of a cut frame", bytes, (bytes.size() - 1) / 8, 1, 1);
+    more = s.data_sub(wa, 1);
+    frames::put_octets(more, frames::sub_raw(8'h07, 1'b1, 2000, 28));
+    frames::put_octets(more, s.data_sub(wb, 3));
+    fault_case("submessage past the message and a cut",
+               frames::udp_frame(n, frames::rtps_message(a.prefix, more)), -1, 1, 1);
+    more = s.data_sub(wa, 1);
+    frames::put_octets(more, short_otiq_sub(wb, 8, 1'b1));
+    frames::put_octets(more, s.data_sub(wa, 3));
+    fault_case("octetsToInlineQos 8 and a cut", frames::udp_frame(n, frames::rtps_message(a.prefix, more)),
+               -1, 1, 1);
+    o = frames::default_data();
+    o.length_override = 16;
+    more = s.data_sub(wa, 1);
+    frames::put_octets(more, frames::sub_data(o, 32'h0, wb, 64'd2, s.small_payload(8)));
+    frames::put_octets(more, s.data_sub(wa, 3));
+    fault_case("DATA of 16 octets and a cut", frames::udp_frame(n, frames::rtps_message(a.prefix, more)),
+               -1, 1, 1);
+    more = frames::sub_raw(SUB_INFO_SRC, 1'b0, 16, 16);
+    frames::put_octets(more, s.data_sub(wa, 3));
+    fault_case("INFO_SRC of 16 octets and a cut", frames::udp_frame(n, frames::rtps_message(a.prefix, more)),
+               -1, 1, 1);
+    n.udp_length_delta = 8;
+    fault_case("UDP length past the IPv4 payload and a cut",
+               frames::udp_frame(n, frames::rtps_message(a.prefix, subs)), -1, 1, 1);
+    n.udp_length_delta = 0;
+    bytes = frames::rtps_message(a.prefix, subs);
+    bytes[4] = 8'h01;
+    fault_case("RTPS version 1 and a cut", frames::udp_frame(n, bytes), -1, 1, 1);
+    n.more_fragments = 1'b1;
+    n.fragment_offset = 1;
+    bytes = frames::ip_frame(n, frames::rtps_message(a.prefix, subs));
+    fault_case("fragment at offset 1 with a bad tkeep and a cut", bytes, 6, 1, 1);
+
+    // Runaway lists in a frame cut behind a later writer ID count in both,
+    // and a cut inside the runaway DATA leaves the announcement ignored
+    e = stimulus::endpoint(a, stimulus::writer(24'h0A_0D11), "Lamp", -1, -1, -1);
+    announcement = sedp_sub(e, 1'b1, 1'b1, 0, plain, 0, 1'b1);
+    data_end = 14 + 20 + 8 + 20 + announcement.size();
+    more = announcement;
+    frames::put_octets(more, s.data_sub(wb, 3));
+    bytes = s.message(a, more);
+    fault_case("runaway SEDP list, cut behind a later writer ID", bytes[0:data_end + 19], -1, 1, 1);
+    fault_case("runaway SEDP list, cut inside its DATA", bytes[0:data_end - 41], -1, 0, 1);
+    announcement = runaway_inline_sub(e, 1'b0);
+    data_end = 14 + 20 + 8 + 20 + announcement.size();
+    more = announcement;
+    frames::put_octets(more, s.data_sub(wb, 3));
+    bytes = s.message(a, more);
+    fault_case("runaway inline QoS list, cut behind a later writer ID", bytes[0:data_end + 19], -1, 1, 1);
+  endtask
+
+  // Random frames of one to four submessages from a known participant: user
+  // and built-in DATA, SPDP and SEDP announcements with unpadded parameter
+  // lengths and inline QoS lists of odd lengths in both byte orders, runaway
+  // lists, octetsToInlineQos below 16, submessages past the message and
+  // skipped ones. A frame may be cut and may carry a bad tkeep two beats or
+  // more behind its last announcement. Every newcomer is probed at the end.
+  task automatic parse_random(part_t a, logic [31:0] wa, logic [31:0] wb, int frames_count);
+    part_t fresh[$];
+    part_t p;
+    octets_t subs;
+    octets_t bytes;
+    endpoint_desc_t e;
+    int inline_lengths[$];
+    int announce_end;
+    int subs_count;
+    int queued;
+    int cut;
+    int keep_beat;
+    int lowest;
+    int last_beat;
+    int serial;
+    bit spdp_used;
+    bit little;
+    bit is_writer;
+    logic [31:0] writers[3];
+
+    writers = '{wa, wb, EID_MESSAGE_W};
+    queued = 0;
+    serial = 0;
+    for (int i = 0; i < frames_count; i++) begin
+      subs.delete();
+      announce_end = 0;
+      spdp_used = 1'b0;
+      subs_count = 1 + s.rng.below(4);
+      for (int k = 0; k < subs_count; k++) begin
+        little = s.rng.next()[0];
+        inline_lengths.delete();
+        if (s.rng.percent(40)) begin
+          repeat (1 + s.rng.below(3)) inline_lengths.push_back(1 + s.rng.below(9));
+        end
+        serial++;
+        is_writer = s.rng.next()[0];
+        e = stimulus::endpoint(a, is_writer ? stimulus::writer(24'h0E_0000 + 24'(serial)) :
+                                              stimulus::reader(24'h0E_0000 + 24'(serial)),
+                               $sformatf("Rand%0d", s.rng.below(4)), s.rng.below(4) - 1,
+                               s.rng.below(5) - 1, s.rng.below(3) - 1);
+        case (s.rng.below(12))
+          0, 1: begin
+            if (spdp_used) begin
+              frames::put_octets(subs, s.data_sub(wa, k));
+            end else begin
+              p = s.make_part(4, 1 + fresh.size() % 250);
+              fresh.push_back(p);
+              spdp_used = 1'b1;
+              frames::put_octets(subs, spdp_sub(p, little, s.rng.percent(50) ? 1 + s.rng.below(7) : 0,
+                                                inline_lengths, s.rng.below(4), 1'b0));
+              announce_end = 62 + subs.size();
+            end
+          end
+          2: begin
+            frames::put_octets(subs, sedp_sub(e, is_writer, little, s.rng.percent(50) ? 1 + s.rng.below(7) : 0,
+                                              inline_lengths, s.rng.below(4), 1'b0));
+            announce_end = 62 + subs.size();
+            queued++;
+          end
+          3: begin
+            case (s.rng.below(3))
+              0: frames::put_octets(subs, sedp_sub(e, 1'b1, little, s.rng.below(4), inline_lengths,
+                                                   s.rng.below(4), 1'b1));
+              1: frames::put_octets(subs, spdp_sub(s.make_part(4, 251), little, s.rng.below(4),
+                                                   inline_lengths, s.rng.below(4), 1'b1));
+              default: frames::put_octets(subs, runaway_inline_sub(e, little));
+            endcase
+          end
+          4: frames::put_octets(subs, short_otiq_sub(writers[s.rng.below(3)], s.rng.below(16), little));
+          5: frames::put_octets(subs, frames::sub_raw(8'h07, little, 2000, 28));
+          6: begin
+            frames::put_octets(subs, frames::sub_pad(little, 4 * s.rng.below(3)));
+            frames::put_octets(subs, frames::sub_heartbeat(little, wa, 3));
+          end
+          default: frames::put_octets(subs, s.data_sub(writers[s.rng.below(3)], k));
+        endcase
+      end
+      bytes = s.message(a, subs);
+
+      // A cut, mostly behind the RTPS header
+      if (s.rng.percent(35)) begin
+        cut = 13 + s.rng.below(bytes.size() - 13);
+        if (cut < 62 && s.rng.percent(70)) begin
+          cut = 62 + s.rng.below(bytes.size() - 62);
+        end
+        bytes = bytes[0:cut - 1];
+      end
+
+      // A bad tkeep clear of every announcement
+      keep_beat = -1;
+      last_beat = (bytes.size() - 1) / 8;
+      if (s.rng.percent(25)) begin
+        lowest = (announce_end > 0) ? announce_end / 8 + 2 : 0;
+        if (lowest <= last_beat) begin
+          keep_beat = lowest + s.rng.below(last_beat - lowest + 1);
+        end
+      end
+      if (keep_beat < 0) begin
+        send(bytes);
+      end else if (keep_beat == last_beat) begin
+        send_ragged(bytes);
+      end else begin
+        send_bad_keep(bytes, keep_beat, s.rng.percent(50) ? 8'h0F : 8'h00);
+      end
+      if (queued >= 3) begin
+        settle();
+        queued = 0;
+      end
+    end
+    settle();
+    foreach (fresh[i]) begin
+      send(s.one(fresh[i], EID_SEDP_PUB));
+    end
+    drain();
   endtask
 
   // Each class of UDP fragment, with its final record and counters stated
@@ -1827,7 +2447,7 @@ module ddsfw_tb;
     n.more_fragments = 1'b1;
     n.udp_length_delta = 600;
     bytes = frames::udp_frame(n, text);
-    send_bad_keep(bytes, (bytes.size() - 1) / 8, 8'h05);
+    send_ragged(bytes);
     state_bare(1'b0, REASON_FRAME);
 
     read_some(counted);

@@ -1,5 +1,5 @@
 // =============================================================================
-// ddsfw_announce_tb.sv  Announcement cases that the reference model misreads
+// ddsfw_announce_tb.sv  Runaway lists, cut frames and inline QoS lengths
 // =============================================================================
 
 `timescale 1ns/1ps
@@ -139,8 +139,9 @@ module ddsfw_announce_tb;
   endfunction
 
   // Sends a frame and checks its records and, unless rises is empty, the
-  // rise of each watched counter. The model's outcome for the same frame
-  // goes to a note.
+  // rise of each watched counter. The model's outcome for the same frame is
+  // checked against the same statement, where an optional record of the
+  // model may be absent.
   task automatic run_frame(string name, octets_t bytes, verdict_t checks[$], verdict_t final_verdict,
                            int rises[$]);
     logic [31:0] opening[$];
@@ -149,6 +150,9 @@ module ddsfw_announce_tb;
     int          model_rises[$];
     int          seen[$];
     bit          same;
+    bit          agreed;
+    verdict_t    stated[$];
+    int          next;
     ddsfw_model_pkg::exp_records_t predicted;
 
     if (rises.size() > 0) harness.read_counters(watched, opening);
@@ -169,8 +173,25 @@ module ddsfw_announce_tb;
                     $sformatf("counters %s rose by %s, expected %s", numbers(watched), numbers(seen),
                               numbers(rises)));
     end
-    harness.note($sformatf("model: %s, counters %s by %s", model_text(predicted), numbers(watched),
-                           numbers(model_rises)));
+    stated = checks;
+    stated.push_back(final_verdict);
+    agreed = 1'b1;
+    next = 0;
+    foreach (predicted[i]) begin
+      if (next < stated.size() && predicted[i].data[3:0] == {stated[next].pass, stated[next].reason} &&
+          predicted[i].last == (next == stated.size() - 1)) begin
+        next++;
+      end else if (!predicted[i].optional) begin
+        agreed = 1'b0;
+      end
+    end
+    agreed &= (next == stated.size());
+    if (rises.size() > 0) begin
+      foreach (watched[i]) agreed &= (model_rises[i] == rises[i]);
+    end
+    harness.check({name, ", model"}, agreed,
+                  $sformatf("model %s, counters %s by %s", model_text(predicted), numbers(watched),
+                            numbers(model_rises)));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -178,9 +199,9 @@ module ddsfw_announce_tb;
   // ---------------------------------------------------------------------------
 
   // Specified: a final drop with reason 7 and one count in counter 10, with
-  // the number of check records left open. The design walks on past the
-  // runaway list and checks every later DATA, and an SPDP announcement behind
-  // it still reaches the participant table.
+  // the number of check records left open. The walk goes on past the runaway
+  // list and checks every later DATA, and an SPDP announcement behind it
+  // still reaches the participant table.
   task automatic runaway_case(part_t participant, part_t newcomer, xorshift rng);
     bit          runaway;
     octets_t     subs;
@@ -230,11 +251,13 @@ module ddsfw_announce_tb;
   // Runaway announcement in a truncated frame
   // ---------------------------------------------------------------------------
 
-  // Specified: counter 10 for a malformed frame and counter 11 for one that
-  // ends before its IPv4 total length, with no rule for a frame that is both.
-  // The design counts a runaway list in a whole DATA in counter 10 and the
-  // cut in counter 11. A DATA that is itself cut is an ignored announcement
-  // and counts in 11 alone.
+  // Specified: counter 10 counts a malformed frame once and counter 11 a
+  // frame that ends before its IPv4 total length once, whichever unit finds
+  // the fault, so a frame that is both counts in both. A runaway list in a
+  // whole DATA and a parser fault (a submessage past the message, an
+  // octetsToInlineQos below 16, a rejected IPv4 header) count in 10 and the
+  // cut in 11. A DATA that is itself cut is an ignored announcement and
+  // counts in 11 alone.
   task automatic cut_case(part_t participant, xorshift rng);
     bit          cut;
     octets_t     announcement;
@@ -242,6 +265,8 @@ module ddsfw_announce_tb;
     octets_t     bytes;
     logic [31:0] user_writer;
     int          data_end;
+    net_t        net;
+    verdict_t    none[$];
 
     cut = (harness.fault != "whole_frames");
     user_writer = stimulus::writer(rng.next()[23:0]);
@@ -276,17 +301,50 @@ module ddsfw_announce_tb;
               cut ? first_octets(bytes, data_end + WRITER_END + 4) : bytes,
               '{verdict(1'b1, REASON_BUILTIN), verdict(1'b0, REASON_NO_PERMIT)},
               verdict(1'b0, REASON_FRAME), '{0, 1, 0, 1, 1, 1, 0, 0});
+
+    // Parser faults ahead of the cut
+    subs = sender.data_sub(BUILTIN_WRITER, 2);
+    frames::put_octets(subs, frames::sub_raw(8'h07, 1'b1, 2000, 28));
+    frames::put_octets(subs, sender.data_sub(user_writer, 3));
+    bytes = sender.message(participant, subs);
+    run_frame("submessage past the message, cut behind it",
+              cut ? first_octets(bytes, bytes.size() - 8) : bytes,
+              '{verdict(1'b1, REASON_BUILTIN)}, verdict(1'b0, REASON_FRAME), '{0, 1, 0, 0, 1, 1, 0, 0});
+
+    subs = sender.data_sub(BUILTIN_WRITER, 2);
+    frames::put_octets(subs, short_otiq(user_writer));
+    frames::put_octets(subs, sender.data_sub(user_writer, 3));
+    bytes = sender.message(participant, subs);
+    run_frame("octetsToInlineQos 8, cut behind it",
+              cut ? first_octets(bytes, bytes.size() - 8) : bytes,
+              '{verdict(1'b1, REASON_BUILTIN)}, verdict(1'b0, REASON_FRAME), '{0, 1, 0, 0, 1, 1, 0, 0});
+
+    net = frames::default_net(participant.ip, participant.port, 32'h0A63_0001, 16'd7411);
+    net.ihl_override = 4;
+    net.cut = cut ? 12 : 0;
+    run_frame("IPv4 header with IHL 4, cut",
+              frames::udp_frame(net, frames::rtps_message(participant.prefix, subs)),
+              none, verdict(1'b0, REASON_FRAME), '{0, 0, 0, 0, 1, 1, 0, 0});
   endtask
+
+  // DATA with an octetsToInlineQos of 8
+  function automatic octets_t short_otiq(logic [31:0] writer);
+    data_opts_t o;
+    octets_t    payload;
+    o = frames::default_data();
+    o.otiq_override = 8;
+    payload = '{8'h00, 8'h01, 8'h00, 8'h00, 8'h11, 8'h22, 8'h33, 8'h44};
+    return frames::sub_data(o, 32'h0, writer, 64'd5, payload);
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Inline QoS lengths that are not a multiple of four
   // ---------------------------------------------------------------------------
 
-  // Specified: the inline QoS list is skipped up to its PID_SENTINEL, with no
-  // rule for a length that is not a multiple of four, while the parameters of
-  // the announcement's own list start on four-octet boundaries. The design
-  // rounds each inline QoS length up to four octets as well, counted from the
-  // start of the list, so an odd octetsToInlineQos does not move them.
+  // Specified: the inline QoS list is skipped up to its PID_SENTINEL, and each
+  // parameter length is rounded up to four octets, counted from the start of
+  // the list, as in the announcement's own list. An odd octetsToInlineQos
+  // does not move them.
   task automatic inline_case(part_t newcomer, part_t latecomer);
     bit unrounded;
     int one_length[$];
