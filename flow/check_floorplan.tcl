@@ -26,6 +26,8 @@ proc microns {dbu} { return [expr {double($dbu) / $::units}] }
 
 proc plain {name} { return [string map {\\ ""} $name] }
 
+puts "check_floorplan: targets of level $level"
+
 set die [$block getDieArea]
 set core [$block getCoreArea]
 lassign [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]] die_lx die_ly die_ux die_uy
@@ -221,6 +223,91 @@ result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}
     [expr {100 * $utilization}] $cell_area $free [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
 
 # ------------------------------------------------------------------------------
+# Region densities at global placement
+# ------------------------------------------------------------------------------
+
+# The cells of the floorplan stage, at their places after global placement
+# and before any repair, over the row area of each region. The band lies
+# below the lower column, a channel or gap between the macros of its
+# column, and the spine between the columns.
+set floorplan_cells [dict create]
+set file [open $::env(CHECK_FLOORPLAN_DEF) r]
+set inside 0
+while {[gets $file line] >= 0} {
+  if {[string match "COMPONENTS *" $line]} { set inside 1; continue }
+  if {[string match "END COMPONENTS*" $line]} break
+  if {$inside && [regexp {^\s*-\s+(\S+)\s+\S+} $line -> name]} { dict set floorplan_cells $name 1 }
+}
+close $file
+
+set column_boxes {}
+set band_top $core_uy
+foreach inst $macros {
+  set box [$inst getBBox]
+  set side [expr {[microns [$box xMax]] < $middle ? "west" : "east"}]
+  if {![dict exists $column_boxes $side]} {
+    dict set column_boxes $side [list [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMin]]]
+  }
+  lassign [dict get $column_boxes $side] lx ux bottom
+  dict set column_boxes $side [list $lx $ux [expr {min($bottom, [microns [$box yMin]])}]]
+}
+dict for {side box} $column_boxes {
+  set band_top [expr {min($band_top, [lindex $box 2] - $halo_side)}]
+}
+
+proc region_of {x y} {
+  dict for {side box} $::column_boxes {
+    lassign $box lx ux bottom
+    if {$x >= $lx && $x < $ux} { return [expr {$y >= $bottom - $::halo_side ? "channels" : "band"}] }
+  }
+  return [expr {$y < $::band_top ? "band" : "spine"}]
+}
+
+set region_free [dict create band 0.0 channels 0.0 spine 0.0]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set height [microns [expr {[$box yMax] - [$box yMin]}]]
+  set y [expr {[microns [$box yMin]] + $height / 2}]
+  for {set x [microns [$box xMin]]} {$x < [microns [$box xMax]]} {set x [expr {$x + 9.6}]} {
+    set piece [expr {min(9.6, [microns [$box xMax]] - $x)}]
+    dict set region_free [region_of [expr {$x + $piece / 2}] $y] \
+      [expr {[dict get $region_free [region_of [expr {$x + $piece / 2}] $y]] + $piece * $height}]
+  }
+}
+
+set region_cells [dict create band 0.0 channels 0.0 spine 0.0]
+set placed_count 0
+set file [open $::env(CHECK_GLOBAL_DEF) r]
+set inside 0
+while {[gets $file line] >= 0} {
+  if {[string match "COMPONENTS *" $line]} { set inside 1; continue }
+  if {[string match "END COMPONENTS*" $line]} break
+  if {!$inside || ![regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name]} continue
+  if {![dict exists $floorplan_cells $name]} continue
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "check_floorplan: no LEF master $master_name" }
+  if {[$master getType] eq "BLOCK"} continue
+  if {![regexp {\(\s*(-?\d+)\s+(-?\d+)\s*\)} $line -> x y]} { error "check_floorplan: $name is not placed in $::env(CHECK_GLOBAL_DEF)" }
+  set width [microns [$master getWidth]]
+  set height [microns [$master getHeight]]
+  set region [region_of [expr {[microns $x] + $width / 2}] [expr {[microns $y] + $height / 2}]]
+  dict set region_cells $region [expr {[dict get $region_cells $region] + $width * $height}]
+  incr placed_count
+}
+close $file
+
+set density_faults {}
+set density_text {}
+dict for {region limit} $region_density_max {
+  set free [dict get $region_free $region]
+  set density [expr {$free > 0 ? [dict get $region_cells $region] / $free : 1.0}]
+  lappend density_text [format "%s %.1f %% (at most %.0f)" $region [expr {100 * $density}] [expr {100 * $limit}]]
+  if {$density > $limit} { lappend density_faults [format "%s %.1f %% over %.0f %%" $region [expr {100 * $density}] [expr {100 * $limit}]] }
+}
+result [expr {![llength $density_faults] && $placed_count > 0}] "region density" \
+  [expr {[llength $density_faults] ? [join $density_faults "; "] : "[join $density_text {, }], $placed_count floorplan cells"}]
+
+# ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 
@@ -272,14 +359,13 @@ result [expr {![llength $pin_faults] && $pin_count}] "pin side" \
 # ------------------------------------------------------------------------------
 
 set limits_top ""
-set limits [file join [file dirname [info script]] .. signoff ddsfw.limits.toml]
-if {[file exists $limits]} {
-  set file [open $limits r]
-  while {[gets $file line] >= 0} {
-    regexp {^\s*top_layer\s*=\s*"([^"]+)"} $line -> limits_top
-  }
-  close $file
+set limits [file join [file dirname [info script]] .. signoff $level.limits.toml]
+if {![file exists $limits]} { error "check_floorplan: no limits file $limits" }
+set file [open $limits r]
+while {[gets $file line] >= 0} {
+  regexp {^\s*top_layer\s*=\s*"([^"]+)"} $line -> limits_top
 }
+close $file
 set layer_ok [expr {$max_signal_layer eq $limits_top && $min_signal_layer in $allowed_signal_layers && ![llength $layer_faults]}]
 result $layer_ok "routing layers" \
   "signals $min_signal_layer to $max_signal_layer (limit $limits_top)[expr {[llength $layer_faults] ? ", pins above: [join $layer_faults {, }]" : ""}]"
@@ -439,12 +525,12 @@ foreach pattern $passthrough_stages fraction {0.333 0.667} {
     lappend stage_faults "no flops match $pattern"
     continue
   }
-  set down [expr {($core_uy - [tcl::mathop::+ {*}$ys] / [llength $ys]) / ($core_uy - $core_ly)}]
-  if {abs($down - $fraction) > 0.05} { lappend stage_faults [format "%s at %.2f of the height" $pattern $down] }
+  set down [expr {($core_uy - [tcl::mathop::+ {*}$ys] / [llength $ys]) / ($core_uy - $band_top)}]
+  if {abs($down - $fraction) > 0.05} { lappend stage_faults [format "%s at %.2f of the spine" $pattern $down] }
   lappend stage_detail [format "%.2f" $down]
 }
 result [expr {![llength $stage_faults]}] "pass-through stages" \
-  [expr {[llength $stage_faults] ? [join [lrange $stage_faults 0 4] "; "] : "in the spine at [join $stage_detail { and }] of the height"}]
+  [expr {[llength $stage_faults] ? [join [lrange $stage_faults 0 4] "; "] : "in the spine at [join $stage_detail { and }] of its height"}]
 
 # ------------------------------------------------------------------------------
 # Spare cells

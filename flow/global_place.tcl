@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] layout_setup.tcl]
-read_stage power_grid
+read_stage regions
 
 read_constraints
 check_constraints unstitched
@@ -15,74 +15,6 @@ set core [$block getCoreArea]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-
-# ------------------------------------------------------------------------------
-# Pass-through stages
-# ------------------------------------------------------------------------------
-
-# The stages are found by name. Where the names differ, they are the sinks
-# of the clk_pt net whose data comes from pt_in_data (stage one) or whose
-# output goes to pt_out_data (stage two).
-set clock_sinks {}
-foreach iterm [[[$block findBTerm clk_pt] getNet] getITerms] {
-  if {[$iterm isInputSignal]} { lappend clock_sinks [$iterm getInst] }
-}
-
-proc port_on {inst pin pattern} {
-  set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL"} { return 0 }
-  foreach bterm [$net getBTerms] {
-    if {[string match $pattern [plain [$bterm getName]]]} { return 1 }
-  }
-  return 0
-}
-
-set stages {}
-foreach pattern $passthrough_stages pin {D Q} port {pt_in_data* pt_out_data*} {
-  set insts {}
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [plain [$inst getName]]]} { lappend insts $inst }
-  }
-  if {[llength $insts] != $passthrough_flops / 2} {
-    set insts [lmap inst $clock_sinks {expr {[port_on $inst $pin $port] ? $inst : [continue]}}]
-  }
-  if {[llength $insts] != $passthrough_flops / 2} {
-    error "global_place: [llength $insts] flops found for pass-through stage $pattern"
-  }
-  lappend stages $insts
-}
-
-# Stage boxes a third and two thirds down the spine, at half density
-set region_width 200.0
-set region_density 0.5
-
-set middle [expr {([microns [$core xMin]] + [microns [$core xMax]]) / 2}]
-foreach inst [find_macros] {
-  set box [$inst getBBox]
-  if {[microns [$box xMax]] < $middle} { set spine_lx [microns [$box xMax]] }
-  if {[microns [$box xMin]] > $middle} { set spine_ux [microns [$box xMin]] }
-}
-set spine_center [expr {($spine_lx + $spine_ux) / 2}]
-set core_top [microns [$core yMax]]
-set core_height [expr {$core_top - [microns [$core yMin]]}]
-
-foreach insts $stages name {stage_one stage_two} fraction {0.333 0.667} {
-  set area 0.0
-  foreach inst $insts {
-    set master [$inst getMaster]
-    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  }
-  set height [expr {ceil($area / $region_density / $region_width / $row_height) * $row_height}]
-  set lx [expr {$spine_center - $region_width / 2}]
-  set ly [expr {$core_top - $fraction * $core_height - $height / 2}]
-
-  set region [odb::dbRegion_create $block passthrough_$name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [dbu $lx] [dbu $ly] [dbu [expr {$lx + $region_width}]] [dbu [expr {$ly + $height}]]
-  foreach inst $insts { $region addInst $inst }
-  puts [format "global_place: %s, %d flops in %.1f x %.1f um at (%.1f %.1f)" \
-    $name [llength $insts] $region_width $height $lx $ly]
-}
 
 # ------------------------------------------------------------------------------
 # Read-data registers
@@ -177,10 +109,18 @@ puts "global_place: [buffer_unbuffered_inputs] port buffers"
 # The routability model sees only the signal layers
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
-set place_density 0.60
+set place_density 0.64
 global_placement -density $place_density -routability_driven -timing_driven
 
 # Read-data registers free for repair
 foreach inst $held { $inst setPlacementStatus PLACED }
+
+# The unit regions serve this placement alone. Repair and tree buffers join
+# no region, and legalizing would keep them out of the channels.
+foreach region [$block getRegions] {
+  if {[string match passthrough_* [$region getName]]} continue
+  foreach inst [$region getRegionInsts] { $region removeInst $inst }
+  odb::dbRegion_destroy $region
+}
 
 write_stage global_place

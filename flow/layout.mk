@@ -39,7 +39,7 @@ export LAYOUT_TECH_LEF LAYOUT_LEFS LAYOUT_LIBS LAYOUT_KIT_RC
 # stamp of the stage before it. A stamp is rewritten only when that text
 # changes, so make restarts from the first stage whose inputs changed, and a
 # new date alone redoes nothing.
-LAYOUT_STAGES := floorplan macros pins scan_replace power_grid \
+LAYOUT_STAGES := floorplan macros pins scan_replace power_grid regions \
                  global_place scan_stitch spares repair detail_place
 LAYOUT_COMMON := flow/layout_setup.tcl flow/layout_settings.tcl flow/layer_rc.tcl flow/margins.tcl
 
@@ -83,7 +83,8 @@ $(eval $(call layout_stage,macros,floorplan))
 $(eval $(call layout_stage,pins,macros))
 $(eval $(call layout_stage,scan_replace,pins))
 $(eval $(call layout_stage,power_grid,scan_replace))
-$(eval $(call layout_stage,global_place,power_grid))
+$(eval $(call layout_stage,regions,power_grid))
+$(eval $(call layout_stage,global_place,regions))
 $(eval $(call layout_stage,scan_stitch,global_place))
 $(eval $(call layout_stage,spares,scan_stitch))
 $(eval $(call layout_stage,repair,spares))
@@ -111,12 +112,13 @@ $(LAYOUT_DIR)/ddsfw_placed.png: $(LAYOUT_DIR)/detail_place.odb flow/layout_image
 # Floorplan and scan targets
 # ------------------------------------------------------------------------------
 
+# $(1) floorplan DEF, $(2) placed DEF, $(3) global placement DEF
 define check_floorplan
-CHECK_FLOORPLAN_DEF=$(1) CHECK_PLACED_DEF=$(2) $(PNR) -exit -no_init flow/check_floorplan.tcl
+CHECK_FLOORPLAN_DEF=$(1) CHECK_PLACED_DEF=$(2) CHECK_GLOBAL_DEF=$(or $(3),$(2)) $(PNR) -exit -no_init flow/check_floorplan.tcl
 endef
 
 check-floorplan: $(LAYOUT_DIR)/detail_place.odb flow/check_floorplan.tcl
-	$(call check_floorplan,$(LAYOUT_DIR)/power_grid.def,$(LAYOUT_DIR)/detail_place.def)
+	$(call check_floorplan,$(LAYOUT_DIR)/power_grid.def,$(LAYOUT_DIR)/detail_place.def,$(LAYOUT_DIR)/global_place.def)
 
 # The first bad case has an ingress pin on the north edge and a permit way
 # turned to R0 in place of MX, and must fail on those two points. The second

@@ -3,14 +3,22 @@
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
+# Level
+# ------------------------------------------------------------------------------
+
+# The sign-off level whose limits these settings meet
+set level ddsfw_compact
+
+# ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
 
-# The outline was frozen with the RTL (plan, section 13). A later netlist
-# moves the utilization, which the floorplan check reports, and not the die.
-set die_width           2053.92
-set die_height          1580.04
-set target_utilization     0.52
+# The chip's slot for the compact derivative is 1,955 x 1,504 um. The
+# starting utilization follows from it (plan, section 16), not from the 52 %
+# of the larger outline.
+set die_width           1955.00
+set die_height          1504.00
+set target_utilization     0.62
 set utilization_tolerance  0.02
 set die_aspect             1.30
 set die_aspect_min         1.29
@@ -28,10 +36,12 @@ set table_master           RM_IHPSG13_1P_512x64_c2_bm_bist
 set west_column            {endpoint endpoint participant participant participant}
 set east_column            {permit permit permit permit}
 
-# Channel and spine widths
+# Channel and spine widths. Each column stands a halo, in whole sites, from
+# its core edge, and the spine takes the rest of the core width.
 set channel_width        120.0
 set back_to_back_gap      20.0
-set spine_width          350.0
+set column_strip          10.08
+set spine_width          345.28
 
 # Keep-outs. Back-to-back macros sit exactly two side halos apart. The pin
 # edge keeps only about one row, so that the read-data registers can sit at
@@ -39,6 +49,41 @@ set spine_width          350.0
 set halo_side             10.0
 set halo_pin               4.0
 set mouth_depth           40.0
+
+# ------------------------------------------------------------------------------
+# Regions
+# ------------------------------------------------------------------------------
+
+# Units that work mainly on the tables are held beside their macros, so that
+# the logic band keeps room for the units of the frame path. A unit is named
+# by the hierarchy of its registers. Areas are the channels of each column
+# from the north and the foot of the band below a column, and each region
+# also takes a side of the spine as wide as its units need.
+set placement_regions {
+  west_tables {
+    side  west
+    areas {west_channel_1 west_channel_2 west_foot}
+    units {u_tables.u_endpoints u_tables.u_match u_tables.u_participants}
+  }
+  east_tables {
+    side  east
+    areas {east_channel_1 east_channel_2 east_foot}
+    units {u_tables.u_permits u_tables.u_sweeper u_counters}
+  }
+  spine_units {
+    side  middle
+    areas {}
+    units {u_extractor}
+  }
+}
+set region_density             0.64
+set foot_depth                 40.0
+set unit_net_pins              64
+set passthrough_region_width  160.0
+set passthrough_region_density  0.5
+
+# Starting density of each region at global placement, before repair
+set region_density_max {band 0.65 channels 0.70 spine 0.70}
 
 # ------------------------------------------------------------------------------
 # Clock offsets
@@ -74,10 +119,13 @@ set pin_sides {
 }
 set spine_pins             {pt_in_data* pt_out_data* clk_pt rst_pt_n}
 
-# The grade drops into the slot of release 1.0 and keeps its pins, so they
-# are placed from a table of 1.0's final DEF (flow/pin_list.py), and the
-# edge rules above place nothing
+# The derivative keeps the pins of release 2.1, which are those of release
+# 1.0, so they are placed from a table of 1.0's final DEF (flow/pin_list.py)
+# and moved with the spine of the smaller outline. The edge rules above then
+# place nothing. The table's die and spine, halos included, are given here.
 set release_pin_table      pins_release.tcl
+set release_die            {2053.92 1580.04}
+set release_spine          {861.68 1192.24}
 set bus_pins               {pt_in_data* pt_out_data*}
 set horizontal_pin_layers  {Metal3}
 set vertical_pin_layers    {Metal2 Metal4}

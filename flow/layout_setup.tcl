@@ -210,12 +210,10 @@ proc macro_role {inst} {
   error "macros: no role for $name ($master)"
 }
 
-# The spine keeps its width and the strips beside the two columns take the
-# rest of the core width, in whole sites (0.48 um). The strips hold logic and
-# carry the routes that leave the channels westward and eastward.
+# Each column stands column_strip from its core edge, and the spine between
+# them takes the rest of the core width.
 proc column_origins {core_lx core_ux macro_width} {
-  set strip [expr {max(0, floor(($core_ux - $core_lx - 2 * $macro_width - $::spine_width) / 2 / 0.48) * 0.48)}]
-  return [list [expr {$core_lx + $strip}] [expr {$core_ux - $strip - $macro_width}]]
+  return [list [expr {$core_lx + $::column_strip}] [expr {$core_ux - $::column_strip - $macro_width}]]
 }
 
 # Slots of one column from the north core edge down: each entry is the

@@ -71,18 +71,18 @@ foreach entry $placed {
 # Channel mouths
 # ------------------------------------------------------------------------------
 
-# Routes leave each channel through its two ends, into the spine or a side
-# strip. A partial blockage there keeps the placer from filling the mouths,
-# where global routing otherwise overflows.
+# Each column stands at its core edge, so routes leave a channel only at its
+# spine end, or over the macros on Metal5. A partial blockage there keeps the
+# placer from filling that mouth, where global routing otherwise overflows.
 set mouth_density 25
+set middle [expr {($core_lx + $core_ux) / 2}]
 foreach entry $placed {
   lassign $entry inst x y height orient
   if {$orient ne "MX"} continue
   set bottom [expr {$y + $height + $halo_pin}]
   set top [expr {$bottom + $channel_width - 2 * $halo_pin}]
-  foreach lx [list $x [expr {$x + $macro_width - $mouth_depth}]] {
-    create_blockage -region [list $lx $bottom [expr {$lx + $mouth_depth}] $top] -max_density $mouth_density
-  }
+  set lx [expr {$x < $middle ? $x + $macro_width - $mouth_depth : $x}]
+  create_blockage -region [list $lx $bottom [expr {$lx + $mouth_depth}] $top] -max_density $mouth_density
 }
 
 write_stage macros

@@ -53,12 +53,15 @@ set south_control [lmap name $south {expr {$name in $spine ? [continue] : $name}
 puts "pins: [llength $west] west, [llength $east] east, [llength $north] north, [llength $south] south"
 
 # ------------------------------------------------------------------------------
-# Pins of the release slot
+# Pins of release 2.1
 # ------------------------------------------------------------------------------
 
-# A layout that drops into the slot of an earlier release takes every signal
-# pin's layer, place and size from that release's table, and the edges and
-# order follow. The table must name exactly the netlist's ports.
+# The derivative keeps every signal pin of release 2.1 on its edge, in its
+# order and on its layer and track. West and east pins keep their height
+# beside the band. North and south pins move with the spine: the bus pins
+# keep their distance from its east side, the control and test pins theirs
+# from its west side, in whole sites. The table must name exactly the
+# netlist's ports, and every pin must land inside its stretch.
 if {$release_pin_table ne ""} {
   source [file join [file dirname [info script]] $release_pin_table]
   set listed [lsort [lmap pin $release_pins { lindex $pin 0 }]]
@@ -66,11 +69,44 @@ if {$release_pin_table ne ""} {
   if {$listed ne $ports} {
     error "pins: $release_pin_table and the netlist name different ports"
   }
+
+  lassign $release_die old_width old_height
+  lassign $release_spine old_spine_lx old_spine_ux
+  set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+  set east_shift [expr {round(($spine_ux - $old_spine_ux) / $site_width) * $site_width}]
+  set west_shift [expr {round(($spine_lx - $old_spine_lx) / $site_width) * $site_width}]
+  set die_ux [microns [$die xMax]]
+  set die_uy [microns [$die yMax]]
+  puts [format "pins: spine %.2f to %.2f um, bus pins moved %.2f um, control pins %.2f um" \
+    $spine_lx $spine_ux $east_shift $west_shift]
+
+  set faults {}
   foreach pin $release_pins {
     lassign $pin name layer x y width height
+    if {$x < $width} {
+      set side west
+      if {$y < $band_bottom || $y > $west_top} { lappend faults "$name at y $y" }
+    } elseif {$x > $old_width - $width} {
+      set side east
+      set x [expr {$die_ux - ($old_width - $x)}]
+      if {$y < $band_bottom || $y > $east_top} { lappend faults "$name at y $y" }
+    } else {
+      set side [expr {$y < $height ? "south" : "north"}]
+      if {$side eq "north"} { set y [expr {$die_uy - ($old_height - $y)}] }
+      if {$x >= $old_spine_lx} {
+        set x [expr {$x + $east_shift}]
+        if {$x < $spine_lx || $x > $spine_ux} { lappend faults "$name at x $x" }
+      } else {
+        set x [expr {$x + $west_shift}]
+        if {$x < $spine_lx - $control_width || $x > $spine_lx} { lappend faults "$name at x $x" }
+      }
+    }
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
   }
-  puts "pins: [llength $release_pins] pins placed as in $release_pin_table"
+  if {[llength $faults]} {
+    error "pins: [llength $faults] pins outside their stretch: [lrange $faults 0 9]"
+  }
+  puts "pins: [llength $release_pins] pins placed from $release_pin_table"
   write_stage pins
   exit
 }
