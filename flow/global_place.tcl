@@ -115,12 +115,4 @@ global_placement -density $place_density -routability_driven -timing_driven
 # Read-data registers free for repair
 foreach inst $held { $inst setPlacementStatus PLACED }
 
-# The unit regions serve this placement alone. Repair and tree buffers join
-# no region, and legalizing would keep them out of the channels.
-foreach region [$block getRegions] {
-  if {[string match passthrough_* [$region getName]]} continue
-  foreach inst [$region getRegionInsts] { $region removeInst $inst }
-  odb::dbRegion_destroy $region
-}
-
 write_stage global_place

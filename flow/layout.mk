@@ -123,8 +123,12 @@ check-floorplan: $(LAYOUT_DIR)/detail_place.odb flow/check_floorplan.tcl
 # The first bad case has an ingress pin on the north edge and a permit way
 # turned to R0 in place of MX, and must fail on those two points. The second
 # has a spare flop stitched into chain 0 and a plain flop without the spare
-# prefix, and must fail the spare flop item on both.
-check-floorplan-bad: tests/cases/floorplan_bad.def tests/cases/spares_bad.def flow/check_floorplan.tcl | $(LAYOUT_DIR)
+# prefix, and must fail the spare flop item on both. The third is the
+# block's own floorplan with a fifth of its cells twice and its global
+# placement with every cell above the band moved into it, and must fail the
+# level's utilization and band density and nothing else.
+check-floorplan-bad: tests/cases/floorplan_bad.def tests/cases/spares_bad.def tests/cases/floorplan_level_bad.py \
+    $(LAYOUT_DIR)/detail_place.odb flow/check_floorplan.tcl | $(LAYOUT_DIR)
 	@if $(call check_floorplan,$<,$<) > $(LAYOUT_DIR)/check_floorplan_bad.log 2>&1; then \
 	  cat $(LAYOUT_DIR)/check_floorplan_bad.log; echo "check-floorplan-bad: the bad floorplan passed"; exit 1; \
 	fi
@@ -137,6 +141,17 @@ check-floorplan-bad: tests/cases/floorplan_bad.def tests/cases/spares_bad.def fl
 	@grep -E '^FAIL  spare' $(LAYOUT_DIR)/check_spares_bad.log
 	@grep -q '^FAIL  spare flops .*spare_2_3_flop sits in chain 0' $(LAYOUT_DIR)/check_spares_bad.log
 	@grep -q '^FAIL  spare flops .*u_counters.stray_q is a plain flop not named as a spare' $(LAYOUT_DIR)/check_spares_bad.log
+	python3 -B tests/cases/floorplan_level_bad.py --floorplan $(LAYOUT_DIR)/power_grid.def \
+	  --global-place $(LAYOUT_DIR)/global_place.def \
+	  --out-floorplan $(LAYOUT_DIR)/level_bad_floorplan.def --out-global $(LAYOUT_DIR)/level_bad_global.def
+	@if $(call check_floorplan,$(LAYOUT_DIR)/level_bad_floorplan.def,$(LAYOUT_DIR)/detail_place.def,$(LAYOUT_DIR)/level_bad_global.def) \
+	    > $(LAYOUT_DIR)/check_level_bad.log 2>&1; then \
+	  cat $(LAYOUT_DIR)/check_level_bad.log; echo "check-floorplan-bad: the overfull floorplan passed"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(LAYOUT_DIR)/check_level_bad.log
+	@grep -q '^FAIL  utilization ' $(LAYOUT_DIR)/check_level_bad.log
+	@grep -q '^FAIL  region density *band ' $(LAYOUT_DIR)/check_level_bad.log
+	@grep -qx 'check_floorplan: 2 failed' $(LAYOUT_DIR)/check_level_bad.log
 	@echo "check-floorplan-bad: failed as expected"
 
 # ------------------------------------------------------------------------------

@@ -54,31 +54,12 @@ set mouth_depth           40.0
 # Regions
 # ------------------------------------------------------------------------------
 
-# Units that work mainly on the tables are held beside their macros, so that
-# the logic band keeps room for the units of the frame path. A unit is named
-# by the hierarchy of its registers. Areas are the channels of each column
-# from the north and the foot of the band below a column, and each region
-# also takes a side of the spine as wide as its units need.
-set placement_regions {
-  west_tables {
-    side  west
-    areas {west_channel_1 west_channel_2 west_foot}
-    units {u_tables.u_endpoints u_tables.u_match u_tables.u_participants}
-  }
-  east_tables {
-    side  east
-    areas {east_channel_1 east_channel_2 east_foot}
-    units {u_tables.u_permits u_tables.u_sweeper u_counters}
-  }
-  spine_units {
-    side  middle
-    areas {}
-    units {u_extractor}
-  }
-}
-set region_density             0.64
-set foot_depth                 40.0
-set unit_net_pins              64
+# The pass-through stages stand in boxes of their own in the middle of the
+# spine. The other units have no region: the placer puts the table units
+# beside their macros unaided, and every fence that held them there or in
+# the spine pushed the units that it left out into the band, where the
+# nets between the band and the spine then overran the spine's tracks
+# (runs/compact_floorplan.rst).
 set passthrough_region_width  160.0
 set passthrough_region_density  0.5
 
