@@ -108,6 +108,18 @@ $(LAYOUT_DIR)/ddsfw_placed.png: $(LAYOUT_DIR)/detail_place.odb flow/layout_image
 	@QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/layout_image.tcl > $(LAYOUT_DIR)/layout_image.log 2>&1 || \
 	  { tail -n 20 $(LAYOUT_DIR)/layout_image.log; exit 1; }
 
+# Cell area by unit and region, at global placement and placed
+REGION_LEFS := $(filter-out $(LAYOUT_TECH_LEF),$(LAYOUT_LEFS))
+
+$(LAYOUT_DIR)/region_report.txt: $(LAYOUT_DIR)/detail_place.odb flow/region_report.py
+	python3 -B flow/region_report.py --def $(LAYOUT_DIR)/global_place.def --lef $(REGION_LEFS) --out $@.global
+	python3 -B flow/region_report.py --def $(LAYOUT_DIR)/detail_place.def --lef $(REGION_LEFS) --out $@.placed
+	cat $@.global $@.placed > $@
+	rm -f $@.global $@.placed
+
+.PHONY: region-report
+region-report: $(LAYOUT_DIR)/region_report.txt
+
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets
 # ------------------------------------------------------------------------------
@@ -160,7 +172,7 @@ check-floorplan-bad: tests/cases/floorplan_bad.def tests/cases/spares_bad.def te
 
 layout-floorplan: $(LAYOUT_DIR)/power_grid.odb
 layout-global-place: $(LAYOUT_DIR)/scan_stitch.odb
-layout: $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_DIR)/placed_timing.rpt $(LAYOUT_DIR)/ddsfw_placed.png
+layout: $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_DIR)/placed_timing.rpt $(LAYOUT_DIR)/ddsfw_placed.png $(LAYOUT_DIR)/region_report.txt
 
 layout-clean:
 	rm -f $(foreach stage,$(LAYOUT_STAGES),$(LAYOUT_DIR)/$(stage).*) $(LAYOUT_DIR)/stage_seconds.txt

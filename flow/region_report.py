@@ -11,7 +11,9 @@ unit of the nearest register through the netlist, with nets of more than
 join the units. Regions follow from the macro columns: the logic band below
 them, the channels and gaps between the macros of each column, the spine
 between the columns and the strips beside them. Free area is the row area
-inside each region."""
+inside each region. The nets that join the band to the area above it are
+counted too, since only the spine carries them across on the vertical
+layers."""
 
 import argparse
 import collections
@@ -182,7 +184,14 @@ def main():
     lines.append(f"{'free rows':<24}" + "".join(f"{free[p]:15.0f}" for p in places) + f"{sum(free.values()):12.0f}")
     lines.append(f"{'density %':<24}" + "".join(
         f"{100 * t / free[p]:15.1f}" if free[p] else f"{'-':>15}" for t, p in zip(totals, places)))
+    crossing = 0
+    for members in nets:
+        if not 2 <= len(members) <= args.fanout:
+            continue
+        sides = {cells[m][2] + sizes[cells[m][0]][1] / 2 >= band_top for m in members if m in cells}
+        crossing += len(sides) == 2
     lines.append("")
+    lines.append(f"Nets of at most {args.fanout} pins between the band and the area above it: {crossing}")
     lines.append(f"Band below y {band_top:.2f} um; columns at x {spans['west'][0]:.2f}-{spans['west'][1]:.2f} "
                  f"and {spans['east'][0]:.2f}-{spans['east'][1]:.2f} um")
     report = "\n".join(lines) + "\n"

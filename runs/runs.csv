@@ -87,3 +87,10 @@ signoff-12,2026-12-22,a710600,signoff,0.560,0.000,0.068,,0,1126579,56908,make si
 signoff-13,2026-12-22,a710600,signoff,0.560,0.000,0.068,,0,1126579,56908,make signoff from a fresh clone (2.1 part): final DEF 5bc6fb63... and GDS c5197c67... as in eco21-1; SIGNOFF PASS ddsfw_133-eco 29 checks (lock N/A) with --record leaving runs/signoff.csv unchanged; own checks pass
 signoff-rel-7,2026-12-22,a710600,signoff,0.659,0.000,0.053,,0,1091138,54516,make signoff from a fresh clone (1.0 part): final DEF and GDS equal the released sha256; SIGNOFF PASS ddsfw 29 checks (lock N/A); own checks of 1.0 pass
 signoff-rel-8,2026-12-22,a710600,signoff,0.654,0.000,0.053,,0,1103966,55812,make signoff from a fresh clone (1.1 part): final DEF and GDS equal the released sha256; SIGNOFF PASS ddsfw-eco 30 checks (lock N/A); own checks of 1.1 pass; whole make signoff exit 0 in 70 min 58 s
+fp-compact-1,2026-12-22,4dbf6cb,grt,0.362,0.000,,"failed: 2,256 nets over 1,266 tracks at the band top",,,,compact outline with table units and extractor fenced (T1); band 59.0% channels 66.1% spine 57.0% at global placement; 2446 band-to-spine nets; WNS is placed slack on the kit Liberty
+fp-compact-2,2026-12-22,4dbf6cb,grt,0.479,0.000,,"failed: 1,612 nets over 1,266 tracks",,,,T2: T1 with the counters left free; band 67.9%; 1946 band-to-spine nets; copy not committed
+fp-compact-3,2026-12-22,4dbf6cb,grt,0.262,0.000,,"failed: 1,714 nets over 1,266 tracks",,,,T3: T2 with 100 um channels; band 62.3%; 1961 band-to-spine nets; copy not committed
+fp-compact-4,2026-12-22,4dbf6cb,grt,0.223,0.000,,"failed: 2,183 nets over 1,266 tracks",,,,T4: one region above the band for the table units extractor and counters; band 56.5%; 2290 band-to-spine nets; copy not committed
+fp-compact-5,2026-12-22,4dbf6cb,grt,0.458,0.000,,"failed: 1,815 nets over 1,266 tracks",,,,T5: T4 with the counters left free; band 67.3%; 1989 band-to-spine nets; copy not committed
+fp-compact-6,2026-12-22,148d266,grt,0.451,0.000,,6 tracks over the adjusted capacity (none over the tracks),,,,T6 adopted: no unit regions; band 62.4% channels 57.8% spine 57.2% at global placement; 882 band-to-spine nets; grt slack +0.159 slow after repair
+fp-compact-7,2026-12-22,148d266,grt,0.374,0.000,,172 tracks over the adjusted capacity,,,,T7: T6 with 100 um channels; band 62.2%; 934 band-to-spine nets; copy not committed
