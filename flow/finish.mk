@@ -21,9 +21,20 @@ LAYOUT_SDC_SHIFT    ?= $(or $(SDC_SHIFT),constraints/ddsfw_shift.sdc)
 HANDOFF_DIR         ?= $(or $(BUILD),build/ddsfw)/handoff
 PYTHON_EXE          ?= python3
 
+# Bound on the spread of the register clock arrivals of clk_core (ns), late,
+# at the slow corner, as flow/clock_report.tcl measures them: the tree
+# builder's own bound. The clock balance stage aims under it and the
+# clock-spread check holds the clock report to it.
+CLOCK_SPREAD_LIMIT  := 0.20
+# Most that the stage may raise the mean arrival, the insertion delay (ns).
+# The port budgets count from the register nearest the mean, so a rise
+# costs the input ports setup one for one: on 2.0 a rise of 0.027 ns took
+# sign-off's worst setup (tick_1ms) from 0.560 to 0.532 ns.
+CLOCK_BALANCE_MEAN_RISE := 0.060
+
 export LAYOUT_LIBS_FAST LAYOUT_RCX_RULES HANDOFF_DIR
 
-FINISH_SCRIPTS := flow/cts.tcl flow/route.tcl flow/finish.tcl flow/eco.tcl flow/extract.tcl
+FINISH_SCRIPTS := flow/cts.tcl flow/route.tcl flow/clock_balance.tcl flow/finish.tcl flow/eco.tcl flow/extract.tcl
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -36,6 +47,9 @@ cts_inputs   := $(LAYOUT_LIBS_FAST) $(LAYOUT_SDC) constraints/ddsfw_ports.sdc $(
                 $(addprefix $(LAYOUT_KIT_LISTS)/,clock_cells.txt hold_cells.txt barred.txt)
 grt_inputs   := $(LAYOUT_LIBS_FAST) $(LAYOUT_KIT_LISTS)/hold_cells.txt
 route_inputs := $(LAYOUT_RCX_RULES)
+clock_balance_inputs := $(LAYOUT_LIBS_FAST) $(LAYOUT_SDC) $(LAYOUT_SDC_SHIFT) constraints/ddsfw_ports.sdc \
+                $(LAYOUT_RCX_RULES) $(LAYOUT_TECH_LEF) $(LAYOUT_LEFS) flow/eco_timing.tcl \
+                $(addprefix $(LAYOUT_KIT_LISTS)/,clock_cells.txt barred.txt)
 final_inputs :=
 
 # $(1) stage, $(2) stage before, $(3) script, $(4) step settings
@@ -67,10 +81,15 @@ endef
 $(eval $(call finish_stage,cts,detail_place,cts,))
 $(eval $(call finish_stage,grt,cts,route,ROUTE_STEP=global))
 $(eval $(call finish_stage,route,grt,route,ROUTE_STEP=detailed))
+# The clock balance round on the routed tree runs openroad for extraction
+# and the router for timing in sessions of its own, and stops when the
+# spread stays over CLOCK_SPREAD_LIMIT, setup or hold got worse, or the mean
+# arrival rose by more than CLOCK_BALANCE_MEAN_RISE
+$(eval $(call finish_stage,clock_balance,route,clock_balance,CLOCK_SPREAD_LIMIT=$(CLOCK_SPREAD_LIMIT) CLOCK_BALANCE_MEAN_RISE=$(CLOCK_BALANCE_MEAN_RISE) LAYOUT_SDC_SHIFT=$(LAYOUT_SDC_SHIFT) CLOCK_BALANCE_PNR=$(PNR) CLOCK_BALANCE_OPENROAD=$(OPENROAD)))
 # A final database made elsewhere, by the ECO, is taken as it is, and what
 # follows it is made again by date
 ifeq ($(LAYOUT_FINAL_GIVEN),)
-$(eval $(call finish_stage,final,route,finish,FINISH_STEP=fill))
+$(eval $(call finish_stage,final,clock_balance,finish,FINISH_STEP=fill FINISH_SOURCE=clock_balance))
 endif
 
 # ------------------------------------------------------------------------------
@@ -141,6 +160,48 @@ $(foreach mode,$(TIMING_MODES),$(eval $(call timing_mode,$(mode))))
 $(LAYOUT_DIR)/clock_report.rpt: $(LAYOUT_DIR)/final_slow.spef $(LAYOUT_SDC) flow/clock_report.tcl
 	@echo "layout: clock report"
 	$(call run_pnr,flow/clock_report.tcl,CLOCK_REPORT_DB=$(LAYOUT_DIR)/final.odb CLOCK_REPORT_SPEF=$(LAYOUT_DIR)/final_slow.spef CLOCK_REPORT=$@,$(LAYOUT_DIR)/clock_report.log,clock_report)
+
+# The spread of clk_core in a clock report, $(1), against CLOCK_SPREAD_LIMIT.
+# A missing report, or one without the row of clk_core in its table of
+# register arrivals, fails as well.
+define clock_spread_check
+if [ ! -s $(1) ]; then echo "clock-spread: no clock report at $(1)"; exit 1; fi; \
+spread=$$(awk '/^Register clock arrivals/ { table = 1; next } \
+               table && $$1 == "clk_core" && NF == 6 && $$6 ~ /^[0-9]+[.][0-9]+$$/ { print $$6; exit }' $(1)); \
+if [ -z "$$spread" ]; then echo "clock-spread: no spread of clk_core in $(1)"; exit 1; fi; \
+if awk -v spread=$$spread -v limit=$(CLOCK_SPREAD_LIMIT) 'BEGIN { exit !(spread > limit) }'; then \
+  echo "clock-spread: clk_core spread $$spread ns is over the limit of $(CLOCK_SPREAD_LIMIT) ns in $(1)"; exit 1; \
+fi; \
+echo "clock-spread: clk_core spread $$spread ns is within the limit of $(CLOCK_SPREAD_LIMIT) ns in $(1)"
+endef
+
+# Reads the report as it stands; make layout-final writes it
+clock-spread:
+	@$(call clock_spread_check,$(LAYOUT_DIR)/clock_report.rpt)
+
+# Three bad cases, each of which must fail with its own message: the clock
+# report of release 2.0 (spread 0.361 ns), the same report cut off before
+# the row of clk_core, and a report that is not there
+CLOCK_SPREAD_BAD     := tests/cases/clock_report_spread_bad.rpt
+CLOCK_SPREAD_BAD_DIR := $(LAYOUT_DIR)/clock_spread_bad
+
+clock-spread-bad: $(CLOCK_SPREAD_BAD)
+	@mkdir -p $(CLOCK_SPREAD_BAD_DIR)
+	@grep -m 1 -B 2 '^clk_core ' $(CLOCK_SPREAD_BAD) | grep -q '^Register clock arrivals' \
+	  || { echo "clock-spread-bad: $(CLOCK_SPREAD_BAD) has no row of clk_core under its table"; exit 1; }
+	@sed '/^clk_core /,$$d' $(CLOCK_SPREAD_BAD) > $(CLOCK_SPREAD_BAD_DIR)/truncated.rpt
+	@rm -f $(CLOCK_SPREAD_BAD_DIR)/missing.rpt
+	@for entry in "$(CLOCK_SPREAD_BAD)|clock-spread: clk_core spread 0.361 ns is over the limit of $(CLOCK_SPREAD_LIMIT) ns in $(CLOCK_SPREAD_BAD)" \
+	             "$(CLOCK_SPREAD_BAD_DIR)/truncated.rpt|clock-spread: no spread of clk_core in $(CLOCK_SPREAD_BAD_DIR)/truncated.rpt" \
+	             "$(CLOCK_SPREAD_BAD_DIR)/missing.rpt|clock-spread: no clock report at $(CLOCK_SPREAD_BAD_DIR)/missing.rpt"; do \
+	  report=$${entry%%|*}; expected=$${entry#*|}; \
+	  if message=$$( ( $(call clock_spread_check,$$report) ) 2>&1 ); then \
+	    echo "$$message"; echo "clock-spread-bad: $$report passed"; exit 1; \
+	  fi; \
+	  echo "$$message"; \
+	  [ "$$message" = "$$expected" ] || { echo "clock-spread-bad: $$report failed without '$$expected'"; exit 1; }; \
+	done
+	@echo "clock-spread-bad: failed as expected"
 
 # ------------------------------------------------------------------------------
 # ECO
@@ -336,15 +397,16 @@ handoff-check-bad: $(HANDOFF_CHECK_DIR)/block_func_slow.tsv $(HANDOFF_NAME).lef 
 layout-cts:    $(LAYOUT_DIR)/cts.odb
 layout-grt:    $(LAYOUT_DIR)/grt.odb
 layout-route:  $(LAYOUT_DIR)/route.odb
+layout-clock-balance: $(LAYOUT_DIR)/clock_balance.odb
 layout-timing: $(LAYOUT_DIR)/final_timing_func.sum $(LAYOUT_DIR)/final_timing_shift.sum
 layout-final:  layout-timing $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/ddsfw_routed.png $(LAYOUT_DIR)/clock_report.rpt
 handoff:       $(HANDOFF_FILES)
 handoff-check: $(HANDOFF_CHECKS)
 
 finish-clean:
-	rm -f $(foreach stage,cts grt route final,$(LAYOUT_DIR)/$(stage).*) $(LAYOUT_DIR)/final_* \
-	      $(LAYOUT_DIR)/ddsfw_routed.png
+	rm -f $(foreach stage,cts grt route clock_balance final,$(LAYOUT_DIR)/$(stage).*) $(LAYOUT_DIR)/final_* \
+	      $(LAYOUT_DIR)/clock_balance_* $(LAYOUT_DIR)/ddsfw_routed.png
 	rm -rf $(HANDOFF_DIR)
 
-.PHONY: layout-cts layout-grt layout-route layout-timing layout-final layout-eco layout-eco-run \
-        handoff handoff-check handoff-check-bad finish-clean
+.PHONY: layout-cts layout-grt layout-route layout-clock-balance layout-timing layout-final layout-eco layout-eco-run \
+        handoff handoff-check handoff-check-bad finish-clean clock-spread clock-spread-bad

@@ -82,7 +82,7 @@ if {$finish_step eq "vias"} {
 # Plain fill cells only. The kit's decap cells break rule M1.b in the DRC
 # deck.
 if {$finish_step eq "fill"} {
-  read_stage route
+  read_stage [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "route"}]
 
   set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   filler_placement $fill_cells
