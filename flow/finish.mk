@@ -410,3 +410,40 @@ finish-clean:
 
 .PHONY: layout-cts layout-grt layout-route layout-clock-balance layout-timing layout-final layout-eco layout-eco-run \
         handoff handoff-check handoff-check-bad finish-clean clock-spread clock-spread-bad
+
+# ------------------------------------------------------------------------------
+# Area account
+# ------------------------------------------------------------------------------
+
+# Cells of a layout against its synthesized netlist, by kind. AREA_DEF,
+# AREA_NETLIST and AREA_OUT take another build, such as a release's.
+AREA_DEF     ?= $(LAYOUT_DIR)/final.def
+AREA_NETLIST ?= $(or $(SYNTH_NETLIST),$(LAYOUT_NETLIST))
+AREA_LEFS    ?= $(or $(strip $(CELL_LEF) $(MACRO_LEFS)),$(LAYOUT_LEFS))
+AREA_OUT     ?= $(LAYOUT_DIR)/area_account.txt
+AREA_BAD_DIR ?= $(dir $(AREA_OUT))area_account_bad
+
+area-account:
+	$(PYTHON_EXE) -B flow/area_account.py --def $(AREA_DEF) --netlist $(AREA_NETLIST) --lef $(AREA_LEFS) --out $(AREA_OUT)
+
+# Three cases, each of which must fail with its own message and write no
+# table: a master that no LEF holds, a component line without its dash, and
+# a missing netlist
+area-account-bad:
+	@mkdir -p $(AREA_BAD_DIR)
+	@for entry in 'master|tests/cases/area_account_master.def|tests/cases/area_account.v|no LEF size for master sg13g2_xor2_4 (instance _0042_' \
+	             'line|tests/cases/area_account_line.def|tests/cases/area_account.v|area_account_line.def:18: line in COMPONENTS not understood' \
+	             'netlist|tests/cases/area_account_master.def|tests/cases/area_account_none.v|missing input tests/cases/area_account_none.v'; do \
+	  IFS='|' read -r name def netlist message <<< "$$entry"; \
+	  log=$(AREA_BAD_DIR)/$$name.log; \
+	  table=$(AREA_BAD_DIR)/$$name.txt; \
+	  rm -f $$table; \
+	  if $(PYTHON_EXE) -B flow/area_account.py --def $$def --netlist $$netlist --lef $(AREA_LEFS) --out $$table > $$log 2>&1; then \
+	    echo "area-account-bad: $$name passed, see $$log"; exit 1; \
+	  fi; \
+	  grep -qF "$$message" $$log || { cat $$log; echo "area-account-bad: $$name failed without '$$message'"; exit 1; }; \
+	  test ! -e $$table || { echo "area-account-bad: $$name wrote $$table"; exit 1; }; \
+	  echo "area-account-bad: $$name failed as expected: $$(tail -n 1 $$log)"; \
+	done
+
+.PHONY: area-account area-account-bad
