@@ -87,3 +87,124 @@ fill-estimate-bad:
 	@grep '^fill-estimate: ' $(FILL_BAD_DIR)/timing.log
 	@grep -q '^fill-estimate: timing: .*missing_slow.spef is missing' $(FILL_BAD_DIR)/timing.log
 	@echo "fill-estimate-bad: failed as expected"
+
+# ------------------------------------------------------------------------------
+# Metal fill of the block
+# ------------------------------------------------------------------------------
+
+# A fill of Metal2 to Metal5 by the rules of flow/fill_metal.json, made on a
+# copy of the final layout in a folder of its own, so that the signed-off
+# database, DEF and GDS stay as they are. It shows that the block can be
+# filled to the kit's window minimum, and its copy is timed with the fill as
+# grounded metal. The DEF's vias are written as shapes again afterwards, as
+# the finish stage leaves them. The GDS merge stops at the cell that the DEF
+# reader makes for the fill, so the DEF is streamed without its FILLS
+# section and the fill is added to the GDS afterwards, in a cell of its own.
+METAL_FILL_SOURCE      ?= $(LAYOUT_DIR)
+METAL_FILL_LAYOUT      ?= $(BUILD)/metal_fill
+METAL_FILL_RULES       ?= flow/fill_metal.json
+METAL_FILL_CLOCK_SPACE ?= 1.0
+METAL_FILL_PIN_SPACE   ?= 1.0
+METAL_FILL_EDGE_SPACE  ?= 1.0
+
+metal_fill_settings = LAYOUT_DIR=$(METAL_FILL_LAYOUT) FILL_METAL_RULES=$(METAL_FILL_RULES) \
+  FILL_METAL_CLOCK_SPACE=$(METAL_FILL_CLOCK_SPACE) FILL_METAL_PIN_SPACE=$(METAL_FILL_PIN_SPACE) \
+  FILL_METAL_EDGE_SPACE=$(METAL_FILL_EDGE_SPACE)
+
+.PHONY: metal-fill-rules metal-fill density-windows density-windows-bad
+
+metal-fill-rules:
+	$(PYTHON_EXE) flow/fill_rules.py --out $(METAL_FILL_RULES)
+
+# $(1) script, $(2) settings, $(3) log name
+define metal_fill_run
+	@start=$$(date +%s); \
+	if env $(metal_fill_settings) $(2) $(PNR) -exit -no_init $(1) > $(METAL_FILL_LAYOUT)/$(3).log 2>&1 && \
+	   ! grep -Eq '$(PNR_FAIL)|^Error' $(METAL_FILL_LAYOUT)/$(3).log; then \
+	  grep '^fill-metal: ' $(METAL_FILL_LAYOUT)/$(3).log || true; \
+	  echo "metal-fill: $(3) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 20 $(METAL_FILL_LAYOUT)/$(3).log; echo "metal-fill: $(3) failed, see $(METAL_FILL_LAYOUT)/$(3).log"; exit 1; \
+	fi
+endef
+
+metal-fill:
+	@for file in final.odb final.def; do \
+	  test -s $(METAL_FILL_SOURCE)/$$file || { echo "metal-fill: $(METAL_FILL_SOURCE)/$$file is missing"; exit 1; }; \
+	done
+	rm -rf $(METAL_FILL_LAYOUT)
+	mkdir -p $(METAL_FILL_LAYOUT)
+	cp $(METAL_FILL_SOURCE)/final.odb $(METAL_FILL_SOURCE)/final.def $(METAL_FILL_LAYOUT)/
+	@test -s $(METAL_FILL_RULES) || { echo "metal-fill: $(METAL_FILL_RULES) is missing, make metal-fill-rules"; exit 1; }
+	$(call metal_fill_run,flow/fill_metal.tcl,,metal_fill)
+	$(call metal_fill_run,flow/finish.tcl,FINISH_STEP=vias,metal_fill_vias)
+	@sed '/^FILLS /,/^END FILLS/d' $(METAL_FILL_LAYOUT)/final.def > $(METAL_FILL_LAYOUT)/metal_fill_base.def
+	@$(PYTHON_EXE) flow/gds_merge.py --def $(METAL_FILL_LAYOUT)/metal_fill_base.def --top $(LAYOUT_TOP) \
+	  --tech $(LAYOUT_GDS_TECH) --map $(LAYOUT_GDS_MAP) --lef $(LAYOUT_TECH_LEF) $(LAYOUT_LEFS) \
+	  --gds $(LAYOUT_CELL_GDS) --out $(METAL_FILL_LAYOUT)/metal_fill_base.gds > $(METAL_FILL_LAYOUT)/metal_fill_gds.log 2>&1 \
+	  && $(PYTHON_EXE) flow/fill_gds.py --gds $(METAL_FILL_LAYOUT)/metal_fill_base.gds --def $(METAL_FILL_LAYOUT)/final.def \
+	  --top $(LAYOUT_TOP) --map $(LAYOUT_GDS_MAP) --out $(METAL_FILL_LAYOUT)/final.gds >> $(METAL_FILL_LAYOUT)/metal_fill_gds.log 2>&1 \
+	  || { tail -n 20 $(METAL_FILL_LAYOUT)/metal_fill_gds.log; echo "metal-fill: GDS failed"; exit 1; }
+	@rm -f $(METAL_FILL_LAYOUT)/metal_fill_base.def $(METAL_FILL_LAYOUT)/metal_fill_base.gds
+	@tail -n 1 $(METAL_FILL_LAYOUT)/metal_fill_gds.log
+
+# The filled copy timed as fill-estimate times, with its fill as grounded
+# metal, at the slow corner on sign-off's cell Liberty and on the kit's,
+# against the layout without fill
+METAL_FILL_TIMING := $(METAL_FILL_LAYOUT)/timing
+
+metal-fill-timing:
+	@test -s $(METAL_FILL_LAYOUT)/final_fill_wires.def || { echo "metal-fill-timing: run make metal-fill first"; exit 1; }
+	@for liberty in signoff kit; do mkdir -p $(METAL_FILL_TIMING)/$$liberty; \
+	  cp $(METAL_FILL_LAYOUT)/final_fill_wires.def $(METAL_FILL_TIMING)/$$liberty/filled.def; done
+	$(MAKE) --no-print-directory fill-estimate-timing FILL_DIR=$(METAL_FILL_TIMING)/signoff
+	$(MAKE) --no-print-directory fill-estimate-timing FILL_DIR=$(METAL_FILL_TIMING)/kit FILL_LIBS='$(LAYOUT_LIBS)'
+
+# Extraction and timing of a filled DEF that FILL_DIR holds already
+fill-estimate-timing:
+	$(call fill_run,FILL_STEP=extract,extract,$(OPENROAD) -threads $(FILL_THREADS) -exit -no_init)
+	$(call fill_run,FILL_STEP=timing FILL_SPEF=$(FILL_LAYOUT)/final_slow.spef FILL_TABLE=$(FILL_DIR)/no_fill.tsv,timing_no_fill,$(PNR) -exit -no_init)
+	$(call fill_run,FILL_STEP=timing FILL_SPEF=$(FILL_DIR)/filled_slow.spef FILL_TABLE=$(FILL_DIR)/fill.tsv FILL_REFERENCE=$(FILL_DIR)/no_fill.tsv,timing_fill,$(PNR) -exit -no_init)
+	$(call fill_run,FILL_STEP=compare FILL_BASE_TABLE=$(FILL_DIR)/no_fill.tsv FILL_FILLED_TABLE=$(FILL_DIR)/fill.tsv,compare,tclsh)
+
+# The filled copy's windows
+metal-fill-windows:
+	$(MAKE) --no-print-directory density-windows DENSITY_GDS=$(METAL_FILL_LAYOUT)/final.gds DENSITY_DIR=$(METAL_FILL_LAYOUT)
+
+.PHONY: metal-fill-timing fill-estimate-timing metal-fill-windows
+
+# ------------------------------------------------------------------------------
+# Window densities
+# ------------------------------------------------------------------------------
+
+# Every window of the kit's window rule on Metal1 to Metal5, as the kit's
+# density deck places them, against the rule's limits. Fails on any window
+# outside them.
+DENSITY_GDS        ?= $(FILL_LAYOUT)/final.gds
+DENSITY_DIR        ?= $(FILL_DIR)
+DENSITY_BAD_DIR    := $(DENSITY_DIR)/density_bad
+DENSITY_SHORT_CASE := tests/cases/density_short.def
+
+density-windows:
+	@test -s $(DENSITY_GDS) || { echo "density-windows: $(DENSITY_GDS) is missing"; exit 1; }
+	@mkdir -p $(DENSITY_DIR)
+	$(PYTHON_EXE) -B flow/density_windows.py $(DENSITY_GDS) --top $(LAYOUT_TOP) --threads $(FILL_THREADS) \
+	  --out $(DENSITY_DIR)/density_windows.txt
+
+# The case holds Metal3 only west of x = 900 um on the compact outline, so
+# the six windows at x = 800 and 1155 um must fail, and those alone
+density-windows-bad: $(DENSITY_SHORT_CASE)
+	@mkdir -p $(DENSITY_BAD_DIR)
+	@$(PYTHON_EXE) flow/gds_merge.py --def $< --top $(LAYOUT_TOP) --tech $(LAYOUT_GDS_TECH) --map $(LAYOUT_GDS_MAP) \
+	  --lef $(LAYOUT_TECH_LEF) --gds $(firstword $(LAYOUT_CELL_GDS)) --out $(DENSITY_BAD_DIR)/density_short.gds \
+	  > $(DENSITY_BAD_DIR)/gds.log 2>&1 || { cat $(DENSITY_BAD_DIR)/gds.log; echo "density-windows-bad: no GDS of $<"; exit 1; }
+	@if $(PYTHON_EXE) -B flow/density_windows.py $(DENSITY_BAD_DIR)/density_short.gds --top $(LAYOUT_TOP) \
+	     > $(DENSITY_BAD_DIR)/density.log 2>&1; then \
+	  cat $(DENSITY_BAD_DIR)/density.log; echo "density-windows-bad: the short windows passed"; exit 1; \
+	fi
+	@cat $(DENSITY_BAD_DIR)/density.log
+	@test $$(grep -c '^density-windows: short Metal3 window at ' $(DENSITY_BAD_DIR)/density.log) -eq 6
+	@test $$(grep -c '^density-windows: \(short\|over\) ' $(DENSITY_BAD_DIR)/density.log) -eq 6
+	@grep -q '^density-windows: short Metal3 window at 1155.00, 704.00 um, 0.00% against 25%' $(DENSITY_BAD_DIR)/density.log
+	@grep -q '^density-windows: 6 of 60 windows outside the limits' $(DENSITY_BAD_DIR)/density.log
+	@echo "density-windows-bad: failed as expected"
