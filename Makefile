@@ -263,7 +263,10 @@ OWN_CHECKS := "units units-bad" \
               "margin-check" \
               "handoff-check handoff-check-bad" \
               "timer-compare timer-compare-bad" \
-              "kit-timing kit-timing-bad"
+              "kit-timing kit-timing-bad" \
+              "clock-spread clock-spread-bad" \
+              "area-account area-account-bad" \
+              "metal-fill metal-fill-windows metal-fill-timing density-windows-bad"
 
 own-checks: $(LAYOUT_DIR)/final.v
 	@status=0; \
