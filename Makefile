@@ -290,15 +290,27 @@ signoff-3.0: finish release-2.1-layout
 release-3.0: finish release-2.1-layout
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out $(CI_DIR)/release
 
-# Every release, newest first. The older ones are built in worktrees of
-# their commits and need a full clone.
+# Every release. Release 1.0 is built first. Then 3.0, 2.1 and 2.0, which
+# share the worktree of 2.0 and 2.1, are signed off one after another, and
+# beside them 1.0 and 1.1 in their own worktree. Each stream writes its log
+# to the sign-off folder. The older releases need a full clone.
 signoff:
+	@mkdir -p $(CI_DIR)
+	$(MAKE) release-1.0-layout
 	status=0; \
-	$(MAKE) signoff-3.0 || status=1; \
-	$(MAKE) signoff-2.0 || status=1; \
-	$(MAKE) signoff-2.1 || status=1; \
-	$(MAKE) signoff-1.0 || status=1; \
-	$(MAKE) eco-signoff || status=1; \
+	( status=0; \
+	  $(MAKE) signoff-3.0 || status=1; \
+	  $(MAKE) signoff-2.1 || status=1; \
+	  $(MAKE) signoff-2.0-after-1.0 || status=1; \
+	  exit $$status ) > $(CI_DIR)/signoff_3_0_2_x.log 2>&1 & newer=$$!; \
+	( status=0; \
+	  $(MAKE) signoff-1.0 || status=1; \
+	  $(MAKE) eco-signoff || status=1; \
+	  exit $$status ) > $(CI_DIR)/signoff_1_x.log 2>&1 & older=$$!; \
+	wait $$newer || status=1; \
+	wait $$older || status=1; \
+	grep -h '^SIGNOFF' $(CI_DIR)/signoff_3_0_2_x.log $(CI_DIR)/signoff_1_x.log; \
+	grep -h 'FAILED\|differs from the released file' $(CI_DIR)/signoff_3_0_2_x.log $(CI_DIR)/signoff_1_x.log || true; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -243,6 +243,19 @@ signoff-2.1: release-2.1-layout release2-views $(RELEASE2_VIEWS)/ddsfw_2_1.json
 	$(release2_make) eco21-checks || status=1; \
 	exit $$status
 
+# The same sign-off for make signoff, where release 1.0 is built before any
+# other release, so that its worktree is never made from two places at once.
+# Only the final DEF of 1.0, the frozen start, is checked here.
+.PHONY: signoff-2.0-after-1.0 release-1.0-def
+release-1.0-def:
+	$(call release_hash,$(RELEASE_BUILD)/ddsfw/layout/final.def,$(RELEASE_1_0_DEF))
+
+signoff-2.0-after-1.0: release-2.0-layout release-1.0-def release2-views
+	status=0; \
+	$(SIGNOFF) run $(RELEASE_2_0_CONFIG) --out $(RELEASE2_SIGNOFF)/full || status=1; \
+	$(release2_make) own-checks || status=1; \
+	exit $$status
+
 release-2.0: release-2.0-layout release-1.0-layout release2-views
 	$(SIGNOFF) run $(RELEASE_2_0_CONFIG) --release --out $(RELEASE2_SIGNOFF)/release
 
