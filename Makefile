@@ -256,6 +256,7 @@ finish: layout-final layout-eco handoff
 # Every check runs even when one before it fails, and the target fails at
 # the end if any did.
 OWN_CHECKS := "units units-bad" \
+              "equiv NETLIST=$(LAYOUT_DIR)/final.v EQUIV_DIR=$(BUILD)/equiv_final" \
               "scan-sim scan-sim-bad SCAN_NETLIST=$(LAYOUT_DIR)/final.v" \
               "xcheck xcheck-bad" \
               "check-floorplan check-floorplan-bad" \

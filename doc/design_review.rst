@@ -13,7 +13,9 @@ from the change of release 1.1, worked through in the same way. Rows 20 to
 from a review of release 1.1 as released, and row 32 from the grade's first
 trials. Rows 33 to 38 come from the review of the plan of release 2.1, the
 metal-only change, and rows 39 to 42 from a review of release 2.0 as
-released. Every fix is part of the specification in plan.rst and
+released. Rows 43 to 47 come from the review of the plan of release 3.0,
+the compact derivative, rows 48 to 51 from a review of release 2.1 as
+released, and row 52 from the floorplan trials of release 3.0. Every fix is part of the specification in plan.rst and
 interface.rst, which now hold the change of release 1.1.
 
 Bench runs are named by their test argument. All twelve bench runs pass on the
@@ -403,6 +405,97 @@ that covers it.
        open in the README for the next layout, with the 2.1 figures.
      - clock report of eco21-1: routed arrivals spread 0.361 ns, equal to
        2.0.
+   * - 43
+     - Release 3.0 review. The logic band loses 18.5 % of its area where
+       the die loses 9.4 %, and would start at about 84 % if the units of
+       the band kept their share of the cells.
+     - serious
+     - The floorplan is judged by each region's starting density at
+       global placement, and the band must start at 65 % or less. The
+       2.1 placement, measured by unit and region, holds 58 % of the cell
+       area in the band, not three quarters (runs/compact_floorplan.rst).
+     - ``make check-floorplan`` and its bad case (band 62.4 %, channels
+       57.8 %, spine 57.2 %; fp-compact-6).
+   * - 44
+     - Release 3.0 review. A sign-off inside a worktree of the commit
+       before the fold fails the new lock on its testbench and model.
+     - serious
+     - Every release is signed off from the root, with configurations that
+       take design, bench and constraints from its worktree. The README
+       says that older releases need a full clone.
+     - signoff-14 (2.0) and signoff-15 (2.1) from the root after the fold,
+       with the released final DEF and GDS, and the same in the release
+       run of ``make signoff``.
+   * - 45
+     - Release 3.0 review. Area and aspect alone pass a die outside the slot
+       (1,962 x 1,498 um).
+     - minor
+     - The locked limits bound the die's width and height.
+     - Goals ``die_width_um`` and ``die_height_um`` in every sign-off run
+       of 3.0 (signoff-16).
+   * - 46
+     - Release 3.0 review. A starting utilization of 52 % cannot be met in
+       the new outline, so the floorplan check fails on every landing or
+       its bar is quietly lowered.
+     - minor
+     - Each level's settings name its level and its own starting
+       utilization, 62 % for 3.0, and the release worktree keeps 52 % for
+       2.0. The floorplan check reads the level's limits and targets and
+       has a bad case that misses them.
+     - ``make check-floorplan-bad``: a floorplan with a fifth of its cells
+       twice fails at 74.6 %, and the check passes at 62.14 % (CI).
+   * - 47
+     - Release 3.0 review. ``cells = 64000`` is the planned size, so
+       sign-off bars only past 96,000 cells.
+     - minor
+     - The limits of 3.0 plan 43,000 cells (bar 64,500). The README gives
+       each level's bar as sign-off reads it.
+     - Check ``size`` of every 3.0 run (42,900 synthesized cells).
+   * - 48
+     - Release 2.1 review. The chip may not be able to fill the block to the
+       density windows, since the kit takes no waiver.
+     - serious
+     - The short windows lie in the south row over the band and spine,
+       because the fills tried placed whole shapes on a coarse grid with
+       1 to 2 um spacing in the narrow room between routes; the SRAMs' own
+       metal is dense. A fill of 1 to 5 um shapes at 0.5 um from metal,
+       kept off the SRAMs, pins and clock nets, brings every window of a
+       copy of 3.0 to 27.7 % or more for 35 ps of setup. The signed-off
+       block holds no fill (integration.rst, section 17.4).
+     - ``make metal-fill-windows`` and ``metal-fill-timing`` on 3.0
+       (signoff-17); ``make density-windows-bad``.
+   * - 49
+     - Release 2.1 review. The README's size rows say "64,000 at most",
+       which is not sign-off's bar.
+     - minor
+     - The README gives each level's planned size and its bar of 1.5
+       times that.
+     - Reading.
+   * - 50
+     - Release 2.1 review. The 60.0 mW of 2.x is an estimate without cell
+       delays, and 3.0 must be given by the same method.
+     - minor
+     - The README gives 3.0's power beside 2.1's, from sign-off's power
+       check on the same workload, and says what the method leaves out.
+     - signoff-16: 59.36 mW (3.0) against 59.98 mW (2.1).
+   * - 51
+     - Release 2.1 review. The clock tree of 2.x is not balanced on
+       extracted arrivals.
+     - minor
+     - Open for 2.0 and 2.1, whose trees do not change. Release 3.0
+       balances its routed tree in a stage of its own (plan.rst, section
+       16.5).
+     - ``make clock-spread`` on 3.0: 0.172 ns (cb-1, signoff-17), and its
+       bad case on the 0.361 ns report of 2.0.
+   * - 52
+     - Release 3.0 floorplan trials. Fences that hold the table units in
+       the channels push the units they leave out into the band, and the
+       nets between band and spine then overrun the 1,266 tracks that
+       cross the band's top.
+     - serious
+     - No unit has a fence; the placer keeps the table units beside their
+       macros. The region report counts the crossing nets.
+     - fp-compact-1 to fp-compact-7 (runs/compact_floorplan.rst).
 
 The throughput targets are covered by test=workload, which passes at
 7.68 Gb/s on the ingress and 3.23 cycles per check.

@@ -999,8 +999,9 @@ spares, free in release 2.0 (signoff-7) and one used in release 2.1
 ----------
 
 Release 2.1 is made on the final database of release 2.0 in its metal and
-via layers alone (``flow/eco21.mk``, ``make eco21``). Release 2.0 is built at
-the root as it is and keeps its final DEF and GDS. The 2.1 RTL, model and
+via layers alone (``flow/eco21.mk``, ``make eco21``). Release 2.0 was built at
+the root as it is and keeps its final DEF and GDS. Since release 3.0 both are
+built in a worktree of commit 8664fec, whose files this section names. The 2.1 RTL, model and
 testbench are one patch, ``eco/release_2_1.patch``, applied to a copy in
 ``build/ddsfw_133_eco/src``, and the gate-level change is written by hand in
 ``eco/release_2_1_gates.tcl`` in the names of the 2.0 final database. Each
@@ -1100,3 +1101,88 @@ runs/eco_release_2_1.rst.
   estimate that the layout was routed from, and reads 2 of the 200 worst
   paths beyond 5% on 2.0 and 2.1 alike. Requirement 11 on a metal-only
   change is read on the global route stage of the base layout.
+
+15. Compact Derivative
+======================
+
+15.1 Stages
+-----------
+
+Release 3.0 runs the stages of release 2.0 with the changes listed below.
+
+=====================  ========================================================
+Stage                  Change
+=====================  ========================================================
+``floorplan``          the die is the slot, 1,955 x 1,504 um; the level's own
+                       starting utilization of 62 %
+``macros``             columns 10.08 um from the core edges
+                       (``column_strip``); channel mouths blocked at their
+                       spine end alone
+``pins``               the pins of the release table moved with the spine,
+                       west and east pins at their height; the stage fails
+                       when a pin leaves its stretch
+``regions``            new, after the grid: the pass-through stages a third
+                       and two thirds down the spine's height, in boxes
+                       160 um wide at half density
+``global_place``       target density 0.64; the stage boxes come from
+                       ``regions``
+``clock_balance``      new, between ``route`` and ``final``: the routed tree
+                       balanced on sign-off's extraction
+``final``              fills the database of ``clock_balance``
+                       (``FINISH_SOURCE``)
+=====================  ========================================================
+
+Every other setting, the margins of section 6 and the per-layer RC of
+``flow/layer_rc.tcl`` are those of release 2.0. The RC fit was not made
+again: on the 3.0 layout the 200 worst paths lie within 4.99 % of
+extraction, so it still holds, with no room left.
+
+15.2 Floorplan Trials
+---------------------
+
+The placement of 2.1 held 58 % of its cell area in the band. In the smaller
+outline only the spine carries routes from the band north and south, over
+1,266 tracks. Fences that held the table units in the channels, their
+foot and the spine's sides (with or without the counters and the
+extractor), or one region over all the space above the band, each pushed
+the units that they left out into the band, and the global route failed
+with 1,612 to 2,256 nets to cross. With no fence the band starts at 62.4 %
+and 882 nets cross (runs/compact_floorplan.rst). ``make region-report``
+gives the area by unit and region and the crossing nets of the global and
+detailed placement.
+
+15.3 Clock Balance
+------------------
+
+The stage reads ``route.odb``, extracts it in openroad as
+``flow/extract.tcl`` does, times both modes at both corners, and measures
+the late register arrivals of ``clk_core`` at the slow corner as
+``flow/clock_report.tcl`` does, with SRAM and clock-gate pins left out. It
+then plans, for a window as wide as the bound less a small aim, which
+subtrees to make later (a ``sg13g2_buf_2`` before the subtree's top buffer,
+or that buffer resized down) or earlier (resized up, or joined to the net
+above its driver), checks each move against the paths near the worst
+slack with both of their ends moved, places only the new and resized
+cells, routes only the changed nets and measures again. It fails when the
+spread stays over ``CLOCK_SPREAD_LIMIT`` (0.20 ns), when setup at the slow
+corner or hold at either corner ends worse, when the mean rises by more
+than ``CLOCK_BALANCE_MEAN_RISE`` (0.060 ns), or when an SRAM clock leaves
+its lead. Held to a rise of 3 ps it failed on both the 2.0 and the 3.0
+layout. On 3.0 one round took 197 s.
+
+The strict rule on setup also stopped a trial with a lower hold margin
+(runs/signoff_3_0.rst, section 4), where one move cost 2 ps of setup on a
+layout that had 70 ps more than the released one.
+
+15.4 Fill of a Copy
+-------------------
+
+``make metal-fill`` copies the final database and DEF into
+``build/ddsfw_compact/metal_fill`` and fills the copy with
+``density_fill`` by the rules of ``flow/fill_metal.json``, with keep-outs
+made by query: the SRAMs' obstructions, 1 um around every pin shape and
+every clock net, and 1 um from the die edge. It writes the DEF with its
+fill as grounded wires for extraction (``final_fill_wires.def``) and adds
+the fill to the copy's GDS in a cell of its own, since the GDS merge stops
+at the cell that the DEF reader makes for fill. The signed-off layout is not
+touched.

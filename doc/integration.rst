@@ -8,11 +8,12 @@ ddsfw: DDS Discovery Pinhole Filter, Integration
 The pinhole filter is delivered as one hard block, ``ddsfw_top``, of one flat
 level in IHP SG13G2. It holds about 43,000 standard cells and nine
 single-port SRAMs, runs the filter on ``clk_core`` at 133 MHz (releases 2.0
-and 2.1; 120 MHz in releases 1.0 and 1.1) and carries the 144-bit frame bus
-through two stages on ``clk_pt`` at 125 MHz. The outline
-was frozen with the RTL (plan.rst, section 13), and later netlists change
-its utilization, never its size. The main properties of the block are listed
-below.
+to 3.0; 120 MHz in releases 1.0 and 1.1) and carries the 144-bit frame bus
+through two stages on ``clk_pt`` at 125 MHz. Release 3.0 has a smaller
+outline of its own, and section 17 gives what changes for the chip. The
+other sections describe the outline of releases 1.0 to 2.1, which was
+frozen with the RTL (plan.rst, section 13). The main properties of the
+block in that outline are listed below.
 
 ================  ==========================================================
 Property          Value
@@ -756,3 +757,137 @@ which the floorplan check and the hand-off read-back take as the list of
 spares that may carry function. Every other spare must stay free. A later
 metal-only change must start from the 2.1 database and add its own spares
 to that list.
+
+17. Release 3.0
+===============
+
+Release 3.0 is the function of release 2.1 at 133 MHz in a slot of at most
+1,955 x 1,504 um. Its ports, records, counters, clocks, resets, port
+budgets, scan chains and supply pins are those of 2.1, and the sections
+above hold for it except where this section differs. Its hand-off views
+(GDS, LEF, Liberty for each mode and corner, netlist, SPEF and SDC) are
+written by ``make finish`` under ``build/ddsfw_compact/handoff`` and were
+read back by ``make handoff-check`` (signoff-17). The final DEF and GDS of
+the layout have the sha256 ``fbef9006...`` and ``36d670ac...``.
+
+17.1 Outline
+------------
+
+The properties that differ from 2.1 are listed below.
+
+================  ==========================================================
+Property          Release 3.0
+================  ==========================================================
+Outline           1955.00 x 1504.00 um (2,940,320 um2, aspect 1.300)
+Core              1934.40 x 1477.98 um at (10.08, 11.34)
+Macro columns     west at x = 20.16 um, east at x = 1149.92 um, both flush
+                  with the north core edge; spine 345.28 um wide
+Logic band        below y = 453.96 um
+================  ==========================================================
+
+The macros keep their order, orientations and facing pairs. They block
+Metal1 to Metal4, and the chip's routes over the block keep to the layers
+of section 4.2.
+
+17.2 Pins
+---------
+
+Every signal pin keeps its edge, its order along that edge, its layer and
+its size (section 3.1), so the chip's buses keep their order. West and east
+pins keep their height, and north and south pins move with the spine, by a
+whole number of sites. The spans of the pin centres are listed below.
+
+=================  =====  ===================================  =========================
+Group              Edge   Span in release 3.0 (um)              Change from 2.1
+=================  =====  ===================================  =========================
+Ingress            west   x = 0.36, y 212.10 to 344.82          none
+Verdict and reply  east   x = 1954.64, y 307.86 to 442.26       x follows the die edge
+Pass-through in    north  y = 1503.64, x 993.60 to 1136.64      52.32 um west
+Pass-through out   south  y = 0.36, x 1002.24 to 1139.52        52.32 um west
+Control and test   south  y = 0.36, x 515.04 to 814.56          47.04 um west
+=================  =====  ===================================  =========================
+
+Bit 0 of ``pt_out_data`` lies at x = 1139.52 um and bit 143 at x =
+1002.24 um, and each bit of ``pt_in_data`` lies 2.88 um west of the same bit
+of ``pt_out_data``, as in 2.1.
+
+17.3 Supply Pins
+----------------
+
+The stripes on TopMetal2 keep their width, pitch and offset and run from
+x = 10.08 um to x = 1944.48 um. The shorter die holds four of ``VDD``
+and five of ``VSS``, whose centres are listed below.
+
+=======  ==================================================
+Net      Stripe centres, y (um)
+=======  ==================================================
+``VDD``  231.34, 551.34, 871.34, 1191.34
+``VSS``   71.34, 391.34, 711.34, 1031.34, 1351.34
+=======  ==================================================
+
+The static drop of the block's own grid is 0.25 % on ``VDD`` and 0.23 % on
+``VSS`` (estimates, at the workload's 59.38 mW), which leaves 2.75 % and
+2.77 % of the 3 % limit to the chip above the pins.
+
+17.4 Metal Density and Fill
+---------------------------
+
+The block holds no metal fill, as in 2.1. Its own metal leaves 28 of the 60
+windows of Metal1 to Metal5 below the kit's window minimum of 25 %: every
+Metal5 window (8.2 % at the lowest) and the south row of Metal2 to Metal4,
+over the logic band and the spine. The SRAMs' own metal is dense (37 to
+48 %) and is not the cause. The cause is the fill: fills of whole shapes on
+a coarse grid, 1 to 2 um from other metal, fit too few shapes in the narrow
+room between the band's routes.
+
+A fill that reaches the minimum in every window is given with the block:
+rectangles of 5 x 2 um down to 1 x 1 um on Metal2 to Metal5, 0.5 um from
+other metal and 0.6 um apart on Metal2 and Metal3, 1.0 um and 1.2 um on
+Metal4 and Metal5, kept off the SRAMs on Metal2 to Metal4, and 1 um off the
+block's pins, its clock nets and the die edge (``flow/fill_metal.json``,
+made by ``flow/fill_rules.py`` from the kit's rules). ``make metal-fill``
+puts it into a copy of the final layout. The lowest window of each layer
+is then listed below, with the timing that the fill takes when extracted as
+grounded metal (signoff-17).
+
+=========  ==================  ==================
+Layer      Without fill        With the fill
+=========  ==================  ==================
+Metal1     33.3 %              33.3 % (not filled)
+Metal2     16.4 %              27.7 %
+Metal3     20.3 %              28.6 %
+Metal4     16.3 %              31.1 %
+Metal5     8.2 %               31.5 %
+=========  ==================  ==================
+
+The fill takes 35 ps of setup at the slow corner on sign-off's Liberty
+(+0.444 to +0.409 ns) and 26 ps on the kit's (+0.153 to +0.127 ns). Its
+hold and shift timing and its DRC in the kit's deck were not checked on
+3.0. Metal1 to Metal3 stay below the kit's global minimum of 35 % over the
+block, so the chip's fill elsewhere must make that up. The chip may use this
+fill, or its own if that reaches the same windows.
+
+17.5 Spare Cells
+----------------
+
+Release 3.0 carries 588 spare cells in 42 clusters of the same mix as 2.0
+(section 15.1), 1.1 % of the placed cells, with every free core point within
+196 um of a cluster. All are free.
+
+17.6 Signed-off Figures
+-----------------------
+
+The figures below come from signoff-17. Power and IR drop are estimates.
+
+===========================================  =============================================
+Figure                                       Value
+===========================================  =============================================
+Setup slack, func, slow                      +0.444 ns (+0.153 ns on the kit's Liberty)
+Hold slack, func and shift, slow and fast    +0.275 ns, +0.085 ns
+Worst setup slack, shift, slow               +23.06 ns
+Clock latency and skew of ``clk_core``       1.851 ns, 0.166 ns (slow)
+Port skew, slow                              0.086 ns
+Power on the workload (estimate)             59.38 mW
+Cells, synthesized and placed                42,900 and 56,338
+Routed wire                                  3.92 m, none above Metal5
+===========================================  =============================================

@@ -926,10 +926,13 @@ sign-off configuration is ``signoff/ddsfw_133_eco.toml``, named
 15.3 How the Change Is Made
 ---------------------------
 
-Release 2.0 stays at the root and rebuilds to its released final DEF and
-GDS. The RTL, model and testbench changes of 2.1 are one patch,
-``eco/release_2_1.patch``, which make applies to a copy in
-``build/ddsfw_133_eco/src``. The steps are listed below.
+Release 2.0 was kept at the root and rebuilt there to its released final
+DEF and GDS. The RTL, model and testbench changes of 2.1 were one patch,
+``eco/release_2_1.patch``, which make applied to a copy in
+``build/ddsfw_133_eco/src``. Since release 3.0 the 2.1 sources are the
+root's own, and both releases are built in a worktree of commit 8664fec,
+which holds the patch and the scripts named below (section 16.6). The
+steps are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -969,3 +972,194 @@ DEF of 2.0 with ``base_layers``, ``clock_tree``, ``ports``, ``pins``,
 ``pin_order`` and ``outline`` kept, no cell added, removed, moved or
 resized, and at most three times as many nets rerouted as the patch
 touches.
+
+16. Compact Derivative, Release 3.0
+===================================
+
+16.1 What Changes
+-----------------
+
+Release 3.0 is the function of release 2.1 at 133 MHz in a smaller slot of
+the chip, at most 1,955 um by 1,504 um. It is laid out anew. The RTL, model
+and testbench are those of 2.1, which are now the sources at the root, and
+the verdict latency, rates, ports, records and counters do not change
+(interface.rst). The level is ``ddsfw_compact`` with the limits
+``signoff/ddsfw_compact.limits.toml``, which repeat those of the grade
+beside the outline and a planned size of 43,000 cells (sign-off's bar is
+1.5 times that, 64,500). The changes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 2.1
+     - Release 3.0
+   * - Die
+     - 2,053.92 x 1,580.04 um, 3,245,276 um2
+     - 1,955.00 x 1,504.00 um, 2,940,320 um2 (9.4 % less)
+   * - Starting utilization
+     - 52 %
+     - 62 %
+   * - Macro columns
+     - 57 um side strips, spine 350.56 um
+     - at the core edges, spine 345.28 um
+   * - Logic band
+     - 522 um high
+     - 442.62 um high
+   * - Pins
+     - as in release 1.0
+     - same edges, order, layers and tracks, moved with the spine
+   * - Pass-through stages
+     - a third and two thirds of the core height
+     - a third and two thirds of the spine's height
+   * - Clock tree
+     - built on placement estimates
+     - balanced again on the routed tree (section 16.5)
+
+16.2 Outline
+------------
+
+The die is the slot itself. The core keeps margins of 10.08 um (21 sites)
+east and west and 11.34 um (3 rows) at the south, and takes the whole rows
+and sites that fit, so the north margin is 14.68 um and the east margin
+10.52 um. The figures below are from the flow's floorplan stage at commit
+148d266.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Quantity
+     - Value
+   * - Die
+     - 1,955.00 x 1,504.00 um (aspect 1.2999)
+   * - Core
+     - 1,934.40 x 1,477.98 um at (10.08, 11.34), 2.859 mm2
+   * - Macros with their halos
+     - 1.296 mm2
+   * - Standard cells at the floorplan, flops counted as scan flops
+     - 0.972 mm2
+   * - Utilization
+     - 0.972 / (2.859 - 1.296) = 62.14 %
+
+The starting utilization follows from the slot: 52 % would need the 1.873
+mm2 outside the macros of the 2.x core. The floorplan check holds each level
+to its own figure, 62 % here with a tolerance of 2 points.
+
+16.3 Floorplan
+--------------
+
+The two macro columns keep the order, orientations and facing pairs of
+section 8.2, and their 120 um channels and 20 um gaps. Each column stands
+10.08 um from its core edge, inside its halo, so the width that the smaller
+die loses comes out of the side strips and the spine stays 345.28 um wide
+(x = 814.64 um to 1,139.92 um inside the halos). The lost height comes out
+of the logic band, which lies below y = 453.96 um. A channel now opens into
+the spine alone, and its partial blockage of 25 % density stands at that
+end only.
+
+The macros block Metal1 to Metal4 and Metal5 runs east-west, so every route
+between the band and the area above it crosses the band's top in the spine.
+The global router counts 1,266 tracks there. In the 2.x outline the side
+strips of 57 um added to the spine's width. The floorplan is therefore
+judged by the starting density of each region and by the nets that cross
+the band's top.
+
+The pass-through stages stand in boxes of their own, 160 um wide and at
+half density, in the middle of the spine, a third and two thirds of the
+spine's height below the core's top. No other unit has a region. The
+placer keeps the table units beside their macros unaided, and every fence
+that held them there pushed the units that it left out into the band and
+overran the crossing tracks (runs/compact_floorplan.rst). The starting
+densities at global placement, counted on the floorplan's cells, are
+listed below with the bounds that the floorplan check applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Region
+     - Row area
+     - Starting density
+     - Bound
+   * - Band
+     - 0.862 mm2
+     - 62.4 %
+     - 65 %
+   * - Channels
+     - 0.377 mm2
+     - 57.8 %
+     - 70 %
+   * - Spine
+     - 0.340 mm2
+     - 57.2 %
+     - 70 %
+
+882 nets of at most 64 pins join the band to the area above it in the
+placed layout, against the 1,266 crossing tracks.
+
+16.4 Pins
+---------
+
+Every signal pin keeps the edge, the order along it, the layer, the track
+and the size that it has in release 2.1, whose pins are those of release
+1.0 (``flow/pins_release.tcl``), so the chip's bus routing keeps its order.
+Sign-off holds the ports and pin order to the final DEF of 2.1. The places
+move as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Group
+     - Edge
+     - Place
+   * - Ingress
+     - west
+     - the same height, y = 212.10 um to 344.82 um, beside the band
+   * - Verdict and reply
+     - east
+     - the same height, y = 307.86 um to 442.26 um, beside the band
+   * - Pass-through in and out
+     - north, south
+     - 52.32 um west, keeping their distance from the spine's east side
+   * - Control and test
+     - south
+     - 47.04 um west, keeping their distance from the spine's west side
+
+Each shift is a whole number of sites, so every pin stays on its track.
+North pins lie on the new die edge. The pin stage fails when a pin leaves
+its stretch: the band's height on the west and east edges, the spine on the
+north and south, and the 300 um west of the spine for control and test.
+
+16.5 Clock Tree
+---------------
+
+The tree is built as in release 2.0 (section 14): the SRAM clocks lead the
+mean register arrival by 0.8 ns, the clock gates by 0.6 ns, and the
+name-hash family hangs below one buffer of its own. The routed register
+arrivals of ``clk_core`` must spread at most 0.20 ns at the slow corner,
+on extracted parasitics, with SRAM and clock-gate pins left out. In 2.x
+they spread 0.361 ns, because routing moved them by -0.175 to +0.013 ns
+from the tree builder's estimate. On the first routed layout of 3.0 they
+spread 0.245 ns (1.835 to 2.080 ns, mean 1.953 ns). A balancing stage on
+the routed tree measures them on sign-off's extraction and shifts whole
+subtrees into one window with the kit's clock buffers: in one round it
+added 4 buffers, removed 1 and resized 9, and the spread is 0.172 ns (1.881
+to 2.053 ns, mean 1.962 ns). Sign-off's clock skew is 0.166 ns and its
+clock latency 1.851 ns, against 0.340 ns and 1.994 ns in release 2.1
+(runs/signoff_3_0.rst, section 2). The stage may raise the mean by 60 ps
+at most, because the port budgets count from the mean arrival and pay for
+it one for one in setup.
+
+16.6 Releases Before 3.0
+------------------------
+
+Releases 2.0 and 2.1 are built in a worktree of commit 8664fec, the last
+commit before the 2.1 change was folded into the sources, and releases
+1.0 and 1.1 in one of commit af744d9. Each is signed off from the
+project's root, where the lock compares the root's testbench and model,
+with a configuration that takes its design, bench and constraints from the
+worktree. The worktrees need the repository's history, so these releases
+need a full clone.

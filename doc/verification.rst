@@ -791,3 +791,42 @@ sent by the bench nor settled by the specification.
 * The unit harness cannot send a bad ``tkeep``, so the unit benches cover
   the counter rule for cuts and parser faults other than ``tkeep`` alone.
 
+
+8. Release 3.0
+==============
+
+Release 3.0 has the function of release 2.1, and the testbench, model and
+unit benches of section 7 are now the sources at the root, equal to the
+locked testbench and model. CI runs the sign-off command's bench, coverage
+and mutant checks on them and the unit benches with their bad cases (make
+ci). The figures below come from the whole sign-off of 3.0, signoff-17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Bar
+   * - Bench runs passed, RTL and netlists
+     - 12 of 12
+     - every run
+   * - Line coverage
+     - 99.47%
+     - 90%
+   * - Branch coverage
+     - 98.53%
+     - 90%
+   * - Mutants caught, whole draw
+     - 27 of 30
+     - 26 of 30
+   * - Mutants caught, control logic
+     - 17 of 20
+     - 14 of 20
+   * - Ingress rate, checks, verdict latency
+     - 8.53 Gb/s, 1 per 3.23 cycles, 11 cycles
+     - 8.53 Gb/s, 1 per 4, 11
+
+The scan shift through all eight chains and the four-state check ran on the
+3.0 netlist, and the final netlist was proved equal to the RTL
+(equiv-final-1). The points of sections 5.3 and 7.8 still hold.

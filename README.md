@@ -8,20 +8,21 @@ and returns a pass or drop verdict with the switch's packet tag for every
 DATA and DATA_FRAG submessage. A 144-bit frame bus crosses the block on its
 own 125 MHz clock. The block holds about 43,000 standard cells after
 synthesis and nine single-port SRAMs (three 256x64 for participants, two
-512x64 for endpoints, four 512x64 for the permit ways). The current release
-is 2.1: the 133 MHz speed grade of release 2.0 with a metal-only change,
-wired from 2.0's spare gates, that counts a frame both malformed and cut in
-counters 10 and 11. The sources at the root are those of 2.0; the 2.1 RTL,
-model and testbench are a patch in [eco/](eco/) and its layout is a script
-on 2.0's routed database. Releases 1.0 and 1.1 run at 120 MHz.
+512x64 for endpoints, four 512x64 for the permit ways).
 
-![Routed layout of release 2.1](runs/ddsfw_133_eco_routed.png)
+The current release is 3.0, the compact derivative: the function of release
+2.1 with `clk_core` at 133 MHz (7.5 ns), laid out anew in a slot of
+1,955 x 1,504 um, 9.4% less die than the 2.x outline, with the ports and
+pin order of 2.1. The sources at the root are those of 2.1. Releases 1.0 to
+2.1 are rebuilt from worktrees of their commits.
 
-The specification is [doc/plan.rst](doc/plan.rst) (section 14 for the speed
-grade, section 15 for release 2.1), the ports, records, commands and
-counters are in [doc/interface.rst](doc/interface.rst), the integration rules in
-[doc/integration.rst](doc/integration.rst), the notes on the flow in
-[doc/flow_notes.rst](doc/flow_notes.rst), the test plan in
+![Routed layout of release 3.0](runs/ddsfw_compact_routed.png)
+
+The specification is [doc/plan.rst](doc/plan.rst) (section 16 for release
+3.0), the ports, records, commands and counters are in
+[doc/interface.rst](doc/interface.rst), the integration rules in
+[doc/integration.rst](doc/integration.rst) (section 17 for 3.0), the notes
+on the flow in [doc/flow_notes.rst](doc/flow_notes.rst), the test plan in
 [doc/verification.rst](doc/verification.rst), and the review findings with
 their fixes and covering runs in [doc/design_review.rst](doc/design_review.rst).
 
@@ -29,37 +30,78 @@ their fixes and covering runs in [doc/design_review.rst](doc/design_review.rst).
 
 | Release | What | Built by | Signed off by |
 |---|---|---|---|
-| 1.0 | the block at 120 MHz, as signed off at commit 5bbaf9d | `make signoff-1.0` | signoff-5, release-1; rebuilt in signoff-rel-1, signoff-rel-3, signoff-rel-5 and signoff-rel-7 |
-| 1.1 | 1.0 with a functional ECO on its routed database: wildcard static permits, counter 10 counted once | `make eco-signoff` | signoff-eco-2, release-eco-1; rebuilt in signoff-rel-2, signoff-rel-4, signoff-rel-6 and signoff-rel-8 |
-| 2.0 | the function of 1.1 with `clk_core` at 7.5 ns (133 MHz), laid out anew in the outline, ports and pins of 1.0 | `make signoff-2.0` | signoff-7, release-2; rebuilt in signoff-8, release-3, signoff-10 and signoff-12 |
-| 2.1 | 2.0 with a metal-only ECO from its spare gates: counters 10 and 11 independent, model mended | `make signoff-2.1` | signoff-9, signoff-11, release-4; rebuilt in signoff-13 |
+| 1.0 | the block at 120 MHz, as signed off at commit 5bbaf9d | `make signoff-1.0` | signoff-5, release-1; rebuilt in signoff-rel-1 to signoff-rel-11 (odd) |
+| 1.1 | 1.0 with a functional ECO on its routed database | `make eco-signoff` | signoff-eco-2, release-eco-1; rebuilt in signoff-rel-2 to signoff-rel-12 (even) |
+| 2.0 | the function of 1.1 at 133 MHz in the outline, ports and pins of 1.0 | `make signoff-2.0` | signoff-7, release-2; rebuilt in signoff-8, -10, -12, -14 and -20 |
+| 2.1 | 2.0 with a metal-only ECO from its spare gates: counters 10 and 11 independent | `make signoff-2.1` | signoff-9, signoff-11, release-4; rebuilt in signoff-13, -15 and -19 |
+| 3.0 | the function of 2.1 at 133 MHz in the 1,955 x 1,504 um slot, clock tree balanced on the routed tree | `make signoff-3.0` | signoff-17, release-5; rebuilt in signoff-18 |
 
-`make signoff` runs all four: 2.0, 2.1, 1.0 and 1.1. Release 2.1 is built
-by `flow/eco21.mk` from the final database of 2.0 at the root: the patch
-`eco/release_2_1.patch` is applied to a copy of the sources in
-`build/ddsfw_133_eco/src`, the gate-level change
-`eco/release_2_1_gates.tcl` is wired from the spares, and only the touched
-nets are routed again
-([runs/eco_release_2_1.rst](runs/eco_release_2_1.rst)). Its configuration,
-[signoff/ddsfw_133_eco.toml](signoff/ddsfw_133_eco.toml), holds it to the
-final DEF of 2.0 with the base layers, clock tree, ports, pins, pin order
-and outline frozen. The change itself is drawn in
-[runs/ddsfw_133_eco_change.png](runs/ddsfw_133_eco_change.png): the touched
-nets on Metal3 (green), Metal4 (orange) and Metal5 (purple), and the used
-spare in red.
+`make signoff` builds release 1.0, then signs off 3.0, 2.1 and 2.0 in one
+stream and 1.0 and 1.1 in another, with a log of each stream in
+`build/signoff`. Releases 2.0 and 2.1 are built by `flow/releases.mk` in a
+worktree of commit 8664fec (`build/release_2`), the last before the 2.1
+change was folded into the sources, and 1.0 and 1.1 in one of af744d9
+(`build/release`). Each is checked against its released final DEF and GDS
+sha256 (listed in `flow/releases.mk` and
+[runs/release_rebuild_2.rst](runs/release_rebuild_2.rst)) and signed off
+from the project's root, where the lock compares the root's testbench and
+model, with configurations that take design, bench and constraints from the
+worktree and without `--record`. The worktrees need the repository's
+history, so the older releases need a full clone.
 
-Releases 1.0 and 1.1 are kept as commit af744d9: `flow/releases.mk` builds them in a git worktree of that
-commit (`build/release`), in that worktree's own build folder, checks their
-final DEF and GDS against the released sha256 (listed in
-[runs/release_rebuild_2.rst](runs/release_rebuild_2.rst)), and signs them off
-from the project's root with [signoff/ddsfw.toml](signoff/ddsfw.toml) and
-[signoff/ddsfw_eco.toml](signoff/ddsfw_eco.toml), without `--record`, so that
-the record check holds them to their committed figures. Both rebuilt to the
-released files and passed (rebuild-2, signoff-rel-1, signoff-rel-2), and
-again on a replaced machine at commit f5b4eeb (signoff-rel-3, signoff-rel-4).
+## Release 3.0: targets and results
 
-## Release 2.1: targets and results
+The figures below come from run signoff-17 (`make signoff-3.0` with
+`--record` in the working build at commit 2ead665,
+[runs/signoff_3_0.rst](runs/signoff_3_0.rst)) unless the last column names
+another run. The layout has not changed since commit 9a9e2bc: its final DEF
+(`fbef9006...`) and GDS (`36d670ac...`) were rebuilt byte for byte from a
+fresh clone in signoff-18. Timing is at
+the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners with 5% derates
+and extracted parasitics, on sign-off's cell Liberty unless the row says
+otherwise.
 
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Die | at most 1,955 x 1,504 um, aspect 1.29 to 1.31 | 1,955.00 x 1,504.00 um, 2,940,320 um2, aspect 1.2999 | signoff-17 |
+| Core clock | 133 MHz (7.5 ns), both modes, every corner | setup +0.444 ns (func, slow), SIGNOFF PASS | signoff-17 |
+| Setup on the kit's own cell Liberty | 0 ns or more | +0.153 ns (func, slow) | signoff-17, `make kit-timing` |
+| Hold, slow and fast | 0 ns or more | +0.275 ns (slow), +0.085 ns (fast) | signoff-17 |
+| Scan shift | 25 MHz | setup +23.06 ns (slow) | signoff-17 |
+| Ports and pin order | those of 2.1 | unchanged (frozen check against 2.1's final DEF) | signoff-17 |
+| Logic band at the floorplan | 65% or less | 62.4% (channels 57.8%, spine 57.2%) | fp-compact-6, `make check-floorplan` |
+| Starting utilization | the level's own, 62% | 62.14% | `make check-floorplan` |
+| Clock tree | routed register arrivals of `clk_core` within 0.20 ns (slow, late) | 0.172 ns (1.881 to 2.053 ns), from 0.245 before the balance stage | cb-1, `make clock-spread` |
+| Clock skew and insertion (sign-off) | none set | skew 0.166 ns, latency 1.851 ns (2.1: 0.340 and 1.994 ns) | signoff-17 |
+| Ingress rate, checks, latency | 8.53 Gb/s, 1 per 4 cycles, 11 cycles | 8.53 Gb/s, 1 per 3.23, 11 | signoff-17, bench |
+| Size | 43,000 cells planned, bar 64,500 | 42,900 synthesized, 56,338 placed | signoff-17 |
+| Static IR drop | 3% per rail | 0.25% (estimate, ideal supply at the pins) | signoff-17 |
+| RC fit, requirement 11 | 200 worst paths within 5% | 200 of 200, worst 4.99% | signoff-17, `make rc-correlate` |
+| Stage margins, requirement 12 | stage net of margin below sign-off | place 0.328, tree 0.162, global route 0.323 against 0.444 ns | signoff-17, `make margin-check` |
+| Flow timer against sign-off | 20 ps on 100 endpoints | 3.2 ps setup (slow), 0.3 ps hold (fast) | signoff-17, `make timer-compare` |
+| Final netlist against the RTL | proved equal | EQUIVALENT | equiv-final-1, `make equiv` |
+| Coverage, bench | 90% lines and branches | 99.5%, 98.5% | signoff-17 |
+| Mutants | 85% and 70% | 90%, 85% | signoff-17 |
+| DRC, main rules | no marker | 0 | signoff-17 |
+| DRC, kit's extra rules | no marker | see drc-extra-6 | drc-extra-6 |
+| Release run | SIGNOFF PASS, nothing open | SIGNOFF PASS, 31 checks with lock, frozen, goals and record; nothing pending | release-5 |
+
+Power on the workload is 59.38 mW at the typical corner against 59.98 mW
+for 2.1, by the same method: sign-off's workload run on the final netlist
+without cell delays, so glitches are not counted, with the kit's typical
+SRAM Liberty. It is an estimate, and it leaves out leakage at 125 C, scan
+shift and dynamic IR drop. The cells that the flow adds over synthesis are
+13,438 (293,425 um2) against 13,827 (296,353 um2) in 2.1, by kind in
+[runs/signoff_3_0.rst](runs/signoff_3_0.rst), section 4.
+
+Each level's size bar, as sign-off reads it, is 1.5 times its planned
+size: 96,000 cells for `ddsfw` and `ddsfw_133` (releases 1.0 to 2.1, whose
+locked limits plan 64,000) and 64,500 for `ddsfw_compact` (43,000 planned).
+
+## Release 2.1: main figures
+
+The make targets that this section and the next name for 2.1 and 2.0
+(`eco21-*`, `kit-timing` and so on) run in the worktree of commit 8664fec.
 The figures below come from run signoff-11 (`make signoff` from a fresh
 clone of commit 0e8b837, [runs/eco_release_2_1.rst](runs/eco_release_2_1.rst))
 unless the last column names another run. The layout of 2.1 is that of
@@ -97,7 +139,7 @@ slack that the chip's fill takes (+0.454 to +0.463 ns on sign-off's
 Liberty, +0.243 to +0.247 ns on the kit's) are in doc/integration.rst,
 section 4.4 (runs density-1 and fill-1 to fill-4).
 
-## Release 2.0: targets and results
+## Release 2.0: main figures
 
 The figures below come from run signoff-7 (`make signoff-2.0` from a fresh
 clone of commit 6aee46e, [runs/signoff_2_0.rst](runs/signoff_2_0.rst)) unless
@@ -129,7 +171,7 @@ Liberty unless the row says otherwise.
 | Starting utilization | 52% | 52.06% on the outline of 1.0 | signoff-7, check-floorplan |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5, nothing above | signoff-7 |
 | Static IR drop | 3% per rail | 0.17%, fed at the block's TopMetal2 pins (estimate) | signoff-7 |
-| Size | 32,000 cells planned, 64,000 at most | 43,081 synthesized, 56,908 placed | signoff-7 |
+| Size | 64,000 cells planned as locked, bar 96,000 | 43,081 synthesized, 56,908 placed | signoff-7 |
 | Spare cells | about 1% | 560 in 40 clusters, 1.07% of the placed cells | signoff-7, check-floorplan |
 | RC fit, 200 worst paths | within 5% | 200 of 200 (worst 4.68%) | signoff-7, rc-correlate |
 | Stage margins | stage net of margin below sign-off | place 0.433, tree 0.071, global route 0.196 against 0.560 ns | signoff-7, margin-check |
@@ -169,127 +211,67 @@ Release 1.1 keeps the ports, pins, outline, clock tree and placement of 1.0
 
 ## Status
 
-Closed in release 2.1:
+Closed in release 3.0:
 
-- counters 10 and 11 independent: a frame both malformed and cut counts in
-  both, judged against the IPv4 total length as read, with the rule for a
-  frame stopped before its total length written in doc/interface.rst
-  (section 4.3); the specification also fixes the frame length of a ragged
-  last beat and the rounding of parameter lengths
-- the model mended in the four listed cases and two more found on the way
-  (INFO_SRC shorter than 20 octets, a list without a sentinel), so that the
-  2.1 model and design agree in every case that the 2.0 documents list
-- the 2.1 testbench: counter cases that fail on the 2.0 RTL, model-repair
-  cases that fail with the 2.0 model, random faulty traffic; coverage 99.5%
-  and 98.5%, mutants 90% and 85% (own bench); CI runs it and the 2.1 unit
-  benches
-- the 2.1 reference netlist holds exactly 2.0's registers, checked with a
-  bad case; the patched netlist proved equal to the 2.1 RTL, and the
-  unpatched one seen to fail at the counter 11 event register
-- the metal-only ECO on 2.0's final database: one spare NOR2 and two moved
-  pins, taps chosen by a report on both cell Liberty files before routing,
-  7 nets routed again and long branches held to Metal4 and Metal5
-- SIGNOFF PASS of ddsfw_133-eco in both modes at every corner with the
-  frozen base layers, clock tree, ports, pins, pin order and outline of
-  2.0, no cell added, removed, moved or resized, and 14 nets rerouted of at
-  most 21 (signoff-9, signoff-11); the release run (release-4)
-- setup on the kit's own cell Liberty +0.258 ns, unchanged from 2.0
-- every own check on the 2.1 layout with its bad cases, the spare checks now
-  telling used spares from free ones (review row 40)
-- releases 1.0, 1.1 and 2.0 rebuilt to their released final DEF and GDS
-  and signed off again in the same run from a fresh clone (signoff-10,
-  signoff-rel-5, signoff-rel-6), and once more with 2.1 after the timing
-  ECO stage changed (commit a710600: signoff-12, signoff-13,
-  signoff-rel-7, signoff-rel-8; 71 min)
-- the block's metal density per layer and the setup slack that the chip's
-  fill takes, in doc/integration.rst, section 4.4 (review row 39)
-- which ECO stage serves which kind of change, in doc/flow_notes.rst,
-  section 14.2 (review row 41)
-
-Closed in release 2.0:
-
-- the 1.1 change folded into the RTL, model, testbench and specification;
-  the testbench and model equal the grade's locked files
-- releases 1.0 and 1.1 rebuilt from their commit beside the new sources, to
-  the released DEF and GDS, and signed off again with every own check
-- the grade's layout in the outline, ports, pins and pin order of 1.0, with
-  SIGNOFF PASS in both modes at the slow, typical and fast corners
-  (signoff-7, with `--record`), and the release run with its own out folder
-  (release-2, 31 checks including the record check, nothing pending)
-- the kit's extra DRC rules on the 2.0 GDS (drc-extra-4, no marker)
-- all three releases built and signed off again from a fresh clone of
-  f5b4eeb on a replaced machine, with the same final DEF and GDS (signoff-8,
-  release-3, signoff-rel-3, signoff-rel-4) and CI passing (ci-6)
-- setup met on the kit's own cell Liberty (+0.258 ns), by the own check
-  `make kit-timing` with its two bad cases
-- the flow's final timing step times as sign-off does (openroad extraction,
-  parasitics before constraints, one corner a session)
-- port buffers and the planned clock offsets at placement; 46 endpoints over
-  the placement margin, against 94 in 1.0
-- the name-hash family below one clock buffer: 0.04 ns of clock cost on the
-  worst pairs, against 0.36 ns in 1.0
-- 40 clusters of spare cells, told apart by the scan-target check with a bad
-  case (doc/flow_notes.rst, section 13; doc/integration.rst, section 15)
-- every own check on the 2.0 layout with its bad cases: unit benches, scan
-  shift, four-state check, floorplan and scan targets, RC correlation, stage
-  margins, timer comparison, kit-timing and the hand-off read-back
-- the kit's extra DRC rules on the 1.1 GDS (drc-extra-3, no marker)
-- unit bench cases for the three known weaknesses of the model
-  (doc/verification.rst, section 5.3)
+- the 2.1 RTL, model, testbench and unit benches folded into the sources,
+  equal to the locked files; releases 2.0 and 2.1 rebuilt from a worktree
+  of 8664fec to their released final DEF and GDS and signed off from the
+  root (signoff-14, signoff-15, and in the release run of `make signoff`)
+- the floorplan in the 1,955 x 1,504 um slot with the columns at the core
+  edges, the band starting at 62.4% (at most 65%), no overflow at global
+  route, and the ports and pin order of 2.1 (plan.rst, section 16)
+- the floorplan check reads each level's own targets (utilization 62% here,
+  region densities, the level's limits file), each with a bad case
+- the clock tree balanced on the routed tree by a scripted stage: spread
+  0.172 ns at the slow corner, sign-off skew 0.166 ns against 0.340 ns in 2.1
+- SIGNOFF PASS of `ddsfw_compact` in both modes at the slow, typical and
+  fast corners, with the frozen ports and pin order of 2.1 (signoff-17)
+- setup on the kit's own cell Liberty +0.153 ns; every own check with its
+  bad cases, the final netlist proved equal to the RTL
+- the area account of the cells that the flow adds, for 2.1 and 3.0
+- the block's density windows measured, and a fill of a copy of the layout
+  that brings every window of Metal1 to Metal5 to 27.7% or more, for 35 ps
+  of setup on sign-off's Liberty (runs/signoff_3_0.rst, section 6)
 
 Open:
 
-- the clock tree is not balanced again on extracted arrivals: the tree
-  builder does not read the timer's wire estimate (exp-clk-1), and no
-  balancing round on the routed tree was built. A metal-only change keeps
-  the tree, so 2.1 has the figures of 2.0: clock skew 0.340 ns at the slow
-  corner and routed register arrivals spread 0.361 ns (1.993 to 2.354 ns,
-  signoff-11 and the clock report of eco21-1). It stays open for the next
-  layout (review row 42)
-- the flow's timing ECO stage (`flow/eco.tcl`) sizes and adds cells and so
-  cannot serve a metal-only change; it was not needed on any release layout.
-  On trial copies of the grade's layout with the clock cut, it closed
-  -0.042 ns at 7.2 ns in one round (eco-trial-3), and at 7.1 ns three rounds
-  left -0.078 ns on the extractor's hash paths, which the clock tree limits
-  (eco-trial-4, commit b289471,
-  [runs/eco_stage_trial.rst](runs/eco_stage_trial.rst)). It cannot close a
-  miss that comes from the tree
-- the block holds no metal fill, which is left to the chip. Its own metal is
-  below the kit's global density minimum on every layer, and neither fill
-  tried brings the lowest 800 um windows of Metal2 to Metal5 over the block
-  to 25% (doc/integration.rst, section 4.4). The fill cost is an estimate
-  with grounded fill, setup at the slow corner only. Dynamic IR drop is not
-  analysed, and the static drop assumes ideal supplies at the block's pins
-- a global route made afresh on the routed and filled final placement reads
-  2 of the 200 worst paths beyond 5% (worst 5.54%), on 2.0 as on 2.1;
-  requirement 11 is read on the global route stage that the layout was
-  routed from (200 of 200, 4.68%; runs/eco_release_2_1.rst, section 5)
-- the detailed router moved 7 neighbouring nets of the change by short
-  segments; the rerouted count (14) stays within the bound set before the
-  first route (21)
-- sign-off's RTL comparison is not a full proof (98 of 32,543 compare points
-  of 2.1 rest on random cycles); `make eco21-equiv` proves the final
-  netlist equal to the 2.1 RTL in full. The bad case of that proof ends
-  undecided and is judged by the diagnosis line that names the changed
-  register (tools/README.rst, section 7)
-- the model and bench of 2.0 at the root keep the differences of
-  doc/verification.rst, section 5.3, which the 2.1 copy mends; the points
-  that the 2.1 bench leaves out are listed in section 7.8
-- on a trial layout the router's timer read 39 output ports about 78 ps
-  worse than sign-off at the fast corner (reference arrival taken from the
-  other side); the comparison passed on the closing layouts
-- other known weaknesses of the testbench and the views are listed in
-  doc/verification.rst (sections 4, 5 and 7.8) and runs/handoff_views.rst
+- the block holds no metal fill. Without fill 28 of the 60 windows of
+  Metal1 to Metal5 are short of 25%, and the chip must fill them; the
+  project's fill (`make metal-fill`) shows that they can be filled, but its
+  copy was not run through the kit's DRC deck, and its hold and shift
+  timing were not checked. Metal1 to Metal3 stay below the kit's global
+  minimum of 35% over the block with that fill, which the chip's other
+  areas must make up (integration.rst, section 17.4)
+- no placement region holds the table units: every fence tried pushed the
+  units that it left out into the band and overran the 1,266 tracks that
+  cross the band's top (runs/compact_floorplan.rst). The placer keeps the
+  table units beside their macros unaided. Neither a change of the macro
+  arrangement nor of the RTL's long paths was tried, since the first
+  floorplan closed
+- hold repair pads endpoints that meet hold by less than its 0.10 ns margin
+  (1,906 cells); a margin held to the SRAM inputs saved 247 of them but left
+  fast hold at -0.053 ns at global route and was not taken. The global-route
+  stage repairs setup under its margin on a positive worst slack
+- requirement 11 is met at 4.99% on the worst path, within 0.01% of its bar
+- the flow's timer and sign-off may take different registers near the mean
+  clock arrival as the reference of the port budgets; before the clock
+  balance that put 35 output ports 60.5 ps apart in hold at the fast corner
+  (flow pessimistic), and the timer comparison failed on that layout
+- the clock trees of 2.0 and 2.1 are not balanced again, because they do not
+  change: their routed register arrivals spread 0.361 ns (review row 51)
+- dynamic IR drop is not analysed, and the static drop assumes ideal
+  supplies at the block's pins
+- the weaknesses of the testbench listed in doc/verification.rst (sections
+  5.3 and 7.8) hold for the 2.1 bench at the root
 
 ## Build and test
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
 runs the sign-off command on the lock, design, bench, coverage and mutants
-of the grade, the unit benches with their bad cases, the testbench and unit
-benches of the 2.1 copy, takes the layout
+of release 3.0, the unit benches with their bad cases, takes the layout
 through detailed placement, proves the globally placed and stitched netlist
 equal to the RTL, holds the placed design to the floorplan and scan targets
-(and sees both bad floorplans fail), and runs the early sign-off on the
+(and sees the three bad floorplans fail), and runs the early sign-off on the
 placed DEF.
 
 | Target | What it does |
@@ -299,43 +281,39 @@ placed DEF.
 | `make equiv` | equivalence of a netlist (`NETLIST=`) with the RTL |
 | `make bench` | the twelve testbench runs in the simulator |
 | `make units` | unit benches of the table signature, parity errors and announcements |
-| `make layout` | floorplan to detailed placement, timing report and picture |
-| `make finish` | clock tree, routing, fill, extraction, clock report, ECO when needed, GDS and hand-off views |
+| `make layout` | floorplan to detailed placement, timing report, region report and picture |
+| `make finish` | clock tree, routing, clock balance, fill, extraction, clock report, ECO when needed, GDS and hand-off views |
 | `make handoff`, `make handoff-check` | the hand-off views; each read back once |
 | `make scan-sim`, `make xcheck` | scan shift through every chain; four-state reset check |
-| `make check-floorplan` | floorplan, scan and spare-cell targets of the placed design |
+| `make check-floorplan` | floorplan, region, scan and spare-cell targets of the level |
+| `make region-report` | cell area by unit and region, and the nets that cross the band's top |
 | `make rc-correlate`, `make margin-check` | global-route estimate against extraction; stage margins against sign-off |
 | `make timer-compare`, `make kit-timing` | the flow's timer against sign-off; setup on the kit's own cell Liberty |
-| `make signoff-2.0` | release 2.0 from a clean checkout to GDS, its whole sign-off with `--record` and the own checks |
-| `make release-2.0` | the release run of the grade's configuration |
-| `make drc-extra` | the kit's extra DRC rules on the grade's GDS, alone (about an hour) |
-| `make signoff-1.0` | release 1.0 in its worktree, its sign-off from the root and its own checks |
-| `make eco-signoff`, `make eco-release` | release 1.1 likewise; its release run |
-| `make drc-extra-1.1` | the kit's extra DRC rules on the GDS of release 1.1 |
-| `make pins-release` | the table of 1.0's pins that the grade's pins stage places |
-| `make eco21` | release 2.1: patched copy, reference netlist, rewiring, tap report, route, views and proof |
-| `make eco21-registers`, `make eco21-equiv` | the reference's registers against 2.0's; the patched netlist against the 2.1 RTL (each with a bad case) |
-| `make eco21-bench`, `make eco21-units`, `make eco21-bench-old` | the 2.1 testbench and unit benches; the new cases on the 2.0 RTL and model |
-| `make signoff-2.1`, `make release-2.1` | release 2.1's whole sign-off with `--record` and its own checks; its release run |
-| `make drc-extra-2.1` | the kit's extra DRC rules on the 2.1 GDS |
-| `make metal-density`, `make fill-estimate` | metal density of a GDS (`FILL_LAYOUT=`); setup slack with the chip's fill |
-| `make signoff` | `make signoff-2.0`, `make signoff-2.1`, `make signoff-1.0` and `make eco-signoff` |
+| `make clock-spread` | the routed register arrivals of `clk_core` against 0.20 ns |
+| `make area-account` | the cells that the flow adds over synthesis, by kind |
+| `make metal-fill`, `make metal-fill-windows`, `make metal-fill-timing` | fill of a copy of the layout; its density windows; its timing cost |
+| `make density-windows` | the kit's density windows of a GDS (`DENSITY_GDS=`) |
+| `make signoff-3.0`, `make release-3.0` | release 3.0 to GDS, its whole sign-off with `--record` and its own checks; its release run |
+| `make drc-extra` | the kit's extra DRC rules on the 3.0 GDS, alone (about an hour) |
+| `make signoff-2.0`, `make signoff-2.1` | releases 2.0 and 2.1 in their worktree, sign-off from the root and their own checks |
+| `make release-2.0`, `make release-2.1`, `make drc-extra-2.0`, `make drc-extra-2.1` | their release runs and extra DRC rules |
+| `make signoff-1.0`, `make eco-signoff`, `make eco-release` | releases 1.0 and 1.1 likewise |
+| `make signoff` | all five releases, as described above |
 | `make ci` | the CI run described above |
 
 Stages are redone when the content of their inputs changes. The routed
 database, GDS and views are not committed: `make finish` rebuilds them under
-`build/ddsfw_133/layout` and `build/ddsfw_133/handoff`, `make eco21`
-rebuilds release 2.1 under `build/ddsfw_133_eco`, the releases 1.0 and 1.1
-are built under `build/release/build`, and `build/` may be a link to a
-scratch disk.
+`build/ddsfw_compact/layout` and `build/ddsfw_compact/handoff`, the older
+releases are built under `build/release_2/build` and `build/release/build`,
+and `build/` may be a link to a scratch disk.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff` (configuration
-of the grade in [signoff/ddsfw_133.toml](signoff/ddsfw_133.toml), of release
-2.1 in [signoff/ddsfw_133_eco.toml](signoff/ddsfw_133_eco.toml), with the
-specification's locked limits in `signoff/ddsfw_133.limits.toml`), the IHP
-SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLayout, Verilator and git (for the
-release worktree), and the synthesis, layout, simulation and equivalence
-tools that [tools/README.rst](tools/README.rst) names with their versions
-and the steps they run.
+of release 3.0 in [signoff/ddsfw_compact.toml](signoff/ddsfw_compact.toml)
+with the specification's locked limits in
+`signoff/ddsfw_compact.limits.toml`, and one configuration for each older
+release), the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLayout, Verilator
+and git (for the release worktrees), and the synthesis, layout, simulation
+and equivalence tools that [tools/README.rst](tools/README.rst) names with
+their versions and the steps they run.
