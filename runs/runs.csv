@@ -96,7 +96,7 @@ fp-compact-6,2026-12-22,148d266,grt,0.451,0.000,,6 tracks over the adjusted capa
 fp-compact-7,2026-12-22,148d266,grt,0.374,0.000,,172 tracks over the adjusted capacity,,,,T7: T6 with 100 um channels; band 62.2%; 934 band-to-spine nets; copy not committed
 signoff-14,2026-12-22,9d8595a,signoff,0.560,0.000,0.068,,0,1126579,56908,make signoff-2.0 from the root after the fold in the working build: worktree of 8664fec rebuilt 2.0 to final DEF 68e65f39... and GDS c64ad9f5...; SIGNOFF PASS ddsfw_133 31 checks incl. lock and record without --record; own checks of 2.0 pass in the worktree; 14 min
 signoff-15,2026-12-22,9d8595a,signoff,0.560,0.000,0.068,,0,1126579,56908,make signoff-2.1 from the root after the fold: 2.1 final DEF 5bc6fb63... and GDS c5197c67...; SIGNOFF PASS ddsfw_133-eco 31 checks incl. lock frozen and record; eco21 own checks pass in the worktree; 23 min
-signoff-rel-9,2026-12-23,4dbf6cb,signoff,0.659,0.000,0.053,,0,1091138,54516,make signoff-1.0 in the working build after the fold: final DEF and GDS equal the released sha256; SIGNOFF PASS ddsfw 30 checks; own checks of 1.0 pass
+signoff-rel-9,2026-12-23,a15a550,signoff,0.659,0.000,0.053,,0,1091138,54516,make signoff-1.0 in the working build after the fold: final DEF and GDS equal the released sha256; SIGNOFF PASS ddsfw 30 checks; own checks of 1.0 pass
 signoff-rel-10,2026-12-23,2ead665,signoff,0.654,0.000,0.053,,0,1103966,55812,make eco-signoff in the working build after the fold: final DEF and GDS equal the released sha256; SIGNOFF PASS ddsfw-eco 31 checks; own checks of 1.1 pass; 17 min
 signoff-16,2026-12-22,148d266,signoff,0.444,0.000,0.080,,0,1120835,56335,first whole sign-off of release 3.0 before the clock balance stage: SIGNOFF FAIL on record alone (no ddsfw_compact rows yet); own checks pass but timer-compare (fast hold: 35 output ports 60.5 ps apart from another reference register)
 cb-1,2026-12-23,9a9e2bc,final,0.153,0.000,0.066,,0,,,clock balance stage on the 3.0 routed tree: register arrival spread 0.245 to 0.172 ns (slow late) in one round; 4 buffers added 1 removed 9 resized; mean +8 ps; flow setup and hold on the kit Liberty
