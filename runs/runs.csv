@@ -104,3 +104,5 @@ signoff-17,2026-12-23,2ead665,signoff,0.444,0.000,0.085,,0,1120867,56338,make si
 release-5,2026-12-23,fde95e0,signoff,0.444,0.000,0.085,,0,1120867,56338,make release-3.0: SIGNOFF PASS ddsfw_compact 31 checks incl. lock frozen goals and record; nothing pending
 hold-1,2026-12-23,2ead665,grt,0.225,0.000,0.071,4 tracks over the adjusted capacity,,,,trial: hold margin 0.03 with 0.07 more as hold uncertainty on the SRAM clock pins: 1659 hold buffers instead of 1906; global route fast hold -0.053 before repair; clock balance stopped on 2 ps of setup (0.222 to 0.220); not taken
 equiv-final-1,2026-12-23,2ead665,equiv,,,,,,,,final netlist of 3.0 proved EQUIVALENT to the RTL (scan_en held at 0; 9 macros compared at their pins)
+drc-extra-6,2026-12-23,2ead665,drc,,,,,0,,,make drc-extra on the 3.0 GDS (final GDS 36d670ac...): the kit's extra rules pass with no marker in 28 min; density not checked; SRAMs as black boxes
+ci-11,2026-12-23,c6c2590,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: pass in 6 min 14 s beside a make signoff and the extra DRC rules

@@ -83,7 +83,7 @@ otherwise.
 | Coverage, bench | 90% lines and branches | 99.5%, 98.5% | signoff-17 |
 | Mutants | 85% and 70% | 90%, 85% | signoff-17 |
 | DRC, main rules | no marker | 0 | signoff-17 |
-| DRC, kit's extra rules | no marker | see drc-extra-6 | drc-extra-6 |
+| DRC, kit's extra rules | no marker | 0 (metal density not checked, SRAMs as black boxes) | drc-extra-6, `make drc-extra` |
 | Release run | SIGNOFF PASS, nothing open | SIGNOFF PASS, 31 checks with lock, frozen, goals and record; nothing pending | release-5 |
 
 Power on the workload is 59.38 mW at the typical corner against 59.98 mW
