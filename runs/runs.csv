@@ -106,3 +106,8 @@ hold-1,2026-12-23,2ead665,grt,0.225,0.000,0.071,4 tracks over the adjusted capac
 equiv-final-1,2026-12-23,2ead665,equiv,,,,,,,,final netlist of 3.0 proved EQUIVALENT to the RTL (scan_en held at 0; 9 macros compared at their pins)
 drc-extra-6,2026-12-23,2ead665,drc,,,,,0,,,make drc-extra on the 3.0 GDS (final GDS 36d670ac...): the kit's extra rules pass with no marker in 28 min; density not checked; SRAMs as black boxes
 ci-11,2026-12-23,c6c2590,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: pass in 6 min 14 s beside a make signoff and the extra DRC rules
+signoff-18,2026-12-23,fde95e0,signoff,0.444,0.000,0.085,,0,1120867,56338,make signoff from a fresh clone (3.0 part): final DEF fbef9006... and GDS 36d670ac... as in the working build; SIGNOFF PASS ddsfw_compact 29 checks (lock N/A outside the project folder) with --record leaving runs/signoff.csv unchanged; every own check passes
+signoff-19,2026-12-23,fde95e0,signoff,0.560,0.000,0.068,,0,1126579,56908,make signoff from a fresh clone (2.1 part): worktree of 8664fec rebuilt 2.0 and 2.1 to their released DEF and GDS sha256; SIGNOFF PASS ddsfw_133-eco 30 checks (lock N/A); eco21 own checks pass
+signoff-20,2026-12-23,fde95e0,signoff,0.560,0.000,0.068,,0,1126579,56908,make signoff from a fresh clone (2.0 part): SIGNOFF PASS ddsfw_133 30 checks (lock N/A); own checks of 2.0 pass
+signoff-rel-11,2026-12-23,fde95e0,signoff,0.659,0.000,0.053,,0,1091138,54516,make signoff from a fresh clone (1.0 part): final DEF and GDS equal the released sha256; SIGNOFF PASS ddsfw 29 checks (lock N/A); own checks of 1.0 pass
+signoff-rel-12,2026-12-23,fde95e0,signoff,0.654,0.000,0.053,,0,1103966,55812,make signoff from a fresh clone (1.1 part): final DEF and GDS equal the released sha256; SIGNOFF PASS ddsfw-eco 30 checks (lock N/A); own checks of 1.1 pass; whole make signoff in two streams exit 0 in 68 min

@@ -167,3 +167,24 @@ Metal1 33.3 %, Metal2 27.7 %, Metal3 28.6 %, Metal4 31.1 % and Metal5
 +0.409 ns) and 25.8 ps on the kit's (+0.153 to +0.127 ns), with the fill
 extracted as grounded metal. The kit's DRC deck was not run on the filled
 copy, and its hold and shift timing were not checked.
+
+7. Every Release from a Fresh Clone
+===================================
+
+``make signoff`` ran on a fresh clone of commit fde95e0 in 68 minutes,
+with release 1.0 built first and then two streams side by side. Every
+final DEF and GDS of 1.0 to 2.1 equalled its released sha256, and 3.0
+rebuilt the final DEF ``fbef9006...`` and GDS ``36d670ac...`` of the working
+build byte for byte. The lock is not applicable outside the project folder,
+where it has nothing to compare::
+
+    SIGNOFF PASS ddsfw_compact: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF PASS ddsfw_133-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS ddsfw_133: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS ddsfw: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS ddsfw-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Every own check of every release passed, with its bad cases (signoff-18 to
+signoff-20, signoff-rel-11 and signoff-rel-12). The clone was made before
+the proof of the final netlist joined ``make own-checks``, which ran on its
+own as equiv-final-1.
