@@ -83,7 +83,7 @@ set balance_path_count   50
 # the old mean is reached (the participant registers that feed the SRAMs
 # may come only about 0.1 ns earlier for hold); with 0.060 the stage reached
 # 0.187 ns with the mean 0.027 ns higher, and sign-off's setup fell from
-# 0.560 to 0.532 ns on that port path (tools/README.rst, section 9).
+# 0.560 to 0.532 ns on that port path (tools/README.rst, section 10).
 set balance_mean_band      0.000
 set balance_mean_tolerance [stage_setting CLOCK_BALANCE_MEAN_RISE]
 
@@ -97,9 +97,12 @@ set balance_setup_strict   {{func slow}}
 # more than balance_sram_short (ns) is moved up the tree where that brings
 # the lead nearer, and the clock of any other SRAM may move by the tolerance
 # (ns) at most. On 2.0 the routed clock of participant SRAM 0 came 0.145 ns
-# short, and set the block's hold slack at its data inputs.
+# short, and set the block's hold slack at its data inputs. Resizing a
+# buffer that an SRAM branch shares with a balanced subtree moved that SRAM's
+# clock by just over 0.010 ns on 3.0 (trial hold-8), with setup and hold
+# unchanged, so the tolerance is 0.015 ns.
 set balance_sram_short     0.10
-set balance_sram_tolerance 0.010
+set balance_sram_tolerance 0.015
 
 set balance_modes        {func shift}
 set balance_corners      {slow fast}

@@ -28,9 +28,11 @@ proc read_list {name} {
 source [file join [file dirname [info script]] margins.tcl]
 set cts_setup_margin   $setup_margin(cts)
 
-# Hold margin at both corners. The SRAM inputs needed 0.1 ns over the
-# estimate to pass with extracted wires.
-set cts_hold_margin    0.10
+# Hold repair behind the tree mends only the ends that miss hold. The
+# global-route stage pads to its margin on routed estimates, and padding here
+# to 0.10 ns had placed 1,253 buffers, after which that stage still found
+# 1,038 ends under its margin.
+set cts_hold_margin    0.0
 
 # The SRAM clock lead is a layout setting, since placement timing plans it too
 set sram_clock_pin     A_CLK
@@ -99,6 +101,11 @@ foreach inst [$block getInsts] {
 set cts_options {}
 set cts_hook [file join [file dirname [info script]] .. tools cts_hook.tcl]
 if {[file exists $cts_hook]} { source $cts_hook }
+
+# So is padding only the ends under the hold margin
+set hold_repair_options {}
+set repair_hook [file join [file dirname [info script]] .. tools repair_hook.tcl]
+if {[file exists $repair_hook]} { source $repair_hook }
 
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
@@ -318,7 +325,7 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 set hold_cells [read_list hold_cells.txt]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin {*}$hold_repair_options
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]

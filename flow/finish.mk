@@ -43,9 +43,10 @@ FINISH_SCRIPTS := flow/cts.tcl flow/route.tcl flow/clock_balance.tcl flow/finish
 # Stamps as in layout.mk: the sha256 of the script, the common scripts, the
 # stage's own inputs and the stamp of the stage before it, with the step
 # that the script is run for.
-cts_inputs   := $(LAYOUT_LIBS_FAST) $(LAYOUT_SDC) constraints/ddsfw_ports.sdc $(wildcard tools/cts_hook.tcl) \
+cts_inputs   := $(LAYOUT_LIBS_FAST) $(LAYOUT_SDC) constraints/ddsfw_ports.sdc \
+                $(wildcard tools/cts_hook.tcl tools/repair_hook.tcl) \
                 $(addprefix $(LAYOUT_KIT_LISTS)/,clock_cells.txt hold_cells.txt barred.txt)
-grt_inputs   := $(LAYOUT_LIBS_FAST) $(LAYOUT_KIT_LISTS)/hold_cells.txt
+grt_inputs   := $(LAYOUT_LIBS_FAST) $(LAYOUT_KIT_LISTS)/hold_cells.txt $(wildcard tools/repair_hook.tcl)
 route_inputs := $(LAYOUT_RCX_RULES)
 clock_balance_inputs := $(LAYOUT_LIBS_FAST) $(LAYOUT_SDC) $(LAYOUT_SDC_SHIFT) constraints/ddsfw_ports.sdc \
                 $(LAYOUT_RCX_RULES) $(LAYOUT_TECH_LEF) $(LAYOUT_LEFS) flow/eco_timing.tcl \
