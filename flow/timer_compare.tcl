@@ -67,6 +67,66 @@ if {![info exists signoff_worst]} { stop "$signoff_file has no worst $side row" 
 
 if {[catch { read_signoff_timing $libs $database $spef $sdc } message]} { stop $message }
 
+# ------------------------------------------------------------------------------
+# Reference registers of the port budgets
+# ------------------------------------------------------------------------------
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which each timer picks from its own arrivals. Many registers lie within a
+# picosecond of the mean, and where the two timers pick different ones the
+# port paths differ by the clock path that each shares with the port
+# registers (69.8 ps of output hold in trial hold-9). For the slack
+# comparison the ports are timed against sign-off's reference registers,
+# read from the constraints that sign-off wrote for the same corner, and a
+# different pick of the flow's own is reported.
+set reference_notes {}
+if {$compare_step eq "slack"} {
+  set effective_file $::env(COMPARE_EFFECTIVE)
+  if {![file readable $effective_file]} { stop "$effective_file is missing" }
+  set file [open $effective_file r]
+  set commands [split [string map [list \\\n " "] [read $file]] \n]
+  close $file
+
+  set port_delays [dict create]
+  set references [dict create]
+  foreach command $commands {
+    if {![regexp {^set_(input|output)_delay } $command]} continue
+    if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $command -> clock]} {
+      stop "cannot read the clock of '$command' in $effective_file"
+    }
+    if {![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $command -> pin]} continue
+    if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
+      stop "$clock has two reference registers in $effective_file"
+    }
+    dict set references $clock $pin
+    dict lappend port_delays $clock $command
+  }
+  if {![dict size $references]} { stop "no port delay of $effective_file names a reference register" }
+
+  dict for {clock pin} $references {
+    if {[llength [get_pins -quiet $pin]] != 1} { stop "reference register $pin is not in the database" }
+    set own [lindex [at_mean_arrival $clock] end]
+    set own [expr {$own eq $clock ? "none" : [get_full_name $own]}]
+    if {$own eq $pin} {
+      lappend reference_notes "$clock reference $pin on both"
+      continue
+    }
+    lappend reference_notes "$clock reference $pin of sign-off, $own of the flow"
+    set ports [dict create input {} output {}]
+    foreach command [dict get $port_delays $clock] {
+      if {![regexp {^set_(input|output)_delay .*\[get_ports \{([^\}]+)\}\]$} $command -> direction port]} {
+        stop "cannot read the port of '$command' in $effective_file"
+      }
+      dict lappend ports $direction $port
+    }
+    dict for {direction names} $ports {
+      if {[llength $names]} { unset_${direction}_delay -clock $clock [get_ports [lsort -unique $names]] }
+    }
+    foreach command [dict get $port_delays $clock] { eval $command }
+  }
+  foreach note $reference_notes { puts "timer-compare: $note" }
+}
+
 proc endpoint_slack {name side} {
   set pins [get_pins -quiet $name]
   if {[llength $pins] != 1} { set pins [get_ports -quiet $name] }
@@ -174,6 +234,7 @@ set verdict [expr {$over ? "FAIL" : "PASS"}]
 set report [open $report_file w]
 puts $report "Corner $corner, $check, database $database, parasitics $spef, sign-off $signoff_file"
 puts $report "Liberty [join $libs {, }]"
+foreach note $reference_notes { puts $report "Port budgets: $note" }
 puts $report [format $table_format endpoint timer signoff difference]
 foreach row $rows {
   puts $report [format $row_format {*}$row]

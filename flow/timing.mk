@@ -66,18 +66,20 @@ margin-check: $(TIMING_LAYOUT)/grt.def $(LAYOUT_KIT_LISTS)/barred.txt
 # Endpoint slack of the flow's final timing set-up, on the flow's own
 # extraction and with sign-off's Liberty swapped in, against the sign-off
 # table of the same layout: the worst 100 setup endpoints at the slow corner
-# and the worst 100 hold endpoints at the fast one, each within 20 ps.
+# and the worst 100 hold endpoints at the fast one, each within 20 ps. The
+# ports are timed against the reference registers of sign-off's constraints
+# of the same corner (effective.sdc beside its table).
 TIMER_DIR     ?= $(BUILD)/timer_compare
 TIMER_BAD_DIR := $(TIMER_DIR)/bad
 
-# $(1) corner, $(2) Liberty, $(3) sign-off table, $(4) report, $(5) log
+# $(1) corner, $(2) Liberty, $(3) sign-off table, $(4) report, $(5) log, $(6) sign-off constraints
 timer_compare_run = env COMPARE_STEP=slack COMPARE_CORNER=$(1) COMPARE_LIBS="$(2)" COMPARE_SIGNOFF=$(3) \
   COMPARE_DB=$(TIMING_LAYOUT)/final.odb COMPARE_SPEF=$(TIMING_LAYOUT)/final_$(1).spef COMPARE_SDC=$(TIMING_SDC) \
-  COMPARE_REPORT=$(4) $(PNR) -exit -no_init flow/timer_compare.tcl > $(5) 2>&1
+  COMPARE_EFFECTIVE=$(6) COMPARE_REPORT=$(4) $(PNR) -exit -no_init flow/timer_compare.tcl > $(5) 2>&1
 
 # $(1) corner, $(2) Liberty, $(3) sign-off table
 define timer_compare_corner
-$(call timer_compare_run,$(1),$(2),$(3),$(TIMER_DIR)/compare_$(1).rpt,$(TIMER_DIR)/compare_$(1).log) || status=1; \
+$(call timer_compare_run,$(1),$(2),$(3),$(TIMER_DIR)/compare_$(1).rpt,$(TIMER_DIR)/compare_$(1).log,$(dir $(3))effective.sdc) || status=1; \
 grep -E '^timer-compare' $(TIMER_DIR)/compare_$(1).log || { tail -n 20 $(TIMER_DIR)/compare_$(1).log; status=1; };
 endef
 
@@ -88,8 +90,9 @@ timer-compare: $(TIMING_LAYOUT)/final_slow.spef $(TIMING_LAYOUT)/final_fast.spef
 	$(call timer_compare_corner,fast,$(SIGNOFF_LIBS_FAST),$(signoff_table_fast)) \
 	exit $$status
 
-# Two bad cases, each of which must fail the slow corner: the worst setup
-# slack of the sign-off table moved by 30 ps, and the kit's cell Liberty
+# Three bad cases, each of which must fail the slow corner: the worst setup
+# slack of the sign-off table moved by 30 ps, the kit's cell Liberty, and
+# sign-off's constraints without their reference registers
 timer-compare-bad: $(TIMING_LAYOUT)/final_slow.spef $(signoff_table_slow)
 	@mkdir -p $(TIMER_BAD_DIR)
 	@awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$1 == "slack" && $$2 == "max" && (!at || $$5 < worst)) { worst = $$5; at = FNR } next } \
@@ -100,13 +103,23 @@ timer-compare-bad: $(TIMING_LAYOUT)/final_slow.spef $(signoff_table_slow)
 	  IFS=: read -r name table fault <<< "$$entry"; \
 	  log=$(TIMER_BAD_DIR)/$$name.log; \
 	  libs="$(SIGNOFF_LIBS_SLOW)"; [ $$name = kit_liberty ] && libs="$(LAYOUT_LIBS)"; \
-	  if $(call timer_compare_run,slow,$$libs,$$table,$(TIMER_BAD_DIR)/$$name.rpt,$$log); then \
+	  if $(call timer_compare_run,slow,$$libs,$$table,$(TIMER_BAD_DIR)/$$name.rpt,$$log,$(dir $(signoff_table_slow))effective.sdc); then \
 	    echo "timer-compare-bad: $$name passed, see $$log"; exit 1; \
 	  fi; \
 	  grep '^timer-compare' $$log || true; \
 	  grep -q "^timer-compare: slow setup.*$$fault$$" $$log || { echo "timer-compare-bad: $$name failed without '$$fault', see $$log"; exit 1; }; \
 	  echo "timer-compare-bad: $$name failed as expected"; \
 	done
+	@sed -E 's/ -reference_pin \[get_pins \{[^}]+\}\]//' $(dir $(signoff_table_slow))effective.sdc > $(TIMER_BAD_DIR)/no_reference.sdc
+	@! grep -q -- '-reference_pin' $(TIMER_BAD_DIR)/no_reference.sdc
+	@log=$(TIMER_BAD_DIR)/no_reference.log; \
+	if $(call timer_compare_run,slow,$(SIGNOFF_LIBS_SLOW),$(signoff_table_slow),$(TIMER_BAD_DIR)/no_reference.rpt,$$log,$(TIMER_BAD_DIR)/no_reference.sdc); then \
+	  echo "timer-compare-bad: no_reference passed, see $$log"; exit 1; \
+	fi; \
+	grep '^timer-compare' $$log || true; \
+	grep -q '^timer-compare: no port delay of .* names a reference register$$' $$log \
+	  || { echo "timer-compare-bad: no_reference failed for another cause, see $$log"; exit 1; }; \
+	echo "timer-compare-bad: no_reference failed as expected"
 
 # ------------------------------------------------------------------------------
 # Setup with the kit's cell Liberty
