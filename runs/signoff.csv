@@ -70,17 +70,17 @@ ddsfw_133-eco,wire_length_um,4.19424e+06
 ddsfw_compact,bench_cycles_per_check,3.229
 ddsfw_compact,bench_ingress_gbps,8.5333
 ddsfw_compact,bench_verdict_latency_cycles,11
-ddsfw_compact,cell_area_um2,1.12087e+06
+ddsfw_compact,cell_area_um2,1.10845e+06
 ddsfw_compact,core_area_um2,2.859e+06
 ddsfw_compact,die_area_um2,2.94032e+06
 ddsfw_compact,die_aspect_ratio,1.29987
 ddsfw_compact,excepted_endpoints,4292
 ddsfw_compact,exceptions,10
-ddsfw_compact,hold_slack_ns,0.085387
+ddsfw_compact,hold_slack_ns,0.032821
 ddsfw_compact,max_delays_ns,55.5
 ddsfw_compact,period_ns,7.5
-ddsfw_compact,power_mw,59.3779
-ddsfw_compact,setup_slack_ns,0.44405
+ddsfw_compact,power_mw,59.278
+ddsfw_compact,setup_slack_ns,0.456907
 ddsfw_compact,synth_cells,42900
 ddsfw_compact,timed_endpoints,46240
-ddsfw_compact,wire_length_um,3.92122e+06
+ddsfw_compact,wire_length_um,3.89821e+06
