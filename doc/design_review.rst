@@ -15,7 +15,8 @@ trials. Rows 33 to 38 come from the review of the plan of release 2.1, the
 metal-only change, and rows 39 to 42 from a review of release 2.0 as
 released. Rows 43 to 47 come from the review of the plan of release 3.0,
 the compact derivative, rows 48 to 51 from a review of release 2.1 as
-released, and row 52 from the floorplan trials of release 3.0. Every fix is part of the specification in plan.rst and
+released, and rows 52 to 55 from the floorplan and repair trials of
+release 3.0. Every fix is part of the specification in plan.rst and
 interface.rst, which now hold the change of release 1.1.
 
 Bench runs are named by their test argument. All twelve bench runs pass on the
@@ -460,10 +461,11 @@ that covers it.
        1 to 2 um spacing in the narrow room between routes; the SRAMs' own
        metal is dense. A fill of 1 to 5 um shapes at 0.5 um from metal,
        kept off the SRAMs, pins and clock nets, brings every window of a
-       copy of 3.0 to 27.7 % or more for 35 ps of setup. The signed-off
+       copy of 3.0 to 28.0 % or more for 161 ps of setup, most of it on
+       one clock-gate enable with a 0.69 mm input net. The signed-off
        block holds no fill (integration.rst, section 17.4).
      - ``make metal-fill-windows`` and ``metal-fill-timing`` on 3.0
-       (signoff-17); ``make density-windows-bad``.
+       (signoff-21); ``make density-windows-bad``.
    * - 49
      - Release 2.1 review. The README's size rows say "64,000 at most",
        which is not sign-off's bar.
@@ -477,7 +479,7 @@ that covers it.
      - minor
      - The README gives 3.0's power beside 2.1's, from sign-off's power
        check on the same workload, and says what the method leaves out.
-     - signoff-16: 59.36 mW (3.0) against 59.98 mW (2.1).
+     - signoff-21: 59.28 mW (3.0) against 59.98 mW (2.1).
    * - 51
      - Release 2.1 review. The clock tree of 2.x is not balanced on
        extracted arrivals.
@@ -485,7 +487,7 @@ that covers it.
      - Open for 2.0 and 2.1, whose trees do not change. Release 3.0
        balances its routed tree in a stage of its own (plan.rst, section
        16.5).
-     - ``make clock-spread`` on 3.0: 0.172 ns (cb-1, signoff-17), and its
+     - ``make clock-spread`` on 3.0: 0.174 ns (signoff-21), and its
        bad case on the 0.361 ns report of 2.0.
    * - 52
      - Release 3.0 floorplan trials. Fences that hold the table units in
@@ -496,6 +498,41 @@ that covers it.
      - No unit has a fence; the placer keeps the table units beside their
        macros. The region report counts the crossing nets.
      - fp-compact-1 to fp-compact-7 (runs/compact_floorplan.rst).
+   * - 53
+     - Release 3.0, step 5 of the area account. Hold repair padded every
+       end under 0.10 ns at the tree and global-route stages, and the
+       router's repair also padded ends above the margin: 1,906 cells,
+       where sign-off's fast hold ended at +0.085 ns.
+     - minor
+     - The tree stage mends only misses, and the global-route stage pads
+       the ends under 0.05 ns to 0.05 ns, the measured loss of 0.045 ns
+       at SRAM data inputs from that estimate to sign-off. 882 hold cells,
+       fast hold +0.033 ns (runs/signoff_3_0.rst, section 4).
+     - signoff-21 and ``make area-account``; trials hold-2 to hold-10.
+   * - 54
+     - Release 3.0 repair trials. Setup repair of the failing paths alone
+       at the global-route stage leaves long nets on weak drivers, whose
+       estimate reads up to twice their extracted capacitance, and
+       requirement 11 fails at 7.9 % to 10.6 %.
+     - serious
+     - The default repair, which also sizes met paths, stays at the tree
+       and global-route stages, and the README lists it as open.
+       Requirement 11 is met at 4.80 %.
+     - hold-6, hold-7 and hold-10 fail ``make rc-correlate``; signoff-21
+       passes it.
+   * - 55
+     - Release 3.0 repair trials. The router's timer and sign-off pick
+       different reference registers for the port budgets among hundreds
+       within 1 ps of the mean arrival, and the timer comparison failed by
+       69.8 ps on 5 output ports while every register agreed within
+       0.3 ps.
+     - minor
+     - The comparison times the ports against sign-off's reference
+       registers, read from its constraints of the same corner, and
+       reports the flow's own pick. The flow's stages keep their own pick
+       (outputs 70 ps pessimistic in hold), listed in the README.
+     - ``make timer-compare`` on signoff-21, and its third bad case,
+       sign-off's constraints without reference registers.
 
 The throughput targets are covered by test=workload, which passes at
 7.68 Gb/s on the ingress and 3.23 cycles per check.

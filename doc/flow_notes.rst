@@ -163,7 +163,10 @@ more time and takes it from the SRAM input hold (plan.rst, section 10.2).
   with a free load slot are taken. A first pass takes 0.30 ns as the branch
   delay, and a second pass takes the measured delay and chooses again.
 * The branch buffers are kept by ``dont_touch``, and hold repair follows
-  with a margin of 0.10 ns at the slow and fast corners.
+  at the slow and fast corners. Releases 1.0 to 2.1 pad to a margin of
+  0.10 ns here and at the global route. Release 3.0 mends only the ends
+  that miss hold here and pads to 0.05 ns at the global route
+  (section 15.5).
 
 The tree itself has ``sg13g2_buf_8`` at its root, at most 8 loads on a net
 and a skew bound of 0.20 ns. The skew bound is an option of the router's
@@ -1132,10 +1135,12 @@ Stage                  Change
                        (``FINISH_SOURCE``)
 =====================  ========================================================
 
-Every other setting, the margins of section 6 and the per-layer RC of
-``flow/layer_rc.tcl`` are those of release 2.0. The RC fit was not made
-again: on the 3.0 layout the 200 worst paths lie within 4.99 % of
-extraction, so it still holds, with no room left.
+Every other setting, the setup margins of section 6 and the per-layer RC of
+``flow/layer_rc.tcl`` are those of release 2.0. The hold repair is that of
+section 15.5. The RC fit was not made again. A fit to a 3.0 layout (trial
+hold-10) moved the capacitance of no layer by more than 7 %, and on the
+released 3.0 layout the 200 worst paths lie within 5 % of extraction
+(runs/signoff_3_0.rst, section 3).
 
 15.2 Floorplan Trials
 ---------------------
@@ -1166,13 +1171,14 @@ slack with both of their ends moved, places only the new and resized
 cells, routes only the changed nets and measures again. It fails when the
 spread stays over ``CLOCK_SPREAD_LIMIT`` (0.20 ns), when setup at the slow
 corner or hold at either corner ends worse, when the mean rises by more
-than ``CLOCK_BALANCE_MEAN_RISE`` (0.060 ns), or when an SRAM clock leaves
-its lead. Held to a rise of 3 ps it failed on both the 2.0 and the 3.0
-layout. On 3.0 one round took 197 s.
+than ``CLOCK_BALANCE_MEAN_RISE`` (0.060 ns), or when an SRAM clock moves
+away from its lead by more than 0.015 ns. Held to a rise of 3 ps it failed
+on both the 2.0 and the 3.0 layout. On 3.0 one round took about 130 s.
 
-The strict rule on setup also stopped a trial with a lower hold margin
-(runs/signoff_3_0.rst, section 4), where one move cost 2 ps of setup on a
-layout that had 70 ps more than the released one.
+The strict rules stopped three trials of the hold repair (runs/runs.csv):
+hold-1 on 2 ps of setup, hold-5 on 1 ps of slow hold, and hold-8 on an SRAM
+clock that a shared buffer's resize moved by just over 0.010 ns, the
+tolerance then, with setup and hold unchanged.
 
 15.4 Fill of a Copy
 -------------------
@@ -1186,3 +1192,29 @@ fill as grounded wires for extraction (``final_fill_wires.def``) and adds
 the fill to the copy's GDS in a cell of its own, since the GDS merge stops
 at the cell that the DEF reader makes for fill. The signed-off layout is not
 touched.
+
+
+15.5 Repair Over Synthesis
+--------------------------
+
+The tree stage mends only the ends that miss hold, since the global-route
+stage times them again on routed estimates and pads to its margin. That
+margin is 0.05 ns. From the global-route estimate to sign-off the SRAM data
+inputs within 0.05 ns of the margin lost up to 0.045 ns of hold slack, and
+register inputs up to 0.018 ns, and the margin covers the larger. Both
+stages pad only the ends under the margin, and only to it, which is an
+option of the router's own that tools/repair_hook.tcl adds. At 0.10 ns and
+with the default padding the two stages had placed 1,906 hold cells, and
+they now place 882.
+
+Setup repair keeps the router's default, which sizes every cell of the
+stage's paths together, met or not. Repair of the failing paths alone was
+tried at the tree stage, where it changed no cell and left a clock-gate
+enable at -0.773 ns on placement estimates, and at the global-route stage,
+where it left long nets on weak drivers. Their global-route estimate reads
+up to twice their extracted capacitance, because the estimate leads them
+round the macro columns and prices Metal5 over the macros at the fitted
+average, and requirement 11 then failed at 7.9 % to 10.6 %
+(runs/signoff_3_0.rst, section 4). At the placement stage the failing paths
+miss by 4 ns, and repair of those paths alone took the target as out of
+reach.

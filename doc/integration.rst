@@ -767,8 +767,10 @@ budgets, scan chains and supply pins are those of 2.1, and the sections
 above hold for it except where this section differs. Its hand-off views
 (GDS, LEF, Liberty for each mode and corner, netlist, SPEF and SDC) are
 written by ``make finish`` under ``build/ddsfw_compact/handoff`` and were
-read back by ``make handoff-check`` (signoff-17). The final DEF and GDS of
-the layout have the sha256 ``fbef9006...`` and ``36d670ac...``.
+read back by ``make handoff-check`` (signoff-21). The final DEF and GDS of
+the layout have the sha256 ``8978bba9...`` and ``875c6913...``. A first
+layout of 3.0 (``fbef9006...``, signoff-17) padded hold to a larger margin
+and is replaced. Its outline, pins and ports are the same.
 
 17.1 Outline
 ------------
@@ -826,16 +828,16 @@ Net      Stripe centres, y (um)
 =======  ==================================================
 
 The static drop of the block's own grid is 0.25 % on ``VDD`` and 0.23 % on
-``VSS`` (estimates, at the workload's 59.38 mW), which leaves 2.75 % and
+``VSS`` (estimates, at the workload's 59.28 mW), which leaves 2.75 % and
 2.77 % of the 3 % limit to the chip above the pins.
 
 17.4 Metal Density and Fill
 ---------------------------
 
-The block holds no metal fill, as in 2.1. Its own metal leaves 28 of the 60
-windows of Metal1 to Metal5 below the kit's window minimum of 25 %: every
-Metal5 window (8.2 % at the lowest) and the south row of Metal2 to Metal4,
-over the logic band and the spine. The SRAMs' own metal is dense (37 to
+The block holds no metal fill, as in 2.1. Its own metal leaves 27 of the 60
+windows of Metal1 to Metal5 below the kit's window minimum of 25 %: 12 of
+the 15 Metal5 windows (7.5 % at the lowest) and most of the south row of
+Metal2 to Metal4, over the logic band and the spine. The SRAMs' own metal is dense (37 to
 48 %) and is not the cause. The cause is the fill: fills of whole shapes on
 a coarse grid, 1 to 2 um from other metal, fit too few shapes in the narrow
 room between the band's routes.
@@ -848,22 +850,24 @@ block's pins, its clock nets and the die edge (``flow/fill_metal.json``,
 made by ``flow/fill_rules.py`` from the kit's rules). ``make metal-fill``
 puts it into a copy of the final layout. The lowest window of each layer
 is then listed below, with the timing that the fill takes when extracted as
-grounded metal (signoff-17).
+grounded metal (signoff-21).
 
 =========  ==================  ==================
 Layer      Without fill        With the fill
 =========  ==================  ==================
-Metal1     33.3 %              33.3 % (not filled)
-Metal2     16.4 %              27.7 %
-Metal3     20.3 %              28.6 %
-Metal4     16.3 %              31.1 %
-Metal5     8.2 %               31.5 %
+Metal1     33.1 %              33.1 % (not filled)
+Metal2     16.2 %              28.0 %
+Metal3     21.0 %              29.2 %
+Metal4     16.1 %              31.4 %
+Metal5     7.5 %               33.0 %
 =========  ==================  ==================
 
-The fill takes 35 ps of setup at the slow corner on sign-off's Liberty
-(+0.444 to +0.409 ns) and 26 ps on the kit's (+0.153 to +0.127 ns). Its
-hold and shift timing and its DRC in the kit's deck were not checked on
-3.0. Metal1 to Metal3 stay below the kit's global minimum of 35 % over the
+The fill takes 161 ps of setup at the slow corner on sign-off's Liberty
+(+0.457 to +0.295 ns) and 102 ps on the kit's (+0.241 to +0.139 ns), both
+on the enable of counter 27's clock gate, whose 0.69 mm input net gains the
+fill's capacitance. Over the 200 worst endpoints the mean loss is 12 ps on
+sign-off's Liberty. Its hold and shift timing and its DRC in the kit's deck
+were not checked on 3.0. Metal1 to Metal3 stay below the kit's global minimum of 35 % over the
 block, so the chip's fill elsewhere must make that up. The chip may use this
 fill, or its own if that reaches the same windows.
 
@@ -877,17 +881,17 @@ Release 3.0 carries 588 spare cells in 42 clusters of the same mix as 2.0
 17.6 Signed-off Figures
 -----------------------
 
-The figures below come from signoff-17. Power and IR drop are estimates.
+The figures below come from signoff-21. Power and IR drop are estimates.
 
 ===========================================  =============================================
 Figure                                       Value
 ===========================================  =============================================
-Setup slack, func, slow                      +0.444 ns (+0.153 ns on the kit's Liberty)
-Hold slack, func and shift, slow and fast    +0.275 ns, +0.085 ns
-Worst setup slack, shift, slow               +23.06 ns
-Clock latency and skew of ``clk_core``       1.851 ns, 0.166 ns (slow)
-Port skew, slow                              0.086 ns
-Power on the workload (estimate)             59.38 mW
-Cells, synthesized and placed                42,900 and 56,338
-Routed wire                                  3.92 m, none above Metal5
+Setup slack, func, slow                      +0.457 ns (+0.241 ns on the kit's Liberty)
+Hold slack, func and shift, slow and fast    +0.140 ns, +0.033 ns
+Worst setup slack, shift, slow               +23.11 ns
+Clock latency and skew of ``clk_core``       1.840 ns, 0.165 ns (slow)
+Port skew, slow                              0.076 ns
+Power on the workload (estimate)             59.28 mW
+Cells, synthesized and placed                42,900 and 55,241
+Routed wire                                  3.90 m, none above Metal5
 ===========================================  =============================================

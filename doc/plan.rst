@@ -931,7 +931,7 @@ DEF and GDS. The RTL, model and testbench changes of 2.1 were one patch,
 ``eco/release_2_1.patch``, which make applied to a copy in
 ``build/ddsfw_133_eco/src``. Since release 3.0 the 2.1 sources are the
 root's own, and both releases are built in a worktree of commit 8664fec,
-which holds the patch and the scripts named below (section 16.6). The
+which holds the patch and the scripts named below (section 16.7). The
 steps are listed below.
 
 .. list-table::
@@ -1145,15 +1145,36 @@ they spread 0.361 ns, because routing moved them by -0.175 to +0.013 ns
 from the tree builder's estimate. On the first routed layout of 3.0 they
 spread 0.245 ns (1.835 to 2.080 ns, mean 1.953 ns). A balancing stage on
 the routed tree measures them on sign-off's extraction and shifts whole
-subtrees into one window with the kit's clock buffers: in one round it
-added 4 buffers, removed 1 and resized 9, and the spread is 0.172 ns (1.881
-to 2.053 ns, mean 1.962 ns). Sign-off's clock skew is 0.166 ns and its
-clock latency 1.851 ns, against 0.340 ns and 1.994 ns in release 2.1
-(runs/signoff_3_0.rst, section 2). The stage may raise the mean by 60 ps
+subtrees into one window with the kit's clock buffers. On the released
+layout it took the spread from 0.239 ns to 0.174 ns (1.873 to 2.047 ns,
+mean 1.950 ns) in one round, with 7 buffers added, 1 removed and 9 resized.
+Sign-off's clock skew is 0.165 ns and its clock latency 1.840 ns, against
+0.340 ns and 1.994 ns in release 2.1 (runs/signoff_3_0.rst, section 2). The stage may raise the mean by 60 ps
 at most, because the port budgets count from the mean arrival and pay for
 it one for one in setup.
 
-16.6 Releases Before 3.0
+16.6 Cells Added by the Flow
+----------------------------
+
+The flow adds 12,341 cells over the 42,900 of synthesis (281,009 um2):
+10,973 of setup repair, 2,028 of the clock tree, 1,670 ties, 882 of hold
+repair, 588 spares, 450 port buffers and 282 of design repair, less the
+4,532 cells that repair takes out (runs/signoff_3_0.rst, section 4). Hold
+repair pads only the ends that need it. The tree stage mends only the ends
+that miss hold, and the global-route stage pads the ends under 0.05 ns to
+0.05 ns. That margin covers the largest loss of hold slack measured from
+the global-route estimate to sign-off on the ends near it, 0.045 ns at the
+SRAM data inputs (0.018 ns at register inputs), and it leaves +0.033 ns at
+the fast corner. A first layout that padded to 0.10 ns at both stages
+placed 1,906 hold cells, against 882.
+
+Setup repair keeps sizing the cells of met paths at the tree and
+global-route stages. The global-route stage starts above its margin and
+still resizes 1,262 cells (827 up, 435 down). Without that sizing the
+drivers of some long nets stay weak, their global-route estimate reads up
+to twice their extracted capacitance, and requirement 11 failed at 8.8 %.
+
+16.7 Releases Before 3.0
 ------------------------
 
 Releases 2.0 and 2.1 are built in a worktree of commit 8664fec, the last

@@ -799,7 +799,8 @@ Release 3.0 has the function of release 2.1, and the testbench, model and
 unit benches of section 7 are now the sources at the root, equal to the
 locked testbench and model. CI runs the sign-off command's bench, coverage
 and mutant checks on them and the unit benches with their bad cases (make
-ci). The figures below come from the whole sign-off of 3.0, signoff-17.
+ci). The figures below come from the whole sign-off of the released 3.0
+layout, signoff-21, and are the same as on the first layout (signoff-17).
 
 .. list-table::
    :header-rows: 1
@@ -829,4 +830,4 @@ ci). The figures below come from the whole sign-off of 3.0, signoff-17.
 
 The scan shift through all eight chains and the four-state check ran on the
 3.0 netlist, and the final netlist was proved equal to the RTL
-(equiv-final-1). The points of sections 5.3 and 7.8 still hold.
+(signoff-21, and equiv-final-1 on the first layout). The points of sections 5.3 and 7.8 still hold.

@@ -124,3 +124,4 @@ hold-8,2026-12-23,3d5b8a7,clock_balance,,,,,,,,trial: default setup repair at ev
 hold-9,2026-12-23,3d5b8a7,signoff,0.457,0.000,0.033,,0,1108451,55241,trial: hold-8 with an SRAM clock tolerance of 0.015 ns; 882 hold cells; requirement 11 met (200 of 200 worst 4.80%); margins met; timer comparison failed on 5 output ports by 69.8 ps of hold (different reference registers); taken as 771f0ee
 hold-10,2026-12-23,3d5b8a7,signoff,0.481,0.000,0.036,,,,,trial: hold-9 with setup repair of the failing paths alone at the global-route stage; requirement 11 failed: 196 of 200 (worst 8.82%)
 signoff-21,2026-12-23,611347d,signoff,0.457,0.000,0.033,,0,1108451,55241,make signoff-3.0 with --record in the working build on the layout of hold-9: SIGNOFF PASS ddsfw_compact 30 checks; every own check and bad case passes; kit Liberty +0.241; clock spread 0.174; RC fit 200 of 200 (4.80%); margins met; timer comparison 2.2 ps setup and 0.3 ps hold on sign-off's reference registers; hold repair 882 cells (1906 before); fill of a copy: 0 of 60 windows short for 161 ps of setup; 18 min
+release-6,2026-12-23,bd50b4b,signoff,0.457,0.000,0.033,,0,1108451,55241,make release-3.0 on the layout of signoff-21: SIGNOFF PASS ddsfw_compact 31 checks incl. lock frozen goals and record; nothing pending

@@ -34,7 +34,7 @@ their fixes and covering runs in [doc/design_review.rst](doc/design_review.rst).
 | 1.1 | 1.0 with a functional ECO on its routed database | `make eco-signoff` | signoff-eco-2, release-eco-1; rebuilt in signoff-rel-2 to signoff-rel-12 (even) |
 | 2.0 | the function of 1.1 at 133 MHz in the outline, ports and pins of 1.0 | `make signoff-2.0` | signoff-7, release-2; rebuilt in signoff-8, -10, -12, -14 and -20 |
 | 2.1 | 2.0 with a metal-only ECO from its spare gates: counters 10 and 11 independent | `make signoff-2.1` | signoff-9, signoff-11, release-4; rebuilt in signoff-13, -15 and -19 |
-| 3.0 | the function of 2.1 at 133 MHz in the 1,955 x 1,504 um slot, clock tree balanced on the routed tree | `make signoff-3.0` | signoff-17, release-5; rebuilt in signoff-18 |
+| 3.0 | the function of 2.1 at 133 MHz in the 1,955 x 1,504 um slot, clock tree balanced on the routed tree | `make signoff-3.0` | signoff-21, release-6 (first layout: signoff-17, release-5) |
 
 `make signoff` builds release 1.0, then signs off 3.0, 2.1 and 2.0 in one
 stream and 1.0 and 1.1 in another, with a log of each stream in
@@ -51,47 +51,48 @@ history, so the older releases need a full clone.
 
 ## Release 3.0: targets and results
 
-The figures below come from run signoff-17 (`make signoff-3.0` with
-`--record` in the working build at commit 2ead665,
+The figures below come from run signoff-21 (`make signoff-3.0` with
+`--record` in the working build at commit 611347d,
 [runs/signoff_3_0.rst](runs/signoff_3_0.rst)) unless the last column names
-another run. The layout has not changed since commit 9a9e2bc: its final DEF
-(`fbef9006...`) and GDS (`36d670ac...`) were rebuilt byte for byte from a
-fresh clone in signoff-18. Timing is at
-the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners with 5% derates
-and extracted parasitics, on sign-off's cell Liberty unless the row says
-otherwise.
+another run. The layout has not changed since commit 771f0ee, which made
+the hold repair pad only the ends under a measured margin: its final DEF is
+`8978bba9...` and its GDS `875c6913...`. Timing is at the slow (1.08 V,
+125 C) and fast (1.32 V, -40 C) corners with 5% derates and extracted
+parasitics, on sign-off's cell Liberty unless the row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Die | at most 1,955 x 1,504 um, aspect 1.29 to 1.31 | 1,955.00 x 1,504.00 um, 2,940,320 um2, aspect 1.2999 | signoff-17 |
-| Core clock | 133 MHz (7.5 ns), both modes, every corner | setup +0.444 ns (func, slow), SIGNOFF PASS | signoff-17 |
-| Setup on the kit's own cell Liberty | 0 ns or more | +0.153 ns (func, slow) | signoff-17, `make kit-timing` |
-| Hold, slow and fast | 0 ns or more | +0.275 ns (slow), +0.085 ns (fast) | signoff-17 |
-| Scan shift | 25 MHz | setup +23.06 ns (slow) | signoff-17 |
-| Ports and pin order | those of 2.1 | unchanged (frozen check against 2.1's final DEF) | signoff-17 |
+| Die | at most 1,955 x 1,504 um, aspect 1.29 to 1.31 | 1,955.00 x 1,504.00 um, 2,940,320 um2, aspect 1.2999 | signoff-21 |
+| Core clock | 133 MHz (7.5 ns), both modes, every corner | setup +0.457 ns (func, slow), SIGNOFF PASS | signoff-21 |
+| Setup on the kit's own cell Liberty | 0 ns or more | +0.241 ns (func, slow) | signoff-21, `make kit-timing` |
+| Hold, slow and fast | 0 ns or more | +0.140 ns (slow), +0.033 ns (fast) | signoff-21 |
+| Scan shift | 25 MHz | setup +23.11 ns (slow) | signoff-21 |
+| Ports and pin order | those of 2.1 | unchanged (frozen check against 2.1's final DEF) | signoff-21 |
 | Logic band at the floorplan | 65% or less | 62.4% (channels 57.8%, spine 57.2%) | fp-compact-6, `make check-floorplan` |
 | Starting utilization | the level's own, 62% | 62.14% | `make check-floorplan` |
-| Clock tree | routed register arrivals of `clk_core` within 0.20 ns (slow, late) | 0.172 ns (1.881 to 2.053 ns), from 0.245 before the balance stage | cb-1, `make clock-spread` |
-| Clock skew and insertion (sign-off) | none set | skew 0.166 ns, latency 1.851 ns (2.1: 0.340 and 1.994 ns) | signoff-17 |
-| Ingress rate, checks, latency | 8.53 Gb/s, 1 per 4 cycles, 11 cycles | 8.53 Gb/s, 1 per 3.23, 11 | signoff-17, bench |
-| Size | 43,000 cells planned, bar 64,500 | 42,900 synthesized, 56,338 placed | signoff-17 |
-| Static IR drop | 3% per rail | 0.25% (estimate, ideal supply at the pins) | signoff-17 |
-| RC fit, requirement 11 | 200 worst paths within 5% | 200 of 200, worst 4.99% | signoff-17, `make rc-correlate` |
-| Stage margins, requirement 12 | stage net of margin below sign-off | place 0.328, tree 0.162, global route 0.323 against 0.444 ns | signoff-17, `make margin-check` |
-| Flow timer against sign-off | 20 ps on 100 endpoints | 3.2 ps setup (slow), 0.3 ps hold (fast) | signoff-17, `make timer-compare` |
-| Final netlist against the RTL | proved equal | EQUIVALENT | equiv-final-1, `make equiv` |
-| Coverage, bench | 90% lines and branches | 99.5%, 98.5% | signoff-17 |
-| Mutants | 85% and 70% | 90%, 85% | signoff-17 |
-| DRC, main rules | no marker | 0 | signoff-17 |
-| DRC, kit's extra rules | no marker | 0 (metal density not checked, SRAMs as black boxes) | drc-extra-6, `make drc-extra` |
-| Release run | SIGNOFF PASS, nothing open | SIGNOFF PASS, 31 checks with lock, frozen, goals and record; nothing pending | release-5 |
+| Clock tree | routed register arrivals of `clk_core` within 0.20 ns (slow, late) | 0.174 ns (1.873 to 2.047 ns), from 0.239 before the balance stage | signoff-21, `make clock-spread` |
+| Clock skew and insertion (sign-off) | none set | skew 0.165 ns, latency 1.840 ns (2.1: 0.340 and 1.994 ns) | signoff-21 |
+| Ingress rate, checks, latency | 8.53 Gb/s, 1 per 4 cycles, 11 cycles | 8.53 Gb/s, 1 per 3.23, 11 | signoff-21, bench |
+| Size | 43,000 cells planned, bar 64,500 | 42,900 synthesized, 55,241 placed | signoff-21 |
+| Cells that the flow adds | no repair that slack does not need | 12,341 (hold repair 882, from 1,906 in signoff-17); setup repair at global route stays, see Status | signoff-21, `make area-account` |
+| Static IR drop | 3% per rail | 0.25% (estimate, ideal supply at the pins) | signoff-21 |
+| RC fit, requirement 11 | 200 worst paths within 5% | 200 of 200, worst 4.80% | signoff-21, `make rc-correlate` |
+| Stage margins, requirement 12 | stage net of margin below sign-off | place 0.328, tree 0.162, global route 0.307 against 0.457 ns | signoff-21, `make margin-check` |
+| Flow timer against sign-off | 20 ps on 100 endpoints | 2.2 ps setup (slow), 0.3 ps hold (fast), ports on sign-off's reference registers | signoff-21, `make timer-compare` |
+| Final netlist against the RTL | proved equal | EQUIVALENT | signoff-21, `make equiv` |
+| Coverage, bench | 90% lines and branches | 99.5%, 98.5% | signoff-21 |
+| Mutants | 85% and 70% | 90%, 85% | signoff-21 |
+| DRC, main rules | no marker | 0 | signoff-21 |
+| DRC, kit's extra rules | no marker | 0 (metal density not checked, SRAMs as black boxes) | drc-extra-7, `make drc-extra` |
+| Release run | SIGNOFF PASS, nothing open | SIGNOFF PASS, 31 checks with lock, frozen, goals and record; nothing pending | release-6 |
 
-Power on the workload is 59.38 mW at the typical corner against 59.98 mW
+Power on the workload is 59.28 mW at the typical corner against 59.98 mW
 for 2.1, by the same method: sign-off's workload run on the final netlist
 without cell delays, so glitches are not counted, with the kit's typical
 SRAM Liberty. It is an estimate, and it leaves out leakage at 125 C, scan
 shift and dynamic IR drop. The cells that the flow adds over synthesis are
-13,438 (293,425 um2) against 13,827 (296,353 um2) in 2.1, by kind in
+12,341 (281,009 um2) against 13,827 (296,353 um2) in 2.1 and 13,438
+(293,425 um2) on the first 3.0 layout, by kind in
 [runs/signoff_3_0.rst](runs/signoff_3_0.rst), section 4.
 
 Each level's size bar, as sign-off reads it, is 1.5 times its planned
@@ -223,19 +224,27 @@ Closed in release 3.0:
 - the floorplan check reads each level's own targets (utilization 62% here,
   region densities, the level's limits file), each with a bad case
 - the clock tree balanced on the routed tree by a scripted stage: spread
-  0.172 ns at the slow corner, sign-off skew 0.166 ns against 0.340 ns in 2.1
+  0.174 ns at the slow corner, sign-off skew 0.165 ns against 0.340 ns in 2.1
 - SIGNOFF PASS of `ddsfw_compact` in both modes at the slow, typical and
-  fast corners, with the frozen ports and pin order of 2.1 (signoff-17)
-- setup on the kit's own cell Liberty +0.153 ns; every own check with its
+  fast corners, with the frozen ports and pin order of 2.1 (signoff-21)
+- setup on the kit's own cell Liberty +0.241 ns; every own check with its
   bad cases, the final netlist proved equal to the RTL
-- the area account of the cells that the flow adds, for 2.1 and 3.0
+- the area account of the cells that the flow adds, for 2.1 and 3.0. Hold
+  repair pads only the ends under a margin of 0.05 ns, measured from the
+  global-route estimate to sign-off, and places 882 cells where it placed
+  1,906 at 0.10 ns; the flow adds 12,341 cells over synthesis in place of
+  13,438 (runs/signoff_3_0.rst, section 4)
+- the timer comparison times the ports against sign-off's reference
+  registers, so that a different pick among registers tied near the mean
+  clock arrival no longer fails it, and reports the flow's own pick
 - the block's density windows measured, and a fill of a copy of the layout
-  that brings every window of Metal1 to Metal5 to 27.7% or more, for 35 ps
-  of setup on sign-off's Liberty (runs/signoff_3_0.rst, section 6)
+  that brings every window of Metal1 to Metal5 to 28.0% or more, for 161 ps
+  of setup on sign-off's Liberty, most of it on one clock-gate enable
+  (runs/signoff_3_0.rst, section 6)
 
 Open:
 
-- the block holds no metal fill. Without fill 28 of the 60 windows of
+- the block holds no metal fill. Without fill 27 of the 60 windows of
   Metal1 to Metal5 are short of 25%, and the chip must fill them; the
   project's fill (`make metal-fill`) shows that they can be filled, but its
   copy was not run through the kit's DRC deck, and its hold and shift
@@ -248,15 +257,20 @@ Open:
   table units beside their macros unaided. Neither a change of the macro
   arrangement nor of the RTL's long paths was tried, since the first
   floorplan closed
-- hold repair pads endpoints that meet hold by less than its 0.10 ns margin
-  (1,906 cells); a margin held to the SRAM inputs saved 247 of them but left
-  fast hold at -0.053 ns at global route and was not taken. The global-route
-  stage repairs setup under its margin on a positive worst slack
-- requirement 11 is met at 4.99% on the worst path, within 0.01% of its bar
-- the flow's timer and sign-off may take different registers near the mean
-  clock arrival as the reference of the port budgets; before the clock
-  balance that put 35 output ports 60.5 ps apart in hold at the fast corner
-  (flow pessimistic), and the timer comparison failed on that layout
+- setup repair that slack does not need stays at the tree and global-route
+  stages: the global-route stage starts above its margin (+0.175 ns against
+  0.15 ns) and resizes 1,262 cells. Repair of the failing paths alone there
+  (hold-10) left long nets on weak drivers, whose global-route estimate
+  reads up to twice their extracted capacitance, and requirement 11 failed
+  at 8.82%; at the tree stage it left a clock-gate enable at -0.773 ns
+- requirement 11 is met at 4.80% on the worst path. It rests on that
+  repair, and the trials show that a small change of the layout can move a
+  long-net path past 5%
+- the flow's stages and sign-off pick different registers near the mean
+  clock arrival as the reference of the port budgets (at the fast corner
+  406 registers lie within 1 ps of the mean, and the two picks 0.3 ps
+  apart); on the released layout the flow reads the output ports 70 ps
+  pessimistic in hold. Only the timer comparison uses sign-off's pick
 - the clock trees of 2.0 and 2.1 are not balanced again, because they do not
   change: their routed register arrivals spread 0.361 ns (review row 51)
 - dynamic IR drop is not analysed, and the static drop assumes ideal
