@@ -21,6 +21,12 @@ drc-extra-3    release 1.1, rebuilt at        PASS    0        3,318 s
                9521a50 (``make drc-extra-1.1``)
 drc-extra-4    release 2.0, signoff-7,        PASS    0        3,315 s
                commit 6aee46e
+drc-extra-5    release 2.1, eco21-1           PASS    0        1,442 s
+               (``make drc-extra-2.1``)
+drc-extra-6    first 3.0 layout, signoff-17   PASS    0        about
+               (``36d670ac...``)                               1,680 s
+drc-extra-7    3.0, signoff-21                PASS    0        1,665 s
+               (``875c6913...``)
 =============  =============================  ======  =======  ========
 
 drc-extra-1 ran on the GDS of an earlier layout, before the fragment rule
@@ -34,7 +40,9 @@ never had the extra rules (runs/release_rebuild_2.rst). drc-extra-4 read the
 GDS of signoff-7 (``c64ad9f5...``), with ``make drc-extra`` in that clone
 after the whole sign-off and beside the release run release-2, so neither
 time is that of a run alone. Both read "density was not checked" and the
-same two black-box notes as below.
+same two black-box notes as below. drc-extra-7 ran on the GDS of
+signoff-21 in the working build, beside the release run release-6 and
+then a ``make signoff`` of a fresh clone, and read the same notes.
 
 2. Report
 =========

@@ -125,3 +125,4 @@ hold-9,2026-12-23,3d5b8a7,signoff,0.457,0.000,0.033,,0,1108451,55241,trial: hold
 hold-10,2026-12-23,3d5b8a7,signoff,0.481,0.000,0.036,,,,,trial: hold-9 with setup repair of the failing paths alone at the global-route stage; requirement 11 failed: 196 of 200 (worst 8.82%)
 signoff-21,2026-12-23,611347d,signoff,0.457,0.000,0.033,,0,1108451,55241,make signoff-3.0 with --record in the working build on the layout of hold-9: SIGNOFF PASS ddsfw_compact 30 checks; every own check and bad case passes; kit Liberty +0.241; clock spread 0.174; RC fit 200 of 200 (4.80%); margins met; timer comparison 2.2 ps setup and 0.3 ps hold on sign-off's reference registers; hold repair 882 cells (1906 before); fill of a copy: 0 of 60 windows short for 161 ps of setup; 18 min
 release-6,2026-12-23,bd50b4b,signoff,0.457,0.000,0.033,,0,1108451,55241,make release-3.0 on the layout of signoff-21: SIGNOFF PASS ddsfw_compact 31 checks incl. lock frozen goals and record; nothing pending
+drc-extra-7,2026-12-23,bd50b4b,drc,,,,,0,,,make drc-extra on the 3.0 GDS of signoff-21 (875c6913...): the kit's extra rules pass with no marker in 1665 s beside release-6 and a fresh-clone make signoff; density not checked; SRAMs as black boxes
