@@ -511,9 +511,9 @@ that covers it.
      - signoff-21 and ``make area-account``; trials hold-2 to hold-10.
    * - 54
      - Release 3.0 repair trials. Setup repair of the failing paths alone
-       at the global-route stage leaves long nets on weak drivers, whose
-       estimate reads up to twice their extracted capacitance, and
-       requirement 11 fails at 7.9 % to 10.6 %.
+       at the tree or the global-route stage leaves long nets on weak
+       drivers, whose estimate reads up to twice their extracted
+       capacitance, and requirement 11 fails at 7.9 % to 10.6 %.
      - serious
      - The default repair, which also sizes met paths, stays at the tree
        and global-route stages, and the README lists it as open.

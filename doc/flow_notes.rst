@@ -1210,11 +1210,9 @@ they now place 882.
 Setup repair keeps the router's default, which sizes every cell of the
 stage's paths together, met or not. Repair of the failing paths alone was
 tried at the tree stage, where it changed no cell and left a clock-gate
-enable at -0.773 ns on placement estimates, and at the global-route stage,
-where it left long nets on weak drivers. Their global-route estimate reads
-up to twice their extracted capacitance, because the estimate leads them
-round the macro columns and prices Metal5 over the macros at the fitted
-average, and requirement 11 then failed at 7.9 % to 10.6 %
-(runs/signoff_3_0.rst, section 4). At the placement stage the failing paths
+enable at -0.773 ns on placement estimates, and at the global-route stage.
+At either stage it left long nets on weak drivers, whose global-route
+estimate reads up to twice their extracted capacitance, and requirement 11
+then failed at 7.9 % to 10.6 % (runs/signoff_3_0.rst, section 4). At the placement stage the failing paths
 miss by 4 ns, and repair of those paths alone took the target as out of
 reach.

@@ -203,16 +203,16 @@ stage's paths together, met or not. Repair of the failing paths alone
 (repair-1) left the tree stage at -0.773 ns on the enable of counter 18's
 clock gate, whose input net carried 0.216 pF on a ``nand2_1``, and the
 global-route stage then mended it with 28 resized cells. Every layout that
-took that repair at the global-route stage missed requirement 11 on two to
-four paths (hold-6, hold-7, hold-10), the worst through the parity tree of
-the sweeper (``u_sweeper.parity_backlog[3]``). Its three long nets span
-about 0.7 mm and route for 1.7 to 2.0 mm, more than half of it on Metal5,
-and the global-route estimate gave them 0.33 to 0.41 pF where extraction
-finds 0.21 to 0.26 pF. With every cell sized together the drivers of such
-nets grow, and on the released layout the same path reads 2.6 %
-optimistic. At the placement
-stage the failing paths miss by 4 ns, and repair of those paths alone took
-the target as out of reach (repair-2). Limiting unbuffered wires to 500 um
+took that repair at either stage missed requirement 11 on two to four
+paths (hold-6 at both stages, hold-7 at the tree stage, hold-10 at the
+global-route stage), the worst through the parity tree of the sweeper
+(``u_sweeper.parity_backlog[3]``). Its three long nets span about 0.7 mm
+and route for 1.7 to 2.0 mm, more than half of it on Metal5, and the
+global-route estimate gave them 0.33 to 0.41 pF where extraction finds
+0.21 to 0.26 pF. With every cell sized together the drivers of such nets
+grow, and on the released layout the same path reads 2.6 % optimistic. At
+the placement stage the failing paths miss by 4 ns, and repair of those
+paths alone took the target as out of reach (repair-2). Limiting unbuffered wires to 500 um
 added 3,263 buffers and stopped the global-route stage on its bound
 (wire-1).
 
