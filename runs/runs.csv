@@ -126,3 +126,9 @@ hold-10,2026-12-23,3d5b8a7,signoff,0.481,0.000,0.036,,,,,trial: hold-9 with setu
 signoff-21,2026-12-23,611347d,signoff,0.457,0.000,0.033,,0,1108451,55241,make signoff-3.0 with --record in the working build on the layout of hold-9: SIGNOFF PASS ddsfw_compact 30 checks; every own check and bad case passes; kit Liberty +0.241; clock spread 0.174; RC fit 200 of 200 (4.80%); margins met; timer comparison 2.2 ps setup and 0.3 ps hold on sign-off's reference registers; hold repair 882 cells (1906 before); fill of a copy: 0 of 60 windows short for 161 ps of setup; 18 min
 release-6,2026-12-23,bd50b4b,signoff,0.457,0.000,0.033,,0,1108451,55241,make release-3.0 on the layout of signoff-21: SIGNOFF PASS ddsfw_compact 31 checks incl. lock frozen goals and record; nothing pending
 drc-extra-7,2026-12-23,bd50b4b,drc,,,,,0,,,make drc-extra on the 3.0 GDS of signoff-21 (875c6913...): the kit's extra rules pass with no marker in 1665 s beside release-6 and a fresh-clone make signoff; density not checked; SRAMs as black boxes
+ci-12,2026-12-23,6fa2553,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: pass in 6 min 21 s beside a fresh-clone make signoff
+signoff-22,2026-12-23,c6d0689,signoff,0.457,0.000,0.033,,0,1108451,55241,make signoff from a fresh clone (3.0 part): final DEF 8978bba9... and GDS 875c6913... as in the working build; SIGNOFF PASS ddsfw_compact 29 checks (lock N/A) with --record leaving runs/signoff.csv unchanged; every own check passes
+signoff-23,2026-12-23,c6d0689,signoff,0.560,0.000,0.068,,0,1126579,56908,make signoff from a fresh clone (2.1 part): worktree of 8664fec rebuilt 2.0 and 2.1 to their released DEF and GDS sha256; SIGNOFF PASS ddsfw_133-eco 30 checks (lock N/A); eco21 own checks pass
+signoff-24,2026-12-23,c6d0689,signoff,0.560,0.000,0.068,,0,1126579,56908,make signoff from a fresh clone (2.0 part): SIGNOFF PASS ddsfw_133 30 checks (lock N/A); own checks of 2.0 pass
+signoff-rel-13,2026-12-23,c6d0689,signoff,0.659,0.000,0.053,,0,1091138,54516,make signoff from a fresh clone (1.0 part): final DEF and GDS equal the released sha256; SIGNOFF PASS ddsfw 29 checks (lock N/A); own checks of 1.0 pass
+signoff-rel-14,2026-12-23,c6d0689,signoff,0.654,0.000,0.053,,0,1103966,55812,make signoff from a fresh clone (1.1 part): final DEF and GDS equal the released sha256; SIGNOFF PASS ddsfw-eco 30 checks (lock N/A); own checks of 1.1 pass; whole make signoff in two streams exit 0 in 76 min beside the extra DRC rules and CI

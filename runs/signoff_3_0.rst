@@ -29,6 +29,10 @@ signoff-21      611347d   ``make signoff-3.0`` with ``--record`` on the
 release-6       bd50b4b   ``make release-3.0``, the release run with an out
                           folder of its own
 drc-extra-7     bd50b4b   the kit's extra DRC rules on the GDS of signoff-21
+signoff-22 to   c6d0689   ``make signoff`` from a fresh clone, every release
+signoff-24,               (section 7)
+signoff-rel-13,
+signoff-rel-14
 ==============  ========  ===================================================
 
 The layout of signoff-21 is the released one, with final DEF
@@ -256,12 +260,13 @@ copy, and its hold and shift timing were not checked.
 7. Every Release from a Fresh Clone
 ===================================
 
-``make signoff`` ran on a fresh clone of commit fde95e0 in 68 minutes,
-with release 1.0 built first and then two streams side by side. Every
-final DEF and GDS of 1.0 to 2.1 equalled its released sha256, and 3.0
-rebuilt the final DEF ``fbef9006...`` and GDS ``36d670ac...`` of the working
-build byte for byte. The lock is not applicable outside the project folder,
-where it has nothing to compare::
+``make signoff`` ran on a fresh clone of commit c6d0689 in 76 minutes,
+with release 1.0 built first and then two streams side by side, beside
+drc-extra-7 and a CI run. Every final DEF and GDS of 1.0 to 2.1 equalled
+its released sha256, and 3.0 rebuilt the final DEF ``8978bba9...`` and GDS
+``875c6913...`` of the working build byte for byte. Its ``--record`` left
+runs/signoff.csv unchanged. The lock is not applicable outside the project
+folder, where it has nothing to compare::
 
     SIGNOFF PASS ddsfw_compact: 29 passed; not applicable: lock, rebuilt, levels, faults, record
     SIGNOFF PASS ddsfw_133-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
@@ -269,7 +274,8 @@ where it has nothing to compare::
     SIGNOFF PASS ddsfw: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS ddsfw-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
 
-Every own check of every release passed, with its bad cases (signoff-18 to
-signoff-20, signoff-rel-11 and signoff-rel-12). The clone was made before
-the proof of the final netlist joined ``make own-checks``, which ran on its
-own as equiv-final-1.
+Every own check of every release passed, with its bad cases (signoff-22 to
+signoff-24, signoff-rel-13 and signoff-rel-14). The same run on a clone of
+fde95e0, before the change of the hold repair, took 68 minutes and rebuilt
+the signoff-17 layout (signoff-18 to signoff-20, signoff-rel-11 and
+signoff-rel-12).

@@ -30,11 +30,11 @@ their fixes and covering runs in [doc/design_review.rst](doc/design_review.rst).
 
 | Release | What | Built by | Signed off by |
 |---|---|---|---|
-| 1.0 | the block at 120 MHz, as signed off at commit 5bbaf9d | `make signoff-1.0` | signoff-5, release-1; rebuilt in signoff-rel-1 to signoff-rel-11 (odd) |
-| 1.1 | 1.0 with a functional ECO on its routed database | `make eco-signoff` | signoff-eco-2, release-eco-1; rebuilt in signoff-rel-2 to signoff-rel-12 (even) |
-| 2.0 | the function of 1.1 at 133 MHz in the outline, ports and pins of 1.0 | `make signoff-2.0` | signoff-7, release-2; rebuilt in signoff-8, -10, -12, -14 and -20 |
-| 2.1 | 2.0 with a metal-only ECO from its spare gates: counters 10 and 11 independent | `make signoff-2.1` | signoff-9, signoff-11, release-4; rebuilt in signoff-13, -15 and -19 |
-| 3.0 | the function of 2.1 at 133 MHz in the 1,955 x 1,504 um slot, clock tree balanced on the routed tree | `make signoff-3.0` | signoff-21, release-6 (first layout: signoff-17, release-5) |
+| 1.0 | the block at 120 MHz, as signed off at commit 5bbaf9d | `make signoff-1.0` | signoff-5, release-1; rebuilt in signoff-rel-1 to signoff-rel-13 (odd) |
+| 1.1 | 1.0 with a functional ECO on its routed database | `make eco-signoff` | signoff-eco-2, release-eco-1; rebuilt in signoff-rel-2 to signoff-rel-14 (even) |
+| 2.0 | the function of 1.1 at 133 MHz in the outline, ports and pins of 1.0 | `make signoff-2.0` | signoff-7, release-2; rebuilt in signoff-8, -10, -12, -14, -20 and -24 |
+| 2.1 | 2.0 with a metal-only ECO from its spare gates: counters 10 and 11 independent | `make signoff-2.1` | signoff-9, signoff-11, release-4; rebuilt in signoff-13, -15, -19 and -23 |
+| 3.0 | the function of 2.1 at 133 MHz in the 1,955 x 1,504 um slot, clock tree balanced on the routed tree | `make signoff-3.0` | signoff-21, release-6; rebuilt in signoff-22 (first layout: signoff-17, release-5) |
 
 `make signoff` builds release 1.0, then signs off 3.0, 2.1 and 2.0 in one
 stream and 1.0 and 1.1 in another, with a log of each stream in
@@ -47,7 +47,10 @@ sha256 (listed in `flow/releases.mk` and
 from the project's root, where the lock compares the root's testbench and
 model, with configurations that take design, bench and constraints from the
 worktree and without `--record`. The worktrees need the repository's
-history, so the older releases need a full clone.
+history, so the older releases need a full clone. From a fresh clone of
+commit c6d0689, `make signoff` rebuilt every release and gave SIGNOFF PASS
+at all five levels, with every own check passing, in 76 minutes
+(signoff-22 to signoff-24, signoff-rel-13 and signoff-rel-14).
 
 ## Release 3.0: targets and results
 
@@ -56,7 +59,8 @@ The figures below come from run signoff-21 (`make signoff-3.0` with
 [runs/signoff_3_0.rst](runs/signoff_3_0.rst)) unless the last column names
 another run. The layout has not changed since commit 771f0ee, which made
 the hold repair pad only the ends under a measured margin: its final DEF is
-`8978bba9...` and its GDS `875c6913...`. Timing is at the slow (1.08 V,
+`8978bba9...` and its GDS `875c6913...`, rebuilt byte for byte from a fresh
+clone in signoff-22. Timing is at the slow (1.08 V,
 125 C) and fast (1.32 V, -40 C) corners with 5% derates and extracted
 parasitics, on sign-off's cell Liberty unless the row says otherwise.
 
