@@ -499,7 +499,7 @@ that covers it.
        macros. The region report counts the crossing nets.
      - fp-compact-1 to fp-compact-7 (runs/compact_floorplan.rst).
    * - 53
-     - Release 3.0, step 5 of the area account. Hold repair padded every
+     - Release 3.0 area account. Hold repair padded every
        end under 0.10 ns at the tree and global-route stages, and the
        router's repair also padded ends above the margin: 1,906 cells,
        where sign-off's fast hold ended at +0.085 ns.
