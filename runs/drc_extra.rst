@@ -12,22 +12,20 @@ does above 10,000 cells, because they take about an hour on this die.
 only that setting changed and runs ``signoff run --only drc`` with its own
 output folder, on the GDS of the build.
 
-=============  =============================  ======  =======  ========
-Run            GDS                            Result  Markers  Time
-=============  =============================  ======  =======  ========
-drc-extra-1    signoff-2, commit 3870823      PASS    0        3,291 s
-drc-extra-2    signoff-5, commit 5bbaf9d      PASS    0        3,169 s
-drc-extra-3    release 1.1, rebuilt at        PASS    0        3,318 s
-               9521a50 (``make drc-extra-1.1``)
-drc-extra-4    release 2.0, signoff-7,        PASS    0        3,315 s
-               commit 6aee46e
-drc-extra-5    release 2.1, eco21-1           PASS    0        1,442 s
+=============  =========================================  ======  =======  ========
+Run            GDS                                        Result  Markers  Time
+=============  =========================================  ======  =======  ========
+drc-extra-1    signoff-2, commit 3870823                  PASS    0        3,291 s
+drc-extra-2    signoff-5, commit 5bbaf9d                  PASS    0        3,169 s
+drc-extra-3    release 1.1, rebuilt at 9521a50            PASS    0        3,318 s
+               (``make drc-extra-1.1``)
+drc-extra-4    release 2.0, signoff-7, commit 6aee46e     PASS    0        3,315 s
+drc-extra-5    release 2.1, eco21-1                       PASS    0        1,442 s
                (``make drc-extra-2.1``)
-drc-extra-6    first 3.0 layout, signoff-17   PASS    0        about
-               (``36d670ac...``)                               1,680 s
-drc-extra-7    3.0, signoff-21                PASS    0        1,665 s
-               (``875c6913...``)
-=============  =============================  ======  =======  ========
+drc-extra-6    first 3.0 layout, signoff-17               PASS    0        28 min
+               (``36d670ac...``)
+drc-extra-7    3.0, signoff-21 (``875c6913...``)          PASS    0        1,665 s
+=============  =========================================  ======  =======  ========
 
 drc-extra-1 ran on the GDS of an earlier layout, before the fragment rule
 and the corrected extraction. drc-extra-2 is the run on the GDS of the

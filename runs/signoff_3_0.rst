@@ -21,18 +21,19 @@ signoff-17      2ead665   ``make signoff-3.0`` in the working build, with
                           ``--record``: SIGNOFF PASS, 30 checks, and every
                           own check and bad case (17 min)
 release-5       fde95e0   ``make release-3.0`` on that layout
-repair-1 to     3d5b8a7   trials of the setup and hold repair (section 4)
-hold-10                   with ``signoff run --only slack``
+repair-1        3d5b8a7   trials of the setup and hold repair, repair-1,
+                          repair-2, hold-2 to hold-10 and wire-1, with
+                          ``signoff run --only slack`` (section 4)
 signoff-21      611347d   ``make signoff-3.0`` with ``--record`` on the
                           layout of the new hold repair: SIGNOFF PASS, 30
                           checks, and every own check and bad case (18 min)
 release-6       bd50b4b   ``make release-3.0``, the release run with an out
                           folder of its own
 drc-extra-7     bd50b4b   the kit's extra DRC rules on the GDS of signoff-21
-signoff-22 to   c6d0689   ``make signoff`` from a fresh clone, every release
-signoff-24,               (section 7)
-signoff-rel-13,
-signoff-rel-14
+signoff-22      c6d0689   ``make signoff`` from a fresh clone, 3.0 part;
+                          signoff-23 (2.1), signoff-24 (2.0), signoff-rel-13
+                          (1.0) and signoff-rel-14 (1.1) in the same run
+                          (section 7)
 ==============  ========  ===================================================
 
 The layout of signoff-21 is the released one, with final DEF
