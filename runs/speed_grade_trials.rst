@@ -43,7 +43,7 @@ Cells, synthesized                 43,090          45,232
 Cell area (um2)                    2,010,235       2,038,621
 Hash path stages, placed           45              20
 Extractor family, placed (ns)      +0.429          +0.867
-Global-route overflow at placement
+Global-route overflow, placed
   spine (tracks)                   22              669
   side strips                      32              1,153
   channel mouths                   0               1,578
