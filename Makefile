@@ -232,17 +232,21 @@ SIGNOFF        := signoff
 SIGNOFF_CONFIG := signoff/ddsfw_lp.toml
 CI_DIR         := build/signoff
 
-.PHONY: ci ci-sources ci-layout finish signoff signoff-3.1 own-checks
+# The level's configuration names release 3.1 in its worktree; these
+# settings point it at the root's own files and build
+SIGNOFF_ROOT   := -D design=design.json -D constraints=constraints -D build=$(BUILD)
+
+.PHONY: ci ci-sources ci-layout finish signoff own-checks
 ci: ci-sources ci-layout
 
 ci-sources:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ROOT) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/ci
 	$(MAKE) units units-bad
 
 ci-layout: $(LAYOUT_DIR)/scan_stitch.v
 	$(MAKE) equiv NETLIST=$(LAYOUT_DIR)/scan_stitch.v EQUIV_DIR=$(BUILD)/equiv_placed
 	$(MAKE) layout check-floorplan check-floorplan-bad
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/detail_place.def --out $(CI_DIR)/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ROOT) --early $(LAYOUT_DIR)/detail_place.def --out $(CI_DIR)/early
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -279,24 +283,10 @@ own-checks: $(LAYOUT_DIR)/final.v
 	done; \
 	exit $$status
 
-# Release 3.1 from a clean checkout to GDS, its whole sign-off and own
-# checks. Its frozen outline, ports, pins and pin order are those of the 3.0
-# layout, which the release worktree builds first (flow/releases.mk).
-signoff-3.1: finish release-3.0-layout
-	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --record --out $(CI_DIR)/full || status=1; \
-	$(MAKE) own-checks || status=1; \
-	exit $$status
-
-# The release run of the derivative's configuration, on the build that the
-# whole sign-off judged, with an out folder of its own
-.PHONY: release-3.1
-release-3.1: finish release-3.0-layout
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out $(CI_DIR)/release
-
 # Every release. Release 1.0 is built first. Then 3.0, 3.1, 2.1 and 2.0 are
-# signed off one after another, 3.0 ahead of 3.1 since its layout is the
-# frozen start of 3.1, and beside them 1.0 and 1.1 in their own worktree.
+# signed off one after another, each in its worktree, 3.0 ahead of 3.1
+# since its layout is the frozen start of 3.1, and beside them 1.0 and 1.1
+# in their own worktree.
 # Each stream writes its log to the sign-off folder. The older releases need
 # a full clone.
 signoff:
@@ -339,7 +329,7 @@ drc-extra: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(dir $(EXTRA_DRC_CONFIG))
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(EXTRA_DRC_CONFIG)
 	grep -qx 'extra_rules = true' $(EXTRA_DRC_CONFIG)
-	$(SIGNOFF) run $(EXTRA_DRC_CONFIG) -D build=$(BUILD) --only drc --out $(CI_DIR)/drc_extra
+	$(SIGNOFF) run $(EXTRA_DRC_CONFIG) $(SIGNOFF_ROOT) --only drc --out $(CI_DIR)/drc_extra
 
 # ------------------------------------------------------------------------------
 # Clean

@@ -234,7 +234,7 @@ fill-drc:
 	grep -qx 'gds   = "$(METAL_FILL_LAYOUT)/final.gds"' $(METAL_FILL_DRC_CONFIG)
 	grep -qx 'density = true' $(METAL_FILL_DRC_CONFIG)
 	grep -qx 'extra_rules = false' $(METAL_FILL_DRC_CONFIG)
-	$(SIGNOFF) run $(METAL_FILL_DRC_CONFIG) -D build=$(BUILD) -j $(FILL_THREADS) --only drc --out $(CI_DIR)/fill_drc
+	$(SIGNOFF) run $(METAL_FILL_DRC_CONFIG) $(SIGNOFF_ROOT) -j $(FILL_THREADS) --only drc --out $(CI_DIR)/fill_drc
 
 # ------------------------------------------------------------------------------
 # Window densities

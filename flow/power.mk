@@ -31,7 +31,7 @@ POWER_THREADS ?= 4
 OPENROAD      ?= openroad
 SIGNOFF       ?= signoff
 
-.PHONY: power-map power-map-bad power-runs power-map-3.0 power-runs-3.0 power-runs-3.1
+.PHONY: power-map power-map-bad power-runs power-map-3.0 power-runs-3.0
 
 # ------------------------------------------------------------------------------
 # Power map
@@ -127,6 +127,8 @@ power-map-bad:
 # Sign-off's power check of one build's final netlist on each listed run of
 # the bench, one after another, each in a folder of its own
 POWER_RUNS_BUILD  ?= $(BUILD)
+POWER_RUNS_DESIGN ?= design.json
+POWER_RUNS_SDC    ?= constraints
 POWER_RUNS_TESTS  ?= discovery lease
 POWER_RUNS_OUT    ?= build/signoff
 POWER_RUNS_CONFIG := signoff/ddsfw_power_runs.toml
@@ -135,7 +137,7 @@ power-runs:
 	@test -s $(POWER_RUNS_BUILD)/layout/final.def || { echo "power-runs: $(POWER_RUNS_BUILD)/layout/final.def is missing"; exit 1; }
 	@status=0; \
 	for test in $(POWER_RUNS_TESTS); do \
-	  $(SIGNOFF) run $(POWER_RUNS_CONFIG) -D build=$(POWER_RUNS_BUILD) -D test=$$test --only power \
+	  $(SIGNOFF) run $(POWER_RUNS_CONFIG) -D build=$(POWER_RUNS_BUILD) -D design=$(POWER_RUNS_DESIGN) -D constraints=$(POWER_RUNS_SDC) -D test=$$test --only power \
 	    -j $(POWER_THREADS) --out $(POWER_RUNS_OUT)/power_$$test || status=1; \
 	  python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
 	    print(sys.argv[2] + ": " + " ".join(f"{key}={figures[key]:.3f}" for key in sys.argv[3:] if key in figures))' \
@@ -145,21 +147,20 @@ power-runs:
 	exit $$status
 
 # ------------------------------------------------------------------------------
-# Releases 3.0 and 3.1
+# Release 3.0
 # ------------------------------------------------------------------------------
 
-# Release 3.0 in its worktree (flow/releases.mk) and the root's release 3.1,
-# each into folders of its own, so that the side configuration differs
-# between them only in the build folder
+# Release 3.0 in its worktree (flow/releases.mk), with the design file of
+# that worktree, so that the side configuration differs between releases
+# only in the build folder and the files that name its sources.
+# Release 3.1 has its own target there.
 RELEASE3_POWER := build/release_3/build
 
 power-map-3.0:
 	$(MAKE) --no-print-directory power-map POWER_SIGNOFF=$(RELEASE3_POWER)/signoff/full \
 	  POWER_NETLIST=$(RELEASE3_POWER)/ddsfw_compact/layout/final.v POWER_MAP_DIR=$(RELEASE3_POWER)/ddsfw_compact/power_map
 
-power-runs-3.0:
+power-runs-3.0: release3-views
 	$(MAKE) --no-print-directory power-runs POWER_RUNS_BUILD=$(RELEASE3_POWER)/ddsfw_compact \
-	  POWER_RUNS_OUT=$(RELEASE3_POWER)/signoff
-
-power-runs-3.1:
-	$(MAKE) --no-print-directory power-runs POWER_RUNS_BUILD=$(BUILD) POWER_RUNS_OUT=$(CI_DIR)
+	  POWER_RUNS_DESIGN=build/release_views_3/ddsfw_3_0.json \
+	  POWER_RUNS_SDC=build/release_views_3/constraints POWER_RUNS_OUT=$(RELEASE3_POWER)/signoff

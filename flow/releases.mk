@@ -1,5 +1,5 @@
 # ==============================================================================
-# releases.mk  Rebuild and sign-off of releases 1.0 to 3.0
+# releases.mk  Rebuild and sign-off of releases 1.0 to 3.1
 # ==============================================================================
 
 # Included after the layout files. Each older release is built from a
@@ -360,3 +360,97 @@ drc-extra-3.0: release-3.0-layout release-2.1-layout release3-views
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(RELEASE_3_0_CONFIG) > $(RELEASE3_VIEWS)/ddsfw_compact_extra_drc.toml
 	grep -qx 'extra_rules = true' $(RELEASE3_VIEWS)/ddsfw_compact_extra_drc.toml
 	$(SIGNOFF) run $(RELEASE3_VIEWS)/ddsfw_compact_extra_drc.toml --only drc --out $(RELEASE3_SIGNOFF)/drc_extra
+
+# ==============================================================================
+# Release 3.1
+# ==============================================================================
+
+# Release 3.1 is the low-power derivative as it stood at the last commit
+# before the large-table derivative changed any source, flow script, setting
+# or hook. Its worktree builds it with make finish in its own build folder.
+# Its frozen start, the final layout of 3.0, comes from the worktree of 3.0
+# above.
+RELEASE31_COMMIT  := 3717133b79782218d7366cb4a5243f5018e6e66c
+RELEASE31_SRC     := build/release_3_1
+RELEASE31_VIEWS   := build/release_views_3_1
+RELEASE31_BUILD   := $(RELEASE31_SRC)/build
+RELEASE31_SIGNOFF := $(RELEASE31_BUILD)/signoff
+RELEASE31_LAYOUT  := $(RELEASE31_BUILD)/ddsfw_lp/layout
+
+RELEASE_3_1_DEF := 67352356b6196a06c4ab8f8fa769ae29f620c361857baa3a598ed1f9d522b42c
+RELEASE_3_1_GDS := cea1b2ef86bb225e1b0df85fd7b44cd67df89a3b63073925aabbc4b90e53e78c
+
+release31_make = env $(addprefix -u ,$(RELEASE_UNSET)) make -C $(RELEASE31_SRC) --no-print-directory
+
+$(RELEASE31_SRC)/Makefile:
+	@mkdir -p $(dir $(RELEASE31_SRC))
+	git worktree prune
+	git worktree add --detach $(RELEASE31_SRC) $(RELEASE31_COMMIT)
+
+.PHONY: release31-src
+release31-src: $(RELEASE31_SRC)/Makefile
+	@test "$$(git -C $(RELEASE31_SRC) rev-parse HEAD)" = $(RELEASE31_COMMIT) \
+	  || { echo "release31-src: $(RELEASE31_SRC) is not at $(RELEASE31_COMMIT)"; exit 1; }
+	@test -z "$$(git -C $(RELEASE31_SRC) status --porcelain)" \
+	  || { echo "release31-src: $(RELEASE31_SRC) has local changes"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Views for sign-off from the root
+# ------------------------------------------------------------------------------
+
+RELEASE31_SDCS := $(addprefix $(RELEASE31_VIEWS)/constraints/,ddsfw_func.sdc ddsfw_shift.sdc)
+
+$(RELEASE31_VIEWS)/ddsfw_3_1.json: release31-src flow/eco_design.py
+	@mkdir -p $(@D)
+	cp $(RELEASE31_SRC)/design.json $@
+	python3 flow/eco_design.py $@ $(RELEASE31_SRC)
+	grep -q '"$(RELEASE31_SRC)/rtl/ddsfw_permit_table.sv"' $@
+
+$(RELEASE31_VIEWS)/constraints/%.sdc: release31-src
+	@mkdir -p $(@D)
+	sed 's|^source constraints/|source $(RELEASE31_SRC)/constraints/|' $(RELEASE31_SRC)/constraints/$*.sdc > $@
+	grep -q '^source $(RELEASE31_SRC)/constraints/ddsfw_ports.sdc$$' $@
+
+.PHONY: release31-views
+release31-views: $(RELEASE31_VIEWS)/ddsfw_3_1.json $(RELEASE31_SDCS)
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+.PHONY: release-3.1-layout
+release-3.1-layout: release31-src
+	$(release31_make) finish
+	$(call release_hash,$(RELEASE31_LAYOUT)/final.def,$(RELEASE_3_1_DEF))
+	$(call release_hash,$(RELEASE31_LAYOUT)/final.gds,$(RELEASE_3_1_GDS))
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The sign-off folders lie where the worktree's own checks read them. 3.1
+# is held to the outline, ports, pins and pin order of 3.0, whose layout is
+# built first. The power runs of the side configuration take the worktree's
+# design file and final netlist.
+RELEASE_3_1_CONFIG := signoff/ddsfw_lp.toml
+
+.PHONY: signoff-3.1 release-3.1 drc-extra-3.1 power-runs-3.1
+signoff-3.1: release-3.1-layout release-3.0-layout release31-views
+	status=0; \
+	$(SIGNOFF) run $(RELEASE_3_1_CONFIG) --out $(RELEASE31_SIGNOFF)/full || status=1; \
+	$(release31_make) own-checks || status=1; \
+	exit $$status
+
+release-3.1: release-3.1-layout release-3.0-layout release31-views
+	$(SIGNOFF) run $(RELEASE_3_1_CONFIG) --release --out $(RELEASE31_SIGNOFF)/release
+
+# The kit's extra DRC rules on the GDS of 3.1, alone
+drc-extra-3.1: release-3.1-layout release-3.0-layout release31-views
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(RELEASE_3_1_CONFIG) > $(RELEASE31_VIEWS)/ddsfw_lp_extra_drc.toml
+	grep -qx 'extra_rules = true' $(RELEASE31_VIEWS)/ddsfw_lp_extra_drc.toml
+	$(SIGNOFF) run $(RELEASE31_VIEWS)/ddsfw_lp_extra_drc.toml --only drc --out $(RELEASE31_SIGNOFF)/drc_extra
+
+power-runs-3.1: release-3.1-layout release31-views
+	$(MAKE) --no-print-directory power-runs POWER_RUNS_BUILD=$(RELEASE31_BUILD)/ddsfw_lp \
+	  POWER_RUNS_DESIGN=$(RELEASE31_VIEWS)/ddsfw_3_1.json \
+	  POWER_RUNS_SDC=$(RELEASE31_VIEWS)/constraints POWER_RUNS_OUT=$(RELEASE31_SIGNOFF)

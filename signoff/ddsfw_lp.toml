@@ -6,11 +6,16 @@
 # the slot, ports and pins of 3.0. The derivative's limits alone, which
 # repeat those of 3.0 beside the power goal and the method that measures it.
 # Power takes the kit's SRAM Liberty, and this file adds no [power] key.
+# Design, bench and constraints come from the release worktree
+# (flow/releases.mk), named from the root; -D design=design.json with
+# --only design,bench runs the root's base design file at this level.
 include = "signoff/ddsfw_lp.limits.toml"
-design  = "design.json"
+design  = "$design"
 
 [vars]
-build = "build/ddsfw_lp"
+build       = "build/release_3_1/build/ddsfw_lp"
+design      = "build/release_views_3_1/ddsfw_3_1.json"
+constraints = "build/release_views_3_1/constraints"
 
 [files]
 synth = "$build/synth/ddsfw.v"
@@ -29,11 +34,11 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/ddsfw_func.sdc"]
+sdc  = ["$constraints/ddsfw_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/ddsfw_shift.sdc"]
+sdc  = ["$constraints/ddsfw_shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -4,15 +4,19 @@
 
 # Power of the final netlist of one build on one run of the bench, chosen by
 # -D test=NAME, for the runs that the workload leaves out. Releases differ
-# only in -D build=FOLDER. The compact derivative's limits carry no power
+# only in -D build=FOLDER, and in -D design=FILE and -D constraints=FOLDER,
+# which name the design file and mode constraints of the release's own
+# worktree. The compact derivative's limits carry no power
 # table, and every other limit of the low-power derivative is theirs.
 include = "signoff/ddsfw_compact.limits.toml"
 name    = "ddsfw-power"
-design  = "design.json"
+design  = "$design"
 
 [vars]
-build = "build/ddsfw_compact"
-test  = "discovery"
+build       = "build/ddsfw_compact"
+design      = "design.json"
+constraints = "constraints"
+test        = "discovery"
 
 [files]
 synth = "$build/synth/ddsfw.v"
@@ -31,11 +35,11 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/ddsfw_func.sdc"]
+sdc  = ["$constraints/ddsfw_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/ddsfw_shift.sdc"]
+sdc  = ["$constraints/ddsfw_shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Macros
