@@ -18,7 +18,10 @@ the compact derivative, rows 48 to 51 from a review of release 2.1 as
 released, and rows 52 to 55 from the floorplan and repair trials of
 release 3.0. Rows 56 to 60 come from the review of the plan of release
 3.1, the low-power derivative, rows 61 to 64 from a review of release 3.0
-as released, and rows 65 to 68 from the trials of release 3.1. Every fix
+as released, and rows 65 to 68 from the trials of release 3.1. Rows 69 to
+73 come from the review of the plan of release 4.0, the large-table
+derivative, and rows 74 to 76 from a review of release 3.1 as released.
+Every fix
 is part of the specification in plan.rst and interface.rst, which now
 hold the change of release 1.1.
 
@@ -669,6 +672,85 @@ that covers it.
      - The scan unit bench counts the endpoint macros' reads and fails on
        it, and on the other two mutants of the change.
      - ``make units`` (scan, with bad cases no_skip and top_zero).
+
+   * - 69
+     - Release 4.0 review. The testbench was to change its sizes with no
+       rule on who writes it, while the new limits judge capacity figures
+       that only the testbench prints.
+     - serious
+     - The specification's section on 4.0 (plan.rst, section 18) comes
+       first. The testbench, the model and the large run list are then
+       written from it by an engineer who writes no RTL, committed before
+       the RTL changes, and seen to fail on the unchanged RTL. Later
+       testbench changes are listed with their reason in
+       verification.rst.
+     - The large runs on the 3.1 RTL, then on the 4.0 RTL
+       (runs/large_bench.rst).
+   * - 70
+     - Release 4.0 review. The testbench's waits (the lease walk wait, the
+       install delay that aims a reset at an install, the tight tick and
+       the last permit set) were fixed to the base sizes, so at double size
+       two runs would pass without testing their cases, and the runs took
+       32.6 of 40 seconds.
+     - serious
+     - Every wait and bound comes from the package, each run has a cycle
+       budget in verification.rst, and one endpoint fill carries the
+       capacity, refusal, write-back and last-index cases.
+     - Both design files' runs, each set under 40 seconds
+       (runs/large_bench.rst).
+   * - 71
+     - Release 4.0 review. The band under the columns is about 150 um,
+       not 300 um, and could not hold the parser and extractor.
+     - serious
+     - The spine is the main logic region and the band keeps only the
+       ingress slice and the verdict and reply port logic; the regions
+       are sized from 3.1's area by unit (plan.rst, section 18.6).
+     - ``make check-floorplan`` and the region report at global placement
+       of ``ddsfw_large`` (runs/large_floorplan.rst).
+   * - 72
+     - Release 4.0 review. The scrub's worst pass (about 95,000 to 110,000
+       of 120,000 cycles) is loaded by no run of the testbench, and a larger
+       share would break the participant arbiter's rule.
+     - serious
+     - A unit bench preloads the tables full (512, 1,024 and 4,096 live
+       entries), runs lookups back to back and the lease walk, measures
+       the pass and asserts it under one tick. The share stays one cycle in
+       16 (plan.rst, section 18.3).
+     - ``make units`` at the large size (scrub_full).
+   * - 73
+     - Release 4.0 review. At depth 4 the endpoint service rate halves
+       while the endpoints double.
+     - serious
+     - The large level's queue is 8 deep, which keeps 0.94 records per
+       microsecond at 120 MHz (plan.rst, section 18.4).
+     - The burst run of ``design_large.json`` and its refusals.
+   * - 74
+     - Release 3.1 review. The setup slack on the kit's cell Liberty fell
+       from +0.241 ns to +0.073 ns while sign-off's fell only from +0.457 to
+       +0.395 ns, and no record named the worst paths.
+     - minor
+     - The worst paths of 3.1 on both Liberty files are named in
+       runs/large_timing.rst, and the way-code select of the probe is kept
+       off the path from the set hash to the SRAM address and enable in
+       4.0, where it grows to 128 groups.
+     - ``make kit-timing`` on 3.1 and on 4.0, with worst-path excerpts.
+   * - 75
+     - Release 3.1 review. The scan unit bench queued one endpoint at a
+       time, while the top of the written entries and the scan's idle
+       return to entry 0 meet queued records mid-wrap.
+     - minor
+     - Scan unit cases with a full queue and with entries written above
+       the top by an earlier wrap, at both sizes.
+     - ``make units`` at both sizes (scan).
+   * - 76
+     - Release 3.1 review. Requirement 11 held at 4.35 % with the
+       global-route estimate about 10 % high on critical nets that the
+       detailed router moves to Metal4 and Metal5, and the 4.0 die has nets
+       up to about 2 mm.
+     - minor
+     - The estimate takes the layers that the router assigns, and the
+       comparison is made net by net again on the final run.
+     - ``make rc-correlate`` on the final 4.0 run.
 
 The throughput targets are covered by test=workload, which passes at
 7.68 Gb/s on the ingress and 3.23 cycles per check.

@@ -1300,3 +1300,12 @@ counted as truncated, so a malformed and cut frame counted in counter 10
 alone, unless the fault was a discovery parameter or inline QoS list that
 ran past its DATA, which counted in both. Every port, record, reason code and
 other counter is the same in all releases from 1.1 on.
+
+Release 4.0, the large-table derivative, has the ports, records, reason
+codes, commands and counters of release 2.1, and the tables of plan.rst,
+section 18: 512 participant slots, 1,024 endpoint entries and 1,024 permit
+sets of four ways, with the 9-bit slot index and 10-bit permit set of that
+section, and a match queue of 8. Where this specification names a size of
+the base tables (256 slots, 512 entries or sets, a 512-entry wrap, the
+512-cycle clear, a pass of fewer than 45,000 cycles), release 4.0 has the
+size of plan.rst, section 18, and no table index shows at the ports.

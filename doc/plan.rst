@@ -1406,3 +1406,322 @@ setup paths alone. On 3.1 it resizes 30 cells instead of 2,666 and adds no
 setup buffers, requirement 11 holds at 4.35 %, and the block takes
 0.11 mW less. The cells that the flow adds are listed by kind in
 runs/power_3_1.rst.
+
+18. Large-Table Derivative, Release 4.0
+=======================================
+
+18.1 What Changes
+-----------------
+
+Release 4.0 is release 3.1 with twice its table capacity, for gateways whose
+zones carry more participants and endpoints than the base tables hold. It
+keeps the function of 3.1, its power features included, its ports, port
+widths and pin order, and runs at 120 MHz (``clk_core`` 8.333 ns) in an
+outline of its own. The level is ``ddsfw_large`` with the limits
+``signoff/ddsfw_large.limits.toml``, the configuration
+``signoff/ddsfw_large.toml``, the design file ``design_large.json`` and the
+build folder ``build/ddsfw_large``.
+
+One source serves both sizes. The package ``ddsfw_pkg`` selects the large
+tables when ``DDSFW_LARGE`` is defined, and without it every size, width and
+function is that of 3.1. ``design.json`` stays the base and
+``design_large.json`` names the same files with the define, for the RTL and
+the testbench alike. The testbench and model take every size, width and
+derived timing from the package. The sizes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Package constant
+     - 3.1 (base)
+     - 4.0 (large)
+     - Use
+   * - ``PART_SLOTS``, ``PART_INDEX_BITS``
+     - 256, 8
+     - 512, 9
+     - participant slots, slot index
+   * - ``EP_ENTRIES``, ``EP_ADDR_BITS``
+     - 512, 9
+     - 1,024, 10
+     - endpoint entries, address
+   * - ``PERMIT_SETS``, ``PERMIT_SET_BITS``
+     - 512, 9
+     - 1,024, 10
+     - permit sets of four ways
+   * - ``WAY_GROUP_SETS``
+     - 8 (64 groups)
+     - 8 (128 groups)
+     - sets per way code (section 17.3)
+   * - ``MATCH_QUEUE_DEPTH_DEFAULT``
+     - 4
+     - 8
+     - match queue depth
+   * - ``CLEAR_WORDS``
+     - 512
+     - 1,024
+     - addresses of the start-up clear
+   * - ``SCRUB_BOUND_CYCLES``
+     - 45,000
+     - 110,000
+     - a scrub pass ends within this many cycles
+
+The macros are listed below. The participant slot keeps its 192 bits over
+three macros, so its lookups, scrub reads and lease walk still read all
+three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Table
+     - 3.1
+     - 4.0
+   * - Participant
+     - 3 x ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 3 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+   * - Endpoint
+     - 2 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2 x ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+   * - Permit
+     - 4 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 4 x ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+
+Release 3.1 is built in a worktree of commit 3717133 and signed off from the
+root with its own configuration (``flow/releases.mk``). Its final layout is
+the frozen start of 4.0, which keeps its ports and pin order.
+
+18.2 Word Layouts and Hashes
+----------------------------
+
+The valid and parity bits stay where they are. The ninth bit of the slot
+index takes the lowest spare bit of the endpoint entry (bit 117) and of the
+permit way (bit 48). Parity covers every bit outside the spare field, so in
+4.0 it covers that bit, and in 3.1, where the bit is spare and written 0, the
+parity is unchanged. The permit key (slot index, generation and writer
+entity ID) is 49 bits in 4.0. The fields that move are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Field
+     - 3.1
+     - 4.0
+   * - Endpoint spare
+     - 125:117
+     - 125:118
+   * - Endpoint slot index
+     - 116:109
+     - 117:109
+   * - Permit spare
+     - 61:48
+     - 61:49
+   * - Permit slot index
+     - 47:40
+     - 48:40
+
+The candidate slots of a prefix are built from the folds f0, f1 and f2 of
+interface.rst, section 7.2. In 4.0 they are 9 bits:
+
+.. code-block:: text
+
+   c0 = {f2[7], f0}
+   c1 = c0 ^ {1'b0, f1[7:1], 1'b1}
+   c2 = c0 ^ {1'b1, f2[6:0], f1[0]}
+
+c1 differs from c0 in bit 0 and c2 from both in bit 8, so the three are
+always distinct. The permit set of a 9-bit slot index and a writer entity ID
+is 10 bits:
+
+.. code-block:: text
+
+   set = eid[17:8] ^ eid[27:18] ^ {6'b000000, eid[31:28]}
+       ^ {pidx, 1'b0} ^ {9'h000, pidx[8]}
+
+With three candidates among 512 slots, about 0.39 of 120 participants are
+refused on average (0.2 of 60 on the base table), estimated with the hash
+taken as uniform. A refused participant is counted in counter 16, and its
+writers can be admitted with static permits.
+
+18.3 Start-Up, Lease Walk and Scrub
+-----------------------------------
+
+The power-up clear writes addresses 0 to 1,023 of every endpoint and permit
+macro and 0 to 511 of the participant macros in parallel, in 1,024 cycles,
+so ``tready`` rises about 1,036 cycles after the core reset is released. The
+warm refresh and the lease walk visit 512 slots, about twice as long as in
+3.1. The testbench waits for ``tready`` and derives every wait from the
+package.
+
+A scrub pass visits 1,024 endpoint entries and 1,024 permit sets. Each
+valid entry and way costs one read of the participant slot that it names.
+The reserved share stays one cycle in 16 on each table port, and the
+participant arbiter's starve limits and token are those of 3.1. The worst
+pass has every table full, lookups back to back on the participant port and
+the lease walk's read-modify-writes taken first. It is estimated below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Load on the participant port
+     - Scrub reads
+     - Cycles at one in 16
+   * - 1,024 endpoint entries and 4,096 permit ways, all valid
+     - 5,120
+     - 81,920
+   * - Lease walk of 512 slots taken first, per tick
+     - none
+     - about 16,000
+   * - Worst pass, estimate
+     -
+     - about 100,000
+
+The bound is 110,000 cycles against the tick of 120,000 cycles, and the unit
+bench with the tables preloaded to 512, 1,024 and 4,096 live entries measures
+the pass under lookups back to back and asserts it under one tick. If it
+exceeded the bound, the share would have to change, with the arbiter's rule
+and its cost in ``tready`` cycles restated.
+
+18.4 Match Queue and Endpoint Service
+-------------------------------------
+
+A queued endpoint leaves after one wrap of the scan, which takes
+``EP_ENTRIES`` steps whatever the top of the written entries, and the scrub
+takes at most one step in 16. The queue is 8 deep in 4.0 (requirement 5
+allows 4 to 12), so the service rate per microsecond is that of the base
+table at the same clock, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Queue
+     - Wrap
+     - Time at 120 MHz
+     - Records per us
+   * - 3.1 (base)
+     - 4
+     - 512 steps
+     - 4.27 us
+     - 0.94
+   * - 4.0 (large)
+     - 8
+     - 1,024 steps
+     - 8.53 us
+     - 0.94
+
+At 133 MHz release 3.1 serves 1.04 records per microsecond. A full queue
+refuses the announcement and drops its frame, so the reliable SEDP writer
+sends it again. The burst run's refusals show the rate.
+
+18.5 Read Path at 8.333 ns
+--------------------------
+
+The 1024x64 read sets the clock. The kit's slow Liberty gives 7.27 to 7.41
+ns from ``A_CLK`` to ``A_DOUT`` over the load range (512x64: 6.42 to
+6.56 ns). The budget of the read path is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - ns
+   * - Clock to ``A_DOUT``, light load, with the 5 % late derate
+     - 7.67
+   * - Setup uncertainty
+     - 0.25
+   * - Capture register setup
+     - about 0.10
+   * - Left of 8.333 ns with no clock lead
+     - 0.31
+   * - Left with the SRAM clock 1.0 ns ahead
+     - 1.31
+
+The SRAM inputs have the same setup and hold in the 1024x64 as in the
+512x64: ``A_MEN`` needs 0.97 ns of setup and ``A_DIN`` 1.05 ns of hold at
+the slow corner. The SRAM clock lead therefore rises from 0.8 ns to 1.0 ns
+in 4.0. The inputs keep about 6.0 ns from their registers, and the data
+hold left after the lead is about 0.05 ns. Every read-data register of a
+1024x64 stands at the macro's ``A_DOUT`` pins with no logic between, the
+way-code select of the permit probe stays off the path from the set hash to
+the SRAM address and enable, and the read paths are the first read at each
+stage of the flow. The lead is a stated offset, timed at every corner and
+left out of the clock spread as in section 16.5.
+
+18.6 Outline and Floorplan
+--------------------------
+
+The outline follows the block's rule: a rectangle of 1.3:1, long side
+east-west, at 52 % starting utilization as the floorplan check measures it.
+The nine macros take 2.034 mm2 (3.1: 1.180 mm2). The outline is computed
+from the first synthesis of the level and frozen before detailed routing;
+its figures are in section 18.7.
+
+The two macro columns keep their facing pairs, 120 um channels and 20 um
+gaps. The east column holds the four permit ways, about 1,606 um high. The
+west column holds the two endpoint macros north of the three participant
+macros, about 1,527 um. In a core about 1,800 um high the band falls to
+about 180 um under the east column and 260 um under the west column, about
+0.35 mm2 of rows, while the spine between the columns widens to about
+740 um, about 1.3 mm2. The spine is therefore the main logic region. The
+cell area of 3.1 by unit at global placement, and the region planned for
+each unit, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Unit
+     - 3.1 area, um2
+     - Region in 4.0
+   * - Configuration and counters
+     - 332,883
+     - spine, south-east, toward the reply pins
+   * - Extractor
+     - 147,435
+     - spine, south-west
+   * - Parser
+     - 139,604
+     - spine, south-west, beside the band that carries the ingress pins
+   * - Checker
+     - 105,680
+     - spine and east channels, permit side beside the east column
+   * - Participant table
+     - 98,794
+     - spine beside the west column, where its result crosses to the
+       permit address
+   * - Match engine
+     - 79,605 (about twice at depth 8)
+     - west channels and the spine beside the endpoint macros
+   * - Permit table and way codes
+     - 64,371
+     - east channels
+   * - Endpoint table
+     - 29,647
+     - west channels
+   * - Pass-through
+     - 23,397
+     - two boxes in the spine, a third and two thirds down
+   * - Ingress
+     - 20,026
+     - band, west
+   * - Lease sweeper
+     - 17,689
+     - spine, between the columns
+
+The band keeps the ingress slice in the west and the verdict and reply
+port logic in the east. West and east pins stand beside the band or a
+channel, never beside a macro. As in 3.x, only the pass-through stages are
+fenced, and the placer keeps the other units beside the logic they talk to.
+Each region must start at 65 % or less at global placement, and the
+congestion map and the read paths are judged at global placement and
+global route before any detailed route.
+
+18.7 Outline Figures
+--------------------
+
+The figures are added from the first synthesis of the level.
