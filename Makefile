@@ -10,9 +10,17 @@ MAKEFLAGS   += --no-builtin-rules
 
 DESIGN      := ddsfw
 DESIGN_TOP  := ddsfw_top
-BUILD       := build/ddsfw_lp
 THREADS     := 8
-CORE_PERIOD := 7.5
+
+# The level selects its design file, whose first clock gives the core period
+# and whose defines select the table sizes. The base design file is the
+# function of release 3.1; design_large.json adds the large tables.
+LEVEL       ?= ddsfw_lp
+DESIGN_FILE := $(if $(filter ddsfw_large,$(LEVEL)),design_large.json,design.json)
+BUILD       := build/$(LEVEL)
+DESIGN_KEY   = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); $(1)' $(DESIGN_FILE))
+CORE_PERIOD := $(call DESIGN_KEY,print(design["clocks"][0]["period_ns"]))
+RTL_DEFINES := $(call DESIGN_KEY,print(" ".join(f"{name}={value}" for name, value in (design.get("defines") or {}).items())))
 
 include tools/tools.mk
 
@@ -30,7 +38,7 @@ PARAMETERS  := $(if $(MATCH_QUEUE_DEPTH),MATCH_QUEUE_DEPTH $(MATCH_QUEUE_DEPTH))
 
 RESET_INPUTS := rst_core_n rst_pt_n
 
-SDC_FUNC    := constraints/ddsfw_func.sdc
+SDC_FUNC    := $(call DESIGN_KEY,print(design["flow"]["sdc"][0]))
 SDC_SHIFT   := constraints/ddsfw_shift.sdc
 SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
 SDC_DIRS    := /opt/signoff
@@ -43,7 +51,7 @@ PDK_ROOT        ?= /opt/pdk
 KIT_DIR         := $(PDK_ROOT)/ihp-sg13g2
 KIT_CELLS       := $(KIT_DIR)/libs.ref/sg13g2_stdcell
 KIT_SRAM        := $(KIT_DIR)/libs.ref/sg13g2_sram
-MACROS          := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+MACROS          := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
 CLOCK_GATE_CELL := sg13g2_slgcp_1
 
 CELL_LIB_SLOW   := $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -168,7 +176,7 @@ BENCH_DIR   := $(BUILD)/bench
 # One run for each plusargs entry of design.json, as in sign-off, or only
 # BENCH_ARGS when it is given
 BENCH_ARGS  :=
-BENCH_DESIGN := design.json
+BENCH_DESIGN := $(DESIGN_FILE)
 BENCH_LIST   = python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))'
 
 .PHONY: bench
@@ -177,7 +185,7 @@ bench: $(BENCH_DIR)/passed
 $(BENCH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@{ echo "# $(SIM_VERSION)"; \
-	   echo "# $(SIM_OPTIONS) top $(BENCH_TOP) seed $(SEED) arguments $(BENCH_ARGS)"; \
+	   echo "# $(SIM_OPTIONS) top $(BENCH_TOP) seed $(SEED) arguments $(BENCH_ARGS) defines $(RTL_DEFINES) period $(CORE_PERIOD)"; \
 	   sha256sum $(BENCH_DESIGN) $(RTL_FILES) $(BENCH_FILES) $(CELL_VERILOG) $(MACRO_VERILOG); } > $@.new
 	$(call update_stamp,$@)
 
@@ -191,7 +199,7 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',-'); \
 	  log=$(BENCH_DIR)/$$name.log; \
-	  if $(SIM) $(SIM_OPTIONS) $(addprefix -v ,$(CELL_VERILOG) $(MACRO_VERILOG)) \
+	  if $(SIM) $(SIM_OPTIONS) $(addprefix -D ,$(RTL_DEFINES)) $(addprefix -v ,$(CELL_VERILOG) $(MACRO_VERILOG)) \
 	       $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SEED) $$plusargs +period_ns=$(CORE_PERIOD) \
 	       > $$log 2>&1 \
 	     && ! grep -Eq '$(SIM_FAIL)|BENCH FAIL' $$log \
