@@ -5,8 +5,8 @@
 # Usage: tclsh tools/equiv.tcl SETTINGS.tcl NETLIST WORK_DIR HINTS_DIR
 #
 # SETTINGS.tcl is the settings file of the synthesis that the netlist comes
-# from; it gives the top, the RTL files, the parameters, the libraries and
-# the thread count. Exit status 0 only for a proof.
+# from; it gives the top, the RTL files, the parameters, the defines, the
+# libraries and the thread count. Exit status 0 only for a proof.
 
 lassign $argv settings netlist work_dir hints_dir
 source $settings
@@ -36,6 +36,9 @@ file mkdir $work/in
 set options [list --top $design_top --threads $threads --remove-port scan_out]
 foreach lib [concat [list $cell_lib] $macro_libs] { lappend options --lib $lib }
 foreach {name value} $parameters { lappend options -G $name=$value }
+if {[info exists defines]} {
+    foreach define $defines { lappend options -D $define }
+}
 run gatesyn ref {*}$options -o $work/in/ref.v --findings $work/in/ref.findings {*}$rtl_files
 
 # Where the RTL leaves a value open (x, an undriven net, full_case or

@@ -5,7 +5,7 @@
 # Usage: gatesyn tools/synth.tcl SETTINGS.tcl
 #
 # The settings file is written by make and sets design_top, rtl_files,
-# parameters, reset_inputs, clock_gate_cells, cell_lib, macro_libs, lef_files,
+# parameters, defines, reset_inputs, clock_gate_cells, cell_lib, macro_libs, lef_files,
 # barred_file, sdc_file, sdc_dirs, threads and out_dir.
 
 source [lindex $argv 0]
@@ -46,6 +46,7 @@ set_reset_inputs $reset_inputs
 
 set overrides {}
 foreach {name value} $parameters { lappend overrides -parameter $name=$value }
+foreach define $defines { lappend overrides -define $define }
 read_rtl -top $design_top {*}$overrides {*}$rtl_files
 
 set sdc_options {}
