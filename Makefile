@@ -119,6 +119,7 @@ $(SYNTH_SETTINGS): FORCE $(KIT_LISTS)
 	   echo "set design_top       $(DESIGN_TOP)"; \
 	   echo "set rtl_files        {$(RTL_FILES)}"; \
 	   echo "set parameters       {$(PARAMETERS)}"; \
+	   echo "set defines          {$(RTL_DEFINES)}"; \
 	   echo "set reset_inputs     {$(RESET_INPUTS)}"; \
 	   echo "set clock_gate_cells {$(CLOCK_GATE_CELL)}"; \
 	   echo "set cell_lib         $(CELL_LIB_SLOW)"; \
