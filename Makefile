@@ -13,9 +13,10 @@ DESIGN_TOP  := ddsfw_top
 THREADS     := 8
 
 # The level selects its design file, whose first clock gives the core period
-# and whose defines select the table sizes. The base design file is the
-# function of release 3.1; design_large.json adds the large tables.
-LEVEL       ?= ddsfw_lp
+# and whose defines select the table sizes. The root's level is the
+# large-table derivative. The base design file is the function of release
+# 3.1 (LEVEL=ddsfw_lp), whose synthesis is proved equal to the 3.1 RTL.
+LEVEL       ?= ddsfw_large
 DESIGN_FILE := $(if $(filter ddsfw_large,$(LEVEL)),design_large.json,design.json)
 BUILD       := build/$(LEVEL)
 DESIGN_KEY   = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); $(1)' $(DESIGN_FILE))
@@ -238,18 +239,22 @@ $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb flow/write_netlist.tcl
 # netlist proved equal to the RTL, the early sign-off on the placed DEF, and
 # the floorplan and scan targets with their bad cases
 SIGNOFF        := signoff
-SIGNOFF_CONFIG := signoff/ddsfw_lp.toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 CI_DIR         := build/signoff
 
-# The level's configuration names release 3.1 in its worktree; these
+# The base level's configuration names release 3.1 in its worktree; these
 # settings point it at the root's own files and build
-SIGNOFF_ROOT   := -D design=design.json -D constraints=constraints -D build=$(BUILD)
+SIGNOFF_BASE   := -D design=design.json -D constraints=constraints -D build=build/ddsfw_lp
+SIGNOFF_ROOT   := $(if $(filter ddsfw_lp,$(LEVEL)),$(SIGNOFF_BASE))
 
 .PHONY: ci ci-sources ci-layout finish signoff own-checks
 ci: ci-sources ci-layout
 
+# The bench of both design files: the large level's with coverage and
+# mutants, and the base design file's at the 3.1 level
 ci-sources:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ROOT) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/ci
+	$(SIGNOFF) run signoff/ddsfw_lp.toml $(SIGNOFF_BASE) --only design,bench --out $(CI_DIR)/ci_base
 	$(MAKE) units units-bad
 
 ci-layout: $(LAYOUT_DIR)/scan_stitch.v
@@ -292,10 +297,25 @@ own-checks: $(LAYOUT_DIR)/final.v
 	done; \
 	exit $$status
 
-# Every release. Release 1.0 is built first. Then 3.0, 3.1, 2.1 and 2.0 are
-# signed off one after another, each in its worktree, 3.0 ahead of 3.1
-# since its layout is the frozen start of 3.1, and beside them 1.0 and 1.1
-# in their own worktree.
+# Release 4.0 from a clean checkout to GDS, its whole sign-off and own
+# checks. Its frozen ports and pin order are those of the 3.1 layout, which
+# the release worktree builds first (flow/releases.mk).
+.PHONY: signoff-4.0 release-4.0
+signoff-4.0: finish release-3.1-layout
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --record --out $(CI_DIR)/full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# The release run of the derivative's configuration, on the build that the
+# whole sign-off judged, with an out folder of its own
+release-4.0: finish release-3.1-layout
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out $(CI_DIR)/release
+
+# Every release. Release 1.0 is built first. Then 3.0, 3.1, 4.0, 2.1 and
+# 2.0 are signed off one after another, the older ones each in its worktree,
+# 3.0 ahead of 3.1 and 3.1 ahead of 4.0 since each layout is the frozen
+# start of the next, and beside them 1.0 and 1.1 in their own worktree.
 # Each stream writes its log to the sign-off folder. The older releases need
 # a full clone.
 signoff:
@@ -305,6 +325,7 @@ signoff:
 	( status=0; \
 	  $(MAKE) signoff-3.0 || status=1; \
 	  $(MAKE) signoff-3.1 || status=1; \
+	  $(MAKE) signoff-4.0 || status=1; \
 	  $(MAKE) signoff-2.1 || status=1; \
 	  $(MAKE) signoff-2.0-after-1.0 || status=1; \
 	  exit $$status ) > $(CI_DIR)/signoff_3_x_2_x.log 2>&1 & newer=$$!; \

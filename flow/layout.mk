@@ -10,7 +10,7 @@
 # defaults below serve where this file is included alone.
 PDK_ROOT         ?= /opt/pdk
 LAYOUT_KIT       := $(PDK_ROOT)/ihp-sg13g2
-LAYOUT_MACROS    := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+LAYOUT_MACROS    := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
 
 LAYOUT_TOP       ?= $(or $(DESIGN_TOP),ddsfw_top)
 LAYOUT_DIR       ?= $(or $(BUILD),build/ddsfw)/layout

@@ -7,19 +7,18 @@
 # ------------------------------------------------------------------------------
 
 # The sign-off level whose limits these settings meet
-set level ddsfw_lp
+set level ddsfw_large
 
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
 
-# The chip's slot for the compact and low-power derivatives is 1,955 x
-# 1,504 um. The starting utilization follows from it and from the cells of
-# the level's RTL (plan, sections 16 and 17), not from the 52 % of the larger
-# outline.
-set die_width           1955.00
-set die_height          1504.00
-set target_utilization     0.64
+# The large-table derivative has an outline of its own, 1.3:1 at 52 %
+# starting utilization, computed from its first synthesis (plan, section
+# 18.7) and frozen with it.
+set die_width           2367.00
+set die_height          1821.00
+set target_utilization     0.52
 set utilization_tolerance  0.02
 set die_aspect             1.30
 set die_aspect_min         1.29
@@ -32,8 +31,8 @@ set core_margin           10.0
 
 # Roles come from the master and the SRAM's hierarchical name. Columns are
 # listed from the north core edge down.
-set participant_master     RM_IHPSG13_1P_256x64_c2_bm_bist
-set table_master           RM_IHPSG13_1P_512x64_c2_bm_bist
+set participant_master     RM_IHPSG13_1P_512x64_c2_bm_bist
+set table_master           RM_IHPSG13_1P_1024x64_c2_bm_bist
 set west_column            {endpoint endpoint participant participant participant}
 set east_column            {permit permit permit permit}
 
@@ -42,7 +41,7 @@ set east_column            {permit permit permit permit}
 set channel_width        120.0
 set back_to_back_gap      20.0
 set column_strip          10.08
-set spine_width          345.28
+set spine_width          757.72
 
 # Keep-outs. Back-to-back macros sit exactly two side halos apart. The pin
 # edge keeps only about one row, so that the read-data registers can sit at
@@ -65,17 +64,19 @@ set passthrough_region_width  160.0
 set passthrough_region_density  0.5
 
 # Starting density of each region at global placement, before repair
-set region_density_max {band 0.65 channels 0.70 spine 0.70}
+set region_density_max {band 0.65 channels 0.65 spine 0.65}
 
 # ------------------------------------------------------------------------------
 # Clock offsets
 # ------------------------------------------------------------------------------
 
 # The tree stage clocks every SRAM this much ahead of the mean register
-# arrival, and placement timing plans it. The gate lead is the mean advance
+# arrival, and placement timing plans it. The 1024x64 read takes 0.9 ns
+# longer than the 512x64, while the inputs' setup and hold are the same, so
+# the lead is 1.0 ns (plan, section 18.5). The gate lead is the mean advance
 # of the clock gates over their registers on the previous tree (flow notes,
 # section 11.2), and is checked again on each new tree.
-set sram_clock_lead        0.80
+set sram_clock_lead        1.00
 set gate_clock_lead        0.60
 set clock_gate_cells       {sg13g2_slgcp_1}
 
@@ -101,11 +102,15 @@ set pin_sides {
 }
 set spine_pins             {pt_in_data* pt_out_data* clk_pt rst_pt_n}
 
-# The derivative keeps the pins of release 2.1, which are those of release
-# 1.0, so they are placed from a table of 1.0's final DEF (flow/pin_list.py)
-# and moved with the spine of the smaller outline. The edge rules above then
-# place nothing. The table's die and spine, halos included, are given here.
+# The derivative keeps the pin order of release 3.1, which is that of
+# release 1.0, so the pins are placed from a table of 1.0's final DEF
+# (flow/pin_list.py) and moved with the spine of the larger outline. West
+# and east pins keep their order and spacing, and each edge's group is moved
+# as a whole to the middle of the band beside it, because the columns now
+# reach lower than the 1.0 pins. The edge rules above then place nothing.
+# The table's die and spine, halos included, are given here.
 set release_pin_table      pins_release.tcl
+set release_pin_centre     1
 set release_die            {2053.92 1580.04}
 set release_spine          {861.68 1192.24}
 set bus_pins               {pt_in_data* pt_out_data*}

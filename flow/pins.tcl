@@ -80,15 +80,35 @@ if {$release_pin_table ne ""} {
   puts [format "pins: spine %.2f to %.2f um, bus pins moved %.2f um, control pins %.2f um" \
     $spine_lx $spine_ux $east_shift $west_shift]
 
+  # West and east groups move as a whole, in whole tracks, to the middle of
+  # the band beside them
+  set y_shift [dict create west 0.0 east 0.0]
+  if {$release_pin_centre} {
+    set track_pitch_y 0.42
+    foreach side {west east} top [list $west_top $east_top] {
+      set ys [lmap pin $release_pins {
+        lassign $pin name layer x y width height
+        set on_side [expr {$side eq "west" ? $x < $width : $x > $old_width - $width}]
+        expr {$on_side ? $y : [continue]}
+      }]
+      set middle_old [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      set middle_new [expr {($band_bottom + $top) / 2}]
+      dict set y_shift $side [expr {round(($middle_new - $middle_old) / $track_pitch_y) * $track_pitch_y}]
+    }
+    puts [format "pins: west pins moved %.2f um, east pins %.2f um" [dict get $y_shift west] [dict get $y_shift east]]
+  }
+
   set faults {}
   foreach pin $release_pins {
     lassign $pin name layer x y width height
     if {$x < $width} {
       set side west
+      set y [expr {$y + [dict get $y_shift west]}]
       if {$y < $band_bottom || $y > $west_top} { lappend faults "$name at y $y" }
     } elseif {$x > $old_width - $width} {
       set side east
       set x [expr {$die_ux - ($old_width - $x)}]
+      set y [expr {$y + [dict get $y_shift east]}]
       if {$y < $band_bottom || $y > $east_top} { lappend faults "$name at y $y" }
     } else {
       set side [expr {$y < $height ? "south" : "north"}]

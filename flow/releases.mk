@@ -454,3 +454,26 @@ power-runs-3.1: release-3.1-layout release31-views
 	$(MAKE) --no-print-directory power-runs POWER_RUNS_BUILD=$(RELEASE31_BUILD)/ddsfw_lp \
 	  POWER_RUNS_DESIGN=$(RELEASE31_VIEWS)/ddsfw_3_1.json \
 	  POWER_RUNS_SDC=$(RELEASE31_VIEWS)/constraints POWER_RUNS_OUT=$(RELEASE31_SIGNOFF)
+
+# ------------------------------------------------------------------------------
+# Base synthesis against the 3.1 RTL
+# ------------------------------------------------------------------------------
+
+# The root's base design file (LEVEL=ddsfw_lp) is synthesized and proved
+# equal to the RTL of release 3.1 in the worktree, which shows that the
+# sizes taken from the package changed no base function. The settings of the
+# root's synthesis are copied with the RTL list of the worktree.
+EQUIV31_DIR := build/ddsfw_lp/equiv_3_1
+
+.PHONY: equiv-3.1
+equiv-3.1: release31-src
+	$(MAKE) --no-print-directory LEVEL=ddsfw_lp synth
+	@mkdir -p $(EQUIV31_DIR)
+	@files="$$(cd $(RELEASE31_SRC) && ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v '_pkg\.sv$$')"; \
+	sed '/^set rtl_files /d' build/ddsfw_lp/synth/settings.tcl > $(EQUIV31_DIR)/settings.tcl; \
+	echo "set rtl_files {$$(echo $$files | tr ' ' '\n' | sed 's|^|$(RELEASE31_SRC)/|' | tr '\n' ' ')}" >> $(EQUIV31_DIR)/settings.tcl
+	grep -q '^set defines *{}$$' $(EQUIV31_DIR)/settings.tcl
+	grep -q '$(RELEASE31_SRC)/rtl/ddsfw_pkg.sv' $(EQUIV31_DIR)/settings.tcl
+	$(EQUIV) $(EQUIV31_DIR)/settings.tcl build/ddsfw_lp/synth/ddsfw.v $(EQUIV31_DIR)/run build/ddsfw_lp/synth/stages \
+	  > $(EQUIV31_DIR)/run.log 2>&1 || { tail -n 30 $(EQUIV31_DIR)/run.log; echo "equiv-3.1: failed, see $(EQUIV31_DIR)/run.log"; exit 1; }
+	@tail -n 3 $(EQUIV31_DIR)/run.log
