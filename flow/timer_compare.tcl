@@ -192,6 +192,25 @@ if {$compare_step eq "worst"} {
   puts $report $summary
   close $report
 
+  # The worst path in full, and the worst into and out of the SRAMs, for the
+  # run record
+  set path_file "[file rootname $report_file]_paths.rpt"
+  set sram_cells [get_cells * -filter "ref_name =~ RM_IHPSG13_*"]
+  set sram_inputs [get_pins -of_objects $sram_cells -filter "direction == input"]
+  set sram_outputs [get_pins -of_objects $sram_cells -filter "direction == output"]
+  set paths [open $path_file w]
+  puts $paths "$label, corner $corner, worst path"
+  close $paths
+  report_checks -path_delay $side -group_path_count 1 -fields {slew cap fanout} -digits 3 >> $path_file
+  set paths [open $path_file a]
+  puts $paths "$label, corner $corner, worst path into an SRAM"
+  close $paths
+  report_checks -path_delay $side -to $sram_inputs -group_path_count 1 -fields {slew cap fanout} -digits 3 >> $path_file
+  set paths [open $path_file a]
+  puts $paths "$label, corner $corner, worst path out of an SRAM"
+  close $paths
+  report_checks -path_delay $side -through $sram_outputs -group_path_count 1 -fields {slew cap fanout} -digits 3 >> $path_file
+
   puts [format $table_format endpoint timer signoff difference]
   foreach row $rows {
     lassign $row name slack
