@@ -99,7 +99,7 @@ $(POWER_ESTIMATE_DIR)/counts.tsv: $(POWER_ESTIMATE_DIR)/run.sum
 	  --out $@.partial > $(@D)/count.log 2>&1); \
 	reader=$$!; \
 	simulated=0; \
-	$(SIM) $(SIM_OPTIONS) $(addprefix -v ,$(CELL_VERILOG) $(MACRO_VERILOG)) \
+	$(SIM) $(SIM_OPTIONS) $(addprefix -D ,$(RTL_DEFINES)) $(addprefix -v ,$(CELL_VERILOG) $(MACRO_VERILOG)) \
 	  $(POWER_ESTIMATE_RTL) $(POWER_ESTIMATE_BENCH) $(POWER_ESTIMATE_DUMP) \
 	  --top $(BENCH_TOP) --seed $(SEED) +test=$(POWER_ESTIMATE_TEST) +period_ns=$(CORE_PERIOD) \
 	  +activity_dump=/dev/fd/3 > $(@D)/workload.log 2>&1 || simulated=$$?; \

@@ -35,7 +35,7 @@ define scan_run
   --module $(2)/ddsfw_scan_chains.sv > $(2)/chains.log 2>&1 \
   || { cat $(2)/chains.log; echo "$(3): chains of $(1) not traced"; exit 1; }
 @start=$$(date +%s); status=0; \
-$(SIM) $(SIM_OPTIONS) $(SIM_SRAM_MODEL) $(KIT_MODELS) $(1) $(2)/ddsfw_scan_chains.sv $(SCAN_BENCH) \
+$(SIM) $(SIM_OPTIONS) $(addprefix -D ,$(RTL_DEFINES)) $(SIM_SRAM_MODEL) $(KIT_MODELS) $(1) $(2)/ddsfw_scan_chains.sv $(SCAN_BENCH) \
   --top ddsfw_scan_tb > $(2)/scan_sim.log 2>&1 || status=$$?; \
 echo "$$status" > $(2)/status; \
 echo "$(3): $(1), simulator exit $$status after $$(( $$(date +%s) - start )) s"
@@ -82,7 +82,7 @@ scan-sim-bad:
 # Runs the testbench on design files $(1) into log $(2) with plusargs $(3)
 define xcheck_run
 @start=$$(date +%s); status=0; \
-$(SIM) $(SIM_OPTIONS) $(SIM_SRAM_MODEL) $(SIM_SRAM_START) $(KIT_MODELS) $(1) $(XCHECK_BENCH) \
+$(SIM) $(SIM_OPTIONS) $(addprefix -D ,$(RTL_DEFINES)) $(SIM_SRAM_MODEL) $(SIM_SRAM_START) $(KIT_MODELS) $(1) $(XCHECK_BENCH) \
   --top ddsfw_xcheck_tb $(3) > $(2) 2>&1 || status=$$?; \
 echo "$$status" > $(2:.log=.status); \
 echo "xcheck: $(notdir $(2:.log=)), simulator exit $$status after $$(( $$(date +%s) - start )) s"

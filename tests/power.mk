@@ -23,9 +23,14 @@ SRAM_ACCESS_RTL     := $(sort $(wildcard $(SRAM_ACCESS_SRC)/rtl/*_pkg.sv)) \
                        $(filter-out %_pkg.sv,$(sort $(wildcard $(SRAM_ACCESS_SRC)/rtl/*.sv)))
 SRAM_ACCESS_BENCH   := $(sort $(wildcard $(SRAM_ACCESS_SRC)/model/*.sv $(SRAM_ACCESS_SRC)/tb/*.sv))
 
-SRAM_ACCESS_REPORT   = python3 -B $(SRAM_ACCESS_SCRIPT) --period $(CORE_PERIOD) \
-                       --liberty $(KIT_SRAM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
-                       --liberty $(KIT_SRAM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+# The large tables' macros, where the level has them
+SRAM_ACCESS_CELLS   := $(if $(filter DDSFW_LARGE=%,$(RTL_DEFINES)),\
+                       --table-cell u_participants=RM_IHPSG13_1P_512x64_c2_bm_bist \
+                       --table-cell u_endpoints=RM_IHPSG13_1P_1024x64_c2_bm_bist \
+                       --table-cell u_permits=RM_IHPSG13_1P_1024x64_c2_bm_bist)
+
+SRAM_ACCESS_REPORT   = python3 -B $(SRAM_ACCESS_SCRIPT) --period $(CORE_PERIOD) $(SRAM_ACCESS_CELLS) \
+                       $(addprefix --liberty ,$(MACRO_LIBS_TYP))
 
 # ------------------------------------------------------------------------------
 # Targets
@@ -41,7 +46,7 @@ sram-access:
 	@mkdir -p $(SRAM_ACCESS_DIR)
 	@echo "$(SRAM_ACCESS_SRC) at $$(git -C $(SRAM_ACCESS_SRC) rev-parse HEAD)" > $(SRAM_ACCESS_DIR)/source.txt
 	@log=$(SRAM_ACCESS_DIR)/workload.log; \
-	if $(SIM) $(SIM_OPTIONS) $(addprefix -v ,$(CELL_VERILOG) $(MACRO_VERILOG)) \
+	if $(SIM) $(SIM_OPTIONS) $(addprefix -D ,$(RTL_DEFINES)) $(addprefix -v ,$(CELL_VERILOG) $(MACRO_VERILOG)) \
 	     $(SRAM_ACCESS_RTL) $(SRAM_ACCESS_BENCH) $(SRAM_ACCESS_MONITOR) \
 	     --top $(BENCH_TOP) --seed $(SEED) +test=workload +period_ns=$(CORE_PERIOD) > $$log 2>&1 \
 	   && ! grep -Eq '$(SIM_FAIL)|BENCH FAIL' $$log && grep -qx 'BENCH PASS' $$log; then \

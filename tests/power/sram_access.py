@@ -203,7 +203,14 @@ def main():
     parser.add_argument("--period", type=float, required=True, help="clock period in ns")
     parser.add_argument("--signoff", help="instances.tsv of the sign-off power run")
     parser.add_argument("--out", required=True, help="folder for sram_access.txt and .tsv")
+    parser.add_argument("--table-cell", action="append", default=[], metavar="UNIT=CELL",
+                        help="macro of a table unit, where the level's differs from the base")
     arguments = parser.parse_args()
+    for entry in arguments.table_cell:
+        unit, _, cell = entry.partition("=")
+        if unit not in TABLE_CELLS or not cell:
+            parser.error(f"--table-cell {entry}: no such table unit or no cell")
+        TABLE_CELLS[unit] = cell
 
     errors = []
     counts, pins, cycles = read_log(arguments.log, errors)
