@@ -169,3 +169,5 @@ signoff-29,2026-12-23,4a44590,signoff,0.560,0.000,0.068,,0,1126579,56908,make si
 signoff-30,2026-12-23,4a44590,signoff,0.560,0.000,0.068,,0,1126579,56908,make signoff from a fresh clone (2.0 part): SIGNOFF PASS ddsfw_133 30 checks (lock N/A); own checks of 2.0 pass
 signoff-rel-15,2026-12-23,4a44590,signoff,0.659,0.000,0.053,,0,1091138,54516,make signoff from a fresh clone (1.0 part): final DEF and GDS equal the released sha256; SIGNOFF PASS ddsfw 29 checks (lock N/A); own checks of 1.0 pass
 signoff-rel-16,2026-12-23,4a44590,signoff,0.654,0.000,0.053,,0,1103966,55812,make signoff from a fresh clone (1.1 part): final DEF and GDS equal the released sha256; SIGNOFF PASS ddsfw-eco 30 checks (lock N/A); own checks of 1.1 pass; whole make signoff 78 min with exit 0
+rebuild-4,2026-12-23,3717133,finish,,,,,,,,make finish of release 3.1 in its worktree build/release_3_1 from an empty build folder: final DEF 67352356... and GDS cea1b2ef... equal signoff-26's (runs/release_rebuild_4.rst)
+signoff-31,2026-12-23,fc77d28,signoff,0.395,0.000,0.030,,0,1127621,57473,make signoff-3.1 from the root on the worktree of 3717133 without --record: SIGNOFF PASS ddsfw_lp 31 checks; 47.887 mW; every own check and bad case of 3.1 passes
