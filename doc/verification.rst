@@ -922,3 +922,378 @@ table are left to the testbench's discovery runs. The probe bench lands an
 install in a gather for a code of way 0 only. The scan shift through all
 eight chains and the four-state check pass on the 3.1 netlist, and the
 final netlist was proved equal to the RTL (signoff-26).
+
+
+10. Release 4.0
+===============
+
+Release 4.0 doubles the tables of release 3.1 (plan.rst, section 18). One
+testbench and one model serve both design files. ``design.json`` runs them
+at the base sizes, and ``design_large.json`` defines ``DDSFW_LARGE``, under
+which ``ddsfw_pkg`` gives 512 participant slots, 1,024 endpoint entries and
+1,024 permit sets. The testbench and the model read every size, width and
+wait from the package, so the same twelve runs test the tables that the
+package states. Without the define the runs and checks of release 3.1 are
+kept, and their cycle counts are those of 3.1 except in the burst and
+collide runs, which carry the new cases.
+
+The testbench and the model need the package constants ``PART_INDEX_BITS``,
+``EP_ADDR_BITS``, ``PERMIT_SET_BITS``, ``WAY_GROUP_SETS``,
+``MATCH_QUEUE_DEPTH_DEFAULT``, ``CLEAR_WORDS`` and ``SCRUB_BOUND_CYCLES``
+beside the sizes, and do not compile against a package without them.
+
+10.1 Sizes and Waits
+--------------------
+
+The constants of the testbench and the model are derived as listed below.
+Each rule gives the value of release 3.1 at the base sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 18 18
+
+   * - Constant
+     - Rule
+     - Base
+     - Large
+   * - ``TICK_CYCLES``
+     - ``SCRUB_BOUND_CYCLES`` + 15,000, above any scrub pass
+     - 60,000
+     - 125,000
+   * - ``SCRUB_PASS``, ``TIGHT_TICK_CYCLES``
+     - ``SCRUB_BOUND_CYCLES`` + 1,000
+     - 46,000
+     - 111,000
+   * - ``SETTLE_CYCLES``
+     - ``EP_ENTRIES`` x 375 / 128, about three wraps of the scan
+     - 1,500
+     - 3,000
+   * - ``WALK_WAIT``
+     - ``PART_SLOTS`` x 125 / 8, a walk behind a running walk
+     - 4,000
+     - 8,000
+   * - ``STARTUP_LIMIT``
+     - the larger of ``WALK_WAIT`` and 4 x ``CLEAR_WORDS``
+     - 4,000
+     - 8,000
+   * - Shortest power-up start
+     - ``CLEAR_WORDS`` cycles from the reset release to ``tready``
+     - 512
+     - 1,024
+   * - ``FLOOD_SOURCES``
+     - ``PART_SLOTS`` x 75 / 8 INFO_SRC, longer than a walk under that load
+     - 2,400
+     - 4,800
+   * - ``LATE_SLOT``
+     - ``PART_SLOTS`` x 5 / 8
+     - 160
+     - 320
+   * - ``SAFE_QUEUE_DEPTH``
+     - ``MATCH_QUEUE_DEPTH_DEFAULT``, the endpoints queued between settles
+     - 4
+     - 8
+   * - ``FILL_SPACING``
+     - ``EP_ENTRIES`` / ``SAFE_QUEUE_DEPTH`` + 12
+     - 140
+     - 140
+   * - ``INSTALL_DELAY``
+     - ``EP_ENTRIES`` - 3, a reset aimed at the install after a wrap
+     - 509
+     - 1,021
+   * - ``INSTALL_WAIT``
+     - 16 x ``EP_ENTRIES``, two wraps that request an install at every
+       entry
+     - 8,192
+     - 16,384
+   * - Last permit set (grace run)
+     - ``PERMIT_SETS`` - 1
+     - 511
+     - 1,023
+   * - Slot index, permit set and permit key in the model
+     - ``PART_INDEX_BITS``, ``PERMIT_SET_BITS`` and ``PART_INDEX_BITS`` + 40
+       bits
+     - 8, 9, 48
+     - 9, 10, 49
+
+The model's tables have 2\ :sup:`PART_INDEX_BITS` slots and
+2\ :sup:`PERMIT_SET_BITS` sets, so that no index that a hash gives falls
+outside them. The watchdog (1,500,000 cycles), the drain limit, the error
+limit and the write-back spacing keep their values.
+
+10.2 Hashes
+-----------
+
+The model computes the candidate slots and the permit set of both sizes
+from the formulas of plan.rst, section 18.2 and interface.rst, section 7.2,
+and uses the large ones when ``PART_INDEX_BITS`` is 9. Every run first
+checks both sizes against the values below. The base values are those of
+interface.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Input
+     - Base
+     - Large
+   * - prefix ``01 0F 4A 1B 00 00 00 01 00 00 00 AA``
+     - c0 ``0xF4``, c1 ``0x83``, c2 ``0x61``
+     - c0 ``0x0F4``, c1 ``0x083``, c2 ``0x1DE``
+   * - prefix ``01 02 03 04 05 06 07 08 09 0A 0B 0C``
+     - c0 ``0x0C``, c1 ``0x57``, c2 ``0x8E``
+     - c0 ``0x10C``, c1 ``0x157``, c2 ``0x008``
+   * - slot ``0x005``, eid ``32'h00000102``
+     - set ``0x00B``
+     - set ``0x00B``
+   * - slot ``0x081``, eid ``32'h12345603``
+     - set ``0x04B``
+     - set ``0x1D8``
+   * - slot ``0x181``, eid ``32'h12345603``
+     -
+     - set ``0x3D9``
+
+10.3 Runs and Cycle Budgets
+---------------------------
+
+Each design file has the twelve runs of section 2, and each run has the
+cycle budget below. The base cycles come from ``make bench`` (simulator,
+seed 1) and the base seconds from sign-off's Verilator runs beside other
+work on the machine. No RTL of the large tables exists yet, so the large
+budgets are estimates. Runs whose length follows the waits were run with
+the large waits on the 3.1 RTL, and the burst and collide runs were
+estimated from their parts at double size. The large seconds scale each
+base run's own rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 18 18
+
+   * - Run
+     - Base cycles
+     - Base budget
+     - Large budget
+     - Base s
+     - Large s, estimate
+   * - discovery
+     - 46,436
+     - 55,000
+     - 100,000
+     - 0.6
+     - 1.0
+   * - parse
+     - 54,548
+     - 65,000
+     - 95,000
+     - 0.8
+     - 1.1
+   * - burst
+     - 174,413
+     - 210,000
+     - 420,000
+     - 2.2
+     - 4.4
+   * - collide
+     - 16,019
+     - 20,000
+     - 35,000
+     - 0.4
+     - 0.6
+   * - warm
+     - 55,338
+     - 65,000
+     - 125,000
+     - 0.9
+     - 1.7
+   * - cut
+     - 15,576
+     - 20,000
+     - 30,000
+     - 0.3
+     - 0.5
+   * - backpressure
+     - 6,496
+     - 8,000
+     - 10,000
+     - 0.1
+     - 0.1
+   * - config
+     - 6,713
+     - 8,000
+     - 10,000
+     - 0.1
+     - 0.1
+   * - lease
+     - 194,148
+     - 230,000
+     - 450,000
+     - 2.4
+     - 4.9
+   * - scrub
+     - 108,221
+     - 130,000
+     - 290,000
+     - 1.8
+     - 4.1
+   * - workload
+     - 29,343
+     - 29,500
+     - 40,000
+     - 0.4
+     - 0.4
+   * - grace
+     - 223,027
+     - 260,000
+     - 290,000
+     - 3.2
+     - 3.5
+   * - all runs
+     - 930,278
+     - 1,100,500
+     - 1,895,000
+     - 13.2
+     - 22.5
+
+The workload budget at the base sizes is held by the power window of
+``ddsfw_lp`` (219,000 to 221,200 ns at 7.5 ns). The twelve runs of the 3.1
+testbench took 12.7 s in the same conditions, and the new cases add about
+30,000 cycles to the burst run and 10,000 to the collide run. The
+testbench's Verilator build takes about 5 s longer than that of 3.1.
+
+10.4 New Cases
+--------------
+
+The new cases are listed below by run. They run at both sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Run
+     - Case
+     - Checks
+   * - every run
+     - The hashes of both sizes against section 10.2. ``tready`` after the
+       power-up reset no earlier than ``CLEAR_WORDS`` cycles, since the
+       clear writes one address of each single-port macro a cycle.
+     - a failure names the hash or the cycles
+   * - collide
+     - The participant table filled to ``PART_SLOTS`` from one locator.
+       Random prefixes are offered for three quarters of the slots, and the
+       hash refuses some of them. One prefix is then aimed at each slot left
+       free (slots 256 to 511 included at the large size), and eight more
+       prefixes are refused by the full table. Every slot is then probed by
+       a built-in DATA from its stored locator, in messages of up to 32
+       INFO_SRC and DATA pairs. The earlier cases of prefixes that share
+       one, two and three candidate slots use the hash of the package's
+       size.
+     - learned plus refused equals offered, counter 14 by the slots left
+       free, counter 16 by 8, ``participant_capacity`` equal to
+       ``PART_SLOTS``
+   * - burst
+     - The endpoint table filled to ``EP_ENTRIES`` with writers of one topic
+       from two participants, each writer in a permit set of its own (sets
+       512 to 1,023 included at the large size). The write-backs during a
+       scrub pass, the refused writer that installs its permit, the two
+       refused endpoints that never meet and the update in place of 3.1
+       follow on this table. A reader of the fill topic, refused for want
+       of an entry, then meets every stored writer, and a check of every
+       writer follows.
+     - counter 20 by 1, counter 24 by the writers stored, every check
+       passes with reason 3, ``endpoint_capacity`` equal to ``EP_ENTRIES``
+   * - burst
+     - Both owners of the full table refreshed with a lease of 0 ms, a tick,
+       and a second tick behind the walk. Every entry, the last index
+       included, and every permit way is then stale. Counter 27 is read
+       until it has risen by all of them, within two bounds of a pass.
+     - counter 17 by 2, counter 27 by ``EP_ENTRIES`` and the ways held
+   * - burst
+     - ``SAFE_QUEUE_DEPTH`` announcements back to back to an idle queue
+       and one more right behind them, all inside one wrap of the scan.
+     - the first ones pass with reason 2 and the last drops with reason 7,
+       counter 18 by the depth, counter 21 by 1
+
+The participant capacity counts each built-in DATA of the probe that
+passes with reason 2. The endpoint capacity counts each writer check that
+passes with reason 3 on the permit from the fill topic's reader, and the
+check of the refused writer on the permit from the reader that it met.
+Each figure is printed by one run as ``FIGURE participant_capacity N``
+(collide) and ``FIGURE endpoint_capacity N`` (burst), and the run fails
+when the figure is not the table size. At the base sizes they read 256 and
+512, and the limits of the large level require at least 512 and 1,024.
+
+A stale endpoint in the last entry, which section 4 lists as not reached,
+is reached by the burst run's clear of the full table.
+
+10.5 Changes
+------------
+
+Every change of the testbench and the model is listed below with its
+reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason
+   * - Waits, bounds and spacings from the package (section 10.1)
+     - The lease walk, start-up, scan wrap, scrub pass and queue scale with
+       the tables (plan.rst, section 18.3 and 18.4). The fixed waits of 3.1
+       would end before the large walk or pass, and the install delay would
+       miss the install that it aims at.
+   * - Hashes of both sizes in the model, chosen by ``PART_INDEX_BITS``, and
+       checked at the start of every run
+     - The candidate slots and the permit set change with the 9-bit slot
+       index (plan.rst, section 18.2). The model no longer uses the
+       package's hash functions, so that the RTL's hash is checked against
+       the specification.
+   * - Slot index, permit set and permit key widths in the model, and its
+       own endpoint record with a slot index of ``PART_INDEX_BITS``
+     - The slot index is 9 bits and the permit key 49 bits in 4.0 (plan.rst,
+       section 18.2).
+   * - Model tables sized by the index widths
+     - Every index that a hash gives lies in the model's tables.
+   * - ``SAFE_QUEUE_DEPTH`` from ``MATCH_QUEUE_DEPTH_DEFAULT``
+     - The queue is 8 deep in 4.0 (plan.rst, section 18.4). The testbench
+       may not override the parameter, so the design runs at its default.
+   * - Grace run's last permit set ``PERMIT_SETS`` - 1
+     - The last set is 1,023 in 4.0.
+   * - Lease run's late slot and flood from ``PART_SLOTS``
+     - A walk of 512 slots takes about twice as long (plan.rst, section
+       18.3).
+   * - Burst run's fill with writers of one topic instead of readers that
+       match nothing, each in a permit set of its own
+     - Each stored entry must be found by a later match whose permit a check
+       then finds, so that it counts toward the capacity.
+   * - Burst run's fill and clear before the line-rate burst
+     - The capacity counts every entry held, so the fill starts from an
+       empty table, and the clear empties it again for the 3.1 cases.
+   * - Burst run's refusal count taken from its own announcements
+     - The fill's refusals come first in the run.
+   * - Discovery run's full set started in an empty set
+     - At the large size the first writer's set held another permit, so the
+       set would fill one writer early.
+   * - Start-up bound at power-up
+     - The clear writes ``CLEAR_WORDS`` addresses (plan.rst, section 18.3).
+
+10.6 On the 3.1 RTL
+-------------------
+
+The runs of both design files were run on a copy of the 3.1 RTL whose
+package adds only the new constants, with the large values under
+``DDSFW_LARGE`` and ``PART_SLOTS``, ``EP_ENTRIES`` and ``PERMIT_SETS`` left
+at the base sizes. The twelve base runs pass, in the simulator and in
+Verilator. Every large run fails, each on the start-up bound, and the
+discovery, burst and collide runs also on their table cases. The record is
+runs/large_bench.rst.
+
+10.7 Not Checked
+----------------
+
+The large runs have not run on an RTL of the large tables, which does not
+exist yet, so their passing, their cycle counts and the capacities of 512
+and 1,024 are still to be shown. The install wait, the aim of the warm
+run's resets and the fill's spacing at the large size rest on the timing
+that plan.rst, section 18 gives. The unit benches use the model, and like
+the testbench they compile only against a package that holds the new
+constants.

@@ -9,6 +9,105 @@ package ddsfw_model_pkg;
   typedef logic [7:0] bytes_t[$];
 
   // ---------------------------------------------------------------------------
+  // Table indices
+  // ---------------------------------------------------------------------------
+
+  typedef logic [PART_INDEX_BITS-1:0]   slot_t;
+  typedef logic [PERMIT_SET_BITS-1:0]   set_t;
+  typedef logic [PART_INDEX_BITS+39:0]  permit_key_t;
+
+  // The tables are sized by their index widths, so that every index that a
+  // hash gives lies inside them
+  localparam int SLOT_SPACE = 1 << PART_INDEX_BITS;
+  localparam int SET_SPACE  = 1 << PERMIT_SET_BITS;
+
+  // Endpoint record with the slot index of the package's size
+  typedef struct packed {
+    slot_t       pidx;
+    logic [7:0]  gen;
+    logic [31:0] eid;
+    logic        is_writer;
+    logic        reliable;
+    logic [1:0]  durability;
+    logic        exclusive;
+    logic [31:0] topic_crc;
+    logic [31:0] type_crc;
+  } entry_t;
+
+  // ---------------------------------------------------------------------------
+  // Hashes of both table sizes
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [7:0] rotate_octet(logic [7:0] value, int amount);
+    logic [15:0] twice;
+    twice = {value, value} << (amount % 8);
+    return twice[15:8];
+  endfunction
+
+  // {f2, f1, f0} of a GUID prefix
+  function automatic logic [23:0] prefix_folds(logic [95:0] prefix);
+    logic [7:0] fold0;
+    logic [7:0] fold1;
+    logic [7:0] fold2;
+    fold0 = 8'h00;
+    fold1 = 8'h00;
+    fold2 = 8'h00;
+    for (int i = 0; i < 12; i++) begin
+      fold0 ^= prefix[95 - 8*i -: 8];
+      fold1 ^= rotate_octet(prefix[95 - 8*i -: 8], i + 1);
+      fold2 ^= rotate_octet(prefix[95 - 8*i -: 8], 3*i + 5);
+    end
+    return {fold2, fold1, fold0};
+  endfunction
+
+  // {c2, c1, c0} of 256 slots
+  function automatic logic [23:0] base_candidates(logic [95:0] prefix);
+    logic [23:0] folds;
+    logic [7:0]  first;
+    folds = prefix_folds(prefix);
+    first = folds[7:0];
+    return {first ^ {1'b1, folds[22:16]}, first ^ {1'b0, folds[14:9], 1'b1}, first};
+  endfunction
+
+  // {c2, c1, c0} of 512 slots
+  function automatic logic [26:0] large_candidates(logic [95:0] prefix);
+    logic [23:0] folds;
+    logic [8:0]  first;
+    folds = prefix_folds(prefix);
+    first = {folds[23], folds[7:0]};
+    return {first ^ {1'b1, folds[22:16], folds[8]}, first ^ {1'b0, folds[15:9], 1'b1}, first};
+  endfunction
+
+  function automatic logic [8:0] base_permit_set(logic [7:0] pidx, logic [31:0] eid);
+    return eid[16:8] ^ eid[25:17] ^ {3'b000, eid[31:26]} ^ {pidx, 1'b0} ^ {8'h00, pidx[7]};
+  endfunction
+
+  function automatic logic [9:0] large_permit_set(logic [8:0] pidx, logic [31:0] eid);
+    return eid[17:8] ^ eid[27:18] ^ {6'b000000, eid[31:28]} ^ {pidx, 1'b0} ^ {9'h000, pidx[8]};
+  endfunction
+
+  // The three candidate slots of the package's size, c0 lowest
+  function automatic logic [3*PART_INDEX_BITS-1:0] candidate_slots(logic [95:0] prefix);
+    if (PART_INDEX_BITS == 9) begin
+      return (3*PART_INDEX_BITS)'(large_candidates(prefix));
+    end
+    return (3*PART_INDEX_BITS)'(base_candidates(prefix));
+  endfunction
+
+  function automatic slot_t candidate(logic [95:0] prefix, int k);
+    logic [3*PART_INDEX_BITS-1:0] slots;
+    slots = candidate_slots(prefix);
+    return slots[PART_INDEX_BITS*k +: PART_INDEX_BITS];
+  endfunction
+
+  function automatic set_t set_of(slot_t pidx, logic [31:0] eid);
+    if (PART_INDEX_BITS == 9) begin
+      return PERMIT_SET_BITS'(large_permit_set(9'(pidx), eid));
+    end
+    return PERMIT_SET_BITS'(base_permit_set(8'(pidx), eid));
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Expected outputs
   // ---------------------------------------------------------------------------
 
@@ -42,7 +141,7 @@ package ddsfw_model_pkg;
   // Effects held until the scoreboard says how a frame ended
   class pending_effect;
     int          kind;
-    endpoint_t   endpoint;
+    entry_t      endpoint;
     logic [95:0] prefix;
     logic [31:0] ip;
     logic [15:0] port;
@@ -56,7 +155,7 @@ package ddsfw_model_pkg;
     bit          pass;
     logic [2:0]  reason;
     bit          hit;
-    logic [7:0]  pidx;
+    slot_t       pidx;
     logic [7:0]  gen;
   } verdict_t;
 
@@ -68,9 +167,9 @@ package ddsfw_model_pkg;
   localparam int CONFIG_REFUSE = 1;
   localparam int CONFIG_EITHER = 2;
 
-  // The smallest accepted match queue depth. Tests that need exact outcomes
+  // Match queue depth of the top's default. Tests that need exact outcomes
   // keep no more endpoints than this between two settles.
-  localparam int SAFE_QUEUE_DEPTH = 4;
+  localparam int SAFE_QUEUE_DEPTH = MATCH_QUEUE_DEPTH_DEFAULT;
 
   // Writer entity ID of a static permit for every writer of its prefix
   localparam logic [31:0] WILDCARD_EID = 32'h0000_0000;
@@ -82,17 +181,17 @@ package ddsfw_model_pkg;
   class ddsfw_model;
 
     // participant table
-    bit          part_valid    [PART_SLOTS];
-    logic [7:0]  part_gen      [PART_SLOTS];
-    logic [95:0] part_prefix   [PART_SLOTS];
-    logic [31:0] part_ip       [PART_SLOTS];
-    logic [15:0] part_port     [PART_SLOTS];
-    logic [31:0] part_deadline [PART_SLOTS];
+    bit          part_valid    [SLOT_SPACE];
+    logic [7:0]  part_gen      [SLOT_SPACE];
+    logic [95:0] part_prefix   [SLOT_SPACE];
+    logic [31:0] part_ip       [SLOT_SPACE];
+    logic [15:0] part_port     [SLOT_SPACE];
+    logic [31:0] part_deadline [SLOT_SPACE];
 
     // endpoint and permit tables
-    endpoint_t   endpoints[$];
-    bit          way_valid [PERMIT_SETS][PERMIT_WAYS];
-    logic [47:0] way_key   [PERMIT_SETS][PERMIT_WAYS];
+    entry_t      endpoints[$];
+    bit          way_valid [SET_SPACE][PERMIT_WAYS];
+    permit_key_t way_key   [SET_SPACE][PERMIT_WAYS];
 
     // static permits
     bit          static_valid  [STATIC_PERMITS];
@@ -108,7 +207,7 @@ package ddsfw_model_pkg;
     int          sedp_accepted_total;
 
     // match queue since the last settle
-    endpoint_t   batch[$];
+    entry_t      batch[$];
 
     // state
     logic [31:0] now_ms;
@@ -141,7 +240,7 @@ package ddsfw_model_pkg;
     // -------------------------------------------------------------------------
 
     function void power_up();
-      for (int i = 0; i < PART_SLOTS; i++) begin
+      for (int i = 0; i < SLOT_SPACE; i++) begin
         part_valid[i]    = 1'b0;
         part_gen[i]      = 8'h00;
         part_prefix[i]   = '0;
@@ -150,7 +249,7 @@ package ddsfw_model_pkg;
         part_deadline[i] = '0;
       end
       endpoints.delete();
-      for (int s = 0; s < PERMIT_SETS; s++) begin
+      for (int s = 0; s < SET_SPACE; s++) begin
         for (int w = 0; w < PERMIT_WAYS; w++) begin
           way_valid[s][w] = 1'b0;
           way_key[s][w]   = '0;
@@ -178,7 +277,7 @@ package ddsfw_model_pkg;
       batch.delete();
       pending.delete();
       now_ms = '0;
-      for (int i = 0; i < PART_SLOTS; i++) begin
+      for (int i = 0; i < SLOT_SPACE; i++) begin
         if (part_valid[i]) begin
           part_deadline[i] = WARM_GRACE_MS;
         end
@@ -208,11 +307,11 @@ package ddsfw_model_pkg;
     // -------------------------------------------------------------------------
 
     function int find_participant(logic [95:0] prefix);
-      logic [23:0] slots;
-      slots = participant_slots(prefix);
+      slot_t slot;
       for (int k = 0; k < 3; k++) begin
-        if (part_valid[slots[8*k +: 8]] && part_prefix[slots[8*k +: 8]] == prefix) begin
-          return slots[8*k +: 8];
+        slot = candidate(prefix, k);
+        if (part_valid[slot] && part_prefix[slot] == prefix) begin
+          return slot;
         end
       end
       return -1;
@@ -220,16 +319,14 @@ package ddsfw_model_pkg;
 
     // Slot that an SPDP of this prefix would take now, or -1
     function int slot_for(logic [95:0] prefix);
-      logic [23:0] slots;
       int found;
       found = find_participant(prefix);
       if (found >= 0) begin
         return found;
       end
-      slots = participant_slots(prefix);
       for (int k = 0; k < 3; k++) begin
-        if (!part_valid[slots[8*k +: 8]]) begin
-          return slots[8*k +: 8];
+        if (!part_valid[candidate(prefix, k)]) begin
+          return candidate(prefix, k);
         end
       end
       return -1;
@@ -261,9 +358,9 @@ package ddsfw_model_pkg;
     // Permits
     // -------------------------------------------------------------------------
 
-    function bit permit_present(logic [7:0] pidx, logic [7:0] gen, logic [31:0] eid);
-      logic [8:0] set;
-      set = permit_set(pidx, eid);
+    function bit permit_present(slot_t pidx, logic [7:0] gen, logic [31:0] eid);
+      set_t set;
+      set = set_of(pidx, eid);
       for (int w = 0; w < PERMIT_WAYS; w++) begin
         if (way_valid[set][w] && way_key[set][w] == {pidx, gen, eid}) begin
           return 1'b1;
@@ -272,9 +369,9 @@ package ddsfw_model_pkg;
       return 1'b0;
     endfunction
 
-    function void install(logic [7:0] pidx, logic [7:0] gen, logic [31:0] eid);
-      logic [8:0] set;
-      set = permit_set(pidx, eid);
+    function void install(slot_t pidx, logic [7:0] gen, logic [31:0] eid);
+      set_t set;
+      set = set_of(pidx, eid);
       if (permit_present(pidx, gen, eid)) begin
         return;
       end
@@ -292,7 +389,7 @@ package ddsfw_model_pkg;
       count(CNT_PERMIT_FULL);
     endfunction
 
-    function int ways_used(logic [8:0] set);
+    function int ways_used(set_t set);
       int used;
       used = 0;
       for (int w = 0; w < PERMIT_WAYS; w++) begin
@@ -305,14 +402,14 @@ package ddsfw_model_pkg;
     // Match engine
     // -------------------------------------------------------------------------
 
-    function bit compatible(endpoint_t writer, endpoint_t reader);
+    function bit compatible(entry_t writer, entry_t reader);
       return writer.is_writer && !reader.is_writer &&
              writer.topic_crc == reader.topic_crc && writer.type_crc == reader.type_crc &&
              writer.reliable >= reader.reliable && writer.durability >= reader.durability &&
              writer.exclusive == reader.exclusive;
     endfunction
 
-    function void pair(endpoint_t a, endpoint_t b);
+    function void pair(entry_t a, entry_t b);
       if (compatible(a, b)) begin
         install(a.pidx, a.gen, a.eid);
       end
@@ -321,11 +418,11 @@ package ddsfw_model_pkg;
       end
     endfunction
 
-    function bit same_guid(endpoint_t a, endpoint_t b);
+    function bit same_guid(entry_t a, entry_t b);
       return a.pidx == b.pidx && a.gen == b.gen && a.eid == b.eid;
     endfunction
 
-    function void enqueue(endpoint_t endpoint, bit exact);
+    function void enqueue(entry_t endpoint, bit exact);
       foreach (batch[i]) begin
         if (same_guid(batch[i], endpoint)) begin
           count(CNT_QUEUE_DUP);
@@ -340,7 +437,7 @@ package ddsfw_model_pkg;
 
     // Resolve the queue as the block has done after a full wrap of every entry
     function void settle();
-      endpoint_t endpoint;
+      entry_t endpoint;
       int updated;
       while (batch.size() > 0) begin
         endpoint = batch.pop_front();
@@ -373,7 +470,7 @@ package ddsfw_model_pkg;
     function void tick();
       scrub();
       now_ms = now_ms + 1;
-      for (int i = 0; i < PART_SLOTS; i++) begin
+      for (int i = 0; i < SLOT_SPACE; i++) begin
         if (part_valid[i] && $signed(now_ms - part_deadline[i]) > 0) begin
           part_valid[i] = 1'b0;
           part_gen[i]   = part_gen[i] + 8'd1;
@@ -385,7 +482,7 @@ package ddsfw_model_pkg;
       end
     endfunction
 
-    function bit stale(logic [7:0] pidx, logic [7:0] gen);
+    function bit stale(slot_t pidx, logic [7:0] gen);
       return !part_valid[pidx] || part_gen[pidx] != gen;
     endfunction
 
@@ -396,9 +493,10 @@ package ddsfw_model_pkg;
           count(CNT_SCRUB_CLEARED);
         end
       end
-      for (int s = 0; s < PERMIT_SETS; s++) begin
+      for (int s = 0; s < SET_SPACE; s++) begin
         for (int w = 0; w < PERMIT_WAYS; w++) begin
-          if (way_valid[s][w] && stale(way_key[s][w][47:40], way_key[s][w][39:32])) begin
+          if (way_valid[s][w] &&
+              stale(way_key[s][w][PART_INDEX_BITS+39:40], way_key[s][w][39:32])) begin
             way_valid[s][w] = 1'b0;
             count(CNT_SCRUB_CLEARED);
           end
@@ -419,7 +517,7 @@ package ddsfw_model_pkg;
       logic [15:0] known_port;
       slot = find_participant(prefix);
       v.hit  = (slot >= 0);
-      v.pidx = v.hit ? slot[7:0] : 8'h00;
+      v.pidx = v.hit ? slot_t'(slot) : '0;
       v.gen  = v.hit ? part_gen[v.pidx] : 8'h00;
       known_ip = v.hit ? part_ip[v.pidx] : 32'h0;
       known_port = v.hit ? part_port[v.pidx] : 16'h0;

@@ -14,38 +14,50 @@ module ddsfw_tb;
   // Settings
   // ---------------------------------------------------------------------------
 
-  // tick_1ms toggles every TICK_CYCLES clk_core cycles (0.5 ms of simulated
-  // time at 8.333 ns), which stays above the 45,000-cycle scrub pass. The
-  // scrub run closes in on the bound with TIGHT_TICK_CYCLES.
-  localparam int     TICK_CYCLES       = 60_000;
-  localparam int     TIGHT_TICK_CYCLES = 46_000;
-  localparam int     SCRUB_PASS        = 46_000;
-  localparam int     SETTLE_CYCLES     = 1_500;
+  // tick_1ms toggles every TICK_CYCLES clk_core cycles, which stays above
+  // the bound of a scrub pass. The scrub run closes in on the bound with
+  // TIGHT_TICK_CYCLES. A settle waits about three wraps of the scan.
+  localparam int     TICK_CYCLES       = SCRUB_BOUND_CYCLES + 15_000;
+  localparam int     TIGHT_TICK_CYCLES = SCRUB_BOUND_CYCLES + 1_000;
+  localparam int     SCRUB_PASS        = SCRUB_BOUND_CYCLES + 1_000;
+  localparam int     SETTLE_CYCLES     = EP_ENTRIES * 375 / 128;
   localparam int     LATENCY_LIMIT     = 11;
-  localparam int     STARTUP_LIMIT     = 4_000;
   localparam int     DRAIN_LIMIT       = 40_000;
   localparam int     QUIET_CYCLES      = 64;
   localparam int     ERROR_LIMIT       = 60;
-  localparam int     FLOOD_SOURCES     = 2_400;
   localparam int     RANDOM_FRAMES     = 200;
   localparam real    PT_PERIOD_NS      = 8.0;
 
-  // Ticks at the fastest counted spacing, or none. A walk of the 256 slots
-  // takes about 1,300 cycles on a quiet port, and one that starts behind a
-  // running walk ends within WALK_WAIT.
+  // Ticks at the fastest counted spacing, or none. A walk takes about five
+  // cycles a slot on a quiet port, and one that starts behind a running walk
+  // ends within WALK_WAIT. The warm refresh also visits every slot, while
+  // the power-up clear writes CLEAR_WORDS addresses.
   localparam int     FAST_TICK_CYCLES  = 2;
   localparam longint NO_TICKS          = 64'h3FFF_FFFF_FFFF_FFFF;
-  localparam int     WALK_WAIT         = 4_000;
+  localparam int     WALK_WAIT         = PART_SLOTS * 125 / 8;
+  localparam int     STARTUP_LIMIT     = (WALK_WAIT > 4 * CLEAR_WORDS) ? WALK_WAIT
+                                                                       : 4 * CLEAR_WORDS;
 
-  // One announcement every FILL_SPACING cycles keeps at most four endpoints
-  // queued, since each leaves after one wrap of the scan (512 reads).
-  // INSTALL_DELAY puts a core reset on a permit install that follows such a
-  // wrap, one cycle later in each round.
-  localparam int     FILL_SPACING      = 140;
+  // A walk under a new source prefix every three beats takes up to about
+  // 25 cycles a slot. The lease run's flood of INFO_SRC outlasts it, and its
+  // late slot lies in the last three eighths of the table.
+  localparam int     FLOOD_SOURCES     = PART_SLOTS * 75 / 8;
+  localparam int     LATE_SLOT         = PART_SLOTS * 5 / 8;
+
+  // One announcement every FILL_SPACING cycles keeps at most SAFE_QUEUE_DEPTH
+  // endpoints queued, since each leaves after one wrap of the scan
+  // (EP_ENTRIES reads). INSTALL_DELAY puts a core reset on a permit install
+  // that follows such a wrap, one cycle later in each round.
+  localparam int     FILL_SPACING      = EP_ENTRIES / SAFE_QUEUE_DEPTH + 12;
   localparam int     WRITEBACK_ROUNDS  = 24;
   localparam int     WRITEBACK_SPACING = 200;
   localparam int     INSTALL_ROUNDS    = 10;
-  localparam int     INSTALL_DELAY     = 509;
+  localparam int     INSTALL_DELAY     = EP_ENTRIES - 3;
+
+  // A reader that meets every stored writer requests an install at each
+  // entry of its two wraps, and installs are served one at a time
+  localparam int     INSTALL_WAIT      = 16 * EP_ENTRIES;
+  localparam int     POLL_CYCLES       = 4_000;
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -130,7 +142,13 @@ module ddsfw_tb;
     bit          permit_either;
     bit          permit_seen;
     bit          permit_taken;
+    int          probe;
   endclass
+
+  // Frames whose passing checks count the table entries that they find
+  localparam int PROBE_NONE        = 0;
+  localparam int PROBE_PARTICIPANT = 1;
+  localparam int PROBE_ENDPOINT    = 2;
 
   ddsfw_model    m;
   stimulus       s;
@@ -167,6 +185,8 @@ module ddsfw_tb;
   int            latency_worst;
   int            latency_best;
   int            latency_checks;
+  int            participants_found;
+  int            endpoints_found;
   longint        verdict_ready_low_cycle;
   longint        last_record_cycle;
   int            records_seen;
@@ -426,6 +446,7 @@ module ddsfw_tb;
       m.seen_alternative(e, data != e.data);
     end
     check_stated(e.frame, data, last);
+    count_found(e, data, last);
 
     // Latency from the beat that completes the writer ID. A record that
     // leaves right behind another one may have waited for it, so only records
@@ -467,6 +488,22 @@ module ddsfw_tb;
   function automatic void drop_frame(int frame);
     while (expected.size() > 0 && expected[0].frame == frame) begin
       void'(expected.pop_front());
+    end
+  endfunction
+
+  // A participant counts when a built-in writer of it passes, and an
+  // endpoint when a writer passes on the permit that the endpoint gave it
+  function automatic void count_found(exp_record_t e, logic [15:0] data, logic last);
+    tx_item item;
+    if (last || data != e.data || !data[3] || !frames_by_id.exists(e.frame)) begin
+      return;
+    end
+    item = frames_by_id[e.frame];
+    if (item.probe == PROBE_PARTICIPANT && data[2:0] == REASON_BUILTIN) begin
+      participants_found++;
+    end
+    if (item.probe == PROBE_ENDPOINT && data[2:0] == REASON_PERMIT) begin
+      endpoints_found++;
     end
   endfunction
 
@@ -754,6 +791,7 @@ module ddsfw_tb;
     item.permit_either = 1'b0;
     item.permit_seen = 1'b0;
     item.permit_taken = 1'b0;
+    item.probe = PROBE_NONE;
     next_tag = next_tag + 12'd1;
     tx_queue.push_back(item);
   endfunction
@@ -780,6 +818,10 @@ module ddsfw_tb;
   function automatic void state_named_bare(string name, bit pass, logic [2:0] reason);
     state_bare(pass, reason);
     tx_queue[tx_queue.size() - 1].name = name;
+  endfunction
+
+  function automatic void mark_probe(int kind);
+    tx_queue[tx_queue.size() - 1].probe = kind;
   endfunction
 
   function automatic void send_bad_keep(octets_t bytes, int beat, logic [7:0] keep);
@@ -925,8 +967,7 @@ module ddsfw_tb;
   endtask
 
   // A writer whose permit set equals the given one
-  function automatic logic [31:0] writer_in_set(logic [7:0] pidx, logic [8:0] set,
-                                                logic [31:0] avoid[$]);
+  function automatic logic [31:0] writer_in_set(slot_t pidx, set_t set, logic [31:0] avoid[$]);
     logic [31:0] eid;
     bit clash;
     for (int tries = 0; tries < 1_000_000; tries++) begin
@@ -935,7 +976,7 @@ module ddsfw_tb;
       foreach (avoid[i]) begin
         clash |= (avoid[i] == eid);
       end
-      if (!clash && permit_set(pidx, eid) == set) begin
+      if (!clash && set_of(pidx, eid) == set) begin
         return eid;
       end
     end
@@ -1009,8 +1050,11 @@ module ddsfw_tb;
   // Run start and end
   // ---------------------------------------------------------------------------
 
-  // The first frame after every core reset is discarded by the ingress
+  // The first frame after every core reset is discarded by the ingress. The
+  // power-up clear writes one address of each single-port macro a cycle, so
+  // tready cannot rise before CLEAR_WORDS cycles have passed.
   task automatic power_up();
+    longint released;
     rst_core_n = 1'b1;
     rst_pt_n = 1'b1;
     #(1.0);
@@ -1018,12 +1062,46 @@ module ddsfw_tb;
     rst_pt_n = 1'b0;
     idle(12);
     rst_core_n = 1'b1;
+    released = cycle;
     @(negedge clk_pt);
     rst_pt_n = 1'b1;
     wait_startup();
+    if (cycle - released < CLEAR_WORDS) begin
+      fail($sformatf("tready rose %0d cycles after the power-up reset, inside a clear of %0d words",
+                     cycle - released, CLEAR_WORDS));
+    end
     send(frames::raw_frame(16'h0806, 60));
     drain();
   endtask
+
+  // Entries held at once, each found by a later lookup or match
+  function automatic void report_capacity(string table_name, int found, int size);
+    $display("FIGURE %s_capacity %0d", table_name, found);
+    if (found != size) begin
+      fail($sformatf("%s capacity %0d, where the table holds %0d", table_name, found, size));
+    end
+  endfunction
+
+  // Both sizes of each hash against fixed check values
+  function automatic void check_hashes();
+    logic [95:0] first;
+    logic [95:0] second;
+    first = 96'h010F_4A1B_0000_0001_0000_00AA;
+    second = 96'h0102_0304_0506_0708_090A_0B0C;
+    if (base_candidates(first) != {8'h61, 8'h83, 8'hF4} ||
+        base_candidates(second) != {8'h8E, 8'h57, 8'h0C} ||
+        base_permit_set(8'h05, 32'h0000_0102) != 9'h00B ||
+        base_permit_set(8'h81, 32'h1234_5603) != 9'h04B) begin
+      fail("model: a hash of the base tables differs from its check value");
+    end
+    if (large_candidates(first) != {9'h1DE, 9'h083, 9'h0F4} ||
+        large_candidates(second) != {9'h008, 9'h157, 9'h10C} ||
+        large_permit_set(9'h005, 32'h0000_0102) != 10'h00B ||
+        large_permit_set(9'h081, 32'h1234_5603) != 10'h1D8 ||
+        large_permit_set(9'h181, 32'h1234_5603) != 10'h3D9) begin
+      fail("model: a hash of the large tables differs from its check value");
+    end
+  endfunction
 
   task automatic finish_run();
     read_counters();
@@ -1065,8 +1143,8 @@ module ddsfw_tb;
     logic [31:0] writers[$];
     logic [31:0] avoid[$];
     logic [31:0] set_writers[$];
-    logic [7:0] pidx;
-    logic [8:0] set;
+    slot_t pidx;
+    set_t set;
     octets_t bytes;
     string long_name;
 
@@ -1270,7 +1348,10 @@ module ddsfw_tb;
     pidx = m.find_participant(a.prefix);
     avoid = '{writer_a};
     set_writers.push_back(stimulus::writer(24'h00_0500));
-    set = permit_set(pidx, set_writers[0]);
+    while (m.ways_used(set_of(pidx, set_writers[0])) > 0) begin
+      set_writers[0] += 32'h0000_0100;
+    end
+    set = set_of(pidx, set_writers[0]);
     for (int i = 1; i < 5; i++) begin
       avoid.push_back(set_writers[i - 1]);
       set_writers.push_back(writer_in_set(pidx, set, avoid));
@@ -2466,21 +2547,28 @@ module ddsfw_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // burst: 40 announcements at line rate, ingress ready throughout
+  // burst: the endpoint table filled and cleared, then 40 announcements at
+  // line rate with the ingress ready throughout
   // ---------------------------------------------------------------------------
 
   task automatic test_burst();
     part_t a;
     part_t b;
     logic [31:0] writers[$];
-    logic [7:0] pidx;
-    bit used[PERMIT_SETS];
+    slot_t pidx;
+    bit used[SET_SPACE];
     logic [31:0] eid;
     int accepted;
     int earlier;
+    int refused_before;
 
     a = s.make_part(1, 30);
     b = s.make_part(2, 31);
+    learn('{a, b});
+    burst_full(a, b);
+    burst_clear(a, b);
+
+    // The owners of the full table come back with new generations
     learn('{a, b});
     announce(b, stimulus::endpoint(b, stimulus::reader(24'h0B_1000), "Burst", -1, -1, -1), 1'b0);
     settle();
@@ -2492,12 +2580,13 @@ module ddsfw_tb;
     end
     while (writers.size() < 20) begin
       eid = stimulus::writer({8'h1A, s.rng.next()[15:0]});
-      if (!used[permit_set(pidx, eid)]) begin
-        used[permit_set(pidx, eid)] = 1'b1;
+      if (!used[set_of(pidx, eid)]) begin
+        used[set_of(pidx, eid)] = 1'b1;
         writers.push_back(eid);
       end
     end
     earlier = m.sedp_accepted_total;
+    refused_before = m.refused_total;
     tolerant_mode = 1'b1;
     ready_watch = 1'b1;
     ready_dropped = 1'b0;
@@ -2516,9 +2605,11 @@ module ddsfw_tb;
       fail("s_axis_ingress_tready fell during the discovery burst");
     end
     accepted = m.sedp_accepted_total - earlier;
-    $display("burst: %0d announcements accepted, %0d refused", accepted, m.refused_total);
-    if (m.refused_total < 1 || accepted < SAFE_QUEUE_DEPTH) begin
-      fail($sformatf("burst: %0d accepted and %0d refused of 40", accepted, m.refused_total));
+    $display("burst: %0d announcements accepted, %0d refused", accepted,
+             m.refused_total - refused_before);
+    if (m.refused_total - refused_before < 1 || accepted < SAFE_QUEUE_DEPTH) begin
+      fail($sformatf("burst: %0d accepted and %0d refused of 40", accepted,
+                     m.refused_total - refused_before));
     end
     for (int i = 0; i < 20; i += 5) begin
       send(s.user(a, writers[i:i + 4]));
@@ -2540,7 +2631,36 @@ module ddsfw_tb;
     send(s.one(b, stimulus::writer(24'h1D_0002)));
     drain();
     burst_close(a, b);
-    burst_full(a, b);
+    burst_depth(a);
+  endtask
+
+  // As many announcements as the queue holds, sent back to back to an idle
+  // queue, are all taken, and one more right behind them is refused. The
+  // frames end well inside a wrap of the scan, so no record leaves first.
+  task automatic burst_depth(part_t a);
+    int counted[$];
+    logic [31:0] start[COUNTERS];
+
+    counted = '{CNT_EP_STORED, CNT_QUEUE_FULL};
+    read_some(counted);
+    start = seen_counter;
+    tolerant_mode = 1'b1;
+    for (int i = 0; i <= SAFE_QUEUE_DEPTH; i++) begin
+      announce(a, stimulus::endpoint(a, stimulus::reader(24'h1E_0200 + 24'(i)),
+                                     $sformatf("Depth%0d", i), -1, -1, -1), 1'b0);
+      if (i < SAFE_QUEUE_DEPTH) begin
+        state_final(1'b1, REASON_BUILTIN);
+      end else begin
+        state_final(1'b0, REASON_FRAME);
+      end
+    end
+    wait_sent();
+    tolerant_mode = 1'b0;
+    drain();
+    settle();
+    read_some(counted);
+    check_count("full match queue", CNT_EP_STORED, start[CNT_EP_STORED], SAFE_QUEUE_DEPTH);
+    check_count("full match queue", CNT_QUEUE_FULL, start[CNT_QUEUE_FULL], 1);
   endtask
 
   // An SEDP DATA without a serialized payload completes before its own
@@ -2582,11 +2702,41 @@ module ddsfw_tb;
     drain();
   endtask
 
-  // The endpoint table filled to its 512 entries with readers that match
-  // nothing, then refusals and an update in place
+  // A writer in the given permit set. The set hash takes the entity ID's
+  // bits from bit 8 up as they are, so those bits are solved for.
+  function automatic logic [31:0] writer_for_set(slot_t pidx, set_t set, logic [7:0] key);
+    logic [31:0] eid;
+    eid = {key, 24'h00_0002};
+    eid |= 32'(set ^ set_of(pidx, eid)) << 8;
+    if (set_of(pidx, eid) != set) begin
+      fail($sformatf("bench: writer %h is not in permit set %0d", eid, set));
+    end
+    return eid;
+  endfunction
+
+  // Checks of writers in messages of up to 32, each counting the endpoint
+  // that its permit came from
+  function automatic void probe_writers(part_t owner, logic [31:0] writers[$]);
+    logic [31:0] chunk[$];
+    foreach (writers[i]) begin
+      chunk.push_back(writers[i]);
+      if (chunk.size() == 32 || i == writers.size() - 1) begin
+        send(s.dense(owner, chunk, chunk.size()));
+        mark_probe(PROBE_ENDPOINT);
+        chunk.delete();
+      end
+    end
+  endfunction
+
+  // The endpoint table filled to EP_ENTRIES with writers of one topic, each
+  // in a permit set of its own, then write-backs, refusals, an update in
+  // place, and a reader that meets every stored writer
   task automatic burst_full(part_t a, part_t b);
+    part_t owner;
+    slot_t pidx[2];
     int index;
-    int stored[$];
+    logic [31:0] eid;
+    logic [31:0] filled[2][$];
     int counted[$];
     logic [31:0] start[COUNTERS];
     logic [31:0] kept_writer;
@@ -2601,15 +2751,17 @@ module ddsfw_tb;
 
     // A refused one is made up by another. The tick stays away, because a
     // scrub pass slows the scan.
+    pidx[0] = m.find_participant(a.prefix);
+    pidx[1] = m.find_participant(b.prefix);
     tick_origin = NO_TICKS;
     tolerant_mode = 1'b1;
     index = 0;
     while (m.endpoints.size() < EP_ENTRIES) begin
-      for (int k = 0; k < 4 && m.endpoints.size() + k < EP_ENTRIES; k++) begin
-        announce((index % 2 == 0) ? a : b,
-                 stimulus::endpoint((index % 2 == 0) ? a : b,
-                                    stimulus::reader(24'h2F_0000 + 24'(index)),
-                                    $sformatf("F%0d", index), -1, -1, -1), 1'b0);
+      for (int k = 0; k < SAFE_QUEUE_DEPTH && m.endpoints.size() + k < EP_ENTRIES; k++) begin
+        owner = (index % 2 == 0) ? a : b;
+        eid = writer_for_set(pidx[index % 2], set_t'(index % PERMIT_SETS),
+                             8'(8'h60 + index / PERMIT_SETS));
+        announce(owner, stimulus::endpoint(owner, eid, "Fill", -1, -1, -1), 1'b1);
         index++;
         wait_sent();
         idle(FILL_SPACING - 24);
@@ -2620,30 +2772,27 @@ module ddsfw_tb;
     end
     tolerant_mode = 1'b0;
     idle(SETTLE_CYCLES);
-    $display("burst: %0d readers announced to fill the endpoint table", index);
+    $display("burst: %0d writers announced to fill the endpoint table", index);
+    foreach (m.endpoints[i]) begin
+      if (m.endpoints[i].is_writer) begin
+        filled[(m.endpoints[i].pidx == pidx[0]) ? 0 : 1].push_back(m.endpoints[i].eid);
+      end
+    end
     counted = '{CNT_EP_STORED, CNT_EP_UPDATED, CNT_EP_TABLE_FULL, CNT_PERMIT_INSTALL, CNT_PARITY,
                 CNT_SCRUB_CLEARED};
     read_some(counted);
     start = seen_counter;
 
-    // Readers announced again while a scrub pass reads the full table, so
+    // Writers announced again while a scrub pass reads the full table, so
     // that write-backs meet the scrub's requests on the endpoint port. Every
     // entry is current and survives the pass.
-    for (int i = 0; i < m.endpoints.size() && stored.size() < WRITEBACK_ROUNDS; i++) begin
-      if (m.endpoints[i].eid[31:8] >= 24'h2F_0000) begin
-        stored.push_back(int'(m.endpoints[i].eid[31:8] - 24'h2F_0000));
-      end
-    end
     run_ticks(1, FAST_TICK_CYCLES);
     for (int i = 0; i < WRITEBACK_ROUNDS; i++) begin
       if (i % SAFE_QUEUE_DEPTH == 0) begin
         send_marker();
       end
-      index = stored[i];
-      announce((index % 2 == 0) ? a : b,
-               stimulus::endpoint((index % 2 == 0) ? a : b,
-                                  stimulus::reader(24'h2F_0000 + 24'(index)),
-                                  $sformatf("F%0d", index), -1, -1, -1), 1'b0);
+      owner = (i % 2 == 0) ? a : b;
+      announce(owner, stimulus::endpoint(owner, filled[i % 2][i / 2], "Fill", -1, -1, -1), 1'b1);
       wait_sent();
       idle(WRITEBACK_SPACING - 24 + 7 * (i % 5));
     end
@@ -2663,6 +2812,7 @@ module ddsfw_tb;
     settle();
     send(s.one(a, kept_writer));
     state_final(1'b1, REASON_PERMIT);
+    mark_probe(PROBE_ENDPOINT);
 
     // Two refused endpoints never meet, so the writer has no permit
     announce(b, stimulus::endpoint(b, stimulus::reader(24'h1F_0102), "Late", -1, -1, -1), 1'b0);
@@ -2681,6 +2831,64 @@ module ddsfw_tb;
     check_count("full table", CNT_EP_UPDATED, start[CNT_EP_UPDATED], 1);
     check_count("full table", CNT_EP_TABLE_FULL, start[CNT_EP_TABLE_FULL], 3);
     check_count("full table", CNT_PERMIT_INSTALL, start[CNT_PERMIT_INSTALL], 1);
+    start = seen_counter;
+
+    // A reader of the fill topic, refused for want of an entry, meets every
+    // stored writer, whose check then passes on the new permit
+    announce(b, stimulus::endpoint(b, stimulus::reader(24'h1F_0103), "Fill", -1, -1, -1), 1'b0);
+    settle();
+    idle(INSTALL_WAIT);
+    probe_writers(a, filled[0]);
+    probe_writers(b, filled[1]);
+    drain();
+    read_some(counted);
+    check_count("reader of a full table", CNT_EP_TABLE_FULL, start[CNT_EP_TABLE_FULL], 1);
+    check_count("reader of a full table", CNT_PERMIT_INSTALL, start[CNT_PERMIT_INSTALL],
+                filled[0].size() + filled[1].size());
+    report_capacity("endpoint", endpoints_found, EP_ENTRIES);
+  endtask
+
+  // Read a counter until it has moved by the given change, for at most the
+  // given number of cycles. The model's value holds only at the end.
+  task automatic await_count(string what, int index, logic [31:0] start, int change, int limit);
+    longint since;
+    since = cycle;
+    m.loose[index] = 1'b1;
+    read_some('{index});
+    while (seen_counter[index] - start != 32'(change) && cycle - since < limit) begin
+      idle(POLL_CYCLES);
+      read_some('{index});
+    end
+    m.loose[index] = 1'b0;
+    check_count(what, index, start, change);
+  endtask
+
+  // Both owners of the full table leave with a lease of 0 ms, and the walk
+  // of the next tick retires them. A second tick, which may fall in the
+  // first pass, gives a pass that starts after the walk and clears every
+  // entry, the last index included, and every permit.
+  task automatic burst_clear(part_t a, part_t b);
+    int ways;
+    logic [31:0] start[COUNTERS];
+
+    ways = 0;
+    for (int set = 0; set < SET_SPACE; set++) begin
+      ways += m.ways_used(set_t'(set));
+    end
+    read_some('{CNT_PART_RETIRED, CNT_SCRUB_CLEARED});
+    start = seen_counter;
+    send(s.spdp_lease(a, 32'd0, 32'd0));
+    send(s.spdp_lease(b, 32'd0, 32'd0));
+    drain();
+    idle(100);
+    m.loose[CNT_SCRUB_OVERRUN] = 1'b1;
+    run_ticks(1, FAST_TICK_CYCLES);
+    idle(WALK_WAIT);
+    run_ticks(1, FAST_TICK_CYCLES);
+    await_count("full tables left stale", CNT_SCRUB_CLEARED, start[CNT_SCRUB_CLEARED],
+                EP_ENTRIES + ways, 2 * SCRUB_PASS);
+    read_some('{CNT_PART_RETIRED, CNT_SCRUB_CLEARED});
+    check_count("full tables left stale", CNT_PART_RETIRED, start[CNT_PART_RETIRED], 2);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2691,14 +2899,12 @@ module ddsfw_tb;
   // all three taken for k = 3
   function automatic logic [95:0] colliding_prefix(int k);
     logic [95:0] prefix;
-    logic [23:0] slots;
     bit ok;
     for (int tries = 0; tries < 4_000_000; tries++) begin
       prefix = {8'h01, 8'h0F, s.rng.next()[15:0], s.rng.next(), s.rng.next()};
-      slots = participant_slots(prefix);
       ok = 1'b1;
       for (int j = 0; j < 3; j++) begin
-        ok &= (m.part_valid[slots[8*j +: 8]] == (j < k));
+        ok &= (m.part_valid[candidate(prefix, j)] == (j < k));
       end
       if (ok) begin
         return prefix;
@@ -2772,6 +2978,117 @@ module ddsfw_tb;
     send(earliest(p, w[3]));
     send(earliest(p, EID_SEDP_PUB));
     drain();
+    collide_fill();
+  endtask
+
+  // A new prefix whose first candidate is the given slot. The first fold is
+  // the XOR of all octets, so the last octet aims it at the slot, and the
+  // draw is repeated until the whole candidate fits.
+  function automatic logic [95:0] prefix_at(int slot);
+    logic [95:0] prefix;
+    logic [7:0] fold;
+    for (int tries = 0; tries < 10_000; tries++) begin
+      prefix = {8'h01, 8'h0F, s.rng.next()[15:0], s.rng.next(), s.rng.next()};
+      fold = 8'h00;
+      for (int i = 0; i < 12; i++) begin
+        fold ^= prefix[8*i +: 8];
+      end
+      prefix[7:0] ^= fold ^ 8'(slot);
+      if (int'(candidate(prefix, 0)) == slot && m.find_participant(prefix) < 0) begin
+        return prefix;
+      end
+    end
+    fail($sformatf("bench: no prefix for participant slot %0d", slot));
+    return prefix;
+  endfunction
+
+  // A built-in DATA from every participant that the model holds, in
+  // messages of up to 32 from each stored locator
+  function automatic void probe_slots();
+    part_t held[$];
+    part_t p;
+    octets_t subs;
+    int first;
+    for (int slot = 0; slot < SLOT_SPACE; slot++) begin
+      if (m.part_valid[slot]) begin
+        p.prefix = m.part_prefix[slot];
+        p.ip = m.part_ip[slot];
+        p.port = m.part_port[slot];
+        p.little = slot[0];
+        held.push_back(p);
+      end
+    end
+    first = 0;
+    foreach (held[i]) begin
+      frames::put_octets(subs, frames::sub_info_src(held[i].prefix, held[i].little));
+      frames::put_octets(subs, frames::sub_data_short(held[i].little, EID_SEDP_PUB, 64'(i + 1)));
+      if (i == held.size() - 1 || i - first == 31 || held[i + 1].ip != held[i].ip ||
+          held[i + 1].port != held[i].port) begin
+        send(s.message(held[first], subs));
+        mark_probe(PROBE_PARTICIPANT);
+        subs.delete();
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  // The participant table filled to PART_SLOTS from one locator: random
+  // prefixes for three quarters of the slots, which the hash refuses in
+  // part, then one prefix aimed at each slot left free, then prefixes that
+  // the full table refuses. Every participant held is then probed.
+  task automatic collide_fill();
+    part_t site;
+    int offered;
+    int free_slots[$];
+    int counted[$];
+    logic [31:0] start[COUNTERS];
+
+    tick_origin = NO_TICKS;
+    counted = '{CNT_PART_LEARNED, CNT_PART_REFUSED};
+    read_some(counted);
+    start = seen_counter;
+    site = s.make_part(4, 10);
+    offered = PART_SLOTS * 3 / 4;
+    for (int i = 0; i < offered; i++) begin
+      site.prefix = {8'h01, 8'h0F, s.rng.next()[15:0], s.rng.next(), s.rng.next()};
+      send(s.spdp(site));
+    end
+    drain();
+    idle(100);
+    read_some(counted);
+    if (seen_counter[CNT_PART_LEARNED] - start[CNT_PART_LEARNED] +
+        seen_counter[CNT_PART_REFUSED] - start[CNT_PART_REFUSED] != 32'(offered)) begin
+      fail($sformatf("random prefixes: %0d learned and %0d refused of %0d",
+                     seen_counter[CNT_PART_LEARNED] - start[CNT_PART_LEARNED],
+                     seen_counter[CNT_PART_REFUSED] - start[CNT_PART_REFUSED], offered));
+    end
+    for (int slot = 0; slot < SLOT_SPACE; slot++) begin
+      if (!m.part_valid[slot]) begin
+        free_slots.push_back(slot);
+      end
+    end
+    $display("collide: %0d random prefixes, %0d refused, %0d slots left free", offered,
+             seen_counter[CNT_PART_REFUSED] - start[CNT_PART_REFUSED], free_slots.size());
+    start = seen_counter;
+
+    // Aimed prefixes fill the table, and a full table refuses any prefix
+    foreach (free_slots[i]) begin
+      site.prefix = prefix_at(free_slots[i]);
+      send(s.spdp(site));
+    end
+    for (int i = 0; i < 8; i++) begin
+      site.prefix = {8'h01, 8'h0F, s.rng.next()[15:0], s.rng.next(), s.rng.next()};
+      send(s.spdp(site));
+    end
+    drain();
+    idle(100);
+    read_some(counted);
+    check_count("participant table filled", CNT_PART_LEARNED, start[CNT_PART_LEARNED],
+                free_slots.size());
+    check_count("participant table filled", CNT_PART_REFUSED, start[CNT_PART_REFUSED], 8);
+    probe_slots();
+    drain();
+    report_capacity("participant", participants_found, PART_SLOTS);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2870,7 +3187,7 @@ module ddsfw_tb;
   // each round. The permit is then whole or absent, and its set's other
   // permit is intact.
   task automatic warm_installs(part_t a, part_t b, logic [31:0] wa);
-    logic [7:0] pidx;
+    slot_t pidx;
     logic [31:0] near[INSTALL_ROUNDS];
     logic [31:0] far[INSTALL_ROUNDS];
     logic [31:0] avoid[$];
@@ -2888,7 +3205,7 @@ module ddsfw_tb;
     end
     avoid.push_back(wa);
     for (int k = 0; k < INSTALL_ROUNDS; k++) begin
-      far[k] = writer_in_set(pidx, permit_set(pidx, near[k]), avoid);
+      far[k] = writer_in_set(pidx, set_of(pidx, near[k]), avoid);
       avoid.push_back(far[k]);
     end
     for (int k = 0; k < INSTALL_ROUNDS; k += 2) begin
@@ -3308,13 +3625,12 @@ module ddsfw_tb;
   // is the given slot
   function automatic logic [95:0] prefix_for_slot(int slot);
     logic [95:0] prefix;
-    logic [23:0] slots;
     for (int tries = 0; tries < 1_000_000; tries++) begin
       prefix = {8'h01, 8'h0F, s.rng.next()[15:0], s.rng.next(), s.rng.next()};
-      slots = participant_slots(prefix);
-      if ((slot < 0) ? (!m.part_valid[slots[7:0]] && !m.part_valid[slots[15:8]] &&
-                        !m.part_valid[slots[23:16]])
-                     : (int'(slots[7:0]) == slot)) begin
+      if ((slot < 0) ? (!m.part_valid[candidate(prefix, 0)] &&
+                        !m.part_valid[candidate(prefix, 1)] &&
+                        !m.part_valid[candidate(prefix, 2)])
+                     : (int'(candidate(prefix, 0)) == slot)) begin
         return prefix;
       end
     end
@@ -3331,7 +3647,6 @@ module ddsfw_tb;
     part_t third;
     part_t filler[2];
     part_t gone;
-    logic [23:0] slots;
     logic [31:0] wl;
     logic [31:0] wt;
     octets_t flood;
@@ -3356,16 +3671,15 @@ module ddsfw_tb;
     // A participant in its third candidate slot with a lease of 1 ms
     third = s.make_part(2, 115);
     third.prefix = prefix_for_slot(-1);
-    slots = participant_slots(third.prefix);
     for (int k = 0; k < 2; k++) begin
       filler[k] = s.make_part(2, 116 + k);
-      filler[k].prefix = prefix_for_slot(int'(slots[8*k +: 8]));
+      filler[k].prefix = prefix_for_slot(int'(candidate(third.prefix, k)));
     end
     learn('{filler[0], filler[1]});
     send(s.spdp_lease(third, 32'd0, 32'h0060_0000));
     drain();
     idle(50);
-    if (m.find_participant(third.prefix) != int'(slots[23:16])) begin
+    if (m.find_participant(third.prefix) != int'(candidate(third.prefix, 2))) begin
       fail("bench: the participant is not in its third candidate slot");
     end
     connect(l, wl, a, stimulus::reader(24'h0A_E002), "Lease");
@@ -3430,7 +3744,7 @@ module ddsfw_tb;
     // must reach the slot before the frame ends.
     for (int host = 120; host < 200; host++) begin
       gone = s.make_part(2, host);
-      if (m.slot_for(gone.prefix) >= 160) begin
+      if (m.slot_for(gone.prefix) >= LATE_SLOT) begin
         break;
       end
     end
@@ -3646,7 +3960,7 @@ module ddsfw_tb;
     part_t a;
     part_t b;
     part_t fresh;
-    logic [7:0] pidx;
+    slot_t pidx;
     logic [31:0] wa;
     logic [31:0] avoid[$];
     int graced;
@@ -3658,11 +3972,11 @@ module ddsfw_tb;
 
     // Two permits in the last set, which the scrub clears after the retire
     pidx = m.find_participant(a.prefix);
-    wa = writer_in_set(pidx, 9'h1FF, avoid);
+    wa = writer_in_set(pidx, set_t'(PERMIT_SETS - 1), avoid);
     avoid.push_back(wa);
     announce(a, stimulus::endpoint(a, wa, "Grace", -1, -1, -1), 1'b1);
-    announce(a, stimulus::endpoint(a, writer_in_set(pidx, 9'h1FF, avoid), "Grace", -1, -1, -1),
-             1'b1);
+    announce(a, stimulus::endpoint(a, writer_in_set(pidx, set_t'(PERMIT_SETS - 1), avoid), "Grace",
+                                   -1, -1, -1), 1'b1);
     announce(b, stimulus::endpoint(b, stimulus::reader(24'h0B_F002), "Grace", -1, -1, -1), 1'b0);
     settle();
     connect(b, stimulus::writer(24'h0B_F003), a, stimulus::reader(24'h0A_F004), "Grace2");
@@ -3673,7 +3987,7 @@ module ddsfw_tb;
     send(frames::raw_frame(16'h0806, 60));
     drain();
     graced = 0;
-    for (int i = 0; i < PART_SLOTS; i++) begin
+    for (int i = 0; i < SLOT_SPACE; i++) begin
       graced += m.part_valid[i];
     end
     fresh = s.make_part(2, 152);
@@ -3801,6 +4115,8 @@ module ddsfw_tb;
     latency_worst = 0;
     latency_best = 1_000;
     latency_checks = 0;
+    participants_found = 0;
+    endpoints_found = 0;
     gap_percent = 0;
     tolerant_mode = 1'b0;
     config_mode = CONFIG_ACCEPT;
@@ -3835,7 +4151,9 @@ module ddsfw_tb;
         $finish;
       end
     join_none
-    $display("test %s seed %0d clk_core %0.3f ns", test_name, seed, period_ns);
+    $display("test %s seed %0d clk_core %0.3f ns, %0d slots, %0d entries, %0d sets", test_name,
+             seed, period_ns, PART_SLOTS, EP_ENTRIES, PERMIT_SETS);
+    check_hashes();
     power_up();
     foreach (tests[i]) begin
       if (tests[i] == test_name) begin
