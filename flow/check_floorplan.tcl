@@ -347,12 +347,22 @@ foreach bterm [$block getBTerms] {
             lappend pin_faults "$name outside the spine"
           }
         }
+        # A west or east pin stands beside the band or a channel, never
+        # beside a macro or its halo, which blocks Metal1 to Metal4
+        if {$side in {west east}} {
+          foreach entry [dict get $columns $side] {
+            set box [[lindex $entry 1] getBBox]
+            if {$y > [microns [$box yMin]] - $halo_side && $y < [microns [$box yMax]] + $halo_side} {
+              lappend pin_faults "$name beside [plain [[lindex $entry 1] getName]]"
+            }
+          }
+        }
       }
     }
   }
 }
 result [expr {![llength $pin_faults] && $pin_count}] "pin side" \
-  [expr {[llength $pin_faults] ? "[llength $pin_faults] misplaced: [join [lrange $pin_faults 0 9] {; }]" : "$pin_count pins on their edges, bus pins in the spine"}]
+  [expr {[llength $pin_faults] ? "[llength $pin_faults] misplaced: [join [lrange $pin_faults 0 9] {; }]" : "$pin_count pins on their edges, bus pins in the spine, none beside a macro"}]
 
 # ------------------------------------------------------------------------------
 # Routing layers

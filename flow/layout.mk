@@ -138,7 +138,9 @@ check-floorplan: $(LAYOUT_DIR)/detail_place.odb flow/check_floorplan.tcl
 # prefix, and must fail the spare flop item on both. The third is the
 # block's own floorplan with a fifth of its cells twice and its global
 # placement with every cell above the band moved into it, and must fail the
-# level's utilization and band density and nothing else.
+# level's utilization and band density and nothing else. The fourth is the
+# placed layout with the ingress pins moved 300 um north, beside the west
+# column's lowest macro, and must fail the pin side item on them.
 check-floorplan-bad: tests/cases/floorplan_bad.def tests/cases/spares_bad.def tests/cases/floorplan_level_bad.py \
     $(LAYOUT_DIR)/detail_place.odb flow/check_floorplan.tcl | $(LAYOUT_DIR)
 	@if $(call check_floorplan,$<,$<) > $(LAYOUT_DIR)/check_floorplan_bad.log 2>&1; then \
@@ -164,6 +166,14 @@ check-floorplan-bad: tests/cases/floorplan_bad.def tests/cases/spares_bad.def te
 	@grep -q '^FAIL  utilization ' $(LAYOUT_DIR)/check_level_bad.log
 	@grep -q '^FAIL  region density *band ' $(LAYOUT_DIR)/check_level_bad.log
 	@grep -qx 'check_floorplan: 2 failed' $(LAYOUT_DIR)/check_level_bad.log
+	python3 -B tests/cases/pins_beside_macro.py --def $(LAYOUT_DIR)/detail_place.def --north 300 \
+	  --out $(LAYOUT_DIR)/pins_bad_placed.def
+	@if $(call check_floorplan,$(LAYOUT_DIR)/power_grid.def,$(LAYOUT_DIR)/pins_bad_placed.def,$(LAYOUT_DIR)/global_place.def) \
+	    > $(LAYOUT_DIR)/check_pins_bad.log 2>&1; then \
+	  cat $(LAYOUT_DIR)/check_pins_bad.log; echo "check-floorplan-bad: the pins beside a macro passed"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(LAYOUT_DIR)/check_pins_bad.log
+	@grep -q '^FAIL  pin side .*s_axis_ingress_.* beside u_tables' $(LAYOUT_DIR)/check_pins_bad.log
 	@echo "check-floorplan-bad: failed as expected"
 
 # ------------------------------------------------------------------------------

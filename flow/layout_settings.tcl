@@ -16,8 +16,8 @@ set level ddsfw_large
 # The large-table derivative has an outline of its own, 1.3:1 at 52 %
 # starting utilization, computed from its first synthesis (plan, section
 # 18.7) and frozen with it.
-set die_width           2367.00
-set die_height          1821.00
+set die_width           2376.00
+set die_height          1828.00
 set target_utilization     0.52
 set utilization_tolerance  0.02
 set die_aspect             1.30
@@ -41,7 +41,7 @@ set east_column            {permit permit permit permit}
 set channel_width        120.0
 set back_to_back_gap      20.0
 set column_strip          10.08
-set spine_width          757.72
+set spine_width          766.72
 
 # Keep-outs. Back-to-back macros sit exactly two side halos apart. The pin
 # edge keeps only about one row, so that the read-data registers can sit at
