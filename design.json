@@ -21,6 +21,7 @@
     "rtl/ddsfw_reset_sync.sv",
     "rtl/ddsfw_sram_256x64.sv",
     "rtl/ddsfw_sram_512x64.sv",
+    "rtl/ddsfw_sram_1024x64.sv",
     "rtl/ddsfw_sync.sv",
     "rtl/ddsfw_tables.sv",
     "rtl/ddsfw_top.sv"

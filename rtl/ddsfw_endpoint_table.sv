@@ -5,57 +5,61 @@
 module ddsfw_endpoint_table
   import ddsfw_pkg::*;
 (
-  input  logic         clk,
-  input  logic         rst_n,
+  input  logic                       clk,
+  input  logic                       rst_n,
 
-  input  logic         clr_valid,
-  input  logic [8:0]   clr_addr,
+  input  logic                       clr_valid,
+  input  logic [CLEAR_ADDR_BITS-1:0] clr_addr,
 
-  input  logic         sc_req,
-  input  logic         sc_write,
-  input  logic [8:0]   sc_addr,
-  input  logic         sc_hold,
-  output logic         sc_gnt,
-  output logic         sc_rd_valid,
+  input  logic                       sc_req,
+  input  logic                       sc_write,
+  input  logic [EP_ADDR_BITS-1:0]    sc_addr,
+  input  logic                       sc_hold,
+  output logic                       sc_gnt,
+  output logic                       sc_rd_valid,
 
-  input  logic         me_req,
-  input  logic         me_write,
-  input  logic [8:0]   me_addr,
-  input  logic [127:0] me_data,
-  output logic         me_gnt,
+  input  logic                       me_req,
+  input  logic                       me_write,
+  input  logic [EP_ADDR_BITS-1:0]    me_addr,
+  input  logic [127:0]               me_data,
+  output logic                       me_gnt,
 
   output endpoint_t    rd_record,
   output logic         rd_live,
   output logic         rd_bad
 );
 
-  logic         pin_enable;
-  logic         pin_write;
-  logic [8:0]   pin_address;
-  logic [127:0] pin_data;
-  logic [127:0] sram_out;
-  logic [127:0] rd_q;
+  logic                    pin_enable;
+  logic                    pin_write;
+  logic [EP_ADDR_BITS-1:0] pin_address;
+  logic [127:0]            pin_data;
+  logic [127:0]            sram_out;
+  logic [127:0]            rd_q;
 
-  logic         next_enable;
-  logic         next_write;
-  logic [8:0]   next_address;
-  logic [127:0] next_data;
+  logic                    next_enable;
+  logic                    next_write;
+  logic [EP_ADDR_BITS-1:0] next_address;
+  logic [127:0]            next_data;
 
-  logic         me_blocked;
-  logic [2:0]   sc_tag;
+  logic                    me_blocked;
+  logic [2:0]              sc_tag;
 
-  logic [9:0]   used_top;
-  logic         me_skip;
-  logic         skip_pin;
-  logic         skip_q;
-  logic         skip_rd;
+  logic [EP_ADDR_BITS:0]   used_top;
+  logic                    me_skip;
+  logic                    skip_pin;
+  logic                    skip_q;
+  logic                    skip_rd;
 
   // ---------------------------------------------------------------------------
   // Macros
   // ---------------------------------------------------------------------------
 
   for (genvar m = 0; m < 2; m++) begin : g_macro
+`ifdef DDSFW_LARGE
+    ddsfw_sram_1024x64 u_sram (
+`else
     ddsfw_sram_512x64 u_sram (
+`endif
       .clk        (clk),
       .enable     (pin_enable),
       .write      (pin_write),
@@ -93,7 +97,7 @@ module ddsfw_endpoint_table
     if (clr_valid) begin
       next_enable  = 1'b1;
       next_write   = 1'b1;
-      next_address = clr_addr;
+      next_address = EP_ADDR_BITS'(clr_addr);
       next_data    = '0;
     end else if (sc_gnt) begin
       next_enable  = 1'b1;
@@ -129,11 +133,11 @@ module ddsfw_endpoint_table
   // every word is read until the next start-up clear.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      used_top <= 10'(EP_ENTRIES);
+      used_top <= (EP_ADDR_BITS+1)'(EP_ENTRIES);
     end else if (clr_valid) begin
-      used_top <= 10'd0;
+      used_top <= '0;
     end else if (me_gnt && me_write && ({1'b0, me_addr} >= used_top)) begin
-      used_top <= {1'b0, me_addr} + 10'd1;
+      used_top <= {1'b0, me_addr} + 1'b1;
     end
   end
 
@@ -154,8 +158,8 @@ module ddsfw_endpoint_table
   // ---------------------------------------------------------------------------
 
   assign sc_rd_valid = sc_tag[2];
-  assign rd_record   = rd_q[EE_PIDX_LO+7:0];
-  assign rd_bad      = ^{rd_q[EE_VALID:EE_PARITY], rd_q[EE_PIDX_LO+7:0]};
+  assign rd_record   = rd_q[EE_SPARE_LO-1:0];
+  assign rd_bad      = ^{rd_q[EE_VALID:EE_PARITY], rd_q[EE_SPARE_LO-1:0]};
   assign rd_live     = rd_q[EE_VALID] && !rd_bad && !skip_rd;
 
 endmodule

@@ -3,33 +3,33 @@
 // =============================================================================
 
 module ddsfw_extractor (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
 
-  input  logic        dp_valid,
-  input  logic [63:0] dp_data,
-  input  logic [7:0]  dp_keep,
-  input  logic        dp_first,
-  input  logic        dp_last,
-  input  logic [1:0]  dp_kind,
-  input  logic [31:0] dp_src_ip,
-  input  logic [95:0] dp_src_prefix,
-  input  logic        dp_error,
-  input  logic        fd_valid,
+  input  logic                                  dp_valid,
+  input  logic [63:0]                           dp_data,
+  input  logic [7:0]                            dp_keep,
+  input  logic                                  dp_first,
+  input  logic                                  dp_last,
+  input  logic [1:0]                            dp_kind,
+  input  logic [31:0]                           dp_src_ip,
+  input  logic [95:0]                           dp_src_prefix,
+  input  logic                                  dp_error,
+  input  logic                                  fd_valid,
 
-  input  logic        dr_valid,
-  input  logic        dr_known,
-  input  logic [7:0]  dr_pidx,
-  input  logic [7:0]  dr_gen,
+  input  logic                                  dr_valid,
+  input  logic                                  dr_known,
+  input  logic [ddsfw_pkg::PART_INDEX_BITS-1:0] dr_pidx,
+  input  logic [7:0]                            dr_gen,
 
-  output logic        sp_valid,
-  output logic [95:0] sp_prefix,
-  output logic [31:0] sp_ip,
-  output logic [15:0] sp_port,
-  output logic [31:0] sp_lease_ms,
+  output logic                                  sp_valid,
+  output logic [95:0]                           sp_prefix,
+  output logic [31:0]                           sp_ip,
+  output logic [15:0]                           sp_port,
+  output logic [31:0]                           sp_lease_ms,
 
-  output logic        ep_valid,
+  output logic                                  ep_valid,
   output ddsfw_pkg::endpoint_t ep_record,
   input  logic        ep_ready,
 
@@ -702,12 +702,15 @@ module ddsfw_extractor (
   // Checker results
   // ---------------------------------------------------------------------------
 
-  logic [16:0] result_entry [2];
-  logic        result_write;
-  logic        result_read;
-  logic [1:0]  result_count;
-  logic        result_pop;
-  logic [16:0] result_head;
+  // Known flag, slot index and generation
+  localparam int RESULT_BITS = 1 + PART_INDEX_BITS + 8;
+
+  logic [RESULT_BITS-1:0] result_entry [2];
+  logic                   result_write;
+  logic                   result_read;
+  logic [1:0]             result_count;
+  logic                   result_pop;
+  logic [RESULT_BITS-1:0] result_head;
 
   assign result_head = result_entry[result_read];
 
@@ -775,7 +778,7 @@ module ddsfw_extractor (
 
   always_comb begin
     output_record      = resolve_record;
-    output_record.pidx = result_head[15:8];
+    output_record.pidx = result_head[8 +: PART_INDEX_BITS];
     output_record.gen  = result_head[7:0];
   end
 
@@ -785,7 +788,7 @@ module ddsfw_extractor (
       discard_count <= 2'd0;
       ep_valid      <= 1'b0;
     end else begin
-      ep_valid <= resolve & resolve_valid & result_head[16];
+      ep_valid <= resolve & resolve_valid & result_head[RESULT_BITS-1];
       if (discard) begin
         discard_count <= discard_count - 2'd1;
       end

@@ -5,53 +5,53 @@
 module ddsfw_lease_sweeper
   import ddsfw_pkg::*;
 (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              tick_level,
-  output logic [31:0]       now_ms,
-  output logic              tables_ready,
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            tick_level,
+  output logic [31:0]                     now_ms,
+  output logic                            tables_ready,
 
-  output logic              clr_valid,
-  output logic [8:0]        clr_addr,
+  output logic                            clr_valid,
+  output logic [CLEAR_ADDR_BITS-1:0]      clr_addr,
 
-  output logic              walk_start,
-  output logic              walk_refresh,
-  input  logic              walk_busy,
+  output logic                            walk_start,
+  output logic                            walk_refresh,
+  input  logic                            walk_busy,
 
-  output logic              sg_req,
-  output logic [7:0]        sg_index,
-  input  logic              sg_gnt,
-  input  logic              sg_valid,
-  input  logic              sg_live,
-  input  logic [7:0]        sg_gen,
-  input  logic [5:0]        sg_spare,
-  input  logic              pt_parity_event,
+  output logic                            sg_req,
+  output logic [PART_INDEX_BITS-1:0]      sg_index,
+  input  logic                            sg_gnt,
+  input  logic                            sg_valid,
+  input  logic                            sg_live,
+  input  logic [7:0]                      sg_gen,
+  input  logic [5:0]                      sg_spare,
+  input  logic                            pt_parity_event,
 
-  output logic [8:0]        scrub_addr,
-  output logic              et_req,
-  output logic              et_write,
-  output logic              et_hold,
-  input  logic              et_gnt,
-  input  logic              et_rd_valid,
-  input  logic              et_rd_live,
-  input  logic              et_rd_bad,
-  input  logic [7:0]        et_rd_pidx,
-  input  logic [7:0]        et_rd_gen,
+  output logic [EP_ADDR_BITS-1:0]         scrub_addr,
+  output logic                            et_req,
+  output logic                            et_write,
+  output logic                            et_hold,
+  input  logic                            et_gnt,
+  input  logic                            et_rd_valid,
+  input  logic                            et_rd_live,
+  input  logic                            et_rd_bad,
+  input  logic [PART_INDEX_BITS-1:0]      et_rd_pidx,
+  input  logic [7:0]                      et_rd_gen,
 
-  output logic              pm_req,
-  output logic              pm_write,
-  output logic [3:0]        pm_ways,
-  output logic              pm_hold,
-  input  logic              pm_gnt,
-  input  logic              pm_rd_valid,
-  input  logic [3:0]        pm_way_live,
-  input  logic [3:0]        pm_way_bad,
-  input  logic [3:0][7:0]   pm_way_pidx,
-  input  logic [3:0][7:0]   pm_way_gen,
+  output logic                            pm_req,
+  output logic                            pm_write,
+  output logic [3:0]                      pm_ways,
+  output logic                            pm_hold,
+  input  logic                            pm_gnt,
+  input  logic                            pm_rd_valid,
+  input  logic [3:0]                      pm_way_live,
+  input  logic [3:0]                      pm_way_bad,
+  input  logic [3:0][PART_INDEX_BITS-1:0] pm_way_pidx,
+  input  logic [3:0][7:0]                 pm_way_gen,
 
-  output logic              cnt_parity,
-  output logic              cnt_cleared,
-  output logic              cnt_overrun
+  output logic                            cnt_parity,
+  output logic                            cnt_cleared,
+  output logic                            cnt_overrun
 );
 
   typedef enum logic [2:0] {
@@ -76,34 +76,35 @@ module ddsfw_lease_sweeper
     C_PM_CLEAR
   } scrub_state_t;
 
-  start_state_t    start_state;
-  scrub_state_t    scrub_state;
+  start_state_t                    start_state;
+  scrub_state_t                    scrub_state;
 
-  logic [1:0]      tick_prime;
-  logic            tick_prev;
-  logic            tick;
+  logic [1:0]                      tick_prime;
+  logic                            tick_prev;
+  logic                            tick;
 
-  logic [3:0]      sig_issued;
-  logic [2:0]      sig_seen;
-  logic            sig_match;
-  logic [5:0]      sig_expected;
+  logic [3:0]                      sig_issued;
+  logic [2:0]                      sig_seen;
+  logic                            sig_match;
+  logic [5:0]                      sig_expected;
 
-  logic            walk_pending;
-  logic            scrub_pending;
-  logic            scrub_running;
-  logic            scrub_last;
+  logic                            walk_pending;
+  logic                            scrub_pending;
+  logic                            scrub_running;
+  logic                            scrub_ep_last;
+  logic                            scrub_pm_last;
 
-  logic [7:0]      item_pidx;
-  logic [7:0]      item_gen;
-  logic [1:0]      item_way;
-  logic [3:0][7:0] way_pidx_q;
-  logic [3:0][7:0] way_gen_q;
-  logic [3:0]      check_ways;
-  logic [3:0]      clear_ways;
-  logic [1:0]      check_way;
-  logic            stale;
-  logic [2:0]      bad_count;
-  logic [3:0]      parity_backlog;
+  logic [PART_INDEX_BITS-1:0]      item_pidx;
+  logic [7:0]                      item_gen;
+  logic [1:0]                      item_way;
+  logic [3:0][PART_INDEX_BITS-1:0] way_pidx_q;
+  logic [3:0][7:0]                 way_gen_q;
+  logic [3:0]                      check_ways;
+  logic [3:0]                      clear_ways;
+  logic [1:0]                      check_way;
+  logic                            stale;
+  logic [2:0]                      bad_count;
+  logic [3:0]                      parity_backlog;
 
   // ---------------------------------------------------------------------------
   // Tick and time
@@ -143,7 +144,7 @@ module ddsfw_lease_sweeper
       sig_issued  <= 4'd0;
       sig_seen    <= 3'd0;
       sig_match   <= 1'b1;
-      clr_addr    <= 9'd0;
+      clr_addr    <= '0;
     end else begin
       case (start_state)
         S_SIGNATURE: begin
@@ -163,8 +164,8 @@ module ddsfw_lease_sweeper
           end
         end
         S_CLEAR: begin
-          clr_addr <= clr_addr + 9'd1;
-          if (clr_addr == 9'd511) begin
+          clr_addr <= clr_addr + 1'b1;
+          if (clr_addr == CLEAR_ADDR_BITS'(CLEAR_WORDS - 1)) begin
             start_state <= S_READY;
           end
         end
@@ -207,7 +208,8 @@ module ddsfw_lease_sweeper
   // ---------------------------------------------------------------------------
 
   assign scrub_running = (scrub_state != C_IDLE);
-  assign scrub_last    = (scrub_addr == 9'd511);
+  assign scrub_ep_last = (scrub_addr == EP_ADDR_BITS'(EP_ENTRIES - 1));
+  assign scrub_pm_last = (scrub_addr == EP_ADDR_BITS'(PERMIT_SETS - 1));
   assign stale         = !sg_live || (sg_gen != item_gen);
 
   always_comb begin
@@ -226,7 +228,7 @@ module ddsfw_lease_sweeper
     // while the reset is asserted
     if (start_state == S_SIGNATURE) begin
       sg_req   = (tick_prime != 2'd0) && (sig_issued < 4'd8);
-      sg_index = {4'd0, sig_issued[3:0]};
+      sg_index = PART_INDEX_BITS'(sig_issued);
     end else if (scrub_state == C_EP_GEN) begin
       sg_req   = 1'b1;
       sg_index = item_pidx;
@@ -256,8 +258,8 @@ module ddsfw_lease_sweeper
     if (!rst_n) begin
       scrub_state   <= C_IDLE;
       scrub_pending <= 1'b0;
-      scrub_addr    <= 9'd0;
-      item_pidx     <= 8'd0;
+      scrub_addr    <= '0;
+      item_pidx     <= '0;
       item_gen      <= 8'd0;
       item_way      <= 2'd0;
       check_ways    <= 4'd0;
@@ -271,7 +273,7 @@ module ddsfw_lease_sweeper
         C_IDLE: begin
           if ((start_state == S_READY) && scrub_pending) begin
             scrub_pending <= tick;
-            scrub_addr    <= 9'd0;
+            scrub_addr    <= '0;
             scrub_state   <= C_EP_READ;
           end
         end
@@ -291,8 +293,8 @@ module ddsfw_lease_sweeper
             end else if (et_rd_live) begin
               scrub_state <= C_EP_GEN;
             end else begin
-              scrub_addr  <= scrub_addr + 9'd1;
-              scrub_state <= scrub_last ? C_PM_READ : C_EP_READ;
+              scrub_addr  <= scrub_addr + 1'b1;
+              scrub_state <= scrub_ep_last ? C_PM_READ : C_EP_READ;
             end
           end
         end
@@ -306,15 +308,15 @@ module ddsfw_lease_sweeper
             if (stale) begin
               scrub_state <= C_EP_CLEAR;
             end else begin
-              scrub_addr  <= scrub_addr + 9'd1;
-              scrub_state <= scrub_last ? C_PM_READ : C_EP_READ;
+              scrub_addr  <= scrub_addr + 1'b1;
+              scrub_state <= scrub_ep_last ? C_PM_READ : C_EP_READ;
             end
           end
         end
         C_EP_CLEAR: begin
           if (et_gnt) begin
-            scrub_addr  <= scrub_addr + 9'd1;
-            scrub_state <= scrub_last ? C_PM_READ : C_EP_READ;
+            scrub_addr  <= scrub_addr + 1'b1;
+            scrub_state <= scrub_ep_last ? C_PM_READ : C_EP_READ;
           end
         end
 
@@ -333,8 +335,8 @@ module ddsfw_lease_sweeper
             end else if (pm_way_bad != 4'd0) begin
               scrub_state <= C_PM_CLEAR;
             end else begin
-              scrub_addr  <= scrub_addr + 9'd1;
-              scrub_state <= scrub_last ? C_IDLE : C_PM_READ;
+              scrub_addr  <= scrub_addr + 1'b1;
+              scrub_state <= scrub_pm_last ? C_IDLE : C_PM_READ;
             end
           end
         end
@@ -356,15 +358,15 @@ module ddsfw_lease_sweeper
             end else if ((clear_ways != 4'd0) || stale) begin
               scrub_state <= C_PM_CLEAR;
             end else begin
-              scrub_addr  <= scrub_addr + 9'd1;
-              scrub_state <= scrub_last ? C_IDLE : C_PM_READ;
+              scrub_addr  <= scrub_addr + 1'b1;
+              scrub_state <= scrub_pm_last ? C_IDLE : C_PM_READ;
             end
           end
         end
         C_PM_CLEAR: begin
           if (pm_gnt) begin
-            scrub_addr  <= scrub_addr + 9'd1;
-            scrub_state <= scrub_last ? C_IDLE : C_PM_READ;
+            scrub_addr  <= scrub_addr + 1'b1;
+            scrub_state <= scrub_pm_last ? C_IDLE : C_PM_READ;
           end
         end
 

@@ -5,7 +5,7 @@
 module ddsfw_match_engine
   import ddsfw_pkg::*;
 #(
-  parameter int MATCH_QUEUE_DEPTH = 4
+  parameter int MATCH_QUEUE_DEPTH = MATCH_QUEUE_DEPTH_DEFAULT
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -13,27 +13,27 @@ module ddsfw_match_engine
 
   input  logic         ep_valid,
   input  endpoint_t    ep_record,
-  output logic         ep_ready,
+  output logic                    ep_ready,
 
-  output logic         me_req,
-  output logic         me_write,
-  output logic [8:0]   me_addr,
-  output logic [127:0] me_data,
-  input  logic         me_gnt,
+  output logic                    me_req,
+  output logic                    me_write,
+  output logic [EP_ADDR_BITS-1:0] me_addr,
+  output logic [127:0]            me_data,
+  input  logic                    me_gnt,
   input  endpoint_t    rd_record,
-  input  logic         rd_live,
+  input  logic                       rd_live,
 
-  output logic         inst_valid,
-  output logic [7:0]   inst_pidx,
-  output logic [7:0]   inst_gen,
-  output logic [31:0]  inst_eid,
-  input  logic         inst_done,
+  output logic                       inst_valid,
+  output logic [PART_INDEX_BITS-1:0] inst_pidx,
+  output logic [7:0]                 inst_gen,
+  output logic [31:0]                inst_eid,
+  input  logic                       inst_done,
 
-  output logic         cnt_stored,
-  output logic         cnt_updated,
-  output logic         cnt_table_full,
-  output logic         cnt_queue_full,
-  output logic         cnt_duplicate
+  output logic                       cnt_stored,
+  output logic                       cnt_updated,
+  output logic                       cnt_table_full,
+  output logic                       cnt_queue_full,
+  output logic                       cnt_duplicate
 );
 
   localparam int DEPTH      = MATCH_QUEUE_DEPTH;
@@ -47,74 +47,74 @@ module ddsfw_match_engine
   } wb_state_t;
 
   typedef struct packed {
-    logic       valid;
-    logic       snoop;
-    logic [8:0] addr;
+    logic                    valid;
+    logic                    snoop;
+    logic [EP_ADDR_BITS-1:0] addr;
   } tag_t;
 
   // ---------------------------------------------------------------------------
   // Declarations
   // ---------------------------------------------------------------------------
 
-  endpoint_t              records [DEPTH];
-  logic [DEPTH-1:0]       entry_valid;
-  logic [DEPTH-1:0]       entry_leaving;
-  logic [DEPTH-1:0]       entry_done;
-  logic [DEPTH-1:0]       entry_target;
-  logic [DEPTH-1:0]       entry_match;
-  logic [DEPTH-1:0]       entry_armed;
-  logic [DEPTH-1:0]       entry_rescan;
-  logic [DEPTH-1:0]       entry_pending;
-  logic [8:0]             entry_target_addr [DEPTH];
-  logic [8:0]             entry_start [DEPTH];
+  endpoint_t                  records [DEPTH];
+  logic [DEPTH-1:0]           entry_valid;
+  logic [DEPTH-1:0]           entry_leaving;
+  logic [DEPTH-1:0]           entry_done;
+  logic [DEPTH-1:0]           entry_target;
+  logic [DEPTH-1:0]           entry_match;
+  logic [DEPTH-1:0]           entry_armed;
+  logic [DEPTH-1:0]           entry_rescan;
+  logic [DEPTH-1:0]           entry_pending;
+  logic [EP_ADDR_BITS-1:0]    entry_target_addr [DEPTH];
+  logic [EP_ADDR_BITS-1:0]    entry_start [DEPTH];
 
-  logic [DEPTH-1:0]       active;
-  logic [DEPTH-1:0]       insert_onehot;
-  logic [DEPTH-1:0]       same_guid;
-  logic [DEPTH-1:0]       compatible;
-  logic [DEPTH-1:0]       target_here;
-  logic [DEPTH-1:0]       free_take;
-  logic [DEPTH-1:0]       entry_checking;
-  logic [DEPTH-1:0]       check_onehot;
-  logic [INDEX_BITS-1:0]  check_pick;
-  logic                   check_now;
-  logic                   duplicate;
-  logic                   insert;
+  logic [DEPTH-1:0]           active;
+  logic [DEPTH-1:0]           insert_onehot;
+  logic [DEPTH-1:0]           same_guid;
+  logic [DEPTH-1:0]           compatible;
+  logic [DEPTH-1:0]           target_here;
+  logic [DEPTH-1:0]           free_take;
+  logic [DEPTH-1:0]           entry_checking;
+  logic [DEPTH-1:0]           check_onehot;
+  logic [INDEX_BITS-1:0]      check_pick;
+  logic                       check_now;
+  logic                       duplicate;
+  logic                       insert;
 
-  logic [8:0]             scan_ptr;
-  tag_t                   tag_a;
-  tag_t                   tag_b;
-  tag_t                   tag_c;
-  logic [1:0]             in_flight;
-  logic                   scan_issue;
-  logic                   space_ok;
+  logic [EP_ADDR_BITS-1:0]    scan_ptr;
+  tag_t                       tag_a;
+  tag_t                       tag_b;
+  tag_t                       tag_c;
+  logic [1:0]                 in_flight;
+  logic                       scan_issue;
+  logic                       space_ok;
 
-  wb_state_t              wb_state;
-  logic [INDEX_BITS-1:0]  wb_index;
-  logic [DEPTH-1:0]       wb_wanted;
-  logic [DEPTH-1:0]       refuse_wanted;
-  logic [INDEX_BITS-1:0]  wb_pick;
-  logic [INDEX_BITS-1:0]  refuse_pick;
-  logic [INDEX_BITS-1:0]  pending_pick;
-  logic [INDEX_BITS-1:0]  sel_index;
-  endpoint_t              sel_record;
-  logic [127:0]           sel_word;
-  logic                   drain;
+  wb_state_t                  wb_state;
+  logic [INDEX_BITS-1:0]      wb_index;
+  logic [DEPTH-1:0]           wb_wanted;
+  logic [DEPTH-1:0]           refuse_wanted;
+  logic [INDEX_BITS-1:0]      wb_pick;
+  logic [INDEX_BITS-1:0]      refuse_pick;
+  logic [INDEX_BITS-1:0]      pending_pick;
+  logic [INDEX_BITS-1:0]      sel_index;
+  endpoint_t                  sel_record;
+  logic [127:0]               sel_word;
+  logic                       drain;
 
-  logic                   cmp_valid;
-  logic                   cmp_snoop;
-  logic [8:0]             cmp_addr;
-  logic [8:0]             cmp_next_addr;
-  logic                   cmp_live;
-  endpoint_t              word;
-  logic                   word_install;
+  logic                       cmp_valid;
+  logic                       cmp_snoop;
+  logic [EP_ADDR_BITS-1:0]    cmp_addr;
+  logic [EP_ADDR_BITS-1:0]    cmp_next_addr;
+  logic                       cmp_live;
+  endpoint_t                  word;
+  logic                       word_install;
 
-  logic [47:0]            fifo_data [FIFO_DEPTH];
-  logic [1:0]             fifo_wr;
-  logic [1:0]             fifo_rd;
-  logic [2:0]             fifo_count;
-  logic                   fifo_push;
-  logic [47:0]            fifo_in;
+  logic [PERMIT_KEY_BITS-1:0] fifo_data [FIFO_DEPTH];
+  logic [1:0]                 fifo_wr;
+  logic [1:0]                 fifo_rd;
+  logic [2:0]                 fifo_count;
+  logic                       fifo_push;
+  logic [PERMIT_KEY_BITS-1:0] fifo_in;
 
   // ---------------------------------------------------------------------------
   // Entry records on gated clocks
@@ -165,7 +165,7 @@ module ddsfw_match_engine
   assign cmp_valid     = tag_c.valid;
   assign cmp_snoop     = tag_c.snoop;
   assign cmp_addr      = tag_c.addr;
-  assign cmp_next_addr = tag_c.addr + 9'd1;
+  assign cmp_next_addr = tag_c.addr + 1'b1;
   assign cmp_live      = cmp_snoop || check_now || rd_live;
   assign word          = (cmp_snoop || check_now) ? sel_record : rd_record;
   assign active        = entry_valid & ~entry_leaving & ~refuse_wanted & ~entry_checking;
@@ -262,7 +262,7 @@ module ddsfw_match_engine
   // meet a write or its snoop.
   assign sel_index  = drain ? pending_pick : (check_now ? check_pick : wb_index);
   assign sel_record = records[sel_index];
-  assign sel_word   = {1'b1, ~^sel_record, 9'd0, sel_record};
+  assign sel_word   = {1'b1, ~^sel_record, {(EE_PARITY-EE_SPARE_LO){1'b0}}, sel_record};
 
   assign scan_issue = (|(active & ~entry_done)) && !(|entry_pending) && !(|wb_wanted) && !(|entry_checking)
                    && (wb_state == WB_IDLE) && space_ok;
@@ -299,10 +299,10 @@ module ddsfw_match_engine
       entry_pending  <= '0;
       entry_checking <= '0;
       for (int k = 0; k < DEPTH; k++) begin
-        entry_target_addr[k] <= 9'd0;
-        entry_start[k]       <= 9'd0;
+        entry_target_addr[k] <= '0;
+        entry_start[k]       <= '0;
       end
-      scan_ptr <= 9'd0;
+      scan_ptr <= '0;
       tag_a    <= '0;
       tag_b    <= '0;
       tag_c    <= '0;
@@ -318,9 +318,9 @@ module ddsfw_match_engine
       // An idle scan goes back to the first word, so that new entries are
       // written low in the table and the reads above its top are skipped
       if (me_gnt && !me_write) begin
-        scan_ptr <= scan_ptr + 9'd1;
+        scan_ptr <= scan_ptr + 1'b1;
       end else if (!(|entry_valid) && (in_flight == 2'd0)) begin
-        scan_ptr <= 9'd0;
+        scan_ptr <= '0;
       end
 
       for (int k = 0; k < DEPTH; k++) begin
@@ -429,8 +429,8 @@ module ddsfw_match_engine
                                   : {sel_record.pidx, sel_record.gen, sel_record.eid};
 
   for (genvar f = 0; f < FIFO_DEPTH; f++) begin : g_fifo
-    logic        slot_clk;
-    logic [47:0] slot;
+    logic                       slot_clk;
+    logic [PERMIT_KEY_BITS-1:0] slot;
 
     ddsfw_clock_gate u_gate (
       .clk         (clk),
@@ -463,7 +463,7 @@ module ddsfw_match_engine
   end
 
   assign inst_valid = (fifo_count != 3'd0);
-  assign inst_pidx  = fifo_data[fifo_rd][47:40];
+  assign inst_pidx  = fifo_data[fifo_rd][PERMIT_KEY_BITS-1:40];
   assign inst_gen   = fifo_data[fifo_rd][39:32];
   assign inst_eid   = fifo_data[fifo_rd][31:0];
 

@@ -5,48 +5,48 @@
 module ddsfw_participant_table
   import ddsfw_pkg::*;
 (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
 
-  input  logic         lk_valid,
-  input  logic [95:0]  lk_prefix,
-  input  logic [2:0]   lk_seq,
-  output logic         pr_valid,
-  output logic [2:0]   pr_seq,
-  output logic         pr_hit,
-  output logic [7:0]   pr_index,
-  output logic [7:0]   pr_gen,
-  output logic [31:0]  pr_ip,
-  output logic [15:0]  pr_port,
+  input  logic                       lk_valid,
+  input  logic [95:0]                lk_prefix,
+  input  logic [2:0]                 lk_seq,
+  output logic                       pr_valid,
+  output logic [2:0]                 pr_seq,
+  output logic                       pr_hit,
+  output logic [PART_INDEX_BITS-1:0] pr_index,
+  output logic [7:0]                 pr_gen,
+  output logic [31:0]                pr_ip,
+  output logic [15:0]                pr_port,
 
-  input  logic         sp_valid,
-  input  logic [95:0]  sp_prefix,
-  input  logic [31:0]  sp_ip,
-  input  logic [15:0]  sp_port,
-  input  logic [31:0]  sp_lease_ms,
+  input  logic                       sp_valid,
+  input  logic [95:0]                sp_prefix,
+  input  logic [31:0]                sp_ip,
+  input  logic [15:0]                sp_port,
+  input  logic [31:0]                sp_lease_ms,
 
-  input  logic [31:0]  now_ms,
-  input  logic         clr_valid,
-  input  logic [8:0]   clr_addr,
-  input  logic         walk_start,
-  input  logic         walk_refresh,
-  output logic         walk_busy,
-  output logic         ingress_pause,
+  input  logic [31:0]                now_ms,
+  input  logic                       clr_valid,
+  input  logic [CLEAR_ADDR_BITS-1:0] clr_addr,
+  input  logic                       walk_start,
+  input  logic                       walk_refresh,
+  output logic                       walk_busy,
+  output logic                       ingress_pause,
 
-  input  logic         sg_req,
-  input  logic [7:0]   sg_index,
-  output logic         sg_gnt,
-  output logic         sg_valid,
-  output logic         sg_live,
-  output logic [7:0]   sg_gen,
-  output logic [5:0]   sg_spare,
+  input  logic                       sg_req,
+  input  logic [PART_INDEX_BITS-1:0] sg_index,
+  output logic                       sg_gnt,
+  output logic                       sg_valid,
+  output logic                       sg_live,
+  output logic [7:0]                 sg_gen,
+  output logic [5:0]                 sg_spare,
 
-  output logic         parity_event,
-  output logic         cnt_learned,
-  output logic         cnt_refreshed,
-  output logic         cnt_refused,
-  output logic         cnt_retired
+  output logic                       parity_event,
+  output logic                       cnt_learned,
+  output logic                       cnt_refreshed,
+  output logic                       cnt_refused,
+  output logic                       cnt_retired
 );
 
   // ---------------------------------------------------------------------------
@@ -59,10 +59,10 @@ module ddsfw_participant_table
   localparam logic [2:0] KIND_GEN    = 3'd4;
 
   typedef struct packed {
-    logic [2:0] kind;
-    logic [1:0] candidate;
-    logic       bank;
-    logic [7:0] slot;
+    logic [2:0]                 kind;
+    logic [1:0]                 candidate;
+    logic                       bank;
+    logic [PART_INDEX_BITS-1:0] slot;
   } tag_t;
 
   typedef enum logic [2:0] {
@@ -88,114 +88,114 @@ module ddsfw_participant_table
   // Declarations
   // ---------------------------------------------------------------------------
 
-  logic         pin_enable;
-  logic         pin_write;
-  logic [7:0]   pin_address;
-  logic [191:0] pin_data;
-  logic         pin_mask_rest;
-  logic         pin_mask_parity;
-  logic         pin_mask_spare;
-  logic         pin_mask_deadline;
-  logic [191:0] pin_mask;
-  logic [191:0] sram_out;
-  logic [191:0] rd_q;
+  logic                         pin_enable;
+  logic                         pin_write;
+  logic [PART_INDEX_BITS-1:0]   pin_address;
+  logic [191:0]                 pin_data;
+  logic                         pin_mask_rest;
+  logic                         pin_mask_parity;
+  logic                         pin_mask_spare;
+  logic                         pin_mask_deadline;
+  logic [191:0]                 pin_mask;
+  logic [191:0]                 sram_out;
+  logic [191:0]                 rd_q;
 
-  logic         next_enable;
-  logic         next_write;
-  logic [7:0]   next_address;
-  logic [191:0] next_data;
-  logic         next_mask_rest;
-  logic         next_mask_parity;
-  logic         next_mask_spare;
-  logic         next_mask_deadline;
-  tag_t         next_tag;
+  logic                         next_enable;
+  logic                         next_write;
+  logic [PART_INDEX_BITS-1:0]   next_address;
+  logic [191:0]                 next_data;
+  logic                         next_mask_rest;
+  logic                         next_mask_parity;
+  logic                         next_mask_spare;
+  logic                         next_mask_deadline;
+  tag_t                         next_tag;
 
-  tag_t         tag_a;
-  tag_t         tag_b;
-  tag_t         tag_c;
+  tag_t                         tag_a;
+  tag_t                         tag_b;
+  tag_t                         tag_c;
 
-  logic         use_clear;
-  logic         use_lookup;
-  logic         use_token;
-  logic         use_rmw;
-  logic         use_spare_gen;
-  logic [3:0]   phase;
-  logic         gen_token;
-  logic [4:0]   token_wait;
-  logic [4:0]   rmw_wait;
-  logic         token_owed;
-  logic         rmw_owed;
-  logic         token_starved;
-  logic         rmw_starved;
-  logic         rmw_first;
-  logic         starved;
+  logic                         use_clear;
+  logic                         use_lookup;
+  logic                         use_token;
+  logic                         use_rmw;
+  logic                         use_spare_gen;
+  logic [3:0]                   phase;
+  logic                         gen_token;
+  logic [4:0]                   token_wait;
+  logic [4:0]                   rmw_wait;
+  logic                         token_owed;
+  logic                         rmw_owed;
+  logic                         token_starved;
+  logic                         rmw_starved;
+  logic                         rmw_first;
+  logic                         starved;
 
-  logic [95:0]  hash_in;
-  logic [23:0]  hash_slots;
-  logic         lk_busy;
-  logic         lk_hold;
-  logic         lk_first;
-  logic         lk_wait;
-  logic         lk_second;
-  logic         lk_third;
-  logic [7:0]   lk_slot0;
-  logic [7:0]   lk_slot1;
-  logic [7:0]   lk_slot2;
-  logic         lk_bank;
-  logic [95:0]  lk_key0;
-  logic [95:0]  lk_key1;
-  logic [2:0]   lk_seq0;
-  logic [2:0]   lk_seq1;
-  logic         key0_clk;
-  logic         key1_clk;
-  logic         sp_clk;
+  logic [95:0]                  hash_in;
+  logic [3*PART_INDEX_BITS-1:0] hash_slots;
+  logic                         lk_busy;
+  logic                         lk_hold;
+  logic                         lk_first;
+  logic                         lk_wait;
+  logic                         lk_second;
+  logic                         lk_third;
+  logic [PART_INDEX_BITS-1:0]   lk_slot0;
+  logic [PART_INDEX_BITS-1:0]   lk_slot1;
+  logic [PART_INDEX_BITS-1:0]   lk_slot2;
+  logic                         lk_bank;
+  logic [95:0]                  lk_key0;
+  logic [95:0]                  lk_key1;
+  logic [2:0]                   lk_seq0;
+  logic [2:0]                   lk_seq1;
+  logic                         key0_clk;
+  logic                         key1_clk;
+  logic                         sp_clk;
 
-  logic         rd_bad;
-  logic         rd_live;
-  logic [95:0]  ref_prefix;
-  logic         rd_hit;
-  logic [31:0]  rd_expired_diff;
-  logic         rd_expired;
+  logic                         rd_bad;
+  logic                         rd_live;
+  logic [95:0]                  ref_prefix;
+  logic                         rd_hit;
+  logic [31:0]                  rd_expired_diff;
+  logic                         rd_expired;
 
-  logic         cap_hit;
-  logic [7:0]   cap_index;
-  logic [7:0]   cap_gen;
-  logic [31:0]  cap_ip;
-  logic [15:0]  cap_port;
+  logic                         cap_hit;
+  logic [PART_INDEX_BITS-1:0]   cap_index;
+  logic [7:0]                   cap_gen;
+  logic [31:0]                  cap_ip;
+  logic [15:0]                  cap_port;
 
-  rmw_state_t   rmw_state;
-  logic         rmw_req;
-  logic         rmw_write;
-  logic [7:0]   rmw_address;
-  logic [191:0] rmw_data;
-  logic         rmw_mask_rest;
-  tag_t         rmw_tag;
+  rmw_state_t                   rmw_state;
+  logic                         rmw_req;
+  logic                         rmw_write;
+  logic [PART_INDEX_BITS-1:0]   rmw_address;
+  logic [191:0]                 rmw_data;
+  logic                         rmw_mask_rest;
+  tag_t                         rmw_tag;
 
-  logic         sp_busy;
-  logic         sp_release;
-  logic         sp_capture;
-  logic [95:0]  sp_prefix_q;
-  logic [31:0]  sp_ip_q;
-  logic [15:0]  sp_port_q;
-  logic [31:0]  sp_lease_q;
-  logic [31:0]  write_deadline;
-  logic [23:0]  sp_slots;
-  logic [1:0]   sp_cand;
-  logic         sp_complete;
-  logic         sp_hit;
-  logic         sp_free;
-  logic [1:0]   sp_target;
-  logic [7:0]   sp_target_gen;
-  logic [7:0]   sp_target_slot;
-  logic         sp_refuse;
-  logic [183:0] sp_body;
+  logic                         sp_busy;
+  logic                         sp_release;
+  logic                         sp_capture;
+  logic [95:0]                  sp_prefix_q;
+  logic [31:0]                  sp_ip_q;
+  logic [15:0]                  sp_port_q;
+  logic [31:0]                  sp_lease_q;
+  logic [31:0]                  write_deadline;
+  logic [3*PART_INDEX_BITS-1:0] sp_slots;
+  logic [1:0]                   sp_cand;
+  logic                         sp_complete;
+  logic                         sp_hit;
+  logic                         sp_free;
+  logic [1:0]                   sp_target;
+  logic [7:0]                   sp_target_gen;
+  logic [PART_INDEX_BITS-1:0]   sp_target_slot;
+  logic                         sp_refuse;
+  logic [183:0]                 sp_body;
 
-  logic         wk_active;
-  logic         wk_refresh;
-  logic [7:0]   wk_index;
-  logic         wk_bad;
-  logic [7:0]   wk_gen_next;
-  logic         wk_base;
+  logic                         wk_active;
+  logic                         wk_refresh;
+  logic [PART_INDEX_BITS-1:0]   wk_index;
+  logic                         wk_bad;
+  logic [7:0]                   wk_gen_next;
+  logic                         wk_base;
 
   // ---------------------------------------------------------------------------
   // Macros
@@ -209,7 +209,11 @@ module ddsfw_participant_table
   end
 
   for (genvar m = 0; m < 3; m++) begin : g_macro
+`ifdef DDSFW_LARGE
+    ddsfw_sram_512x64 u_sram (
+`else
     ddsfw_sram_256x64 u_sram (
+`endif
       .clk        (clk),
       .enable     (pin_enable),
       .write      (pin_write),
@@ -233,7 +237,7 @@ module ddsfw_participant_table
   // reached its starvation limit the next lookup start gives up its first
   // cycle and that lookup answers one cycle late. A lookup already late never
   // yields, so the extra latency stays at one cycle.
-  assign use_clear     = clr_valid && !clr_addr[8];
+  assign use_clear     = clr_valid && (clr_addr < CLEAR_ADDR_BITS'(PART_SLOTS));
   assign lk_busy       = lk_wait || lk_second || lk_third;
   assign lk_hold       = lk_valid && (lk_busy || starved);
   assign lk_first      = lk_wait || (lk_valid && !lk_hold);
@@ -260,11 +264,11 @@ module ddsfw_participant_table
     if (use_clear) begin
       next_enable        = 1'b1;
       next_write         = 1'b1;
-      next_address       = clr_addr[7:0];
+      next_address       = PART_INDEX_BITS'(clr_addr);
       next_data          = '0;
       next_mask_rest     = 1'b1;
       next_mask_spare    = 1'b1;
-      if (clr_addr[7:3] == 5'd0) begin
+      if (clr_addr[PART_INDEX_BITS-1:3] == '0) begin
         next_data[PS_SPARE_HI:PS_SPARE_LO] = 6'(TABLE_SIGNATURE >> (6 * (7 - clr_addr[2:0])));
       end
     end else if (use_lookup) begin
@@ -283,7 +287,7 @@ module ddsfw_participant_table
         next_tag.candidate = 2'd2;
         next_tag.bank      = lk_bank;
       end else begin
-        next_address       = hash_slots[7:0];
+        next_address       = hash_slots[0 +: PART_INDEX_BITS];
         next_tag.candidate = 2'd0;
         next_tag.bank      = !lk_bank;
       end
@@ -386,9 +390,9 @@ module ddsfw_participant_table
 
   always_ff @(posedge clk) begin
     if (lk_valid) begin
-      lk_slot0 <= hash_slots[7:0];
-      lk_slot1 <= hash_slots[15:8];
-      lk_slot2 <= hash_slots[23:16];
+      lk_slot0 <= hash_slots[0 +: PART_INDEX_BITS];
+      lk_slot1 <= hash_slots[PART_INDEX_BITS +: PART_INDEX_BITS];
+      lk_slot2 <= hash_slots[2*PART_INDEX_BITS +: PART_INDEX_BITS];
     end
   end
 
@@ -450,7 +454,7 @@ module ddsfw_participant_table
       pr_valid <= 1'b0;
       pr_seq   <= 3'd0;
       pr_hit   <= 1'b0;
-      pr_index <= 8'd0;
+      pr_index <= '0;
       pr_gen   <= 8'd0;
       pr_ip    <= 32'd0;
       pr_port  <= 16'd0;
@@ -510,9 +514,9 @@ module ddsfw_participant_table
 
   always_comb begin
     case (sp_target)
-      2'd1:    sp_target_slot = sp_slots[15:8];
-      2'd2:    sp_target_slot = sp_slots[23:16];
-      default: sp_target_slot = sp_slots[7:0];
+      2'd1:    sp_target_slot = sp_slots[PART_INDEX_BITS +: PART_INDEX_BITS];
+      2'd2:    sp_target_slot = sp_slots[2*PART_INDEX_BITS +: PART_INDEX_BITS];
+      default: sp_target_slot = sp_slots[0 +: PART_INDEX_BITS];
     endcase
   end
 
@@ -534,9 +538,9 @@ module ddsfw_participant_table
       R_SP_READ: begin
         rmw_req               = 1'b1;
         case (sp_cand)
-          2'd1:    rmw_address = sp_slots[15:8];
-          2'd2:    rmw_address = sp_slots[23:16];
-          default: rmw_address = sp_slots[7:0];
+          2'd1:    rmw_address = sp_slots[PART_INDEX_BITS +: PART_INDEX_BITS];
+          2'd2:    rmw_address = sp_slots[2*PART_INDEX_BITS +: PART_INDEX_BITS];
+          default: rmw_address = sp_slots[0 +: PART_INDEX_BITS];
         endcase
         rmw_tag.kind          = KIND_SPDP;
         rmw_tag.candidate     = sp_cand;
@@ -584,7 +588,7 @@ module ddsfw_participant_table
       sp_target_gen <= 8'd0;
       wk_active     <= 1'b0;
       wk_refresh    <= 1'b0;
-      wk_index      <= 8'd0;
+      wk_index      <= '0;
       wk_bad        <= 1'b0;
       wk_gen_next   <= 8'd0;
       wk_base       <= 1'b0;
@@ -598,7 +602,7 @@ module ddsfw_participant_table
       if (walk_start) begin
         wk_active  <= 1'b1;
         wk_refresh <= walk_refresh;
-        wk_index   <= 8'd0;
+        wk_index   <= '0;
       end
 
       // Candidate results in read order c0, c1, c2
@@ -677,8 +681,8 @@ module ddsfw_participant_table
             if (wk_refresh ? rd_live : (rd_bad || (rd_live && rd_expired))) begin
               rmw_state <= R_WK_WRITE;
             end else begin
-              wk_index  <= wk_index + 8'd1;
-              wk_active <= (wk_index != 8'd255);
+              wk_index  <= wk_index + 1'b1;
+              wk_active <= (wk_index != PART_INDEX_BITS'(PART_SLOTS - 1));
               rmw_state <= R_IDLE;
             end
           end
@@ -686,8 +690,8 @@ module ddsfw_participant_table
 
         R_WK_WRITE: begin
           if (use_rmw) begin
-            wk_index  <= wk_index + 8'd1;
-            wk_active <= (wk_index != 8'd255);
+            wk_index  <= wk_index + 1'b1;
+            wk_active <= (wk_index != PART_INDEX_BITS'(PART_SLOTS - 1));
             rmw_state <= R_IDLE;
           end
         end

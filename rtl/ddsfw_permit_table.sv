@@ -5,40 +5,40 @@
 module ddsfw_permit_table
   import ddsfw_pkg::*;
 (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              scan_en,
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            scan_en,
 
-  input  logic              clr_valid,
-  input  logic [8:0]        clr_addr,
+  input  logic                            clr_valid,
+  input  logic [CLEAR_ADDR_BITS-1:0]      clr_addr,
 
-  input  logic              pp_valid,
-  input  logic [7:0]        pp_pidx,
-  input  logic [7:0]        pp_gen,
-  input  logic [31:0]       pp_eid,
-  output logic              pp_res_valid,
-  output logic              pp_res_hit,
+  input  logic                            pp_valid,
+  input  logic [PART_INDEX_BITS-1:0]      pp_pidx,
+  input  logic [7:0]                      pp_gen,
+  input  logic [31:0]                     pp_eid,
+  output logic                            pp_res_valid,
+  output logic                            pp_res_hit,
 
-  input  logic              inst_valid,
-  input  logic [7:0]        inst_pidx,
-  input  logic [7:0]        inst_gen,
-  input  logic [31:0]       inst_eid,
-  output logic              inst_done,
+  input  logic                            inst_valid,
+  input  logic [PART_INDEX_BITS-1:0]      inst_pidx,
+  input  logic [7:0]                      inst_gen,
+  input  logic [31:0]                     inst_eid,
+  output logic                            inst_done,
 
-  input  logic              sc_req,
-  input  logic              sc_write,
-  input  logic [8:0]        sc_addr,
-  input  logic [3:0]        sc_ways,
-  input  logic              sc_hold,
-  output logic              sc_gnt,
-  output logic              sc_rd_valid,
-  output logic [3:0][7:0]   way_pidx,
-  output logic [3:0][7:0]   way_gen,
-  output logic [3:0]        way_live,
-  output logic [3:0]        way_bad,
+  input  logic                            sc_req,
+  input  logic                            sc_write,
+  input  logic [PERMIT_SET_BITS-1:0]      sc_addr,
+  input  logic [3:0]                      sc_ways,
+  input  logic                            sc_hold,
+  output logic                            sc_gnt,
+  output logic                            sc_rd_valid,
+  output logic [3:0][PART_INDEX_BITS-1:0] way_pidx,
+  output logic [3:0][7:0]                 way_gen,
+  output logic [3:0]                      way_live,
+  output logic [3:0]                      way_bad,
 
-  output logic              cnt_installed,
-  output logic              cnt_full
+  output logic                            cnt_installed,
+  output logic                            cnt_full
 );
 
   localparam logic [1:0] KIND_NONE    = 2'd0;
@@ -46,7 +46,7 @@ module ddsfw_permit_table
   localparam logic [1:0] KIND_INSTALL = 2'd2;
   localparam logic [1:0] KIND_SCRUB   = 2'd3;
 
-  localparam int         GROUP_SETS   = 8;
+  localparam int         GROUP_SETS   = WAY_GROUP_SETS;
   localparam int         GROUP_BITS   = $clog2(GROUP_SETS);
   localparam int         GROUPS       = PERMIT_SETS / GROUP_SETS;
   localparam int         BANKS        = 2;
@@ -61,48 +61,49 @@ module ddsfw_permit_table
     I_WRITE
   } install_state_t;
 
-  logic [3:0]       pin_enable;
-  logic             pin_write;
-  logic [8:0]       pin_address;
-  logic [63:0]      pin_data;
-  logic [255:0]     sram_out;
-  logic [255:0]     rd_q;
+  logic [3:0]                  pin_enable;
+  logic                        pin_write;
+  logic [PERMIT_SET_BITS-1:0]  pin_address;
+  logic [63:0]                 pin_data;
+  logic [255:0]                sram_out;
+  logic [255:0]                rd_q;
 
-  logic [3:0]       next_enable;
-  logic             next_write;
-  logic [8:0]       next_address;
-  logic [63:0]      next_data;
-  logic [1:0]       next_kind;
+  logic [3:0]                  next_enable;
+  logic                        next_write;
+  logic [PERMIT_SET_BITS-1:0]  next_address;
+  logic [63:0]                 next_data;
+  logic [1:0]                  next_kind;
 
-  logic [1:0]       kind_a;
-  logic [1:0]       kind_b;
-  logic [1:0]       kind_c;
-  logic [3:0]       ways_a;
-  logic [3:0]       ways_b;
-  logic [3:0]       ways_c;
-  logic [47:0]      key_a;
-  logic [47:0]      key_b;
-  logic [47:0]      key_c;
+  logic [1:0]                  kind_a;
+  logic [1:0]                  kind_b;
+  logic [1:0]                  kind_c;
+  logic [3:0]                  ways_a;
+  logic [3:0]                  ways_b;
+  logic [3:0]                  ways_c;
+  logic [PERMIT_KEY_BITS-1:0]  key_a;
+  logic [PERMIT_KEY_BITS-1:0]  key_b;
+  logic [PERMIT_KEY_BITS-1:0]  key_c;
 
-  install_state_t   inst_state;
-  logic [8:0]       inst_set;
-  logic [47:0]      inst_key;
-  logic [47:0]      inst_word;
-  logic             inst_req;
-  logic             inst_gnt;
-  logic [3:0]       inst_way;
-  logic             inst_conflict;
-  logic             sc_conflict;
-  logic             sc_take;
+  install_state_t              inst_state;
+  logic [PERMIT_SET_BITS-1:0]  inst_set;
+  logic [PERMIT_KEY_BITS-1:0]  inst_key;
+  logic [PERMIT_KEY_BITS-1:0]  inst_word;
+  logic                        inst_req;
+  logic                        inst_gnt;
+  logic [3:0]                  inst_way;
+  logic                        inst_conflict;
+  logic                        sc_conflict;
+  logic                        sc_take;
 
-  logic [47:0]      ref_key;
-  logic [3:0]       way_hit;
-  logic [3:0]       first_free;
+  logic [PERMIT_KEY_BITS-1:0]  ref_key;
+  logic [3:0]                  way_hit;
+  logic [3:0]                  first_free;
 
   logic [GROUPS-1:0][1:0]      summary;
   logic [INDEX_BITS-1:0]       probe_group;
   logic [1:0]                  probe_code;
   logic [3:0]                  probe_ways;
+  logic [3:0]                  way_enable;
   logic                        raise;
   logic [INDEX_BITS-1:0]       raise_group;
   logic [1:0]                  raise_code;
@@ -123,9 +124,13 @@ module ddsfw_permit_table
   // ---------------------------------------------------------------------------
 
   for (genvar w = 0; w < PERMIT_WAYS; w++) begin : g_way
+`ifdef DDSFW_LARGE
+    ddsfw_sram_1024x64 u_sram (
+`else
     ddsfw_sram_512x64 u_sram (
+`endif
       .clk        (clk),
-      .enable     (pin_enable[w]),
+      .enable     (way_enable[w]),
       .write      (pin_write),
       .address    (pin_address),
       .write_data (pin_data),
@@ -157,15 +162,15 @@ module ddsfw_permit_table
     next_enable  = 4'b0000;
     next_write   = 1'b0;
     next_address = inst_set;
-    next_data    = {1'b1, ~^inst_word, 14'd0, inst_word};
+    next_data    = {1'b1, ~^inst_word, {(PW_PARITY-PW_SPARE_LO){1'b0}}, inst_word};
     next_kind    = KIND_NONE;
     if (clr_valid) begin
       next_enable  = 4'b1111;
       next_write   = 1'b1;
-      next_address = clr_addr;
+      next_address = PERMIT_SET_BITS'(clr_addr);
       next_data    = '0;
     end else if (pp_valid) begin
-      next_enable  = probe_ways;
+      next_enable  = LATE_WAY_SELECT ? 4'b1111 : probe_ways;
       next_address = permit_set(pp_pidx, pp_eid);
       next_kind    = KIND_PROBE;
     end else if (sc_take) begin
@@ -207,7 +212,7 @@ module ddsfw_permit_table
     key_b  <= key_a;
     key_c  <= key_b;
     ways_a <= next_enable;
-    ways_b <= ways_a;
+    ways_b <= LATE_WAY_SELECT ? way_enable : ways_a;
     ways_c <= ways_b;
   end
 
@@ -219,8 +224,21 @@ module ddsfw_permit_table
   // any of its sets: 0 none, 1 way 0, 2 ways 0 and 1, 3 all four. Installs
   // fill the first free way, so the code covers the live ways and a probe
   // reads only those.
-  assign probe_group = INDEX_BITS'(permit_set(pp_pidx, pp_eid) >> GROUP_BITS);
-  assign probe_code  = summary[probe_group];
+  //
+  // The large level selects the code from the registered set in the cycle
+  // after the probe's address and masks the macro enables with it, so the
+  // select of its 128 codes stays off the set hash's path into the pin
+  // registers. A code stored in the address cycle then reaches the probe,
+  // which is safe because a stored code covers every write granted before.
+  if (LATE_WAY_SELECT) begin : g_late_select
+    assign probe_group = INDEX_BITS'(pin_address >> GROUP_BITS);
+    assign way_enable  = (kind_a == KIND_PROBE) ? (pin_enable & probe_ways) : pin_enable;
+  end else begin : g_early_select
+    assign probe_group = INDEX_BITS'(permit_set(pp_pidx, pp_eid) >> GROUP_BITS);
+    assign way_enable  = pin_enable;
+  end
+
+  assign probe_code = summary[probe_group];
 
   always_comb begin
     case (probe_code)
@@ -344,10 +362,10 @@ module ddsfw_permit_table
   // were read can hit
   always_comb begin
     for (int w = 0; w < PERMIT_WAYS; w++) begin
-      way_bad[w]  = ^{rd_q[64*w + PW_VALID], rd_q[64*w + PW_PARITY], rd_q[64*w +: 48]};
+      way_bad[w]  = ^{rd_q[64*w + PW_VALID], rd_q[64*w + PW_PARITY], rd_q[64*w +: PERMIT_KEY_BITS]};
       way_live[w] = rd_q[64*w + PW_VALID] && !way_bad[w];
-      way_hit[w]  = way_live[w] && ways_c[w] && (rd_q[64*w +: 48] == ref_key);
-      way_pidx[w] = rd_q[64*w + PW_PIDX_LO +: 8];
+      way_hit[w]  = way_live[w] && ways_c[w] && (rd_q[64*w +: PERMIT_KEY_BITS] == ref_key);
+      way_pidx[w] = rd_q[64*w + PW_PIDX_LO +: PART_INDEX_BITS];
       way_gen[w]  = rd_q[64*w + PW_GEN_LO +: 8];
     end
   end

@@ -94,10 +94,35 @@ package ddsfw_pkg;
   // Tables
   // ---------------------------------------------------------------------------
 
-  localparam int          PART_SLOTS       = 256;
-  localparam int          EP_ENTRIES       = 512;
-  localparam int          PERMIT_SETS      = 512;
-  localparam int          PERMIT_WAYS      = 4;
+  // Sizes and way select of the large level, else those of release 3.1
+`ifdef DDSFW_LARGE
+  localparam int          PART_SLOTS                = 512;
+  localparam int          PART_INDEX_BITS           = 9;
+  localparam int          EP_ENTRIES                = 1024;
+  localparam int          EP_ADDR_BITS              = 10;
+  localparam int          PERMIT_SETS               = 1024;
+  localparam int          PERMIT_SET_BITS           = 10;
+  localparam int          MATCH_QUEUE_DEPTH_DEFAULT = 8;
+  localparam int          CLEAR_WORDS               = 1024;
+  localparam int          SCRUB_BOUND_CYCLES        = 110000;
+  localparam bit          LATE_WAY_SELECT           = 1'b1;
+`else
+  localparam int          PART_SLOTS                = 256;
+  localparam int          PART_INDEX_BITS           = 8;
+  localparam int          EP_ENTRIES                = 512;
+  localparam int          EP_ADDR_BITS              = 9;
+  localparam int          PERMIT_SETS               = 512;
+  localparam int          PERMIT_SET_BITS           = 9;
+  localparam int          MATCH_QUEUE_DEPTH_DEFAULT = 4;
+  localparam int          CLEAR_WORDS               = 512;
+  localparam int          SCRUB_BOUND_CYCLES        = 45000;
+  localparam bit          LATE_WAY_SELECT           = 1'b0;
+`endif
+  localparam int          PERMIT_WAYS               = 4;
+  localparam int          WAY_GROUP_SETS            = 8;
+  localparam int          CLEAR_ADDR_BITS           = $clog2(CLEAR_WORDS);
+  localparam int          PERMIT_KEY_BITS           = PART_INDEX_BITS + 40;
+
   localparam logic [31:0] LEASE_MAX_MS     = 32'h4000_0000;
   localparam logic [31:0] LEASE_DEFAULT_MS = 32'd100000;
   localparam logic [31:0] WARM_GRACE_MS    = 32'd60000;
@@ -118,6 +143,7 @@ package ddsfw_pkg;
   localparam int EE_VALID    = 127;
   localparam int EE_PARITY   = 126;
   localparam int EE_PIDX_LO  = 109;
+  localparam int EE_SPARE_LO = EE_PIDX_LO + PART_INDEX_BITS;
   localparam int EE_GEN_LO   = 101;
   localparam int EE_EID_LO   = 69;
   localparam int EE_WRITER   = 68;
@@ -131,6 +157,7 @@ package ddsfw_pkg;
   localparam int PW_VALID    = 63;
   localparam int PW_PARITY   = 62;
   localparam int PW_PIDX_LO  = 40;
+  localparam int PW_SPARE_LO = PW_PIDX_LO + PART_INDEX_BITS;
   localparam int PW_GEN_LO   = 32;
   localparam int PW_EID_LO   = 0;
 
@@ -139,7 +166,7 @@ package ddsfw_pkg;
   // ---------------------------------------------------------------------------
 
   typedef struct packed {
-    logic [7:0]  pidx;
+    logic [PART_INDEX_BITS-1:0] pidx;
     logic [7:0]  gen;
     logic [31:0] eid;
     logic        is_writer;
@@ -160,12 +187,12 @@ package ddsfw_pkg;
     return twice[15:8];
   endfunction
 
-  // Three distinct candidate slots of a GUID prefix
-  function automatic logic [23:0] participant_slots(input logic [95:0] prefix);
+  // Three distinct candidate slots of a GUID prefix, c0 lowest
+  function automatic logic [3*PART_INDEX_BITS-1:0] participant_slots(input logic [95:0] prefix);
     logic [7:0] fold0;
     logic [7:0] fold1;
     logic [7:0] fold2;
-    logic [7:0] slot0;
+    logic [PART_INDEX_BITS-1:0] slot0;
     fold0 = 8'h00;
     fold1 = 8'h00;
     fold2 = 8'h00;
@@ -174,13 +201,23 @@ package ddsfw_pkg;
       fold1 = fold1 ^ rotl8(prefix[95 - 8*i -: 8], i + 1);
       fold2 = fold2 ^ rotl8(prefix[95 - 8*i -: 8], 3*i + 5);
     end
+`ifdef DDSFW_LARGE
+    slot0 = {fold2[7], fold0};
+    return {slot0 ^ {1'b1, fold2[6:0], fold1[0]}, slot0 ^ {1'b0, fold1[7:1], 1'b1}, slot0};
+`else
     slot0 = fold0;
     return {slot0 ^ {1'b1, fold2[6:0]}, slot0 ^ {1'b0, fold1[6:1], 1'b1}, slot0};
+`endif
   endfunction
 
   // Permit set of a participant index and writer entity ID
-  function automatic logic [8:0] permit_set(input logic [7:0] pidx, input logic [31:0] eid);
+  function automatic logic [PERMIT_SET_BITS-1:0] permit_set(input logic [PART_INDEX_BITS-1:0] pidx,
+                                                            input logic [31:0] eid);
+`ifdef DDSFW_LARGE
+    return eid[17:8] ^ eid[27:18] ^ {6'b000000, eid[31:28]} ^ {pidx, 1'b0} ^ {9'h000, pidx[8]};
+`else
     return eid[16:8] ^ eid[25:17] ^ {3'b000, eid[31:26]} ^ {pidx, 1'b0} ^ {8'h00, pidx[7]};
+`endif
   endfunction
 
 endpackage

@@ -5,114 +5,114 @@
 module ddsfw_tables
   import ddsfw_pkg::*;
 #(
-  parameter int MATCH_QUEUE_DEPTH = 4
+  parameter int MATCH_QUEUE_DEPTH = MATCH_QUEUE_DEPTH_DEFAULT
 ) (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
-  input  logic         tick_level,
-  output logic         tables_ready,
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic                       tick_level,
+  output logic                       tables_ready,
 
-  input  logic         lk_valid,
-  input  logic [95:0]  lk_prefix,
-  input  logic [2:0]   lk_seq,
-  output logic         pr_valid,
-  output logic [2:0]   pr_seq,
-  output logic         pr_hit,
-  output logic [7:0]   pr_index,
-  output logic [7:0]   pr_gen,
-  output logic [31:0]  pr_ip,
-  output logic [15:0]  pr_port,
+  input  logic                       lk_valid,
+  input  logic [95:0]                lk_prefix,
+  input  logic [2:0]                 lk_seq,
+  output logic                       pr_valid,
+  output logic [2:0]                 pr_seq,
+  output logic                       pr_hit,
+  output logic [PART_INDEX_BITS-1:0] pr_index,
+  output logic [7:0]                 pr_gen,
+  output logic [31:0]                pr_ip,
+  output logic [15:0]                pr_port,
 
-  input  logic         sp_valid,
-  input  logic [95:0]  sp_prefix,
-  input  logic [31:0]  sp_ip,
-  input  logic [15:0]  sp_port,
-  input  logic [31:0]  sp_lease_ms,
+  input  logic                       sp_valid,
+  input  logic [95:0]                sp_prefix,
+  input  logic [31:0]                sp_ip,
+  input  logic [15:0]                sp_port,
+  input  logic [31:0]                sp_lease_ms,
 
-  input  logic         ep_valid,
+  input  logic                       ep_valid,
   input  endpoint_t    ep_record,
-  output logic         ep_ready,
+  output logic                       ep_ready,
 
-  input  logic         pp_valid,
-  input  logic [7:0]   pp_pidx,
-  input  logic [7:0]   pp_gen,
-  input  logic [31:0]  pp_eid,
-  output logic         pp_res_valid,
-  output logic         pp_res_hit,
+  input  logic                       pp_valid,
+  input  logic [PART_INDEX_BITS-1:0] pp_pidx,
+  input  logic [7:0]                 pp_gen,
+  input  logic [31:0]                pp_eid,
+  output logic                       pp_res_valid,
+  output logic                       pp_res_hit,
 
-  output logic [31:0]  cnt_event
+  output logic [31:0]                cnt_event
 );
 
   // ---------------------------------------------------------------------------
   // Internal nets
   // ---------------------------------------------------------------------------
 
-  logic [31:0]      now_ms;
-  logic             start_done;
-  logic             ingress_pause;
-  logic             clr_valid;
-  logic [8:0]       clr_addr;
-  logic             walk_start;
-  logic             walk_refresh;
-  logic             walk_busy;
+  logic [31:0]                     now_ms;
+  logic                            start_done;
+  logic                            ingress_pause;
+  logic                            clr_valid;
+  logic [CLEAR_ADDR_BITS-1:0]      clr_addr;
+  logic                            walk_start;
+  logic                            walk_refresh;
+  logic                            walk_busy;
 
-  logic             sg_req;
-  logic [7:0]       sg_index;
-  logic             sg_gnt;
-  logic             sg_valid;
-  logic             sg_live;
-  logic [7:0]       sg_gen;
-  logic [5:0]       sg_spare;
-  logic             pt_parity_event;
+  logic                            sg_req;
+  logic [PART_INDEX_BITS-1:0]      sg_index;
+  logic                            sg_gnt;
+  logic                            sg_valid;
+  logic                            sg_live;
+  logic [7:0]                      sg_gen;
+  logic [5:0]                      sg_spare;
+  logic                            pt_parity_event;
 
-  logic [8:0]       scrub_addr;
-  logic             et_sc_req;
-  logic             et_sc_write;
-  logic             et_sc_hold;
-  logic             et_sc_gnt;
-  logic             et_sc_rd_valid;
-  endpoint_t        et_rd_record;
-  logic             et_rd_live;
-  logic             et_rd_bad;
+  logic [EP_ADDR_BITS-1:0]         scrub_addr;
+  logic                            et_sc_req;
+  logic                            et_sc_write;
+  logic                            et_sc_hold;
+  logic                            et_sc_gnt;
+  logic                            et_sc_rd_valid;
+  endpoint_t                       et_rd_record;
+  logic                            et_rd_live;
+  logic                            et_rd_bad;
 
-  logic             me_req;
-  logic             me_write;
-  logic [8:0]       me_addr;
-  logic [127:0]     me_data;
-  logic             me_gnt;
+  logic                            me_req;
+  logic                            me_write;
+  logic [EP_ADDR_BITS-1:0]         me_addr;
+  logic [127:0]                    me_data;
+  logic                            me_gnt;
 
-  logic             pm_sc_req;
-  logic             pm_sc_write;
-  logic [3:0]       pm_sc_ways;
-  logic             pm_sc_hold;
-  logic             pm_sc_gnt;
-  logic             pm_sc_rd_valid;
-  logic [3:0][7:0]  pm_way_pidx;
-  logic [3:0][7:0]  pm_way_gen;
-  logic [3:0]       pm_way_live;
-  logic [3:0]       pm_way_bad;
+  logic                            pm_sc_req;
+  logic                            pm_sc_write;
+  logic [3:0]                      pm_sc_ways;
+  logic                            pm_sc_hold;
+  logic                            pm_sc_gnt;
+  logic                            pm_sc_rd_valid;
+  logic [3:0][PART_INDEX_BITS-1:0] pm_way_pidx;
+  logic [3:0][7:0]                 pm_way_gen;
+  logic [3:0]                      pm_way_live;
+  logic [3:0]                      pm_way_bad;
 
-  logic             inst_valid;
-  logic [7:0]       inst_pidx;
-  logic [7:0]       inst_gen;
-  logic [31:0]      inst_eid;
-  logic             inst_done;
+  logic                            inst_valid;
+  logic [PART_INDEX_BITS-1:0]      inst_pidx;
+  logic [7:0]                      inst_gen;
+  logic [31:0]                     inst_eid;
+  logic                            inst_done;
 
-  logic             cnt_learned;
-  logic             cnt_refreshed;
-  logic             cnt_refused;
-  logic             cnt_retired;
-  logic             cnt_stored;
-  logic             cnt_updated;
-  logic             cnt_table_full;
-  logic             cnt_queue_full;
-  logic             cnt_duplicate;
-  logic             cnt_installed;
-  logic             cnt_set_full;
-  logic             cnt_parity;
-  logic             cnt_cleared;
-  logic             cnt_overrun;
+  logic                            cnt_learned;
+  logic                            cnt_refreshed;
+  logic                            cnt_refused;
+  logic                            cnt_retired;
+  logic                            cnt_stored;
+  logic                            cnt_updated;
+  logic                            cnt_table_full;
+  logic                            cnt_queue_full;
+  logic                            cnt_duplicate;
+  logic                            cnt_installed;
+  logic                            cnt_set_full;
+  logic                            cnt_parity;
+  logic                            cnt_cleared;
+  logic                            cnt_overrun;
 
   // ---------------------------------------------------------------------------
   // Units

@@ -5,7 +5,7 @@
 module ddsfw_top
   import ddsfw_pkg::*;
 #(
-  parameter int MATCH_QUEUE_DEPTH = 4
+  parameter int MATCH_QUEUE_DEPTH = MATCH_QUEUE_DEPTH_DEFAULT
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
@@ -86,16 +86,16 @@ module ddsfw_top
   logic        tables_ready;
 
   // Participant lookup
-  logic        lk_valid;
-  logic [95:0] lk_prefix;
-  logic [2:0]  lk_seq;
-  logic        pr_valid;
-  logic [2:0]  pr_seq;
-  logic        pr_hit;
-  logic [7:0]  pr_index;
-  logic [7:0]  pr_gen;
-  logic [31:0] pr_ip;
-  logic [15:0] pr_port;
+  logic                       lk_valid;
+  logic [95:0]                lk_prefix;
+  logic [2:0]                 lk_seq;
+  logic                       pr_valid;
+  logic [2:0]                 pr_seq;
+  logic                       pr_hit;
+  logic [PART_INDEX_BITS-1:0] pr_index;
+  logic [7:0]                 pr_gen;
+  logic [31:0]                pr_ip;
+  logic [15:0]                pr_port;
 
   // Checks and frame ends
   logic        chk_valid;
@@ -112,23 +112,23 @@ module ddsfw_top
   logic        fe_await;
 
   // Discovery payload
-  logic        dp_valid;
-  logic [63:0] dp_data;
-  logic [7:0]  dp_keep;
-  logic        dp_first;
-  logic        dp_last;
-  logic [1:0]  dp_kind;
-  logic [31:0] dp_src_ip;
-  logic [95:0] dp_src_prefix;
-  logic        dp_error;
-  logic        fd_valid;
-  logic        ex_done;
-  logic        ex_refused;
-  logic        ex_malformed;
-  logic        dr_valid;
-  logic        dr_known;
-  logic [7:0]  dr_pidx;
-  logic [7:0]  dr_gen;
+  logic                       dp_valid;
+  logic [63:0]                dp_data;
+  logic [7:0]                 dp_keep;
+  logic                       dp_first;
+  logic                       dp_last;
+  logic [1:0]                 dp_kind;
+  logic [31:0]                dp_src_ip;
+  logic [95:0]                dp_src_prefix;
+  logic                       dp_error;
+  logic                       fd_valid;
+  logic                       ex_done;
+  logic                       ex_refused;
+  logic                       ex_malformed;
+  logic                       dr_valid;
+  logic                       dr_known;
+  logic [PART_INDEX_BITS-1:0] dr_pidx;
+  logic [7:0]                 dr_gen;
 
   // Learning
   logic        sp_valid;
@@ -141,12 +141,12 @@ module ddsfw_top
   logic        ep_ready;
 
   // Permit probe
-  logic        pp_valid;
-  logic [7:0]  pp_pidx;
-  logic [7:0]  pp_gen;
-  logic [31:0] pp_eid;
-  logic        pp_res_valid;
-  logic        pp_res_hit;
+  logic                       pp_valid;
+  logic [PART_INDEX_BITS-1:0] pp_pidx;
+  logic [7:0]                 pp_gen;
+  logic [31:0]                pp_eid;
+  logic                       pp_res_valid;
+  logic                       pp_res_hit;
 
   // Configuration
   logic        cf_valid;

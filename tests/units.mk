@@ -8,12 +8,17 @@
 # Settings
 # ------------------------------------------------------------------------------
 
-UNITS_DIR     := $(BUILD)/units
+# Defines of the RTL and the benches, the level's by default. The large
+# tables run with UNITS_DEFINES=DDSFW_LARGE, each set of defines in a folder
+# of its own.
+UNITS_DEFINES ?= $(RTL_DEFINES)
+UNITS_DIR     := $(BUILD)/units$(subst =,-,$(patsubst %,_%,$(UNITS_DEFINES)))
 UNITS_SEEDS   := 1 2 3 4
 UNITS_BENCH   := tests/units
 UNITS_SOURCES := tb/ddsfw_frames.sv model/ddsfw_model.sv $(UNITS_BENCH)/ddsfw_unit_words.sv \
                  $(UNITS_BENCH)/ddsfw_unit_harness.sv
-UNITS_COMMAND  = $(SIM) $(SIM_OPTIONS) $(SIM_SRAM_MODEL) $(addprefix -v ,$(CELL_VERILOG) $(MACRO_VERILOG)) $(RTL_FILES)
+UNITS_COMMAND  = $(SIM) $(SIM_OPTIONS) $(SIM_SRAM_MODEL) $(addprefix -D ,$(UNITS_DEFINES)) \
+                 $(addprefix -v ,$(CELL_VERILOG) $(MACRO_VERILOG)) $(RTL_FILES)
 
 # Every bench runs with each seed. The bad runs take the first seed.
 define units_run

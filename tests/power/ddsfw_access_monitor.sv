@@ -49,6 +49,7 @@ module ddsfw_access_monitor (
   logic         endpoint_write;
   logic         permit_write;
   logic [3:0]   permit_ways;
+  logic [MACROS-1:0] check_ways;
 
   requester_t   owner   [MACROS];
   logic         granted [MACROS];
@@ -116,6 +117,10 @@ module ddsfw_access_monitor (
   // The ways come from the arbiter, because a probe or a write may leave
   // some of them off
   assign permit_ways = u_permits.next_enable;
+
+  // The large tables select a check's ways from its way code in the cycle
+  // after the grant, so they are taken when the grant is counted
+  assign check_ways = {ddsfw_pkg::LATE_WAY_SELECT ? u_permits.probe_ways : 4'b1111, 5'b11111};
 
   always_comb begin
     permit_next  = NONE;
@@ -185,13 +190,15 @@ module ddsfw_access_monitor (
     edges <= edges + 1;
 
     for (int m = 0; m < MACROS; m++) begin
+      logic taken;
+      taken = granted[m] && ((owner[m] != CHECK) || check_ways[m]);
       if (enable[m] === 1'b1) begin
         pins[m][write[m] === 1'b1] <= pins[m][write[m] === 1'b1] + 1;
       end
-      if (granted[m]) begin
+      if (taken) begin
         grants[m][owner[m]][written[m]] <= grants[m][owner[m]][written[m]] + 1;
       end
-      if ((granted[m] != (enable[m] === 1'b1)) || (granted[m] && (written[m] != (write[m] === 1'b1)))) begin
+      if ((taken != (enable[m] === 1'b1)) || (taken && (written[m] != (write[m] === 1'b1)))) begin
         strays[m] <= strays[m] + 1;
       end
     end

@@ -22,7 +22,7 @@ module ddsfw_lookup_tb;
     int              counters[$];
     logic [31:0]     first[$];
     logic [31:0]     second[$];
-    logic [2:0][7:0] slots;
+    logic [2:0][INDEX_BITS-1:0] slots;
     int              candidate;
     int              slot;
     logic [7:0]      generation;
@@ -58,11 +58,11 @@ module ddsfw_lookup_tb;
     slot        = slots[candidate];
     generation  = rng.next()[7:0];
     user_writer = stimulus::writer(rng.next()[23:0]);
-    set         = permit_set(8'(slot), user_writer);
+    set         = permit_set(INDEX_BITS'(slot), user_writer);
     way         = rng.below(WAYS);
     slot_written = slot_word(slot_spare(harness.slot_get(slot)), generation, participant.prefix,
                              participant.ip, participant.port, FAR_DEADLINE);
-    way_written  = way_word(rng.next()[13:0], 8'(slot), generation, user_writer);
+    way_written  = way_word(rng.next()[WAY_SPARE_BITS-1:0], INDEX_BITS'(slot), generation, user_writer);
     harness.slot_put(slot, slot_written);
     harness.way_put(way, set, way_written);
     harness.note($sformatf("prefix %h in slot %0d (c%0d) generation %0d, writer %h in set %0d way %0d",
@@ -81,7 +81,7 @@ module ddsfw_lookup_tb;
     slot_spoilt = slot_written;
     way_spoilt  = way_written;
     slot_spoilt[SLOT_SPARE_LO + rng.below(6)] ^= 1'b1;
-    way_spoilt[WAY_SPARE_LO + rng.below(14)]  ^= 1'b1;
+    way_spoilt[WAY_SPARE_LO + rng.below(WAY_SPARE_BITS)] ^= 1'b1;
     harness.slot_put(slot, slot_spoilt);
     harness.way_put(way, set, way_spoilt);
     harness.expect_frame("a changed spare bit keeps the words valid", sender.user(participant, writers),

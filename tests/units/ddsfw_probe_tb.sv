@@ -18,11 +18,11 @@ module ddsfw_probe_tb;
   localparam int          CNT_CLEARED   = 27;
   localparam logic [31:0] FAR_DEADLINE  = 32'd1_000_000;
   localparam logic [1:0]  KIND_PROBE    = 2'd1;
-  localparam int          MATCH_CYCLES  = 1_000;
-  localparam int          INSTALL_LIMIT = 3_000;
-  localparam int          PASS_LIMIT    = 45_000;
+  localparam int          MATCH_CYCLES  = 1_000 * TABLE_SCALE;
+  localparam int          INSTALL_LIMIT = 3_000 * TABLE_SCALE;
+  localparam int          PASS_LIMIT    = PASS_CYCLES;
   localparam int          FILL_WRITERS  = 5;
-  localparam int          GROUP_SETS    = 8;
+  localparam int          GROUP_SETS    = ddsfw_pkg::WAY_GROUP_SETS;
   localparam int          GROUPS        = SETS / GROUP_SETS;
   localparam int          BANK_GROUPS   = GROUPS / 2;
 
@@ -31,8 +31,8 @@ module ddsfw_probe_tb;
   // FREE_SET up stays empty until the install during a gather, which goes
   // into one of the last GATHER_GROUPS groups, so the scrub crosses them at a
   // steady rate.
-  localparam int          USED_GROUPS   = 40;
-  localparam int          EMPTY_GROUPS  = 8;
+  localparam int          USED_GROUPS   = GROUPS * 5 / 8;
+  localparam int          EMPTY_GROUPS  = GROUPS / 8;
   localparam int          FREE_SET      = GROUP_SETS * (USED_GROUPS + EMPTY_GROUPS);
   localparam int          RATE_SETS     = 32;
   localparam int          GATHER_GROUPS = 8;
@@ -48,7 +48,7 @@ module ddsfw_probe_tb;
 
   logic [3:0] enabled;
   logic [3:0] writing;
-  logic [8:0] address;
+  logic [SET_BITS-1:0] address;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_pins
     assign enabled[w] = `PROBE_PERMITS.g_way[w].u_sram.enable;
@@ -200,16 +200,13 @@ module ddsfw_probe_tb;
   stimulus sender;
 
   // User writer of a participant whose permit falls into the given set
-  function automatic logic [31:0] writer_in_set(xorshift rng, logic [7:0] pidx, int set);
-    logic [23:0] key;
-    key       = rng.next()[23:0];
-    key[8:0]  = 9'(set) ^ key[17:9] ^ {3'b000, key[23:18]} ^ {pidx, 1'b0} ^ {8'h00, pidx[7]};
-    return stimulus::writer(key);
+  function automatic logic [31:0] writer_in_set(xorshift rng, logic [INDEX_BITS-1:0] pidx, int set);
+    return stimulus::writer(key_in_set(rng.next()[23:0], pidx, set));
   endfunction
 
   // Participant in its first candidate slot, far from its deadline
   task automatic place(part_t participant, logic [7:0] generation, output int slot);
-    logic [2:0][7:0] slots;
+    logic [2:0][INDEX_BITS-1:0] slots;
     slots = candidates(participant.prefix);
     slot  = slots[0];
     harness.slot_put(slot, slot_word(slot_spare(harness.slot_get(slot)), generation, participant.prefix,
@@ -234,10 +231,11 @@ module ddsfw_probe_tb;
   endtask
 
   // Wait for a writer's permit to appear in the given way
-  task automatic wait_install(logic [7:0] pidx, logic [7:0] generation, logic [31:0] writer, int way, int set);
+  task automatic wait_install(logic [INDEX_BITS-1:0] pidx, logic [7:0] generation, logic [31:0] writer, int way,
+                              int set);
     logic [63:0] word;
     int          waited;
-    word   = way_word(14'd0, pidx, generation, writer);
+    word   = way_word('0, pidx, generation, writer);
     waited = 0;
     while (harness.way_get(way, set) !== word && waited < INSTALL_LIMIT) begin
       harness.idle(1);
@@ -340,8 +338,8 @@ module ddsfw_probe_tb;
     part_t           owner;
     part_t           visitor;
     part_t           guest;
-    logic [2:0][7:0] owner_slots;
-    logic [2:0][7:0] other_slots;
+    logic [2:0][INDEX_BITS-1:0] owner_slots;
+    logic [2:0][INDEX_BITS-1:0] other_slots;
     int              owner_slot;
     int              visitor_slot;
     int              guest_slot;
@@ -451,14 +449,14 @@ module ddsfw_probe_tb;
     gather_group = GROUPS - GATHER_GROUPS + rng.below(GATHER_GROUPS);
     gather_set   = GROUP_SETS * gather_group;
 
-    foreach (fill[i]) fill[i] = writer_in_set(rng, 8'(owner_slot), full_set);
-    single_writer      = writer_in_set(rng, 8'(owner_slot), single_set);
-    spoilt_writer      = writer_in_set(rng, 8'(owner_slot), single_set);
-    visitor_writer     = writer_in_set(rng, 8'(visitor_slot), single_set);
-    neighbour_writer   = writer_in_set(rng, 8'(owner_slot), neighbour_set);
-    empty_writer       = writer_in_set(rng, 8'(owner_slot), empty_set);
-    calibration_writer = writer_in_set(rng, 8'(owner_slot), calibration_set);
-    gather_writer      = writer_in_set(rng, 8'(owner_slot), gather_set);
+    foreach (fill[i]) fill[i] = writer_in_set(rng, INDEX_BITS'(owner_slot), full_set);
+    single_writer      = writer_in_set(rng, INDEX_BITS'(owner_slot), single_set);
+    spoilt_writer      = writer_in_set(rng, INDEX_BITS'(owner_slot), single_set);
+    visitor_writer     = writer_in_set(rng, INDEX_BITS'(visitor_slot), single_set);
+    neighbour_writer   = writer_in_set(rng, INDEX_BITS'(owner_slot), neighbour_set);
+    empty_writer       = writer_in_set(rng, INDEX_BITS'(owner_slot), empty_set);
+    calibration_writer = writer_in_set(rng, INDEX_BITS'(owner_slot), calibration_set);
+    gather_writer      = writer_in_set(rng, INDEX_BITS'(owner_slot), gather_set);
     harness.note($sformatf("owner in slot %0d generation %0d, visitor in slot %0d generation %0d, %s",
                            owner_slot, owner_generation, visitor_slot, visitor_generation,
                            $sformatf("guest in slot %0d generation %0d", guest_slot, guest_generation)));
@@ -484,11 +482,11 @@ module ddsfw_probe_tb;
     group_notes  = "";
     for (int g = 0; g < GROUPS; g++) begin
       guest_sets[g]    = GROUP_SETS * g + rng.below(GROUP_SETS);
-      guest_writers[g] = writer_in_set(rng, 8'(guest_slot), guest_sets[g]);
+      guest_writers[g] = writer_in_set(rng, INDEX_BITS'(guest_slot), guest_sets[g]);
       endpoint = stimulus::endpoint(guest, guest_writers[g], "Lamp", -1, -1, -1);
       take_records(sender.sedp(guest, endpoint, 1'b1), {1'b1, 3'd2}, ok, text);
       announced_ok = announced_ok && ok;
-      wait_install(8'(guest_slot), guest_generation, guest_writers[g], 0, guest_sets[g]);
+      wait_install(INDEX_BITS'(guest_slot), guest_generation, guest_writers[g], 0, guest_sets[g]);
       clear_reads();
       take_records(sender.one(guest, guest_writers[g]), {1'b1, 3'd3}, ok, text);
       verdicts_ok = verdicts_ok && ok;
@@ -525,41 +523,41 @@ module ddsfw_probe_tb;
 
     // Installs into the first free way
     announce("first writer announced", owner, fill[0], 1'b1);
-    wait_install(8'(owner_slot), owner_generation, fill[0], 0, full_set);
+    wait_install(INDEX_BITS'(owner_slot), owner_generation, fill[0], 0, full_set);
     check_way("first install in way 0", 0, full_set,
-              way_word(14'd0, 8'(owner_slot), owner_generation, fill[0]));
+              way_word('0, INDEX_BITS'(owner_slot), owner_generation, fill[0]));
     probe("one permit in way 0", owner, fill[0], 1'b1, READ_FIRST);
     announce("second writer announced", owner, fill[1], 1'b1);
-    wait_install(8'(owner_slot), owner_generation, fill[1], 1, full_set);
+    wait_install(INDEX_BITS'(owner_slot), owner_generation, fill[1], 1, full_set);
     check_way("second install in way 1", 1, full_set,
-              way_word(14'd0, 8'(owner_slot), owner_generation, fill[1]));
+              way_word('0, INDEX_BITS'(owner_slot), owner_generation, fill[1]));
     probe("permits in ways 0 and 1", owner, fill[1], 1'b1, READ_TWO);
     announce("third writer announced", owner, fill[2], 1'b1);
-    wait_install(8'(owner_slot), owner_generation, fill[2], 2, full_set);
+    wait_install(INDEX_BITS'(owner_slot), owner_generation, fill[2], 2, full_set);
     check_way("third install in way 2", 2, full_set,
-              way_word(14'd0, 8'(owner_slot), owner_generation, fill[2]));
+              way_word('0, INDEX_BITS'(owner_slot), owner_generation, fill[2]));
     probe("permits in ways 0 to 2, writer in way 2", owner, fill[2], 1'b1, READ_ALL);
     probe("permits in ways 0 to 2, writer in way 0", owner, fill[0], 1'b1, READ_ALL);
     announce("fourth writer announced", owner, fill[3], 1'b1);
-    wait_install(8'(owner_slot), owner_generation, fill[3], 3, full_set);
+    wait_install(INDEX_BITS'(owner_slot), owner_generation, fill[3], 3, full_set);
     check_way("fourth install in way 3", 3, full_set,
-              way_word(14'd0, 8'(owner_slot), owner_generation, fill[3]));
+              way_word('0, INDEX_BITS'(owner_slot), owner_generation, fill[3]));
     probe("full set, writer in way 2", owner, fill[2], 1'b1, READ_ALL);
     probe("full set, writer in way 3", owner, fill[3], 1'b1, READ_ALL);
 
     // One permit of the owner, an empty set beside it, then the visitor
     announce("owner writer announced", owner, single_writer, 1'b1);
-    wait_install(8'(owner_slot), owner_generation, single_writer, 0, single_set);
+    wait_install(INDEX_BITS'(owner_slot), owner_generation, single_writer, 0, single_set);
     probe("empty set beside a permit in way 0", owner, neighbour_writer, 1'b0, READ_FIRST);
     announce("visitor writer announced", visitor, visitor_writer, 1'b1);
-    wait_install(8'(visitor_slot), visitor_generation, visitor_writer, 1, single_set);
+    wait_install(INDEX_BITS'(visitor_slot), visitor_generation, visitor_writer, 1, single_set);
     check_way("visitor install in way 1", 1, single_set,
-              way_word(14'd0, 8'(visitor_slot), visitor_generation, visitor_writer));
+              way_word('0, INDEX_BITS'(visitor_slot), visitor_generation, visitor_writer));
     probe("two permits, owner writer", owner, single_writer, 1'b1, READ_TWO);
     probe("empty set after the installs", owner, empty_writer, 1'b0, READ_NONE);
 
     // Parity errors in a way that the probe skips and in one that it reads
-    spoilt_word = way_word(14'd0, 8'(owner_slot), owner_generation, spoilt_writer);
+    spoilt_word = way_word('0, INDEX_BITS'(owner_slot), owner_generation, spoilt_writer);
     spoilt_word[WAY_PARITY] ^= 1'b1;
     harness.way_put(2, single_set, spoilt_word);
     spoilt_word = harness.way_get(1, full_set);
@@ -591,7 +589,7 @@ module ddsfw_probe_tb;
     // A disabled macro keeps its last read data on its outputs. The empty
     // set's writer is planted in the freed way of the full set, whose probe
     // comes just before its own.
-    harness.way_put(1, full_set, way_word(14'd0, 8'(owner_slot), owner_generation, empty_writer));
+    harness.way_put(1, full_set, way_word('0, INDEX_BITS'(owner_slot), owner_generation, empty_writer));
     clear_reads();
     pair = '{fill[3], empty_writer};
     harness.expect_frame("data held by a disabled macro, verdicts", sender.user(owner, pair),
@@ -603,9 +601,9 @@ module ddsfw_probe_tb;
 
     // An install into the freed way must keep the code of the ways above it
     announce("fifth writer announced", owner, fill[4], 1'b1);
-    wait_install(8'(owner_slot), owner_generation, fill[4], 1, full_set);
+    wait_install(INDEX_BITS'(owner_slot), owner_generation, fill[4], 1, full_set);
     check_way("fifth install in the freed way 1", 1, full_set,
-              way_word(14'd0, 8'(owner_slot), owner_generation, fill[4]));
+              way_word('0, INDEX_BITS'(owner_slot), owner_generation, fill[4]));
     probe("full set refilled, writer in way 3", owner, fill[3], 1'b1, READ_ALL);
 
     // Second pass of this phase
@@ -621,7 +619,7 @@ module ddsfw_probe_tb;
     watched_set = calibration_set;
     started     = harness.cycle;
     announce("calibration writer announced", owner, calibration_writer, 1'b1);
-    wait_install(8'(owner_slot), owner_generation, calibration_writer, 0, calibration_set);
+    wait_install(INDEX_BITS'(owner_slot), owner_generation, calibration_writer, 0, calibration_set);
     install_cycles = watched_write - started;
     harness.check("calibration writer installed", watched_write > started,
                   $sformatf("no install write to set %0d", calibration_set));
@@ -655,7 +653,7 @@ module ddsfw_probe_tb;
                   $sformatf("reads at cycles %0d and %0d, write at cycle %0d", first_read, eighth_read,
                             watched_write));
     check_way("install during the gather in way 0", 0, gather_set,
-              way_word(14'd0, 8'(owner_slot), owner_generation, gather_writer));
+              way_word('0, INDEX_BITS'(owner_slot), owner_generation, gather_writer));
     harness.check("stored code covers the install during the gather", group_code(gather_group) >= 2'd1,
                   $sformatf("group %0d code %0d", gather_group, group_code(gather_group)));
     probe("install during the gather", owner, gather_writer, 1'b1, READ_FIRST);

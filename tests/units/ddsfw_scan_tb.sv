@@ -21,9 +21,9 @@ module ddsfw_scan_tb;
   localparam int          CNT_CLEARED   = 27;
   localparam logic [31:0] FAR_DEADLINE  = 32'd1_000_000;
   localparam int          MACROS        = 2;
-  localparam int          STORE_LIMIT   = 4_000;
-  localparam int          INSTALL_LIMIT = 3_000;
-  localparam int          PASS_LIMIT    = 45_000;
+  localparam int          STORE_LIMIT   = 4_000 * TABLE_SCALE;
+  localparam int          INSTALL_LIMIT = 3_000 * TABLE_SCALE;
+  localparam int          PASS_LIMIT    = PASS_CYCLES;
   localparam int          LOWEST_LAST   = 3;
   localparam int          LAST_CHOICES  = 5;
 
@@ -41,7 +41,7 @@ module ddsfw_scan_tb;
 
   logic [MACROS-1:0] enabled;
   logic [MACROS-1:0] writing;
-  logic [8:0]        address [MACROS];
+  logic [$clog2(ENTRIES)-1:0] address [MACROS];
 
   for (genvar m = 0; m < MACROS; m++) begin : g_pins
     assign enabled[m] = `SCAN_ENDPOINTS.g_macro[m].u_sram.enable;
@@ -53,10 +53,10 @@ module ddsfw_scan_tb;
   // Reads by requester
   // ---------------------------------------------------------------------------
 
-  // The pins carry the grant of the cycle before. A wrap is the first 512
-  // scan grants after a clear of the counts. The scan runs up to three reads
-  // past the end of a wrap before the record leaves, and those are counted
-  // apart.
+  // The pins carry the grant of the cycle before. A wrap is the first
+  // ENTRIES scan grants after a clear of the counts. The scan runs up to
+  // three reads past the end of a wrap before the record leaves, and those
+  // are counted apart.
   requester_t granted;
   int         pin_grant;
   int         scan_grants;
@@ -209,7 +209,7 @@ module ddsfw_scan_tb;
 
   typedef struct {
     part_t       participant;
-    logic [7:0]  slot;
+    logic [INDEX_BITS-1:0] slot;
     logic [7:0]  generation;
     logic [31:0] eid;
     bit          is_writer;
@@ -218,7 +218,7 @@ module ddsfw_scan_tb;
 
   function automatic bit holds(logic [127:0] word, announced_t endpoint);
     return word[ENTRY_VALID] === 1'b1 && entry_bad(word) === 1'b0
-        && word[ENTRY_PIDX_LO +: 8] === endpoint.slot
+        && word[ENTRY_PIDX_LO +: INDEX_BITS] === endpoint.slot
         && word[ENTRY_GEN_LO +: 8] === endpoint.generation
         && word[ENTRY_EID_LO +: 32] === endpoint.eid;
   endfunction
@@ -243,16 +243,17 @@ module ddsfw_scan_tb;
   endfunction
 
   // Participant in its first candidate slot, far from its deadline
-  task automatic place(part_t participant, logic [7:0] generation, output logic [7:0] slot);
-    logic [2:0][7:0] slots;
+  task automatic place(part_t participant, logic [7:0] generation, output logic [INDEX_BITS-1:0] slot);
+    logic [2:0][INDEX_BITS-1:0] slots;
     slots = candidates(participant.prefix);
     slot  = slots[0];
     harness.slot_put(slot, slot_word(slot_spare(harness.slot_get(slot)), generation, participant.prefix,
                                      participant.ip, participant.port, FAR_DEADLINE));
   endtask
 
-  function automatic announced_t make_endpoint(part_t participant, logic [7:0] slot, logic [7:0] generation,
-                                              logic [31:0] eid, bit is_writer, string topic);
+  function automatic announced_t make_endpoint(part_t participant, logic [INDEX_BITS-1:0] slot,
+                                              logic [7:0] generation, logic [31:0] eid, bit is_writer,
+                                              string topic);
     announced_t endpoint;
     endpoint.participant = participant;
     endpoint.slot        = slot;
@@ -323,12 +324,12 @@ module ddsfw_scan_tb;
     string           known_fault;
     part_t           owner;
     part_t           guest;
-    logic [7:0]      owner_slot;
-    logic [7:0]      guest_slot;
+    logic [INDEX_BITS-1:0] owner_slot;
+    logic [INDEX_BITS-1:0] guest_slot;
     logic [7:0]      owner_generation;
     logic [7:0]      guest_generation;
-    logic [2:0][7:0] owner_slots;
-    logic [2:0][7:0] guest_slots;
+    logic [2:0][INDEX_BITS-1:0] owner_slots;
+    logic [2:0][INDEX_BITS-1:0] guest_slots;
     int              last;
     int              partner;
     int              stale;
@@ -373,7 +374,7 @@ module ddsfw_scan_tb;
 
     // Bad case: the top stays at entry 0
     if (harness.fault == "top_zero") begin
-      force `SCAN_ENDPOINTS.used_top = 10'd0;
+      force `SCAN_ENDPOINTS.used_top = '0;
     end
 
     harness.cold_start(rng);
@@ -474,7 +475,7 @@ module ddsfw_scan_tb;
     ok = stored_in(writer, last + 1, text);
     harness.check("writer stored above the other entries", ok, text);
 
-    permit = way_word(14'd0, owner_slot, owner_generation, writer.eid);
+    permit = way_word('0, owner_slot, owner_generation, writer.eid);
     waited = 0;
     while (harness.way_get(0, set) !== permit && waited < INSTALL_LIMIT) begin
       harness.idle(1);
@@ -538,7 +539,7 @@ module ddsfw_scan_tb;
     // The writer announced again keeps its entry
     store("writer announced after the warm reset", writer);
     ok = wrap_reads_below(ENTRIES, text);
-    harness.check("wrap after a warm reset reads all 512 entries", ok, text);
+    harness.check("wrap after a warm reset reads every entry", ok, text);
     ok = stored_in(writer, last + 1, text);
     harness.check("writer stored before the reset updated in its entry", ok, text);
     harness.read_counters(counters, fifth);

@@ -54,7 +54,7 @@ module ddsfw_scrub_tb;
     int           way_bit;
     logic [127:0] entry_words [ROLES];
     logic [63:0]  way_words   [ROLES];
-    logic [7:0]   owner;
+    logic [INDEX_BITS-1:0] owner;
     logic [7:0]   owner_generation;
     logic [127:0] entry_now;
     logic [63:0]  way_now;
@@ -82,11 +82,11 @@ module ddsfw_scrub_tb;
     harness.draw_distinct(rng, ROLES, WAYS, ways);
     set = rng.below(SETS);
     for (int role = 0; role < ROLES; role++) begin
-      owner            = (role == SPOILT_DEAD || role == STALE) ? 8'(dead_slot) : 8'(slot);
-      owner_generation = (owner == 8'(slot)) ? generation : rng.next()[7:0];
-      entry_words[role] = entry_word(rng.next()[8:0], owner, owner_generation, rng.next(),
+      owner            = (role == SPOILT_DEAD || role == STALE) ? INDEX_BITS'(dead_slot) : INDEX_BITS'(slot);
+      owner_generation = (owner == INDEX_BITS'(slot)) ? generation : rng.next()[7:0];
+      entry_words[role] = entry_word(rng.next()[ENTRY_SPARE_BITS-1:0], owner, owner_generation, rng.next(),
                                      rng.next()[4:0], rng.next(), rng.next());
-      way_words[role]   = way_word(rng.next()[13:0], owner, owner_generation, rng.next());
+      way_words[role]   = way_word(rng.next()[WAY_SPARE_BITS-1:0], owner, owner_generation, rng.next());
     end
 
     // A random bit under parity flipped in the spoilt words and the parity

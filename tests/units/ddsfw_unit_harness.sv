@@ -13,12 +13,16 @@ module ddsfw_unit_harness;
   // Settings
   // ---------------------------------------------------------------------------
 
+`ifdef DDSFW_LARGE
+  localparam real CORE_PERIOD_NS = 8.333;
+`else
   localparam real CORE_PERIOD_NS = 7.5;
+`endif
   localparam real PT_PERIOD_NS   = 8.0;
   localparam int  RESET_CYCLES   = 8;
-  localparam int  STARTUP_LIMIT  = 4_000;
+  localparam int  STARTUP_LIMIT  = 4_000 * TABLE_SCALE;
   localparam int  RECORD_LIMIT   = 2_000;
-  localparam int  RUN_LIMIT      = 200_000;
+  localparam int  RUN_LIMIT      = 200_000 * TABLE_SCALE;
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -221,10 +225,10 @@ module ddsfw_unit_harness;
   // A probe reads only the ways that the permit table's code for the set's
   // group of eight covers. A live word put in by backdoor widens that code
   // as an install would, so that probes still find it. Force and release
-  // leave the value in the code flops, which keep it until their bank of 32
-  // groups is next written.
-  localparam int GROUP_SETS  = 8;
-  localparam int BANK_GROUPS = 32;
+  // leave the value in the code flops, which keep it until their bank, one
+  // of two, is next written.
+  localparam int GROUP_SETS  = ddsfw_pkg::WAY_GROUP_SETS;
+  localparam int BANK_GROUPS = SETS / GROUP_SETS / 2;
 
 `define UNIT_GROUP_CODES(b) dut.u_tables.u_permits.g_summary[b].codes
 `define UNIT_GROUP_FLOPS(b) dut.u_tables.u_permits.g_summary[b].codes_inverted
@@ -360,9 +364,7 @@ module ddsfw_unit_harness;
   // ---------------------------------------------------------------------------
 
   // One toggle starts a lease walk and a scrub pass. The pass ends within
-  // 45,000 cycles and the walk of 256 slots well before it.
-  localparam int PASS_CYCLES = 45_000;
-
+  // PASS_CYCLES and the walk of the participant slots well before it.
   task automatic tick_and_settle();
     @(negedge clk_core);
     tick_1ms = ~tick_1ms;

@@ -117,7 +117,7 @@ BAD_RUNS = [
         "endpoint after the clear, wrap reads below the top",
         "endpoint after the clear takes the cleared entry",
         "counter 27 counts the stale entry",
-        "wrap after a warm reset reads all 512 entries",
+        "wrap after a warm reset reads every entry",
         "writer stored before the reset updated in its entry",
         "counter 19 counts the update in place",
         "counter 18 counts no store after the warm reset",
