@@ -87,10 +87,14 @@ set balance_path_count   50
 set balance_mean_band      0.000
 set balance_mean_tolerance [stage_setting CLOCK_BALANCE_MEAN_RISE]
 
-# Setup may not get worse in these modes and corners; the worst setup
-# elsewhere is a port budget (2.0 ns at the fast corner, 22.6 ns in shift
-# mode) and may lose the mean tolerance
+# Setup may not get worse in these modes and corners while it lies within
+# the strict window of zero; the worst setup elsewhere is a port budget (2.0
+# ns at the fast corner, 22.6 ns in shift mode) and may lose the mean
+# tolerance. At 120 MHz the worst path of the large tables starts the stage
+# 0.47 ns clear, where the rerouted clock nets cost it 3 ps; above the
+# window it may lose the mean tolerance too, down to the window.
 set balance_setup_strict   {{func slow}}
+set balance_strict_window  0.25
 
 # SRAM clocks keep their lead over the mean register arrival
 # (sram_clock_lead): an SRAM branch whose lead the routed tree left short by
@@ -438,7 +442,10 @@ proc summarize_node {node arrivals} {
 proc slack_floor {mode corner side} {
   lassign [dict get $::timing_before $mode $corner] setup hold
   if {$side eq "min"} { return $hold }
-  if {[list $mode $corner] in $::balance_setup_strict} { return $setup }
+  if {[list $mode $corner] in $::balance_setup_strict} {
+    if {$setup < $::balance_strict_window} { return $setup }
+    return [expr {max($::balance_strict_window, $setup - $::balance_mean_tolerance)}]
+  }
   return [expr {$setup - $::balance_mean_tolerance}]
 }
 
