@@ -1724,4 +1724,30 @@ global route before any detailed route.
 18.7 Outline Figures
 --------------------
 
-The figures are added from the first synthesis of the level.
+The outline comes from the first synthesis of the level, 48,629 cells
+(runs/large_floorplan.rst), and is frozen with it. The figures below are
+from the flow's floorplan stage at commit 35d889c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Quantity
+     - Value
+   * - Die
+     - 2,376.00 x 1,828.00 um (aspect 1.2998)
+   * - Core
+     - 2,355.84 x 1,803.06 um at (10.08, 11.34), 4.248 mm2
+   * - Macros with their halos
+     - 2.171 mm2
+   * - Standard cells at the floorplan, flops counted as scan flops
+     - 1.078 mm2
+   * - Utilization
+     - 1.078 / (4.248 - 2.171) = 51.91 %
+   * - Spine
+     - 766.72 um wide
+   * - Band
+     - below y = 198.56 um
+
+The regions start at 49.9 % (band), 46.4 % (channels) and 52.0 % (spine)
+at global placement, each under the bound of 65 %.
