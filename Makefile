@@ -251,11 +251,13 @@ SIGNOFF_ROOT   := $(if $(filter ddsfw_lp,$(LEVEL)),$(SIGNOFF_BASE))
 ci: ci-sources ci-layout
 
 # The bench of both design files: the large level's with coverage and
-# mutants, and the base design file's at the 3.1 level
+# mutants, and the base design file's at the 3.1 level. The unit benches
+# run at both sizes.
 ci-sources:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ROOT) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/ci
 	$(SIGNOFF) run signoff/ddsfw_lp.toml $(SIGNOFF_BASE) --only design,bench --out $(CI_DIR)/ci_base
 	$(MAKE) units units-bad
+	$(MAKE) units units-bad UNITS_DEFINES=
 
 ci-layout: $(LAYOUT_DIR)/scan_stitch.v
 	$(MAKE) equiv NETLIST=$(LAYOUT_DIR)/scan_stitch.v EQUIV_DIR=$(BUILD)/equiv_placed
@@ -274,7 +276,9 @@ finish: layout-final layout-eco handoff
 # Every check runs even when one before it fails, and the target fails at
 # the end if any did.
 OWN_CHECKS := "units units-bad" \
+              "units units-bad UNITS_DEFINES=" \
               "equiv NETLIST=$(LAYOUT_DIR)/final.v EQUIV_DIR=$(BUILD)/equiv_final" \
+              "equiv-3.1" \
               "scan-sim scan-sim-bad SCAN_NETLIST=$(LAYOUT_DIR)/final.v" \
               "xcheck xcheck-bad" \
               "check-floorplan check-floorplan-bad" \
