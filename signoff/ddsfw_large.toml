@@ -19,9 +19,12 @@ gds   = "$build/layout/final.gds"
 
 # The installed kit's LEF names the top vias as the layout does; the platform
 # copy of the technology LEF names them differently and cannot read our DEF.
+# The frozen start, the final layout of 3.1, holds the 256x64 participant
+# macros, whose LEF the reader of that DEF needs beside the cells.
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
-       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"]
 
 # ------------------------------------------------------------------------------
 # Modes
