@@ -1275,6 +1275,29 @@ reason.
        set would fill one writer early.
    * - Start-up bound at power-up
      - The clear writes ``CLEAR_WORDS`` addresses (plan.rst, section 18.3).
+   * - Discovery run's writer announced ahead of a submessage fault taken
+       from a permit set with a free way
+     - At the large size writer ``32'h000D0302`` of the first participant
+       falls in the set that the run has filled before (set 334 at seed 1),
+       so it can get no permit and its check drops with reason 6
+       (interface.rst, section 7.5). The key is raised by
+       ``32'h01000000`` until the model's set of the package's size has a
+       free way. The large run takes ``32'h010D0302`` (set 270), and the
+       base run keeps ``32'h000D0302``.
+   * - Counter 25 may read one more for each refused install of a pair
+       resolved in one settle, and the block's count is then taken over
+     - A queued record compares with a partner's word when the partner is
+       written, and again when its own scan reaches that entry if the scan
+       has not passed it yet (interface.rst, section 7.4). Each compare of
+       a compatible pair requests an install, and a full set counts each
+       refusal (section 7.5). Such a pair therefore counts once or twice by
+       the position of the scan, where the model counted once.
+
+The allowance of counter 25 was tried on the discovery run with the earlier
+writer left in the full set and its check stated as a drop with reason 6.
+The block counted two refusals for the one writer and reader queued
+together, and the run passed. No run of either design file now refuses an
+install of a pair resolved in one settle.
 
 10.6 On the 3.1 RTL
 -------------------

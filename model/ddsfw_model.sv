@@ -126,10 +126,12 @@ package ddsfw_model_pkg;
 
   typedef exp_record_t exp_records_t[$];
 
+  // A counter may read one above its value (plus_one), or up to extra above it
   typedef struct {
     logic [31:0] value;
     bit          care;
     bit          plus_one;
+    int          extra;
   } exp_word_t;
 
   class exp_reply;
@@ -203,6 +205,7 @@ package ddsfw_model_pkg;
     // counters
     logic [31:0] cnt   [COUNTERS];
     bit          loose [COUNTERS];
+    int          extra [COUNTERS];
     int          refused_total;
     int          sedp_accepted_total;
 
@@ -271,6 +274,7 @@ package ddsfw_model_pkg;
       for (int i = 0; i < COUNTERS; i++) begin
         cnt[i]   = '0;
         loose[i] = 1'b0;
+        extra[i] = 0;
       end
       refused_total = 0;
       sedp_accepted_total = 0;
@@ -369,7 +373,7 @@ package ddsfw_model_pkg;
       return 1'b0;
     endfunction
 
-    function void install(slot_t pidx, logic [7:0] gen, logic [31:0] eid);
+    function void install(slot_t pidx, logic [7:0] gen, logic [31:0] eid, bit together = 1'b0);
       set_t set;
       set = set_of(pidx, eid);
       if (permit_present(pidx, gen, eid)) begin
@@ -387,6 +391,9 @@ package ddsfw_model_pkg;
         end
       end
       count(CNT_PERMIT_FULL);
+      if (together) begin
+        extra[CNT_PERMIT_FULL]++;
+      end
     endfunction
 
     function int ways_used(set_t set);
@@ -409,12 +416,12 @@ package ddsfw_model_pkg;
              writer.exclusive == reader.exclusive;
     endfunction
 
-    function void pair(entry_t a, entry_t b);
+    function void pair(entry_t a, entry_t b, bit together);
       if (compatible(a, b)) begin
-        install(a.pidx, a.gen, a.eid);
+        install(a.pidx, a.gen, a.eid, together);
       end
       if (compatible(b, a)) begin
-        install(b.pidx, b.gen, b.eid);
+        install(b.pidx, b.gen, b.eid, together);
       end
     endfunction
 
@@ -435,24 +442,35 @@ package ddsfw_model_pkg;
       batch.push_back(endpoint);
     endfunction
 
-    // Resolve the queue as the block has done after a full wrap of every entry
+    // Resolve the queue as the block has done after a full wrap of every entry.
+    // A record meets a partner queued with it when the partner is written, and
+    // again when its own scan reaches that entry if it has not passed it yet,
+    // so a refused install of such a pair may be counted twice.
     function void settle();
       entry_t endpoint;
+      entry_t written[$];
       int updated;
+      bit together;
       while (batch.size() > 0) begin
         endpoint = batch.pop_front();
         updated = -1;
         foreach (endpoints[i]) begin
-          pair(endpoint, endpoints[i]);
+          together = 1'b0;
+          foreach (written[k]) begin
+            together |= same_guid(written[k], endpoints[i]);
+          end
+          pair(endpoint, endpoints[i], together);
           if (same_guid(endpoints[i], endpoint)) begin
             updated = i;
           end
         end
         if (updated >= 0) begin
           endpoints[updated] = endpoint;
+          written.push_back(endpoint);
           count(CNT_EP_UPDATED);
         end else if (endpoints.size() < EP_ENTRIES) begin
           endpoints.push_back(endpoint);
+          written.push_back(endpoint);
           count(CNT_EP_STORED);
         end else begin
           count(CNT_EP_TABLE_FULL);
@@ -763,6 +781,7 @@ package ddsfw_model_pkg;
       w.value = value;
       w.care = 1'b1;
       w.plus_one = plus_one;
+      w.extra = 0;
       reply.words.push_back(w);
     endfunction
 
@@ -806,6 +825,7 @@ package ddsfw_model_pkg;
             w.care = !loose[index];
             w.plus_one = (index == CNT_REASON_BASE + REASON_FRAME || index == CNT_FRAME_DROP ||
                           index == CNT_CONFIG_OK);
+            w.extra = extra[index];
             reply.words.push_back(w);
             pos += CMD_READ_BYTES;
           end

@@ -535,13 +535,18 @@ module ddsfw_tb;
     end
   endfunction
 
+  function automatic bit word_fits(exp_word_t expected, logic [31:0] word);
+    return !expected.care || word == expected.value ||
+           (expected.plus_one && word == expected.value + 1) ||
+           (word - expected.value <= 32'(expected.extra));
+  endfunction
+
   function automatic bit reply_matches(exp_reply r, logic [31:0] words[$]);
     if (r.words.size() != words.size()) begin
       return 1'b0;
     end
     foreach (words[i]) begin
-      if (r.words[i].care && words[i] != r.words[i].value &&
-          !(r.words[i].plus_one && words[i] == r.words[i].value + 1)) begin
+      if (!word_fits(r.words[i], words[i])) begin
         return 1'b0;
       end
     end
@@ -577,6 +582,7 @@ module ddsfw_tb;
       void'(expected_replies.pop_front());
       take_counters(words);
       adopt_counters(r, words);
+      take_extra(r, words);
       return;
     end
     void'(expected_replies.pop_front());
@@ -584,6 +590,7 @@ module ddsfw_tb;
       m.resolve_config(r, 1'b1);
     end
     take_counters(words);
+    take_extra(r, words);
   endfunction
 
   // A counter that differs from the model is reported once and then taken
@@ -594,9 +601,36 @@ module ddsfw_tb;
     end
     for (int i = 1; i + 1 < words.size(); i++) begin
       if (words[i][31:24] == CMD_READ_COUNTER && words[i][15:8] == 8'h00) begin
-        if (r.words[i + 1].care && words[i + 1] != r.words[i + 1].value &&
-            !(r.words[i + 1].plus_one && words[i + 1] == r.words[i + 1].value + 1)) begin
+        if (!word_fits(r.words[i + 1], words[i + 1])) begin
           m.cnt[words[i][23:16]] = m.cnt[words[i][23:16]] + words[i + 1] - r.words[i + 1].value;
+        end
+        i++;
+      end
+    end
+  endfunction
+
+  // Counts that the model allowed above its own are settled by the read, and
+  // those that the block made are taken over once
+  function automatic void take_extra(exp_reply r, logic [31:0] words[$]);
+    int index;
+    int allowed;
+    int taken;
+    if (r.words.size() != words.size()) begin
+      return;
+    end
+    for (int i = 1; i + 1 < words.size(); i++) begin
+      if (words[i][31:24] == CMD_READ_COUNTER && words[i][15:8] == 8'h00) begin
+        index = int'(words[i][23:16]);
+        allowed = r.words[i + 1].extra;
+        if (allowed > 0) begin
+          taken = 0;
+          if (r.words[i + 1].care && word_fits(r.words[i + 1], words[i + 1])) begin
+            taken = int'(words[i + 1] - r.words[i + 1].value);
+          end
+          taken = (taken < m.extra[index]) ? taken : m.extra[index];
+          allowed = (allowed < m.extra[index]) ? allowed : m.extra[index];
+          m.cnt[index] = m.cnt[index] + 32'(taken);
+          m.extra[index] = m.extra[index] - allowed;
         end
         i++;
       end
@@ -1547,6 +1581,7 @@ module ddsfw_tb;
     endpoint_desc_t e;
     logic [31:0] lone;
     logic [31:0] ahead;
+    slot_t pidx;
     logic [31:0] odd[2];
     logic [31:0] start[COUNTERS];
     int counted[$];
@@ -1610,7 +1645,15 @@ module ddsfw_tb;
     bytes = s.message(a, subs);
     send(bytes[0:bytes.size() - 5]);
     state_named("SPDP ahead of a cut", 1'b0, REASON_FRAME);
+
+    // The run has already filled one permit set of a. Step the writer's key
+    // until its set has a free way, since at the large size the first key
+    // falls in the full set and the writer could not get its permit.
+    pidx = m.find_participant(a.prefix);
     ahead = stimulus::writer(24'h00_0D03);
+    while (m.ways_used(set_of(pidx, ahead)) == PERMIT_WAYS) begin
+      ahead += 32'h0100_0000;
+    end
     subs = sedp_sub(stimulus::endpoint(a, ahead, "Ahead", -1, -1, -1), 1'b1, 1'b1, 0, plain, 0, 1'b0);
     frames::put_octets(subs, frames::sub_raw(8'h07, 1'b1, 2000, 28));
     send(s.message(a, subs));
