@@ -1320,3 +1320,122 @@ run's resets and the fill's spacing at the large size rest on the timing
 that plan.rst, section 18 gives. The unit benches use the model, and like
 the testbench they compile only against a package that holds the new
 constants.
+
+10.8 Unit Benches of Release 4.0
+--------------------------------
+
+Four cases of ``tests/units`` test the large tables at their ports. Each
+runs at both sizes with the sizes of the package. ``make units units-bad``
+at the root runs the large tables, and ``LEVEL=ddsfw_lp`` or
+``UNITS_DEFINES=`` the base. Each case
+has a bad run that must fail the checks that ``run_units.py`` names for it
+and no other. The cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - Bench, variant
+     - Case
+     - Bad runs
+   * - ``ddsfw_queue_tb.sv``, queue full
+     - Two batches of ``MATCH_QUEUE_DEPTH_DEFAULT`` writers and readers of
+       one topic, each batch queued at once. The first batch starts at top
+       0, so each record that leaves writes its entry above the top while
+       the others still scan. The second batch reads the first below the
+       top. Every queued record must compare with every entry that the
+       table holds when the record is written back. Every scan grant below
+       the top must read both macros and no grant at or above it may read,
+       with the top kept by the bench from the match engine's writes. Every
+       writer's permit is installed and its DATA passes.
+     - ``no_skip`` (every scan read made, the read check fails),
+       ``planted`` (a writer placed above the top, the meeting check of
+       the second batch fails)
+   * - ``ddsfw_last_tb.sv``, last parity
+     - Slot ``PART_SLOTS`` - 1 with a parity or deadline bit flipped, entry
+       ``EP_ENTRIES`` - 1 with its top index bit flipped (bit 117, or 116
+       at the base size), and in set ``PERMIT_SETS`` - 1 one way with its
+       parity bit and one with its top index bit flipped (bit 48, or 47).
+       Each flipped index bit turns a word of a live twin slot into one
+       that names the owner with bad parity. After a warm start, which
+       reads every entry and way, the slot is unknown to lookups and kept
+       by the refresh, the ways pass no DATA and the entry installs nothing
+       when the scan reads it, while a good way and entry beside them pass.
+       A tick then clears the slot with generation + 1 and the three words,
+       and counter 26 rises by 4 and counter 27 by 0.
+     - ``no_corruption`` (the words left whole, 9 checks fail)
+   * - ``ddsfw_last_tb.sv``, last clear
+     - A cold start from random tables whose last words are live. After
+       ``tready`` the last address of all nine macros (``CLEAR_WORDS`` - 1
+       in the endpoint and permit macros, ``PART_SLOTS`` - 1 in the
+       participant macros) holds zero, and the first walk and scrub pass
+       read zero there.
+     - ``short_clear`` (the clear's last cycle withheld from the tables,
+       the 4 endpoint and permit checks fail)
+   * - ``ddsfw_load_tb.sv``, load full
+     - The worst pass of plan.rst, section 18.3. ``PART_SLOTS`` live
+       participants, ``EP_ENTRIES`` entries and 4 x ``PERMIT_SETS`` ways,
+       each naming a live participant, are placed in the arrays. Messages
+       of 2,000 INFO_SRC submessages keep a lookup every three cycles, and
+       one tick starts the pass and the lease walk. The pass must end under
+       ``SCRUB_BOUND_CYCLES`` and under 120,000 cycles with one participant
+       read per entry and way, the walk inside it, lookups in at least 7 of
+       8 of its cycles and no word changed.
+     - ``tight_bound`` (the bound set to 16 cycles a read, the bound check
+       fails)
+
+The load run prints the pass as ``FIGURE scrub_worst_pass_cycles N``. Its
+figures are listed below and are the same for seeds 1 to 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Base
+     - Large
+   * - Scrub reads on the participant port
+     - 2,560
+     - 5,120
+   * - 16 cycles a read
+     - 40,960
+     - 81,920
+   * - Worst pass, cycles
+     - 41,494
+     - 82,967
+   * - ``SCRUB_BOUND_CYCLES``
+     - 45,000
+     - 110,000
+   * - Lease walk inside the pass, cycles
+     - 6,140
+     - 12,270
+   * - Pass cycles with a lookup on the participant port
+     - 93.1 %
+     - 93.1 %
+
+The large pass stays well under the estimate of about 100,000 cycles. The
+walk adds about 1,000 cycles to the share, not 16,000, because a walk read
+that is served first delays the pending scrub token and does not take its
+place. A trial copy of the bench with every participant expired, so that
+the walk also retires every slot, measured 42,054 and 84,199 cycles. It is
+not one of the runs.
+
+The run times with 4 simulator threads, one level at a time, are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Runs
+     - Base
+     - Large
+   * - The 16 good and 5 bad runs of the new cases
+     - 12.7 s
+     - 21.5 s
+   * - Longest run of the new cases
+     - 1.3 s
+     - 1.7 s
+   * - ``make units units-bad``, 72 runs
+     - 32.5 s
+     - 54.9 s

@@ -19,6 +19,10 @@ GOOD_RUNS = [
     ("lookup", "parity", []),
     ("probe", "summary", []),
     ("scan", "top", []),
+    ("queue", "full", []),
+    ("last", "parity", ["+case=parity"]),
+    ("last", "clear", ["+case=clear"]),
+    ("load", "full", []),
     ("announce", "runaway", ["+case=runaway"]),
     ("announce", "cut", ["+case=cut"]),
     ("announce", "inline", ["+case=inline"]),
@@ -122,6 +126,32 @@ BAD_RUNS = [
         "counter 19 counts the update in place",
         "counter 18 counts no store after the warm reset",
         "top never below an entry that holds a valid word",
+    ]),
+    ("queue", "full", [], "no_skip", [
+        "no scan read at or above the top",
+    ]),
+    ("queue", "full", [], "planted", [
+        "batch 1, every queued record meets every stored entry",
+    ]),
+    ("last", "parity", ["+case=parity"], "no_corruption", [
+        "warm start leaves the last slot with bad parity as it was",
+        "participant in the last slot with bad parity is unknown",
+        "permit way in the last set with bad parity does not pass its writer",
+        "counter 24 counts the one install",
+        "last slot with bad parity cleared by the walk, generation + 1",
+        "last entry with a flipped top index bit cleared",
+        "permit way in the last set with bad parity cleared",
+        "permit way in the last set with a flipped top index bit cleared",
+        "counter 26 counts the four parity clears",
+    ]),
+    ("last", "clear", ["+case=clear"], "short_clear", [
+        "last word of both endpoint macros zero",
+        "last word of the four permit macros zero",
+        "scrub reads zero from the last entry",
+        "scrub reads zero from the last set",
+    ]),
+    ("load", "full", [], "tight_bound", [
+        "worst pass under SCRUB_BOUND_CYCLES",
     ]),
     ("announce", "runaway", ["+case=runaway"], "whole_lists", [
         "SEDP parameter past its DATA, records",
