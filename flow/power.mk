@@ -127,8 +127,9 @@ power-map-bad:
 # Sign-off's power check of one build's final netlist on each listed run of
 # the bench, one after another, each in a folder of its own
 POWER_RUNS_BUILD  ?= $(BUILD)
-POWER_RUNS_DESIGN ?= design.json
-POWER_RUNS_SDC    ?= constraints
+POWER_RUNS_DESIGN ?= $(DESIGN_FILE)
+POWER_RUNS_FUNC   ?= $(SDC_FUNC)
+POWER_RUNS_SHIFT  ?= $(SDC_SHIFT)
 POWER_RUNS_TESTS  ?= discovery lease
 POWER_RUNS_OUT    ?= build/signoff
 POWER_RUNS_CONFIG := signoff/ddsfw_power_runs.toml
@@ -137,7 +138,7 @@ power-runs:
 	@test -s $(POWER_RUNS_BUILD)/layout/final.def || { echo "power-runs: $(POWER_RUNS_BUILD)/layout/final.def is missing"; exit 1; }
 	@status=0; \
 	for test in $(POWER_RUNS_TESTS); do \
-	  $(SIGNOFF) run $(POWER_RUNS_CONFIG) -D build=$(POWER_RUNS_BUILD) -D design=$(POWER_RUNS_DESIGN) -D constraints=$(POWER_RUNS_SDC) -D test=$$test --only power \
+	  $(SIGNOFF) run $(POWER_RUNS_CONFIG) -D build=$(POWER_RUNS_BUILD) -D design=$(POWER_RUNS_DESIGN) -D func=$(POWER_RUNS_FUNC) -D shift=$(POWER_RUNS_SHIFT) -D test=$$test --only power \
 	    -j $(POWER_THREADS) --out $(POWER_RUNS_OUT)/power_$$test || status=1; \
 	  python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
 	    print(sys.argv[2] + ": " + " ".join(f"{key}={figures[key]:.3f}" for key in sys.argv[3:] if key in figures))' \
@@ -163,4 +164,5 @@ power-map-3.0:
 power-runs-3.0: release3-views
 	$(MAKE) --no-print-directory power-runs POWER_RUNS_BUILD=$(RELEASE3_POWER)/ddsfw_compact \
 	  POWER_RUNS_DESIGN=build/release_views_3/ddsfw_3_0.json \
-	  POWER_RUNS_SDC=build/release_views_3/constraints POWER_RUNS_OUT=$(RELEASE3_POWER)/signoff
+	  POWER_RUNS_FUNC=build/release_views_3/constraints/ddsfw_func.sdc \
+	  POWER_RUNS_SHIFT=build/release_views_3/constraints/ddsfw_shift.sdc POWER_RUNS_OUT=$(RELEASE3_POWER)/signoff

@@ -453,7 +453,8 @@ drc-extra-3.1: release-3.1-layout release-3.0-layout release31-views
 power-runs-3.1: release-3.1-layout release31-views
 	$(MAKE) --no-print-directory power-runs POWER_RUNS_BUILD=$(RELEASE31_BUILD)/ddsfw_lp \
 	  POWER_RUNS_DESIGN=$(RELEASE31_VIEWS)/ddsfw_3_1.json \
-	  POWER_RUNS_SDC=$(RELEASE31_VIEWS)/constraints POWER_RUNS_OUT=$(RELEASE31_SIGNOFF)
+	  POWER_RUNS_FUNC=$(RELEASE31_VIEWS)/constraints/ddsfw_func.sdc \
+	  POWER_RUNS_SHIFT=$(RELEASE31_VIEWS)/constraints/ddsfw_shift.sdc POWER_RUNS_OUT=$(RELEASE31_SIGNOFF)
 
 # ------------------------------------------------------------------------------
 # Base synthesis against the 3.1 RTL

@@ -4,9 +4,10 @@
 
 # Power of the final netlist of one build on one run of the bench, chosen by
 # -D test=NAME, for the runs that the workload leaves out. Releases differ
-# only in -D build=FOLDER, and in -D design=FILE and -D constraints=FOLDER,
-# which name the design file and mode constraints of the release's own
-# worktree. The compact derivative's limits carry no power
+# only in -D build=FOLDER, and in -D design=FILE, -D func=FILE and
+# -D shift=FILE, which name the design file and mode constraints of the
+# release's own worktree or level. Every macro of both table sizes is
+# listed, so that one configuration serves the base and the large tables. The compact derivative's limits carry no power
 # table, and every other limit of the low-power derivative is theirs.
 include = "signoff/ddsfw_compact.limits.toml"
 name    = "ddsfw-power"
@@ -15,7 +16,8 @@ design  = "$design"
 [vars]
 build       = "build/ddsfw_compact"
 design      = "design.json"
-constraints = "constraints"
+func        = "constraints/ddsfw_func.sdc"
+shift       = "constraints/ddsfw_shift.sdc"
 test        = "discovery"
 
 [files]
@@ -35,11 +37,11 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
 
 [[mode]]
 name = "func"
-sdc  = ["$constraints/ddsfw_func.sdc"]
+sdc  = ["$func"]
 
 [[mode]]
 name = "shift"
-sdc  = ["$constraints/ddsfw_shift.sdc"]
+sdc  = ["$shift"]
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -50,6 +52,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 # ------------------------------------------------------------------------------
 # Scan
