@@ -171,3 +171,9 @@ signoff-rel-15,2026-12-23,4a44590,signoff,0.659,0.000,0.053,,0,1091138,54516,mak
 signoff-rel-16,2026-12-23,4a44590,signoff,0.654,0.000,0.053,,0,1103966,55812,make signoff from a fresh clone (1.1 part): final DEF and GDS equal the released sha256; SIGNOFF PASS ddsfw-eco 30 checks (lock N/A); own checks of 1.1 pass; whole make signoff 78 min with exit 0
 rebuild-4,2026-12-23,3717133,finish,,,,,,,,make finish of release 3.1 in its worktree build/release_3_1 from an empty build folder: final DEF 67352356... and GDS cea1b2ef... equal signoff-26's (runs/release_rebuild_4.rst)
 signoff-31,2026-12-23,fc77d28,signoff,0.395,0.000,0.030,,0,1127621,57473,make signoff-3.1 from the root on the worktree of 3717133 without --record: SIGNOFF PASS ddsfw_lp 31 checks; 47.887 mW; every own check and bad case of 3.1 passes
+synth-large-1,2026-12-23,35d889c,synth,-1.743,-410.114,,,,2954206.7,48629,first synthesis of level ddsfw_large at 8.333 ns: 48,629 cells against the planned 47,000 (runs/large_floorplan.rst)
+place-large-1,2026-12-23,35d889c,detail_place,0.858,0.000,,,,,58232,outline 2376 x 1828 um at 51.91 %; band 49.9 %, channels 46.4 %, spine 52.0 % at global placement; check-floorplan passes
+route-large-1,2026-12-23,35d889c,clock_balance,0.466,0.000,0.026,1,0,,,global route 1 track over the adjusted capacity; route 0 violations; clock balance spread 0.311 -> 0.166 ns but stopped on a 3 ps setup loss at +0.469 ns
+route-large-2,2026-12-23,98662fe,final,0.466,0.000,0.026,1,0,,,clock balance may spend setup above 0.25 ns: spread 0.166 ns; final timing func slow +0.466 / hold +0.117 and +0.026 ns
+signoff-32,2026-12-23,35d889c,signoff,0.589,0.000,0.038,,0,1200020,,first whole sign-off of ddsfw_large: FAIL on the discovery bench run (writer in a full permit set) and the frozen check (3.1 DEF needs the 256x64 LEF); every layout check passed
+signoff-33,2026-12-23,250304d,signoff,0.589,0.000,0.038,,0,1200020,,signoff run ddsfw_large --record: SIGNOFF PASS 30 checks; 48.064 mW over 286,315 ns; capacity 512 and 1024; 7.68 Gb/s
