@@ -45,8 +45,11 @@ applied on every tick.
 
 Where interface.rst leaves an order free (section 10), the model gives a
 record with an alternative, an optional record, or a counter that is
-compared as a sum with its partner (21 with 23, 19 with 22). It then takes
-over the form that the block showed. A test that drives the block into such
+compared as a sum with its partner (21 with 23, 19 with 22). Counter 25
+may also read one above the model for each refused install of a writer and
+reader resolved in one settle, because such a pair can compare twice
+(interface.rst, section 7.4). The model then takes over the form or count
+that the block showed. A test that drives the block into such
 a case, for example a burst of announcements against a full match queue,
 runs the model in a tolerant mode.
 
@@ -1055,109 +1058,128 @@ interface.rst.
 10.3 Runs and Cycle Budgets
 ---------------------------
 
-Each design file has the twelve runs of section 2, and each run has the
-cycle budget below. The base cycles come from ``make bench`` (simulator,
-seed 1) and the base seconds from sign-off's Verilator runs beside other
-work on the machine. No RTL of the large tables exists yet, so the large
-budgets are estimates. Runs whose length follows the waits were run with
-the large waits on the 3.1 RTL, and the burst and collide runs were
-estimated from their parts at double size. The large seconds scale each
-base run's own rate.
+Each design file has the twelve runs of section 2, and each run has a cycle
+budget. The cycles come from ``make bench`` (simulator, seed 1) and the
+seconds from sign-off's bench check in Verilator, both on commit 250304d,
+which carries the large-table RTL of commit 35d889c. All twelve runs of
+both design files pass in both. Every large run ends under its budget, the
+lease run closest at 89 % of it. The figures are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 16 16 18 18
+   :widths: 16 14 14 14 14 14 14
 
    * - Run
      - Base cycles
      - Base budget
+     - Large cycles
      - Large budget
      - Base s
-     - Large s, estimate
+     - Large s
    * - discovery
      - 46,436
      - 55,000
+     - 82,953
      - 100,000
-     - 0.6
-     - 1.0
+     - 0.955
+     - 1.892
    * - parse
      - 54,548
      - 65,000
+     - 80,569
      - 95,000
-     - 0.8
-     - 1.1
+     - 0.912
+     - 1.385
    * - burst
      - 174,413
      - 210,000
+     - 353,635
      - 420,000
-     - 2.2
-     - 4.4
+     - 4.019
+     - 8.105
    * - collide
      - 16,019
      - 20,000
+     - 28,766
      - 35,000
-     - 0.4
-     - 0.6
+     - 0.380
+     - 0.507
    * - warm
      - 55,338
      - 65,000
+     - 101,615
      - 125,000
-     - 0.9
-     - 1.7
+     - 1.422
+     - 2.048
    * - cut
      - 15,576
      - 20,000
+     - 23,988
      - 30,000
-     - 0.3
-     - 0.5
+     - 0.303
+     - 0.594
    * - backpressure
      - 6,496
      - 8,000
+     - 8,508
      - 10,000
-     - 0.1
-     - 0.1
+     - 0.167
+     - 0.131
    * - config
      - 6,713
      - 8,000
+     - 8,725
      - 10,000
-     - 0.1
-     - 0.1
+     - 0.175
+     - 0.213
    * - lease
      - 194,148
      - 230,000
+     - 401,389
      - 450,000
-     - 2.4
-     - 4.9
+     - 4.404
+     - 7.959
    * - scrub
      - 108,221
      - 130,000
+     - 249,188
      - 290,000
-     - 1.8
-     - 4.1
+     - 2.716
+     - 4.865
    * - workload
      - 29,343
      - 29,500
+     - 34,355
      - 40,000
-     - 0.4
-     - 0.4
+     - 0.766
+     - 1.030
    * - grace
      - 223,027
      - 260,000
+     - 243,820
      - 290,000
-     - 3.2
-     - 3.5
+     - 5.231
+     - 4.958
    * - all runs
      - 930,278
      - 1,100,500
+     - 1,617,511
      - 1,895,000
-     - 13.2
-     - 22.5
+     - 21.419
+     - 33.268
+
+The seconds of the last row are sign-off's ``rtl_simulation_s`` of each
+design file, against the budget of 40 s. The whole sign-off of the large
+level stays under it with less than 1 s to spare (section 10.9). The times
+move with the load of the machine, and the same twelve base runs took
+13.2 s in run large-bench-3 (runs/large_bench.rst).
 
 The workload budget at the base sizes is held by the power window of
-``ddsfw_lp`` (219,000 to 221,200 ns at 7.5 ns). The twelve runs of the 3.1
-testbench took 12.7 s in the same conditions, and the new cases add about
-30,000 cycles to the burst run and 10,000 to the collide run. The
-testbench's Verilator build takes about 5 s longer than that of 3.1.
+``ddsfw_lp`` (219,000 to 221,200 ns at 7.5 ns). At the large size the
+workload run is 286,315 ns long (signoff-33). The new cases add about
+30,000 cycles to the base burst run and 10,000 to the base collide run,
+and the testbench's Verilator build takes about 5 s longer than that of
+3.1.
 
 10.4 New Cases
 --------------
@@ -1313,12 +1335,15 @@ runs/large_bench.rst.
 10.7 Not Checked
 ----------------
 
-The large runs have not run on an RTL of the large tables, which does not
-exist yet, so their passing, their cycle counts and the capacities of 512
-and 1,024 are still to be shown. The install wait, the aim of the warm
-run's resets and the fill's spacing at the large size rest on the timing
-that plan.rst, section 18 gives. The unit benches use the model, and like
-the testbench they compile only against a package that holds the new
+The install wait, the aim of the warm run's resets and the fill's spacing
+at the large size are not measured by the runs. They rest on the timing
+that plan.rst, section 18 gives, and the runs that use them pass. The warm
+run's resets fall across the installs at both sizes, with 2 of 10 permits
+written before the reset. One mutant that survives in signoff-33,
+``raise_group[1]`` inverted in the summary codes at
+``ddsfw_permit_table.sv:325``, is not among those of sections 5.2 and 9
+and has not been reviewed. The unit benches use the model, and like the
+testbench they compile only against a package that holds the new
 constants.
 
 10.8 Unit Benches of Release 4.0
@@ -1329,7 +1354,8 @@ runs at both sizes with the sizes of the package. ``make units units-bad``
 at the root runs the large tables, and ``LEVEL=ddsfw_lp`` or
 ``UNITS_DEFINES=`` the base. Each case
 has a bad run that must fail the checks that ``run_units.py`` names for it
-and no other. The cases are listed below.
+and no other. ``make units units-bad`` passes at both sizes on commit
+7eaa647. The cases are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1439,3 +1465,46 @@ below.
    * - ``make units units-bad``, 72 runs
      - 32.5 s
      - 54.9 s
+
+10.9 Sign-off
+-------------
+
+Run signoff-33, the whole sign-off of level ``ddsfw_large`` on commit
+250304d, gives SIGNOFF PASS. The bench check, coverage, mutants and the
+gate-level runs of the synthesized and final netlists pass. Its figures
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Bar
+   * - Bench runs passed, RTL and netlists
+     - 12 of 12
+     - every run
+   * - Verilator run time, all runs
+     - 39.067 s
+     - 40 s
+   * - Line coverage
+     - 99.40%
+     - 90%
+   * - Branch coverage
+     - 98.69%
+     - 90%
+   * - Mutants caught, whole draw
+     - 26 of 30
+     - 26 of 30
+   * - Mutants caught, control logic
+     - 16 of 20
+     - 14 of 20
+   * - Participant capacity, collide run
+     - 512
+     - 512
+   * - Endpoint capacity, burst run
+     - 1,024
+     - 1,024
+   * - Ingress rate, checks, verdict latency
+     - 7.6803 Gb/s, 1 per 3.229 cycles, 11 cycles
+     - 7.68 Gb/s, 1 per 4, 11
