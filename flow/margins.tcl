@@ -23,7 +23,13 @@ set stage_database(grt)   grt
 # Single endpoints may still read far over their signed-off slack: the tick
 # synchronizer's input, whose bound ignores the clock, and paths that the
 # tree stage's sizing later takes slack from.
-set setup_margin(place) 0.30
+# On the large tables' die the placement reads the worst endpoints up to
+# 0.46 ns more optimistic than sign-off (signoff-33): the tree later delays
+# the launch of the extractor's hash family by 0.25 ns over its capture, and
+# long nets between the columns gain capacitance. The margin is 0.50 ns. Its
+# repair also buffers the long nets on weak drivers between the columns,
+# whose global-route estimate had read 10 % fast on the worst path.
+set setup_margin(place) 0.50
 
 # The built tree on placement estimates of the wires
 set setup_margin(cts)   0.20
