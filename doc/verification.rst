@@ -1059,11 +1059,14 @@ interface.rst.
 ---------------------------
 
 Each design file has the twelve runs of section 2, and each run has a cycle
-budget. The cycles come from ``make bench`` (simulator, seed 1) and the
-seconds from sign-off's bench check in Verilator, both on commit 250304d,
-which carries the large-table RTL of commit 35d889c. All twelve runs of
-both design files pass in both. Every large run ends under its budget, the
-lease run closest at 89 % of it. The figures are listed below.
+budget. The cycles come from ``make bench`` (simulator, seed 1) on the
+bench with the way code case of section 10.4, and the seconds from
+sign-off's bench check in Verilator on commit 250304d, which carries the
+large-table RTL of commit 35d889c. The case changes the cycles of the
+discovery run alone, and section 10.7 gives the sign-off times with it.
+All twelve runs of both design files pass in both. Every large run ends
+under its budget, the lease run closest at 89 % of it. The figures are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1077,10 +1080,10 @@ lease run closest at 89 % of it. The figures are listed below.
      - Base s
      - Large s
    * - discovery
-     - 46,436
-     - 55,000
-     - 82,953
-     - 100,000
+     - 56,574
+     - 65,000
+     - 99,791
+     - 120,000
      - 0.955
      - 1.892
    * - parse
@@ -1161,10 +1164,10 @@ lease run closest at 89 % of it. The figures are listed below.
      - 5.231
      - 4.958
    * - all runs
-     - 930,278
-     - 1,100,500
-     - 1,617,511
-     - 1,895,000
+     - 940,416
+     - 1,110,500
+     - 1,634,349
+     - 1,915,000
      - 21.419
      - 33.268
 
@@ -1172,7 +1175,10 @@ The seconds of the last row are sign-off's ``rtl_simulation_s`` of each
 design file, against the budget of 40 s. The whole sign-off of the large
 level stays under it with less than 1 s to spare (section 10.9). The times
 move with the load of the machine, and the same twelve base runs took
-13.2 s in run large-bench-3 (runs/large_bench.rst).
+13.2 s in run large-bench-3 (runs/large_bench.rst). The way code case adds
+about 10,000 cycles to the base discovery run and 17,000 to the large one,
+so both budgets of the discovery run were raised. The base discovery run
+still ends before the first tick at 60,000 cycles.
 
 The workload budget at the base sizes is held by the power window of
 ``ddsfw_lp`` (219,000 to 221,200 ns at 7.5 ns). At the large size the
@@ -1233,6 +1239,18 @@ The new cases are listed below by run. They run at both sizes.
        and one more right behind them, all inside one wrap of the scan.
      - the first ones pass with reason 2 and the last drops with reason 7,
        counter 18 by the depth, counter 21 by 1
+   * - discovery
+     - Way codes from the start-up clear. One permit set is taken in each
+       group of the first bank of codes (groups below ``PERMIT_SETS`` /
+       16, so sets 0 to 511 at the large size and 0 to 255 at the base),
+       at offset group mod 8, with writers solved from the model's hash.
+       The groups with index bit 1 clear get a permit in way 0, and the
+       groups with bit 1 set then get permits in ways 0 and 1, 96 permits
+       at the large size and 48 at the base. Each permit is checked by a
+       DATA one to two batches of the queue after its announcement, and no
+       tick falls in the case.
+     - every check passes with reason 3 and is named by its way, set and
+       group
 
 The participant capacity counts each built-in DATA of the probe that
 passes with reason 2. The endpoint capacity counts each writer check that
@@ -1306,6 +1324,20 @@ reason.
        ``32'h01000000`` until the model's set of the package's size has a
        free way. The large run takes ``32'h010D0302`` (set 270), and the
        base run keeps ``32'h000D0302``.
+   * - Discovery run's way code case, with announcements
+       ``CODE_SPACING`` = (``EP_ENTRIES`` + 256) / ``SAFE_QUEUE_DEPTH``
+       cycles apart (160 large, 192 base)
+     - A check reads only the ways that its group's code covers, and an
+       install that writes way w raises its own group's code to cover w
+       (interface.rst, section 7.5). The codes sit in two banks of
+       registers (plan.rst, section 17.3), 64 groups each of the 128 at
+       4.0 (section 18.1). A raise that lands in another group shows only
+       in a check whose permit no other raise or scrub pass has covered,
+       and no run made such a check (section 10.7). The case runs without
+       the tolerant mode, so every announcement must be taken. At
+       ``FILL_SPACING`` a full queue refused the twelfth writer of the
+       case, because a record stayed up to 1,147 cycles in the queue
+       against a wrap of 1,024 steps (561 and 512 at the base size).
    * - Counter 25 may read one more for each refused install of a pair
        resolved in one settle, and the block's count is then taken over
      - A queued record compares with a partner's word when the partner is
@@ -1339,12 +1371,65 @@ The install wait, the aim of the warm run's resets and the fill's spacing
 at the large size are not measured by the runs. They rest on the timing
 that plan.rst, section 18 gives, and the runs that use them pass. The warm
 run's resets fall across the installs at both sizes, with 2 of 10 permits
-written before the reset. One mutant that survives in signoff-33,
-``raise_group[1]`` inverted in the summary codes at
-``ddsfw_permit_table.sv:325``, is not among those of sections 5.2 and 9
-and has not been reviewed. The unit benches use the model, and like the
+written before the reset. The unit benches use the model, and like the
 testbench they compile only against a package that holds the new
 constants.
+
+The survivor of signoff-33 at ``ddsfw_permit_table.sv:325`` inverts bit 1 of
+the install's group index in one compare of the first bank of codes, the
+compare of group 51 (sets 408 to 415), as ``mutants/mutated.v`` of that run
+shows. Group 51 then takes the raises of group 49 and none of its own. No
+check of the twelve runs found a permit of group 51 above the code that the
+raises of group 49 and the scrub passes had left it, so all of them passed.
+The way code case of section 10.4 was added for it and run on a copy of the
+RTL with that compare changed by hand (``make bench LEVEL=ddsfw_large
+RTL_FILES=... BENCH_ARGS=+test=discovery``). The discovery run fails there
+on the permit in way 1 of group 51, as below, and on the counter replies
+that follow from it, and passes on the RTL.
+
+.. code-block:: text
+
+   BENCH ERROR 152095500 cycle 18250: frame 195 (permit in way 1 of set
+   411, code group 51): expected {tag 6fa pass 1 reason 3}, seen {tag 6fa
+   pass 0 reason 6}
+
+The discovery run without the case passes on the same copy. A copy with bit
+1 inverted in all 64 compares of the bank fails the discovery run even
+without the case, with 48 errors. Sign-off's mutant check with the case
+(``signoff run signoff/ddsfw_large.toml --only design,mutants``) catches
+mutant 30 in the discovery run with the same message, and 27 of 30 of the
+whole draw (16 of 20 of the control draw). The order of the case answers bit
+1 alone. A compare that inverts another index bit, or a compare of the
+second bank, is not covered by it.
+
+The sign-off bench check of the large design file with the case was run
+three times, each against the bench without it on the same machine. The
+times are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``rtl_simulation_s``
+     - Run 1
+     - Run 2
+     - Run 3
+   * - Bench without the case
+     - 30.5 s
+     - 33.6 s
+     - 28.3 s
+   * - Bench with the case
+     - 26.1 s
+     - 35.7 s
+     - 29.6 s
+   * - Discovery run with the case
+     - 1.2 s
+     - 2.6 s
+     - 2.1 s
+
+The load of the machine sets the spread. By its cycles the case adds
+about 20 % to the large discovery run, or about 0.4 s at the load of
+section 10.3.
 
 10.8 Unit Benches of Release 4.0
 --------------------------------

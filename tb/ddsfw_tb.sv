@@ -54,6 +54,12 @@ module ddsfw_tb;
   localparam int     INSTALL_ROUNDS    = 10;
   localparam int     INSTALL_DELAY     = EP_ENTRIES - 3;
 
+  // A record leaves up to about 125 cycles after its wrap while the queue is
+  // full, so a full queue can refuse an announcement at FILL_SPACING, and
+  // the burst fill makes up for it. An exact run spaces its announcements
+  // by CODE_SPACING.
+  localparam int     CODE_SPACING      = (EP_ENTRIES + 256) / SAFE_QUEUE_DEPTH;
+
   // A reader that meets every stored writer requests an install at each
   // entry of its two wraps, and installs are served one at a time
   localparam int     INSTALL_WAIT      = 16 * EP_ENTRIES;
@@ -1218,6 +1224,9 @@ module ddsfw_tb;
     drain();
     idle(100);
 
+    // Way codes from empty tables
+    discovery_codes(a, b);
+
     // Writer in zone 1, reader in zone 2, both realigned
     o = frames::default_data();
     o.inline_gap = 3;
@@ -1486,6 +1495,82 @@ module ddsfw_tb;
     drain();
 
     discovery_repairs(a, b, writer_a);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // discovery: way codes raised by installs
+  // ---------------------------------------------------------------------------
+
+  // Permits in one set of each group of the first of the two banks of way
+  // codes, from the codes of none that the start-up clear leaves. Each check
+  // follows its install by about a wrap of the scan, and the tick is held
+  // off, so that no scrub pass stores a code in between.
+  //
+  // A code that took the raises of the group with index bit 1 inverted
+  // would stay at none, or at that group's code. The groups with bit 1 clear
+  // are therefore checked on way 0 before their partners have an install.
+  // The partners then take ways 0 and 1 and are checked on way 1, above the
+  // way 0 that the first installs would leave them.
+  task automatic discovery_codes(part_t a, part_t b);
+    localparam int BANK_GROUPS = PERMIT_SETS / WAY_GROUP_SETS / 2;
+    slot_t pidx;
+    set_t set;
+    longint saved_origin;
+    longint start;
+    logic [31:0] writers[$];
+    string names[$];
+    int checked;
+
+    // Writers in the order of their installs
+    pidx = m.find_participant(a.prefix);
+    for (int round = 0; round < 3; round++) begin
+      for (int group = 0; group < BANK_GROUPS; group++) begin
+        if (group[1] == (round > 0)) begin
+          set = set_t'(group * WAY_GROUP_SETS + group % WAY_GROUP_SETS);
+          if (m.ways_used(set) > 0) begin
+            fail($sformatf("bench: permit set %0d of the way codes holds %0d ways", set,
+                           m.ways_used(set)));
+          end
+          writers.push_back(writer_for_set(pidx, set, 8'(8'h40 + round)));
+          names.push_back($sformatf("permit in way %0d of set %0d, code group %0d", round / 2,
+                                    set, group));
+        end
+      end
+    end
+
+    // The reader first, then the writers. Each batch checks the writers of
+    // the batch before it.
+    saved_origin = tick_origin;
+    tick_origin = NO_TICKS;
+    checked = 0;
+    for (int i = 0; i <= writers.size(); i++) begin
+      start = cycle;
+      if (i == 0) begin
+        announce(b, stimulus::endpoint(b, stimulus::reader(24'h00_0C01), "Codes", -1, -1, -1),
+                 1'b0);
+      end else begin
+        announce(a, stimulus::endpoint(a, writers[i - 1], "Codes", -1, -1, -1), 1'b1);
+      end
+      if ((i + 1) % SAFE_QUEUE_DEPTH == 0 || i == writers.size()) begin
+        send_marker();
+        if (i == writers.size()) begin
+          wait_sent();
+          idle(SAFE_QUEUE_DEPTH * CODE_SPACING);
+        end
+        while (checked < writers.size() &&
+               (checked + 1 + SAFE_QUEUE_DEPTH <= i || i == writers.size())) begin
+          send(s.dense(a, '{writers[checked]}, 1));
+          state_named(names[checked], 1'b1, REASON_PERMIT);
+          checked++;
+        end
+      end
+      wait_sent();
+      while (cycle - start < CODE_SPACING) begin
+        @(negedge clk_core);
+      end
+    end
+    drain();
+    tick_origin = saved_origin;
   endtask
 
   // ---------------------------------------------------------------------------
