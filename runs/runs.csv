@@ -177,3 +177,9 @@ route-large-1,2026-12-23,35d889c,clock_balance,0.466,0.000,0.026,1,0,,,global ro
 route-large-2,2026-12-23,98662fe,final,0.466,0.000,0.026,1,0,,,clock balance may spend setup above 0.25 ns: spread 0.166 ns; final timing func slow +0.466 / hold +0.117 and +0.026 ns
 signoff-32,2026-12-23,35d889c,signoff,0.589,0.000,0.038,,0,1200020,,first whole sign-off of ddsfw_large: FAIL on the discovery bench run (writer in a full permit set) and the frozen check (3.1 DEF needs the 256x64 LEF); every layout check passed
 signoff-33,2026-12-23,250304d,signoff,0.589,0.000,0.038,,0,1200020,,signoff run ddsfw_large --record: SIGNOFF PASS 30 checks; 48.064 mW over 286,315 ns; capacity 512 and 1024; 7.68 Gb/s
+signoff-36,2026-12-23,fc77d28,signoff,0.457,0.000,0.033,,0,,,make signoff-3.0 from the root in this session: worktree of cbae719 at its released DEF and GDS (2.0 and 2.1 worktree built first); SIGNOFF PASS ddsfw_compact 31 checks; own checks of 3.0 pass
+place-large-2,2026-12-23,b7dcf16,detail_place,0.833,0.000,,,,,,placement setup margin 0.50 ns: placement repair inserts 2634 buffers and resizes 4670 cells; worst placed slack +0.833 ns
+route-large-3,2026-12-23,b7dcf16,final,0.362,0.000,0.010,1,0,,,final timing on the kit's Liberty func slow +0.362 / hold +0.099 and +0.010 ns; clock spread 0.173 ns; rc-correlate 200 of 200 within 5 % (worst 3.83 %)
+signoff-34,2026-12-23,b7dcf16,signoff,0.570,0.000,0.035,,0,1201421,60030,whole sign-off of the margin-0.50 layout: every check passes but record (excepted endpoints 5124 against 5120 recorded)
+signoff-35,2026-12-23,40108ee,signoff,0.570,0.000,0.035,,0,1201421,60030,signoff run ddsfw_large --record with the discovery run's way-code case: SIGNOFF PASS 30 checks; 48.066 mW over 286,315 ns; mutants 27 of 30 and 16 of 20
+ci-15,2026-12-23,40108ee,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: both design files' benches, units at both sizes, layout of ddsfw_large through placement, eqcheck of the stitched netlist, floorplan checks with bad cases and the early sign-off pass in 7 min 59 s
