@@ -984,3 +984,136 @@ On the kit's Liberty the fill takes setup from +0.073 to +0.062 ns and fast
 hold from +0.022 to +0.019 ns. In 3.0 the fill took 161 ps of setup, almost
 all on the enable of counter 27's clock gate, which release 3.1 registers
 (section 18.2).
+
+19. Release 4.0
+===============
+
+Release 4.0 is the large-table derivative: the function of release 3.1
+with 512 participant slots, 1,024 endpoint entries and 4,096 permit
+entries, at 120 MHz, in an outline of its own. Its ports, port widths,
+records, commands, counters, clocks, resets, port budgets, scan chains and
+supply pins are those of 3.1, and the order of the pins along each edge is
+that of 3.1, which sign-off's frozen check holds against 3.1's final layout.
+The outline and the places of the pins are new. Its hand-off views are
+written by ``make finish`` under ``build/ddsfw_large/handoff`` and were read
+back by ``make handoff-check`` (signoff-35).
+
+19.1 Outline and Macros
+-----------------------
+
+The properties that differ from 3.1 are listed below.
+
+================  ==========================================================
+Property          Release 4.0
+================  ==========================================================
+Outline           2376.00 x 1828.00 um (4,343,328 um2, aspect 1.2998)
+Core              2355.84 x 1803.06 um at (10.08, 11.34)
+Macros            3 x RM_IHPSG13_1P_512x64_c2_bm_bist (participant),
+                  2 x RM_IHPSG13_1P_1024x64_c2_bm_bist (endpoint),
+                  4 x RM_IHPSG13_1P_1024x64_c2_bm_bist (permit ways)
+Macro columns     west at x = 20.16 um, east at x = 1571.36 um, both flush
+                  with the north core edge; spine 766.72 um wide
+Logic band        below y = 198.56 um
+Clock             ``clk_core`` 8.333 ns (120 MHz), ``clk_pt`` 8.0 ns
+================  ==========================================================
+
+The macros block Metal1 to Metal4, and the chip's routes over the block keep
+to the layers of section 4.2. The east column reaches 1,606 um down from
+the north core edge.
+
+19.2 Pins
+---------
+
+Every signal pin keeps its edge, its layer, its size and its order along
+the edge. The places move with the larger outline as follows.
+
+* The 87 west pins keep their spacing and move 133.98 um south, and the 54
+  east pins 270.06 um south, so that both groups stand in the middle of the
+  band beside them and none beside a macro.
+* The north and south bus pins keep their distance from the spine's east
+  side and move 369.12 um east; the control and test pins on the south edge
+  keep theirs from the spine's west side and move 47.04 um west.
+
+19.3 Capacity and Refusals
+--------------------------
+
+The tables hold 512 participants, 1,024 endpoints and four permit ways in
+each of 1,024 sets. Three candidate slots refuse about 0.39 of 120
+participants on average (a uniform hash assumed); a refused participant is
+counted in counter 16 and its writers can be admitted with static permits.
+The match queue is 8 deep and serves about 0.94 endpoints per microsecond,
+as the base tables do at 120 MHz (plan.rst, section 18.4). The bench held
+512 participants and 1,024 endpoints at once, each found by a later lookup
+or match (signoff-35). ``tready`` rises about 1,036 cycles after a
+power-up core reset, against 524 in 3.1, and a warm refresh takes about
+twice as long as in 3.1; the packet buffer waits for ``tready`` as before.
+
+19.4 Power
+----------
+
+The figures below are sign-off's, on the final netlist with its extracted
+parasitics, at the typical corner in the functional mode, each over the
+whole run, with one side configuration that differs between the releases
+only in the build folder, the design file and the constraints. They are
+estimates: glitches, leakage at 125 C, scan shift and dynamic IR drop are
+not counted. Release 4.0 runs at 8.333 ns against 7.5 ns for 3.1, and its
+runs are longer by the start-up clear of 1,024 words and the larger scrub.
+
+=========  ==============  =======  =======  ==============  =======  =======
+Run        3.1 length, ns  3.1 mW   3.1 uJ   4.0 length, ns  4.0 mW   4.0 uJ
+=========  ==============  =======  =======  ==============  =======  =======
+workload   220,072.5       47.89    10.54    286,314.6       48.07    13.76
+discovery  348,270.0       41.73    14.53    831,658.2       46.98    39.07
+lease      1,456,102.5     40.98    59.67    3,345,184.3     39.04    130.60
+=========  ==============  =======  =======  ==============  =======  =======
+
+The 4.0 figures come from signoff-35 (workload) and power-runs-7 and
+power-runs-8 (discovery and lease, ``make power-runs``), the 3.1 figures
+from signoff-26, power-runs-4 and power-runs-5, each run on its own
+release's testbench. The 4.0 runs are not the same traffic as 3.1's: they
+take their waits from the package, and the discovery run of 4.0 adds the
+way-code case of the large tables (96 permits, each checked), so the runs'
+energies are given for the record and not as a saving or a loss.
+
+On the workload the nine SRAMs take 7.86 mW (3.1: 5.38 mW) and the clock
+network 10.86 mW (3.1: 11.69 mW). The SRAM accesses per cycle of the
+workload by requester are listed below (``make sram-access``), from the
+bench's 34,355 cycles at 8.333 ns (3.1: 29,343 cycles at 7.5 ns).
+
+=========  ============  =============  ============  =============
+Requester  4.0 reads     4.0 writes     3.1 reads     3.1 writes
+=========  ============  =============  ============  =============
+check      0.1257        0              0.1472        0
+lookup     0.0419        0              0.0491        0
+install    0.0038        0.0028         0.0045        0.0032
+scrub      0.1806        0              0.1066        0
+walk       0.0447        0              0.0262        0
+scan       0.0818        0              0.0966        0
+SPDP       0.0005        0.0002         0.0006        0.0002
+clear      0              0.2235        0             0.1309
+signature  0.0007        0              0.0008        0
+all        0.4798        0.2265         0.4317        0.1343
+=========  ============  =============  ============  =============
+
+The static drop of the block's grid is 0.14 % on each rail at the
+workload's power, which leaves 2.86 % of the 3 % limit to the chip above
+the pins.
+
+19.5 Signed-off Figures
+-----------------------
+
+The figures below come from signoff-35. Power and IR drop are estimates.
+
+===========================================  =============================================
+Figure                                       Value
+===========================================  =============================================
+Setup slack, func, slow                      +0.570 ns (+0.362 ns on the kit's Liberty)
+Hold slack, func, slow and fast              +0.113 ns, +0.035 ns
+Worst setup slack, shift, slow               +23.65 ns
+Clock latency and skew of ``clk_core``       1.924 ns, 0.163 ns (slow)
+Routed register arrivals of ``clk_core``     spread 0.173 ns (slow, late)
+Port skew, slow                              0.088 ns
+Power on the workload (estimate)             48.07 mW
+Cells, synthesized and placed                48,629 and 60,030
+Routed wire                                  4.57 m, none above Metal5
+===========================================  =============================================

@@ -71,7 +71,9 @@ balance stage the leads are 0.905 to 1.169 ns.
 ===========
 
 ``runs/ddsfw_large_placed.png`` shows the placement and
-``runs/ddsfw_large_routed.png`` the routed layout.
+``runs/ddsfw_large_routed.png`` the routed layout, both of the signed-off
+layout of commit b7dcf16, whose floorplan and outline are those above
+(runs/large_signoff.rst).
 
 5. Not Checked Here
 ===================

@@ -6,25 +6,25 @@ carries between zones (IPv4, UDP, RTPS), learns participants and endpoints
 from SPDP and SEDP, matches writers to compatible readers, installs permits,
 and returns a pass or drop verdict with the switch's packet tag for every
 DATA and DATA_FRAG submessage. A 144-bit frame bus crosses the block on its
-own 125 MHz clock. The block holds about 45,000 standard cells after
-synthesis and nine single-port SRAMs (three 256x64 for participants, two
-512x64 for endpoints, four 512x64 for the permit ways).
+own 125 MHz clock.
 
-The current release is 3.1, the low-power derivative: release 3.0 with its
-power on the workload cut from 59.28 mW to 47.89 mW (19.2% less), in the
-same 1,955 x 1,504 um slot with the same ports, pins and pin order, so that
-it replaces 3.0 unchanged. Permit probes read only the permit ways that the
-set's group of eight can hold, and the match engine's scan reads only the
-endpoint entries below the top of those written. The function is that of
-release 2.1 at 133 MHz (7.5 ns). Releases 1.0 to 3.0 are rebuilt from
-worktrees of their commits.
+The current release is 4.0, the large-table derivative: the function of
+release 3.1, its power work included, with twice its table capacity (512
+participant slots, 1,024 endpoint entries, 4,096 permit entries) at
+120 MHz, in an outline of its own of 2,376 x 1,828 um with the ports and
+pin order of 3.1. It holds about 48,600 standard cells after synthesis and
+nine single-port SRAMs (three 512x64 for participants, two 1024x64 for
+endpoints, four 1024x64 for the permit ways). One source serves both table
+sizes: `design.json` is the base (the 3.1 function, with three 256x64 and
+six 512x64), and `design_large.json` adds the define `DDSFW_LARGE`.
+Releases 1.0 to 3.1 are rebuilt from worktrees of their commits.
 
-![Routed layout of release 3.1](runs/ddsfw_lp_routed.png)
+![Routed layout of release 4.0](runs/ddsfw_large_routed.png)
 
-The specification is [doc/plan.rst](doc/plan.rst) (section 17 for release
-3.1, 16 for 3.0), the ports, records, commands and counters are in
+The specification is [doc/plan.rst](doc/plan.rst) (section 18 for release
+4.0, 17 for 3.1, 16 for 3.0), the ports, records, commands and counters are in
 [doc/interface.rst](doc/interface.rst), the integration rules in
-[doc/integration.rst](doc/integration.rst) (section 18 for 3.1), the notes
+[doc/integration.rst](doc/integration.rst) (section 19 for 4.0, 18 for 3.1), the notes
 on the flow in [doc/flow_notes.rst](doc/flow_notes.rst), the test plan in
 [doc/verification.rst](doc/verification.rst), and the review findings with
 their fixes and covering runs in [doc/design_review.rst](doc/design_review.rst).
@@ -38,12 +38,16 @@ their fixes and covering runs in [doc/design_review.rst](doc/design_review.rst).
 | 2.0 | the function of 1.1 at 133 MHz in the outline, ports and pins of 1.0 | `make signoff-2.0` | signoff-7, release-2; rebuilt in signoff-8, -10, -12, -14, -20, -24 and -30 |
 | 2.1 | 2.0 with a metal-only ECO from its spare gates: counters 10 and 11 independent | `make signoff-2.1` | signoff-9, signoff-11, release-4; rebuilt in signoff-13, -15, -19, -23 and -29 |
 | 3.0 | the function of 2.1 at 133 MHz in the 1,955 x 1,504 um slot, clock tree balanced on the routed tree | `make signoff-3.0` | signoff-21, release-6; rebuilt in signoff-22 and, from its worktree, signoff-25 and signoff-27 (first layout: signoff-17, release-5) |
-| 3.1 | 3.0 with its power on the workload cut to 47.89 mW, in the slot, ports and pins of 3.0 | `make signoff-3.1` | signoff-26, release-7; rebuilt from a fresh clone in signoff-28 |
+| 3.1 | 3.0 with its power on the workload cut to 47.89 mW, in the slot, ports and pins of 3.0 | `make signoff-3.1` | signoff-26, release-7; rebuilt from a fresh clone in signoff-28 and, from its worktree, signoff-31 |
+| 4.0 | the 3.1 function with twice the table capacity at 120 MHz, in an outline of its own with the ports and pin order of 3.1 | `make signoff-4.0` | signoff-35, release-8 |
 
-`make signoff` builds release 1.0, then signs off 3.0, 3.1, 2.1 and 2.0 in
-one stream and 1.0 and 1.1 in another, with a log of each stream in
-`build/signoff`. Release 3.0 is built by `flow/releases.mk` in a worktree of
-commit cbae719 (`build/release_3`), its last commit before 3.1 changed any
+`make signoff` builds release 1.0, then signs off 3.0, 3.1, 4.0, 2.1 and
+2.0 in one stream and 1.0 and 1.1 in another, with a log of each stream in
+`build/signoff`. Release 4.0 is built at the root. Release 3.1 is built by
+`flow/releases.mk` in a worktree of commit 3717133 (`build/release_3_1`),
+its last commit before 4.0 changed any source, flow script, setting or
+hook (runs/release_rebuild_4.rst); 3.0 in one of commit cbae719
+(`build/release_3`), its last commit before 3.1 changed any
 source, flow script, setting or hook; 2.0 and 2.1 in one of commit 8664fec
 (`build/release_2`), the last before the 2.1 change was folded into the
 sources; and 1.0 and 1.1 in one of af744d9 (`build/release`). Each is
@@ -63,6 +67,47 @@ and GDS and 3.1 to the files of signoff-26, and gave SIGNOFF PASS at all six
 levels, with every own check and bad case passing, in 78 minutes
 (signoff-27 to signoff-30, signoff-rel-15 and signoff-rel-16; the lock
 check is not applicable in a clone outside the project).
+
+## Release 4.0: targets and results
+
+The figures below come from run signoff-35 (`signoff run
+signoff/ddsfw_large.toml --record` on the layout of commit b7dcf16 with the
+testbench of commit 40108ee, [runs/large_signoff.rst](runs/large_signoff.rst))
+unless the last column names another run. Timing is at the slow (1.08 V,
+125 C) and fast (1.32 V, -40 C) corners with 5% derates and extracted
+parasitics, on sign-off's cell Liberty unless the row says otherwise.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Capacity | 512 slots, 1,024 endpoints, 4,096 permits; bench figures at least 512 and 1,024 | 512 participants and 1,024 endpoints held at once | signoff-35 |
+| Core clock | 120 MHz (8.333 ns), both modes, every corner | setup +0.570 ns (func, slow), SIGNOFF PASS | signoff-35 |
+| Setup on the kit's own cell Liberty | 0 ns or more | +0.362 ns (func, slow) | `make kit-timing` |
+| Hold, slow and fast | 0 ns or more | +0.113 ns (slow), +0.035 ns (fast) | signoff-35 |
+| Scan shift | 25 MHz | setup +23.65 ns (slow) | signoff-35 |
+| Ingress rate, checks, latency | 7.68 Gb/s, 1 per 4 cycles, 11 cycles; match queue 8 | 7.68 Gb/s, 1 per 3.23, 11; queue of 8 | signoff-35, bench |
+| Scrub | worst pass under one tick (120,000 cycles), tables full, lookups back to back | 82,967 cycles (bound 110,000) | `make units` (load) |
+| Outline | 52% within 2%, aspect 1.29 to 1.31, long side east-west; regions at 65% or less | 2,376 x 1,828 um, 51.91%, aspect 1.2998; band 49.9%, channels 46.4%, spine 52.0% | signoff-35, `make check-floorplan` |
+| Ports and pin order | those of 3.1 (frozen) | unchanged; no pin beside a macro | signoff-35 |
+| Clock tree | routed register arrivals of `clk_core` within 0.20 ns (slow, late) | 0.173 ns | `make clock-spread` |
+| Size | 47,000 cells planned, bar 70,500 | 48,629 synthesized, 60,030 placed | signoff-35 |
+| RC fit, requirement 11 | 200 worst paths within 5% | 200 of 200, worst 3.83% | `make rc-correlate` |
+| Stage margins, requirement 12 | stage net of margin below sign-off | place 0.535, tree 0.194, global route 0.339 against 0.570 ns | `make margin-check` |
+| Final netlist against the RTL | proved equal | EQUIVALENT | signoff-35, `make equiv` |
+| Base synthesis against the 3.1 RTL | proved equal | EQUIVALENT | `make equiv-3.1` |
+| Coverage, bench | 90% lines and branches | 99.4%, 98.7% | signoff-35 |
+| Mutants | 85% and 70% | 90%, 80% | signoff-35 |
+| Power on the workload | recorded, not bounded | 48.07 mW over 286,315 ns (3.1: 47.89 mW over 220,073 ns) | signoff-35 |
+| Power on `test=discovery` and `test=lease` | recorded beside 3.1's | 46.98 mW over 831,658 ns; 39.04 mW over 3,345,184 ns (3.1: 41.73 and 40.98 mW on its own runs) | power-runs-7, power-runs-8 |
+| Static IR drop | 3% per rail | 0.14% (estimate, ideal supply at the pins) | signoff-35 |
+| DRC, main rules; LVS | no marker; clean | 0; clean | signoff-35 |
+| DRC, kit's extra rules | no marker | 0 markers in 862 rules (metal density not checked here, SRAMs as black boxes) | drc-extra-9, `make drc-extra` |
+| Release run | SIGNOFF PASS, nothing open | SIGNOFF PASS, 31 checks with lock, frozen, goals and record | release-8 |
+
+Power is sign-off's estimate on the final netlist with zero-delay activity
+at the typical corner, with the kit's typical SRAM Liberty, by the method
+of 3.1. Release 4.0 runs at 8.333 ns and its runs are longer than 3.1's by
+the start-up clear of 1,024 words and the larger scrub, so the energy of
+each run is given in integration.rst, section 19.4.
 
 ## Release 3.1: targets and results
 
@@ -272,6 +317,40 @@ Release 1.1 keeps the ports, pins, outline, clock tree and placement of 1.0
 
 ## Status
 
+Closed in release 4.0:
+
+- release 3.1 built from a worktree of 3717133 to its released final DEF
+  and GDS and signed off from the root (rebuild-4, signoff-31)
+- the specification of 4.0 (plan.rst, section 18) before any RTL, the
+  testbench and model of both sizes written from it and seen to fail on the
+  3.1 RTL (runs/large_bench.rst), then one RTL source for both sizes whose
+  base synthesis is proved equal to the 3.1 RTL (`make equiv-3.1`)
+- unit benches at both sizes: a full match queue over entries above the
+  top, parity and a bad ninth index bit at the top addresses, the start-up
+  clear of the last word, and the scrub's worst pass with the tables full
+  (82,967 cycles against a tick of 120,000, so the share of one cycle in
+  16 stays)
+- SIGNOFF PASS of `ddsfw_large` in both modes at every corner with every
+  goal, capacity 512 and 1,024 (signoff-35), in an outline from 52% at
+  1.3:1 with every region at 52% or less at placement
+- the worst paths of 3.0, 3.1 and 4.0 named on both Liberty files, and the
+  way-code select taken off the set hash's path (runs/large_timing.rst)
+- a survivor of sign-off's mutants caught by a new case of the discovery
+  run (27 of 30)
+
+Open in release 4.0:
+
+- the density windows of the filled copy: 3 of 100 Metal4 windows over the
+  spine at 23.86 to 24.53% against 25% (tb/pending); `make fill-drc` and
+  `make metal-fill-timing` were not run on the 4.0 layout
+- `make signoff` of all seven releases from a fresh clone was not run; each
+  release was built and signed off on its own in this session (signoff-31
+  for 3.1, signoff-36 for 3.0, signoff-35 and release-8 for 4.0)
+- the 4.0 discovery and lease runs are longer than 3.1's and not the same
+  traffic, so their power is recorded, not compared
+- the new discovery case catches a wrong way-code group for index bit 1 of
+  bank 0 only
+
 Closed in release 3.1:
 
 - release 3.0 built from a worktree of cbae719 to its released final DEF
@@ -336,12 +415,13 @@ Open:
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
 runs the sign-off command on the lock, design, bench, coverage and mutants
-of release 3.1 (level `ddsfw_lp`), the unit benches with their bad cases, takes the layout
-through detailed placement, proves the globally placed and stitched netlist
+of release 4.0 (level `ddsfw_large`) and on the design and bench of the base
+design file at level `ddsfw_lp`, the unit benches of both sizes with their
+bad cases, takes the layout of `ddsfw_large` through detailed placement, proves the globally placed and stitched netlist
 equal to the RTL, holds the placed design to the floorplan and scan targets
 (and sees the three bad floorplans fail), and runs the early sign-off on the
-placed DEF. On a fresh clone of commit 4a44590 with an empty HOME it
-passed in 4 min 48 s (ci-14).
+placed DEF. On a fresh clone of commit 40108ee with an empty HOME it
+passed in 7 min 59 s (ci-15).
 
 | Target | What it does |
 |---|---|
@@ -366,27 +446,30 @@ passed in 4 min 48 s (ci-14).
 | `make sram-access` | SRAM accesses of the workload by requester, from the RTL, and their power from the kit's Liberty |
 | `make power-estimate-synth`, `make power-estimate-placed` | the flow's own power estimate on the workload at synthesis and placement |
 | `make power-map`, `make power-map-3.0` | sign-off's instance power by unit, kind, clock gate and register bank, for 3.1 or 3.0 |
-| `make power-runs-3.1`, `make power-runs-3.0` | power of each release's final netlist on the discovery and lease runs |
-| `make signoff-3.1`, `make release-3.1` | release 3.1 to GDS, its whole sign-off with `--record` and its own checks; its release run |
-| `make drc-extra` | the kit's extra DRC rules on the 3.1 GDS, alone (about half an hour) |
+| `make power-runs-3.0` | power of 3.0's final netlist on the discovery and lease runs |
+| `make drc-extra` | the kit's extra DRC rules on the 4.0 GDS, alone (about half an hour) |
 | `make signoff-3.0`, `make release-3.0`, `make drc-extra-3.0` | release 3.0 in its worktree, sign-off from the root and its own checks; its release run and extra DRC rules |
 | `make signoff-2.0`, `make signoff-2.1` | releases 2.0 and 2.1 in their worktree, sign-off from the root and their own checks |
 | `make release-2.0`, `make release-2.1`, `make drc-extra-2.0`, `make drc-extra-2.1` | their release runs and extra DRC rules |
 | `make signoff-1.0`, `make eco-signoff`, `make eco-release` | releases 1.0 and 1.1 likewise |
-| `make signoff` | all six releases, as described above |
+| `make signoff-4.0`, `make release-4.0` | release 4.0 to GDS, its whole sign-off with `--record` and its own checks; its release run |
+| `make equiv-3.1` | the base synthesis proved equal to the RTL of the 3.1 worktree |
+| `make power-runs` | power of the root's final netlist on the discovery and lease runs |
+| `make signoff-3.1`, `make release-3.1`, `make drc-extra-3.1`, `make power-runs-3.1` | release 3.1 in its worktree, sign-off from the root and its own checks; its release run, extra DRC rules and power runs |
+| `make signoff` | all seven releases, as described above |
 | `make ci` | the CI run described above |
 
 Stages are redone when the content of their inputs changes. The routed
 database, GDS and views are not committed: `make finish` rebuilds them under
-`build/ddsfw_lp/layout` and `build/ddsfw_lp/handoff`, the older releases
-are built under `build/release_3/build`, `build/release_2/build` and
+`build/ddsfw_large/layout` and `build/ddsfw_large/handoff`, the older releases
+are built under `build/release_3_1/build`, `build/release_3/build`, `build/release_2/build` and
 `build/release/build`, and `build/` may be a link to a scratch disk.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff` (configuration
-of release 3.1 in [signoff/ddsfw_lp.toml](signoff/ddsfw_lp.toml) with the
-specification's locked limits in `signoff/ddsfw_lp.limits.toml`, which adds
+of release 4.0 in [signoff/ddsfw_large.toml](signoff/ddsfw_large.toml) with the
+specification's locked limits in `signoff/ddsfw_large.limits.toml`, which adds
 no power setting, one configuration for each older release, and the side
 configuration [signoff/ddsfw_power_runs.toml](signoff/ddsfw_power_runs.toml)
 for the discovery and lease runs), the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLayout, Verilator
