@@ -748,9 +748,14 @@ that covers it.
        detailed router moves to Metal4 and Metal5, and the 4.0 die has nets
        up to about 2 mm.
      - minor
-     - The estimate takes the layers that the router assigns, and the
-       comparison is made net by net again on the final run.
-     - ``make rc-correlate`` on the final 4.0 run.
+     - Compared net by net on the first 4.0 layout, the one path outside
+       5 % (5.67 %) had a 300 um net on an ``xnor2_1`` that the global route
+       put on Metal5 and the router on Metal3 in a channel (86 fF against
+       62 fF). The estimate was not given the router's layers; the
+       placement margin rose to 0.50 ns, whose repair buffers such nets, and
+       all 200 paths then lie within 5 % (worst 3.83 %).
+     - ``make rc-correlate`` on signoff-33 and signoff-35
+       (runs/large_signoff.rst).
 
 The throughput targets are covered by test=workload, which passes at
 7.68 Gb/s on the ingress and 3.23 cycles per check.
