@@ -721,8 +721,10 @@ that covers it.
      - Release 4.0 review. At depth 4 the endpoint service rate halves
        while the endpoints double.
      - serious
-     - The large level's queue is 8 deep, which keeps 0.94 records per
-       microsecond at 120 MHz (plan.rst, section 18.4).
+     - The large level's queue is 8 deep, which keeps the base table's
+       rate at 120 MHz, 0.94 records per microsecond on idle ports and about
+       0.70 while a scrub pass reads the endpoint table (plan.rst, section
+       18.4).
      - The burst run of ``design_large.json`` and its refusals.
    * - 74
      - Release 3.1 review. The setup slack on the kit's cell Liberty fell

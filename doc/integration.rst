@@ -341,10 +341,10 @@ section 11, gives the behaviour of every port.
      - all logic on ``clk_core``, including records in flight, waiting
        replies, the eight static permits and the 32 counters
      - the SRAM tables and everything on ``clk_pt``
-     - ``s_axis_ingress_tready`` stays low through start-up, which ends 524
-       cycles after the release for a power-up clear and 1,297 to about
-       1,550 cycles after it for a warm refresh. The first frame is then
-       discarded with a drop record.
+     - ``s_axis_ingress_tready`` stays low through start-up, and goes high
+       526 cycles after ``rst_core_n`` rises for a power-up clear and 1,296
+       to about 1,550 cycles after it for a warm refresh. The first frame is
+       then discarded with a drop record.
    * - ``rst_pt_n``
      - both pass-through stages, so ``pt_out_data`` is zero (idle) from the
        assertion
@@ -550,7 +550,7 @@ Fragment                                                       Outcome
 offset 1                                                       dropped
 first fragment (offset 0, MF set) to UDP port 7390             dropped
 first fragment whose UDP payload begins with 'RTPS'            dropped
-first fragment that holds fewer than 4 bytes of UDP payload    dropped
+first fragment with fewer than 12 bytes of IPv4 payload        dropped
 any other first fragment                                       passes
 offset 2 or more                                               passes
 =============================================================  =======
@@ -1042,11 +1042,14 @@ each of 1,024 sets. Three candidate slots refuse about 0.39 of 120
 participants on average (a uniform hash assumed); a refused participant is
 counted in counter 16 and its writers can be admitted with static permits.
 The match queue is 8 deep and serves about 0.94 endpoints per microsecond,
-as the base tables do at 120 MHz (plan.rst, section 18.4). The bench held
-512 participants and 1,024 endpoints at once, each found by a later lookup
-or match (signoff-35). ``tready`` rises about 1,036 cycles after a
-power-up core reset, against 524 in 3.1, and a warm refresh takes about
-twice as long as in 3.1; the packet buffer waits for ``tready`` as before.
+as the base tables do at 120 MHz (plan.rst, section 18.4). Up to one
+endpoint-port cycle in four goes to the scrub while a pass reads the
+endpoint table, and the rate then falls to about 0.70 endpoints per
+microsecond. The bench held 512 participants and 1,024 endpoints at once,
+each found by a later lookup or match (signoff-35). ``tready`` goes high
+1,038 cycles after ``rst_core_n`` rises for a power-up clear, against 526
+in 3.1, and 2,576 cycles or more after it for a warm refresh, about twice
+as long as in 3.1. The packet buffer waits for ``tready`` as before.
 
 19.4 Power
 ----------

@@ -192,9 +192,12 @@ that may still arrive, which happens only while ``m_axis_verdict_tready`` is
 held low. The FIFO holds 32 records, and ``tready`` stays high while more than
 7 entries remain free after counting every record already stored or still in
 flight, because up to 7 records can follow from beats accepted before
-``tready`` falls. Discovery, matching and configuration never lower ``tready``,
-and with ``m_axis_verdict_tready`` held high the ingress takes one beat per
-cycle (8.53 Gb/s at 133 MHz, 7.68 Gb/s at 120 MHz). Under a sustained
+``tready`` falls. A record counts from when the parser hands it to the
+checker. With ``m_axis_verdict_tready`` held low the ingress therefore takes
+the beats of 25 to 32 records, and the exact number is not specified.
+Discovery, matching and configuration never lower ``tready``, and with
+``m_axis_verdict_tready`` held high the ingress takes one beat per cycle
+(8.53 Gb/s at 133 MHz, 7.68 Gb/s at 120 MHz). Under a sustained
 source-prefix load (a new source prefix every three beats), ``tready`` can
 be low for one cycle so that table maintenance keeps its share of the
 participant port.
@@ -249,11 +252,13 @@ and are decided first. The fragment offset then decides the outcome:
   holds passes as not DDS.
 
   1. The IPv4 payload is shorter than 12 bytes, so the fragment ends before
-     the first four bytes of the UDP payload.
+     the first four bytes of the UDP payload. This condition is decided
+     before the UDP header is read.
   2. The UDP destination port is 7390. Nothing of the fragment is executed,
      and it is neither accepted nor refused as a configuration frame.
-  3. The UDP payload begins with 'RTPS'. The fragment gives no check
-     records, and no announcement reaches the tables.
+  3. The UDP payload, taken as long as the UDP length gives it, begins with
+     'RTPS'. The fragment gives no check records, and no announcement
+     reaches the tables.
 
 Large DDS samples must be sent as DATA_FRAG submessages in unfragmented
 datagrams.
@@ -270,7 +275,8 @@ after the end of this header, rounded up to a 4-byte boundary when the value
 is not a multiple of 4. A value of 0 means that the submessage extends to the
 end of the message, except for PAD (``0x01``) and INFO_TS (``0x09``), where it
 means a body of length 0. A submessage that extends past the UDP payload makes
-the frame malformed.
+the frame malformed. Fewer than 4 bytes after the last submessage are
+ignored.
 
 The parser acts on three submessage ids and skips all others:
 
@@ -538,7 +544,8 @@ boundary counted from the start of the serialized payload. The list ends at
 PID_SENTINEL (``0x0001``). Unknown pids are skipped. A parameter that runs
 past the submessage makes the frame malformed, and the announcement is
 ignored. A list that ends with the submessage but without PID_SENTINEL makes
-the announcement ignored and the frame is not malformed.
+the announcement ignored and the frame is not malformed. Fewer than 4 bytes
+left where a parameter would start end the list in the same way.
 
 The parameters that are read are listed below (OMG DDSI-RTPS 2.3, section
 9.6.2.2.2).
@@ -593,6 +600,8 @@ parameter makes the announcement ignored.
 An SPDP announcement without PID_PARTICIPANT_GUID is ignored. Otherwise it
 gives the participant table a prefix, a locator and a lease:
 
+* The prefix is the first 12 bytes of PID_PARTICIPANT_GUID, whatever the
+  source prefix of the message.
 * The locator is the first UDPv4 default unicast locator whose address equals
   the frame's IPv4 source, else the first UDPv4 default unicast locator, else
   the IPv4 source with port 0.
@@ -888,10 +897,11 @@ bits ``[47 - 6k : 42 - 6k]`` of it in bits 189:184, so slot 0 holds bits
   participant with good parity is set to ``now_ms + 60000``
   (``WARM_GRACE_MS``). Slots with bad parity are left to the next walk.
 
-``s_axis_ingress_tready`` stays low until either has ended. The power-up clear
-ends 524 cycles after the core reset is released (8 signature reads and 512
-clear cycles), and the warm refresh takes 1,297 to about 1,550 cycles. The
-testbench must wait for ``tready`` rather than count cycles.
+``s_axis_ingress_tready`` stays low until either has ended. Counted from the
+rise of ``rst_core_n``, it goes high after 526 cycles for a power-up clear (8
+signature reads and 512 clear cycles) and after 1,296 to about 1,550 cycles
+for a warm refresh. The testbench must wait for ``tready`` rather than count
+cycles.
 
 8. Configuration Channel
 ========================
@@ -1080,7 +1090,8 @@ They are read with READ_COUNTER. The counters are listed below.
    * - 12
      - ``CNT_FRAGMENT``
      - a UDP fragment dropped (offset 1, or a first fragment to the
-       configuration port, carrying RTPS or shorter than 12 bytes of UDP)
+       configuration port, carrying RTPS or with fewer than 12 bytes of
+       IPv4 payload)
    * - 13
      - ``CNT_RESET_CUT``
      - the frame discarded after a core reset

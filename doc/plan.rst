@@ -1321,15 +1321,16 @@ The SRAMs take 5.38 mW of it.
 the ways that may be live in any of its sets: none, way 0, ways 0 and 1,
 or all four. A check enables only those ways, none for an empty group,
 and its hit is masked with the ways read, since a macro left disabled holds
-its last output. Installs write the first free way, so a set with one or
-two permits reads one or two ways. An install raises its group's code. The
-scrub reads the sets in order and stores a group's code from its eight
-reads, together with any install that raised the group meanwhile. The
-start-up clear sets every code to none, and a core reset sets every code
-to all four ways, because a warm reset keeps the table. The codes take 128
-flops in two banks, each behind a clock gate that opens only on an update.
-A code per set took 1,024 flops and raised the band to 73 % at the
-floorplan, so the codes were kept per group of eight.
+its last output, and so does a macro in a write cycle. Installs write the
+first free way, so a set with one or two permits reads one or two ways. An
+install raises its group's code. The scrub reads the sets in order and
+stores a group's code from its eight reads, together with any install that
+raised the group meanwhile. The start-up clear sets every code to none,
+and a core reset sets every code to all four ways, because a warm reset
+keeps the table. The codes take 128 flops in two banks, each behind a clock
+gate that opens only on an update. A code per set took 1,024 flops and
+raised the band to 73 % at the floorplan, so the codes were kept per group
+of eight.
 
 The function does not change because a check needs only a valid way whose
 word equals its key. A way outside the code holds no valid word, so
@@ -1549,10 +1550,11 @@ writers can be admitted with static permits.
 
 The power-up clear writes addresses 0 to 1,023 of every endpoint and permit
 macro and 0 to 511 of the participant macros in parallel, in 1,024 cycles,
-so ``tready`` rises about 1,036 cycles after the core reset is released. The
-warm refresh and the lease walk visit 512 slots, about twice as long as in
-3.1. The testbench waits for ``tready`` and derives every wait from the
-package.
+so ``tready`` goes high 1,038 cycles after ``rst_core_n`` rises. The warm
+refresh and the lease walk visit 512 slots, about twice as long as in 3.1,
+and a warm refresh holds ``tready`` low for 2,576 cycles or more from the
+rise of ``rst_core_n``. The testbench waits for ``tready`` and derives every
+wait from the package.
 
 A scrub pass visits 1,024 endpoint entries and 1,024 permit sets. Each
 valid entry and way costs one read of the participant slot that it names.
@@ -1588,34 +1590,39 @@ and its cost in ``tready`` cycles restated.
 -------------------------------------
 
 A queued endpoint leaves after one wrap of the scan, which takes
-``EP_ENTRIES`` steps whatever the top of the written entries, and the scrub
-takes at most one step in 16. The queue is 8 deep in 4.0 (requirement 5
-allows 4 to 12), so the service rate per microsecond is that of the base
-table at the same clock, as listed below.
+``EP_ENTRIES`` steps whatever the top of the written entries, about
+``EP_ENTRIES`` cycles on idle ports. The scrub goes first on the endpoint
+port (section 2.2), and up to one endpoint-port cycle in four goes to it
+while a pass reads the endpoint table (a read and three cycles to its data).
+A wrap then takes up to 4/3 x ``EP_ENTRIES`` cycles. The queue is 8 deep in
+4.0 (requirement 5 allows 4 to 12), so the service rate per microsecond is
+that of the base table at the same clock. The service of a full queue at
+120 MHz is listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 16 10 22 28 24
 
    * - Level
      - Queue
-     - Wrap
-     - Time at 120 MHz
-     - Records per us
+     - Wrap, idle ports
+     - Wrap while a pass reads the endpoint table
+     - Records per us, idle / in a pass
    * - 3.1 (base)
      - 4
-     - 512 steps
-     - 4.27 us
-     - 0.94
+     - 512 cycles, 4.27 us
+     - up to 683 cycles, 5.69 us
+     - 0.94 / 0.70
    * - 4.0 (large)
      - 8
-     - 1,024 steps
-     - 8.53 us
-     - 0.94
+     - 1,024 cycles, 8.53 us
+     - up to 1,365 cycles, 11.38 us
+     - 0.94 / 0.70
 
-At 133 MHz release 3.1 serves 1.04 records per microsecond. A full queue
-refuses the announcement and drops its frame, so the reliable SEDP writer
-sends it again. The burst run's refusals show the rate.
+At 133 MHz release 3.1 serves 1.04 records per microsecond, and about 0.78
+while a pass reads the endpoint table. A full queue refuses the announcement
+and drops its frame, so the reliable SEDP writer sends it again. The burst
+run's refusals show the rate.
 
 18.5 Read Path at 8.333 ns
 --------------------------
