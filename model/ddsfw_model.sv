@@ -221,12 +221,14 @@ package ddsfw_model_pkg;
     pending_effect pending[int];
     exp_reply    reply;
 
+    // First octet of the beat with a tkeep fault in the next frame, or -1
+    int          keep_fault_at;
+
     // last frame, for a tkeep fault found after it was processed
     int          frame_size;
     int          frame_ip_at;
     bit          frame_ether_ipv4;
     int          frame_ip_end;
-    int          frame_not_dds_at;
     bit          frame_malformed;
     bit          frame_truncated;
     bit          frame_fragment;
@@ -235,6 +237,7 @@ package ddsfw_model_pkg;
 
     function new();
       verbose = 1'b0;
+      keep_fault_at = -1;
       power_up();
     endfunction
 
@@ -927,7 +930,8 @@ package ddsfw_model_pkg;
       pending_effect effect;
       pending_effect effects[$];
       int status;
-      int not_dds_at;
+      int payload_length;
+      int keep_stop;
       bytes_t payload;
 
       reply = null;
@@ -951,7 +955,7 @@ package ddsfw_model_pkg;
 
       seen = f.size();
       applied_ends.delete();
-      not_dds_at = -1;
+      keep_stop = (keep_fault_at >= 0) ? keep_fault_at + 6 : -1;
 
       // Ethernet. A frame that ends before its EtherType is not DDS.
       pos = 12;
@@ -965,9 +969,6 @@ package ddsfw_model_pkg;
       ip_at = pos + 2;
       ether_ipv4 = (ethertype == 16'h0800);
       not_dds = !ether_ipv4;
-      if (!ether_ipv4) begin
-        not_dds_at = ip_at;
-      end
       ip_read = ether_ipv4 && (ip_at + 4 <= seen);
 
       // IPv4. The total length counts once its first word is read, also for
@@ -982,7 +983,6 @@ package ddsfw_model_pkg;
           fragment = {f[ip_at + 6], f[ip_at + 7]};
           if (f[ip_at + 9] != 8'd17) begin
             not_dds = 1'b1;
-            not_dds_at = ip_at + 12;
           end else if (fragment[13] || fragment[12:0] != 0) begin
             fragmented = 1'b1;
           end
@@ -1028,7 +1028,12 @@ package ddsfw_model_pkg;
             end else if (config_mode == CONFIG_REFUSE) begin
               count(CNT_CONFIG_REFUSED);
             end else begin
-              configure(f, msg_at, udp_length - 8);
+              // A tkeep fault ends the commands behind its beat
+              payload_length = udp_length - 8;
+              if (keep_stop >= 0 && keep_stop - msg_at < payload_length) begin
+                payload_length = (keep_stop > msg_at) ? keep_stop - msg_at : 0;
+              end
+              configure(f, msg_at, payload_length);
               if (config_mode == CONFIG_ACCEPT) begin
                 count(CNT_CONFIG_OK);
               end
@@ -1037,7 +1042,6 @@ package ddsfw_model_pkg;
           end else if (msg_end - msg_at < 4 ||
                        {f[msg_at], f[msg_at + 1], f[msg_at + 2], f[msg_at + 3]} != 32'h5254_5053) begin
             not_dds = 1'b1;
-            not_dds_at = msg_at + 4;
           end else if (msg_at + 8 > seen) begin
             malformed = (seen >= ip_end);
           end else if (msg_end - msg_at < 20 || f[msg_at + 4] != 8'd2) begin
@@ -1093,8 +1097,10 @@ package ddsfw_model_pkg;
                   end
                 end
 
-                // Discovery payload of a DATA that arrived whole
+                // Discovery payload of a DATA that arrived whole, ahead of
+                // any tkeep fault
                 if (!malformed_sub && id == SUB_DATA && flags[2] && sub_end <= f.size() &&
+                    (keep_stop < 0 || sub_end <= keep_stop) &&
                     (writer == EID_SPDP_WRITER || writer == EID_SEDP_PUB ||
                      writer == EID_SEDP_SUB)) begin
                   payload_at = sub_at + 8 + get16(f, sub_at + 6, flags[0]);
@@ -1144,8 +1150,9 @@ package ddsfw_model_pkg;
       end
 
       // Frame-level outcome. Counters 10 and 11 count apart, so a frame that
-      // is malformed and ends before its IPv4 total length counts in both.
-      truncated = !not_dds && ((ether_ipv4 && !ip_read) || (ip_read && seen < ip_end));
+      // is malformed and ends before its IPv4 total length counts in both,
+      // and a frame that is not DDS is truncated all the same.
+      truncated = (ether_ipv4 && !ip_read) || (ip_read && seen < ip_end);
       frame_drop = malformed || truncated || fragment_drop || config_drop;
       if (malformed) begin
         count(CNT_MALFORMED);
@@ -1160,7 +1167,6 @@ package ddsfw_model_pkg;
       frame_ip_at      = ip_at;
       frame_ether_ipv4 = ether_ipv4;
       frame_ip_end     = ip_read ? ip_end : -1;
-      frame_not_dds_at = not_dds ? not_dds_at : -1;
       frame_malformed  = malformed;
       frame_truncated  = truncated;
       frame_fragment   = fragment_drop && !malformed && !truncated;
@@ -1228,8 +1234,9 @@ package ddsfw_model_pkg;
     // malformed. It is still truncated when its EtherType showed IPv4 and the
     // fault came before the IPv4 first word, or when the total length that
     // was read exceeds the frame. The kept lanes of a ragged last beat must
-    // count the octets sent, and no announcement that was applied may reach
-    // the faulty beat.
+    // count the octets sent. An announcement that runs on past the faulty
+    // beat was ignored by process_frame, and none that was applied may end
+    // in that beat.
     function void spoil_keep(ref exp_records_t records, input int from_offset);
       int last;
       int seen;
@@ -1237,9 +1244,8 @@ package ddsfw_model_pkg;
       bit truncated;
       seen = from_offset + 6;
       ip_read = frame_ether_ipv4 && frame_ip_at + 4 <= seen && frame_ip_end >= 0;
-      truncated = !(frame_not_dds_at >= 0 && frame_not_dds_at <= seen) &&
-                  ((frame_ether_ipv4 && frame_ip_at <= seen && !ip_read) ||
-                   (ip_read && frame_size < frame_ip_end));
+      truncated = (frame_ether_ipv4 && frame_ip_at <= seen && !ip_read) ||
+                  (ip_read && frame_size < frame_ip_end);
       foreach (applied_ends[i]) begin
         if (applied_ends[i] > from_offset) begin
           $error("model: a tkeep fault at octet %0d falls in an applied announcement", from_offset);

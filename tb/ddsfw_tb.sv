@@ -65,6 +65,15 @@ module ddsfw_tb;
   localparam int     INSTALL_WAIT      = 16 * EP_ENTRIES;
   localparam int     POLL_CYCLES       = 4_000;
 
+  // The cut run's power-up clear is cut by a core reset, and the start-up
+  // behind it must clear the tables again. CLEAR_LEARNED participants are
+  // then learned. A scrub pass over tables without endpoints or permits
+  // takes four cycles an address, and two ticks QUIET_PASS_CYCLES apart
+  // leave it half as long again.
+  localparam int     CLEAR_CUT_CYCLES  = 100;
+  localparam int     CLEAR_LEARNED     = 60;
+  localparam int     QUIET_PASS_CYCLES = 6 * (EP_ENTRIES + PERMIT_SETS);
+
   // ---------------------------------------------------------------------------
   // Ports
   // ---------------------------------------------------------------------------
@@ -315,7 +324,9 @@ module ddsfw_tb;
     m.tolerant = item.tolerant;
     m.config_mode = item.config_mode;
     was_cut = m.cut_pending;
+    m.keep_fault_at = (item.bad_keep_beat >= 0) ? 8 * item.bad_keep_beat : -1;
     records = m.process_frame(item.bytes, item.tag);
+    m.keep_fault_at = -1;
     if (item.bad_keep_beat >= 0 && !was_cut) begin
       m.spoil_keep(records, 8 * item.bad_keep_beat);
     end
@@ -1093,7 +1104,12 @@ module ddsfw_tb;
   // The first frame after every core reset is discarded by the ingress. The
   // power-up clear writes one address of each single-port macro a cycle, so
   // tready cannot rise before CLEAR_WORDS cycles have passed.
-  task automatic power_up();
+  //
+  // With cut_clear a core reset falls CLEAR_CUT_CYCLES into the clear. The
+  // signature is then not yet whole, so the next start-up clears again, and
+  // tready must rise before 2 x CLEAR_WORDS cycles, where a warm refresh
+  // would take longer.
+  task automatic power_up(bit cut_clear);
     longint released;
     rst_core_n = 1'b1;
     rst_pt_n = 1'b1;
@@ -1105,10 +1121,22 @@ module ddsfw_tb;
     released = cycle;
     @(negedge clk_pt);
     rst_pt_n = 1'b1;
+    if (cut_clear) begin
+      idle(CLEAR_CUT_CYCLES);
+      if (in_tready !== 1'b0) begin
+        fail("tready is not low inside the power-up clear");
+      end
+      core_reset_pulse(3);
+      released = cycle;
+    end
     wait_startup();
     if (cycle - released < CLEAR_WORDS) begin
       fail($sformatf("tready rose %0d cycles after the power-up reset, inside a clear of %0d words",
                      cycle - released, CLEAR_WORDS));
+    end
+    if (cut_clear && cycle - released >= 2 * CLEAR_WORDS) begin
+      fail($sformatf("tready rose %0d cycles after a core reset inside the clear, %s",
+                     cycle - released, "the time of a warm refresh rather than a clear"));
     end
     send(frames::raw_frame(16'h0806, 60));
     drain();
@@ -2255,6 +2283,8 @@ module ddsfw_tb;
     parse_short_otiq(a, wa, wb);
     parse_counters(a, wa, wb);
     parse_random(a, wa, wb, RANDOM_FRAMES);
+    parse_cut_not_dds(a);
+    parse_keep_announcements(a);
     gap_percent = 0;
     verdict_ready_percent = 100;
   endtask
@@ -2422,6 +2452,79 @@ module ddsfw_tb;
     frames::put_octets(more, s.data_sub(wb, 3));
     bytes = s.message(a, more);
     fault_case("runaway inline QoS list, cut behind a later writer ID", bytes[0:data_end + 19], -1, 1, 1);
+  endtask
+
+  // Frames that are not DDS, cut after 70 of the 122 octets of their IPv4
+  // total length, count as truncated all the same
+  task automatic parse_cut_not_dds(part_t a);
+    octets_t text;
+    net_t n;
+    for (int i = 0; i < 80; i++) begin
+      text.push_back(8'h61 + 8'(i % 26));
+    end
+    n = stimulus::net_from(a, a.ip, a.port);
+    n.protocol = 8'd6;
+    n.cut = 52;
+    fault_case("TCP, cut", frames::udp_frame(n, text), -1, 0, 1);
+    n = frames::default_net(a.ip, a.port, 32'h0A63_0001, 16'd9999);
+    n.cut = 52;
+    fault_case("UDP to port 9999 without RTPS, cut", frames::udp_frame(n, text), -1, 0, 1);
+  endtask
+
+  // Beat ahead of the one that holds the PID_SENTINEL at the end of a frame
+  function automatic int beat_before_sentinel(octets_t bytes);
+    int at;
+    at = bytes.size() - 4;
+    if (!({bytes[at], bytes[at + 1]} inside {16'h0001, 16'h0100}) || bytes[at + 2] != 8'h00 ||
+        bytes[at + 3] != 8'h00) begin
+      fail("bench: the frame does not end with PID_SENTINEL");
+    end
+    return at / 8 - 1;
+  endfunction
+
+  // An SPDP and an SEDP announcement whose parameter list runs on past a
+  // beat with a bad tkeep, the beat ahead of PID_SENTINEL. The parse stops
+  // behind that beat, so the announcement is cut and neither reaches the
+  // tables. The SEDP writer is compatible with the stored reader of b.
+  task automatic parse_keep_announcements(part_t a);
+    logic [7:0] keeps[4] = '{8'h00, 8'h0F, 8'hFE, 8'h7F};
+    part_t fresh[4];
+    logic [31:0] writers[4];
+    octets_t bytes;
+    logic [31:0] start[COUNTERS];
+    int counted[$];
+    string name;
+
+    counted = '{CNT_MALFORMED, CNT_TRUNCATED, CNT_PART_LEARNED, CNT_EP_STORED};
+    read_some(counted);
+    start = seen_counter;
+    foreach (keeps[k]) begin
+      fresh[k] = s.make_part(1, 24 + k);
+      bytes = s.spdp(fresh[k]);
+      send_bad_keep(bytes, beat_before_sentinel(bytes), keeps[k]);
+      state_named($sformatf("SPDP list past a tkeep of %h", keeps[k]), 1'b0, REASON_FRAME);
+      writers[k] = stimulus::writer(24'h0A_0D31 + 24'(k));
+      bytes = s.sedp(a, stimulus::endpoint(a, writers[k], "Lamp", -1, -1, -1), 1'b1);
+      send_bad_keep(bytes, beat_before_sentinel(bytes), keeps[k]);
+      state_named($sformatf("SEDP list past a tkeep of %h", keeps[k]), 1'b0, REASON_FRAME);
+    end
+    settle();
+
+    // Neither the participants nor the writers are known
+    foreach (keeps[k]) begin
+      send(s.one(fresh[k], EID_MESSAGE_W));
+      state_named($sformatf("participant of the SPDP list past a tkeep of %h", keeps[k]), 1'b0,
+                  REASON_UNKNOWN);
+      send(s.one(a, writers[k]));
+      state_named($sformatf("writer of the SEDP list past a tkeep of %h", keeps[k]), 1'b0,
+                  REASON_NO_PERMIT);
+    end
+    read_some(counted);
+    name = "announcements past a bad tkeep";
+    check_count(name, CNT_MALFORMED, start[CNT_MALFORMED], 8);
+    check_count(name, CNT_TRUNCATED, start[CNT_TRUNCATED], 0);
+    check_count(name, CNT_PART_LEARNED, start[CNT_PART_LEARNED], 0);
+    check_count(name, CNT_EP_STORED, start[CNT_EP_STORED], 0);
   endtask
 
   // Random frames of one to four submessages from a known participant: user
@@ -3384,6 +3487,7 @@ module ddsfw_tb;
     a = s.make_part(1, 80);
     b = s.make_part(2, 81);
     wa = stimulus::writer(24'h0A_8001);
+    cut_after_clear();
     learn('{a, b});
     connect(a, wa, b, stimulus::reader(24'h0B_8002), "Cut");
 
@@ -3466,6 +3570,55 @@ module ddsfw_tb;
     idle(3_000);
     send(s.one(a, wa));
     drain();
+  endtask
+
+  // Power-up of the cut run, whose clear a core reset cut. Each participant
+  // takes a first candidate slot of its own, so none can be refused, and
+  // the scrub pass of the next tick finds no word with bad parity or stale.
+  task automatic cut_after_clear();
+    bit taken[SLOT_SPACE];
+    part_t p;
+    logic [31:0] start[COUNTERS];
+    int counted[$];
+    int saved_period;
+    string name;
+
+    counted = '{CNT_PART_LEARNED, CNT_PART_REFUSED, CNT_PARITY, CNT_SCRUB_CLEARED,
+                CNT_SCRUB_OVERRUN};
+    read_some(counted);
+    start = seen_counter;
+    foreach (taken[i]) begin
+      taken[i] = 1'b0;
+    end
+
+    // Participants in first candidate slots of their own
+    for (int i = 0; i < CLEAR_LEARNED; i++) begin
+      p = s.make_part(5, 1 + i);
+      while (taken[candidate(p.prefix, 0)]) begin
+        p = s.make_part(5, 1 + i);
+      end
+      taken[candidate(p.prefix, 0)] = 1'b1;
+      send(s.spdp(p));
+    end
+    drain();
+    idle(100);
+
+    // A scrub pass between two ticks
+    saved_period = tick_period;
+    tick_period = QUIET_PASS_CYCLES;
+    tick_limit = tick_count + 2;
+    tick_origin = cycle + 10 - tick_period;
+    wait_tick(tick_limit, 2);
+    tick_origin = NO_TICKS;
+    tick_limit = 32'h7FFF_FFFF;
+    tick_period = saved_period;
+    read_some(counted);
+    name = "start-up behind a core reset inside the power-up clear";
+    check_count(name, CNT_PART_LEARNED, start[CNT_PART_LEARNED], CLEAR_LEARNED);
+    check_count(name, CNT_PART_REFUSED, start[CNT_PART_REFUSED], 0);
+    check_count(name, CNT_PARITY, start[CNT_PARITY], 0);
+    check_count(name, CNT_SCRUB_CLEARED, start[CNT_SCRUB_CLEARED], 0);
+    check_count(name, CNT_SCRUB_OVERRUN, start[CNT_SCRUB_OVERRUN], 0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3646,6 +3799,46 @@ module ddsfw_tb;
     drain();
     reply_ready_percent = 100;
     config_wildcard(a);
+    config_bad_keep();
+  endtask
+
+  // Two wildcard permits in one frame with a bad tkeep on beat 6, inside the
+  // first command (payload octets 42 to 69 and 70 to 97). The parse stops
+  // behind that beat, so the first command is cut, which makes it bad, and
+  // the second never runs. Both prefixes are unknown to the table.
+  task automatic config_bad_keep();
+    logic [7:0] keeps[4] = '{8'h00, 8'h0F, 8'hFE, 8'h7F};
+    logic [31:0] writer;
+    part_t first;
+    part_t second;
+    octets_t commands;
+    logic [31:0] start[COUNTERS];
+    int counted[$];
+
+    writer = stimulus::writer(24'h0D_0101);
+    counted = '{CNT_MALFORMED, CNT_CONFIG_BAD};
+    read_some(counted);
+    start = seen_counter;
+    foreach (keeps[k]) begin
+      first = s.make_part(4, 1 + 2 * k);
+      second = s.make_part(4, 2 + 2 * k);
+      commands.delete();
+      frames::put_write_permit(commands, 8'd1, 1'b1, first.prefix, WILDCARD_EID, first.ip, first.port);
+      frames::put_write_permit(commands, 8'd2, 1'b1, second.prefix, WILDCARD_EID, second.ip,
+                               second.port);
+      send_bad_keep(stimulus::config_frame(commands), 6, keeps[k]);
+      state_named_bare($sformatf("two permits with a tkeep of %h on beat 6", keeps[k]), 1'b0,
+                       REASON_FRAME);
+      drain();
+      send(s.one(first, writer));
+      state_named($sformatf("first permit, cut by a tkeep of %h", keeps[k]), 1'b0, REASON_UNKNOWN);
+      send(s.one(second, writer));
+      state_named($sformatf("second permit, behind a tkeep of %h", keeps[k]), 1'b0, REASON_UNKNOWN);
+      drain();
+    end
+    read_some(counted);
+    check_count("permits with a bad tkeep", CNT_MALFORMED, start[CNT_MALFORMED], 4);
+    check_count("permits with a bad tkeep", CNT_CONFIG_BAD, start[CNT_CONFIG_BAD], 4);
   endtask
 
   // Wildcard static permits, writer entity ID 0, for a participant that is
@@ -4282,7 +4475,7 @@ module ddsfw_tb;
     $display("test %s seed %0d clk_core %0.3f ns, %0d slots, %0d entries, %0d sets", test_name,
              seed, period_ns, PART_SLOTS, EP_ENTRIES, PERMIT_SETS);
     check_hashes();
-    power_up();
+    power_up(test_name == "cut");
     foreach (tests[i]) begin
       if (tests[i] == test_name) begin
         test_index = i;

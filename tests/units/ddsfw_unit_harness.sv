@@ -360,6 +360,62 @@ module ddsfw_unit_harness;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Core reset between edges
+  // ---------------------------------------------------------------------------
+
+  // The registers that drive the SRAM pins have no reset and load their
+  // next_* inputs on rising edges of clk_core, and the permit macros' enable
+  // is built from them and kind_a at the large size. While a bench watches
+  // them, each change of one of these with rst_core_n low, in a time step
+  // without a rising edge, is recorded by name. Such a change reached the
+  // inputs between edges, where it can meet a flop's setup window.
+  bit      pins_watched = 1'b0;
+  realtime last_rise    = -1.0;
+  string   pins_moved[$];
+
+  always @(posedge clk_core) last_rise = $realtime;
+
+  function automatic void pin_moved(string name);
+    if (pins_watched && rst_core_n !== 1'b1 && $realtime != last_rise) begin
+      note($sformatf("%s changed at %0.3f ns, between rising edges of clk_core", name, $realtime));
+      if (!(name inside {pins_moved})) pins_moved.push_back(name);
+    end
+  endfunction
+
+`define UNIT_PIN_WATCH(table, signal) \
+  always @(dut.u_tables.table.signal) pin_moved(`"table.signal`");
+
+  `UNIT_PIN_WATCH(u_participants, next_enable)
+  `UNIT_PIN_WATCH(u_participants, next_write)
+  `UNIT_PIN_WATCH(u_participants, next_address)
+  `UNIT_PIN_WATCH(u_participants, next_data)
+  `UNIT_PIN_WATCH(u_participants, next_mask_rest)
+  `UNIT_PIN_WATCH(u_participants, next_mask_parity)
+  `UNIT_PIN_WATCH(u_participants, next_mask_spare)
+  `UNIT_PIN_WATCH(u_participants, next_mask_deadline)
+  `UNIT_PIN_WATCH(u_endpoints, next_enable)
+  `UNIT_PIN_WATCH(u_endpoints, next_write)
+  `UNIT_PIN_WATCH(u_endpoints, next_address)
+  `UNIT_PIN_WATCH(u_endpoints, next_data)
+  `UNIT_PIN_WATCH(u_permits, next_enable)
+  `UNIT_PIN_WATCH(u_permits, next_write)
+  `UNIT_PIN_WATCH(u_permits, next_address)
+  `UNIT_PIN_WATCH(u_permits, next_data)
+  `UNIT_PIN_WATCH(u_permits, way_enable)
+
+`undef UNIT_PIN_WATCH
+
+  // Asserts the core reset a fifth of a cycle after the falling edge, holds
+  // it for the given cycles and releases it on a falling edge
+  task automatic reset_between_edges(int low_cycles);
+    #(CORE_PERIOD_NS * 0.2);
+    pins_watched = 1'b1;
+    rst_core_n   = 1'b0;
+    idle(low_cycles);
+    rst_core_n   = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Tick
   // ---------------------------------------------------------------------------
 
@@ -530,6 +586,15 @@ module ddsfw_unit_harness;
     end
     check($sformatf("counters%s read", listed), whole,
           $sformatf("%0d reply words for %0d reads", replies.size(), indices.size()));
+  endtask
+
+  // Start-up behind a core reset, and the frame that it discards. Records
+  // and replies of frames cut by the reset are dropped first.
+  task automatic restart(output int cycles);
+    records.delete();
+    replies.delete();
+    release_reset(cycles);
+    open_ingress();
   endtask
 
   function automatic void check_increase(string name, int index, logic [31:0] first, logic [31:0] second,

@@ -26,6 +26,9 @@ GOOD_RUNS = [
     ("announce", "runaway", ["+case=runaway"]),
     ("announce", "cut", ["+case=cut"]),
     ("announce", "inline", ["+case=inline"]),
+    ("pins", "scrub", ["+case=scrub"]),
+    ("pins", "install", ["+case=install"]),
+    ("pins", "spdp", ["+case=spdp"]),
 ]
 
 # Each bad run spoils its input and must fail these checks and no other
