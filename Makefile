@@ -278,7 +278,6 @@ finish: layout-final layout-eco handoff
 OWN_CHECKS := "units units-bad" \
               "units units-bad UNITS_DEFINES=" \
               "equiv NETLIST=$(LAYOUT_DIR)/final.v EQUIV_DIR=$(BUILD)/equiv_final" \
-              "equiv-3.1" \
               "scan-sim scan-sim-bad SCAN_NETLIST=$(LAYOUT_DIR)/final.v" \
               "xcheck xcheck-bad" \
               "check-floorplan check-floorplan-bad" \

@@ -20,7 +20,9 @@ release 3.0. Rows 56 to 60 come from the review of the plan of release
 3.1, the low-power derivative, rows 61 to 64 from a review of release 3.0
 as released, and rows 65 to 68 from the trials of release 3.1. Rows 69 to
 73 come from the review of the plan of release 4.0, the large-table
-derivative, and rows 74 to 76 from a review of release 3.1 as released.
+derivative, rows 74 to 76 from a review of release 3.1 as released, and
+rows 77 to 79, with the correction of row 14, from a review of release 4.0
+as released.
 Every fix
 is part of the specification in plan.rst and interface.rst, which now
 hold the change of release 1.1.
@@ -130,10 +132,16 @@ that covers it.
    * - 14
      - A core reset inside the SRAM hold window sends a write to a wrong row.
      - serious
-     - Registers that drive SRAM pins have no asynchronous reset.
-     - test=warm in simulation, passed. The hazard itself is covered by the
-       static hold timing of the SRAM-pin registers at both corners, which
-       passes in the closing run, signoff-5 (runs/signoff_closing.rst).
+     - Registers that drive SRAM pins have no reset, and every register
+       whose value reaches an SRAM pin takes a clocked copy of the core
+       reset, asserted two edges after ``rst_core_n`` falls, so no SRAM
+       input changes between edges. The ports take copies that the
+       asynchronous reset clears, and go quiet at once (plan.rst, section
+       7.2).
+     - Unit bench pins (scrub clear, install, SPDP write) at both sizes:
+       no SRAM-pin register input changes between edges while a core reset
+       falls between them. test=warm. Static timing covers the clocked
+       reset's paths at both corners.
    * - 15
      - A static permit cannot admit a writer of a refused participant.
      - serious
@@ -757,6 +765,30 @@ that covers it.
        placement margin rose to 0.50 ns, whose repair buffers such nets, and
        all 200 paths then lie within 5 % (worst 3.83 %).
      - ``make rc-correlate`` on signoff-33 and signoff-35
+   * - 77
+     - Release 4.0 review. A beat with a bad ``tkeep`` stopped the header
+       checks and the submessage walk but not the payload to the extractor
+       and the configuration unit, so an SPDP or SEDP list cut by it was
+       learned and a command behind it ran.
+     - serious
+     - The payload window ends in the view of the beat with the bad
+       ``tkeep``, as at the end of the frame.
+     - test=parse and test=config, each ``tkeep`` of ``8'h00``, ``8'h0F``,
+       ``8'hFE`` and ``8'h7F``.
+   * - 78
+     - Release 4.0 review. A core reset inside the power-up clear left the
+       signature, written in the clear's first eight cycles, over tables
+       not yet cleared, and the next start-up kept random words.
+     - serious
+     - The signature is written in the clear's last eight cycles.
+     - test=cut, a 3-cycle core reset 100 cycles into the clear.
+   * - 79
+     - Release 4.0 review. A frame cut before its IPv4 total length passed
+       uncounted when it was not UDP or not RTPS.
+     - serious
+     - Truncation is judged from the total length whatever the protocol,
+       in the RTL and the model.
+     - test=parse, a TCP frame and a UDP frame without RTPS, cut.
        (runs/large_signoff.rst).
 
 The throughput targets are covered by test=workload, which passes at

@@ -325,8 +325,12 @@ Each clock domain has its own active-low reset. Either reset can be asserted
 alone, at any time and without a running clock. It is released through a
 two-stage synchronizer in its domain, so that domain's clock must run for
 the release to take effect. The synchronized reset releases at the second
-rising edge of the clock after the port rises, and the logic acts from the
-third. The effect of each reset alone is listed below, and interface.rst,
+rising edge of the clock after the port rises, and the pass-through logic
+acts from the third. The core's ports go quiet at the assertion of
+``rst_core_n``, while the core logic is reset on a clock edge, the second
+after the assertion, and acts from the fifth edge after the release
+(interface.rst, section 11). Without a running clock the ports still go
+quiet at once, and the core logic is reset once the clock runs. The effect of each reset alone is listed below, and interface.rst,
 section 11, gives the behaviour of every port.
 
 .. list-table::
@@ -342,7 +346,7 @@ section 11, gives the behaviour of every port.
        replies, the eight static permits and the 32 counters
      - the SRAM tables and everything on ``clk_pt``
      - ``s_axis_ingress_tready`` stays low through start-up, and goes high
-       526 cycles after ``rst_core_n`` rises for a power-up clear and 1,296
+       528 cycles after ``rst_core_n`` rises for a power-up clear and 1,298
        to about 1,550 cycles after it for a warm refresh. The first frame is
        then discarded with a drop record.
    * - ``rst_pt_n``
@@ -1047,8 +1051,8 @@ endpoint-port cycle in four goes to the scrub while a pass reads the
 endpoint table, and the rate then falls to about 0.70 endpoints per
 microsecond. The bench held 512 participants and 1,024 endpoints at once,
 each found by a later lookup or match (signoff-35). ``tready`` goes high
-1,038 cycles after ``rst_core_n`` rises for a power-up clear, against 526
-in 3.1, and 2,576 cycles or more after it for a warm refresh, about twice
+1,040 cycles after ``rst_core_n`` rises for a power-up clear, against 528
+in the base tables, and 2,578 cycles or more after it for a warm refresh, about twice
 as long as in 3.1. The packet buffer waits for ``tready`` as before.
 
 19.4 Power

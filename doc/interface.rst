@@ -891,15 +891,16 @@ bits ``[47 - 6k : 42 - 6k]`` of it in bits 189:184, so slot 0 holds bits
 47:42.
 
 * When any of the eight spare fields differs, every word of every table is
-  written to zero and the signature is written into slots 0 to 7. This takes
-  512 cycles.
+  written to zero, and the signature is written into slots 0 to 7 in the
+  clear's last eight cycles. This takes 512 cycles. A core reset during the
+  clear leaves the signature wrong, so the next start-up clears again.
 * When all eight match, the tables are kept, and the deadline of every valid
   participant with good parity is set to ``now_ms + 60000``
   (``WARM_GRACE_MS``). Slots with bad parity are left to the next walk.
 
 ``s_axis_ingress_tready`` stays low until either has ended. Counted from the
-rise of ``rst_core_n``, it goes high after 526 cycles for a power-up clear (8
-signature reads and 512 clear cycles) and after 1,296 to about 1,550 cycles
+rise of ``rst_core_n``, it goes high after 528 cycles for a power-up clear (8
+signature reads and 512 clear cycles) and after 1,298 to about 1,550 cycles
 for a warm refresh. The testbench must wait for ``tready`` rather than count
 cycles.
 
@@ -1231,7 +1232,13 @@ before a write and part from after it.
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer. The synchronized reset releases at the second rising edge of
-the domain's clock after the port rises, and the logic acts from the third.
+the domain's clock after the port rises. The pass-through logic acts from
+the third. The core's ports go quiet at the assertion of ``rst_core_n``, but
+the logic behind them takes a clocked copy of the reset, which asserts at the
+second rising edge of ``clk_core`` after the port falls and releases at the
+fourth after it rises, so that no SRAM input changes between clock edges.
+The core logic acts from the fifth edge. Beats and records that it takes
+between the assertion and its own reset are lost with the rest.
 With ``scan_mode`` high the port drives the logic directly. A reset of one
 domain never affects the other domain's ports.
 
@@ -1262,7 +1269,7 @@ The behaviour of each port during and after a reset is listed below.
    * - ``tick_1ms``
      - ignored during the core reset
      - ``now_ms`` restarts at 0. Changes in the first 3 cycles after the
-       release are ignored, because they come from the synchronizer leaving
+       core logic's release are ignored, because they come from the synchronizer leaving
        its reset value.
    * - ``pt_in_data``
      - not sampled while ``rst_pt_n`` is asserted

@@ -398,8 +398,9 @@ things, while the ingress ``tready`` stays low:
 
 * Power-up clear. When the signature is wrong, the contents date from power-up.
   Every word of every table is written to zero, and the signature is written
-  back into slots 0 to 7. All macros are written in parallel, which takes 512
-  cycles.
+  into slots 0 to 7 in the last eight cycles of the clear, so that a clear cut
+  short by a reset leaves the signature wrong. All macros are written in
+  parallel, which takes 512 cycles.
 * Warm refresh. When the signature is right, the tables are kept, because SEDP
   is reliable and is not sent again to a filter that lost it. Every valid
   participant's deadline is moved forward by a fixed grace period, so that
@@ -458,12 +459,20 @@ transfer while the core is in reset or in start-up: ``tready`` and both output
 and including the first ``tlast``, because that frame's start was not seen,
 and gives that frame a drop record.
 
-The registers that drive SRAM pins have no asynchronous reset. An asynchronous
-clear of an address or control register could otherwise change an SRAM input
-inside the macro's hold window of a write in progress, and the write would
-reach a wrong row with correct parity, damaging the tables that a warm reset
-keeps. With plain flops the SRAM inputs change only on clock edges, where
-static timing covers hold.
+No SRAM input may change between clock edges, or a write in progress could
+reach a wrong row with correct parity and damage the tables that a warm reset
+keeps. The registers that drive SRAM pins therefore have no reset, and every
+register whose value reaches an SRAM pin, through those registers or through
+logic, takes a clocked copy of the core reset (``rst_n``). The reset
+synchronizer asserts that copy two rising edges after ``rst_core_n`` falls,
+through two more flops, and releases it two edges after its own release. A
+write already requested when the reset falls therefore completes cleanly,
+and none is issued while the reset is held. The ports must still go quiet at
+once, so ``tready`` and both output streams' ``tvalid`` and ``tlast`` come
+from copies of their registers that the asynchronous reset clears. Beats and
+records that the logic takes in the two edges before its own reset are lost
+with the rest. Static timing covers the
+clocked reset's paths to every flop it clears.
 
 A pass-through reset clears both stages to zero, which the packet buffer reads
 as an idle bus. The port-level behaviour of both resets is given in
@@ -1550,9 +1559,9 @@ writers can be admitted with static permits.
 
 The power-up clear writes addresses 0 to 1,023 of every endpoint and permit
 macro and 0 to 511 of the participant macros in parallel, in 1,024 cycles,
-so ``tready`` goes high 1,038 cycles after ``rst_core_n`` rises. The warm
+so ``tready`` goes high 1,040 cycles after ``rst_core_n`` rises. The warm
 refresh and the lease walk visit 512 slots, about twice as long as in 3.1,
-and a warm refresh holds ``tready`` low for 2,576 cycles or more from the
+and a warm refresh holds ``tready`` low for 2,578 cycles or more from the
 rise of ``rst_core_n``. The testbench waits for ``tready`` and derives every
 wait from the package.
 

@@ -585,9 +585,11 @@ The changes are listed below.
        fragment that is neither malformed nor truncated.
    * - ``tkeep`` fault
      - The parse stops behind the faulty beat, and every word that ends in
-       that beat is read. Truncation is judged again from the EtherType, the
-       IPv4 first word and the not-DDS decisions made up to that beat. An
-       announcement applied by the frame must end before the faulty beat.
+       that beat is read. Truncation is judged again from the EtherType and
+       the IPv4 first word read up to that beat. An announcement that runs
+       on past the faulty beat is ignored, and one applied by the frame must
+       end before it. The commands of a configuration frame end with the
+       faulty beat.
    * - Runaway list
      - The walk goes on. Later DATA are checked and counted, and later
        announcements are applied.
@@ -1346,6 +1348,83 @@ reason.
        a compatible pair requests an install, and a full set counts each
        refusal (section 7.5). Such a pair therefore counts once or twice by
        the position of the scan, where the model counted once.
+   * - Truncation in the model judged from the IPv4 total length alone,
+       also in a frame that is not DDS
+     - Counter 11 counts a frame that ends before its IPv4 total length
+       once, whatever else it is, and such a frame is dropped with reason 7
+       (interface.rst, section 4.3). The truncation rule is decided first
+       (section 4.1).
+   * - Parse run's TCP frame and UDP frame to port 9999 without RTPS, each
+       with an IPv4 total length of 122 octets and cut after 70
+     - By the truncation rule above. Each states a final drop with reason
+       7, counter 11 by 1 and counters 10 and 12 unchanged.
+   * - An announcement that runs on past a beat with a bad ``tkeep``
+       ignored by the model, and the commands of a configuration frame
+       ended with that beat. The testbench gives the model the faulty beat
+       before the frame.
+     - A bad ``tkeep`` stops the parse behind its own beat, and an
+       announcement that is itself cut is ignored (interface.rst, section
+       4.3). A command cut by the end of the payload is bad and ends the
+       command list (section 8.3).
+   * - Parse run's SPDP announcements of new participants and SEDP
+       announcements of writers of a known participant, compatible with a
+       stored reader, each with a ``tkeep`` of ``8'h00``, ``8'h0F``,
+       ``8'hFE`` and ``8'h7F`` on the beat ahead of the one that holds
+       PID_SENTINEL, then a built-in DATA of each participant and a DATA of
+       each writer
+     - By the ``tkeep`` rule above. Each cut frame states a final drop with
+       reason 7, the built-in DATA a drop with reason 5 and the writer's
+       DATA a drop with reason 6. Counter 10 rises by 8 and counters 11, 14
+       and 18 stay unchanged.
+   * - Config run's frames of two wildcard WRITE_PERMIT commands for
+       prefixes unknown to the table, payload octets 42 to 69 and 70 to 97,
+       with a ``tkeep`` of ``8'h00``, ``8'h0F``, ``8'hFE`` and ``8'h7F`` on
+       beat 6, then a DATA from each permit's address and port
+     - By the ``tkeep`` rule above. The payload ends inside the first
+       command, so the reply is the header with count 1 and the bad command
+       reply of index 1, and the second command never runs. Both DATA drop
+       with reason 5, and counters 10 and 31 rise by 1 for each frame.
+   * - Cut run's power-up clear cut by a core reset of 3 cycles,
+       ``CLEAR_CUT_CYCLES`` (100) cycles after the release. Then
+       ``CLEAR_LEARNED`` (60) participants, each in a first candidate slot
+       of its own, and two ticks ``QUIET_PASS_CYCLES`` apart, 6 x
+       (``EP_ENTRIES`` + ``PERMIT_SETS``), half as long again as a scrub
+       pass over tables without endpoints or permits (four cycles an
+       address).
+     - Either reset can be asserted alone at any time, and a start-up that
+       finds no valid signature clears the tables (integration.rst, section
+       6, interface.rst, section 7.6). A clear interrupted before its end
+       leaves no valid signature, so ``tready`` must rise within 2 x
+       ``CLEAR_WORDS`` cycles of the second release. A clear takes 528
+       cycles and a warm refresh 1,298 or more at the base size
+       (integration.rst, section 6), and 1,040 and 2,578 or more at the
+       large size (plan.rst, section 18.3). Counter 14 rises by 60, and
+       counters 16, 26, 27 and 28 stay unchanged. The testbench reaches
+       nothing inside the design, so the arrays start as the simulator
+       leaves them. They start at random in the simulator and in sign-off's
+       gate-level runs, and at zero in its RTL runs, where the start-up
+       time alone shows a warm refresh.
+   * - Unit bench ``ddsfw_pins_tb.sv``, variants scrub, install and spdp.
+       The harness records each change, with ``rst_core_n`` low and in a
+       time step without a rising edge of ``clk_core``, of the inputs of
+       every register that drives an SRAM pin (the ``next_*`` signals of
+       the participant, endpoint and permit tables) and of the permit
+       macros' enables (``way_enable``), which are combinational at the
+       large size. A core reset of 3 cycles falls a fifth of a cycle after
+       a falling edge, on a granted write: the scrub clear of a stale entry
+       and, one pass later, of a stale way beside a live one (scrub), the
+       install of a writer's permit behind its reader (install) and the
+       SPDP write of a new participant (spdp). Each case checks the grant
+       when the reset falls and that no pin input moved. After the warm
+       start the cut write is whole or absent, the live words are kept, and
+       a later pass, DATA or probe agrees with the table.
+     - A warm reset keeps the tables (interface.rst, section 7.6), and
+       either reset can be asserted at any time with no phase to the clock
+       (integration.rst, section 6). An input that changes between edges
+       can meet the setup window of a flop without reset, and the SRAM can
+       then take a wrong address or enable. The check has no bad run. On
+       commit 7178922 the RTL fails it in every case at both sizes, and no
+       other check fails.
 
 The allowance of counter 25 was tried on the discovery run with the earlier
 writer left in the full set and its check stated as a drop with reason 6.

@@ -140,5 +140,6 @@ set passthrough_chain      7
 set passthrough_flops      288
 set passthrough_stages     {*pass*stage_one* *pass*stage_two*}
 
-# First registers of the synchronizer wrappers
-set sync_first_stages      {*.stage1*}
+# First registers of the synchronizer wrappers. The core reset's clocked copy
+# samples the asynchronous reset at its third stage.
+set sync_first_stages      {*.stage1* *.stage3*}

@@ -463,7 +463,10 @@ power-runs-3.1: release-3.1-layout release31-views
 # The root's base design file (LEVEL=ddsfw_lp) is synthesized and proved
 # equal to the RTL of release 3.1 in the worktree, which shows that the
 # sizes taken from the package changed no base function. The settings of the
-# root's synthesis are copied with the RTL list of the worktree.
+# root's synthesis are copied with the RTL list of the worktree. The proof
+# holds at commit 122269e. Later commits change the base function with the
+# RTL mends that the README lists, so the target runs at that commit and is
+# not one of the own checks.
 EQUIV31_DIR := build/ddsfw_lp/equiv_3_1
 
 .PHONY: equiv-3.1

@@ -7,6 +7,7 @@ module ddsfw_checker
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              rst_port_n,
   input  logic                              scan_en,
 
   input  logic                              chk_valid,
@@ -460,6 +461,8 @@ module ddsfw_checker
   logic                 candidate_waits;
   logic                 refused;
   logic                 out_free;
+  logic                 out_valid;
+  logic                 out_last;
   logic                 load;
   logic                 out_pass;
   logic [2:0]           out_reason;
@@ -488,7 +491,7 @@ module ddsfw_checker
   assign candidate       = (fifo_count != '0) ? fifo_mem[fifo_rd] : decided;
   assign candidate_valid = (fifo_count != '0) | decide_valid;
   assign candidate_waits = candidate.await_ex & (done_count == '0);
-  assign out_free        = ~m_axis_verdict_tvalid | m_axis_verdict_tready;
+  assign out_free        = ~out_valid | m_axis_verdict_tready;
   assign load            = out_free & candidate_valid & ~candidate_waits;
   assign done_pop        = load & candidate.await_ex;
 
@@ -502,12 +505,29 @@ module ddsfw_checker
       fifo_wr               <= '0;
       fifo_rd               <= '0;
       fifo_count            <= '0;
-      m_axis_verdict_tvalid <= 1'b0;
-      m_axis_verdict_tlast  <= 1'b0;
+      out_valid             <= 1'b0;
+      out_last              <= 1'b0;
     end else begin
       fifo_wr    <= fifo_wr + FIFO_BITS'(decide_valid);
       fifo_rd    <= fifo_rd + FIFO_BITS'(load);
       fifo_count <= fifo_count + (FIFO_BITS+1)'(decide_valid) - (FIFO_BITS+1)'(load);
+      if (out_free) begin
+        out_valid <= load;
+      end
+      if (load) begin
+        out_last <= candidate.last;
+      end
+    end
+  end
+
+  // Port copies of the two, cleared at the assertion of the core reset so
+  // that the port goes quiet at once, while the logic behind it is reset on
+  // a clock edge
+  always_ff @(posedge clk or negedge rst_port_n) begin
+    if (!rst_port_n) begin
+      m_axis_verdict_tvalid <= 1'b0;
+      m_axis_verdict_tlast  <= 1'b0;
+    end else begin
       if (out_free) begin
         m_axis_verdict_tvalid <= load;
       end
@@ -533,7 +553,7 @@ module ddsfw_checker
   logic [FIFO_BITS:0] reserved_next;
   logic               record_out;
 
-  assign record_out    = m_axis_verdict_tvalid & m_axis_verdict_tready;
+  assign record_out    = out_valid & m_axis_verdict_tready;
   assign reserved_next = reserved + (FIFO_BITS+1)'(arrivals) - (FIFO_BITS+1)'(record_out);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -7,6 +7,7 @@ module ddsfw_config
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              rst_port_n,
   input  logic                              scan_en,
 
   input  logic                              cf_valid,
@@ -409,14 +410,16 @@ module ddsfw_config
   entry_t       reply_entry;
   logic         reply_ready;
   logic         reply_load;
+  logic         reply_valid;
+  logic         reply_last;
   logic         last_entry;
   logic         entry_has_value;
   logic  [31:0] word_next;
   logic         word_last;
 
   assign reply_ready     = busy & ~in_frame & ~read_pending & (phase != REPLY_FINISHED);
-  assign reply_load      = reply_ready & (~m_axis_reply_tvalid | m_axis_reply_tready);
-  assign reply_done      = m_axis_reply_tvalid & m_axis_reply_tready & m_axis_reply_tlast;
+  assign reply_load      = reply_ready & (~reply_valid | m_axis_reply_tready);
+  assign reply_done      = reply_valid & m_axis_reply_tready & reply_last;
   assign reply_entry     = reply_pointer[4] ? entry_mem[CMD_PER_FRAME] : entry_mem[{1'b0, reply_pointer[3:0]}];
   assign last_entry      = (reply_pointer + 5'd1 == entry_count);
   assign entry_has_value = ~reply_entry.bad & (reply_entry.opcode == CMD_READ_COUNTER);
@@ -463,8 +466,8 @@ module ddsfw_config
     if (!rst_n) begin
       phase               <= REPLY_HEADER;
       reply_pointer       <= '0;
-      m_axis_reply_tvalid <= 1'b0;
-      m_axis_reply_tlast  <= 1'b0;
+      reply_valid         <= 1'b0;
+      reply_last          <= 1'b0;
     end else begin
       if (accept && cf_first) begin
         phase         <= REPLY_HEADER;
@@ -473,7 +476,24 @@ module ddsfw_config
         phase         <= phase_next;
         reply_pointer <= reply_pointer_next;
       end
-      if (~m_axis_reply_tvalid | m_axis_reply_tready) begin
+      if (~reply_valid | m_axis_reply_tready) begin
+        reply_valid <= reply_load;
+      end
+      if (reply_load) begin
+        reply_last <= word_last;
+      end
+    end
+  end
+
+  // Port copies of the two, cleared at the assertion of the core reset so
+  // that the port goes quiet at once, while the logic behind it is reset on
+  // a clock edge
+  always_ff @(posedge clk or negedge rst_port_n) begin
+    if (!rst_port_n) begin
+      m_axis_reply_tvalid <= 1'b0;
+      m_axis_reply_tlast  <= 1'b0;
+    end else begin
+      if (~reply_valid | m_axis_reply_tready) begin
         m_axis_reply_tvalid <= reply_load;
       end
       if (reply_load) begin

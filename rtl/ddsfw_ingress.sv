@@ -5,6 +5,7 @@
 module ddsfw_ingress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_port_n,
 
   input  logic [63:0] s_axis_ingress_tdata,
   input  logic [7:0]  s_axis_ingress_tkeep,
@@ -29,6 +30,7 @@ module ddsfw_ingress (
   import ddsfw_pkg::*;
 
   logic running;
+  logic running_port;
   logic cut_pending;
   logic accept;
 
@@ -44,8 +46,18 @@ module ddsfw_ingress (
     end
   end
 
-  assign s_axis_ingress_tready = running & credit_ok & tables_ready;
-  assign accept = s_axis_ingress_tvalid & s_axis_ingress_tready;
+  // The port's copy is cleared at the assertion of the core reset, so that
+  // tready falls at once, while the logic behind it is reset on a clock edge
+  always_ff @(posedge clk or negedge rst_port_n) begin
+    if (!rst_port_n) begin
+      running_port <= 1'b0;
+    end else begin
+      running_port <= 1'b1;
+    end
+  end
+
+  assign s_axis_ingress_tready = running_port & credit_ok & tables_ready;
+  assign accept = s_axis_ingress_tvalid & running & credit_ok & tables_ready;
 
   // ---------------------------------------------------------------------------
   // Frame cut by a core reset

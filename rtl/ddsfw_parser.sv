@@ -132,7 +132,6 @@ module ddsfw_parser (
   logic [11:0] frame_tag;
   logic [16:0] frame_length;
   logic        stop;
-  logic        not_dds;
   logic        malformed;
   logic        fragment;
   logic        config_frame;
@@ -364,7 +363,6 @@ module ddsfw_parser (
 
   // RTPS header
   logic        v_stop;
-  logic        v_not_dds;
   logic        v_malformed;
   logic        v_fragment;
   logic        v_rtps_magic;
@@ -384,7 +382,6 @@ module ddsfw_parser (
 
   always_comb begin
     v_stop            = stop | header_stop;
-    v_not_dds         = not_dds | e_not_dds | (protocol_stop & ~protocol_word_udp);
     v_malformed       = malformed | ((ip_first != 2'b00) & first_bad) | protocol_malformed |
                         ((udp_length_word != 2'b00) & udp_bad);
     v_fragment        = fragment | protocol_fragment |
@@ -411,7 +408,6 @@ module ddsfw_parser (
             v_stop         = 1'b1;
             v_rtps_decided = 1'b1;
           end else if (~v_rtps_magic) begin
-            v_not_dds      = 1'b1;
             v_stop         = 1'b1;
             v_rtps_decided = 1'b1;
           end
@@ -751,7 +747,9 @@ module ddsfw_parser (
 
   assign window_start     = start_low | start_high | config_start;
   assign window_end       = (end_low | end_high | config_end) & (end_count <= view_bytes);
-  assign window_abort     = last_view & (window_pending | window_open | arm_now | config_start) & ~window_end;
+  // A bad tkeep ends the window in its own view, as the end of the frame does
+  assign window_abort     = (last_view | (view_valid & keep_bad)) &
+                            (window_pending | window_open | arm_now | config_start) & ~window_end;
   assign window_empty_now = (announce & window_empty) | config_empty;
 
   logic        aligned_valid;
@@ -848,7 +846,6 @@ module ddsfw_parser (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stop           <= 1'b0;
-      not_dds        <= 1'b0;
       malformed      <= 1'b0;
       fragment       <= 1'b0;
       config_frame   <= 1'b0;
@@ -869,7 +866,6 @@ module ddsfw_parser (
       window_open    <= 1'b0;
     end else if (beat_valid & frame_start) begin
       stop           <= beat_cut | keep_bad;
-      not_dds        <= 1'b0;
       malformed      <= ~beat_cut & keep_bad;
       fragment       <= 1'b0;
       config_frame   <= 1'b0;
@@ -891,7 +887,6 @@ module ddsfw_parser (
     end else begin
       if (view_valid) begin
         stop           <= stop_next;
-        not_dds        <= v_not_dds;
         malformed      <= v_malformed | frame_error;
         fragment       <= v_fragment;
         config_frame   <= config_frame |
@@ -1158,8 +1153,7 @@ module ddsfw_parser (
   // frame that is both malformed and cut counts in both counters. A frame
   // stopped before its total length was read counts as cut there.
   always_comb begin
-    end_truncated = ~not_dds &
-                    ((ipv4 & ~ip_header) | (ip_header & (frame_length < ip_end)));
+    end_truncated = (ipv4 & ~ip_header) | (ip_header & (frame_length < ip_end));
     end_malformed = (malformed | (rtps_magic & ~rtps_decided & ~end_truncated));
     end_fragment  = fragment & ~malformed & ~end_truncated;
     end_drop      = end_malformed | end_fragment | end_truncated | config_frame;

@@ -115,6 +115,7 @@ module ddsfw_participant_table
   tag_t                         tag_c;
 
   logic                         use_clear;
+  logic                         sign_now;
   logic                         use_lookup;
   logic                         use_token;
   logic                         use_rmw;
@@ -237,7 +238,11 @@ module ddsfw_participant_table
   // reached its starvation limit the next lookup start gives up its first
   // cycle and that lookup answers one cycle late. A lookup already late never
   // yields, so the extra latency stays at one cycle.
-  assign use_clear     = clr_valid && (clr_addr < CLEAR_ADDR_BITS'(PART_SLOTS));
+  // The signature is written into slots 0 to 7 in the clear's last eight
+  // cycles, after every word is zero, so that a clear cut short by a reset
+  // leaves it wrong and the next start-up clears again.
+  assign sign_now      = clr_addr >= CLEAR_ADDR_BITS'(CLEAR_WORDS - 8);
+  assign use_clear     = clr_valid && ((clr_addr < CLEAR_ADDR_BITS'(PART_SLOTS)) || sign_now);
   assign lk_busy       = lk_wait || lk_second || lk_third;
   assign lk_hold       = lk_valid && (lk_busy || starved);
   assign lk_first      = lk_wait || (lk_valid && !lk_hold);
@@ -264,11 +269,11 @@ module ddsfw_participant_table
     if (use_clear) begin
       next_enable        = 1'b1;
       next_write         = 1'b1;
-      next_address       = PART_INDEX_BITS'(clr_addr);
+      next_address       = sign_now ? PART_INDEX_BITS'(clr_addr[2:0]) : PART_INDEX_BITS'(clr_addr);
       next_data          = '0;
       next_mask_rest     = 1'b1;
       next_mask_spare    = 1'b1;
-      if (clr_addr[PART_INDEX_BITS-1:3] == '0) begin
+      if (sign_now) begin
         next_data[PS_SPARE_HI:PS_SPARE_LO] = 6'(TABLE_SIGNATURE >> (6 * (7 - clr_addr[2:0])));
       end
     end else if (use_lookup) begin

@@ -1,12 +1,15 @@
 // =============================================================================
-// ddsfw_reset_sync.sv  Reset with asynchronous assertion, synchronized release
+// ddsfw_reset_sync.sv  Reset synchronizer with asynchronous and clocked outputs
 // =============================================================================
 
-module ddsfw_reset_sync (
+module ddsfw_reset_sync #(
+  parameter bit CLOCKED_ASSERT = 1'b0
+) (
   input  logic clk,
   input  logic rst_in_n,
   input  logic scan_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic rst_async_n
 );
 
   logic stage1;
@@ -23,6 +26,23 @@ module ddsfw_reset_sync (
   end
 
   // Test mode hands the reset to the tester
-  assign rst_out_n = scan_mode ? rst_in_n : stage2;
+  assign rst_async_n = scan_mode ? rst_in_n : stage2;
+
+  // With CLOCKED_ASSERT the logic's reset also asserts on a clock edge, two
+  // more stages after the second, so that nothing it clears changes between
+  // edges
+  if (CLOCKED_ASSERT) begin : g_clocked
+    logic stage3;
+    logic stage4;
+
+    always_ff @(posedge clk) begin
+      stage3 <= stage2;
+      stage4 <= stage3;
+    end
+
+    assign rst_out_n = scan_mode ? rst_in_n : stage4;
+  end else begin : g_direct
+    assign rst_out_n = scan_mode ? rst_in_n : stage2;
+  end
 
 endmodule

@@ -44,21 +44,29 @@ module ddsfw_top
   // ---------------------------------------------------------------------------
 
   logic rst_n;
+  logic rst_port_n;
   logic rst_pt_sync_n;
   logic tick_level;
 
-  ddsfw_reset_sync u_core_reset (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (rst_n)
+  // The core logic takes the clocked reset, which asserts on a clock edge,
+  // so that no SRAM input changes between edges when rst_core_n falls.
+  // The ports take the asynchronous one and go quiet at once.
+  ddsfw_reset_sync #(
+    .CLOCKED_ASSERT (1'b1)
+  ) u_core_reset (
+    .clk         (clk_core),
+    .rst_in_n    (rst_core_n),
+    .scan_mode   (scan_mode),
+    .rst_out_n   (rst_n),
+    .rst_async_n (rst_port_n)
   );
 
   ddsfw_reset_sync u_pt_reset (
-    .clk       (clk_pt),
-    .rst_in_n  (rst_pt_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (rst_pt_sync_n)
+    .clk         (clk_pt),
+    .rst_in_n    (rst_pt_n),
+    .scan_mode   (scan_mode),
+    .rst_out_n   (rst_pt_sync_n),
+    .rst_async_n ()
   );
 
   ddsfw_sync u_tick_sync (
@@ -180,6 +188,7 @@ module ddsfw_top
   ddsfw_ingress u_ingress (
     .clk                   (clk_core),
     .rst_n                 (rst_n),
+    .rst_port_n            (rst_port_n),
     .s_axis_ingress_tdata  (s_axis_ingress_tdata),
     .s_axis_ingress_tkeep  (s_axis_ingress_tkeep),
     .s_axis_ingress_tlast  (s_axis_ingress_tlast),
@@ -320,6 +329,7 @@ module ddsfw_top
   ddsfw_checker u_checker (
     .clk                   (clk_core),
     .rst_n                 (rst_n),
+    .rst_port_n            (rst_port_n),
     .scan_en               (scan_en),
     .chk_valid             (chk_valid),
     .chk_seq               (chk_seq),
@@ -368,6 +378,7 @@ module ddsfw_top
   ddsfw_config u_config (
     .clk                 (clk_core),
     .rst_n               (rst_n),
+    .rst_port_n          (rst_port_n),
     .scan_en             (scan_en),
     .cf_valid            (cf_valid),
     .cf_data             (cf_data),
