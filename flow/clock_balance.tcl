@@ -67,7 +67,9 @@ set balance_fast_share   {0.40 0.45}
 # above the worst slack before the stage, mode by mode and corner by
 # corner. It reads the paths within the reach (ns, by corner) of the worst
 # slack, up to the count per endpoint. The judgement at the end allows no
-# loss at all.
+# loss of setup in the strict modes within their window, and a loss of hold
+# up to the guard where hold stays positive, because the fast corner's
+# share of a shift is an estimate.
 set balance_timing_guard 0.003
 set balance_path_reach   {slow 0.40 fast 0.20}
 set balance_path_count   50
@@ -89,9 +91,11 @@ set balance_mean_tolerance [stage_setting CLOCK_BALANCE_MEAN_RISE]
 
 # Setup may not get worse in these modes and corners while it lies within
 # the strict window of zero; the worst setup elsewhere is a port budget (2.0
-# ns at the fast corner, 22.6 ns in shift mode) and may lose the mean
-# tolerance. At 120 MHz the worst path of the large tables starts the stage
-# 0.47 ns clear, where the rerouted clock nets cost it 3 ps; above the
+# ns at the fast corner, 22.6 ns in shift mode). The register that launches
+# a port path moves with its own branch, which may end anywhere in the
+# balancing window, so such a mode may lose the mean tolerance and the
+# window's width. At 120 MHz the worst path of the large tables starts the
+# stage 0.47 ns clear, where the rerouted clock nets cost it 3 ps; above the
 # window it may lose the mean tolerance too, down to the window.
 set balance_setup_strict   {{func slow}}
 set balance_strict_window  0.25
@@ -446,7 +450,7 @@ proc slack_floor {mode corner side} {
     if {$setup < $::balance_strict_window} { return $setup }
     return [expr {max($::balance_strict_window, $setup - $::balance_mean_tolerance)}]
   }
-  return [expr {$setup - $::balance_mean_tolerance}]
+  return [expr {$setup - $::balance_mean_tolerance - $::balance_spread_limit}]
 }
 
 # How far (ns, slow corner) the subtree below a node may move later and
@@ -1059,7 +1063,8 @@ foreach mode $balance_modes {
     # A hold miss that routing left is mended by the timing ECO stage after
     # extraction, so the stage may end below zero where it started there,
     # but never worse
-    if {round($hold_after * 1000) < round($hold_before * 1000)} {
+    set hold_floor [expr {$hold_before < 0 ? $hold_before : max(0.0, $hold_before - $balance_timing_guard)}]
+    if {round($hold_after * 1000) < round($hold_floor * 1000)} {
       lappend faults [format "hold of %s at %s is worse: %.3f ns against %.3f" $mode $corner $hold_after $hold_before]
     }
   }
