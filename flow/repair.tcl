@@ -24,6 +24,52 @@ set_case_analysis 0 [get_ports scan_en]
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
+# Drive of long nets. The global route puts some nets of 150 to 250 um on
+# Metal4 and Metal5 that the detailed router lays on Metal2 and Metal3, with
+# up to 70 % more capacitance. Behind a drive-1 gate that error passes
+# almost whole into the stage delay, and one such path read 6.7 % fast at
+# global route (requirement 11). Where the kit has a drive-2 gate of the
+# same function that synthesis may use, it takes such a net.
+set long_net_length 150.0
+set drives_raised 0
+set file [open [file join $::env(LAYOUT_KIT_LISTS) barred.txt] r]
+set barred [lsearch -all -inline -not [split [read $file] \n] {}]
+close $file
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] || ![regexp {^(sg13g2_\w+)_1$} [$master getName] -> function]} continue
+  set stronger [get_lib_cells -quiet */${function}_2]
+  if {![llength $stronger] || "${function}_2" in $barred} continue
+  set xs {}
+  set ys {}
+  set net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+  }
+  if {$net eq "" || $net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} continue
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+  if {$span <= $long_net_length} continue
+  replace_cell [get_cells [plain [$inst getName]]] [lindex $stronger 0]
+  incr drives_raised
+}
+puts "repair: $drives_raised drive-1 gates on nets over $long_net_length um raised to drive 2"
+
 # Global placement leaves a few cells over the macros, and the tie cells go
 # to the SRAM pins they hold. Legalizing moved some of them 200 um, into the
 # channel above or below, and cost up to 1 ns on their paths, so the cells
