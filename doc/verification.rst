@@ -1425,6 +1425,32 @@ reason.
        then take a wrong address or enable. The check has no bad run. On
        commit 7178922 the RTL fails it in every case at both sizes, and no
        other check fails.
+   * - Lease run's flood sent in frames of ``FLOOD_FRAME_SOURCES`` (2,400)
+       INFO_SRC, one frame at the base size and two at the large size, with
+       the built-in DATA at the end of the last frame. The late
+       participant's DATA behind the flood is stated as a drop with reason
+       5. The frame builder reports an IPv4 total length that does not fit
+       16 bits as an error.
+     - The single frame of 4,800 INFO_SRC at the large size was 115,272
+       octets, and its total length wrapped to 49,736. Only the first 2,070
+       INFO_SRC were parsed, so the lookups ended about 6,200 cycles after
+       the tick and the walk reached the late slot in the quiet rest of the
+       frame. Under a new source prefix every three beats the table
+       maintenance keeps its share of the participant port
+       (interface.rst, section 3). A lease walk then takes up to about
+       6,200 cycles at the base size (plan.rst, section 2.2) and twice as
+       long at the large size, so the participant must be retired before
+       the flood ends. Without the ingress pause of the
+       participant table, the lookup behind the first one that yields is
+       late as well, the lookups then fill the port, and the walk stops
+       until the load ends. A copy of the RTL with that pause disabled
+       fails the run at both sizes. The stated DATA passes with reason 2,
+       and the DATA at the end of the flood comes 12 cycles after its
+       writer beat. A check whose own lookup yields to a starved request
+       answers one cycle late on the RTL too, and the bench's count then
+       reads 12 against its limit of 11, which holds without contention.
+       The run therefore sends no DATA right behind a lookup that may
+       yield, and such a check is not stated.
 
 The allowance of counter 25 was tried on the discovery run with the earlier
 writer left in the full set and its check stated as a drop with reason 6.

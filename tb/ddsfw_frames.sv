@@ -575,6 +575,9 @@ package ddsfw_frames;
       put_ethernet(q, n);
       ihl = (n.ihl_override >= 0) ? n.ihl_override : 5 + n.ip_option_words;
       total = 20 + 4*n.ip_option_words + ip_payload.size() + n.ip_length_delta;
+      if (total > 16'hFFFF) begin
+        $error("bench: IPv4 total length %0d does not fit 16 bits", total);
+      end
       header.push_back({n.ip_version[3:0], ihl[3:0]});
       header.push_back(8'h00);
       put16(header, total, 1'b0);

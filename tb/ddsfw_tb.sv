@@ -40,9 +40,12 @@ module ddsfw_tb;
 
   // A walk under a new source prefix every three beats takes up to about
   // 25 cycles a slot. The lease run's flood of INFO_SRC outlasts it, and its
-  // late slot lies in the last three eighths of the table.
-  localparam int     FLOOD_SOURCES     = PART_SLOTS * 75 / 8;
-  localparam int     LATE_SLOT         = PART_SLOTS * 5 / 8;
+  // late slot lies in the last three eighths of the table. The flood is cut
+  // into frames of FLOOD_FRAME_SOURCES, because a longer frame overflows the
+  // 16-bit IPv4 total length and the rest of it is never parsed.
+  localparam int     FLOOD_SOURCES       = PART_SLOTS * 75 / 8;
+  localparam int     FLOOD_FRAME_SOURCES = 2_400;
+  localparam int     LATE_SLOT           = PART_SLOTS * 5 / 8;
 
   // One announcement every FILL_SPACING cycles keeps at most SAFE_QUEUE_DEPTH
   // endpoints queued, since each leaves after one wrap of the scan
@@ -4061,8 +4064,9 @@ module ddsfw_tb;
     drain();
 
     // A participant with a lease of 0 ms in a late slot retires on the next
-    // tick, which falls early in a frame of back-to-back INFO_SRC. The walk
-    // must reach the slot before the frame ends.
+    // tick, which falls early in a flood of back-to-back INFO_SRC. The walk
+    // must reach the slot before the flood ends, which it does only if the
+    // ingress gives the participant port its share under that load.
     for (int host = 120; host < 200; host++) begin
       gone = s.make_part(2, host);
       if (m.slot_for(gone.prefix) >= LATE_SLOT) begin
@@ -4075,16 +4079,20 @@ module ddsfw_tb;
     send(s.one(gone, EID_SEDP_PUB));
     drain();
     flood.delete();
-    for (int i = 0; i < FLOOD_SOURCES; i++) begin
+    for (int i = 0; i < FLOOD_FRAME_SOURCES; i++) begin
       frames::put_octets(flood, frames::sub_info_src((i % 2 == 1) ? a.prefix : l.prefix, i[0]));
     end
-    frames::put_octets(flood, frames::sub_data_short(1'b1, EID_SEDP_PUB, 64'd1));
     next_tick = tick_origin + longint'(tick_count + 1) * tick_period;
     while (cycle < next_tick - 150) begin
       @(negedge clk_core);
     end
+    for (int sent = FLOOD_FRAME_SOURCES; sent < FLOOD_SOURCES; sent += FLOOD_FRAME_SOURCES) begin
+      send(s.message(a, flood));
+    end
+    frames::put_octets(flood, frames::sub_data_short(1'b1, EID_SEDP_PUB, 64'd1));
     send(s.message(a, flood));
     send(s.one(gone, EID_SEDP_PUB));
+    state_named("participant retired by a walk under a source-prefix load", 1'b0, REASON_UNKNOWN);
     send(s.one(l, wl));
     drain();
   endtask
