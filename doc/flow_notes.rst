@@ -1273,3 +1273,37 @@ was kept only for requirement 11: on 3.1 it resizes 30 cells instead of
 detailed router's own choice of Metal4 and Metal5 for critical nets, where
 the global route leaves a third of their length on Metal2 and Metal3, about
 10 % of their capacitance.
+
+17. Large-Table Derivative
+==========================
+
+17.1 Drive of Long Nets
+-----------------------
+
+The placement repair gives every net of more than 150 um a drive-2 gate
+where synthesis left a drive-1 gate of a function that the kit has in
+drive 2 (``flow/repair.tcl``); flip-flops and functions without a drive-2
+cell keep theirs. The global route puts some nets of 150 to 250 um on
+Metal4 and Metal5 that the detailed router lays on Metal2 and Metal3 at the
+same length, with 25 to 70 % more capacitance, and a drive-1 gate passes
+that error almost whole into its delay. On the first layout of the RTL
+mends of 4.0 one path of the 200, through three such nets behind
+``nor4_1``, ``nand2_1`` and ``nor2_1``, read 6.7 % fast at global route. A
+higher Metal5 adjustment on a copy of the global route (0.30 and 0.50
+against 0.10) left it at 6.3 and 6.2 %, so the layer choice is not a
+capacity effect, and the table was not fitted again (section 6.3): its
+median error over the 200 paths was 1.8 %. With 425 gates raised, all 200
+paths lie within 2.32 % (runs/rtl_mends_large.rst).
+
+17.2 What the Balance Stage May Spend
+-------------------------------------
+
+The balance stage holds func setup at the slow corner strictly while it is
+within 0.25 ns of zero (section 16.2). Elsewhere the worst setup path is a
+port budget, and its launch register moves with its own branch, anywhere
+in the balancing window, so such a mode and corner may lose the mean rise
+(0.060 ns) and the window's width (0.20 ns). Hold may lose up to the
+planner's guard of 3 ps where it stays at or above zero, because the fast
+corner's share of a shift is an estimate. Before, a loss of 64 ps of shift
+setup (23.6 ns) and one of 1 ps of fast hold (0.025 ns) each refused a
+round that took the spread from 0.30 to 0.17 ns.
