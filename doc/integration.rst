@@ -1000,7 +1000,7 @@ supply pins are those of 3.1, and the order of the pins along each edge is
 that of 3.1, which sign-off's frozen check holds against 3.1's final layout.
 The outline and the places of the pins are new. Its hand-off views are
 written by ``make finish`` under ``build/ddsfw_large/handoff`` and were read
-back by ``make handoff-check`` (signoff-35).
+back by ``make handoff-check`` (signoff-39).
 
 19.1 Outline and Macros
 -----------------------
@@ -1050,7 +1050,7 @@ as the base tables do at 120 MHz (plan.rst, section 18.4). Up to one
 endpoint-port cycle in four goes to the scrub while a pass reads the
 endpoint table, and the rate then falls to about 0.70 endpoints per
 microsecond. The bench held 512 participants and 1,024 endpoints at once,
-each found by a later lookup or match (signoff-35). ``tready`` goes high
+each found by a later lookup or match (signoff-39). ``tready`` goes high
 1,040 cycles after ``rst_core_n`` rises for a power-up clear, against 528
 in the base tables, and 2,578 cycles or more after it for a warm refresh, about twice
 as long as in 3.1. The packet buffer waits for ``tready`` as before.
@@ -1069,23 +1069,23 @@ runs are longer by the start-up clear of 1,024 words and the larger scrub.
 =========  ==============  =======  =======  ==============  =======  =======
 Run        3.1 length, ns  3.1 mW   3.1 uJ   4.0 length, ns  4.0 mW   4.0 uJ
 =========  ==============  =======  =======  ==============  =======  =======
-workload   220,072.5       47.89    10.54    286,314.6       48.07    13.76
-discovery  348,270.0       41.73    14.53    831,658.2       46.98    39.07
-lease      1,456,102.5     40.98    59.67    3,345,184.3     39.04    130.60
+workload   220,072.5       47.89    10.54    286,331.2       48.60    13.92
+discovery  348,270.0       41.73    14.53    831,674.9       47.50    39.50
+lease      1,456,102.5     40.98    59.67    3,347,142.8     40.14    134.34
 =========  ==============  =======  =======  ==============  =======  =======
 
-The 4.0 figures come from signoff-35 (workload) and power-runs-7 and
-power-runs-8 (discovery and lease, ``make power-runs``), the 3.1 figures
+The 4.0 figures come from signoff-39 (workload) and power-runs-9 and
+power-runs-10 (discovery and lease, ``make power-runs``), the 3.1 figures
 from signoff-26, power-runs-4 and power-runs-5, each run on its own
 release's testbench. The 4.0 runs are not the same traffic as 3.1's: they
 take their waits from the package, and the discovery run of 4.0 adds the
 way-code case of the large tables (96 permits, each checked), so the runs'
 energies are given for the record and not as a saving or a loss.
 
-On the workload the nine SRAMs take 7.86 mW (3.1: 5.38 mW) and the clock
-network 10.86 mW (3.1: 11.69 mW). The SRAM accesses per cycle of the
+On the workload the nine SRAMs take 7.87 mW (3.1: 5.38 mW) and the clock
+network 11.18 mW (3.1: 11.69 mW). The SRAM accesses per cycle of the
 workload by requester are listed below (``make sram-access``), from the
-bench's 34,355 cycles at 8.333 ns (3.1: 29,343 cycles at 7.5 ns).
+bench's 34,357 cycles at 8.333 ns (3.1: 29,343 cycles at 7.5 ns).
 
 =========  ============  =============  ============  =============
 Requester  4.0 reads     4.0 writes     3.1 reads     3.1 writes
@@ -1097,30 +1097,30 @@ scrub      0.1806        0              0.1066        0
 walk       0.0447        0              0.0262        0
 scan       0.0818        0              0.0966        0
 SPDP       0.0005        0.0002         0.0006        0.0002
-clear      0              0.2235        0             0.1309
+clear      0              0.2242        0             0.1309
 signature  0.0007        0              0.0008        0
-all        0.4798        0.2265         0.4317        0.1343
+all        0.4798        0.2272         0.4317        0.1343
 =========  ============  =============  ============  =============
 
-The static drop of the block's grid is 0.14 % on each rail at the
-workload's power, which leaves 2.86 % of the 3 % limit to the chip above
+The static drop of the block's grid is at most 0.16 % on a rail at the
+workload's power, which leaves 2.84 % of the 3 % limit to the chip above
 the pins.
 
 19.5 Signed-off Figures
 -----------------------
 
-The figures below come from signoff-35. Power and IR drop are estimates.
+The figures below come from signoff-39. Power and IR drop are estimates.
 
 ===========================================  =============================================
 Figure                                       Value
 ===========================================  =============================================
-Setup slack, func, slow                      +0.570 ns (+0.362 ns on the kit's Liberty)
-Hold slack, func, slow and fast              +0.113 ns, +0.035 ns
-Worst setup slack, shift, slow               +23.65 ns
-Clock latency and skew of ``clk_core``       1.924 ns, 0.163 ns (slow)
-Routed register arrivals of ``clk_core``     spread 0.173 ns (slow, late)
-Port skew, slow                              0.088 ns
-Power on the workload (estimate)             48.07 mW
-Cells, synthesized and placed                48,629 and 60,030
-Routed wire                                  4.57 m, none above Metal5
+Setup slack, func, slow                      +0.761 ns (+0.445 ns on the kit's Liberty)
+Hold slack, func, slow and fast              +0.172 ns, +0.054 ns
+Worst setup slack, shift, slow               +22.49 ns
+Clock latency and skew of ``clk_core``       2.053 ns, 0.160 ns (slow)
+Routed register arrivals of ``clk_core``     spread 0.171 ns (slow, late)
+Port skew, slow                              0.072 ns
+Power on the workload (estimate)             48.60 mW
+Cells, synthesized and placed                48,154 and 60,628
+Routed wire                                  4.65 m, none above Metal5
 ===========================================  =============================================

@@ -361,7 +361,8 @@ The run times were taken while a whole sign-off run shared the machine.
 5.2 Mutant Survivors
 --------------------
 
-The mutants that no run catches are listed below with the reason. None of
+The mutants that no run catches are listed below with the reason, with the
+lines that signoff-39 names. None of
 them can be shown at a port, and the design and the draw are left as they
 are.
 
@@ -371,12 +372,12 @@ are.
 
    * - Place and change
      - Reason
-   * - ``ddsfw_extractor.sv:771``, ``discard`` stuck at 0
+   * - ``ddsfw_extractor.sv:774``, ``discard`` stuck at 0
      - The discard drops the check result of an announcement refused by an
        overflow. The overflow cannot occur (section 4), so ``discard_count``
        never leaves 0 and the discard never acts. The burst run drives the
        extractor's wait with announcements as close as the format allows.
-   * - ``ddsfw_endpoint_table.sv:87``, ``me_gnt`` stuck at 1 in the enable
+   * - ``ddsfw_endpoint_table.sv:102``, ``me_gnt`` stuck at 1 in the enable
        of the endpoint macros
      - The write enable is built apart and is unchanged, so the mutant adds
        reads at the match engine's address in cycles that no user was
@@ -400,7 +401,7 @@ are.
        no window open or starting, and the parser raises an abort only while
        its own window is pending, starting or being armed. The realign stage
        then takes the same branch with the real ``armed``.
-   * - ``ddsfw_parser.sv:419``, ``v_walk_on`` stuck at 1 after the RTPS
+   * - ``ddsfw_parser.sv:415``, ``v_walk_on`` stuck at 1 after the RTPS
        version check
      - The failing branch also sets ``stop``, which holds to the end of the
        frame. ``walk_on`` acts only together with a clear ``stop``, and both
@@ -1061,14 +1062,13 @@ interface.rst.
 ---------------------------
 
 Each design file has the twelve runs of section 2, and each run has a cycle
-budget. The cycles come from ``make bench`` (simulator, seed 1) on the
-bench with the way code case of section 10.4, and the seconds from
-sign-off's bench check in Verilator on commit 250304d, which carries the
-large-table RTL of commit 35d889c. The case changes the cycles of the
-discovery run alone, and section 10.7 gives the sign-off times with it.
-All twelve runs of both design files pass in both. Every large run ends
-under its budget, the lease run closest at 89 % of it. The figures are
-listed below.
+budget. The cycles come from ``make bench`` (simulator, seed 1) on commit
+b66464d, and the seconds of each run from sign-off's bench check in
+Verilator on commit 250304d, before the cases of the last rows of section
+10.5, which lengthen the parse, cut, config and lease runs. All twelve
+runs of both design files pass in both. Every run ends under its budget,
+the workload run of the base closest at 99 % of it, which holds the run
+to 3.0's length. The figures are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1082,100 +1082,102 @@ listed below.
      - Base s
      - Large s
    * - discovery
-     - 56,574
+     - 56,576
      - 65,000
-     - 99,791
+     - 99,793
      - 120,000
      - 0.955
      - 1.892
    * - parse
-     - 54,548
+     - 57,336
      - 65,000
-     - 80,569
+     - 84,855
      - 95,000
      - 0.912
      - 1.385
    * - burst
-     - 174,413
+     - 174,415
      - 210,000
-     - 353,635
+     - 353,637
      - 420,000
      - 4.019
      - 8.105
    * - collide
-     - 16,019
+     - 16,021
      - 20,000
-     - 28,766
+     - 28,768
      - 35,000
      - 0.380
      - 0.507
    * - warm
-     - 55,338
+     - 55,366
      - 65,000
-     - 101,615
+     - 101,643
      - 125,000
      - 1.422
      - 2.048
    * - cut
-     - 15,576
-     - 20,000
-     - 23,988
+     - 24,196
      - 30,000
+     - 38,755
+     - 45,000
      - 0.303
      - 0.594
    * - backpressure
-     - 6,496
+     - 6,498
      - 8,000
-     - 8,508
+     - 8,510
      - 10,000
      - 0.167
      - 0.131
    * - config
-     - 6,713
+     - 7,622
      - 8,000
-     - 8,725
+     - 9,634
      - 10,000
      - 0.175
      - 0.213
    * - lease
-     - 194,148
+     - 194,150
      - 230,000
-     - 401,389
+     - 401,624
      - 450,000
      - 4.404
      - 7.959
    * - scrub
-     - 108,221
+     - 108,223
      - 130,000
-     - 249,188
+     - 249,190
      - 290,000
      - 2.716
      - 4.865
    * - workload
-     - 29,343
+     - 29,345
      - 29,500
-     - 34,355
+     - 34,357
      - 40,000
      - 0.766
      - 1.030
    * - grace
-     - 223,027
+     - 223,031
      - 260,000
-     - 243,820
+     - 243,824
      - 290,000
      - 5.231
      - 4.958
    * - all runs
-     - 940,416
-     - 1,110,500
-     - 1,634,349
-     - 1,915,000
+     - 952,779
+     - 1,120,500
+     - 1,654,590
+     - 1,930,000
      - 21.419
      - 33.268
 
 The seconds of the last row are sign-off's ``rtl_simulation_s`` of each
-design file, against the budget of 40 s. The whole sign-off of the large
-level stays under it with less than 1 s to spare (section 10.9). The times
+design file, against the budget of 40 s. On the bench of commit b66464d
+they were 23.1 s for the large level in signoff-39 and 15.1 s for the base
+in a bench check of its own. The whole sign-off of the large level stayed
+under the budget with less than 1 s to spare in section 10.9. The times
 move with the load of the machine, and the same twelve base runs took
 13.2 s in run large-bench-3 (runs/large_bench.rst). The way code case adds
 about 10,000 cycles to the base discovery run and 17,000 to the large one,

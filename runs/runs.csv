@@ -188,3 +188,21 @@ power-runs-7,2026-12-23,40108ee,power,,,,,,,,make power-runs (4.0) test=discover
 power-runs-8,2026-12-23,40108ee,power,,,,,,,,make power-runs (4.0) test=lease: 39.041 mW over 3,345,184 ns
 drc-extra-9,2026-12-23,40108ee,drc,,,,,0,,,the kit's extra DRC rules on the 4.0 GDS of signoff-35: 0 markers in 862 rules in 1951 s; SRAMs as black boxes; density not checked
 release-8,2026-12-23,40108ee,signoff,0.570,0.000,0.035,,0,,,signoff run ddsfw_large --release: SIGNOFF PASS 31 checks
+ci-16,2026-12-23,7178922,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: passed in 6 min 8 s
+bench-mend-1,2026-12-24,5e137cc,bench,,,,,,,,new cases on the RTL of 7178922: parse config and cut fail at both sizes and the 24 pins unit runs; with the three trial mends all twelve runs pass at both sizes
+route-mend-1,2026-12-24,(trial),final,0.337,0.000,0.035,,0,,,ports masked by gates with the asynchronous reset: xcheck saw both tlast unknown for two cycles; handoff-check stopped on a path to a case-held test multiplexer input
+route-mend-2,2026-12-24,(trial),clock_balance,,,,,,,,tlast masked and masks without the test bypass: balance round refused for shift slow setup 23.610 -> 23.546 ns (floor 23.550)
+route-mend-3,2026-12-24,(trial),final,0.475,0.000,0.041,,0,,,balance may spend the window on port budgets: handoff-check typ model of m_axis_reply_tvalid 37 ps off the block
+route-mend-4,2026-12-24,4795870,clock_balance,,,,,,,,port copies of the output registers: balance round refused for fast hold 0.025 -> 0.024 ns
+route-mend-5,2026-12-24,f9ca60c,final,0.568,0.000,0.024,,0,,48154,hold may lose the planner's guard: spread 0.171 ns
+signoff-37,2026-12-24,f9ca60c,signoff,0.811,0.000,0.064,,0,1201900,,SIGNOFF PASS 30 checks (--record); own checks: rc-correlate 199 of 200 (worst 6.73 %) and timer-compare fast hold of the output ports (77 ps) fail
+route-mend-6,2026-12-24,f0afb5d,final,0.445,0.000,0.027,,0,,48154,425 drive-1 gates on nets over 150 um raised to drive 2; rc-correlate 200 of 200 within 5 % (worst 2.32 %)
+signoff-38,2026-12-24,f0afb5d,signoff,0.761,0.000,0.054,,0,1204186,60628,SIGNOFF PASS 30 checks (--record); own checks all pass but metal-fill-windows; 48.60 mW; mutants 27 of 30 and 16 of 20 (ingress pause survivor)
+bench-mutant-1,2026-12-24,bb25b4b,bench,,,,,,,,lease flood in frames of 2400 sources: the run fails at both sizes on a copy with the ingress pause disabled and passes on the RTL
+signoff-39,2026-12-24,b66464d,signoff,0.761,0.000,0.054,,0,1204186,60628,"signoff run ddsfw_large --record: SIGNOFF PASS 30 checks; 48.60 mW over 286,331 ns; mutants 27 of 30 and 17 of 20; coverage 99.4 / 98.5 %"
+own-checks-large-3,2026-12-24,b66464d,own-checks,0.445,,,,,,,make own-checks on the layout of signoff-39: all pass but metal-fill-windows (2 of 100 Metal4 windows at 24.43 and 24.50 %); rc-correlate worst 2.32 %; margin-check place 0.578 cts 0.358 grt 0.516 against 0.761; kit-timing +0.445 ns; clock spread 0.171 ns
+fill-timing-1,2026-12-24,b66464d,fill,0.747,,0.049,,,,,make metal-fill-timing: the fill costs 13 ps of func slow setup and 5 ps of fast hold on sign-off's Liberty
+drc-extra-10,2026-12-24,f0afb5d,drc,,,,,0,,,the kit's extra DRC rules on the GDS of signoff-38: 0 markers in 862 rules in 1737 s
+release-9,2026-12-24,b66464d,signoff,0.761,0.000,0.054,,0,,,signoff run ddsfw_large --release: SIGNOFF PASS 31 checks
+power-runs-9,2026-12-24,b66464d,power,,,,,,,,"make power-runs (4.0) test=discovery: 47.496 mW over 831,675 ns"
+power-runs-10,2026-12-24,b66464d,power,,,,,,,,"make power-runs (4.0) test=lease: 40.135 mW over 3,347,143 ns"

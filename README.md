@@ -12,12 +12,13 @@ The current release is 4.0, the large-table derivative: the function of
 release 3.1, its power work included, with twice its table capacity (512
 participant slots, 1,024 endpoint entries, 4,096 permit entries) at
 120 MHz, in an outline of its own of 2,376 x 1,828 um with the ports and
-pin order of 3.1. It holds about 48,600 standard cells after synthesis and
+pin order of 3.1. It holds about 48,200 standard cells after synthesis and
 nine single-port SRAMs (three 512x64 for participants, two 1024x64 for
 endpoints, four 1024x64 for the permit ways). One source serves both table
 sizes: `design.json` is the base (the 3.1 function, with three 256x64 and
 six 512x64), and `design_large.json` adds the define `DDSFW_LARGE`.
-Releases 1.0 to 3.1 are rebuilt from worktrees of their commits.
+Releases 1.0 to 3.1 are rebuilt from worktrees of their commits, and
+carry four RTL faults that 4.0 mends (see below).
 
 ![Routed layout of release 4.0](runs/ddsfw_large_routed.png)
 
@@ -39,7 +40,7 @@ their fixes and covering runs in [doc/design_review.rst](doc/design_review.rst).
 | 2.1 | 2.0 with a metal-only ECO from its spare gates: counters 10 and 11 independent | `make signoff-2.1` | signoff-9, signoff-11, release-4; rebuilt in signoff-13, -15, -19, -23 and -29 |
 | 3.0 | the function of 2.1 at 133 MHz in the 1,955 x 1,504 um slot, clock tree balanced on the routed tree | `make signoff-3.0` | signoff-21, release-6; rebuilt in signoff-22 and, from its worktree, signoff-25 and signoff-27 (first layout: signoff-17, release-5) |
 | 3.1 | 3.0 with its power on the workload cut to 47.89 mW, in the slot, ports and pins of 3.0 | `make signoff-3.1` | signoff-26, release-7; rebuilt from a fresh clone in signoff-28 and, from its worktree, signoff-31 |
-| 4.0 | the 3.1 function with twice the table capacity at 120 MHz, in an outline of its own with the ports and pin order of 3.1 | `make signoff-4.0` | signoff-35, release-8 |
+| 4.0 | the 3.1 function with twice the table capacity at 120 MHz, in an outline of its own with the ports and pin order of 3.1, with four RTL mends | `make signoff-4.0` | signoff-39, release-9 (before the mends: signoff-35, release-8) |
 
 `make signoff` builds release 1.0, then signs off 3.0, 3.1, 4.0, 2.1 and
 2.0 in one stream and 1.0 and 1.1 in another, with a log of each stream in
@@ -68,40 +69,55 @@ levels, with every own check and bad case passing, in 78 minutes
 (signoff-27 to signoff-30, signoff-rel-15 and signoff-rel-16; the lock
 check is not applicable in a clone outside the project).
 
+## RTL faults of the older releases
+
+One RTL source serves the base and large tables, and four faults were
+mended in it for release 4.0 (review rows 77 to 79 and the corrected row
+14 of doc/design_review.rst). The worktree builds of releases 1.0 to 3.1
+stay as they were signed off and carry all four, as the table below shows.
+
+| Fault | 1.0 | 1.1 | 2.0 | 2.1 | 3.0 | 3.1 | 4.0 |
+|---|---|---|---|---|---|---|---|
+| A beat with a bad `tkeep` does not stop the payload to the extractor and the configuration unit, so a list or command behind it is applied | yes | yes | yes | yes | yes | yes | mended |
+| A core reset during the power-up clear leaves the signature over uncleared tables | yes | yes | yes | yes | yes | yes | mended |
+| A frame cut before its IPv4 total length that is not UDP, or not RTPS, passes uncounted | yes | yes | yes | yes | yes | yes | mended |
+| A core reset between clock edges can change SRAM inputs between edges and write a kept table at a wrong row | yes | yes | yes | yes | yes | yes | mended |
+
 ## Release 4.0: targets and results
 
-The figures below come from run signoff-35 (`signoff run
-signoff/ddsfw_large.toml --record` on the layout of commit b7dcf16 with the
-testbench of commit 40108ee, [runs/large_signoff.rst](runs/large_signoff.rst))
-unless the last column names another run. Timing is at the slow (1.08 V,
+The figures below come from run signoff-39 (`signoff run
+signoff/ddsfw_large.toml --record` on the layout of commit f0afb5d with the
+testbench of commit b66464d, [runs/rtl_mends_large.rst](runs/rtl_mends_large.rst))
+unless the last column names another run; the layout before the RTL mends
+is described in [runs/large_signoff.rst](runs/large_signoff.rst). Timing is at the slow (1.08 V,
 125 C) and fast (1.32 V, -40 C) corners with 5% derates and extracted
 parasitics, on sign-off's cell Liberty unless the row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Capacity | 512 slots, 1,024 endpoints, 4,096 permits; bench figures at least 512 and 1,024 | 512 participants and 1,024 endpoints held at once | signoff-35 |
-| Core clock | 120 MHz (8.333 ns), both modes, every corner | setup +0.570 ns (func, slow), SIGNOFF PASS | signoff-35 |
-| Setup on the kit's own cell Liberty | 0 ns or more | +0.362 ns (func, slow) | `make kit-timing` |
-| Hold, slow and fast | 0 ns or more | +0.113 ns (slow), +0.035 ns (fast) | signoff-35 |
-| Scan shift | 25 MHz | setup +23.65 ns (slow) | signoff-35 |
-| Ingress rate, checks, latency | 7.68 Gb/s, 1 per 4 cycles, 11 cycles; match queue 8 | 7.68 Gb/s, 1 per 3.23, 11; queue of 8 | signoff-35, bench |
+| Capacity | 512 slots, 1,024 endpoints, 4,096 permits; bench figures at least 512 and 1,024 | 512 participants and 1,024 endpoints held at once | signoff-39 |
+| Core clock | 120 MHz (8.333 ns), both modes, every corner | setup +0.761 ns (func, slow), SIGNOFF PASS | signoff-39 |
+| Setup on the kit's own cell Liberty | 0 ns or more | +0.445 ns (func, slow) | `make kit-timing` |
+| Hold, slow and fast | 0 ns or more | +0.172 ns (slow), +0.054 ns (fast) | signoff-39 |
+| Scan shift | 25 MHz | setup +22.49 ns (slow) | signoff-39 |
+| Ingress rate, checks, latency | 7.68 Gb/s, 1 per 4 cycles, 11 cycles; match queue 8 | 7.68 Gb/s, 1 per 3.23, 11; queue of 8 | signoff-39, bench |
 | Scrub | worst pass under one tick (120,000 cycles), tables full, lookups back to back | 82,967 cycles (bound 110,000) | `make units` (load) |
-| Outline | 52% within 2%, aspect 1.29 to 1.31, long side east-west; regions at 65% or less | 2,376 x 1,828 um, 51.91%, aspect 1.2998; band 49.9%, channels 46.4%, spine 52.0% | signoff-35, `make check-floorplan` |
-| Ports and pin order | those of 3.1 (frozen) | unchanged; no pin beside a macro | signoff-35 |
-| Clock tree | routed register arrivals of `clk_core` within 0.20 ns (slow, late) | 0.173 ns | `make clock-spread` |
-| Size | 47,000 cells planned, bar 70,500 | 48,629 synthesized, 60,030 placed | signoff-35 |
-| RC fit, requirement 11 | 200 worst paths within 5% | 200 of 200, worst 3.83% | `make rc-correlate` |
-| Stage margins, requirement 12 | stage net of margin below sign-off | place 0.535, tree 0.194, global route 0.339 against 0.570 ns | `make margin-check` |
-| Final netlist against the RTL | proved equal | EQUIVALENT | signoff-35, `make equiv` |
-| Base synthesis against the 3.1 RTL | proved equal | EQUIVALENT | `make equiv-3.1` |
-| Coverage, bench | 90% lines and branches | 99.4%, 98.7% | signoff-35 |
-| Mutants | 85% and 70% | 90%, 80% | signoff-35 |
-| Power on the workload | recorded, not bounded | 48.07 mW over 286,315 ns (3.1: 47.89 mW over 220,073 ns) | signoff-35 |
-| Power on `test=discovery` and `test=lease` | recorded beside 3.1's | 46.98 mW over 831,658 ns; 39.04 mW over 3,345,184 ns (3.1: 41.73 and 40.98 mW on its own runs) | power-runs-7, power-runs-8 |
-| Static IR drop | 3% per rail | 0.14% (estimate, ideal supply at the pins) | signoff-35 |
-| DRC, main rules; LVS | no marker; clean | 0; clean | signoff-35 |
-| DRC, kit's extra rules | no marker | 0 markers in 862 rules (metal density not checked here, SRAMs as black boxes) | drc-extra-9, `make drc-extra` |
-| Release run | SIGNOFF PASS, nothing open | SIGNOFF PASS, 31 checks with lock, frozen, goals and record | release-8 |
+| Outline | 52% within 2%, aspect 1.29 to 1.31, long side east-west; regions at 65% or less | 2,376 x 1,828 um, 51.72%, aspect 1.2998; band 48.6%, channels 45.7%, spine 52.4% | signoff-39, `make check-floorplan` |
+| Ports and pin order | those of 3.1 (frozen) | unchanged; no pin beside a macro | signoff-39 |
+| Clock tree | routed register arrivals of `clk_core` within 0.20 ns (slow, late) | 0.171 ns | `make clock-spread` |
+| Size | 47,000 cells planned, bar 70,500 | 48,154 synthesized, 60,628 placed | signoff-39 |
+| RC fit, requirement 11 | 200 worst paths within 5% | 200 of 200, worst 2.32% | `make rc-correlate` |
+| Stage margins, requirement 12 | stage net of margin below sign-off | place 0.578, tree 0.358, global route 0.516 against 0.761 ns | `make margin-check` |
+| Final netlist against the RTL | proved equal | EQUIVALENT | signoff-39, `make equiv` |
+| Base synthesis against the 3.1 RTL | proved equal until the RTL mends | EQUIVALENT at commit 122269e; the mends change the base function | `make equiv-3.1` at 122269e |
+| Coverage, bench | 90% lines and branches | 99.4%, 98.5% | signoff-39 |
+| Mutants | 85% and 70% | 90%, 85% | signoff-39 |
+| Power on the workload | recorded, not bounded | 48.60 mW over 286,331 ns (3.1: 47.89 mW over 220,073 ns) | signoff-39 |
+| Power on `test=discovery` and `test=lease` | recorded beside 3.1's | 47.50 mW over 831,675 ns; 40.14 mW over 3,347,143 ns (3.1: 41.73 and 40.98 mW on its own runs) | power-runs-9, power-runs-10 |
+| Static IR drop | 3% per rail | 0.16% (estimate, ideal supply at the pins) | signoff-39 |
+| DRC, main rules; LVS | no marker; clean | 0; clean | signoff-39 |
+| DRC, kit's extra rules | no marker | 0 markers in 862 rules (metal density not checked here, SRAMs as black boxes) | drc-extra-10, `make drc-extra` |
+| Release run | SIGNOFF PASS, nothing open | SIGNOFF PASS, 31 checks with lock, frozen, goals and record | release-9 |
 
 Power is sign-off's estimate on the final netlist with zero-delay activity
 at the typical corner, with the kit's typical SRAM Liberty, by the method
@@ -319,6 +335,22 @@ Release 1.1 keeps the ports, pins, outline, clock tree and placement of 1.0
 
 Closed in release 4.0:
 
+- four RTL faults mended in the one source of both sizes, each with a
+  case that failed on the RTL before the mend (bench-mend-1): a bad
+  `tkeep` now ends the payload window, the power-up clear writes the
+  signature in its last eight cycles, truncation is judged whatever the
+  protocol, and the core logic takes a clocked copy of the reset while the
+  ports take copies of their registers that the asynchronous reset clears
+  (plan.rst, section 7.2); `tready` rises two cycles later after a reset
+- the layout of `ddsfw_large` made again from the mended RTL, with SIGNOFF
+  PASS in both modes at every corner (signoff-39), requirement 11 at
+  2.32% after drive-2 gates on nets over 150 um, and requirement 12
+  (runs/rtl_mends_large.rst)
+- a mutant of sign-off's control draw that disables the participant
+  table's ingress pause, caught by the lease run with its flood in frames
+  that fit the IPv4 total length
+- the specification's endpoint service rate during a scrub pass (0.70
+  records per microsecond) and eight gaps of the interface
 - release 3.1 built from a worktree of 3717133 to its released final DEF
   and GDS and signed off from the root (rebuild-4, signoff-31)
 - the specification of 4.0 (plan.rst, section 18) before any RTL, the
@@ -331,7 +363,8 @@ Closed in release 4.0:
   (82,967 cycles against a tick of 120,000, so the share of one cycle in
   16 stays)
 - SIGNOFF PASS of `ddsfw_large` in both modes at every corner with every
-  goal, capacity 512 and 1,024 (signoff-35), in an outline from 52% at
+  goal, capacity 512 and 1,024 (signoff-35, and signoff-39 after the RTL
+  mends), in an outline from 52% at
   1.3:1 with every region at 52% or less at placement
 - the worst paths of 3.0, 3.1 and 4.0 named on both Liberty files, and the
   way-code select taken off the set hash's path (runs/large_timing.rst)
@@ -340,12 +373,24 @@ Closed in release 4.0:
 
 Open in release 4.0:
 
-- the density windows of the filled copy: 3 of 100 Metal4 windows over the
-  spine at 23.86 to 24.53% against 25% (tb/pending); `make fill-drc` and
-  `make metal-fill-timing` were not run on the 4.0 layout
-- `make signoff` of all seven releases from a fresh clone was not run; each
-  release was built and signed off on its own in this session (signoff-31
-  for 3.1, signoff-36 for 3.0, signoff-35 and release-8 for 4.0)
+- the density windows of the filled copy: 2 of 100 Metal4 windows over the
+  spine's south end at 24.43 and 24.50% against 25% (tb/pending); the
+  fill costs 13 ps of setup and 5 ps of fast hold with every slack positive
+  (`make metal-fill-timing`), and `make fill-drc` was not run on the 4.0
+  layout
+- the base design file is no longer the 3.1 function, so `make equiv-3.1`
+  is not an own check; its proof holds at commit 122269e. The releases
+  1.0 to 3.1 in their worktrees carry the four faults (table above) and
+  were not built or signed off again after the mends
+- `make signoff` of all seven releases from a fresh clone was not run; 4.0
+  was signed off on its own (signoff-39, release-9)
+- a check whose lookup yields to a starved maintenance request under a
+  sustained source-prefix load answers one cycle late, 12 cycles by the
+  bench's count; the latency of 11 cycles holds without contention, and
+  the bench states no such check
+- the start-up figures of the specification (528 and 1,040 cycles for a
+  clear) were measured with a short simulation outside the bench, which
+  waits for `tready` and bounds only the interrupted clear
 - the 4.0 discovery and lease runs are longer than 3.1's and not the same
   traffic, so their power is recorded, not compared
 - the new discovery case catches a wrong way-code group for index bit 1 of
@@ -429,7 +474,7 @@ passed in 7 min 59 s (ci-15).
 | `make synth` | synthesis of the RTL at the slow corner |
 | `make equiv` | equivalence of a netlist (`NETLIST=`) with the RTL |
 | `make bench` | the twelve testbench runs in the simulator |
-| `make units` | unit benches of the table signature, parity errors, permit probes, endpoint scan and announcements |
+| `make units` | unit benches of the table signature, parity errors, permit probes, endpoint scan, announcements and SRAM inputs under a core reset |
 | `make layout` | floorplan to detailed placement, timing report, region report and picture |
 | `make finish` | clock tree, routing, clock balance, fill, extraction, clock report, ECO when needed, GDS and hand-off views |
 | `make handoff`, `make handoff-check` | the hand-off views; each read back once |
@@ -453,7 +498,7 @@ passed in 7 min 59 s (ci-15).
 | `make release-2.0`, `make release-2.1`, `make drc-extra-2.0`, `make drc-extra-2.1` | their release runs and extra DRC rules |
 | `make signoff-1.0`, `make eco-signoff`, `make eco-release` | releases 1.0 and 1.1 likewise |
 | `make signoff-4.0`, `make release-4.0` | release 4.0 to GDS, its whole sign-off with `--record` and its own checks; its release run |
-| `make equiv-3.1` | the base synthesis proved equal to the RTL of the 3.1 worktree |
+| `make equiv-3.1` | the base synthesis proved equal to the RTL of the 3.1 worktree; holds at commit 122269e, before the RTL mends |
 | `make power-runs` | power of the root's final netlist on the discovery and lease runs |
 | `make signoff-3.1`, `make release-3.1`, `make drc-extra-3.1`, `make power-runs-3.1` | release 3.1 in its worktree, sign-off from the root and its own checks; its release run, extra DRC rules and power runs |
 | `make signoff` | all seven releases, as described above |
