@@ -206,4 +206,4 @@ drc-extra-10,2026-12-24,f0afb5d,drc,,,,,0,,,the kit's extra DRC rules on the GDS
 release-9,2026-12-24,b66464d,signoff,0.761,0.000,0.054,,0,,,signoff run ddsfw_large --release: SIGNOFF PASS 31 checks
 power-runs-9,2026-12-24,b66464d,power,,,,,,,,"make power-runs (4.0) test=discovery: 47.496 mW over 831,675 ns"
 power-runs-10,2026-12-24,b66464d,power,,,,,,,,"make power-runs (4.0) test=lease: 40.135 mW over 3,347,143 ns"
-ci-17,2026-12-24,a0e2331,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME: both design files' benches, units at both sizes with the pins runs, layout of ddsfw_large through placement, eqcheck of the stitched netlist, floorplan checks with bad cases and the early sign-off pass in 7 min 5 s"
+ci-17,2026-12-24,a0e2331,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME: both design files' benches, units at both sizes with the pins runs, layout of ddsfw_large through placement, equivalence of the stitched netlist, floorplan checks with bad cases and the early sign-off pass in 7 min 5 s"
