@@ -182,7 +182,7 @@ place-large-2,2026-12-23,b7dcf16,detail_place,0.833,0.000,,,,,,placement setup m
 route-large-3,2026-12-23,b7dcf16,final,0.362,0.000,0.010,1,0,,,final timing on the kit's Liberty func slow +0.362 / hold +0.099 and +0.010 ns; clock spread 0.173 ns; rc-correlate 200 of 200 within 5 % (worst 3.83 %)
 signoff-34,2026-12-23,b7dcf16,signoff,0.570,0.000,0.035,,0,1201421,60030,whole sign-off of the margin-0.50 layout: every check passes but record (excepted endpoints 5124 against 5120 recorded)
 signoff-35,2026-12-23,40108ee,signoff,0.570,0.000,0.035,,0,1201421,60030,signoff run ddsfw_large --record with the discovery run's way-code case: SIGNOFF PASS 30 checks; 48.066 mW over 286,315 ns; mutants 27 of 30 and 16 of 20
-ci-15,2026-12-23,40108ee,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: both design files' benches, units at both sizes, layout of ddsfw_large through placement, eqcheck of the stitched netlist, floorplan checks with bad cases and the early sign-off pass in 7 min 59 s
+ci-15,2026-12-23,40108ee,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: both design files' benches, units at both sizes, layout of ddsfw_large through placement, equivalence of the stitched netlist, floorplan checks with bad cases and the early sign-off pass in 7 min 59 s
 own-checks-large,2026-12-23,40108ee,own-checks,0.362,,,,,,,make own-checks on the layout of signoff-35: all pass but metal-fill-windows (3 of 100 Metal4 windows at 23.86 to 24.53 % against 25 % in the filled copy); rc-correlate 200 of 200 within 5 % (worst 3.83 %); margin-check place 0.535 cts 0.194 grt 0.339 against 0.570; kit-timing +0.362 ns; equiv and equiv-3.1 EQUIVALENT; clock spread 0.173 ns
 power-runs-7,2026-12-23,40108ee,power,,,,,,,,make power-runs (4.0) test=discovery: 46.979 mW over 831,658 ns
 power-runs-8,2026-12-23,40108ee,power,,,,,,,,make power-runs (4.0) test=lease: 39.041 mW over 3,345,184 ns
