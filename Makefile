@@ -286,6 +286,8 @@ OWN_CHECKS := "units units-bad" \
               "handoff-check handoff-check-bad" \
               "timer-compare timer-compare-bad" \
               "kit-timing kit-timing-bad" \
+              "reset-timing reset-timing-bad reset-timing-synth" \
+              "reset-timing-synth LEVEL=ddsfw_lp" \
               "clock-spread clock-spread-bad" \
               "area-account area-account-bad" \
               "metal-fill metal-fill-windows metal-fill-timing density-windows-bad" \

@@ -199,3 +199,90 @@ kit-timing-bad: $(signoff_spef_slow) $(signoff_table_slow)
 	grep -q '^kit-timing: sign-off Liberty, .*tolerance 20 ps: FAIL$$' $$log \
 	  || { echo "kit-timing-bad: shifted failed without the tolerance, see $$log"; exit 1; }; \
 	echo "kit-timing-bad: shifted failed as expected"
+
+# ------------------------------------------------------------------------------
+# SRAM inputs after a core reset
+# ------------------------------------------------------------------------------
+
+# The clocked reset clears registers on their asynchronous pins, and a
+# register that it clears must not reach an SRAM input in the same cycle
+# unless the path meets timing. The final layout is timed in the flow's
+# final set-up with the arcs from clear and preset pins to the register
+# outputs enabled, at the slow and the fast corner. The endpoints are every
+# macro input that a register drives and the data inputs of those registers.
+# The synthesized netlist of a level has no wires, so there the check asks
+# that no path to an SRAM input passes a clear pin (reset-timing-synth,
+# which the base level runs with LEVEL=ddsfw_lp).
+RESET_TIMING_DIR      ?= $(BUILD)/reset_timing
+RESET_TIMING_REQUIRED := 0.0
+RESET_TIMING_BAD_DIR  := $(RESET_TIMING_DIR)/bad
+# Synthesized netlist of release 3.1, whose RTL takes the reset on the clear
+# pins of the registers behind the SRAM inputs
+RESET_TIMING_OLD_NETLIST ?= $(RELEASE31_BUILD)/ddsfw_lp/synth/ddsfw.v
+
+.PHONY: reset-timing reset-timing-bad reset-timing-synth
+
+# $(1) name, $(2) corner, $(3) Liberty, $(4) constraints, $(5) clear arcs, $(6) folder, $(7) netlist or empty
+reset_timing_run = env RESET_CORNER=$(2) RESET_LIBS="$(3)" RESET_SDC=$(4) RESET_CLEAR_ARCS=$(5) \
+  RESET_REQUIRED=$(RESET_TIMING_REQUIRED) RESET_DB=$(TIMING_LAYOUT)/final.odb RESET_SPEF=$(TIMING_LAYOUT)/final_$(2).spef \
+  $(if $(7),RESET_NETLIST=$(7)) RESET_REPORT=$(6)/$(1).rpt $(PNR) -exit -no_init flow/reset_timing.tcl > $(6)/$(1).log 2>&1
+
+# The verdicts of a run, or the end of its log where it stopped
+reset_timing_show = grep '^reset-timing: ' $(1) || tail -n 20 $(1)
+
+reset-timing: $(TIMING_LAYOUT)/final_slow.spef $(TIMING_LAYOUT)/final_fast.spef
+	@mkdir -p $(RESET_TIMING_DIR)
+	@status=0; \
+	$(call reset_timing_run,slow,slow,$(LAYOUT_LIBS),$(TIMING_SDC),1,$(RESET_TIMING_DIR)) || status=1; \
+	$(call reset_timing_show,$(RESET_TIMING_DIR)/slow.log); \
+	$(call reset_timing_run,fast,fast,$(LAYOUT_LIBS_FAST),$(TIMING_SDC),1,$(RESET_TIMING_DIR)) || status=1; \
+	$(call reset_timing_show,$(RESET_TIMING_DIR)/fast.log); \
+	exit $$status
+
+reset-timing-synth: $(SYNTH_NETLIST)
+	@mkdir -p $(RESET_TIMING_DIR)
+	@$(call reset_timing_run,netlist,netlist,$(LAYOUT_LIBS),$(LAYOUT_SDC),1,$(RESET_TIMING_DIR),$(SYNTH_NETLIST)) \
+	  || { $(call reset_timing_show,$(RESET_TIMING_DIR)/netlist.log); exit 1; }
+	@$(call reset_timing_show,$(RESET_TIMING_DIR)/netlist.log)
+
+# Three bad cases, each of which must fail: the layout timed without the
+# clear arcs, which the check must refuse; the period of clk_core cut so
+# that exactly 0.1 ns is missing at the worst SRAM input; and the
+# synthesized netlist of release 3.1, whose clear pins reach SRAM inputs
+reset-timing-bad: $(TIMING_LAYOUT)/final_slow.spef
+	@test -s $(RESET_TIMING_DIR)/slow.log || { echo "reset-timing-bad: run reset-timing first"; exit 1; }
+	@mkdir -p $(RESET_TIMING_BAD_DIR)
+	@log=$(RESET_TIMING_BAD_DIR)/no_clear_arcs.log; \
+	if $(call reset_timing_run,no_clear_arcs,slow,$(LAYOUT_LIBS),$(TIMING_SDC),0,$(RESET_TIMING_BAD_DIR)); then \
+	  echo "reset-timing-bad: no_clear_arcs passed, see $$log"; exit 1; \
+	fi; \
+	grep '^reset-timing' $$log || true; \
+	grep -q '^reset-timing: no path passes a clear pin, so the clear arcs are not timed: FAIL$$' $$log \
+	  || { echo "reset-timing-bad: no_clear_arcs failed for another cause, see $$log"; exit 1; }; \
+	echo "reset-timing-bad: no_clear_arcs failed as expected"
+	@slack=$$(sed -nE 's/^reset-timing: slow setup worst slack (-?[0-9.]+) ns .*/\1/p' $(RESET_TIMING_DIR)/slow.log); \
+	[ -n "$$slack" ] || { echo "reset-timing-bad: no worst setup slack in $(RESET_TIMING_DIR)/slow.log"; exit 1; }; \
+	awk -v cut=$$(awk "BEGIN { print $$slack - $(RESET_TIMING_REQUIRED) + 0.1 }") \
+	  '$$1 == "create_clock" && $$2 == "-name" && $$3 == "clk_core" && $$4 == "-period" { \
+	  sub(/-period +[0-9.]+/, sprintf("-period %.4f", $$5 - cut)) } { print }' $(TIMING_SDC) > $(RESET_TIMING_BAD_DIR)/period_cut.sdc; \
+	test $$(diff $(TIMING_SDC) $(RESET_TIMING_BAD_DIR)/period_cut.sdc | grep -c '^>') -eq 1 \
+	  || { echo "reset-timing-bad: the period of clk_core was not cut once in $(TIMING_SDC)"; exit 1; }; \
+	log=$(RESET_TIMING_BAD_DIR)/period_cut.log; \
+	if $(call reset_timing_run,period_cut,slow,$(LAYOUT_LIBS),$(RESET_TIMING_BAD_DIR)/period_cut.sdc,1,$(RESET_TIMING_BAD_DIR)); then \
+	  echo "reset-timing-bad: period_cut passed, see $$log"; exit 1; \
+	fi; \
+	grep '^reset-timing' $$log || true; \
+	sed -nE 's/^reset-timing: slow setup worst slack (-?[0-9.]+) ns .*: FAIL$$/\1/p' $$log \
+	  | awk -v expected=$$(awk "BEGIN { print $(RESET_TIMING_REQUIRED) - 0.1 }") \
+	    '{ found = 1; miss = $$1 - expected; exit !(miss > -0.0015 && miss < 0.0015) } END { if (!found) exit 1 }' \
+	  || { echo "reset-timing-bad: period_cut did not fail 0.100 ns below the required slack, see $$log"; exit 1; }; \
+	echo "reset-timing-bad: period_cut failed as expected"
+	@test -s $(RESET_TIMING_OLD_NETLIST) || { echo "reset-timing-bad: $(RESET_TIMING_OLD_NETLIST) is missing, build release 3.1 first"; exit 1; }
+	@log=$(RESET_TIMING_BAD_DIR)/old_netlist.log; \
+	if $(call reset_timing_run,old_netlist,netlist,$(LAYOUT_LIBS),$(LAYOUT_SDC),1,$(RESET_TIMING_BAD_DIR),$(RESET_TIMING_OLD_NETLIST)); then \
+	  echo "reset-timing-bad: old_netlist passed, see $$log"; exit 1; \
+	fi; \
+	grep '^reset-timing' $$log || true; \
+	grep -qE '^reset-timing: netlist setup paths to [0-9]+ SRAM inputs, [1-9][0-9]* through a clear pin: FAIL$$' $$log \
+	  || { echo "reset-timing-bad: old_netlist failed for another cause, see $$log"; exit 1; }; \
+	echo "reset-timing-bad: old_netlist failed as expected"
