@@ -21,7 +21,7 @@ release 3.0. Rows 56 to 60 come from the review of the plan of release
 as released, and rows 65 to 68 from the trials of release 3.1. Rows 69 to
 73 come from the review of the plan of release 4.0, the large-table
 derivative, rows 74 to 76 from a review of release 3.1 as released, and
-rows 77 to 79, with the correction of row 14, from a review of release 4.0
+rows 77 to 80, with the correction of row 14, from a review of release 4.0
 as released.
 Every fix
 is part of the specification in plan.rst and interface.rst, which now
@@ -132,16 +132,18 @@ that covers it.
    * - 14
      - A core reset inside the SRAM hold window sends a write to a wrong row.
      - serious
-     - Registers that drive SRAM pins have no reset, and every register
-       whose value reaches an SRAM pin takes a clocked copy of the core
-       reset, asserted two edges after ``rst_core_n`` falls, so no SRAM
-       input changes between edges. The ports take copies that the
-       asynchronous reset clears, and go quiet at once (plan.rst, section
-       7.2).
+     - The core logic takes a clocked copy of the core reset, asserted two
+       edges after ``rst_core_n`` falls. Registers that drive SRAM pins have
+       no reset or take that copy on the clock edge, as does every register
+       whose output reaches their data inputs, so no SRAM input changes
+       between edges and every path from the reset to an SRAM input is
+       timed (row 80). The ports take copies that the asynchronous reset
+       clears, and go quiet at once (plan.rst, section 7.2).
      - Unit bench pins (scrub clear, install, SPDP write) at both sizes:
        no SRAM-pin register input changes between edges while a core reset
-       falls between them. test=warm. Static timing covers the clocked
-       reset's paths at both corners.
+       falls between them. test=warm. ``make reset-timing`` on the final
+       layout at both corners, and ``make reset-timing-synth`` on the
+       synthesized netlist of both sizes.
    * - 15
      - A static permit cannot admit a writer of a refused participant.
      - serious
@@ -790,6 +792,21 @@ that covers it.
        in the RTL and the model.
      - test=parse, a TCP frame and a UDP frame without RTPS, cut.
        (runs/large_signoff.rst).
+   * - 80
+     - Release 4.0 review. The registers behind the SRAM inputs took the
+       clocked reset on their clear pins. After the buffer tree of the
+       reset, their outputs reached the SRAM-pin registers up to 2.26 ns
+       after the next edge at the slow corner, so that edge could take a
+       write enable with a partly reset address. Static timing leaves the
+       arcs from clear pins out, so no check saw it.
+     - serious
+     - The 21 groups of registers that hold every register whose output
+       reaches an SRAM-pin register or a macro input take the clocked reset
+       on the clock edge: 890 of the 2,555 flops that it cleared on their
+       clear pins.
+     - ``make reset-timing``, which failed on the layout before the change
+       (setup -2.264 ns at 405 SRAM inputs) and passes after it; ``make
+       reset-timing-synth`` at both sizes (runs/reset_timing_large.rst).
 
 The throughput targets are covered by test=workload, which passes at
 7.68 Gb/s on the ingress and 3.23 cycles per check.

@@ -461,18 +461,27 @@ and gives that frame a drop record.
 
 No SRAM input may change between clock edges, or a write in progress could
 reach a wrong row with correct parity and damage the tables that a warm reset
-keeps. The registers that drive SRAM pins therefore have no reset, and every
-register whose value reaches an SRAM pin, through those registers or through
-logic, takes a clocked copy of the core reset (``rst_n``). The reset
-synchronizer asserts that copy two rising edges after ``rst_core_n`` falls,
-through two more flops, and releases it two edges after its own release. A
-write already requested when the reset falls therefore completes cleanly,
-and none is issued while the reset is held. The ports must still go quiet at
-once, so ``tready`` and both output streams' ``tvalid`` and ``tlast`` come
-from copies of their registers that the asynchronous reset clears. Beats and
-records that the logic takes in the two edges before its own reset are lost
-with the rest. Static timing covers the
-clocked reset's paths to every flop it clears.
+keeps. The core logic therefore takes a clocked copy of the core reset
+(``rst_n``), which the reset synchronizer asserts two rising edges after
+``rst_core_n`` falls, through two more flops, and releases two edges after
+its own release. The registers that drive SRAM pins have no reset or take
+``rst_n`` on the clock edge, and so does every register whose output
+reaches the data input of such a register or an SRAM pin. Their reset values
+leave them on a clock edge and reach the SRAM inputs over paths that static
+timing holds to one cycle. A register that ``rst_n`` clears on its
+asynchronous pin changes only after the reset's buffer tree, which at the
+slow corner is too late for the next edge, so no such register reaches an
+SRAM input. The clock gate of the permit table's way codes opens while
+``rst_n`` is low, so that the codes take their reset. A write that the
+logic has requested when ``rst_n`` asserts reaches the pin registers at the
+next edge and completes cleanly, and none follows while the reset is held.
+The ports must still go quiet at once, so ``tready`` and both output
+streams' ``tvalid`` and ``tlast`` come from copies of their registers that
+the asynchronous reset clears. Beats and records that the logic takes in the
+two edges before its own reset are lost with the rest. Static timing covers
+the clocked reset's paths to every flop it clears, and ``make reset-timing``
+times the SRAM inputs with the arcs from clear pins to register outputs
+enabled.
 
 A pass-through reset clears both stages to zero, which the packet buffer reads
 as an idle bus. The port-level behaviour of both resets is given in

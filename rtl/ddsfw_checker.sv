@@ -238,7 +238,8 @@ module ddsfw_checker
   assign head_ready = head.final_item | ((result_live | pr_valid) & (pr_seq == head.seq));
   assign issue      = head_valid & head_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reset on the clock edge, since these registers reach SRAM inputs
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_wr    <= '0;
       queue_rd    <= '0;

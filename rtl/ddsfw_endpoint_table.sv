@@ -130,8 +130,9 @@ module ddsfw_endpoint_table
   // ---------------------------------------------------------------------------
 
   // A warm reset keeps the table, so the top starts past the last entry and
-  // every word is read until the next start-up clear.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // every word is read until the next start-up clear. The reset is taken on
+  // the clock edge, since the top reaches SRAM inputs.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       used_top <= (EP_ADDR_BITS+1)'(EP_ENTRIES);
     end else if (clr_valid) begin

@@ -114,7 +114,8 @@ module ddsfw_lease_sweeper
   // leaving its reset value and are not ticks.
   assign tick = (tick_prime == 2'd3) && (tick_level != tick_prev);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reset on the clock edge, since these registers reach SRAM inputs
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       tick_prime <= 2'd0;
       tick_prev  <= 1'b0;
@@ -138,7 +139,8 @@ module ddsfw_lease_sweeper
   assign clr_valid    = (start_state == S_CLEAR);
   assign tables_ready = (start_state == S_READY);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reset on the clock edge, since these registers reach SRAM inputs
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_state <= S_SIGNATURE;
       sig_issued  <= 4'd0;
@@ -254,7 +256,8 @@ module ddsfw_lease_sweeper
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reset on the clock edge, since these registers reach SRAM inputs
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       scrub_state   <= C_IDLE;
       scrub_pending <= 1'b0;

@@ -287,7 +287,8 @@ module ddsfw_match_engine
   // Control state
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reset on the clock edge, since these registers reach SRAM inputs
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid   <= '0;
       entry_leaving <= '0;
@@ -446,7 +447,8 @@ module ddsfw_match_engine
     assign fifo_data[f] = slot;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reset on the clock edge, since these registers reach SRAM inputs
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       fifo_wr    <= 2'd0;
       fifo_rd    <= 2'd0;

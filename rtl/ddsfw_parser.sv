@@ -1035,7 +1035,8 @@ module ddsfw_parser (
 
   assign lookup_now = view_valid & (v_header_lookup | (source_lookup & ~walk_error));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reset on the clock edge, since these registers reach SRAM inputs
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       lk_valid  <= 1'b0;
       lk_seq    <= 3'd0;
@@ -1159,7 +1160,8 @@ module ddsfw_parser (
     end_drop      = end_malformed | end_fragment | end_truncated | config_frame;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reset on the clock edge, since these registers reach SRAM inputs
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       fe_valid <= 1'b0;
       fe_drop  <= 1'b0;

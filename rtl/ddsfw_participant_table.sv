@@ -321,7 +321,8 @@ module ddsfw_participant_table
     pin_mask_deadline <= next_mask_deadline;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reset on the clock edge, since these registers reach SRAM inputs
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_a     <= '0;
       tag_b     <= '0;
@@ -351,7 +352,8 @@ module ddsfw_participant_table
   assign rmw_first     = rmw_starved && !token_starved && rmw_req;
   assign starved       = token_starved || rmw_starved;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reset on the clock edge, since these registers reach SRAM inputs
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       token_wait    <= 5'd0;
       rmw_wait      <= 5'd0;
@@ -377,7 +379,8 @@ module ddsfw_participant_table
   // Lookup issue
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reset on the clock edge, since these registers reach SRAM inputs
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       lk_wait   <= 1'b0;
       lk_second <= 1'b0;
@@ -453,7 +456,8 @@ module ddsfw_participant_table
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reset on the clock edge, since these registers reach SRAM inputs
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       cap_hit  <= 1'b0;
       pr_valid <= 1'b0;
@@ -580,7 +584,8 @@ module ddsfw_participant_table
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reset on the clock edge, since these registers reach SRAM inputs
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       rmw_state     <= R_IDLE;
       sp_busy       <= 1'b0;

@@ -193,7 +193,8 @@ module ddsfw_permit_table
     pin_data    <= next_data;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reset on the clock edge, since these registers reach SRAM inputs
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       kind_a <= KIND_NONE;
       kind_b <= KIND_NONE;
@@ -286,7 +287,8 @@ module ddsfw_permit_table
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reset on the clock edge, since these registers reach SRAM inputs
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       gather_open <= 1'b0;
       gather_code <= 2'd0;
@@ -330,16 +332,17 @@ module ddsfw_permit_table
 
     ddsfw_clock_gate u_gate (
       .clk         (clk),
-      .enable      (raise_here || store_here),
+      .enable      (raise_here || store_here || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
     // A warm reset keeps the permit ways, so every group starts with all
     // four ways and the first scrub pass brings the codes down. The flops
-    // hold the code inverted, because the kit's flops reset to 0 and a code
-    // that resets to 3 would take an inverter on each side of every flop.
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    // hold the code inverted, so that the reset clears them. The reset is
+    // taken on the clock edge, since the codes reach the macro enables, and
+    // the clock gate opens for it.
+    always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
         codes_inverted <= '0;
       end else begin
@@ -400,7 +403,8 @@ module ddsfw_permit_table
 
   assign inst_req = ((inst_state == I_READ) && !inst_conflict) || (inst_state == I_WRITE);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reset on the clock edge, since these registers reach SRAM inputs
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       inst_state <= I_IDLE;
       inst_way   <= 4'b0000;
