@@ -1307,3 +1307,19 @@ planner's guard of 3 ps where it stays at or above zero, because the fast
 corner's share of a shift is an estimate. Before, a loss of 64 ps of shift
 setup (23.6 ns) and one of 1 ps of fast hold (0.025 ns) each refused a
 round that took the spread from 0.30 to 0.17 ns.
+
+17.3 Clear Arcs and the SRAM Inputs
+-----------------------------------
+
+The timer leaves the arcs from a register's clear or preset pin to its
+output out of every path, so the flow and sign-off time the clocked
+reset's recovery and removal at the clear pins but not what the cleared
+registers drive after it. The flow therefore assumes that no register
+with a clear pin on the reset lies behind an SRAM input: those registers
+take the reset on the clock edge (plan.rst, section 7.2). ``make
+reset-timing`` holds the final layout to it with the arcs enabled, at the
+slow and fast corners, and ``make reset-timing-synth`` holds each size's
+synthesized netlist to it. A register with a clear pin added behind an SRAM
+input fails both. On the layout of the released RTL the slow corner read
+-2.264 ns at 405 SRAM inputs, after a reset tree of 17 buffers
+(runs/reset_timing_large.rst).

@@ -1482,6 +1482,13 @@ written before the reset. The unit benches use the model, and like the
 testbench they compile only against a package that holds the new
 constants.
 
+The unit bench ``pins`` runs without delays, so it cannot see a reset
+value that reaches an SRAM input late through a register cleared on its
+clear pin. ``make reset-timing`` times that on the final layout at both
+corners, with the arcs from clear pins enabled, and ``make
+reset-timing-synth`` finds no such path in the synthesized netlist of
+either size (runs/reset_timing_large.rst).
+
 The survivor of signoff-33 at ``ddsfw_permit_table.sv:325`` inverts bit 1 of
 the install's group index in one compare of the first bank of codes, the
 compare of group 51 (sets 408 to 415), as ``mutants/mutated.v`` of that run

@@ -207,3 +207,12 @@ release-9,2026-12-24,b66464d,signoff,0.761,0.000,0.054,,0,,,signoff run ddsfw_la
 power-runs-9,2026-12-24,b66464d,power,,,,,,,,"make power-runs (4.0) test=discovery: 47.496 mW over 831,675 ns"
 power-runs-10,2026-12-24,b66464d,power,,,,,,,,"make power-runs (4.0) test=lease: 40.135 mW over 3,347,143 ns"
 ci-17,2026-12-24,a0e2331,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME: both design files' benches, units at both sizes with the pins runs, layout of ddsfw_large through placement, equivalence of the stitched netlist, floorplan checks with bad cases and the early sign-off pass in 7 min 5 s"
+route-reset-0,2026-12-24,4ef78d9,final,0.445,0.000,0.027,,0,,48154,"the layout of the released RTL rebuilt in a worktree for the reset check (final DEF c584797c...)"
+reset-timing-1,2026-12-24,f5d29be,timing,-2.264,,0.027,,,,,"make reset-timing on route-reset-0: FAIL; slow setup -2.264 ns at 405 of 2,227 SRAM inputs, 942 reached through a clear pin from the clocked reset; fast hold +0.027 ns"
+reset-synth-1,2026-12-24,ce160a6,synth,,,,,,,,"make reset-timing-synth: no path through a clear pin to an SRAM input at either size (1,543 and 1,271 inputs); the 3.1 netlist has 398 (reset-timing-bad)"
+route-reset-1,2026-12-24,ce160a6,final,0.412,0.000,0.039,,0,,47908,"registers behind the SRAM inputs reset on the clock edge (890 flops off their clear pins); grt 1 track over the adjusted capacity, none over the real tracks"
+reset-timing-2,2026-12-24,ce160a6,timing,0.860,,0.059,,,,,"make reset-timing on route-reset-1: PASS; slow setup +0.860 ns, fast hold +0.059 ns at 2,227 SRAM inputs; 6 scan data inputs through a clear pin, each with 3.9 ns or more"
+signoff-40,2026-12-24,ce160a6,signoff,0.670,0.000,0.065,,0,1196486,59793,"make signoff-4.0 (--record): SIGNOFF PASS 30 checks; 48.37 mW over 286,331 ns; mutants 27 of 30 and 17 of 20; coverage 99.4 / 98.5 %"
+own-checks-large-4,2026-12-24,ce160a6,own-checks,0.412,,,,,,,"make own-checks on the layout of signoff-40: all pass but timer-compare (75.1 ps fast hold at ten reply outputs) and metal-fill-windows (3 of 100 Metal4 windows at 23.99 to 24.74 %); reset-timing and reset-timing-synth pass; rc-correlate worst 4.28 %; margin-check place 0.582 cts 0.055 grt 0.367 against 0.670; kit-timing +0.412 ns; clock spread 0.170 ns"
+fill-timing-5,2026-12-24,ce160a6,fill,0.628,,0.058,,,,,"make metal-fill-timing on the layout of signoff-40: func slow setup 0.669 to 0.628 ns and fast hold 0.065 to 0.058 ns on sign-off's Liberty; kit Liberty setup 0.412 to 0.371 ns"
+release-10,2026-12-24,ce160a6,signoff,0.670,0.000,0.065,,0,,,signoff run ddsfw_large --release: SIGNOFF PASS 31 checks

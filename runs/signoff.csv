@@ -89,20 +89,20 @@ ddsfw_large,bench_endpoint_capacity,1024
 ddsfw_large,bench_ingress_gbps,7.6803
 ddsfw_large,bench_participant_capacity,512
 ddsfw_large,bench_verdict_latency_cycles,11
-ddsfw_large,cell_area_um2,1.20419e+06
+ddsfw_large,cell_area_um2,1.19649e+06
 ddsfw_large,core_area_um2,4.24772e+06
 ddsfw_large,die_area_um2,4.34333e+06
 ddsfw_large,die_aspect_ratio,1.29978
-ddsfw_large,excepted_endpoints,5128
+ddsfw_large,excepted_endpoints,5134
 ddsfw_large,exceptions,10
-ddsfw_large,hold_slack_ns,0.053804
+ddsfw_large,hold_slack_ns,0.065062
 ddsfw_large,max_delays_ns,56.333
 ddsfw_large,period_ns,8.333
-ddsfw_large,power_mw,48.5995
-ddsfw_large,setup_slack_ns,0.76112
-ddsfw_large,synth_cells,48154
-ddsfw_large,timed_endpoints,50827
-ddsfw_large,wire_length_um,4.649e+06
+ddsfw_large,power_mw,48.3661
+ddsfw_large,setup_slack_ns,0.670109
+ddsfw_large,synth_cells,47908
+ddsfw_large,timed_endpoints,49048
+ddsfw_large,wire_length_um,4.53309e+06
 ddsfw_lp,bench_cycles_per_check,3.229
 ddsfw_lp,bench_ingress_gbps,8.5333
 ddsfw_lp,bench_verdict_latency_cycles,11

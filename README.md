@@ -12,7 +12,7 @@ The current release is 4.0, the large-table derivative: the function of
 release 3.1, its power work included, with twice its table capacity (512
 participant slots, 1,024 endpoint entries, 4,096 permit entries) at
 120 MHz, in an outline of its own of 2,376 x 1,828 um with the ports and
-pin order of 3.1. It holds about 48,200 standard cells after synthesis and
+pin order of 3.1. It holds about 47,900 standard cells after synthesis and
 nine single-port SRAMs (three 512x64 for participants, two 1024x64 for
 endpoints, four 1024x64 for the permit ways). One source serves both table
 sizes: `design.json` is the base (the 3.1 function, with three 256x64 and
@@ -40,7 +40,7 @@ their fixes and covering runs in [doc/design_review.rst](doc/design_review.rst).
 | 2.1 | 2.0 with a metal-only ECO from its spare gates: counters 10 and 11 independent | `make signoff-2.1` | signoff-9, signoff-11, release-4; rebuilt in signoff-13, -15, -19, -23 and -29 |
 | 3.0 | the function of 2.1 at 133 MHz in the 1,955 x 1,504 um slot, clock tree balanced on the routed tree | `make signoff-3.0` | signoff-21, release-6; rebuilt in signoff-22 and, from its worktree, signoff-25 and signoff-27 (first layout: signoff-17, release-5) |
 | 3.1 | 3.0 with its power on the workload cut to 47.89 mW, in the slot, ports and pins of 3.0 | `make signoff-3.1` | signoff-26, release-7; rebuilt from a fresh clone in signoff-28 and, from its worktree, signoff-31 |
-| 4.0 | the 3.1 function with twice the table capacity at 120 MHz, in an outline of its own with the ports and pin order of 3.1, with four RTL mends | `make signoff-4.0` | signoff-39, release-9 (before the mends: signoff-35, release-8) |
+| 4.0 | the 3.1 function with twice the table capacity at 120 MHz, in an outline of its own with the ports and pin order of 3.1, with four RTL mends | `make signoff-4.0` | signoff-40, release-10 (before the reset change: signoff-39, release-9; before the mends: signoff-35, release-8) |
 
 `make signoff` builds release 1.0, then signs off 3.0, 3.1, 4.0, 2.1 and
 2.0 in one stream and 1.0 and 1.1 in another, with a log of each stream in
@@ -72,7 +72,7 @@ check is not applicable in a clone outside the project).
 ## RTL faults of the older releases
 
 One RTL source serves the base and large tables, and four faults were
-mended in it for release 4.0 (review rows 77 to 79 and the corrected row
+mended in it for release 4.0 (review rows 77 to 80 and the corrected row
 14 of doc/design_review.rst). The worktree builds of releases 1.0 to 3.1
 stay as they were signed off and carry all four, as the table below shows.
 
@@ -81,43 +81,46 @@ stay as they were signed off and carry all four, as the table below shows.
 | A beat with a bad `tkeep` does not stop the payload to the extractor and the configuration unit, so a list or command behind it is applied | yes | yes | yes | yes | yes | yes | mended |
 | A core reset during the power-up clear leaves the signature over uncleared tables | yes | yes | yes | yes | yes | yes | mended |
 | A frame cut before its IPv4 total length that is not UDP, or not RTPS, passes uncounted | yes | yes | yes | yes | yes | yes | mended |
-| A core reset between clock edges can change SRAM inputs between edges and write a kept table at a wrong row | yes | yes | yes | yes | yes | yes | mended |
+| A core reset can change SRAM inputs between clock edges, or, through registers that it clears on their clear pins, too late for the next edge, and write a kept table at a wrong row | yes | yes | yes | yes | yes | yes | mended |
 
 ## Release 4.0: targets and results
 
-The figures below come from run signoff-39 (`signoff run
-signoff/ddsfw_large.toml --record` on the layout of commit f0afb5d with the
-testbench of commit b66464d, [runs/rtl_mends_large.rst](runs/rtl_mends_large.rst))
-unless the last column names another run; the layout before the RTL mends
-is described in [runs/large_signoff.rst](runs/large_signoff.rst). Timing is at the slow (1.08 V,
+The figures below come from run signoff-40 (`make signoff-4.0`, with
+`--record`, on the layout of commit ce160a6,
+[runs/reset_timing_large.rst](runs/reset_timing_large.rst)) unless the last
+column names another run; the layouts before the reset change and before
+the RTL mends are described in
+[runs/rtl_mends_large.rst](runs/rtl_mends_large.rst) and
+[runs/large_signoff.rst](runs/large_signoff.rst). Timing is at the slow (1.08 V,
 125 C) and fast (1.32 V, -40 C) corners with 5% derates and extracted
 parasitics, on sign-off's cell Liberty unless the row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Capacity | 512 slots, 1,024 endpoints, 4,096 permits; bench figures at least 512 and 1,024 | 512 participants and 1,024 endpoints held at once | signoff-39 |
-| Core clock | 120 MHz (8.333 ns), both modes, every corner | setup +0.761 ns (func, slow), SIGNOFF PASS | signoff-39 |
-| Setup on the kit's own cell Liberty | 0 ns or more | +0.445 ns (func, slow) | `make kit-timing` |
-| Hold, slow and fast | 0 ns or more | +0.172 ns (slow), +0.054 ns (fast) | signoff-39 |
-| Scan shift | 25 MHz | setup +22.49 ns (slow) | signoff-39 |
-| Ingress rate, checks, latency | 7.68 Gb/s, 1 per 4 cycles, 11 cycles; match queue 8 | 7.68 Gb/s, 1 per 3.23, 11; queue of 8 | signoff-39, bench |
+| Capacity | 512 slots, 1,024 endpoints, 4,096 permits; bench figures at least 512 and 1,024 | 512 participants and 1,024 endpoints held at once | signoff-40 |
+| Core clock | 120 MHz (8.333 ns), both modes, every corner | setup +0.670 ns (func, slow), SIGNOFF PASS | signoff-40 |
+| Setup on the kit's own cell Liberty | 0 ns or more | +0.412 ns (func, slow) | `make kit-timing` |
+| Hold, slow and fast | 0 ns or more | +0.193 ns (slow), +0.065 ns (fast) | signoff-40 |
+| Scan shift | 25 MHz | setup +22.04 ns (slow) | signoff-40 |
+| SRAM inputs after a core reset, timed through clear pins | 0 ns or more at both corners | setup +0.860 ns (slow), hold +0.059 ns (fast) on the kit's Liberty; no path through a clear pin in the synthesized netlist of either size | reset-timing-2, `make reset-timing`, `make reset-timing-synth` |
+| Ingress rate, checks, latency | 7.68 Gb/s, 1 per 4 cycles, 11 cycles; match queue 8 | 7.68 Gb/s, 1 per 3.23, 11; queue of 8 | signoff-40, bench |
 | Scrub | worst pass under one tick (120,000 cycles), tables full, lookups back to back | 82,967 cycles (bound 110,000) | `make units` (load) |
-| Outline | 52% within 2%, aspect 1.29 to 1.31, long side east-west; regions at 65% or less | 2,376 x 1,828 um, 51.72%, aspect 1.2998; band 48.6%, channels 45.7%, spine 52.4% | signoff-39, `make check-floorplan` |
-| Ports and pin order | those of 3.1 (frozen) | unchanged; no pin beside a macro | signoff-39 |
-| Clock tree | routed register arrivals of `clk_core` within 0.20 ns (slow, late) | 0.171 ns | `make clock-spread` |
-| Size | 47,000 cells planned, bar 70,500 | 48,154 synthesized, 60,628 placed | signoff-39 |
-| RC fit, requirement 11 | 200 worst paths within 5% | 200 of 200, worst 2.32% | `make rc-correlate` |
-| Stage margins, requirement 12 | stage net of margin below sign-off | place 0.578, tree 0.358, global route 0.516 against 0.761 ns | `make margin-check` |
-| Final netlist against the RTL | proved equal | EQUIVALENT | signoff-39, `make equiv` |
+| Outline | 52% within 2%, aspect 1.29 to 1.31, long side east-west; regions at 65% or less | 2,376 x 1,828 um, 51.61%, aspect 1.2998; band 49.8%, channels 43.7%, spine 52.4% | signoff-40, `make check-floorplan` |
+| Ports and pin order | those of 3.1 (frozen) | unchanged; no pin beside a macro | signoff-40 |
+| Clock tree | routed register arrivals of `clk_core` within 0.20 ns (slow, late) | 0.170 ns | `make clock-spread` |
+| Size | 47,000 cells planned, bar 70,500 | 47,908 synthesized, 59,793 placed | signoff-40 |
+| RC fit, requirement 11 | 200 worst paths within 5% | 200 of 200, worst 4.28% | `make rc-correlate` |
+| Stage margins, requirement 12 | stage net of margin below sign-off | place 0.582, tree 0.055, global route 0.367 against 0.670 ns | `make margin-check` |
+| Final netlist against the RTL | proved equal | EQUIVALENT | signoff-40, `make equiv` |
 | Base synthesis against the 3.1 RTL | proved equal until the RTL mends | EQUIVALENT at commit 122269e; the mends change the base function | `make equiv-3.1` at 122269e |
-| Coverage, bench | 90% lines and branches | 99.4%, 98.5% | signoff-39 |
-| Mutants | 85% and 70% | 90%, 85% | signoff-39 |
-| Power on the workload | recorded, not bounded | 48.60 mW over 286,331 ns (3.1: 47.89 mW over 220,073 ns) | signoff-39 |
-| Power on `test=discovery` and `test=lease` | recorded beside 3.1's | 47.50 mW over 831,675 ns; 40.14 mW over 3,347,143 ns (3.1: 41.73 and 40.98 mW on its own runs) | power-runs-9, power-runs-10 |
-| Static IR drop | 3% per rail | 0.16% (estimate, ideal supply at the pins) | signoff-39 |
-| DRC, main rules; LVS | no marker; clean | 0; clean | signoff-39 |
-| DRC, kit's extra rules | no marker | 0 markers in 862 rules (metal density not checked here, SRAMs as black boxes) | drc-extra-10, `make drc-extra` |
-| Release run | SIGNOFF PASS, nothing open | SIGNOFF PASS, 31 checks with lock, frozen, goals and record | release-9 |
+| Coverage, bench | 90% lines and branches | 99.4%, 98.5% | signoff-40 |
+| Mutants | 85% and 70% | 90%, 85% | signoff-40 |
+| Power on the workload | recorded, not bounded | 48.37 mW over 286,331 ns (3.1: 47.89 mW over 220,073 ns) | signoff-40 |
+| Power on `test=discovery` and `test=lease` | recorded beside 3.1's | 47.50 mW over 831,675 ns; 40.14 mW over 3,347,143 ns, on the layout of f0afb5d (3.1: 41.73 and 40.98 mW on its own runs) | power-runs-9, power-runs-10 |
+| Static IR drop | 3% per rail | 0.15% (estimate, ideal supply at the pins) | signoff-40 |
+| DRC, main rules; LVS | no marker; clean | 0; clean | signoff-40 |
+| DRC, kit's extra rules | no marker | 0 markers in 862 rules on the layout of f0afb5d (metal density not checked here, SRAMs as black boxes); not run on ce160a6 | drc-extra-10, `make drc-extra` |
+| Release run | SIGNOFF PASS, nothing open | SIGNOFF PASS, 31 checks with lock, frozen, goals and record | release-10 |
 
 Power is sign-off's estimate on the final netlist with zero-delay activity
 at the typical corner, with the kit's typical SRAM Liberty, by the method
@@ -342,9 +345,17 @@ Closed in release 4.0:
   protocol, and the core logic takes a clocked copy of the reset while the
   ports take copies of their registers that the asynchronous reset clears
   (plan.rst, section 7.2); `tready` rises two cycles later after a reset
+- the registers behind the SRAM inputs take that clocked reset on the
+  clock edge, so every SRAM input settles before the edge that takes it
+  after a reset, at every corner: `make reset-timing` times the final
+  layout through the arcs from clear pins, failed on the layout of the
+  released RTL (setup -2.264 ns at 405 SRAM inputs) and passes on the new
+  one (+0.860 ns), with SIGNOFF PASS in both modes at every corner
+  (signoff-40, runs/reset_timing_large.rst)
 - the layout of `ddsfw_large` made again from the mended RTL, with SIGNOFF
-  PASS in both modes at every corner (signoff-39), requirement 11 at
-  2.32% after drive-2 gates on nets over 150 um, and requirement 12
+  PASS in both modes at every corner (signoff-39, and signoff-40 after the
+  reset change), requirement 11 at 2.32% (4.28% on signoff-40) after
+  drive-2 gates on nets over 150 um, and requirement 12
   (runs/rtl_mends_large.rst)
 - a mutant of sign-off's control draw that disables the participant
   table's ingress pause, caught by the lease run with its flood in frames
@@ -363,8 +374,8 @@ Closed in release 4.0:
   (82,967 cycles against a tick of 120,000, so the share of one cycle in
   16 stays)
 - SIGNOFF PASS of `ddsfw_large` in both modes at every corner with every
-  goal, capacity 512 and 1,024 (signoff-35, and signoff-39 after the RTL
-  mends), in an outline from 52% at
+  goal, capacity 512 and 1,024 (signoff-35, signoff-39 after the RTL
+  mends and signoff-40 after the reset change), in an outline from 52% at
   1.3:1 with every region at 52% or less at placement
 - the worst paths of 3.0, 3.1 and 4.0 named on both Liberty files, and the
   way-code select taken off the set hash's path (runs/large_timing.rst)
@@ -373,17 +384,24 @@ Closed in release 4.0:
 
 Open in release 4.0:
 
-- the density windows of the filled copy: 2 of 100 Metal4 windows over the
-  spine's south end at 24.43 and 24.50% against 25% (tb/pending); the
-  fill costs 13 ps of setup and 5 ps of fast hold with every slack positive
-  (`make metal-fill-timing`), and `make fill-drc` was not run on the 4.0
-  layout
+- the density windows of the filled copy: 3 of 100 Metal4 windows over the
+  spine's south end at 23.99 to 24.74% against 25% (tb/pending); the
+  fill costs 41 ps of setup and 7 ps of fast hold on sign-off's Liberty
+  (+0.628 and +0.058 ns filled) with every slack positive (`make
+  metal-fill-timing`, fill-timing-5), and `make fill-drc` was not run on
+  the 4.0 layout
+- the timer comparison: the ten reply data outputs read 75.1 ps worse in
+  fast hold in the flow's timer than in sign-off (0.086 to 0.090 ns against
+  0.161 to 0.165 ns), with every register endpoint within 0.4 ps
+  (tb/pending); the flow's reading is the pessimistic one
+- `make drc-extra` and `make power-runs` were not run on the layout of
+  ce160a6; their figures above come from the layout of f0afb5d
 - the base design file is no longer the 3.1 function, so `make equiv-3.1`
   is not an own check; its proof holds at commit 122269e. The releases
   1.0 to 3.1 in their worktrees carry the four faults (table above) and
   were not built or signed off again after the mends
 - `make signoff` of all seven releases from a fresh clone was not run; 4.0
-  was signed off on its own (signoff-39, release-9)
+  was signed off on its own (signoff-40, release-10)
 - a check whose lookup yields to a starved maintenance request under a
   sustained source-prefix load answers one cycle late, 12 cycles by the
   bench's count; the latency of 11 cycles holds without contention, and
@@ -483,6 +501,7 @@ passed in 7 min 5 s (ci-17).
 | `make region-report` | cell area by unit and region, and the nets that cross the band's top |
 | `make rc-correlate`, `make margin-check` | global-route estimate against extraction; stage margins against sign-off |
 | `make timer-compare`, `make kit-timing` | the flow's timer against sign-off; setup on the kit's own cell Liberty |
+| `make reset-timing`, `make reset-timing-synth` | the SRAM inputs of the final layout timed through the arcs from clear pins, at both corners; no such path in a synthesized netlist (`LEVEL=ddsfw_lp` for the base) |
 | `make clock-spread` | the routed register arrivals of `clk_core` against 0.20 ns |
 | `make area-account` | the cells that the flow adds over synthesis, by kind |
 | `make metal-fill`, `make metal-fill-windows`, `make metal-fill-timing` | fill of a copy of the layout; its density windows; its timing cost |
