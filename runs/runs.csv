@@ -216,3 +216,4 @@ signoff-40,2026-12-24,ce160a6,signoff,0.670,0.000,0.065,,0,1196486,59793,"make s
 own-checks-large-4,2026-12-24,ce160a6,own-checks,0.412,,,,,,,"make own-checks on the layout of signoff-40: all pass but timer-compare (75.1 ps fast hold at ten reply outputs) and metal-fill-windows (3 of 100 Metal4 windows at 23.99 to 24.74 %); reset-timing and reset-timing-synth pass; rc-correlate worst 4.28 %; margin-check place 0.582 cts 0.055 grt 0.367 against 0.670; kit-timing +0.412 ns; clock spread 0.170 ns"
 fill-timing-5,2026-12-24,ce160a6,fill,0.628,,0.058,,,,,"make metal-fill-timing on the layout of signoff-40: func slow setup 0.669 to 0.628 ns and fast hold 0.065 to 0.058 ns on sign-off's Liberty; kit Liberty setup 0.412 to 0.371 ns"
 release-10,2026-12-24,ce160a6,signoff,0.670,0.000,0.065,,0,,,signoff run ddsfw_large --release: SIGNOFF PASS 31 checks
+ci-18,2026-12-24,71b3232,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME: both design files' benches, units at both sizes, layout of ddsfw_large through placement, equivalence of the stitched netlist, floorplan checks with bad cases and the early sign-off pass in 7 min 27 s"

@@ -483,8 +483,8 @@ design file at level `ddsfw_lp`, the unit benches of both sizes with their
 bad cases, takes the layout of `ddsfw_large` through detailed placement, proves the globally placed and stitched netlist
 equal to the RTL, holds the placed design to the floorplan and scan targets
 (and sees the three bad floorplans fail), and runs the early sign-off on the
-placed DEF. On a fresh clone of commit a0e2331 with an empty HOME it
-passed in 7 min 5 s (ci-17).
+placed DEF. On a fresh clone of commit 71b3232 with an empty HOME it
+passed in 7 min 27 s (ci-18).
 
 | Target | What it does |
 |---|---|
