@@ -33,6 +33,7 @@ large-4                     ``metal-fill-windows`` (section 5)
 fill-timing-5     ce160a6   ``make metal-fill-timing``: the fill costs 41 ps of setup
                             and 7 ps of fast hold, every slack positive
 release-10        ce160a6   ``--release``: SIGNOFF PASS, 31 checks
+drc-extra-11      ce160a6   the kit's extra rules on the GDS: 0 markers in 862 rules
 ================  ========  ==========================================================
 
 2. Cause
@@ -125,6 +126,5 @@ register), and every register endpoint within 0.4 ps; the new layout put
 these outputs among the 100 worst hold endpoints of the flow's reading,
 which is the pessimistic one. Three Metal4 windows of the filled copy lie
 at 23.99 to 24.74 % against 25 %, where signoff-39 had two. ``make
-drc-extra``, ``make power-runs`` and ``make fill-drc`` were not run on the
-new layout. The worktree releases 1.0 to 3.1 were not built again and
+power-runs`` and ``make fill-drc`` were not run on the new layout. The worktree releases 1.0 to 3.1 were not built again and
 carry the fault.

@@ -217,3 +217,4 @@ own-checks-large-4,2026-12-24,ce160a6,own-checks,0.412,,,,,,,"make own-checks on
 fill-timing-5,2026-12-24,ce160a6,fill,0.628,,0.058,,,,,"make metal-fill-timing on the layout of signoff-40: func slow setup 0.669 to 0.628 ns and fast hold 0.065 to 0.058 ns on sign-off's Liberty; kit Liberty setup 0.412 to 0.371 ns"
 release-10,2026-12-24,ce160a6,signoff,0.670,0.000,0.065,,0,,,signoff run ddsfw_large --release: SIGNOFF PASS 31 checks
 ci-18,2026-12-24,71b3232,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME: both design files' benches, units at both sizes, layout of ddsfw_large through placement, equivalence of the stitched netlist, floorplan checks with bad cases and the early sign-off pass in 7 min 27 s"
+drc-extra-11,2026-12-24,ce160a6,drc,,,,,0,,,the kit's extra DRC rules on the GDS of signoff-40: 0 markers in 862 rules in 1956 s

@@ -119,7 +119,7 @@ parasitics, on sign-off's cell Liberty unless the row says otherwise.
 | Power on `test=discovery` and `test=lease` | recorded beside 3.1's | 47.50 mW over 831,675 ns; 40.14 mW over 3,347,143 ns, on the layout of f0afb5d (3.1: 41.73 and 40.98 mW on its own runs) | power-runs-9, power-runs-10 |
 | Static IR drop | 3% per rail | 0.15% (estimate, ideal supply at the pins) | signoff-40 |
 | DRC, main rules; LVS | no marker; clean | 0; clean | signoff-40 |
-| DRC, kit's extra rules | no marker | 0 markers in 862 rules on the layout of f0afb5d (metal density not checked here, SRAMs as black boxes); not run on ce160a6 | drc-extra-10, `make drc-extra` |
+| DRC, kit's extra rules | no marker | 0 markers in 862 rules (metal density not checked here, SRAMs as black boxes) | drc-extra-11, `make drc-extra` |
 | Release run | SIGNOFF PASS, nothing open | SIGNOFF PASS, 31 checks with lock, frozen, goals and record | release-10 |
 
 Power is sign-off's estimate on the final netlist with zero-delay activity
@@ -394,8 +394,8 @@ Open in release 4.0:
   fast hold in the flow's timer than in sign-off (0.086 to 0.090 ns against
   0.161 to 0.165 ns), with every register endpoint within 0.4 ps
   (tb/pending); the flow's reading is the pessimistic one
-- `make drc-extra` and `make power-runs` were not run on the layout of
-  ce160a6; their figures above come from the layout of f0afb5d
+- `make power-runs` was not run on the layout of ce160a6; its figures
+  above come from the layout of f0afb5d
 - the base design file is no longer the 3.1 function, so `make equiv-3.1`
   is not an own check; its proof holds at commit 122269e. The releases
   1.0 to 3.1 in their worktrees carry the four faults (table above) and
