@@ -767,6 +767,7 @@ that covers it.
        placement margin rose to 0.50 ns, whose repair buffers such nets, and
        all 200 paths then lie within 5 % (worst 3.83 %).
      - ``make rc-correlate`` on signoff-33 and signoff-35
+       (runs/large_signoff.rst).
    * - 77
      - Release 4.0 review. A beat with a bad ``tkeep`` stopped the header
        checks and the submessage walk but not the payload to the extractor
@@ -791,7 +792,6 @@ that covers it.
      - Truncation is judged from the total length whatever the protocol,
        in the RTL and the model.
      - test=parse, a TCP frame and a UDP frame without RTPS, cut.
-       (runs/large_signoff.rst).
    * - 80
      - Release 4.0 review. The registers behind the SRAM inputs took the
        clocked reset on their clear pins. After the buffer tree of the
